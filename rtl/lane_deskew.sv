@@ -134,17 +134,17 @@ module lane_deskew #(
   logic        high_next [2];
   logic [WW-1:0] stored_0 [2];
   logic [WW-1:0] stored_1 [2];
-  logic [WW-1:0] stored_2 [2];
+  logic [SW-1:0] stored_2 [2];           // symbol 0 only, for 8b/10b
   logic [WW-1:0] word_0 [2];
   logic [WW-1:0] word_1 [2];
-  logic [WW-1:0] word_2 [2];
+  logic [SW-1:0] word_2 [2];
   logic        word_1_stored [2];
   logic        word_2_stored [2];
 
   // 128B/130B PATH
   logic        block_pad [2];
   logic        block_trim [2];
-  logic        block_trim_two [2];          // the longer set is two words ahead of the other lane
+  logic [WW-1:0] block_next [2];            // the word after SKP adjustment
   logic [WW-1:0] block_out [2];
   logic        in_skp_block [2];
   logic        last_skp_word [2];
@@ -177,6 +177,7 @@ module lane_deskew #(
   logic        out_aligned;                 // the MAC words were chosen while aligned
   logic        out_mismatch;
   logic        drop_held [2];
+  logic [1:0]  hold_clear;                  // the lane delivers without hold
 
   function automatic logic [2:0] status_merge(input logic [2:0] first, input logic [2:0] second);
     // priority 5, 6, 4, 7, 1, 2, 0
@@ -311,11 +312,11 @@ module lane_deskew #(
         if ((index >= 2) && position[lane][index])
           stored_1[lane] = stored_1[lane] | past[lane][index-2];
         if ((index >= 3) && position[lane][index])
-          stored_2[lane] = stored_2[lane] | past[lane][index-3];
+          stored_2[lane] = stored_2[lane] | past[lane][index-3][W_LOW +: SW];
       end
       word_0[lane] = position[lane][0] ? in_word[lane] : stored_0[lane];
       word_1[lane] = position[lane][1] ? in_word[lane] : stored_1[lane];
-      word_2[lane] = position[lane][2] ? in_word[lane] : stored_2[lane];
+      word_2[lane] = position[lane][2] ? in_word[lane][W_LOW +: SW] : stored_2[lane];
       word_1_stored[lane] = ~position[lane][0] & ~position[lane][1];
       word_2_stored[lane] = word_1_stored[lane] & ~position[lane][2];
     end
@@ -411,23 +412,18 @@ module lane_deskew #(
   // 128B/130B PATH
   // ==========================================================================
 
-  // Word-wide: a SKP set grows or shrinks by two words. The held-back lane
-  // drops the words of 0xAA that its hold covers, up to two in one slot, and
-  // the other lane is padded otherwise.
+  // Word-wide: a SKP set grows or shrinks by two words, so the held-back lane
+  // drops a word of 0xAA when it can and the other lane is padded otherwise.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       block_pad[lane] = 1'b0;
       block_trim[lane] = 1'b0;
-      block_trim_two[lane] = 1'b0;
     end
     for (int lane = 0; lane < 2; lane++) begin
       if (aligned & in_skp_block[0] & in_skp_block[1] & last_skp_word[0] & last_skp_word[1] &
           word_0[lane][W_SKP] & ~word_0[1-lane][W_SKP]) begin
         if (~position[lane][0] & word_1[lane][W_LOW + S_VALID] & ~word_1[lane][W_SKP])
           block_trim[lane] = 1'b1;
-        else if (~position[lane][0] & ~position[lane][1] & word_1[lane][W_LOW + S_VALID] &
-                 word_2[lane][W_LOW + S_VALID] & ~word_2[lane][W_SKP])
-          block_trim_two[lane] = 1'b1;
         else
           block_pad[1-lane] = 1'b1;
       end
@@ -435,25 +431,21 @@ module lane_deskew #(
 
     block_overrun = 1'b0;
     for (int lane = 0; lane < 2; lane++) begin
-      if (repeat_marker[lane]) begin
-        block_out[lane] = marker_word[lane];
-      end else if (block_pad[lane]) begin
-        block_out[lane] = '0;
-        block_out[lane][W_SKP] = 1'b1;
-        block_out[lane][W_SYNC +: 2] = word_0[lane][W_SYNC +: 2];
-        block_out[lane][W_LOW +: SW] = SKP_SYMBOL_128B;
-        block_out[lane][W_HIGH +: SW] = SKP_SYMBOL_128B;
-        block_out[lane][W_LOW + S_STATUS +: 3] = ST_SKP_ADDED;
+      if (block_pad[lane]) begin
+        block_next[lane] = '0;
+        block_next[lane][W_SKP] = 1'b1;
+        block_next[lane][W_SYNC +: 2] = word_0[lane][W_SYNC +: 2];
+        block_next[lane][W_LOW +: SW] = SKP_SYMBOL_128B;
+        block_next[lane][W_HIGH +: SW] = SKP_SYMBOL_128B;
+        block_next[lane][W_LOW + S_STATUS +: 3] = ST_SKP_ADDED;
         block_overrun = block_overrun | position[lane][PAST-1] | position[lane][PAST];
       end else if (block_trim[lane]) begin
-        block_out[lane] = word_1[lane];
-        block_out[lane][W_LOW + S_STATUS +: 3] = status_merge(word_1[lane][W_LOW + S_STATUS +: 3], ST_SKP_REMOVED);
-      end else if (block_trim_two[lane]) begin
-        block_out[lane] = word_2[lane];
-        block_out[lane][W_LOW + S_STATUS +: 3] = status_merge(word_2[lane][W_LOW + S_STATUS +: 3], ST_SKP_REMOVED);
+        block_next[lane] = word_1[lane];
+        block_next[lane][W_LOW + S_STATUS +: 3] = status_merge(word_1[lane][W_LOW + S_STATUS +: 3], ST_SKP_REMOVED);
       end else begin
-        block_out[lane] = word_0[lane];
+        block_next[lane] = word_0[lane];
       end
+      block_out[lane] = repeat_marker[lane] ? marker_word[lane] : block_next[lane];
     end
   end
 
@@ -547,11 +539,11 @@ module lane_deskew #(
             candidate[lane][0] <= word_0[lane][W_HIGH +: SW];
             candidate[lane][1] <= word_1[lane][W_LOW +: SW];
             candidate[lane][2] <= word_1[lane][W_HIGH +: SW];
-            candidate[lane][3] <= word_2[lane][W_LOW +: SW];
+            candidate[lane][3] <= word_2[lane];
             candidate[lane][1][S_VALID] <= word_1[lane][W_LOW + S_VALID] & word_1_stored[lane];
             candidate[lane][2][S_VALID] <= word_1[lane][W_HIGH + S_VALID] & word_1_stored[lane];
-            candidate[lane][3][S_VALID] <= word_2[lane][W_LOW + S_VALID] & word_2_stored[lane];
-            candidate_skp[lane] <= {is_skp_symbol(word_2_stored[lane], word_2[lane][W_LOW + S_K], word_2[lane][W_LOW + S_DATA +: 8]),
+            candidate[lane][3][S_VALID] <= word_2[lane][S_VALID] & word_2_stored[lane];
+            candidate_skp[lane] <= {is_skp_symbol(word_2_stored[lane], word_2[lane][S_K], word_2[lane][S_DATA +: 8]),
                                     is_skp_symbol(word_1_stored[lane], word_1[lane][W_HIGH + S_K], word_1[lane][W_HIGH + S_DATA +: 8]),
                                     is_skp_symbol(word_1_stored[lane], word_1[lane][W_LOW + S_K], word_1[lane][W_LOW + S_DATA +: 8]),
                                     is_skp_symbol(word_0[lane][W_HIGH + S_VALID], word_0[lane][W_HIGH + S_K], word_0[lane][W_HIGH + S_DATA +: 8])};
@@ -641,8 +633,6 @@ module lane_deskew #(
             position[lane] <= {position[lane][PAST-1:0], 1'b0};
           else if (block_trim[lane])
             position[lane] <= {1'b0, position[lane][PAST:1]};
-          else if (block_trim_two[lane])
-            position[lane] <= {2'b00, position[lane][PAST:2]};
         end else if (aligned & step[3]) begin
           // the position moves by two symbols less the symbols taken
           if (used[lane][0] | (used[lane][1] & ~high_next[lane]))
@@ -658,8 +648,8 @@ module lane_deskew #(
       else if (slot & pair_found)
         aligned <= 1'b1;
 
-      // A lane held back at pairing skips its own marker word, so the SKP
-      // state of both lanes comes from the paired markers.
+      // At pairing both lanes deliver a marker of the paired set type, so the
+      // SKP state of both lanes comes from that type.
       if (slot & ~aligned & pair_found) begin
         for (int lane = 0; lane < 2; lane++) begin
           last_skp[lane] <= 1'b0;
@@ -668,10 +658,12 @@ module lane_deskew #(
         end
       end else begin
         for (int lane = 0; lane < 2; lane++) begin
+          // The repeated marker is left out here, because it is delivered
+          // only in the pairing slot, which takes the branch above.
           if (slot & block_code) begin
-            last_skp_word[lane] <= block_out[lane][W_SKP];
-            if (block_out[lane][W_START])
-              in_skp_block[lane] <= (block_out[lane][W_LOW + S_OS +: 3] == OS_SKP);
+            last_skp_word[lane] <= block_next[lane][W_SKP];
+            if (block_next[lane][W_START])
+              in_skp_block[lane] <= (block_next[lane][W_LOW + S_OS +: 3] == OS_SKP);
           end
           if (step[3])
             last_skp[lane] <= is_skp_symbol(second_out[lane][S_VALID], second_out[lane][S_K], second_out[lane][S_DATA +: 8]);
@@ -690,6 +682,7 @@ module lane_deskew #(
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       drop_held[lane] = (drop_now | drop) & ~position[lane][0];
+      hold_clear[lane] = block_code ? position[lane][0] : (position[lane][1] & ~high_next[lane]);
     end
   end
 
@@ -748,10 +741,13 @@ module lane_deskew #(
           mac_rx_status_1 <= status_merge(first_out[1][S_STATUS +: 3], second_out[1][S_STATUS +: 3]);
         end
       end
+      // A port left with one lane after a handover reports it aligned once
+      // that lane has dropped its hold and the other lane's last word is gone.
       if (both_active)
         mac_aligned <= aligned & ~drop & ~drop_now;
       else
-        mac_aligned <= (lane_active[0] & in_lock[0] & ~lane_idle[0]) | (lane_active[1] & in_lock[1] & ~lane_idle[1]);
+        mac_aligned <= (lane_active[0] & in_lock[0] & ~lane_idle[0] & hold_clear[0] & ~mac_rx_valid_1) |
+                       (lane_active[1] & in_lock[1] & ~lane_idle[1] & hold_clear[1] & ~mac_rx_valid_0);
     end
   end
 

@@ -88,11 +88,14 @@ module lane_handover (
   assign phy_lane_sel_0 = lane_sel[0];
   assign phy_lane_sel_1 = lane_sel[1];
 
-  // The receive side leaves PCIe only when the select moves, not while the
+  // The receive side leaves PCIe only with the select, not while the
   // transmitter is held for a grant that the controller may still withdraw.
+  // It leaves in the cycle before the select moves, so that no word follows
+  // the line on the MAC port once the PHY mux has switched.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      lane_handed[lane] = (lane_sel[lane] != SEL_PCIE) | alt_gnt[lane];
+      lane_handed[lane] = (lane_sel[lane] != SEL_PCIE) | alt_gnt[lane] |
+                          (lane_held[lane] & (hold_count[lane] == HOLD_LAST) & request[lane] & tx_idle[lane]);
     end
   end
 

@@ -421,6 +421,7 @@ module faenzal_tb;
 
   // REPORTING
   int error_count = 0;
+  int error_print_limit = 40;
   int figure_line_bits = -1;
   int figure_eq_loop = -1;
   bit trace_eq = 1'b0;
@@ -434,9 +435,9 @@ module faenzal_tb;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 40)
+    if (error_count <= error_print_limit)
       $display("%s ERROR %s", now(), message);
-    else if (error_count == 41)
+    else if (error_count == error_print_limit + 1)
       $display("%s further errors are counted only", now());
   endfunction
 
@@ -1158,6 +1159,8 @@ module faenzal_tb;
                          lane, rate + 1, item.code, item.accept, item.count, seen_word, expected_word));
           matched = 0;
         end
+        if (rate >= 2)
+          check_set_fields(lane, item.code, tx_lfsr[lane], tx_parity[lane], item.accept);
         lfsr = tx_lfsr[lane];
         negative = tx_negative[lane];
         length = encode_set(lane, item.sets[matched], item.code, rate, bits, lfsr, negative);
@@ -1176,6 +1179,46 @@ module faenzal_tb;
     tx_bits_read[lane] += item_bits(lane, 0);
     void'(tx_items[lane].pop_front());
     return 1'b1;
+  endfunction
+
+  // Fields that the lane computes, read straight from the line: SDS unscrambled as the standard set, TS1 and TS2
+  // symbol 9 bit 7 as the parity of the descrambled symbols, SKP symbols 13 to 15 from the reference scrambler.
+  function automatic logic [7:0] line_symbol(int lane, int index);
+    logic [7:0] value;
+    /* verilator unroll_disable */
+    for (int b = 0; b < 8; b++)
+      value[b] = dut_bit(lane, 2 + 8 * index + b);
+    return value;
+  endfunction
+
+  function automatic void check_set_fields(int lane, int code, logic [22:0] lfsr, bit parity, longint accept);
+    logic [30:0] step;
+    logic [7:0] plain [16];
+    logic [7:0] value;
+    if (code == 6) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++)
+        if (line_symbol(lane, i) !== ((i == 0) ? 8'hE1 : 8'h55))
+          fail($sformatf("lane %0d: SDS requested at edge %0d has line symbol %0d %02x", lane, accept, i, line_symbol(lane, i)));
+    end else if (code == 1 || code == 2) begin
+      /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++) begin
+        step = lfsr_byte(lfsr);
+        lfsr = step[22:0];
+        value = line_symbol(lane, i);
+        plain[i] = (i == 0 || i == 14 && (value == 8'h20 || value == 8'hDF) || i == 15 && (value == 8'h08 || value == 8'hF7)) ?
+                   value : value ^ step[30:23];
+      end
+      if (plain[9][7] !== ^{plain[6], plain[7], plain[8], plain[9][6:0]})
+        fail($sformatf("lane %0d: TS%0d requested at edge %0d has symbol 9 bit 7 %b, parity of symbols 6 to 9 is %b", lane,
+                       code, accept, plain[9][7], ^{plain[6], plain[7], plain[8], plain[9][6:0]}));
+    end else if (code == 3) begin
+      if (line_symbol(lane, 12) !== 8'hE1 || line_symbol(lane, 13) !== {parity, lfsr[22:16]} ||
+          line_symbol(lane, 14) !== lfsr[15:8] || line_symbol(lane, 15) !== lfsr[7:0])
+        fail($sformatf("lane %0d: SKP requested at edge %0d ends %02x %02x %02x %02x, expected e1 %02x %02x %02x", lane, accept,
+                       line_symbol(lane, 12), line_symbol(lane, 13), line_symbol(lane, 14), line_symbol(lane, 15),
+                       {parity, lfsr[22:16]}, lfsr[15:8], lfsr[7:0]));
+    end
   endfunction
 
   // Bank whose template words a set holds, or -1 when both banks hold the same words.
@@ -1541,6 +1584,7 @@ module faenzal_tb;
     longint tag;
     bit follows_eieos;
     bit parity_ok;
+    longint burst;
   } rx_block_t;
 
   typedef struct {
@@ -1551,6 +1595,7 @@ module faenzal_tb;
     longint tag;
     bit resync_point;
     bit last_copy;                    // the odd last symbol of a burst, which the aligner may store twice
+    longint burst;
   } rx_symbol_t;
 
   rx_block_t  rx_blocks [8][$];
@@ -1621,7 +1666,9 @@ module faenzal_tb;
             pf_write[m]++;
           end
           rx_reference_start(m);
-          rx_check_reset(m);
+          // words of the last burst may still be draining; the checker then goes on from them to the new lock
+          if (rx_blocks[m].size() == 0 && rx_symbols[m].size() <= 1)
+            rx_check_reset(m);
         end else if (pf_burst_end[m])
           fail($sformatf("bench: lane %0d burst starts before the last one drained", m));
         /* verilator unroll_disable */
@@ -1717,27 +1764,33 @@ module faenzal_tb;
     ref_locked[lane] = 1'b0;
     drain_deadline[lane] = cycle + ((pf_rate[lane] == 3) ? 90 : (pf_rate[lane] == 2) ? 110 : (pf_rate[lane] == 1) ? 180 : 300);
     drain_deadline_start[lane] = cycle - 200;
+    drain_burst[lane] = pf_bursts[lane];
   endfunction
 
   // Words received before electrical idle are still delivered, the EIOS included.
   longint drain_deadline [8];
   longint drain_deadline_start [8];
+  longint drain_burst [8];
 
   function automatic void drain_check(int lane);
+    int left = 0;
     if (drain_deadline[lane] < 0 || cycle < drain_deadline[lane])
       return;
     drain_deadline[lane] = -1;
-    if (in_core_reset || rx_ignore[lane] || lane_handed[lane] || pf_state[lane] != 0 || rxc_resync[lane] == 1 ||
-        clkreq_high_since[lane / 2] < 0 || clkreq_high_since[lane / 2] > drain_deadline_start[lane])
-      return;
-    if (rx_blocks[lane].size() != 0)
-      fail($sformatf("lane %0d: %0d blocks received before electrical idle never reached the MAC port (first %0d, last code %0d)",
-                     lane, rx_blocks[lane].size(), rx_blocks[lane][0].tag, rx_blocks[lane][$].code));
-    else if (rx_symbols[lane].size() > 1 || rx_symbols[lane].size() == 1 && !rx_symbols[lane][0].last_copy)
-      fail($sformatf("lane %0d: %0d symbols received before electrical idle never reached the MAC port (first %0d)",
-                     lane, rx_symbols[lane].size(), rx_symbols[lane][0].tag));
-    rx_blocks[lane].delete();
-    rx_symbols[lane].delete();
+    foreach (rx_blocks[lane][i])
+      if (rx_blocks[lane][i].burst == drain_burst[lane])
+        left++;
+    foreach (rx_symbols[lane][i])
+      if (rx_symbols[lane][i].burst == drain_burst[lane] && !rx_symbols[lane][i].last_copy)
+        left++;
+    if (left != 0 && !(in_core_reset || rx_ignore[lane] || lane_handed[lane] || rxc_resync[lane] == 1 ||
+                       clkreq_high_since[lane / 2] < 0 || clkreq_high_since[lane / 2] > drain_deadline_start[lane]))
+      fail($sformatf("lane %0d: %0d %s received before electrical idle never reached the MAC port", lane, left,
+                     pf_rate[lane] >= 2 ? "blocks" : "symbols"));
+    while (rx_blocks[lane].size() != 0 && rx_blocks[lane][0].burst == drain_burst[lane])
+      void'(rx_blocks[lane].pop_front());
+    while (rx_symbols[lane].size() != 0 && rx_symbols[lane][0].burst == drain_burst[lane])
+      void'(rx_symbols[lane].pop_front());
   endfunction
 
   function automatic void pf_set_bit(int lane, longint index, bit value);
@@ -1845,6 +1898,11 @@ module faenzal_tb;
       if (inject_requests[lane][0].repeats <= 0)
         void'(inject_requests[lane].pop_front());
     end
+    if (header == 2'b01 && first == 8'h1E && inject_ts1_parity[lane] > 0 && ref_units[lane] + 1 != inject_last_tag[lane]) begin
+      inject_ts1_parity[lane]--;
+      pf_set_bit(lane, start + 2 + 8 * 9 + 7, !pf_get_bit(lane, start + 2 + 8 * 9 + 7));
+      injected_errors[lane]++;
+    end
     if (header == 2'b01 && first == 8'hAA && inject_skp_field[lane] > 0) begin
       inject_skp_field[lane]--;
       pf_set_bit(lane, start + 2 + 8 * 15 + 4, !pf_get_bit(lane, start + 2 + 8 * 15 + 4));
@@ -1883,6 +1941,7 @@ module faenzal_tb;
     block.tag = ref_units[lane];
     block.follows_eieos = ref_after_eieos[lane];
     block.parity_ok = 1'b1;
+    block.burst = pf_bursts[lane];
     ref_after_eieos[lane] = 1'b0;
     plain = raw;
     if (header != 2'b01) begin
@@ -2005,6 +2064,7 @@ module faenzal_tb;
     symbol.status = 0;
     symbol.resync_point = 1'b0;
     symbol.last_copy = 1'b0;
+    symbol.burst = pf_bursts[lane];
     if (!decode_valid[code]) begin
       symbol.value = EDB;
       symbol.control = 1'b1;
@@ -2412,6 +2472,10 @@ module faenzal_tb;
                      rxc_block[lane].code, rxc_word[lane], status, expected_status));
     if (rxc_block[lane].code == 1 && rxc_word[lane] == 4)
       eq_request_seen(lane, rxc_block[lane]);
+    // a TS1 or TS2 with a parity error in phase 2 or 3 counts in PORT_ERRORS
+    if ((rxc_block[lane].code == 1 || rxc_block[lane].code == 2) && rxc_word[lane] == 4 && !rxc_block[lane].parity_ok &&
+        mac_eq_phase[lane / 2] >= 2 && cycle > phase_changed[lane / 2] + 8)
+      rx_error_words[lane]++;
     rxc_word[lane]++;
     if (rxc_word[lane] == 8)
       rxc_in_block[lane] = 1'b0;
@@ -3076,6 +3140,7 @@ module faenzal_tb;
   bit     rx_ignore [8];
   bit     partner_clkreq [4];          // the link partner drives CLKREQ# low
   int     phy_status_pulses [4];
+  bit     l1_entered [4];
   longint phy_status_edge [4];
   longint pair_accept [8];
   int     pair_bank [8];
@@ -3114,8 +3179,12 @@ module faenzal_tb;
         phy_status_pulses[p]++;
         phy_status_edge[p] = cycle;
       end
-      if (mac_aligned[p] === 1'b1 && (phy_powerdown[p] == 2'd3 || pm_clkreq_oe[p] === 1'b0 && phy_status_pulses[p] > 0 &&
-          cycle > phy_status_edge[p] + 2 && mac_l1_substate[p] != 0))
+      // the substate is entered with the pulse that comes while CLKREQ# is released
+      if (mac_phy_status[p] === 1'b1 && pm_clkreq_oe[p] === 1'b0)
+        l1_entered[p] = 1'b1;
+      if (pm_clkreq_oe[p] === 1'b1)
+        l1_entered[p] = 1'b0;
+      if (mac_aligned[p] === 1'b1 && (phy_powerdown[p] == 2'd3 || l1_entered[p] && cycle > phy_status_edge[p] + 1))
         fail($sformatf("port %0d: mac_aligned high in an L1 substate", p));
     end
   endfunction
@@ -3330,8 +3399,41 @@ module faenzal_tb;
     end
   endfunction
 
+  // PORT_STATUS of a quiet port, every field the bench knows.
+  task automatic check_port_status(int p);
+    logic [31:0] expected = '0;
+    logic [31:0] mask = 32'hFFFF_FFFF;
+    logic [31:0] data;
+    bit line_quiet = 1'b1;
+    for (int i = 0; i < 2; i++) begin
+      int n = 2 * p + i;
+      if (rx_idle_run[n] < 300)
+        line_quiet = 1'b0;
+      expected[3 + i] = alt_gnt[n];
+      expected[5 + i] = phy_tx_elec_idle[n];
+      expected[7 + i] = mac_rx_elec_idle[n];
+      expected[19 + i] = reject_now[n];
+      expected[21 + i] = phy_rx_rst_n[n] && rx_clock_run[n];
+    end
+    if (!line_quiet)
+      mask[2:0] = 3'b000;
+    expected[10:9] = phy_rate[p];
+    expected[12:11] = phy_powerdown[p];
+    expected[14:13] = (pm_clkreq_oe[p] === 1'b0) ? mac_l1_substate[p] : 2'd0;
+    mask[15] = 1'b0;
+    if (pm_clkreq_oe[p] === 1'b0)
+      mask[22:21] = 2'b00;
+    apb_expect(12'h024 + 12'(16 * p), expected, mask, $sformatf("PORT_STATUS_%0d at the end of the run", p));
+  endtask
+
   // Checks at the end of a run.
   task automatic final_checks();
+    note($sformatf("alignment repeats by lane: %0d %0d %0d %0d %0d %0d %0d %0d", rx_repeats[0], rx_repeats[1], rx_repeats[2],
+                   rx_repeats[3], rx_repeats[4], rx_repeats[5], rx_repeats[6], rx_repeats[7]));
+    wait_cycles(400);
+    if (!mbist_mode)
+      for (int p = 0; p < 4; p++)
+        check_port_status(p);
     for (int p = 0; p < 4; p++) begin
       if (phy_status_pulses[p] != phy_status_accounted[p])
         fail($sformatf("port %0d: %0d mac_phy_status pulses, %0d asked for by the sequence", p, phy_status_pulses[p],
@@ -3447,8 +3549,12 @@ module faenzal_tb;
     if (phy_rate[port] !== 2'(rate))
       fail($sformatf("port %0d: phy_rate %0d, expected %0d", port, phy_rate[port], rate));
     port_rate[port] = rate;
-    rx_check_reset(2 * port);
-    rx_check_reset(2 * port + 1);
+    // lock is lost: the words received before still drain to the MAC, and nothing after it is delivered
+    for (int n = 2 * port; n <= 2 * port + 1; n++) begin
+      ref_locked[n] = 1'b0;
+      ref_seeded[n] = 1'b0;
+      rx_pending[n].delete();
+    end
     expect_phy_status(port, 16 - int'(cycle - start), "a rate change");
   endtask
 
@@ -3635,6 +3741,9 @@ module faenzal_tb;
       address = register_table[1 + 6*r];
       expected = register_table[3 + 6*r];
       mask = register_table[5 + 6*r] & register_table[6 + 6*r];
+      // the log SRAMs are not initialized, so LOG_x_DATA_LO has no reset value
+      if (address[11:0] == 12'h204 || address[11:0] == 12'h214)
+        continue;
       if (address[11:0] >= 12'h024 && address[11:0] <= 12'h054 && address[3:0] == 4'h4) begin
         // lane ready and receive idle follow the bench: clocks run, resets are released, the line is idle
         expected |= (1 << 7) | (1 << 8) | (1 << 21) | (1 << 22);
@@ -4119,7 +4228,7 @@ module faenzal_tb;
     logic [22:0] requests [12];
     int skew_words [4] = '{0, 1, 2, 3};
     int configs [$];
-    int extra_tries;
+    bit apart_waited;
     int c;
     bit skew_seen [8];
     bit worst_seen;
@@ -4170,24 +4279,31 @@ module faenzal_tb;
     foreach (skew_seen[i])
       skew_seen[i] = 1'b0;
     worst_seen = 1'b0;
-    configs = '{0, 1, 2, 3};
-    extra_tries = 0;
+    apart_waited = 1'b0;
+    configs = '{0, 1, 2, 3, 4};
     while (configs.size() != 0) begin
       c = configs.pop_front();
+      // configuration 4: port 0 lane 0 and ports 1 to 3 in step, port 0 lane 1 two words behind, and the engine
+      // pointer on port 0 at each round
       loop_skew_bits[0] = 0;
-      loop_skew_bits[1] = 16 * skew_words[c];
-      loop_skew_bits[2] = 16;
-      loop_skew_bits[3] = 16;
-      loop_skew_bits[4] = 32;
-      loop_skew_bits[5] = 32;
-      loop_skew_bits[6] = 48;
-      loop_skew_bits[7] = 48;
+      loop_skew_bits[1] = 16 * skew_words[c % 4] + ((c == 4) ? 32 : 0);
+      loop_skew_bits[2] = (c == 4) ? 0 : 16;
+      loop_skew_bits[3] = (c == 4) ? 0 : 16;
+      loop_skew_bits[4] = (c == 4) ? 0 : 32;
+      loop_skew_bits[5] = (c == 4) ? 0 : 32;
+      loop_skew_bits[6] = (c == 4) ? 0 : 48;
+      loop_skew_bits[7] = (c == 4) ? 0 : 48;
       // TS1s every fourth block hold the requests at two places of the 65-cycle frame, every third block at all eight
       for (int n = 0; n < 8; n++)
         plan_ts1_interval[n] = (c < 2) ? 4 : 3;
       restart_ports(0, 3);
       first_entry = eq_expects.size();
       for (int round = 0; round < 4; round++) begin
+        if (c == 4) begin
+          // a request of port 3 alone leaves the round-robin pointer on port 0
+          inject_request(6, requests[(serial * 5 + 6 * 7 + 1) % 12], 3, next_block(6, 4));
+          wait_eq_all_quiet();
+        end
         block = 0;
         for (int n = 0; n < 8; n++)
           if (next_block(n, 10) > block)
@@ -4206,23 +4322,25 @@ module faenzal_tb;
             gap = int'(eq_expects[j].edge0 - eq_expects[i].edge0);
             if (gap >= 0 && gap < 8)
               skew_seen[gap] = 1'b1;
-            if (gap > 0 && gap <= 2 && eq_expects[i].latency == 10 && eq_expects[j].latency == 13)
-              worst_seen = 1'b1;
+            if (gap > 0 && eq_expects[i].latency == 10 && eq_expects[j].latency >= 12)
+              apart_waited = 1'b1;
             note($sformatf("port 0 lanes %0d cycles apart at the buffer read, latencies %0d and %0d", gap,
                            eq_expects[i].latency, eq_expects[j].latency));
           end
-      // the one-word skew runs again, with new line phases, until lane 1 has waited behind three ports
-      if (configs.size() == 0 && !worst_seen && extra_tries < 2) begin
-        configs.push_back(1);
-        extra_tries++;
-      end
     end
     // A 128b/130b buffer entry holds two words, and the lanes' completing reads come an even number of cycles apart
     // unless the frame's idle cycle falls between them, so a gap of 1 cannot be made at the pins.
     if (!skew_seen[0] || !skew_seen[2])
       fail("bench: port 0 lanes did not complete requests both 0 and 2 cycles apart");
+    // Lane 1 reaches 13 only one cycle behind lane 0, which the pins cannot make; it waits behind the other ports
+    // after lane 0 was granted alone, and port 3 reaches 13 behind the other three.
+    foreach (eq_expects[i])
+      if (eq_expects[i].latency == 13)
+        worst_seen = 1'b1;
+    if (!apart_waited)
+      fail("bench: port 0 lane 1 never waited behind two ports after lane 0 was granted alone");
     if (!worst_seen)
-      fail("bench: port 0 lane 1 never waited behind three ports after lane 0 was granted alone");
+      fail("bench: no request reached the contended latency of 13");
     foreach (eq_expects[i])
       if (eq_expects[i].latency > 13)
         fail($sformatf("lane %0d: latency %0d under contention", eq_expects[i].lane, eq_expects[i].latency));
@@ -4238,8 +4356,8 @@ module faenzal_tb;
     correction = 0;
     foreach (offset_seen[i])
       offset_seen[i] = 1'b0;
-    for (int target = -4; target <= 16; target++)
-      for (int attempt = 0; attempt < 3 && !offset_seen[target + 32]; attempt++) begin
+    for (int target = 0; target <= 20; target++)
+      for (int attempt = 0; attempt < 6 && !offset_seen[target + 32]; attempt++) begin
         wait_cycles(20);
         inject_request_once(0, legal_request(serial), 2, next_block(0, 3), 1);
         serial++;
@@ -4265,7 +4383,7 @@ module faenzal_tb;
         end
         set_phase(0, 0);
       end
-    for (int target = -4; target <= 16; target++)
+    for (int target = 0; target <= 20; target++)
       if (!offset_seen[target + 32])
         fail($sformatf("bench: no phase timer expiry %0d cycles after a request's block start", target));
     // the limit is shared, so port 2, in phase 2 as well, expired too
@@ -4494,6 +4612,15 @@ module faenzal_tb;
                        r % 2, 8'(prior + r + 1)));
     end
     check_eq_log();
+
+    // TS1 parity and SKP field errors count in PORT_ERRORS
+    inject_ts1_parity[0] = 2;
+    inject_ts1_parity[1] = 1;
+    inject_skp_field[1] = 1;
+    wait_cycles(700);
+    if (inject_ts1_parity[0] != 0 || inject_ts1_parity[1] != 0 || inject_skp_field[1] != 0)
+      fail("bench: TS1 parity and SKP field errors not all injected");
+    check_error_counters(0);
 
     // a phase change clears the reject flags
     set_phase(0, 3);
@@ -4810,21 +4937,27 @@ module faenzal_tb;
     repeat (4) @(negedge apb_pclk);
     apb_expect(12'h000, 32'h4641_4531, 32'hFFFF_FFFF, "ID after all resets together");
 
-    // a core reset in each cycle of an APB write never makes the write happen after it
+    // a minimum-length core reset at each offset of an APB write, from 20 cycles before its setup phase, never makes
+    // the write happen after the reset
     /* verilator unroll_disable */
-    for (int k = 0; k < 100; k += 4) begin
-      offset = k + $urandom_range(0, 3);
+    for (offset = -20; offset <= 80; offset++) begin
       fork
-        apb_transfer(1'b1, 12'h008, 32'h0000_0A00 | 32'(offset), 4'hF, data, error, completed);
         begin
-          @(posedge apb_psel);
-          wait_cycles(offset);
+          if (offset < 0)
+            wait_cycles(-offset);
+          apb_transfer(1'b1, 12'h008, 32'h0000_0A00 | 32'(offset & 8'h3F), 4'hF, data, error, completed);
+        end
+        begin
+          if (offset >= 0) begin
+            @(posedge apb_psel);
+            wait_cycles(offset);
+          end
           core_reset_pulse(50);
         end
       join
       if (!completed)
         fail($sformatf("APB write hangs with a core reset %0d cycles into it", offset));
-      wait_cycles(20);
+      wait_cycles(8);
       repeat (4) @(negedge apb_pclk);
       apb_expect(12'h008, 32'h0000_0818, 32'hFFFF_FFFF, $sformatf("EQ_FS_LF with a core reset %0d cycles into a write", offset));
     end
@@ -5026,6 +5159,9 @@ module faenzal_tb;
     fork
       start_lanes(1);
     join
+    // the partner sends an EIEOS so that the returned lanes can lock
+    plan_queue[0].push_back(5);
+    plan_queue[1].push_back(5);
     wait_aligned(1, 1500);
     apb_read(12'h034, data);
     if (data[1:0] != 2'b11)
@@ -5435,6 +5571,7 @@ module faenzal_tb;
       phy_status_edge[p] = -10;
       eq_timeout_edge[p] = -10;
       phy_status_pulses[p] = 0;
+      l1_entered[p] = 1'b0;
       phy_status_accounted[p] = 0;
       substate_zero_since[p] = 0;
       clkreq_high_since[p] = 0;
@@ -5456,9 +5593,10 @@ module faenzal_tb;
       aligned_losses[p] = 0;
       repeat_deadline[p] = -1;
     end
-    // recovered clocks in two groups at the nominal +300 ppm and at -300 ppm; a shared phase keeps the event count low
+    // recovered clocks at +300 ppm on ports 0 and 2 and -300 ppm on ports 1 and 3; both lanes of a link share the
+    // partner's clock, so only their phases differ
     for (int n = 0; n < 8; n++)
-      rx_ppm[n] = (n % 2 == 0) ? 300.0 : -300.0;
+      rx_ppm[n] = (n / 2 % 2 == 0) ? 300.0 : -300.0;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "idle": watchdog_cycles = 20000;
@@ -5475,6 +5613,7 @@ module faenzal_tb;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     trace_eq = $test$plusargs("trace_eq");
+    void'($value$plusargs("error_print_limit=%d", error_print_limit));
     build_code_tables();
     $readmemh("tests/cases/templates.hex", default_templates);
     $readmemh("tests/cases/regs.hex", register_table);
