@@ -3,8 +3,9 @@ read_views {slow typical fast}
 read_design 5_route.odb
 
 # FILL
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
-filler_placement $fill_cells
+# Plain fillers only: decap cells placed after routing can break spacing to the wires. Rows
+# beside SLVT cells take the SLVT fillers, whose implant matches.
+filler_placement [concat $fill_cells [lmap cell $fill_cells {regsub {_L$} $cell _SL}]]
 check_placement -verbose
 global_connect
 check_supplies

@@ -24,16 +24,16 @@ if {$routed} {
 }
 
 # SINKS BY CLOCK
-# Register clock pins, and the SRAM clock pins that hang on the same tree.
+# Register clock pins, and the SRAM clock pins that hang on the same tree. A partition's
+# registers lie behind its own tree and are left to its own report.
 set sinks {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    dict set sinks $name [all_registers -clock $clock -clock_pins]
-}
-foreach cell [get_cells -filter "is_macro==1" *] {
-    foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
-        foreach clock [get_property $pin clocks] {
-            dict lappend sinks [get_name $clock] $pin
+    dict set sinks $name {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+        if {![$master isBlock] || [$master getName] in $sram_masters} {
+            dict lappend sinks $name $pin
         }
     }
 }
