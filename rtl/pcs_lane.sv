@@ -1,7 +1,8 @@
 // One PCS lane: transmit coder, receive aligner, elastic buffer and decoder, with the lane reset handshake.
 module pcs_lane (
   // CLOCKS, RESETS AND MODES
-  input  logic        core_clk,
+  input  logic        core_clk,            // after the port root gate
+  input  logic        core_free_clk,       // free-running core_clk, for the ready handshake and gate hold
   input  logic        core_rst_n,          // synchronized port core reset
   input  logic        core_rst_async_n,    // core reset pin, joins the receive reset
   input  logic        phy_rx_clk,          // after the recovered-clock gate
@@ -110,15 +111,18 @@ module pcs_lane (
   logic held;
   logic [4:0] hold_count;
 
+  // The handshake and the gate hold run on the free-running clock, because
+  // in L1.1 and L1.2 the root gate is closed and a lane reset must still
+  // open the recovered-clock gate and take the lane out of ready.
   sync_2ff #(.WIDTH(2)) u_ready_sync (
-    .clk (core_clk),
+    .clk (core_free_clk),
     .d   ({rx_rst_n, ready_shift[5]}),
     .q   ({rx_rst_seen_n, ready_seen})
   );
 
   // A lane reset holds the core side until the ready flag has been seen low
   // and then high again. A stale high flag from a stopped clock never releases it.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_free_clk) begin
     if (!core_rst_n) begin
       rx_rst_seen_q <= 1'b1;
       held <= 1'b1;
@@ -141,7 +145,7 @@ module pcs_lane (
   end
 
   // RECOVERED-CLOCK GATE HOLD
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_free_clk) begin
     if (!core_rst_n) begin
       hold_count <= 5'd16;
       rx_gate_hold <= 1'b1;

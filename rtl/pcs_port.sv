@@ -633,6 +633,7 @@ module pcs_port #(
 
   pcs_lane u_lane0 (
     .core_clk           (port_clk),
+    .core_free_clk      (core_clk),
     .core_rst_n         (core_reset_n),
     .core_rst_async_n   (core_rst_n),
     .phy_rx_clk         (rx_clk_0),
@@ -691,6 +692,7 @@ module pcs_port #(
 
   pcs_lane u_lane1 (
     .core_clk           (port_clk),
+    .core_free_clk      (core_clk),
     .core_rst_n         (core_reset_n),
     .core_rst_async_n   (core_rst_n),
     .phy_rx_clk         (rx_clk_1),
