@@ -540,7 +540,9 @@ cycle after such words are on ``mac_rx_*``. Both lanes then return to no
 hold, the words that were held are dropped without a status, and the port
 deskews again on the next markers. Before alignment each lane delivers its
 own words without deskew. A lane that is handed over is left out, and the
-port runs on the other lane alone.
+port runs on the other lane alone. The handover ends the alignment as a loss
+of lock does, so the other lane's held words are dropped. When a block start
+is among them, the rest of that block is delivered without its start.
 
 Loopback
 ~~~~~~~~
