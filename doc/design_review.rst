@@ -85,45 +85,52 @@ Protocol model
 
 The equalization protocol models (Faenzal-PCS plan, Equalization protocol
 model) gave the failing cases below, each from a variant of a model that
-breaks one rule. None of their testbench cases is in ``faenzal_tb`` yet, so
-every run named here is planned.
+breaks one rule. Each case is built by the testbench run named in the last
+column, which checks the outcome at the pins and in the equalization log.
 
 ==== ============================================================ ======== ============================================================ ===============================================
 id   failing case                                                 severity fix, or reason for none                                      covered by
 ==== ============================================================ ======== ============================================================ ===============================================
-M1   Port 0's side is reset in cycle 4 with the request of its    medium   The port and the engine share ``core_rst_n``, whose 50-cycle eq_contention, planned (core reset in each
+M1   Port 0's side is reset in cycle 4 with the request of its    medium   The port and the engine share ``core_rst_n``, whose 50-cycle eq_contention (core reset in each
      lane 1 in the partition output register, so the engine takes          minimum outlasts the loop, so no response survives a reset.  cycle of a contended request, then
      it and it waits behind ports 1 to 3. The response reaches             A reset of the partition alone would need a drain of 8       ``phy_tx_coeff`` at 0x00600 and no response)
      port 0 seven cycles after the reset, after a drain of 6               cycles.
      cycles has ended.
-M2   Port 0 lane 0 completes in cycle 1, port 0 lane 1 and port 1 low      None needed. The contended limit of 13 is reached, and a     eq_contention, planned (port 0 lanes one cycle
-     in cycle 2, and ports 2 and 3 in cycles 3 and 4. Lane 0 is            limit of 12 fails.                                           apart, at most 13)
+M2   Port 0 lane 0 completes in cycle 1, port 0 lane 1 and port 1 low      None needed. The contended limit of 13 is reached, and a     eq_contention (13 reached by port 3;
+     in cycle 2, and ports 2 and 3 in cycles 3 and 4. Lane 0 is            limit of 12 fails.                                           lanes one cycle apart not built, below)
      granted alone, and lane 1 waits for ports 1 to 3 and reaches
      ``phy_tx_coeff`` after 13 cycles.
-M3   Port 0 lane 0 and port 3 complete in cycle 1, port 0 lane 1, medium   Round robin, starting after the port last granted.           eq_contention, planned (logged latency of every
+M3   Port 0 lane 0 and port 3 complete in cycle 1, port 0 lane 1, medium   Round robin, starting after the port last granted.           eq_contention (logged latency of every
      port 1 and port 2 in cycles 2 to 4. With fixed priority port                                                                       port, not only port 0)
      3 waits four cycles or more.
-M4   Port 0 lane 1 completes one cycle after lane 0 and is        high     Set before clear. A grant clears only the lanes it takes,    eq_contention, planned (skew of 0 to 3 cycles
+M4   Port 0 lane 1 completes one cycle after lane 0 and is        high     Set before clear. A grant clears only the lanes it takes,    eq_contention (skew of 0 to 3 cycles
      captured at the engine input register in the cycle lane 0 is          and a lane captured in the grant cycle waits for the port's  between the lanes, each lane answered exactly
      granted. A grant that clears the whole port loses it, and             next grant.                                                  once)
      lane 1 is never answered.
-M5   Port 0's phase timer expires in the cycle its lane 0 request high     Expiry changes no request. A response and ``eq_timeout`` in  eq_contention, planned (``EQ_P2_TIMEOUT``
+M5   Port 0's phase timer expires in the cycle its lane 0 request high     Expiry changes no request. A response and ``eq_timeout`` in  eq_contention (``EQ_P2_TIMEOUT``
      is captured at the engine input register. An expiry that              one cycle both take effect.                                  shortened to expire in each cycle of a request,
      flushes the port's requests leaves the lane unanswered.                                                                            response and ``mac_eq_timeout`` checked)
-M6   Port 1 lane 1 is handed over with a request outstanding,     high     The request completes normally, and the lane requests again  handover, planned (handover in each cycle of a
+M6   Port 1 lane 1 is handed over with a request outstanding,     high     The request completes normally, and the lane requests again  handover (handover in each cycle of a
      returned, and sends again before the first response. If the           only after its response, even when it is returned to PCIe    request, then return and an immediate request,
      handover frees the lane, the engine gets a second request             first.                                                       which leaves only after the first response)
      for a lane it still holds.
-M7   Port 1's side is reset with a request of lane 1 outstanding, medium   As M1.                                                       resets, planned (core reset during a request,
+M7   Port 1's side is reset with a request of lane 1 outstanding, medium   As M1.                                                       resets (core reset during a request,
      and the lane sends again before the old response. Without a                                                                        then a new request at once, coefficients
      drain this is a second request on a busy lane, or the old                                                                          checked after its response)
      answer is applied to the new request.
-M8   Port 1 lane 1 sends a request, port 1 starts L1.2 entry and  high     Entry starts only with no request outstanding, and no        power_states, planned (L1.2 requested in each
+M8   Port 1 lane 1 sends a request, port 1 starts L1.2 entry and  high     Entry starts only with no request outstanding, and no        power_states (L1.2 requested in each
      the root gate closes before the engine answers. The response          request is sent from the start of entry until the port is    cycle of a request, CLKREQ# released only after
      is lost and the lane stays busy.                                      back in L0.                                                  ``phy_tx_coeff`` has taken the response)
-M9   Port 1 lane 1 sends an illegal request and port 1 is reset.  high     Every request is answered exactly once, an illegal one with  eq_contention, planned (illegal requests, a
+M9   Port 1 lane 1 sends an illegal request and port 1 is reset.  high     Every request is answered exactly once, an illegal one with  eq_contention (illegal requests, a
      An engine that drops it never answers, and after the drain            reject set and the coefficients unchanged.                   preset above 10 and each legality rule,
      the lane requests again with the first still unanswered. An                                                                        answered with reject set and ``phy_tx_coeff``
      engine that never grants illegal requests leaves the lanes                                                                         unchanged)
      busy for ever (M10).
 ==== ============================================================ ======== ============================================================ ===============================================
+
+The M2 case exactly, with the lanes of port 0 one cycle apart, cannot be
+built from the pins. A 128b/130b buffer entry holds two words, so the two
+lanes' completing reads come an even number of cycles apart at every skew
+(odd only across the frame's idle cycle, where 3 and 5 were seen). The run
+reaches the contended latency of 13 on port 3 and 12 on port 0 lane 1 with
+the lanes two words apart, and the protocol model covers the one-cycle case.
