@@ -527,8 +527,12 @@ lane. From then on:
 - when the two lanes' SKP sets differ in length, each SKP symbol of
   difference (at 128b/130b each word of two 0xAA) is removed from the longer
   set if that lane is held back, and otherwise padded into the shorter set,
-  ahead of SKP_END at 128b/130b. The hold therefore follows the skew as the
-  elastic buffers adjust. SKP removed is reported on the word delivered in
+  ahead of SKP_END at 128b/130b. A lane that is held back removes at once
+  every SKP symbol of the difference that its hold covers (at 128b/130b it
+  moves to the first word after its SKP run, at 8b/10b up to two symbols in
+  one word), and only the remainder is padded into the shorter set. The hold
+  therefore follows the skew as the elastic buffers adjust, and the lane
+  whose marker arrives last keeps a hold of 0. SKP removed is reported on the word delivered in
   place of the removed symbols and SKP added on each padded word, not on the
   set's first word.
 

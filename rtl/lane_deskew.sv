@@ -48,6 +48,7 @@ module lane_deskew #(
   localparam int PAST = DESKEW_DEPTH;               // stored words per lane
   localparam int PW = $clog2(2 * PAST + 4);         // symbol age width
   localparam logic [PW-1:0] HOLD_MAX = PW'(2 * PAST - 2);
+  localparam int RUN_STAGES = $clog2(PAST);
 
   localparam logic [7:0] COM = 8'hBC;
   localparam logic [7:0] SKP_8B = 8'h1C;
@@ -144,6 +145,18 @@ module lane_deskew #(
   // 128B/130B PATH
   logic        block_pad [2];
   logic        block_trim [2];
+  logic [PAST:1] next_skp [2];
+  logic [PAST:1] next_end [2];
+  logic [PAST-1:0] run_generate [2][RUN_STAGES+1];
+  logic [PAST-1:0] run_propagate [2][RUN_STAGES+1];
+  logic [PAST:1] next_run_end [2];
+  logic        next_run_to_arrival [2];
+  logic [PAST:1] run_end [2];               // one-hot: first stored word after the current one that is not SKP
+  logic        run_to_arrival [2];          // every stored word after the current one is SKP
+  logic        end_stored [2];
+  logic [WW-1:0] end_word [2];
+  logic [WW-1:0] trim_word [2];
+  logic [PAST:0] trim_position [2];
   logic [WW-1:0] block_next [2];            // the word after SKP adjustment
   logic [WW-1:0] block_out [2];
   logic        in_skp_block [2];
@@ -160,8 +173,10 @@ module lane_deskew #(
   logic        last_skp [2];
   logic        side0_pad [2];
   logic        side0_trim [2];
+  logic        side0_trim_two [2];
   logic        side1_pad [2];
   logic        side1_trim [2];
+  logic        side1_trim_two [2];
   logic [SW-1:0] second_choice [2];
   logic [4:0]  used_choice [2];
   logic [SW-1:0] second_out [2];
@@ -412,8 +427,82 @@ module lane_deskew #(
   // 128B/130B PATH
   // ==========================================================================
 
-  // Word-wide: a SKP set grows or shrinks by two words, so the held-back lane
-  // drops a word of 0xAA when it can and the other lane is padded otherwise.
+  // Word-wide: a SKP set grows or shrinks by two words. The held-back lane
+  // drops every word of 0xAA that its hold covers in one slot, so it jumps to
+  // the first word after its run of SKP words, and the other lane is padded
+  // for the rest.
+
+  // SKP RUN LOOK-AHEAD
+  // The end of each lane's run of SKP words among its stored words is found
+  // at every slot for the next one, with the lane's position unchanged. The
+  // lane that trims never moves in the slot before, and the register keeps
+  // the search off the path from the arriving word to the MAC registers.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      next_skp[lane][1] = in_word[lane][W_SKP];
+      next_end[lane][1] = in_word[lane][W_LOW + S_VALID] & ~in_word[lane][W_SKP];
+      for (int index = 2; index <= PAST; index++) begin
+        next_skp[lane][index] = past[lane][index-2][W_SKP];
+        next_end[lane][index] = past[lane][index-2][W_LOW + S_VALID] & ~past[lane][index-2][W_SKP];
+      end
+
+      // The run reaches index i from the current word when every word between
+      // them is SKP: a carry chain with the position as generate and the SKP
+      // flags as propagate, built as a prefix tree to stay shallow.
+      for (int index = 0; index < PAST; index++) begin
+        run_generate[lane][0][index] = position[lane][index+1];
+        run_propagate[lane][0][index] = next_skp[lane][index+1];
+      end
+      for (int stage = 0; stage < RUN_STAGES; stage++) begin
+        for (int index = 0; index < PAST; index++) begin
+          if (index + (1 << stage) < PAST) begin
+            run_generate[lane][stage+1][index] = run_generate[lane][stage][index] |
+                                                 (run_propagate[lane][stage][index] & run_generate[lane][stage][index + (1 << stage)]);
+            run_propagate[lane][stage+1][index] = run_propagate[lane][stage][index] & run_propagate[lane][stage][index + (1 << stage)];
+          end else begin
+            run_generate[lane][stage+1][index] = run_generate[lane][stage][index];
+            run_propagate[lane][stage+1][index] = run_propagate[lane][stage][index];
+          end
+        end
+      end
+
+      next_run_to_arrival[lane] = run_generate[lane][RUN_STAGES][0];
+      next_run_end[lane][PAST] = 1'b0;
+      for (int index = 1; index < PAST; index++) begin
+        next_run_end[lane][index] = run_generate[lane][RUN_STAGES][index] & next_end[lane][index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        run_end[lane] <= '0;
+        run_to_arrival[lane] <= 1'b0;
+        end_stored[lane] <= 1'b0;
+      end
+    end else if (slot) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        run_end[lane] <= next_run_end[lane];
+        run_to_arrival[lane] <= next_run_to_arrival[lane];
+        end_stored[lane] <= |next_run_end[lane];
+      end
+    end
+  end
+
+  // TRIM WORD
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      end_word[lane] = '0;
+      for (int index = 1; index <= PAST; index++) begin
+        if (run_end[lane][index])
+          end_word[lane] = end_word[lane] | past[lane][index-1];
+      end
+      trim_word[lane] = end_stored[lane] ? end_word[lane] : in_word[lane];
+      trim_position[lane] = end_stored[lane] ? {run_end[lane], 1'b0} : POSITION_128B;
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       block_pad[lane] = 1'b0;
@@ -422,7 +511,7 @@ module lane_deskew #(
     for (int lane = 0; lane < 2; lane++) begin
       if (aligned & in_skp_block[0] & in_skp_block[1] & last_skp_word[0] & last_skp_word[1] &
           word_0[lane][W_SKP] & ~word_0[1-lane][W_SKP]) begin
-        if (~position[lane][0] & word_1[lane][W_LOW + S_VALID] & ~word_1[lane][W_SKP])
+        if (end_stored[lane] | (run_to_arrival[lane] & in_word[lane][W_LOW + S_VALID] & ~in_word[lane][W_SKP]))
           block_trim[lane] = 1'b1;
         else
           block_pad[1-lane] = 1'b1;
@@ -440,8 +529,8 @@ module lane_deskew #(
         block_next[lane][W_LOW + S_STATUS +: 3] = ST_SKP_ADDED;
         block_overrun = block_overrun | position[lane][PAST-1] | position[lane][PAST];
       end else if (block_trim[lane]) begin
-        block_next[lane] = word_1[lane];
-        block_next[lane][W_LOW + S_STATUS +: 3] = status_merge(word_1[lane][W_LOW + S_STATUS +: 3], ST_SKP_REMOVED);
+        block_next[lane] = trim_word[lane];
+        block_next[lane][W_LOW + S_STATUS +: 3] = status_merge(trim_word[lane][W_LOW + S_STATUS +: 3], ST_SKP_REMOVED);
       end else begin
         block_next[lane] = word_0[lane];
       end
@@ -455,17 +544,22 @@ module lane_deskew #(
 
   // Words come at most every fourth cycle here, so the symbol choice runs in
   // registered steps after the slot: candidates, first symbol, second symbol
-  // and delivery. A padded symbol keeps the lane's position, a dropped SKP
-  // moves it on by two.
+  // and delivery. A padded symbol keeps the lane's position, and one or two
+  // dropped SKP symbols move it on by two or three. Two are dropped together
+  // when one lane's buffer added a SKP and the other's removed one in the
+  // same set.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       side0_pad[lane] = 1'b0;
       side0_trim[lane] = 1'b0;
+      side0_trim_two[lane] = 1'b0;
     end
     for (int lane = 0; lane < 2; lane++) begin
       if (aligned & last_skp[0] & last_skp[1] & candidate_skp[lane][0] & ~candidate_skp[1-lane][0]) begin
         if (candidate[lane][1][S_VALID] & ~candidate_skp[lane][1] & candidate[lane][2][S_VALID])
           side0_trim[lane] = 1'b1;
+        else if (candidate_skp[lane][1] & candidate[lane][2][S_VALID] & ~candidate_skp[lane][2] & candidate[lane][3][S_VALID])
+          side0_trim_two[lane] = 1'b1;
         else
           side0_pad[1-lane] = 1'b1;
       end
@@ -478,11 +572,14 @@ module lane_deskew #(
       following_skp_b[lane] = candidate_skp[lane][2'(first_used[lane] + 2'd1)];
       side1_pad[lane] = 1'b0;
       side1_trim[lane] = 1'b0;
+      side1_trim_two[lane] = 1'b0;
     end
     for (int lane = 0; lane < 2; lane++) begin
       if (aligned & first_skp[0] & first_skp[1] & current_skp_b[lane] & ~current_skp_b[1-lane]) begin
         if (following_b[lane][S_VALID] & ~following_skp_b[lane])
           side1_trim[lane] = 1'b1;
+        else if ((first_used[lane] == 2'd1) & following_skp_b[lane] & candidate[lane][3][S_VALID] & ~candidate_skp[lane][3])
+          side1_trim_two[lane] = 1'b1;
         else
           side1_pad[1-lane] = 1'b1;
       end
@@ -497,6 +594,10 @@ module lane_deskew #(
         second_choice[lane] = following_b[lane];
         second_choice[lane][S_STATUS +: 3] = status_merge(following_b[lane][S_STATUS +: 3], ST_SKP_REMOVED);
         used_choice[lane] = 5'b00100 << first_used[lane];
+      end else if (side1_trim_two[lane]) begin
+        second_choice[lane] = candidate[lane][3];
+        second_choice[lane][S_STATUS +: 3] = status_merge(candidate[lane][3][S_STATUS +: 3], ST_SKP_REMOVED);
+        used_choice[lane] = 5'b10000;
       end else begin
         second_choice[lane] = current_b[lane];
         used_choice[lane] = 5'b00010 << first_used[lane];
@@ -573,6 +674,11 @@ module lane_deskew #(
             first_out[lane][S_STATUS +: 3] <= status_merge(candidate[lane][1][S_STATUS +: 3], ST_SKP_REMOVED);
             first_used[lane] <= 2'd2;
             first_skp[lane] <= 1'b0;
+          end else if (side0_trim_two[lane]) begin
+            first_out[lane] <= candidate[lane][2];
+            first_out[lane][S_STATUS +: 3] <= status_merge(candidate[lane][2][S_STATUS +: 3], ST_SKP_REMOVED);
+            first_used[lane] <= 2'd3;
+            first_skp[lane] <= 1'b0;
           end else begin
             first_out[lane] <= candidate[lane][0];
             first_used[lane] <= 2'd1;
@@ -632,7 +738,7 @@ module lane_deskew #(
           if (block_pad[lane])
             position[lane] <= {position[lane][PAST-1:0], 1'b0};
           else if (block_trim[lane])
-            position[lane] <= {1'b0, position[lane][PAST:1]};
+            position[lane] <= trim_position[lane];
         end else if (aligned & step[3]) begin
           // the position moves by two symbols less the symbols taken
           if (used[lane][0] | (used[lane][1] & ~high_next[lane]))
