@@ -475,6 +475,9 @@ An ordered-set block whose first four symbols match the EIEOS pattern of the
 rate is therefore reported as EIEOS (5), but only a block whose 16 symbols
 all match seeds the descrambler.
 
+The copy of an odd last 8b/10b symbol that the aligner stores at a loss of
+lock carries no disparity status and leaves the running disparity unchanged.
+
 ``mac_rx_status_<n>`` applies to the word it comes with. When several apply,
 the highest in this list is given:
 
@@ -780,7 +783,11 @@ Rate and power state
 A change of ``mac_rate_<p>`` takes effect once both lanes' transmitters are in
 electrical idle or handed over. ``phy_rate_<p>`` then changes, both lanes lose
 lock, the word frames restart and ``mac_phy_status_<p>`` pulses once, within
-16 cycles. ``phy_powerdown_<p>`` follows ``mac_powerdown_<p>`` within 4 cycles,
+16 cycles. Words still in the elastic buffers are paced and decoded at the new
+rate. Between Gen3 and Gen4 they reach the MAC unchanged, though a drained
+EIEOS is not reported as EIEOS at the other rate. Between 8b/10b and
+128b/130b the MAC changes the rate only after the receive side has drained,
+since old entries cannot be decoded in the other coding. ``phy_powerdown_<p>`` follows ``mac_powerdown_<p>`` within 4 cycles,
 except in the L1 substates below, and ``mac_phy_status_<p>`` pulses once within
 16 cycles of the change at the input. The reset values are
 ``phy_rate_<p>`` = 0 and ``phy_powerdown_<p>`` = 2 (P1).

@@ -17,6 +17,7 @@ module rx_aligner (
   localparam int FIRST = 44;           // first entry after lock or realignment
   localparam int ADDED = 43;           // SKP added in this set
   localparam int REMOVED = 42;         // SKP removed from this set
+  localparam int REPEAT = 41;          // 8b/10b second code is a copy of the first
   localparam int START = 32;           // 128b/130b start of block
   localparam int HEADER = 33;          // 128b/130b sync header, two bits
 
@@ -549,8 +550,8 @@ module rx_aligner (
   assign fill_high_8 = eb_fill > 6'd16;
   assign fill_low_8 = eb_fill < 6'd16;
   // When lock is lost the waiting pair is still stored, without look-ahead,
-  // and a symbol left over is stored twice, so that the last set before
-  // electrical idle (EIOS) reaches the buffer.
+  // and a symbol left over is stored twice, marked as a copy, so that the last
+  // set before electrical idle (EIOS) reaches the buffer.
   assign flush = clear && !clear_q && !mode_128;
   assign ahead_live = pair_valid ? pair_live : 2'b00;
   assign group_valid = (prev_valid && pair_valid && pair_first == 2'b00) || (flush && (prev_valid || carry_valid));
@@ -693,8 +694,10 @@ module rx_aligner (
     end else if (group_valid) begin
       out_valid[0] <= group_count >= 3'd2 || (flush && group_count != 3'd0);
       out_valid[1] <= group_count == 3'd4 || (flush && group_count == 3'd3);
-      out_data[0] <= pack_pair(group_seq[0], (flush && group_count == 3'd1) ? group_seq[0] : group_seq[1]);
-      out_data[1] <= pack_pair(group_seq[2], (flush && group_count == 3'd3) ? group_seq[2] : group_seq[3]);
+      out_data[0] <= pack_pair(group_seq[0], (flush && group_count == 3'd1) ? group_seq[0] : group_seq[1],
+                               flush && group_count == 3'd1);
+      out_data[1] <= pack_pair(group_seq[2], (flush && group_count == 3'd3) ? group_seq[2] : group_seq[3],
+                               flush && group_count == 3'd3);
     end else begin
       out_valid[0] <= out_valid[1];
       out_data[0] <= out_data[1];
@@ -702,11 +705,12 @@ module rx_aligner (
     end
   end
 
-  function automatic logic [44:0] pack_pair(input logic [12:0] low, input logic [12:0] high);
+  function automatic logic [44:0] pack_pair(input logic [12:0] low, input logic [12:0] high, input logic copy);
     logic [44:0] packed_entry;
     packed_entry = 45'd0;
     packed_entry[9:0] = low[9:0];
     packed_entry[19:10] = high[9:0];
+    packed_entry[REPEAT] = copy;
     packed_entry[FIRST] = low[12] || high[12];
     packed_entry[ADDED] = low[11] || high[11];
     packed_entry[REMOVED] = low[10] || high[10];

@@ -41,6 +41,7 @@ module rx_decoder (
   localparam int FIRST = 44;
   localparam int ADDED = 43;
   localparam int REMOVED = 42;
+  localparam int REPEAT = 41;
   localparam int START = 32;
   localparam int HEADER = 33;
 
@@ -75,8 +76,13 @@ module rx_decoder (
   // Words leave at the nominal line rate: 64 in 65 cycles at Gen4, 64 in 130 at
   // Gen3, one in 4 at Gen2 and one in 8 at Gen1. A 128b/130b entry holds two
   // words, so it is read on every other word slot.
+  // On a rate change the frame restarts with no slot in its first cycle or in
+  // the cycle before. Entries still draining from the old rate then stay at
+  // least three cycles apart, as the descrambler mask and the second word of a
+  // Gen3 entry need.
   logic [7:0] frame_count;
   logic [1:0] rate_q;
+  logic       rate_settle;
   logic       frame_wrap;
   logic       word_slot;
   logic [2:0] slot_delay;
@@ -99,12 +105,15 @@ module rx_decoder (
     if (!frame_rst_n) begin
       frame_count <= 8'd0;
       rate_q <= 2'd0;
+      rate_settle <= 1'b0;
       eb_slot <= 1'b0;
       slot_delay <= 3'd0;
     end else begin
       rate_q <= rate;
+      rate_settle <= rate != rate_q;
       frame_count <= (frame_wrap || rate != rate_q) ? 8'd0 : frame_count + 8'd1;
-      eb_slot <= word_slot && (!mode_128 || (rate[0] ? !frame_count[0] : !frame_count[1])) && !loopback;
+      eb_slot <= word_slot && (!mode_128 || (rate[0] ? !frame_count[0] : !frame_count[1])) && !loopback
+                 && rate == rate_q && !rate_settle;
       slot_delay <= {slot_delay[1:0], eb_slot};
     end
   end
@@ -340,11 +349,13 @@ module rx_decoder (
   assign decoded0 = decode10(e1_data[9:0], rd_start);
   assign decoded1 = decode10(e1_data[19:10], decoded0[9]);
 
+  // The copy of an odd last symbol was never on the line, so it is neither
+  // checked for disparity nor allowed to move the running disparity.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_negative <= 1'b1;
     end else if (e1_valid && !mode_128) begin
-      rd_negative <= decoded1[9];
+      rd_negative <= e1_data[REPEAT] ? decoded0[9] : decoded1[9];
     end
   end
 
@@ -668,7 +679,7 @@ module rx_decoder (
         e2_os <= OS_NONE;
         e2_flags0 <= entry_flags;
         e2_flags0[ST_DECODE] <= decoded0[11] || decoded1[11];
-        e2_flags0[ST_DISPARITY] <= decoded0[10] || decoded1[10];
+        e2_flags0[ST_DISPARITY] <= decoded0[10] || (decoded1[10] && !e1_data[REPEAT]);
         e2_flags1 <= 8'd0;
         e2_com <= {decoded1[8] && decoded1[7:0] == 8'hBC, decoded0[8] && decoded0[7:0] == 8'hBC};
         for (int i = 0; i < 2; i++) begin
