@@ -548,8 +548,11 @@ hold, the words that were held are dropped without a status, and the port
 deskews again on the next markers. Before alignment each lane delivers its
 own words without deskew. A lane that is handed over is left out, and the
 port runs on the other lane alone. The handover ends the alignment as a loss
-of lock does, so the other lane's held words are dropped. When a block start
-is among them, the rest of that block is delivered without its start.
+of lock does. A lane held back by h words drops exactly those h words when
+the alignment ends. It delivers its word of that cycle and, from the next
+slot on, the words as they arrive, with no cycle without
+``mac_rx_valid_<n>``. When a block start is among the dropped words, the
+rest of that block is delivered without its start.
 
 Loopback
 ~~~~~~~~

@@ -92,6 +92,7 @@ module lane_deskew #(
   logic        aligned;
   logic        drop;
   logic        drop_now;
+  logic        restart;                     // 128b/130b lanes read the arriving word while the alignment ends
 
   // INPUT WORDS
   logic        in_valid [2];
@@ -191,7 +192,6 @@ module lane_deskew #(
   logic        check;
   logic        out_aligned;                 // the MAC words were chosen while aligned
   logic        out_mismatch;
-  logic        drop_held [2];
   logic [1:0]  hold_clear;                  // the lane delivers without hold
 
   function automatic logic [2:0] status_merge(input logic [2:0] first, input logic [2:0] second);
@@ -311,6 +311,13 @@ module lane_deskew #(
     end
   end
 
+  // In the cycle after the alignment ends a 128b/130b lane reads the arriving
+  // word before its position is reset, so a lane held back by h words drops
+  // exactly those h words and still delivers in every slot. The select is
+  // built from registers only (rate_seen equals rate in that cycle) to keep
+  // drop_now and the heavily loaded rate input off the word path.
+  assign restart = drop & rate_seen[1];
+
   // WORD SELECT
   // One AND-OR select per lane serves both codings: 128b/130b reads from
   // the arriving word on, 8b/10b from the stored words a cycle later. The
@@ -329,7 +336,7 @@ module lane_deskew #(
         if ((index >= 3) && position[lane][index])
           stored_2[lane] = stored_2[lane] | past[lane][index-3][W_LOW +: SW];
       end
-      word_0[lane] = position[lane][0] ? in_word[lane] : stored_0[lane];
+      word_0[lane] = (position[lane][0] | restart) ? in_word[lane] : stored_0[lane];
       word_1[lane] = position[lane][1] ? in_word[lane] : stored_1[lane];
       word_2[lane] = position[lane][2] ? in_word[lane][W_LOW +: SW] : stored_2[lane];
       word_1_stored[lane] = ~position[lane][0] & ~position[lane][1];
@@ -508,8 +515,9 @@ module lane_deskew #(
       block_pad[lane] = 1'b0;
       block_trim[lane] = 1'b0;
     end
+    // none in the drop cycle, in which the lanes read the arriving word
     for (int lane = 0; lane < 2; lane++) begin
-      if (aligned & in_skp_block[0] & in_skp_block[1] & last_skp_word[0] & last_skp_word[1] &
+      if (aligned & ~drop & in_skp_block[0] & in_skp_block[1] & last_skp_word[0] & last_skp_word[1] &
           word_0[lane][W_SKP] & ~word_0[1-lane][W_SKP]) begin
         if (end_stored[lane] | (run_to_arrival[lane] & in_word[lane][W_LOW + S_VALID] & ~in_word[lane][W_SKP]))
           block_trim[lane] = 1'b1;
@@ -782,12 +790,9 @@ module lane_deskew #(
   // MAC OUTPUT REGISTERS
   // ==========================================================================
 
-  // Without a pair of lanes each lane delivers its own words unheld. From the
-  // cycle in which the alignment ends until the hold is cleared, a lane that
-  // is held back delivers nothing, so its held words are dropped at once.
+  // Without a pair of lanes each lane delivers its own words unheld.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      drop_held[lane] = (drop_now | drop) & ~position[lane][0];
       hold_clear[lane] = block_code ? position[lane][0] : (position[lane][1] & ~high_next[lane]);
     end
   end
@@ -813,8 +818,8 @@ module lane_deskew #(
     end else begin
       out_aligned <= aligned | (slot & block_code & pair_take);
       if (block_code) begin
-        mac_rx_valid_0 <= slot & block_out[0][W_LOW + S_VALID] & (aligned | in_use[0]) & ~drop_held[0];
-        mac_rx_valid_1 <= slot & block_out[1][W_LOW + S_VALID] & (aligned | in_use[1]) & ~drop_held[1];
+        mac_rx_valid_0 <= slot & block_out[0][W_LOW + S_VALID] & (aligned | in_use[0]);
+        mac_rx_valid_1 <= slot & block_out[1][W_LOW + S_VALID] & (aligned | in_use[1]);
         if (slot) begin
           mac_rx_data_0 <= {block_out[0][W_HIGH + S_DATA +: 8], block_out[0][W_LOW + S_DATA +: 8]};
           mac_rx_datak_0 <= {block_out[0][W_HIGH + S_K], block_out[0][W_LOW + S_K]};

@@ -2132,6 +2132,14 @@ module faenzal_tb;
   int     rxc_skp_expected [8];
   int     rxc_skp_stage [8];          // 128b/130b: 0 SKP symbols, 1 to 4 the end symbol and fields
   int     rxc_skp_first_status [8];
+  // 128b/130b deskew hold, taken from the repeat when the port aligns and the SKP sets since, and the words that a loss
+  // of alignment may drop (-1 when the lane itself was disturbed and any count is accepted)
+  longint rxc_count [8];
+  longint rxc_history_at [8][$];      // rxc_count at each block start in rxc_history
+  int     rxc_hold [8];
+  int     rxc_drop_limit [8];
+  int     rxc_dropped [8];
+  bit     rxc_cut [8];                 // the block was taken up without its start
   // 8b/10b set in progress
   bit     rxc_in_skp [8];
   longint rxc_tag [8];
@@ -2166,6 +2174,10 @@ module faenzal_tb;
     rxc_lost[lane] = 1'b0;
     rxc_in_skp[lane] = 1'b0;
     rxc_history[lane].delete();
+    rxc_history_at[lane].delete();
+    rxc_hold[lane] = 0;
+    rxc_drop_limit[lane] = -1;
+    rxc_cut[lane] = 1'b0;
     rxc_symbol_history[lane].delete();
     rx_blocks[lane].delete();
     rx_symbols[lane].delete();
@@ -2272,6 +2284,106 @@ module faenzal_tb;
       void'(rxc_symbol_history[lane].pop_front());
   endfunction
 
+  // Words dropped after a loss of alignment may not exceed the hold that the lane had.
+  function automatic void rx_count_dropped(int lane, int words);
+    if (rxc_drop_limit[lane] < 0 || words <= 0)
+      return;
+    rxc_dropped[lane] += words;
+    if (rxc_dropped[lane] > rxc_drop_limit[lane])
+      fail($sformatf("lane %0d: %0d words dropped after a loss of alignment, but the lane was held back by %0d", lane,
+                     rxc_dropped[lane], rxc_drop_limit[lane]));
+  endfunction
+
+  // Fewest words left in the block in progress. The count of 0xAA words that a SKP set still holds is not known.
+  function automatic int rx_block_rest(int lane);
+    if (!rxc_in_block[lane])
+      return 0;
+    if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01)
+      return (rxc_skp_stage[lane] == 0) ? 2 : (4 - rxc_skp_stage[lane]) / 2;
+    return 8 - rxc_word[lane];
+  endfunction
+
+  function automatic int rx_block_words(rx_block_t block);
+    return (block.code == 3 && block.header == 2'b01) ? 4 : 8;
+  endfunction
+
+  // Word index of data in the block from word first on, -1 if none. In a SKP set, 0 stands for the 0xAA words, and 1
+  // and 2 for the two words from SKP_END on.
+  function automatic int rx_word_in_block(rx_block_t block, int first, logic [15:0] data);
+    if (block.code == 3 && block.header == 2'b01) begin
+      if (first == 0 && data == 16'hAAAA)
+        return 0;
+      if (first <= 1 && data == block.symbols[8 * 12 +: 16])
+        return 1;
+      if (first <= 2 && data == block.symbols[8 * 14 +: 16])
+        return 2;
+      return -1;
+    end
+    /* verilator unroll_disable */
+    for (int k = first; k < 8; k++)
+      if (block.symbols[16 * k +: 16] == data)
+        return k;
+    return -1;
+  endfunction
+
+  // After a loss of alignment a word without a start continues the block in progress or the next one sent, because the
+  // held words hold at most one block start. The words skipped count as dropped.
+  function automatic bit rx_take_up128(int lane, logic [15:0] data);
+    int index = -1;
+    int first;
+    bit next = 1'b0;
+    if (rxc_in_block[lane]) begin
+      if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01)
+        first = (rxc_skp_stage[lane] == 0) ? 0 : 1 + rxc_skp_stage[lane] / 2;
+      else
+        first = rxc_word[lane];
+      index = rx_word_in_block(rxc_block[lane], first, data);
+      if (index >= 0)
+        rx_count_dropped(lane, (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01) ?
+                                 ((index == 0) ? 0 : index - (first == 0 ? 1 : first)) : index - first);
+    end
+    if (index < 0 && rx_blocks[lane].size() != 0) begin
+      index = rx_word_in_block(rx_blocks[lane][0], 1, data);
+      if (index < 0 && rx_blocks[lane][0].code == 3 && rx_blocks[lane][0].header == 2'b01)
+        index = rx_word_in_block(rx_blocks[lane][0], 0, data);
+      next = index >= 0;
+    end
+    if (index < 0) begin
+      fail($sformatf("lane %0d: word %04x after a loss of alignment continues neither the block in progress nor the next",
+                     lane, data));
+      rxc_drop_limit[lane] = -1;
+      return 1'b0;
+    end
+    if (next) begin
+      rx_count_dropped(lane, rx_block_rest(lane) + ((rx_blocks[lane][0].code == 3 && rx_blocks[lane][0].header == 2'b01) ?
+                                                    1 + (index == 2) : index));
+      rxc_block[lane] = rx_blocks[lane].pop_front();
+      rxc_history[lane].push_back(rxc_block[lane]);
+      rxc_history_at[lane].push_back(rxc_count[lane]);
+      if (rxc_history[lane].size() > 16) begin
+        void'(rxc_history[lane].pop_front());
+        void'(rxc_history_at[lane].pop_front());
+      end
+      rxc_in_block[lane] = 1'b1;
+      rxc_skp_adjusted[lane] = 0;
+      rxc_skp_seen[lane] = 0;
+      rxc_skp_stage[lane] = 0;
+      rxc_word[lane] = index;
+      block_start_cycle[lane] = cycle;
+      block_start_tag[lane] = rxc_block[lane].tag;
+    end
+    if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01) begin
+      rxc_word[lane] = (rxc_word[lane] == 0) ? 1 : rxc_word[lane];
+      if (index == 2)
+        rxc_skp_stage[lane] = 2;
+    end else
+      rxc_word[lane] = index;
+    rxc_cut[lane] = 1'b1;
+    rxc_lost[lane] = 1'b0;
+    rxc_resync[lane] = 0;
+    return 1'b1;
+  endfunction
+
   // 128b/130b: one received word.
   function automatic void rx_check_word128(int lane);
     logic [15:0] data = mac_rx_data[lane];
@@ -2280,6 +2392,7 @@ module faenzal_tb;
     logic [15:0] expected;
     int found;
     rx_block_t candidate;
+    rxc_count[lane]++;
     if (mac_rx_datak[lane] !== 2'b00)
       fail($sformatf("lane %0d: mac_rx_datak %b at 128b/130b", lane, mac_rx_datak[lane]));
     if (mac_rx_start_block[lane]) begin
@@ -2294,17 +2407,21 @@ module faenzal_tb;
               mac_rx_sync_header[lane] == 2'b01 && rxc_history[lane][k].symbols[15:0] == data)
             found = k;
         if (found >= 0) begin
+          // the lane is held back by the words it delivered from its own marker on
+          rxc_hold[lane] = int'(rxc_count[lane] - rxc_history_at[lane][found]);
           /* verilator unroll_disable */
           for (int k = rxc_history[lane].size() - 1; k >= found; k--)
             rx_blocks[lane].push_front(rxc_history[lane][k]);
           /* verilator unroll_disable */
-          for (int k = rxc_history[lane].size() - 1; k >= found; k--)
+          for (int k = rxc_history[lane].size() - 1; k >= found; k--) begin
             void'(rxc_history[lane].pop_back());
+            void'(rxc_history_at[lane].pop_back());
+          end
           rxc_in_block[lane] = 1'b0;
           repeat_seen(lane);
         end
       end
-      if (rxc_in_block[lane] && !rxc_resync[lane] && cycle <= drop_window_until[lane])
+      if (rxc_in_block[lane] && !rxc_resync[lane] && (cycle <= drop_window_until[lane] || rxc_cut[lane]))
         rxc_resync[lane] = 2;
       if (rxc_in_block[lane] && !rxc_resync[lane])
         fail($sformatf("lane %0d: block with code %0d ends after %0d words", lane, rxc_block[lane].code, rxc_word[lane]));
@@ -2321,6 +2438,10 @@ module faenzal_tb;
           rxc_resync[lane] = 1;
           return;
         end
+        rx_count_dropped(lane, rx_block_rest(lane));
+        /* verilator unroll_disable */
+        for (int k = 0; k < found; k++)
+          rx_count_dropped(lane, rx_block_words(rx_blocks[lane][k]));
         repeat (found)
           void'(rx_blocks[lane].pop_front());
         candidate = rx_blocks[lane].pop_front();
@@ -2370,9 +2491,13 @@ module faenzal_tb;
       block_start_tag[lane] = candidate.tag;
       rxc_block[lane] = candidate;
       rxc_history[lane].push_back(candidate);
-      if (rxc_history[lane].size() > 16)
+      rxc_history_at[lane].push_back(rxc_count[lane]);
+      if (rxc_history[lane].size() > 16) begin
         void'(rxc_history[lane].pop_front());
+        void'(rxc_history_at[lane].pop_front());
+      end
       rxc_in_block[lane] = 1'b1;
+      rxc_cut[lane] = 1'b0;
       rxc_skp_adjusted[lane] = 0;
       rxc_word[lane] = 0;
       rxc_skp_seen[lane] = 0;
@@ -2385,7 +2510,7 @@ module faenzal_tb;
       if (mac_rx_os[lane] !== 3'(candidate.code))
         fail($sformatf("lane %0d: block %0d mac_rx_os %0d, expected %0d", lane, candidate.tag, mac_rx_os[lane], candidate.code));
     end else begin
-      if (rxc_resync[lane] == 2)
+      if (rxc_resync[lane] == 2 && (rxc_drop_limit[lane] < 0 || !rx_take_up128(lane, data)))
         return;
       if (rxc_resync[lane]) begin
         fail($sformatf("lane %0d: word %04x delivered before lock", lane, data));
@@ -2425,7 +2550,14 @@ module faenzal_tb;
       if (rxc_skp_stage[lane] < 4 && (status == 1 || status == 2))
         rxc_skp_adjusted[lane] |= status;
       rxc_word[lane]++;
-      if (rxc_skp_stage[lane] >= 4) begin
+      if (rxc_skp_stage[lane] >= 4 && rxc_cut[lane]) begin
+        rxc_in_block[lane] = 1'b0;
+      end else if (rxc_skp_stage[lane] >= 4) begin
+        // the deskew moves the hold by the words it pads or removes beyond the buffer's adjustment
+        rxc_hold[lane] += (rxc_skp_seen[lane] - 12 - (rxc_skp_first_status[lane] == 1 ? 4 : 0) +
+                           (rxc_skp_first_status[lane] == 2 ? 4 : 0)) / 2;
+        if (rxc_hold[lane] < 0)
+          rxc_hold[lane] = 0;
         // the buffer adjusts by four SKP symbols (status on the first word), the deskew by words of two
         if (rxc_skp_seen[lane] % 2 != 0 || rxc_skp_seen[lane] < 4 || rxc_skp_seen[lane] > 24)
           fail($sformatf("lane %0d: SKP set %0d holds %0d SKP symbols", lane, rxc_block[lane].tag, rxc_skp_seen[lane]));
@@ -2456,6 +2588,7 @@ module faenzal_tb;
       /* verilator unroll_disable */
       for (int k = rxc_word[lane] + 1; k < 8; k++)
         if (rxc_block[lane].symbols[16 * k +: 16] == data && data !== expected) begin
+          rx_count_dropped(lane, k - rxc_word[lane]);
           rxc_word[lane] = k;
           expected = data;
         end
@@ -2686,6 +2819,8 @@ module faenzal_tb;
   // mac_aligned falls only for a cause that the interface lists. The bench keeps the skew within the deskew window,
   // so with both lanes locked and their words in agreement the port stays aligned.
   longint port_disturbed_until [4];
+  longint lane_disturbed_until [8];
+  longint errors_injected_seen [8];
   longint drop_window_until [8];
   bit     words_disagree_prev [4];
   int     aligned_losses [4];
@@ -2705,13 +2840,23 @@ module faenzal_tb;
     int a = 2 * p;
     int b = 2 * p + 1;
     /* verilator unroll_disable */
-    for (int n = a; n <= b; n++)
+    for (int n = a; n <= b; n++) begin
       if (phy_rx_elec_idle[n] !== 1'b0 || mac_rx_elec_idle[n] !== 1'b0 || phy_rx_rst_n[n] !== 1'b1 || pf_state[n] != 2 ||
-          rx_ignore[n] || lane_handed[n] || !rx_clock_run[n] || alt_req[n])
+          rx_ignore[n] || lane_handed[n] || !rx_clock_run[n] || alt_req[n]) begin
         disturb(p, 40);
+        lane_disturbed_until[n] = cycle + 40;
+      end
+      // an injected line error can cost the lane its lock, and with it more than the held words
+      if (injected_errors[n] != errors_injected_seen[n])
+        lane_disturbed_until[n] = cycle + 200;
+      errors_injected_seen[n] = injected_errors[n];
+    end
     if (in_core_reset || port_ctrl_value[p][11] || mac_rate[p] !== phy_rate[p] || mac_l1_substate[p] != 0 ||
-        pm_clkreq_oe[p] !== 1'b1)
+        pm_clkreq_oe[p] !== 1'b1) begin
       disturb(p, 40);
+      lane_disturbed_until[a] = cycle + 40;
+      lane_disturbed_until[b] = cycle + 40;
+    end
     if (mac_rx_valid[a] !== mac_rx_valid[b])
       disagree = 1'b1;
     else if (mac_rx_valid[a] === 1'b1 && (mac_rx_os[a] !== mac_rx_os[b] || mac_rx_start_block[a] !== mac_rx_start_block[b] ||
@@ -2725,6 +2870,15 @@ module faenzal_tb;
       /* verilator unroll_disable */
       for (int n = a; n <= b; n++) begin
         drop_window_until[n] = cycle + 8;
+        // a 128b/130b lane that kept its lock drops at most its hold
+        if (!rxc_resync[n]) begin
+          rxc_drop_limit[n] = (port_rate[p] >= 2 && cycle > lane_disturbed_until[n]) ? rxc_hold[n] : -1;
+          rxc_dropped[n] = 0;
+        end else if (rxc_resync[n] == 2 && rxc_drop_limit[n] >= 0 && port_rate[p] >= 2 && cycle > lane_disturbed_until[n])
+          rxc_drop_limit[n] += rxc_hold[n];
+        else
+          rxc_drop_limit[n] = -1;
+        rxc_hold[n] = 0;
         if (!rxc_resync[n]) begin
           rxc_resync[n] = 2;
           rxc_in_skp[n] = 1'b0;
@@ -5521,6 +5675,8 @@ module faenzal_tb;
       pf_burst_cycle[n] = -100;
       pf_pad_from[n] = -1;
       drop_window_until[n] = -1;
+      lane_disturbed_until[n] = -1;
+      errors_injected_seen[n] = 0;
       drain_deadline[n] = -1;
       pf_write[n] = 0;
       pf_read[n] = 0;
