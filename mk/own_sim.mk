@@ -1,0 +1,119 @@
+# SETTINGS
+OWN_SIM_DIR := build/own_sim
+OWN_SIM_LEVELS ?= pcs_port faenzal_pcs
+OWN_SIM_CELLS := $(OWN_SIM_DIR)/cells.v
+OWN_SIM_SELFTEST := $(OWN_SIM_DIR)/selftest
+
+# Standard-cell power limits against full load (Faenzal-PCS statement of work, Targets).
+POWER_IDLE_LIMIT := 0.15
+POWER_PARTIAL_LIMIT := 0.35
+POWER_RUNS := idle partial workload
+POWER_WINDOW_CYCLES := 1500
+
+.PHONY: own-sim own-sim-selftest check-scan-shift check-reset-x check-power-ratios \
+	selftest-scan-shift selftest-reset-x selftest-power-ratios
+
+# CELL MODELS
+$(OWN_SIM_CELLS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --out $@
+
+# SCAN SHIFT THROUGH EVERY CHAIN
+check-scan-shift: $(OWN_SIM_CELLS)
+	@status=0; for level in $(OWN_SIM_LEVELS); do \
+		python3 scripts/scan_shift.py --level $$level --out $(OWN_SIM_DIR)/scan_shift/$$level || status=1; \
+	done; exit $$status
+
+# CONTROL OUTPUTS KNOWN AFTER RESET
+check-reset-x: $(OWN_SIM_CELLS)
+	python3 scripts/reset_x.py --out $(OWN_SIM_DIR)/reset_x
+
+# ACTIVITY RUNS ON THE FINAL NETLISTS
+# The partition's netlist stands in all four places of the top's RTL; at the top both
+# netlists are simulated. Each cell counts the changes on its pins inside the run's window
+# and prints them when the window closes.
+power_rtl_pcs_port = $(filter-out rtl/pcs_port.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/faenzal_pcs.json"))["files"]))'))
+power_netlists_pcs_port = $(FLOW_BUILD)/pcs_port/final.v
+power_netlists_faenzal_pcs = $(FLOW_BUILD)/faenzal_pcs/final.v $(FLOW_BUILD)/pcs_port/final.v
+POWER_BENCH = tb/sram_activity_pkg.sv $(sort $(wildcard macros/*.v)) $(OWN_SIM_CELLS)
+
+define power_level
+$(OWN_SIM_DIR)/power/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv tests/activity_window.sv
+	@mkdir -p $(OWN_SIM_DIR)/power/$(1)
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+	  -Wno-MULTIDRIVEN --timescale 1ns/1ps --x-initial unique --x-assign unique -O1 --output-groups 3 \
+	  --output-split-cfuncs 1000 -CFLAGS -O1 $$(if $$(shell command -v ccache),-MAKEFLAGS OBJCACHE=ccache) \
+	  +define+OWN_SIM_ACTIVITY --Mdir $(OWN_SIM_DIR)/power/$(1)/obj --top-module faenzal_tb -o Vfaenzal_tb \
+	  $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv tests/activity_window.sv \
+	  > $(OWN_SIM_DIR)/power/$(1)/build.log 2>&1 || { tail -30 $(OWN_SIM_DIR)/power/$(1)/build.log; exit 1; }
+
+$(OWN_SIM_DIR)/power/$(1)/%.toggles: $(OWN_SIM_DIR)/power/$(1)/obj/Vfaenzal_tb
+	@start=$$$$(date +%s); \
+	$$< +verilator+seed+1 $$(SIM_ARGS_$$*) +period_ns=1.0 +activity_cycles=$(POWER_WINDOW_CYCLES) \
+		+error_print_limit=1000000 > $(OWN_SIM_DIR)/power/$(1)/$$*.log 2>&1; \
+	echo "activity run $(1) $$*: $$$$(( $$$$(date +%s) - start )) s, $$$$(grep -E '^BENCH (PASS|FAIL)' $(OWN_SIM_DIR)/power/$(1)/$$*.log | tail -1)"; \
+	grep '^ACTIVITY' $(OWN_SIM_DIR)/power/$(1)/$$*.log; \
+	grep '^TOGGLES' $(OWN_SIM_DIR)/power/$(1)/$$*.log > $$@.new; \
+	test -s $$@.new && mv $$@.new $$@
+
+check-power-ratios-$(1): $(foreach run,$(POWER_RUNS),$(OWN_SIM_DIR)/power/$(1)/$(run).toggles)
+	python3 scripts/power_ratios.py --level $(1) --build $(FLOW_BUILD) --out $(OWN_SIM_DIR)/power/$(1)/sta \
+		--activity $$^ --logs $(foreach run,$(POWER_RUNS),$(OWN_SIM_DIR)/power/$(1)/$(run).log) \
+		--cycles $(POWER_WINDOW_CYCLES) --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT)
+endef
+
+$(foreach level,pcs_port faenzal_pcs,$(eval $(call power_level,$(level))))
+
+check-power-ratios:
+	@status=0; for level in $(OWN_SIM_LEVELS); do \
+		$(MAKE) --no-print-directory check-power-ratios-$$level || status=1; \
+	done; exit $$status
+
+# ALL THREE
+own-sim:
+	@status=0; \
+	for check in check-scan-shift check-reset-x check-power-ratios; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+# BAD INPUTS
+# Each check must fail on its bad input, for the reason the input was made for: a partition
+# netlist with one flop cut out of chain 5, an RTL copy whose lane 1 coefficient register has
+# lost its reset, and the full-load activity given as the idle run's.
+own-sim-selftest:
+	@status=0; \
+	for check in selftest-scan-shift selftest-reset-x selftest-power-ratios; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+selftest-scan-shift: $(OWN_SIM_CELLS)
+	@mkdir -p $(OWN_SIM_SELFTEST)
+	@python3 tests/cases/scan_chain_bypass.py --netlist $(FLOW_BUILD)/pcs_port/final.v \
+		--chains $(FLOW_BUILD)/pcs_port/scan_chains.txt --chain 5 --out $(OWN_SIM_SELFTEST)/chain_bypass.v
+	@if python3 scripts/scan_shift.py --level pcs_port --netlist $(OWN_SIM_SELFTEST)/chain_bypass.v \
+		--out $(OWN_SIM_SELFTEST)/scan_shift > $(OWN_SIM_SELFTEST)/scan_shift.log 2>&1; then \
+		echo "FAIL check-scan-shift passes with chain 5 cut short"; exit 1; fi
+	@grep -E '^FAIL scan_shift pcs_port chain 5: the pattern reaches its last flop after 308 shifts' $(OWN_SIM_SELFTEST)/scan_shift.log \
+		&& echo "PASS a flop cut out of chain 5 fails check-scan-shift" \
+		|| { echo "FAIL check-scan-shift fails, but not on chain 5"; exit 1; }
+
+selftest-reset-x: $(OWN_SIM_CELLS)
+	@mkdir -p $(OWN_SIM_SELFTEST)
+	@python3 tests/cases/reset_x_lost_reset.py --out $(OWN_SIM_SELFTEST)/rtl_lost_reset
+	@if python3 scripts/reset_x.py --rtl $(OWN_SIM_SELFTEST)/rtl_lost_reset --sequences power_up \
+		--out $(OWN_SIM_SELFTEST)/reset_x > $(OWN_SIM_SELFTEST)/reset_x.log 2>&1; then \
+		echo "FAIL check-reset-x passes with a coefficient register without reset"; exit 1; fi
+	@grep -m1 -E '^FAIL reset_x power_up .*phy_tx_coeff_1 = x+' $(OWN_SIM_SELFTEST)/reset_x.log \
+		&& echo "PASS a coefficient register without reset fails check-reset-x" \
+		|| { echo "FAIL check-reset-x fails, but not on phy_tx_coeff_1"; exit 1; }
+
+selftest-power-ratios: $(foreach run,$(POWER_RUNS),$(OWN_SIM_DIR)/power/pcs_port/$(run).toggles)
+	@mkdir -p $(OWN_SIM_SELFTEST)
+	@if python3 scripts/power_ratios.py --level pcs_port --build $(FLOW_BUILD) --out $(OWN_SIM_SELFTEST)/power \
+		--activity $(addprefix $(OWN_SIM_DIR)/power/pcs_port/,workload.toggles partial.toggles workload.toggles) \
+		--cycles $(POWER_WINDOW_CYCLES) --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) \
+		> $(OWN_SIM_SELFTEST)/power.log 2>&1; then \
+		echo "FAIL check-power-ratios passes with full-load activity as idle"; exit 1; fi
+	@grep -E '^FAIL power_ratios pcs_port idle/full: 100\.0%' $(OWN_SIM_SELFTEST)/power.log \
+		&& echo "PASS full-load activity as idle fails check-power-ratios" \
+		|| { echo "FAIL check-power-ratios fails, but not on the idle ratio"; exit 1; }
