@@ -1,4 +1,4 @@
-include = "signoff/pcs_port.limits.toml"
+include = ["signoff/pcs_port.limits.toml", "signoff/coverage.toml"]
 design = "designs/pcs_port.json"
 patience = 3
 

@@ -2815,6 +2815,66 @@ module faenzal_tb;
     end
   endfunction
 
+  // LOOPBACK CHECK
+  // With PORT_CTRL[11] set a lane's receive words are its own transmit stream, taken ahead of the gearbox. They reach
+  // the MAC port before the reference has built their block from the line bits, so they wait in a queue, and a block
+  // that the reference completes first has come the long way through the PHY. Without an elastic buffer in the path
+  // no SKP symbol is added or removed, and every word must carry status 0.
+  typedef struct {
+    logic [15:0] data;
+    logic start;
+    logic [1:0] header;
+    logic [2:0] os;
+    logic [2:0] status;
+  } loopback_word_t;
+
+  bit     loopback_check [8];
+  loopback_word_t loopback_words [8][$];
+  int     loopback_index [8];         // word of the reference block, -1 before the first block
+  longint loopback_blocks [8];
+
+  function automatic void loopback_cycle(int n);
+    loopback_word_t word;
+    rx_block_t block;
+    int index;
+    if (!loopback_check[n] || !checks_on || in_core_reset)
+      return;
+    if (mac_rx_valid[n] === 1'b1) begin
+      word.data = mac_rx_data[n];
+      word.start = mac_rx_start_block[n];
+      word.header = mac_rx_sync_header[n];
+      word.os = mac_rx_os[n];
+      word.status = mac_rx_status[n];
+      loopback_words[n].push_back(word);
+    end
+    while (loopback_check[n] && loopback_words[n].size() != 0 && rx_blocks[n].size() != 0) begin
+      word = loopback_words[n].pop_front();
+      block = rx_blocks[n][0];
+      index = (loopback_index[n] < 0) ? 0 : loopback_index[n];
+      if (word.data !== block.symbols[16*index +: 16] || word.start !== (index == 0) ||
+          index == 0 && (word.header !== block.header || word.os !== 3'(block.code)) ||
+          index != 0 && word.os !== 3'd0 || word.status !== 3'd0) begin
+        fail($sformatf("lane %0d in loopback: word %04x start %b header %b os %0d status %0d, expected word %0d of block %0d (%04x header %b os %0d)",
+                       n, word.data, word.start, word.header, word.os, word.status, index, block.tag,
+                       block.symbols[16*index +: 16], block.header, block.code));
+        loopback_check[n] = 1'b0;
+      end
+      index++;
+      if (index == 8) begin
+        void'(rx_blocks[n].pop_front());
+        loopback_blocks[n]++;
+        index = 0;
+      end
+      loopback_index[n] = index;
+    end
+    // through the PHY, the aligner and the elastic buffer a word would come long after its block left the line
+    if (loopback_check[n] && rx_blocks[n].size() != 0 && loopback_index[n] <= 0) begin
+      fail($sformatf("lane %0d in loopback: block %0d has left the line, but its first word is not on the MAC port",
+                     n, rx_blocks[n][0].tag));
+      loopback_check[n] = 1'b0;
+    end
+  endfunction
+
   // ALIGNMENT LOSS
   // mac_aligned falls only for a cause that the interface lists. The bench keeps the skew within the deskew window,
   // so with both lanes locked and their words in agreement the port stays aligned.
@@ -4059,8 +4119,16 @@ module faenzal_tb;
     wait_cycles(100);
     stop_lanes(0);
 
-    // lane reversal and link PAD: seeds swap at the EIEOS and symbols 1 and 2 carry PAD
-    write_port_ctrl(0, (port_ctrl_value[0] & 32'h200) | 32'h1F7);
+    // lane reversal and link PAD: seeds swap at the EIEOS and symbols 1 and 2 carry PAD. The other bank takes a copy
+    // of the 128b/130b sets, with DC balance values in symbols 14 and 15 of TS1 and TS2 that go out unscrambled.
+    /* verilator unroll_disable */
+    for (int k = 0; k < 24; k++) begin
+      data = template_word(0, port_ctrl_value[0][9], 8 + k / 4, k % 4);
+      if (k % 4 == 3 && k < 8)
+        data[31:16] = (k < 4) ? 16'h08DF : 16'hF720;
+      write_template_word(0, (8 + k / 4) * 8 + k % 4, data);
+    end
+    write_port_ctrl(0, ((port_ctrl_value[0] & 32'h200) ^ 32'h200) | 32'h1F7);
     set_phase(0, 3);
     start_lanes(0);
     wait_cycles(600);
@@ -4235,15 +4303,48 @@ module faenzal_tb;
     loop_skew_bits[1] = 32;
     lane_plan(0, 40, 0, 20);
     lane_plan(1, 40, 0, 20);
-    slots = '{8, 10, 11, 12, 13};
+    slots = '{8, 9, 10, 11, 12, 13};
     bring_up(0, 3, slots);
     start_lanes(0);
     wait_aligned(0, 800);
-    wait_cycles(4000);
+    wait_cycles(2000);
+    // TS2 in the stream, on both lanes in the same block
+    for (int k = 0; k < 3; k++) begin
+      plan_queue[0].push_back(2);
+      plan_queue[1].push_back(2);
+      wait_cycles(300);
+    end
+    wait_cycles(1100);
     for (int n = 2; n < 8; n++)
       if (tx_strobes[n] != 0 || rx_delivering[n])
         fail($sformatf("lane %0d of a port in L1.2 moved words", n));
     stop_lanes(0);
+    wait_cycles(200);
+
+    // loopback: each lane receives its own transmit words, and the PHY sees the same line as before
+    write_port_ctrl(0, port_ctrl_value[0] | 32'h800);
+    for (int n = 0; n < 2; n++) begin
+      rx_ignore[n] = 1'b1;
+      loopback_words[n].delete();
+      loopback_index[n] = -1;
+      loopback_blocks[n] = 0;
+      loopback_check[n] = 1'b1;
+    end
+    wait_cycles(8);
+    start_lanes(0);
+    wait_aligned(0, 800);
+    wait_cycles(1500);
+    for (int n = 0; n < 2; n++)
+      if (loopback_blocks[n] < 150)
+        fail($sformatf("lane %0d: %0d blocks received in loopback", n, loopback_blocks[n]));
+    stop_lanes(0);
+    wait_cycles(200);
+    for (int n = 0; n < 2; n++) begin
+      loopback_check[n] = 1'b0;
+      rx_ignore[n] = 1'b0;
+      rx_check_reset(n);
+    end
+    write_port_ctrl(0, port_ctrl_value[0] & ~32'h800);
   endtask
 
   // RUN: RATES
@@ -4271,7 +4372,7 @@ module faenzal_tb;
     loop_skew_bits[1] = 50;
     loop_skew_bits[3] = 20;
     loop_skew_bits[5] = 40;
-    slots_both = '{0, 1, 2, 3, 4, 8, 10, 11, 12, 13};
+    slots_both = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13};
     slots_8b = '{0, 1, 2, 3, 4};
     for (int p = 0; p < 2; p++)
       load_slots(p, 2, slots_both);
@@ -4293,7 +4394,14 @@ module faenzal_tb;
       inject_code_error[n] = 1;
       inject_disparity_error[n] = (n % 3 == 0) ? 1 : 0;
     end
-    wait_cycles(2500);
+    wait_cycles(1000);
+    // TS2 and EIEOS at 8b/10b, on both lanes of a port together
+    for (int n = 0; n < 8; n++) begin
+      plan_queue[n].push_back(2);
+      plan_queue[n].push_back(5);
+      plan_queue[n].push_back(2);
+    end
+    wait_cycles(1500);
     for (int p = 0; p < 4; p++)
       stop_lanes(p);
     wait_cycles(300);
@@ -4318,7 +4426,10 @@ module faenzal_tb;
       inject_data_bit[n] = (n == 1) ? 1 : 0;
       inject_skp_field[n] = (n == 2) ? 1 : 0;
     end
-    wait_cycles(2500);
+    wait_cycles(1000);
+    for (int n = 0; n < 4; n++)
+      plan_queue[n].push_back(2);
+    wait_cycles(1500);
     for (int p = 0; p < 2; p++)
       stop_lanes(p);
     wait_cycles(300);
@@ -4746,6 +4857,17 @@ module faenzal_tb;
       inject_request(1, coefficient_request(r, 20 - 2 * r, 4 + r), 2, block + r);
       wait_cycles(100);
     end
+    // the first request of a new phase leaves even when it repeats the last one of the phase before
+    set_phase(0, 3);
+    wait_cycles(40);
+    prior = eq_requests_seen[0];
+    inject_request(0, eq_last[0], 3, next_block(0, 6));
+    wait_cycles(100);
+    if (eq_requests_seen[0] != prior + 1)
+      fail($sformatf("bench: lane 0 request %06x repeated in phase 3 seen %0d times on the MAC port", eq_last[0],
+                     eq_requests_seen[0] - prior));
+    set_phase(0, 2);
+    wait_cycles(40);
     check_eq_log();
     if (log_records_checked < 4)
       fail($sformatf("%0d log records checked after logging was enabled again", log_records_checked));
@@ -4862,6 +4984,32 @@ module faenzal_tb;
     bit completed;
     longint start;
     apply_resets(60);
+
+    // scan mode through a core reset: the reset acts directly, and every output holds its reset value
+    @(negedge core_clk);
+    scan_mode = 1'b1;
+    core_rst_n = 1'b0;
+    core_reset_edge = cycle;
+    in_core_reset = 1'b1;
+    bench_core_reset_state();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 20; k++) begin
+      @(negedge core_clk);
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++)
+        if (phy_tx_elec_idle[n] !== 1'b1 || mac_tx_ready[n] !== 1'b0 || mac_rx_valid[n] !== 1'b0)
+          fail($sformatf("lane %0d active in a core reset in scan mode", n));
+      /* verilator unroll_disable */
+      for (int p = 0; p < 4; p++)
+        if (pm_clkreq_oe[p] !== 1'b1 || phy_rate[p] !== 2'd0 || phy_powerdown[p] !== 2'd2 || mac_aligned[p] !== 1'b0)
+          fail($sformatf("port %0d outputs off their reset values in a core reset in scan mode", p));
+    end
+    scan_mode = 1'b0;
+    wait_cycles(50);
+    core_rst_n = 1'b1;
+    wait_cycles(4);
+    in_core_reset = 1'b0;
+
     /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       loop_source[n] = n ^ 2;
@@ -5222,6 +5370,7 @@ module faenzal_tb;
   task automatic core_reset_handed_over();
     longint start;
     hand_over(4, 1'b1);
+    hand_over(6, 1'b0);
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_reset_edge = cycle;
@@ -5231,13 +5380,14 @@ module faenzal_tb;
     start = cycle;
     while (cycle < start + 60) begin
       @(negedge core_clk);
-      if (alt_gnt[4] !== 1'b1 || phy_lane_sel[4] !== 2'd2 || phy_lane_sel[5] !== 2'd0 || alt_gnt[5] !== 1'b0)
+      if (alt_gnt[4] !== 1'b1 || phy_lane_sel[4] !== 2'd2 || phy_lane_sel[5] !== 2'd0 || alt_gnt[5] !== 1'b0 ||
+          alt_gnt[6] !== 1'b1 || phy_lane_sel[6] !== 2'd1)
         fail("handed-over lane not kept by its controller in core reset");
     end
     core_rst_n = 1'b1;
     wait_cycles(4);
     in_core_reset = 1'b0;
-    if (alt_gnt[4] !== 1'b1 || phy_lane_sel[4] !== 2'd2)
+    if (alt_gnt[4] !== 1'b1 || phy_lane_sel[4] !== 2'd2 || alt_gnt[6] !== 1'b1 || phy_lane_sel[6] !== 2'd1)
       fail("handed-over lane released by a core reset");
     for (int p = 0; p < 2; p++) begin
       write_port_ctrl(p, 32'h200);
@@ -5250,6 +5400,7 @@ module faenzal_tb;
     for (int p = 0; p < 2; p++)
       wait_aligned(p, 1500);
     hand_back(4);
+    hand_back(6);
   endtask
 
   // RUN: HANDOVER
@@ -5407,6 +5558,7 @@ module faenzal_tb;
     int enables;
     logic [31:0] data;
     int prior;
+    longint start;
     apply_resets(60);
     /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
@@ -5521,6 +5673,28 @@ module faenzal_tb;
       fail("abandoned L1.2 entry changed the port");
     partner_clkreq[0] = 1'b0;
     wait_cycles(40);
+
+    // the substate request falls just after CLKREQ# went high: either no entry and no pulse, or entry and exit
+    // with one pulse each
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      prior = phy_status_pulses[0];
+      mac_l1_substate[0] = 2'd1;
+      start = cycle;
+      while (pm_clkreq_oe[0] !== 1'b0 && cycle < start + 40)
+        @(negedge core_clk);
+      wait_cycles(k);
+      mac_l1_substate[0] = 2'd0;
+      wait_cycles(24);
+      if (pm_clkreq_oe[0] !== 1'b1 || phy_powerdown[0] !== 2'd2)
+        fail($sformatf("port 0: L1.1 withdrawn %0d cycles after CLKREQ# release, then pm_clkreq_oe %b phy_powerdown %0d",
+                       k, pm_clkreq_oe[0], phy_powerdown[0]));
+      if (phy_status_pulses[0] != prior && phy_status_pulses[0] != prior + 2)
+        fail($sformatf("port 0: %0d mac_phy_status pulses for L1.1 withdrawn %0d cycles after CLKREQ# release",
+                       phy_status_pulses[0] - prior, k));
+      phy_status_accounted[0] += phy_status_pulses[0] - prior;
+      apb_expect(12'h024, 32'h0, 32'h3 << 13, "PORT_STATUS_0 substate after a withdrawn L1.1");
+    end
   endtask
 
   // RUN: BIST
@@ -5590,8 +5764,10 @@ module faenzal_tb;
       for (int m = 0; m < 8; m++)
         phy_source_cycle(m);
       /* verilator unroll_disable */
-      for (int n = 0; n < 8; n++)
+      for (int n = 0; n < 8; n++) begin
         rx_monitor_cycle(n);
+        loopback_cycle(n);
+      end
       /* verilator unroll_disable */
       for (int n = 0; n < 8; n++)
         coeff_cycle(n);
@@ -5663,6 +5839,7 @@ module faenzal_tb;
       mac_active_edge[n] = -1;
       tx_line_idle[n] = 1'b1;
       rx_ignore[n] = 1'b0;
+      loopback_check[n] = 1'b0;
       pair_accept[n] = -1;
       pair_bank[n] = -1;
       lane_plan(n, 0, 0, 0);
