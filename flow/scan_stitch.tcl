@@ -104,20 +104,26 @@ foreach {bit clock ordered} $chains {
         set previous [$output getNet]
     }
 
-    # Synthesis ties the scan outputs low, possibly on one shared net. Each output gets a net of
-    # its own, driven by a buffer from the last flop, and a tie left without loads goes.
+    # Synthesis ties the scan outputs low, possibly on one shared net and behind buffers. Each
+    # output gets a net of its own, driven by a buffer from the last flop. The old driver chain
+    # goes, tie and buffers, as far back as it has no other loads: a buffer left on a net of the
+    # port's name would drive the port a second time in the written netlist.
     set port [$block findBTerm "scan_out\[$bit\]"]
     set tied [$port getNet]
     $port disconnect
-    if {$tied ne "NULL" && ![llength [$tied getBTerms]]} {
-        foreach iterm [$tied getITerms] {
-            set tie [$iterm getInst]
-            if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $tied
-                break
-            }
+    while {$tied ne "NULL" && ![llength [$tied getBTerms]] && [llength [$tied getITerms]] == 1} {
+        set driver [[lindex [$tied getITerms] 0] getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match TIE* $master]} {
+            set upstream "NULL"
+        } elseif {[string match BUF* $master]} {
+            set upstream [[$driver findITerm A] getNet]
+        } else {
+            break
         }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tied
+        set tied $upstream
     }
     set port_net [odb::dbNet_create $block "scan_out_net_$bit"]
     $port connect $port_net
