@@ -17,7 +17,7 @@ make -s check-vectors
 # FUNCTION AT BOTH LEVELS
 for level in pcs_port faenzal_pcs; do
     step "signoff function checks, $level"
-    signoff run signoff/$level.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/$level.function"
+    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/$level.function"
 done
 
 # PARTITION THROUGH PLACEMENT
