@@ -187,10 +187,11 @@ repair_clock_nets -max_wire_length $clock_max_wire
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE
-# The port budgets count from the registers' mean clock arrival, which exists only now.
+# The port budgets count from the registers' mean clock arrival, which exists only now. The
+# constraints measure arrivals as they are read, so the wires are estimated first.
 set ::clock_tree_built 1
-read_constraints
 estimate_parasitics -placement
+read_constraints
 
 # TOP TREE AGAINST THE PARTITIONS
 # Delay buffers go in at the root of the top's own tree, or in front of each partition buffer,

@@ -30,7 +30,12 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/final.spef
 
 # TIMING ON EXTRACTED PARASITICS
+# The constraints measure clock arrivals as they are read, so the parasitics come first. The
+# loads that they set reach the reduced nets only once the parasitics are read again.
 set ::clock_tree_built 1
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/final.spef
+}
 read_constraints
 foreach corner {slow fast} {
     read_spef -corner $corner $out/final.spef

@@ -12,6 +12,7 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 report_stage 5_1_global_route {slow fast}
 
 # REPAIR AT GLOBAL ROUTE
