@@ -435,7 +435,10 @@ Alignment
   are still delivered, so the EIOS ahead of electrical idle reaches the MAC.
   The aligner stores the symbols it holds (at 8b/10b an odd last symbol is
   stored twice to fill its entry), and the elastic buffer drains without an
-  underflow status.
+  underflow status. At 8b/10b the aligner also stores the code pair that lies
+  in the last received PHY word. Each of its codes is kept only when it was
+  wholly received and is IDL, so the end of the EIOS reaches the MAC and the
+  line padding after it is never stored.
 
 Elastic buffer
 ~~~~~~~~~~~~~~

@@ -25,6 +25,8 @@ module rx_aligner (
   localparam logic [9:0] COM_POS = 10'h283;
   localparam logic [9:0] SKP_NEG = 10'h0BC;
   localparam logic [9:0] SKP_POS = 10'h343;
+  localparam logic [9:0] IDL_NEG = 10'h33C;
+  localparam logic [9:0] IDL_POS = 10'h0C3;
 
   // Header and first 31 line bits of EIEOS, bit 0 sent first
   localparam logic [32:0] EIEOS_GEN3 = 33'h1FC03FC01;
@@ -544,14 +546,23 @@ module rx_aligner (
   logic [4:0]  group_live;
   logic [12:0] group_seq [4];
   logic [2:0]  group_count;
-  logic        out_valid [2];
-  logic [44:0] out_data [2];
+  logic [19:0] tail_codes;             // pair above the last one taken, zero beyond the last word
+  logic        tail_ready;
+  logic [1:0]  tail_idle;              // IDL codes of the tail pair, from the last cycle
+  logic [1:0]  tail_live;
+  logic [12:0] flush_item [5];
+  logic [4:0]  flush_live;
+  logic [12:0] flush_seq [5];
+  logic [2:0]  flush_count;
+  logic        out_valid [3];
+  logic [44:0] out_data [3];
 
   assign fill_high_8 = eb_fill > 6'd16;
   assign fill_low_8 = eb_fill < 6'd16;
   // When lock is lost the waiting pair is still stored, without look-ahead,
-  // and a symbol left over is stored twice, marked as a copy, so that the last
-  // set before electrical idle (EIOS) reaches the buffer.
+  // followed by the tail pair below, and a symbol left over is stored twice,
+  // marked as a copy, so that the last set before electrical idle (EIOS)
+  // reaches the buffer.
   assign flush = clear && !clear_q && !mode_128;
   assign ahead_live = pair_valid ? pair_live : 2'b00;
   assign group_valid = (prev_valid && pair_valid && pair_first == 2'b00) || (flush && (prev_valid || carry_valid));
@@ -589,8 +600,8 @@ module rx_aligner (
     last1 = skp1_in && !(ahead_live[0] && pair_skp[0]);
     removed1 = com_first ? group_pend_remove0 : run_removed;
 
-    group_repeat0 = last0 && run_count < 3'd4 && fill_low_8 && !run_removed && !flush;
-    group_repeat1 = last1 && count_mid < 3'd4 && fill_low_8 && !removed1 && !flush;
+    group_repeat0 = last0 && run_count < 3'd4 && fill_low_8 && !run_removed;
+    group_repeat1 = last1 && count_mid < 3'd4 && fill_low_8 && !removed1;
 
     run_active_next = prev_live[1] ? (com_second || skp1_in) : active0;
     run_count_next = count_mid;
@@ -624,6 +635,50 @@ module rx_aligner (
       if (group_live[i] && group_count < 3'd4) begin
         group_seq[group_count[1:0]] = group_item[i];
         group_count = group_count + 3'd1;
+      end
+    end
+  end
+
+  // TAIL PAIR AT THE FLUSH
+  // A pair that lies wholly in the last PHY word is normally taken when the
+  // next word arrives, which never happens at electrical idle. The flush takes
+  // it from the last window and keeps a code only when it is IDL, so the end
+  // of the EIOS is stored and the padding behind it is not. The second code
+  // needs offset 0, where all its bits were received. Nothing is taken with a
+  // pair still in the pipeline, because that pair is dropped. The window and
+  // offset change only with a pair in the pipeline, so the IDL compare is
+  // registered a cycle early.
+  assign tail_codes = 20'({20'd0, comma_window[39:20]} >> offset);
+  assign tail_ready = symbol_locked && prev_valid && !s1_valid && !s2_valid && !pair_valid;
+  assign tail_live[0] = tail_ready && tail_idle[0];
+  assign tail_live[1] = tail_ready && tail_idle[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_idle <= 2'b00;
+    end else begin
+      tail_idle[0] <= is_idle(tail_codes[9:0]);
+      tail_idle[1] <= is_idle(tail_codes[9:0]) && is_idle(tail_codes[19:10]) && offset == 4'd0;
+    end
+  end
+
+  // Flush sequence: carry, waiting pair, tail pair
+  always_comb begin
+    flush_item[0] = group_item[0];
+    flush_item[1] = group_item[1];
+    flush_item[2] = group_item[3];
+    flush_item[3] = {3'b000, tail_codes[9:0]};
+    flush_item[4] = {3'b000, tail_codes[19:10]};
+    flush_live = {tail_live, group_live[3], group_live[1], group_live[0]};
+
+    flush_count = 3'd0;
+    for (int i = 0; i < 5; i++) begin
+      flush_seq[i] = 13'd0;
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (flush_live[i]) begin
+        flush_seq[flush_count] = flush_item[i];
+        flush_count = flush_count + 3'd1;
       end
     end
   end
@@ -686,24 +741,39 @@ module rx_aligner (
     if (!rst_n) begin
       out_valid[0] <= 1'b0;
       out_valid[1] <= 1'b0;
+      out_valid[2] <= 1'b0;
       out_data[0] <= 45'd0;
       out_data[1] <= 45'd0;
+      out_data[2] <= 45'd0;
     end else if (mode_128) begin
       out_valid[0] <= 1'b0;
       out_valid[1] <= 1'b0;
+      out_valid[2] <= 1'b0;
+    end else if (group_valid && flush) begin
+      out_valid[0] <= flush_count != 3'd0;
+      out_valid[1] <= flush_count >= 3'd3;
+      out_valid[2] <= flush_count == 3'd5;
+      out_data[0] <= pack_pair(flush_seq[0], (flush_count == 3'd1) ? flush_seq[0] : flush_seq[1], flush_count == 3'd1);
+      out_data[1] <= pack_pair(flush_seq[2], (flush_count == 3'd3) ? flush_seq[2] : flush_seq[3], flush_count == 3'd3);
+      out_data[2] <= pack_pair(flush_seq[4], flush_seq[4], 1'b1);
     end else if (group_valid) begin
-      out_valid[0] <= group_count >= 3'd2 || (flush && group_count != 3'd0);
-      out_valid[1] <= group_count == 3'd4 || (flush && group_count == 3'd3);
-      out_data[0] <= pack_pair(group_seq[0], (flush && group_count == 3'd1) ? group_seq[0] : group_seq[1],
-                               flush && group_count == 3'd1);
-      out_data[1] <= pack_pair(group_seq[2], (flush && group_count == 3'd3) ? group_seq[2] : group_seq[3],
-                               flush && group_count == 3'd3);
+      out_valid[0] <= group_count >= 3'd2;
+      out_valid[1] <= group_count == 3'd4;
+      out_valid[2] <= 1'b0;
+      out_data[0] <= pack_pair(group_seq[0], group_seq[1], 1'b0);
+      out_data[1] <= pack_pair(group_seq[2], group_seq[3], 1'b0);
     end else begin
       out_valid[0] <= out_valid[1];
       out_data[0] <= out_data[1];
-      out_valid[1] <= 1'b0;
+      out_valid[1] <= out_valid[2];
+      out_data[1] <= out_data[2];
+      out_valid[2] <= 1'b0;
     end
   end
+
+  function automatic logic is_idle(input logic [9:0] code);
+    return code == IDL_NEG || code == IDL_POS;
+  endfunction
 
   function automatic logic [44:0] pack_pair(input logic [12:0] low, input logic [12:0] high, input logic copy);
     logic [44:0] packed_entry;

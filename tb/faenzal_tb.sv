@@ -1566,6 +1566,8 @@ module faenzal_tb;
   bit     pf_burst_end [8];
   int     pf_rate [8];
   int     pf_filler [8];
+  int     loop_filler [8];            // line bit offset of every burst, -1 for a random one
+  int     tail_bursts [8];            // 8b/10b bursts whose last code pair lay in the last PHY word
   longint pf_bursts [8];
   longint pf_burst_cycle [8];
   longint pf_pad_from [8];
@@ -1654,7 +1656,9 @@ module faenzal_tb;
           pf_pad_from[m] = -1;
           pf_rate[m] = port_rate[source / 2];
           // both lanes of a link share the line's bit phase, so the skew between them is loop_skew_bits exactly
-          if (pf_bursts[m ^ 1] > 0 && pf_burst_cycle[m ^ 1] >= cycle - 8 && pf_rate[m ^ 1] == port_rate[source / 2])
+          if (loop_filler[m] >= 0)
+            pf_filler[m] = loop_filler[m] % width;
+          else if (pf_bursts[m ^ 1] > 0 && pf_burst_cycle[m ^ 1] >= cycle - 8 && pf_rate[m ^ 1] == port_rate[source / 2])
             pf_filler[m] = pf_filler[m ^ 1];
           else
             pf_filler[m] = $urandom_range(0, width - 1);
@@ -1752,6 +1756,8 @@ module faenzal_tb;
 
   function automatic void rx_reference_end(int lane);
     rx_symbol_t copy;
+    if (pf_rate[lane] < 2 && pf_filler[lane] % 10 == 0)
+      tail_bursts[lane]++;
     rx_flush_pending(lane, 1'b1);
     if (pf_rate[lane] < 2 && rx_symbols[lane].size() != 0) begin
       copy = rx_symbols[lane][$];
@@ -4372,6 +4378,11 @@ module faenzal_tb;
     loop_skew_bits[1] = 50;
     loop_skew_bits[3] = 20;
     loop_skew_bits[5] = 40;
+    // The line bit offset puts the last code pair of each 8b/10b burst wholly in the last PHY word, so no later word
+    // makes the aligner take it. At offset 0 the pair holds the last two IDL of the EIOS, and the drain check fails
+    // unless the flush at electrical idle stores them. At offset 10 it holds the last IDL and the padding behind it.
+    for (int n = 0; n < 8; n++)
+      loop_filler[n] = (n % 4 < 2) ? 0 : 10;
     slots_both = '{0, 1, 2, 3, 4, 8, 9, 10, 11, 12, 13};
     slots_8b = '{0, 1, 2, 3, 4};
     for (int p = 0; p < 2; p++)
@@ -4407,6 +4418,11 @@ module faenzal_tb;
     wait_cycles(300);
     for (int p = 0; p < 4; p++)
       check_error_counters(p);
+    for (int n = 0; n < 8; n++) begin
+      if (tail_bursts[n] == 0)
+        fail($sformatf("bench: lane %0d ended no 8b/10b burst with its last code pair in the last PHY word", n));
+      loop_filler[n] = -1;
+    end
 
     // Gen3 on ports 0 and 1, with bad sync headers, a data bit and a SKP field flipped
     for (int p = 0; p < 2; p++)
@@ -5818,6 +5834,8 @@ module faenzal_tb;
       rx_clock_run[n] = 1'b1;
       loop_source[n] = -1;
       loop_skew_bits[n] = 0;
+      loop_filler[n] = -1;
+      tail_bursts[n] = 0;
       rx_force_idle[n] = 1'b0;
       pf_state[n] = 0;
       pf_rate[n] = 0;
