@@ -61,12 +61,6 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 $(eval $(call flow_stage,pcs_port,abstract,pcs_port_fast.lib,flow/abstract.tcl $(FLOW_COMMON) flow/pcs_port.cfg $(call flow_sdc,pcs_port) $(FLOW_BUILD)/pcs_port/final.gds,CORNER=slow openroad -no_init -exit flow/abstract.tcl && CORNER=typical openroad -no_init -exit flow/abstract.tcl && CORNER=fast openroad -no_init -exit flow/abstract.tcl))
 $(FLOW_BUILD)/pcs_port/pcs_port.lef $(FLOW_BUILD)/pcs_port/pcs_port_slow.lib $(FLOW_BUILD)/pcs_port/pcs_port_typical.lib: $(FLOW_BUILD)/pcs_port/pcs_port_fast.lib
 
-# SIGN-OFF
-# Both levels to GDS, the partition first, then the command on each level.
-signoff: faenzal_pcs-finish
-	signoff run signoff/pcs_port.toml -j $(FLOW_THREADS)
-	signoff run signoff/faenzal_pcs.toml -j $(FLOW_THREADS)
-
 # FLOORPLAN AND SCAN CHECK
 .PHONY: flow check-floorplan FLOW_FORCE
 flow: pcs_port-place faenzal_pcs-place
