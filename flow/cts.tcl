@@ -232,6 +232,29 @@ proc delay_loads {net loads name} {
     move_to $delay [$box xMin] [$box yMin]
 }
 
+# PARTITION BRANCHES
+# The trunk passes the partitions one after another, so the nearest is clocked up to 90 ps
+# before the farthest. Delay buffers go in front of each early branch until every partition
+# pin is within 12 ps of the latest one's first arrival at the slow corner. The target stays
+# fixed, so that an overshoot does not lift every branch in turn.
+dict for {net root} $partition_roots {
+    lassign $root trunk_buffer trunk taps
+    if {[llength $taps] < 2} continue
+    set target [tcl::mathfunc::max {*}[lmap tap $taps {get_property [get_pins [lindex $tap 1]] arrival_max_rise}]]
+    for {set round 0} {$round < 12} {incr round} {
+        set early [lmap tap $taps {expr {$target - [get_property [get_pins [lindex $tap 1]] arrival_max_rise] > 12.0 ? $tap : [continue]}}]
+        if {![llength $early]} break
+        foreach tap $early {
+            set input [[lindex $tap 0] findITerm A]
+            delay_loads [$input getNet] [list $input] [[lindex $tap 0] getName]_branch_delay_$round
+        }
+        global_connect
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %s partition pins at %s ps" [$net getName] \
+        [join [lmap tap $taps {format %.1f [get_property [get_pins [lindex $tap 1]] arrival_max_rise]}] {, }]]
+}
+
 dict for {net root} $partition_roots {
     lassign $root trunk_buffer trunk taps
     set partition_pins [get_pins [lmap tap $taps {lindex $tap 1}]]

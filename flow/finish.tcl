@@ -1,6 +1,34 @@
 source flow/load.tcl
 read_views {slow typical fast}
-read_design 5_route.odb
+read_design 5_eco.odb
+
+# DEAD DRIVERS
+# Scan stitching takes each scan output off the tie-low driver that synthesis gave it. The tie
+# and its buffer stay behind on a net that keeps the port's name, which the written netlist
+# shows as a second driver on the port. Buffers and ties that drive nothing go, with their nets.
+set block [ord::get_db_block]
+set removed 0
+set nets [$block getNets]
+while {[llength $nets]} {
+    set inputs {}
+    foreach net $nets {
+        if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getITerms]] != 1} continue
+        set driver [lindex $drivers 0]
+        if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} continue
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [[$iterm getNet] getName]
+            }
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    set nets [lmap name [lsort -unique $inputs] {expr {[set net [$block findNet $name]] ne "NULL" ? $net : [continue]}}]
+}
+puts "finish: $removed buffers and ties without loads removed"
 
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires. Rows

@@ -50,14 +50,17 @@ if {$design eq "pcs_port"} {
     }
 } else {
     # The partitions set the width: four in a row with channels between them. Above them a strip
-    # holds the logs, the engine and the control units.
+    # holds the logs, the engine and the control units. Below them a band of rows holds the
+    # south port buffers, between the PHY pins and the partition pins that they serve. Without
+    # it those buffers land in the channels, and their routes overflow M6 and M7 over the
+    # partitions.
     set partition_master [$db findMaster pcs_port]
     set partition_width [um [$partition_master getWidth]]
     set partition_height [um [$partition_master getHeight]]
 
     # place_macro puts block pins on tracks, which can shift a block by a fraction of a pitch.
     set core_width [snap [expr {4 * $partition_width + 3 * $channel_width + 0.5}] $site_width]
-    set core_height [snap [expr {$partition_height + $strip_height}] $row_height]
+    set core_height [snap [expr {$port_band + $partition_height + $strip_height}] $row_height]
     set rows [expr {round($core_height / $row_height)}]
     set tap_total [expr {$rows * (ceil($core_width / $tap_spacing) + 2) * $tap_area}]
 }
@@ -146,13 +149,14 @@ if {$design eq "pcs_port"} {
     # Partitions in a row on the south edge, R0, in port order.
     set x $core_lx
     foreach partition [macros_of pcs_port] {
-        place_at $partition $x $core_ly R0
+        place_at $partition $x [expr {$core_ly + $port_band}] R0
         set x [expr {$x + $partition_width + $channel_width}]
     }
 
     # Log A over the channel between ports 0 and 1 with its pins east, towards the engine in
     # the middle, and log B over the channel between ports 2 and 3 with its pins west.
-    set log_y [snap [expr {$core_ly + $partition_height + ($core_height - $partition_height - 42.0) / 2}] $row_height]
+    set strip_ly [expr {$core_ly + $port_band + $partition_height}]
+    set log_y [snap [expr {$strip_ly + ($core_uy - $strip_ly - 42.0) / 2}] $row_height]
     foreach log [macros_of fakeram_256x64] {
         set width [um [[$log getMaster] getWidth]]
         if {[regexp -nocase {log_?a|log\[?0} [$log getName]]} {
@@ -260,9 +264,8 @@ if {$design eq "pcs_port"} {
 
     # APB on the west and scan and mode on the east, both beside the strip above the partitions,
     # so their routes need not pass the outer ports. Core clock and reset in the middle of the north.
-    set strip_ly [expr {$core_ly + $partition_height + 2.0}]
-    place_centred west apb_pclk [bits {apb_presetn apb_p*}] $strip_ly [expr {$core_uy - 2.0}]
-    place_on_edge east [bits {mbist_* scan_mode scan_en scan_in* scan_out*}] $strip_ly [expr {$core_uy - 2.0}]
+    place_centred west apb_pclk [bits {apb_presetn apb_p*}] [expr {$strip_ly + 2.0}] [expr {$core_uy - 2.0}]
+    place_on_edge east [bits {mbist_* scan_mode scan_en scan_in* scan_out*}] [expr {$strip_ly + 2.0}] [expr {$core_uy - 2.0}]
     place_on_edge north {core_clk core_rst_n} [expr {$core_cx - 1.0}] [expr {$core_cx + 1.0}]
 }
 

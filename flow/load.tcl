@@ -8,6 +8,29 @@ proc block_view {block suffix} {
     return [file join [file dirname $::out] $block $block$suffix]
 }
 
+# The kit's ICG view conditions the clock's falling arc on the enable, so a gate whose enable is
+# held at 1 (every root gate in mbist) passes no rising edge, and its registers go untimed. A
+# run-time copy of each sequential view leaves the condition out.
+proc open_gate_view {lib} {
+    if {![string match *_SEQ_* [file tail $lib]]} {
+        return $lib
+    }
+    set copy [file join [file dirname $::out] liberty [file tail $lib]]
+    if {![file exists $copy]} {
+        file mkdir [file dirname $copy]
+        set handle [open $lib]
+        set text [read $handle]
+        close $handle
+        regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text
+        set scratch $copy.[pid]
+        set handle [open $scratch w]
+        puts -nonewline $handle $text
+        close $handle
+        file rename -force $scratch $copy
+    }
+    return $copy
+}
+
 proc read_views {{corners slow}} {
     global tech_lef std_lefs sram_lefs std_libs slvt_libs sram_libs blocks dont_use
     read_lef $tech_lef
@@ -24,7 +47,7 @@ proc read_views {{corners slow}} {
     foreach corner $corners {
         set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
         foreach lib [concat $std_libs($corner) $slvt_libs($corner) $sram_libs] {
-            read_liberty {*}$corner_args $lib
+            read_liberty {*}$corner_args [open_gate_view $lib]
         }
         foreach block $blocks {
             read_liberty {*}$corner_args [block_view $block _$corner.lib]

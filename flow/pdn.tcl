@@ -22,10 +22,13 @@ if {$design eq "pcs_port"} {
     add_pdn_connect -grid core -layers {M5 M6}
 
     # SRAM GRID
-    # The SRAM supply pins run on M4 across each macro, and the M5 straps drop onto them.
+    # The SRAM supply pins run on M4 across each macro. The core grid leaves the macros out, so
+    # the SRAM grid draws its own M5 straps over them, fed from the M6 straps above.
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_32x46} \
         -halo [lrepeat 4 $macro_halo]
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_strap_pitch -offset 0.300
     add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
 } else {
     # CORE GRID
     # Rails, M5 and M6 straps in the strip and channels, M7 straps that land on the partitions'
@@ -51,8 +54,11 @@ if {$design eq "pcs_port"} {
     add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 
     # SRAM GRID
+    # As in the partition, the logs get M5 straps of their own over the macro.
     define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo [lrepeat 4 $macro_halo]
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
     add_pdn_connect -grid sram -layers {M4 M5}
+    add_pdn_connect -grid sram -layers {M5 M6}
 }
 pdngen
 

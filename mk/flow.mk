@@ -50,7 +50,8 @@ $(call flow_stage,$(1),pdn,2_2_pdn.odb,flow/pdn.tcl $(FLOW_COMMON) flow/$(1).cfg
 $(call flow_stage,$(1),place,3_place.odb,flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) flow/$(1).cfg $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/2_2_pdn.odb,openroad -no_init -exit flow/place.tcl)
 $(call flow_stage,$(1),cts,4_cts.odb,flow/cts.tcl scripts/clock_report.tcl $(FLOW_COMMON) flow/$(1).cfg $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/3_place.odb,openroad -no_init -exit flow/cts.tcl && $(call flow_clock_report,$(1),4_cts))
 $(call flow_stage,$(1),route,5_route.odb,flow/route.tcl $(FLOW_COMMON) flow/$(1).cfg $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/4_cts.odb,openroad -no_init -exit flow/route.tcl)
-$(call flow_stage,$(1),finish,final.gds,flow/finish.tcl flow/stream_gds.py scripts/clock_report.tcl $(FLOW_COMMON) flow/$(1).cfg $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/5_route.odb $(call flow_block_gds,$(1)),openroad -no_init -exit flow/finish.tcl && $(call flow_clock_report,$(1),final))
+$(call flow_stage,$(1),eco,5_eco.odb,flow/eco.tcl $(FLOW_COMMON) flow/$(1).cfg $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/5_route.odb,openroad -no_init -exit flow/eco.tcl)
+$(call flow_stage,$(1),finish,final.gds,flow/finish.tcl flow/stream_gds.py scripts/clock_report.tcl $(FLOW_COMMON) flow/$(1).cfg $(call flow_sdc,$(1)) $(FLOW_BUILD)/$(1)/5_eco.odb $(call flow_block_gds,$(1)),openroad -no_init -exit flow/finish.tcl && $(call flow_clock_report,$(1),final))
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))

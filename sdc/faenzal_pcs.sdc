@@ -9,8 +9,11 @@ set shift [expr {$sdc_mode eq "scan_shift"}]
 create_clock -name core_clk -period [expr {$shift ? 10000 : 1000}] [get_ports core_clk]
 
 # RECOVERED CLOCKS
+# A recovered clock reaches registers only inside its partition. The ports that it times are
+# constrained against a virtual copy, which gets the latency of those registers further down.
 for {set lane 0} {$lane < 8} {incr lane} {
     create_clock -name phy_rx_clk_$lane -period [expr {$shift ? 10000 : 999.7}] [get_ports phy_rx_clk_$lane]
+    create_clock -name phy_rx_clk_${lane}_virtual -period [expr {$shift ? 10000 : 999.7}]
 }
 
 # APB CLOCK
@@ -20,7 +23,7 @@ create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_propagated_clock [all_clocks]
+    set_propagated_clock [get_clocks {core_clk phy_rx_clk_? apb_pclk}]
 }
 
 # TEST AND BIST MODES
@@ -31,11 +34,7 @@ set_case_analysis [expr {$sdc_mode eq "scan_shift"}] [get_ports scan_en]
 set_case_analysis [expr {$sdc_mode eq "mbist"}] [get_ports mbist_mode]
 
 # DRIVERS AND LOADS
-set clock_ports [get_ports {core_clk phy_rx_clk_* apb_pclk}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-if {![info exists ::timing_model_view]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
-}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 4 [get_ports -filter "direction == output" phy_*]
 
@@ -78,6 +77,55 @@ proc budget {functional} {
 }
 set core [at_mean_arrival core_clk]
 
+# PARTITION REGISTER ARRIVAL
+# at_mean_arrival sees no register inside a partition. There the mean arrival is the partition
+# pin's mean arrival plus the midpoint of the view's clock tree path, which the timer does not
+# report by corner, so it is read from the view of each loaded corner. The result is in ps,
+# {earliest latest} over the corners, and both are equal with one corner loaded.
+proc view_tree_midpoint {cell port corner} {
+    set names {}
+    set libraries [sta::liberty_library_iterator]
+    while {[$libraries has_next]} {
+        set library [$libraries next]
+        if {[$library find_liberty_cell $cell] ne "NULL"} {
+            lappend names [$library name]
+        }
+    }
+    $libraries finish
+    set name [expr {"${cell}_$corner" in $names ? "${cell}_$corner" : [lindex $names 0]}]
+    set view_dir [expr {[info exists ::env(BUILD_DIR)] ? [file dirname $::env(BUILD_DIR)] : "build"}]
+    set handle [open [file join $view_dir $cell $name.lib]]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$port\")" $text]
+    set total 0.0
+    foreach kind {min max} {
+        if {$start < 0 || ![regexp -start $start "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+            error "$name.lib gives no ${kind}_clock_tree_path for $port"
+        }
+        set total [expr {$total + $value}]
+    }
+    return [expr {$total / 2.0}]
+}
+proc partition_arrival {clock} {
+    sta::worst_slack_cmd max
+    set blocks [::clock_arrival::macros]
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [[[$pin instance] cell] name]
+        if {$cell ni $blocks} continue
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals $clock]} continue
+        dict for {corner arrival} [dict get $arrivals $clock] {
+            lappend times [expr {[sta::time_sta_ui $arrival] + [view_tree_midpoint $cell [get_property $pin lib_pin_name] $corner]}]
+        }
+    }
+    if {![llength $times]} {
+        error "partition_arrival: $clock reaches no partition"
+    }
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
 # PHY TRANSMIT AND CONTROL
 set phy_outputs [get_ports {phy_tx_* phy_lane_sel_* phy_rate_* phy_powerdown_*}]
 set_output_delay {*}$core -max [budget 400] $phy_outputs
@@ -85,7 +133,10 @@ set_output_delay {*}$core -min 0 $phy_outputs
 
 # PHY RECEIVE
 for {set lane 0} {$lane < 8} {incr lane} {
-    set recovered [at_mean_arrival phy_rx_clk_$lane]
+    lassign [partition_arrival phy_rx_clk_$lane] earliest latest
+    set_clock_latency -source -early $earliest [get_clocks phy_rx_clk_${lane}_virtual]
+    set_clock_latency -source -late $latest [get_clocks phy_rx_clk_${lane}_virtual]
+    set recovered [list -clock phy_rx_clk_${lane}_virtual]
     set phy_inputs [get_ports "phy_rx_data_${lane}* phy_rx_valid_$lane"]
     set_input_delay {*}$recovered -max [budget 400] $phy_inputs
     set_input_delay {*}$recovered -min 0 $phy_inputs
@@ -113,15 +164,16 @@ set_output_delay {*}$core -min 0 [get_ports {mbist_done mbist_fail}]
 # SCAN
 # Every chain stays inside one clock domain, so each scan port is timed against the clock of
 # its own chain. Bits 16p to 16p+15 are port p's chains (12 on core_clk, then two for each of
-# its lanes), and bits 64 to 79 are the top's own (15 on core_clk, one on apb_pclk).
+# its lanes, against the lane's virtual clock), and bits 64 to 79 are the top's own (15 on
+# core_clk, one on apb_pclk).
 set scan_chain_clocks {}
 for {set port 0} {$port < 4} {incr port} {
     set lane [expr {2 * $port}]
-    lappend scan_chain_clocks {*}[lrepeat 12 core_clk] {*}[lrepeat 2 phy_rx_clk_$lane] {*}[lrepeat 2 phy_rx_clk_[incr lane]]
+    lappend scan_chain_clocks {*}[lrepeat 12 core_clk] {*}[lrepeat 2 phy_rx_clk_${lane}_virtual] {*}[lrepeat 2 phy_rx_clk_[incr lane]_virtual]
 }
 lappend scan_chain_clocks {*}[lrepeat 15 core_clk] apb_pclk
 foreach clock [lsort -unique $scan_chain_clocks] {
-    set arrival [at_mean_arrival $clock]
+    set arrival [expr {[string match *_virtual $clock] ? [list -clock $clock] : [at_mean_arrival $clock]}]
     set inputs {}
     set outputs {}
     foreach chain [lsearch -all $scan_chain_clocks $clock] {

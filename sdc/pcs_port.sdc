@@ -28,10 +28,10 @@ set_case_analysis [expr {$sdc_mode eq "scan_shift"}] [get_ports scan_en]
 set_case_analysis [expr {$sdc_mode eq "mbist"}] [get_ports mbist_mode]
 
 # DRIVERS AND LOADS
-set clock_ports [get_ports {core_clk phy_rx_clk_0 phy_rx_clk_1}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# A timing view counts the input drivers into its arcs, and the top times its own drivers, so
+# the views are written without them.
 if {![info exists ::timing_model_view]} {
-    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 10 [all_outputs]
 set_load 4 [get_ports -filter "direction == output" phy_*]
@@ -69,30 +69,33 @@ set_max_delay 1000 -ignore_clock_latency -to $async_outputs
 set_false_path -hold -to $async_outputs
 
 # PORT BUDGETS
-# In scan shift every port gets 40% of the tester period.
+# In scan shift every port gets 40% of the tester period. The PHY and MAC pins are wired
+# straight through the top to its ports, so the partition keeps top_route of each budget
+# for the top's port buffer and route.
 proc budget {functional} {
     upvar shift shift
     return [expr {$shift ? max($functional, 4000) : $functional}]
 }
 set core [at_mean_arrival core_clk]
+set top_route 40
 
 # PHY TRANSMIT AND CONTROL
 set phy_outputs [get_ports {phy_tx_* phy_lane_sel_* phy_rate* phy_powerdown*}]
-set_output_delay {*}$core -max [budget 400] $phy_outputs
+set_output_delay {*}$core -max [budget [expr {400 + $top_route}]] $phy_outputs
 set_output_delay {*}$core -min 0 $phy_outputs
 
 # PHY RECEIVE
 foreach lane {0 1} {
     set recovered [at_mean_arrival phy_rx_clk_$lane]
     set phy_inputs [get_ports "phy_rx_data_${lane}* phy_rx_valid_$lane"]
-    set_input_delay {*}$recovered -max [budget 400] $phy_inputs
+    set_input_delay {*}$recovered -max [budget [expr {400 + $top_route}]] $phy_inputs
     set_input_delay {*}$recovered -min 0 $phy_inputs
 }
 
 # MAC
-set_input_delay {*}$core -max [budget 500] [get_ports -filter "direction == input" mac_*]
+set_input_delay {*}$core -max [budget [expr {500 + $top_route}]] [get_ports -filter "direction == input" mac_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" mac_*]
-set_output_delay {*}$core -max [budget 500] [get_ports -filter "direction == output" mac_*]
+set_output_delay {*}$core -max [budget [expr {500 + $top_route}]] [get_ports -filter "direction == output" mac_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" mac_*]
 
 # ENGINE, CONFIGURATION, CLOCK GATE AND BIST
