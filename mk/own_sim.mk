@@ -29,45 +29,65 @@ check-reset-x: $(OWN_SIM_CELLS)
 	python3 scripts/reset_x.py --out $(OWN_SIM_DIR)/reset_x
 
 # ACTIVITY RUNS ON THE FINAL NETLISTS
-# The partition's netlist stands in all four places of the top's RTL; at the top both
-# netlists are simulated. Each cell counts the changes on its pins inside the run's window
-# and prints them when the window closes.
+# The partition's netlist stands in all four places of the top's RTL; at the top both netlists
+# are simulated. The nets are traced to SAIF inside each run's window, and OpenSTA takes every
+# cell pin's activity from its net. The top is measured once its final netlist exists, the four
+# partitions until then. POWER_PARTITION_NETLIST=$(OWN_SIM_DIR)/power/pcs_port_synth_flat.v runs the
+# synthesized partition instead, in its own folder.
+POWER_LEVEL ?= $(if $(wildcard $(FLOW_BUILD)/faenzal_pcs/final.v),faenzal_pcs,pcs_port)
+POWER_PARTITION_NETLIST ?= $(FLOW_BUILD)/pcs_port/final.v
+POWER_DIR = $(OWN_SIM_DIR)/power$(if $(filter-out $(FLOW_BUILD)/pcs_port/final.v,$(POWER_PARTITION_NETLIST)),_$(basename $(notdir $(POWER_PARTITION_NETLIST))))
 power_rtl_pcs_port = $(filter-out rtl/pcs_port.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/faenzal_pcs.json"))["files"]))'))
-power_netlists_pcs_port = $(FLOW_BUILD)/pcs_port/final.v
-power_netlists_faenzal_pcs = $(FLOW_BUILD)/faenzal_pcs/final.v $(FLOW_BUILD)/pcs_port/final.v
-POWER_BENCH = tb/sram_activity_pkg.sv $(sort $(wildcard macros/*.v)) $(OWN_SIM_CELLS)
+power_netlists_pcs_port = $(POWER_PARTITION_NETLIST)
+power_netlists_faenzal_pcs = $(FLOW_BUILD)/faenzal_pcs/final.v $(POWER_PARTITION_NETLIST)
+POWER_BENCH = tests/power_trace.vlt tb/sram_activity_pkg.sv $(sort $(wildcard macros/*.v)) $(OWN_SIM_CELLS)
 
+# The synthesized partition is hierarchical, so it is flattened with the final netlist's separator.
+# Its absolute path keeps the flow's synthesis rule from running here.
+POWER_LIBERTY_DIR := /opt/orfs/flow/platforms/asap7/lib/NLDM
+$(OWN_SIM_DIR)/power/pcs_port_synth_flat.v: $(abspath $(FLOW_BUILD)/pcs_port/synth.v) $(OWN_SIM_CELLS)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "read_verilog -lib $(OWN_SIM_CELLS); \
+	  read_liberty -lib $(addprefix $(POWER_LIBERTY_DIR)/,fakeram7_256x32.lib fakeram_256x64.lib fakeregfile_32x46.lib); \
+	  read_verilog $<; hierarchy -top pcs_port; flatten -separator /; opt_clean -purge; write_verilog -noattr -noexpr $@"
+
+# Verilator's C++ is compiled without optimization: the netlists and their trace code come to
+# about 200 MB, which -O1 takes three times as long to compile, and a run needs a few minutes at most.
 define power_level
-$(OWN_SIM_DIR)/power/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv tests/activity_window.sv
-	@mkdir -p $(OWN_SIM_DIR)/power/$(1)
+$(POWER_DIR)/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv tests/activity_window.sv
+	@mkdir -p $(POWER_DIR)/$(1)
+	@start=$$$$(date +%s); \
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
 	  -Wno-MULTIDRIVEN --timescale 1ns/1ps --x-initial unique --x-assign unique -O1 --output-groups 3 \
-	  --output-split-cfuncs 1000 -CFLAGS -O1 $$(if $$(shell command -v ccache),-MAKEFLAGS OBJCACHE=ccache) \
-	  +define+OWN_SIM_ACTIVITY --Mdir $(OWN_SIM_DIR)/power/$(1)/obj --top-module faenzal_tb -o Vfaenzal_tb \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  $$(if $$(shell command -v ccache),-MAKEFLAGS OBJCACHE=ccache) --trace-saif --trace-underscore \
+	  --Mdir $(POWER_DIR)/$(1)/obj --top-module faenzal_tb -o Vfaenzal_tb \
 	  $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv tests/activity_window.sv \
-	  > $(OWN_SIM_DIR)/power/$(1)/build.log 2>&1 || { tail -30 $(OWN_SIM_DIR)/power/$(1)/build.log; exit 1; }
+	  > $(POWER_DIR)/$(1)/build.log 2>&1 || { tail -30 $(POWER_DIR)/$(1)/build.log; exit 1; }; \
+	echo "activity build $(1): $$$$(( $$$$(date +%s) - start )) s"
 
-$(OWN_SIM_DIR)/power/$(1)/%.toggles: $(OWN_SIM_DIR)/power/$(1)/obj/Vfaenzal_tb
-	@start=$$$$(date +%s); \
+$(POWER_DIR)/$(1)/%.saif: $(POWER_DIR)/$(1)/obj/Vfaenzal_tb
+	@rm -f $$@; start=$$$$(date +%s); \
 	$$< +verilator+seed+1 $$(SIM_ARGS_$$*) +period_ns=1.0 +activity_cycles=$(POWER_WINDOW_CYCLES) \
-		+error_print_limit=1000000 > $(OWN_SIM_DIR)/power/$(1)/$$*.log 2>&1; \
-	echo "activity run $(1) $$*: $$$$(( $$$$(date +%s) - start )) s, $$$$(grep -E '^BENCH (PASS|FAIL)' $(OWN_SIM_DIR)/power/$(1)/$$*.log | tail -1)"; \
-	grep '^ACTIVITY' $(OWN_SIM_DIR)/power/$(1)/$$*.log; \
-	grep '^TOGGLES' $(OWN_SIM_DIR)/power/$(1)/$$*.log > $$@.new; \
-	test -s $$@.new && mv $$@.new $$@
+		+activity_file=$$@ +error_print_limit=1000000 > $(POWER_DIR)/$(1)/$$*.log 2>&1; \
+	echo "activity run $(1) $$*: $$$$(( $$$$(date +%s) - start )) s, $$$$(grep -E '^BENCH (PASS|FAIL)' $(POWER_DIR)/$(1)/$$*.log | tail -1)"; \
+	test -s $$@
 
-check-power-ratios-$(1): $(foreach run,$(POWER_RUNS),$(OWN_SIM_DIR)/power/$(1)/$(run).toggles)
-	python3 scripts/power_ratios.py --level $(1) --build $(FLOW_BUILD) --out $(OWN_SIM_DIR)/power/$(1)/sta \
-		--activity $$^ --logs $(foreach run,$(POWER_RUNS),$(OWN_SIM_DIR)/power/$(1)/$(run).log) \
-		--cycles $(POWER_WINDOW_CYCLES) --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT)
+check-power-ratios-$(1): $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(1)/$(run).saif)
+	python3 scripts/power_ratios.py --level $(1) --build $(FLOW_BUILD) --netlist $(POWER_PARTITION_NETLIST) \
+		--cells $(OWN_SIM_CELLS) --out $(POWER_DIR)/$(1)/sta --activity $$^ \
+		--logs $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(1)/$(run).log) --cycles $(POWER_WINDOW_CYCLES) \
+		--idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT)
 endef
 
 $(foreach level,pcs_port faenzal_pcs,$(eval $(call power_level,$(level))))
 
+POWER_PARTITION_NOTE = NOTE check-power-ratios: $(FLOW_BUILD)/faenzal_pcs/final.v is not built, so the ratios cover \
+	the four pcs_port instances and leave out the cells of the top
+
 check-power-ratios:
-	@status=0; for level in $(OWN_SIM_LEVELS); do \
-		$(MAKE) --no-print-directory check-power-ratios-$$level || status=1; \
-	done; exit $$status
+	@$(if $(filter pcs_port,$(POWER_LEVEL)),echo "$(POWER_PARTITION_NOTE)")
+	@$(MAKE) --no-print-directory check-power-ratios-$(POWER_LEVEL)
 
 # ALL THREE
 own-sim:
@@ -107,10 +127,12 @@ selftest-reset-x: $(OWN_SIM_CELLS)
 		&& echo "PASS a coefficient register without reset fails check-reset-x" \
 		|| { echo "FAIL check-reset-x fails, but not on phy_tx_coeff_1"; exit 1; }
 
-selftest-power-ratios: $(foreach run,$(POWER_RUNS),$(OWN_SIM_DIR)/power/pcs_port/$(run).toggles)
+selftest-power-ratios: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/pcs_port/$(run).saif)
 	@mkdir -p $(OWN_SIM_SELFTEST)
-	@if python3 scripts/power_ratios.py --level pcs_port --build $(FLOW_BUILD) --out $(OWN_SIM_SELFTEST)/power \
-		--activity $(addprefix $(OWN_SIM_DIR)/power/pcs_port/,workload.toggles partial.toggles workload.toggles) \
+	@if python3 scripts/power_ratios.py --level pcs_port --build $(FLOW_BUILD) --netlist $(POWER_PARTITION_NETLIST) \
+		--cells $(OWN_SIM_CELLS) --out $(OWN_SIM_SELFTEST)/power \
+		--activity $(addprefix $(POWER_DIR)/pcs_port/,workload.saif partial.saif workload.saif) \
+		--logs $(addprefix $(POWER_DIR)/pcs_port/,workload.log partial.log workload.log) \
 		--cycles $(POWER_WINDOW_CYCLES) --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) \
 		> $(OWN_SIM_SELFTEST)/power.log 2>&1; then \
 		echo "FAIL check-power-ratios passes with full-load activity as idle"; exit 1; fi

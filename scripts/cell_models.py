@@ -24,30 +24,6 @@ subprocess.run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {raw}"], c
                env=dict(os.environ, TMPDIR="/tmp"))
 text = open(raw).read()
 
-# TOGGLE COUNTS
-# With OWN_SIM_ACTIVITY defined, each cell counts the changes of each of its pins while
-# activity_count::counting is set, and prints them when activity_count::report changes.
-def counters(pins):
-    lines = ["`ifdef OWN_SIM_ACTIVITY"]
-    for pin in pins:
-        lines.append(f"  int unsigned toggles_{pin} = 0;")
-        lines.append(f"  always @({pin}) if (activity_count::counting) toggles_{pin} = toggles_{pin} + 1;")
-    values = " ".join(f"{pin} %0d" for pin in pins)
-    arguments = ", ".join(f"toggles_{pin}" for pin in pins)
-    lines.append(f"  always @(activity_count::report) $display(\"TOGGLES %m {values}\", {arguments});")
-    lines.append("`endif")
-    return lines
-
-
-lines = []
-for line in text.splitlines():
-    if line.startswith("module "):
-        pins = re.findall(r"\w+", line.split("(", 1)[1])
-    if line == "endmodule":
-        lines += counters(pins)
-    lines.append(line)
-text = "\n".join(lines) + "\n"
-
 # CLOCK GATES
 # Liberty describes the integrated clock gate by a statetable, which read_liberty leaves out.
 # The model latches the enable while the clock is low, as the cell does.
@@ -59,7 +35,6 @@ for library in libraries:
     names.update(re.findall(r"cell\s*\(\s*\"?(ICG\w+)", content))
 gates = []
 for name in sorted(names - modelled):
-    body = "\n".join(counters(["CLK", "ENA", "SE", "GCLK"]))
     gates.append(f"""module {name} (CLK, ENA, SE, GCLK);
   input CLK;
   input ENA;
@@ -70,12 +45,10 @@ for name in sorted(names - modelled):
     if (!CLK)
       enable_latched <= ENA | SE;
   assign GCLK = CLK & enable_latched;
-{body}
 endmodule
 """)
 
 with open(args.out, "w") as out:
-    out.write("`ifdef OWN_SIM_ACTIVITY\npackage activity_count;\n  bit counting = 1'b0;\n  bit report = 1'b0;\nendpackage\n`endif\n\n")
     out.write(text)
     out.write("\n".join(gates))
 os.remove(raw)

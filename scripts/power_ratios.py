@@ -9,18 +9,22 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=["pcs_port", "faenzal_pcs"])
 parser.add_argument("--build", default="build")
+parser.add_argument("--netlist", help="partition netlist that was simulated, the final one by default")
+parser.add_argument("--cells", default="build/own_sim/cells.v")
 parser.add_argument("--out", required=True)
 parser.add_argument("--activity", nargs=3, required=True, metavar=("IDLE", "PARTIAL", "WORKLOAD"),
-                    help="toggle counts of the idle, partial and workload windows")
-parser.add_argument("--logs", nargs=3, metavar=("IDLE", "PARTIAL", "WORKLOAD"), help="the runs' logs")
+                    help="SAIF files of the idle, partial and workload windows")
+parser.add_argument("--logs", nargs=3, required=True, metavar=("IDLE", "PARTIAL", "WORKLOAD"), help="the runs' logs")
 parser.add_argument("--cycles", type=int, required=True, help="core cycles in each window")
 parser.add_argument("--idle-limit", type=float, required=True)
 parser.add_argument("--partial-limit", type=float, required=True)
 args = parser.parse_args()
 
 RUNS = ["idle", "partial", "workload"]
-CORE_PERIOD_PS = 1000.0
-GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad"]
+PARTITIONS = 4
+CORE_PERIOD_NS = 1.0
+STANDARD_CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
+UNITS = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
 
 
 def fail(message):
@@ -28,74 +32,148 @@ def fail(message):
     sys.exit(1)
 
 
-# TOGGLE COUNTS
-# Each cell prints one line when the window closes: its instance path, then each pin with the
-# number of changes it saw in the window.
-PARTITIONS = 4
-
-
-def read_toggles(path):
-    toggles = {}
-    for line in open(path):
-        tokens = line.split()[1:]
-        pairs = []
-        while len(tokens) > 2 and tokens[-1].isdigit():
-            pairs.append((tokens[-2], int(tokens[-1])))
-            tokens = tokens[:-2]
-        instance = " ".join(tokens).replace("\\", "").strip()
-        if ".dut." not in instance:
-            continue
-        below = instance.split(".dut.", 1)[1].split(".")
-        for pin, count in pairs:
-            toggles["/".join(below + [pin])] = count
-    return toggles
-
-
-def tcl_name(name):
-    return re.sub(r"([\[\]\\{}$\" ])", r"\\\1", name)
-
-
-def activity_script(toggles, scope, path):
-    # Pins of equal density share one command; density is in transitions per picosecond.
-    window_ps = args.cycles * CORE_PERIOD_PS
-    by_density = collections.defaultdict(list)
-    for pin, count in toggles.items():
-        if scope:
-            if not pin.startswith(scope + "/"):
-                continue
-            pin = pin[len(scope) + 1:]
-        by_density[f"{count / window_ps:.9g}"].append(pin)
-    with open(path, "w") as out:
-        for density, pins in sorted(by_density.items()):
-            for first in range(0, len(pins), 2000):
-                names = " ".join(tcl_name(pin) for pin in pins[first:first + 2000])
-                out.write(f"set_power_activity -pins [get_pins {{{names}}}] -density {density} -duty 0.5\n")
-    return sum(len(pins) for pins in by_density.values())
-
-
 # RUNS
-# A window that did not close, or a testbench error on the design's function, leaves no valid
-# activity. Two kinds of error are expected on a netlist and set aside: scan_out, which the
-# RTL ties low and the netlist drives from its chains, and outputs judged in the first
-# cycles, before the reset synchronizers have released the flops' synchronous resets.
+# A window that did not open and close, or a testbench error on the design's function, leaves
+# no valid activity. Two kinds of error are expected on a netlist and set aside: scan_out,
+# which the RTL ties low and the netlist drives from its chains, and outputs judged in the
+# first cycles, before the reset synchronizers have released the flops' synchronous resets.
+# The partial run's closing check that no lane of a port in L1.2 moved words counts from
+# time 0, so it is set aside when those lanes were quiet through the window.
 PRE_RESET_CYCLES = 4
+QUIET_LANES = {"idle": range(0, 8), "partial": range(2, 8), "workload": range(0)}
+windows = {}
 bench_failures = []
-for run, path in zip(RUNS, args.logs or []):
+for run, path in zip(RUNS, args.logs):
     text = open(path).read() if os.path.exists(path) else ""
-    window = re.search(r"^ACTIVITY window open at ([\d.]+) ns.*\n(?:.*\n)*?ACTIVITY window closed at ([\d.]+) ns", text, re.M)
-    if window is None:
-        fail(f"the {run} run's window did not open and close, see {path}")
+    opened = re.search(r"^ACTIVITY window open at ([\d.]+) ns", text, re.M)
+    closed = re.search(r"^ACTIVITY window closed at ([\d.]+) ns, cycle \d+, (\d+) cycles", text, re.M)
+    if opened is None or closed is None or int(closed.group(2)) != args.cycles:
+        fail(f"the {run} run's window of {args.cycles} cycles did not open and close, see {path}")
+    windows[run] = (float(opened.group(1)), float(closed.group(1)))
+    moved = {int(lane): (int(tx), int(rx)) for lane, tx, rx in
+             re.findall(r"^ACTIVITY lane (\d+): (\d+) transmit and (\d+) receive words", text, re.M)}
+    loud = [lane for lane in QUIET_LANES[run] if moved.get(lane, (1, 1)) != (0, 0)]
+    silent = [lane for lane in range(8) if lane not in QUIET_LANES[run] and 0 in moved.get(lane, (0, 0))]
     verdict = re.findall(r"^BENCH (?:PASS|FAIL.*)$", text, re.M)
     errors = re.findall(r"^\[[\d.]+ ns, cycle (\d+)\] ERROR (.*)$", text, re.M)
-    scan_errors = sum(1 for cycle, message in errors if message.startswith("scan_out is"))
-    early_errors = sum(1 for cycle, message in errors if int(cycle) <= PRE_RESET_CYCLES and not message.startswith("scan_out is"))
-    other_errors = len(errors) - scan_errors - early_errors
-    print(f"activity {args.level} {run}: window {window.group(1)} to {window.group(2)} ns, "
-          f"{verdict[-1] if verdict else 'no bench verdict'}; {scan_errors} errors on scan_out, "
-          f"{early_errors} before reset, {other_errors} others")
-    if not verdict or "further errors are counted only" in text or other_errors \
+    kinds = collections.Counter()
+    for cycle, message in errors:
+        if message.startswith("scan_out is"):
+            kinds["scan_out"] += 1
+        elif int(cycle) <= PRE_RESET_CYCLES:
+            kinds["before reset"] += 1
+        elif run == "partial" and re.match(r"lane [2-7] of a port in L1\.2 moved words", message) and not loud:
+            kinds["quiet lanes counted from time 0"] += 1
+        else:
+            kinds["others"] += 1
+    print(f"activity {args.level} {run}: window {windows[run][0]:.1f} to {windows[run][1]:.1f} ns, "
+          f"{verdict[-1] if verdict else 'no bench verdict'}; errors: "
+          + ", ".join(f"{kinds[kind]} {kind}" for kind in
+                      ["scan_out", "before reset", "quiet lanes counted from time 0", "others"]))
+    if loud:
+        print(f"FAIL power_ratios {args.level}: lanes {loud} moved words in the {run} window")
+    if silent:
+        print(f"FAIL power_ratios {args.level}: lanes {silent} moved no words in the {run} window")
+    if not verdict or "further errors are counted only" in text or kinds["others"] or loud or silent \
             or (verdict[-1] != "BENCH PASS" and not errors):
         bench_failures.append(run)
+
+
+def escaped(name):
+    return re.sub(r"([/\[\]\\*?])", r"\\\1", name)
+
+
+# NET LOADS AND DRIVERS
+# Only cell pins of the cells' Liberty views are annotated, each with the activity of its net.
+cell_pins = {}
+for name, ports in re.findall(r"^module (\w+)\s*\(([^)]*)\)", open(args.cells).read(), re.M):
+    cell_pins[name] = set(re.findall(r"\w+", ports))
+partition_netlist = args.netlist or f"{args.build}/pcs_port/final.v"
+netlists = {"pcs_port": partition_netlist}
+if args.level == "faenzal_pcs":
+    netlists["faenzal_pcs"] = f"{args.build}/faenzal_pcs/final.v"
+net_pins = {}
+for module, path in netlists.items():
+    if not os.path.exists(path):
+        fail(f"netlist {path} missing")
+    text = open(path).read()
+    body = re.search(rf"^module {module}\b(.*?)^endmodule", text, re.M | re.S)
+    if body is None:
+        fail(f"{path} holds no module {module}")
+    pins = collections.defaultdict(list)
+    for cell, instance, connections in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", body.group(1), re.M | re.S):
+        if cell not in cell_pins:
+            continue
+        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]+)\s*\)", connections):
+            if pin in cell_pins[cell]:
+                pins[net.lstrip("\\")].append(escaped(instance.lstrip("\\")) + "/" + pin)
+    net_pins[module] = pins
+
+
+# SAIF ACTIVITY
+# The dump opens with the window, so toggle counts and high times cover the window alone, but
+# DURATION counts from time 0 and ends at the last change the dump saw. The dump also counts a
+# toggle for every bit that is high when it opens, so a net high through the whole window is
+# given no toggle.
+def read_saif(path, window):
+    timescale = None
+    stack = []
+    nets = collections.defaultdict(dict)
+    net_line = re.compile(r"^\s*\((\S+) \(T0 \d+\) \(T1 (\d+)\) .*\(TC (\d+)\)\)$")
+    for line in open(path):
+        stripped = line.strip()
+        if stripped.startswith("(TIMESCALE"):
+            number, unit = re.match(r"\(TIMESCALE\s*(\d+)\s*(\w+)\)", stripped).groups()
+            timescale = int(number) * UNITS[unit]
+        elif stripped.startswith("(DURATION"):
+            duration = int(re.search(r"\d+", stripped).group())
+        elif stripped.startswith("(INSTANCE "):
+            stack.append(stripped[len("(INSTANCE "):])
+        elif stripped == "(NET":
+            stack.append(None)
+        elif stripped == ")":
+            if stack:
+                stack.pop()
+        else:
+            match = net_line.match(line)
+            if match and len(stack) >= 3 and stack[:2] == ["faenzal_tb", "dut"] and stack[-1] is None:
+                nets[tuple(stack[2:-1])][match.group(1).replace("\\", "")] = (int(match.group(3)), int(match.group(2)))
+    if timescale is None:
+        fail(f"{path} is not a complete SAIF file")
+    close_ns = duration * timescale * 1e9
+    if not window[1] - CORE_PERIOD_NS <= close_ns <= window[1]:
+        fail(f"{path} ends at {close_ns:.3f} ns, the window at {window[1]:.3f} ns")
+    return nets, timescale, duration - round(window[0] * 1e-9 / timescale)
+
+
+def activity_script(nets, timescale, window_units, scope, path):
+    # Pins of equal density and duty share one command; density is in transitions per
+    # picosecond, the library's time unit.
+    window_ps = window_units * timescale * 1e12
+    if scope:
+        sources = [(nets.get((scope,), {}), net_pins["pcs_port"], "")]
+    else:
+        sources = [(nets.get((), {}), net_pins["faenzal_pcs"], "")]
+        sources += [(nets.get((f"u_port{port}",), {}), net_pins["pcs_port"], f"u_port{port}/") for port in range(PARTITIONS)]
+    by_activity = collections.defaultdict(list)
+    unknown = 0
+    for activity, pins, prefix in sources:
+        for net, names in pins.items():
+            if net not in activity:
+                unknown += len(names)
+                continue
+            toggles, high = activity[net]
+            if high >= window_units:
+                toggles = 0
+            key = (f"{toggles / window_ps:.6g}", f"{min(1.0, high / window_units):.2f}")
+            by_activity[key] += [prefix + name for name in names]
+    with open(path, "w") as out:
+        for (density, duty), names in sorted(by_activity.items()):
+            for first in range(0, len(names), 2000):
+                out.write(f"set_power_activity -pins [get_pins {{{' '.join(names[first:first + 2000])}}}] "
+                          f"-density {density} -duty {duty}\n")
+    return sum(len(names) for names in by_activity.values()), unknown
+
 
 # ACTIVITY FILES FOR THE TIMER
 # The partition is reported once for each of its four instances, the top as a whole.
@@ -105,27 +183,32 @@ jobs = []
 for run, path in zip(RUNS, args.activity):
     if not os.path.exists(path):
         fail(f"{run} activity {path} missing")
-    toggles = read_toggles(path)
+    nets, timescale, window_units = read_saif(path, windows[run])
     for scope in scopes:
         script = f"{args.out}/{run}_{scope or 'top'}.tcl"
-        pins = activity_script(toggles, scope, script)
-        if pins == 0:
-            fail(f"{run} activity {path} holds no pin of {scope or 'the top'}")
-        jobs.append((run, scope or "top", script, pins))
+        count, unknown = activity_script(nets, timescale, window_units, scope, script)
+        if count == 0 or unknown:
+            fail(f"{run} activity {path} gives {count} cell pins of {scope or 'the top'} their activity, "
+                 f"{unknown} pins are on nets it does not hold")
+        jobs.append((run, scope or "top", script, count))
 
 driver = f"{args.out}/power.tcl"
 with open(driver, "w") as out:
     out.write("source scripts/standard_cell_power.tcl\n")
-    for run, scope, script, pins in jobs:
-        out.write(f"puts \"POWER {run} {scope} {pins}\"\n")
+    for run, scope, script, count in jobs:
+        out.write(f"puts \"POWER {run} {scope} {count}\"\n")
         out.write(f"source {script}\n")
         out.write("report_power -digits 6\n")
 log = f"{args.out}/power.log"
 with open(log, "w") as output:
     status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", driver], stdout=output, stderr=subprocess.STDOUT,
-                            env=dict(os.environ, LEVEL=args.level, BUILD=args.build)).returncode
+                            env=dict(os.environ, LEVEL=args.level, BUILD=args.build,
+                                     PARTITION_NETLIST=partition_netlist)).returncode
 if status != 0:
     fail(f"sta exited with {status}, see {log}")
+missing = sum(1 for line in open(log) if "not found" in line)
+if missing:
+    fail(f"{missing} annotated pins not found in the netlist, see {log}")
 
 # STANDARD-CELL POWER
 power = collections.defaultdict(float)
@@ -134,21 +217,23 @@ current = None
 for line in open(log):
     header = re.match(r"POWER (\w+) (\w+) (\d+)", line)
     if header:
-        current = header.group(1)
-        scope = header.group(2)
+        current, scope = header.group(1), header.group(2)
         continue
     fields = line.split()
-    if current and fields and fields[0] in GROUPS[:3] and len(fields) >= 5:
+    if current and fields and fields[0] in STANDARD_CELL_GROUPS and len(fields) >= 5:
         power[current] += float(fields[4])
         by_scope[(current, scope)] += float(fields[4])
 for run in RUNS:
     if power[run] <= 0.0:
         fail(f"no standard-cell power read for {run}, see {log}")
 
-where = "the four pcs_port instances" if args.level == "pcs_port" else "faenzal_pcs with its partitions"
+final_netlist = os.path.normpath(partition_netlist) == os.path.normpath(f"{args.build}/pcs_port/final.v")
+source = "final netlist" if final_netlist else f"{partition_netlist}, not the final netlist"
+where = f"the four pcs_port instances, {source}" if args.level == "pcs_port" else f"faenzal_pcs with its partitions, {source}"
 for run in RUNS:
-    parts = ", ".join(f"{scope} {by_scope[(run, scope)] * 1e3:.3f}" for scope in [job[1] for job in jobs if job[0] == run])
-    print(f"power {args.level} {run}: {power[run] * 1e3:.3f} mW standard cells ({parts}), {where}, typical corner, {args.cycles} cycles")
+    parts = ", ".join(f"{scope} {by_scope[(run, scope)] * 1e3:.3f}" for job_run, scope, script, count in jobs if job_run == run)
+    print(f"power {args.level} {run}: {power[run] * 1e3:.3f} mW standard cells ({parts}), {where}, "
+          f"typical corner, {args.cycles} cycles")
 failed = False
 for run, limit in [("idle", args.idle_limit), ("partial", args.partial_limit)]:
     ratio = power[run] / power["workload"]
@@ -156,5 +241,5 @@ for run, limit in [("idle", args.idle_limit), ("partial", args.partial_limit)]:
     failed |= verdict == "FAIL"
     print(f"{verdict} power_ratios {args.level} {run}/full: {ratio * 100:.1f}% (limit {limit * 100:.0f}%)")
 for run in bench_failures:
-    print(f"FAIL power_ratios {args.level}: the testbench failed the {run} run on the netlist")
+    print(f"FAIL power_ratios {args.level}: the {run} run's activity is not valid on the netlist")
 sys.exit(1 if failed or bench_failures else 0)

@@ -5,10 +5,13 @@ module activity_window (
   input logic aligned_1,
   input logic aligned_2,
   input logic aligned_3,
-  input logic outputs_held
+  input logic outputs_held,
+  input logic tx_valid [8],
+  input logic rx_valid [8]
 );
 
   string  test_name = "workload";
+  string  dump_file = "activity.saif";
   int     settle_cycles = 50;
   int     window_cycles = 1500;
   longint cycle = 0;
@@ -16,9 +19,12 @@ module activity_window (
   bit     reset_seen = 1'b0;
   bit     released = 1'b0;
   logic   ready;
+  int     tx_words [8];            // valid cycles inside the window, by lane
+  int     rx_words [8];
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("activity_file=%s", dump_file));
     void'($value$plusargs("activity_settle=%d", settle_cycles));
     void'($value$plusargs("activity_cycles=%d", window_cycles));
   end
@@ -36,23 +42,37 @@ module activity_window (
     endcase
   end
 
+  // DUMP WINDOW
+  // $dumpoff has no effect in Verilator, whose SAIF file is written only when the dump is
+  // closed, so the window ends by closing the dump. The file's DURATION still counts from time 0.
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (reset_n === 1'b0)
       reset_seen <= 1'b1;
     if (reset_seen && reset_n === 1'b1)
       released <= 1'b1;
-    if (opened < 0 && released && ready) begin
+    if (opened < 0 && released && ready)
       opened <= cycle + 1 + (test_name == "idle" ? 0 : settle_cycles);
-    end
+    if (opened >= 0 && cycle >= opened && cycle < opened + window_cycles)
+      for (int lane = 0; lane < 8; lane++) begin
+        tx_words[lane] += int'(tx_valid[lane] === 1'b1);
+        rx_words[lane] += int'(rx_valid[lane] === 1'b1);
+      end
     if (opened >= 0 && cycle == opened) begin
-      activity_count::counting = 1'b1;
+      $dumpfile(dump_file);
+      $dumpvars;
       $display("ACTIVITY window open at %0.3f ns, cycle %0d", $realtime, cycle);
     end
     if (opened >= 0 && cycle == opened + window_cycles) begin
-      activity_count::counting = 1'b0;
-      activity_count::report = ~activity_count::report;
+`ifdef VERILATOR
+      $c("vlSymsp->_traceDumpClose();");
+`else
+      $dumpoff;
+      $dumpflush;
+`endif
       $display("ACTIVITY window closed at %0.3f ns, cycle %0d, %0d cycles", $realtime, cycle, window_cycles);
+      for (int lane = 0; lane < 8; lane++)
+        $display("ACTIVITY lane %0d: %0d transmit and %0d receive words", lane, tx_words[lane], rx_words[lane]);
     end
   end
 
@@ -65,5 +85,7 @@ bind faenzal_tb activity_window u_activity_window (
   .aligned_1    (mac_aligned[1]),
   .aligned_2    (mac_aligned[2]),
   .aligned_3    (mac_aligned[3]),
-  .outputs_held (hold_outputs)
+  .outputs_held (hold_outputs),
+  .tx_valid     (phy_tx_valid),
+  .rx_valid     (mac_rx_valid)
 );
