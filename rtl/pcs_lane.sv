@@ -197,6 +197,7 @@ module pcs_lane (
   // ==========================================================================
 
   logic [1:0]  rx_rate;
+  logic        rx_enable_core;              // registered enable ahead of the crossing
   logic        rx_enable_rx;
   logic        rx_elec_idle;
   logic        eb_push;
@@ -207,9 +208,18 @@ module pcs_lane (
   logic [4:0]  sram_waddr;
   logic [45:0] sram_wdata;
 
+  // The enable is registered before it crosses, so the synchronizer never
+  // samples the AND of two flops that can change in one cycle.
+  always_ff @(posedge core_free_clk) begin
+    if (!core_rst_n)
+      rx_enable_core <= 1'b0;
+    else
+      rx_enable_core <= rx_enable && !loopback;
+  end
+
   sync_2ff #(.WIDTH(4)) u_rx_control_sync (
     .clk (phy_rx_clk),
-    .d   ({rate, rx_enable && !loopback, phy_rx_elec_idle}),
+    .d   ({rate, rx_enable_core, phy_rx_elec_idle}),
     .q   ({rx_rate, rx_enable_rx, rx_elec_idle})
   );
 
