@@ -160,7 +160,7 @@ foreach {iterm net} $clock_pins {
 set partition_roots {}
 foreach {iterm net} $partition_pins {
     if {![dict exists $partition_roots $net]} {
-        set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$net getName]_trunk]
+        set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] [$net getName]_trunk_buffer]
         set trunk [odb::dbNet_create $block [$net getName]_trunk]
         $trunk setSigType CLOCK
         [$trunk_buffer findITerm A] connect $net

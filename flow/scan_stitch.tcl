@@ -30,20 +30,28 @@ foreach inst [$block getInsts] {
 
 set async_names [lmap port $::async_inputs {get_full_name $port}]
 
-# A synchronizer's first stage samples an asynchronous input or another domain's flop.
+# A synchronizer's first stage samples an asynchronous input or another domain's flop, possibly
+# through buffers and inverters that synthesis or placement put on the way.
 proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in $::async_names} {
-            return 1
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] in $::async_names} {
+                return 1
+            }
         }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        if {[dict exists $::flops $driver] && [dict get $::flops $driver] ne [dict get $::flops $inst]} {
-            return 1
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[dict exists $::flops $driver]} {
+                return [expr {[dict get $::flops $driver] ne [dict get $::flops $inst]}]
+            }
+            if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+                set next [[$driver findITerm A] getNet]
+            }
         }
+        set net $next
     }
     return 0
 }
