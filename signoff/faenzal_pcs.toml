@@ -1,4 +1,4 @@
-include = ["signoff/faenzal_pcs.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/faenzal_pcs.limits.toml", "signoff/coverage.toml", "signoff/faenzal_pcs_checks.toml"]
 design = "designs/faenzal_pcs.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/pcs_port.limits.toml", "signoff/coverage.toml"]
+include = ["signoff/pcs_port.limits.toml", "signoff/coverage.toml", "signoff/pcs_port_checks.toml"]
 design = "designs/pcs_port.json"
 patience = 3
 
