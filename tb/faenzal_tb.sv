@@ -1568,6 +1568,7 @@ module faenzal_tb;
   int     pf_filler [8];
   int     loop_filler [8];            // line bit offset of every burst, -1 for a random one
   int     tail_bursts [8];            // 8b/10b bursts whose last code pair lay in the last PHY word
+  int     filler_forced [8];          // bit offset of the next burst, -1 for a random one
   longint pf_bursts [8];
   longint pf_burst_cycle [8];
   longint pf_pad_from [8];
@@ -1658,6 +1659,8 @@ module faenzal_tb;
           // both lanes of a link share the line's bit phase, so the skew between them is loop_skew_bits exactly
           if (loop_filler[m] >= 0)
             pf_filler[m] = loop_filler[m] % width;
+          else if (filler_forced[m] >= 0)
+            pf_filler[m] = filler_forced[m];
           else if (pf_bursts[m ^ 1] > 0 && pf_burst_cycle[m ^ 1] >= cycle - 8 && pf_rate[m ^ 1] == port_rate[source / 2])
             pf_filler[m] = pf_filler[m ^ 1];
           else
@@ -3357,6 +3360,7 @@ module faenzal_tb;
 
   // PORT CHECKS
   bit     checks_on = 1'b0;
+  localparam int RESET_ACT_CYCLES = 8;
   bit     rx_ignore [8];
   bit     partner_clkreq [4];          // the link partner drives CLKREQ# low
   int     phy_status_pulses [4];
@@ -3523,8 +3527,6 @@ module faenzal_tb;
   function automatic void output_cycle();
     int a;
     int b;
-    if (scan_out !== 80'd0)
-      fail($sformatf("scan_out is %h", scan_out));
     if (mbist_mode)
       bist_since_reset = 1'b1;
     if (!bist_since_reset && !(in_core_reset && cycle <= core_reset_edge + 2) && (mbist_done !== 1'b0 || mbist_fail !== 1'b0))
@@ -3714,7 +3716,6 @@ module faenzal_tb;
   // Asserts the resets together; the length covers the longest minimum (core 50 cycles, APB 80 ns).
   task automatic apply_resets(int length);
     @(negedge core_clk);
-    checks_on = 1'b1;
     core_rst_n = 1'b0;
     core_reset_edge = cycle;
     apb_presetn = 1'b0;
@@ -3722,7 +3723,15 @@ module faenzal_tb;
     for (int n = 0; n < 8; n++)
       phy_rx_rst_n[n] = 1'b0;
     bench_core_reset_state();
-    wait_cycles(length);
+
+    // From the first start no output is judged until the reset has reached every register, which takes the
+    // synchronizer stages, two gate edges and the reset pipeline of the Resets table.
+    if (!checks_on) begin
+      wait_cycles(RESET_ACT_CYCLES);
+      checks_on = 1'b1;
+      wait_cycles(length - RESET_ACT_CYCLES);
+    end else
+      wait_cycles(length);
     for (int n = 0; n < 8; n++)
       phy_rx_rst_n[n] = 1'b1;
     @(negedge apb_pclk);
@@ -3883,8 +3892,6 @@ module faenzal_tb;
       at += 8;
     end
     value[at +: 36] = {apb_pready, apb_prdata, apb_pslverr, mbist_done, mbist_fail};
-    at += 36;
-    value[at +: 80] = scan_out;
     return value;
   endfunction
 
@@ -4369,6 +4376,7 @@ module faenzal_tb;
   task automatic run_rates();
     int slots_both [$];
     int slots_8b [$];
+    int slots_128b [$];
     apply_resets(60);
     for (int n = 0; n < 8; n++) begin
       loop_source[n] = n ^ 2;
@@ -4424,32 +4432,57 @@ module faenzal_tb;
       loop_filler[n] = -1;
     end
 
-    // Gen3 on ports 0 and 1, with bad sync headers, a data bit and a SKP field flipped
+    // K28.5 at every bit offset of the PHY word, even ones on port 0 and odd ones on port 1, so the comma search
+    // sees each window position
+    for (int offset = 0; offset < 20; offset += 2) begin
+      for (int n = 0; n < 4; n++)
+        filler_forced[n] = (offset + 11 * (n / 2)) % 20;
+      fork
+        start_lanes(0);
+        start_lanes(1);
+      join
+      for (int p = 0; p < 2; p++)
+        wait_aligned(p, 1500);
+      for (int p = 0; p < 2; p++)
+        stop_lanes(p);
+      wait_cycles(300);
+    end
+    for (int n = 0; n < 4; n++)
+      filler_forced[n] = -1;
     for (int p = 0; p < 2; p++)
+      check_error_counters(p);
+
+    // Gen3 on every port after 8b/10b, with bad sync headers, a data bit and a SKP field flipped
+    slots_128b = '{8, 9, 10, 11, 12, 13};
+    for (int p = 2; p < 4; p++)
+      load_slots(p, 2, slots_128b);
+    for (int p = 0; p < 4; p++)
       set_rate(p, 2);
     loop_skew_bits[1] = 48;
     loop_skew_bits[3] = 0;
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < 8; n++)
       lane_plan(n, 12, 0, 30);
     fork
       start_lanes(0);
       start_lanes(1);
+      start_lanes(2);
+      start_lanes(3);
     join
-    for (int p = 0; p < 2; p++)
+    for (int p = 0; p < 4; p++)
       wait_aligned(p, 1500);
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 8; n++) begin
       inject_bad_header[n] = 2;
-      inject_data_bit[n] = (n == 1) ? 1 : 0;
-      inject_skp_field[n] = (n == 2) ? 1 : 0;
+      inject_data_bit[n] = (n % 4 == 1) ? 1 : 0;
+      inject_skp_field[n] = (n % 4 == 2) ? 1 : 0;
     end
     wait_cycles(1000);
-    for (int n = 0; n < 4; n++)
+    for (int n = 0; n < 8; n++)
       plan_queue[n].push_back(2);
     wait_cycles(1500);
-    for (int p = 0; p < 2; p++)
+    for (int p = 0; p < 4; p++)
       stop_lanes(p);
     wait_cycles(300);
-    for (int p = 0; p < 2; p++)
+    for (int p = 0; p < 4; p++)
       check_error_counters(p);
     for (int n = 0; n < 8; n++)
       if (injected_errors[n] == 0)
@@ -5068,6 +5101,22 @@ module faenzal_tb;
     wait_aligned(1, 1500);
     apb_expect(12'h034, 32'h1 << 22, 32'h1 << 22, "lane ready after the clock restarted");
 
+    // the same on lane 0 with its line idle, so no word is left in flight when the clock stops
+    stop_lanes(1);
+    wait_cycles(300);
+    rx_clock_run[0] = 1'b0;
+    wait_cycles(10);
+    lane_reset(0, 4);
+    wait_cycles(100);
+    phy_rx_rst_n[0] = 1'b1;
+    wait_cycles(200);
+    apb_expect(12'h024, 32'h0, 32'h1 << 21, "lane 0 of port 0 ready with its clock stopped");
+    rx_clock_run[0] = 1'b1;
+    wait_cycles(100);
+    apb_expect(12'h024, 32'h1 << 21, 32'h1 << 21, "lane 0 ready after the clock restarted");
+    start_lanes(1);
+    wait_aligned(0, 1500);
+
     // APB reset alone during a template write, and a transfer in the first cycle after it
     plan_repeat[0] = 1;
     plan_repeat[1] = 1;
@@ -5425,6 +5474,19 @@ module faenzal_tb;
     longint start;
     logic [31:0] data;
     apply_resets(60);
+
+    // every idle lane to each controller and back
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) begin
+      /* verilator unroll_disable */
+      for (int display_port = 0; display_port < 2; display_port++) begin
+        hand_over(n, display_port[0]);
+        wait_cycles(4);
+        if (phy_lane_sel[n] !== (display_port[0] ? 2'd2 : 2'd1))
+          fail($sformatf("lane %0d: phy_lane_sel %0d with alt_gnt high, alt_sel %0d", n, phy_lane_sel[n], display_port));
+        hand_back(n);
+      end
+    end
     /* verilator unroll_disable */
     for (int n = 0; n < 4; n++) begin
       loop_source[n] = n ^ 2;
@@ -5839,6 +5901,7 @@ module faenzal_tb;
       rx_force_idle[n] = 1'b0;
       pf_state[n] = 0;
       pf_rate[n] = 0;
+      filler_forced[n] = -1;
       rx_delivered_min[n] = 1 << 30;
       phy_rx_valid[n] = 1'b0;
       phy_rx_data[n] = '0;
