@@ -110,6 +110,12 @@ proc view_tree_midpoint {cell port corner} {
 proc partition_arrival {clock} {
     sta::worst_slack_cmd max
     set blocks [::clock_arrival::macros]
+    set view_dir [expr {[info exists ::env(BUILD_DIR)] ? [file dirname $::env(BUILD_DIR)] : "build"}]
+    if {![llength [lmap block $blocks {expr {[llength [glob -nocomplain [file join $view_dir $block ${block}_*.lib]]] ? $block : [continue]}}]]} {
+        # No partition view has been written yet, as on the synthesized netlist before the
+        # partition is built, so there is no partition tree to add.
+        return {}
+    }
     set times {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [[[$pin instance] cell] name]
@@ -133,9 +139,12 @@ set_output_delay {*}$core -min 0 $phy_outputs
 
 # PHY RECEIVE
 for {set lane 0} {$lane < 8} {incr lane} {
-    lassign [partition_arrival phy_rx_clk_$lane] earliest latest
-    set_clock_latency -source -early $earliest [get_clocks phy_rx_clk_${lane}_virtual]
-    set_clock_latency -source -late $latest [get_clocks phy_rx_clk_${lane}_virtual]
+    set arrival [partition_arrival phy_rx_clk_$lane]
+    if {[llength $arrival]} {
+        lassign $arrival earliest latest
+        set_clock_latency -source -early $earliest [get_clocks phy_rx_clk_${lane}_virtual]
+        set_clock_latency -source -late $latest [get_clocks phy_rx_clk_${lane}_virtual]
+    }
     set recovered [list -clock phy_rx_clk_${lane}_virtual]
     set phy_inputs [get_ports "phy_rx_data_${lane}* phy_rx_valid_$lane"]
     set_input_delay {*}$recovered -max [budget 400] $phy_inputs
