@@ -3,6 +3,10 @@ read_views {slow fast}
 read_design 5_route.odb
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
+# The checkpoint is written ahead of the extraction, which drops the router's patches. A repair
+# writes it again.
+write_stage 5_eco
+
 # PARASITICS
 # The routed wires are extracted, and the constraints are read once the parasitics are in, since
 # they measure clock arrivals as they are read.
@@ -35,9 +39,12 @@ set block [ord::get_db_block]
 set slew_misses [sta::max_slew_violation_count]
 set hold_modes [hold_misses]
 puts "eco: $slew_misses slew violations, hold missed in $hold_modes modes"
-if {!$slew_misses && !$hold_modes} {
-    write_stage 5_eco
-    return
+
+# The detailed route below reroutes the whole block from its guides, which takes about as long
+# as the first route. The stage therefore only reports the misses and passes the database on,
+# unless ECO_REPAIR=1 asks for the repair.
+if {(!$slew_misses && !$hold_modes) || !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
+    exit
 }
 
 # REPAIR

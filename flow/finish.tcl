@@ -30,6 +30,18 @@ while {[llength $nets]} {
 }
 puts "finish: $removed buffers and ties without loads removed"
 
+# NAMES
+# An instance that shares its name with a net makes the written netlist unreadable to Yosys and
+# the SPEF's node names ambiguous, so such an instance takes a suffix.
+set renamed {}
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        lappend renamed [$inst getName]
+        $inst rename [$inst getName]_cell
+    }
+}
+puts "finish: [llength $renamed] instances renamed: $renamed"
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires. Rows
 # beside SLVT cells take the SLVT fillers, whose implant matches.
