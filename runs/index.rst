@@ -2,14 +2,17 @@ Runs
 ====
 
 Each row names the commit and the run record behind its figures. Timing is at
-SS (0.63 V, 100 C) unless noted; WNS, TNS and hold are in ps.
+SS (0.63 V, 100 C) unless noted; WNS, TNS and hold are in ps, and hold is
+the worse of SS and FF. The figures are the flow's own, with its extraction.
 
 === ======= =========== ===== ===== === ===== ======== === ==================
 run commit  level       stage WNS   TNS hold  overflow DRC area (um2)
 === ======= =========== ===== ===== === ===== ======== === ==================
 r01 8a440c7 pcs_port    place +35.2 0   +32.3 n/a      n/a 4,401 cells
 r01 8a440c7 faenzal_pcs place +3.2  0   +36.5 n/a      n/a 39,871 with blocks
-r02 see r02 pcs_port    route +9.7  0   +15.9 0        0   31,035 cells
+r02 see r02 pcs_port    route +9.7  0   +2.7  0        0   31,035 cells
+r03 51ecf3e pcs_port    GDS   +6.5  0   +4.4  0        0   33,881 cells
+r04 see r04 faenzal_pcs GDS   +15.3 0   -18.4 0        0   16,285 cells
 === ======= =========== ===== ===== === ===== ======== === ==================
 
 The CI run of ``342809d`` (``make ci`` on a clean clone, empty HOME, 8

@@ -9,50 +9,74 @@ placed four times under the top `faenzal_pcs`, which holds the shared
 equalization engine, two 256x64 equalization logs, the APB register bank,
 clock-gate control and memory BIST.
 
+![faenzal_pcs after routing](runs/pictures/faenzal_pcs_routed.png)
+
+`faenzal_pcs` after routing (run r04 of `runs/`): the four `pcs_port`
+partitions in a row along the south edge, the strip above them with the
+equalization logs, the engine and the control units, and the M7 to M9 grid.
+
 ![pcs_port after routing](runs/pictures/pcs_port_routed.png)
 
-`pcs_port` after routing (run r02 of `runs/`): template SRAM at the middle of
-the south edge, lane 0 and lane 1 elastic buffers at the west and east edges,
-M5 and M6 power straps.
+`pcs_port` after routing (run r03): template SRAM at the middle of the south
+edge, lane 0 and lane 1 elastic buffers at the west and east edges, M5 and M6
+power straps.
+
+## RTL freeze
+
+The RTL is frozen at commit `7448df4`. Every later RTL change needs its reason
+from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
 Each figure names the commit and the run that made it (records in `runs/`).
-Nothing here is signed off yet.
+Nothing here is signed off yet: no level has a SIGNOFF PASS.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz | placed WNS +35.2 ps (partition), +3.2 ps (top), ideal clocks | 8a440c7, r01 |
-| partition after routing | timing met, clean | setup +9.7 ps (SS), hold +2.7 ps (FF), 0 DRC, 0 antenna (flow's estimate, not sign-off) | intermediate RTL, r02 |
-| partition cells | about 22,000 (ceiling 44,000) | 27,188 at `DESKEW_DEPTH` 8 | 8a440c7, r01 |
-| top cells | about 12,000 (ceiling 24,000) | 12,717 | 8a440c7, r01 |
-| partition utilization, outline | 52%, 2:1 | 51%, 136.9 x 69.4 um core | 8a440c7, r01 |
-| Gen4 line bits per cycle (bench) | at least 16 | 16 | 342809d, CI run (`make ci`), workload run |
-| equalization loop, uncontended (bench) | at most 11 cycles | 10 | 342809d, CI run |
-| testbench runs passing | 12 of 12 | 7 of 12 (five listed in `signoff/pending`) | 342809d, CI run |
-| mutants | 26 of 30 and 14 of 20 caught | not judged while runs fail | |
-| SLVT share | at most 25% | 0% at placement (SLVT barred before the tree) | 8a440c7, r01 |
-| idle and partial power | at most 15% and 35% of full load | not yet | |
-| static IR drop | 3% per rail at 1.25 x full load | not yet | |
-| sign-off timing, DRC, LVS, top routing | clean | not yet | |
+| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | routed setup +6.5 ps, hold +7.1 ps (SS), +4.4 ps (FF), flow's extraction | 51ecf3e, r03 |
+| core clock, top | 1.0 GHz | routed setup +15.3 ps (SS), hold -18.4 ps (FF, 101 endpoints), flow's extraction, on older RTL | see r04 |
+| partition cells | about 22,000 (ceiling 44,000) | 30,126 at synthesis, 33,881 routed (`DESKEW_DEPTH` 8) | 51ecf3e, r03 |
+| top cells | about 12,000 (ceiling 24,000) | 16,285 routed, without the partitions | see r04 |
+| partition utilization, outline | 52% at the floorplan, 2:1 | 56.6% routed, 135.1 x 67.8 um core | 51ecf3e, r03 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels (flow's checks) | r03, r04 |
+| Gen4 line bits per cycle (bench) | at least 16 | 16 | a01d2ed, bench |
+| equalization loop, uncontended (bench) | at most 11 cycles | 10 | a01d2ed, bench |
+| testbench runs passing | 12 of 12 | 12 of 12 | a01d2ed, bench |
+| line and branch coverage | 90% each | 98.5% lines, 98.2% branches at the top (pass at both levels) | a01d2ed, coverage |
+| mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and control pass; top 20 of 30 and 12 of 20 | a01d2ed, mutants |
+| SLVT share | at most 25% | 0% at both levels | r03, r04 |
+| idle and partial power | at most 15% and 35% of full load | 2.7% and 27.1% on the synthesized partition netlist; not yet on a final netlist of the frozen RTL | 77d10b3, own check |
+| static IR drop | 3% per rail at 1.25 x full load | top grid from bumps: 1.13% VDD, 1.87% VSS (flow's vectorless estimate) | see r04 |
+| sign-off, both levels | SIGNOFF PASS | not yet; misses listed in `signoff/pending` | r03, r04 |
 
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model checks, the sign-off command's function checks (lock, design,
-bench, mutants) at both levels, the partition flow through placement with the
-floorplan and scan-path checks, `signoff run --early` on both levels, and the
-own checks on bad inputs.
+bench, coverage, mutants) at both levels, the partition flow through
+placement with the floorplan and scan-path checks, `signoff run --early` on
+both levels, and the own checks on bad inputs.
+
+`make signoff` builds both levels to GDS from a clean checkout (the partition
+and its views first, then the top on them), runs `signoff run` on each level
+and then every own check on the final results: floorplan and scan targets,
+scan-path structure, flat timing over the hierarchy in every mode and corner,
+layout (outline, utilization, channels, M6 reservation, layers), SLVT share,
+clock-path slew, scan shift through every chain, the four-state reset check,
+and the idle, partial and full-load power ratios at TT. `make
+signoff-selftest` shows each of those own checks failing on a bad input.
 
 Other targets: `make sim` (the twelve testbench runs in Verilator), `make
 model` (the Murphi models, needs the Debian package rumur; outside CI),
 `make LEVEL-STAGE` for one flow stage (`synth`, `scan`, `floorplan`, `pdn`,
-`place`), `make vectors` (regenerates `tests/cases` from `model/`).
+`place`, `cts`, `route`, `eco`, `finish`, and `pcs_port-abstract`), `make
+vectors` (regenerates `tests/cases` from `model/`).
 
 Tools the project needs, used where they are installed: Yosys (with
-read_slang), OpenROAD, Verilator, Python 3, KLayout, the ASAP7 platform of
-OpenROAD-flow-scripts, and `signoff`, the sign-off command. Only a SIGNOFF
-PASS from `signoff` at every level signs the design off.
+read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3,
+KLayout, the ASAP7 platform of OpenROAD-flow-scripts, and `signoff`, the
+sign-off command. Only a SIGNOFF PASS from `signoff` at every level signs the
+design off.
 
 ## Layout of the repository
 
@@ -73,20 +97,38 @@ PASS from `signoff` at every level signs the design off.
 ## Status
 
 Done: specification, review table, reference model, Murphi models (both
-pass), RTL of every unit, testbench with twelve runs, constraints in four
-modes, flow through placement at both levels, the partition through routing
-(r02).
+pass), RTL of every unit (frozen), the testbench with twelve runs (all pass,
+both goals met, coverage above 90%), constraints in four modes, the flow to
+GDS with hand-off views at both levels, and the own checks of `make signoff`.
 
 Open, each with its figure in `signoff/pending`:
 
-- five testbench runs fail on design faults under repair (rates, eq_contention,
-  eq_errors, handover, power_states), so mutants are not judged yet;
-- the partition is about 24% over its cell estimate at the smallest deskew
-  depth (r01);
-- the top has not been routed, and `signoff run` has not been run in full at
-  either level, so nothing is signed off; RTL is not frozen.
+- mutants: the partition catches 25 of 30 (26 needed), the top 20 of 30 and
+  12 of 20 (26 and 14 needed);
+- the full sign-off runs of r03 and r04 leave misses (listed there), and the
+  top of r04 was built on older RTL and older partition views, so the top is
+  not yet rebuilt on the frozen RTL;
+- the partition is about 37% over its cell estimate at the smallest deskew
+  depth, and the top about 36% (r03, r04);
+- the own power-ratio check has not yet run on a final netlist of the frozen
+  RTL, and the own flat-timing and layout checks have not run at the top.
 
-Own checks, each shown failing on a bad input in CI (`make check-selftest
-check-scan-selftest`): the floorplan and scan-target check, the flow's
-constraint, supply and endpoint checks, and the scan-path structure check
-behind the scan-port multicycle paths.
+Weaknesses found by probes and left in place, each written down:
+
+- in the `power_states` run, other seeds (20, 22, 23, 24, 27 and more) report
+  a block start with no block sent after a Gen4-to-Gen3 change. The design
+  delivers the partial block received before the change, as the interface
+  note allows, and the bench is stricter; seed 10, in the run list, passes;
+- in the `eq_contention` run, other seeds miss the bench's own guard that the
+  contended latency of 13 is reached; no design error is reported;
+- at 8b/10b a burst that ends at bit offset 0 in a pair of data codes (not
+  IDL) still loses that pair at electrical idle;
+- the `eq_errors` run loses lane 1's third request in the logging loop
+  because the phase changes a few cycles before it completes; the design
+  ignores it correctly, but that request is not tested.
+
+Own checks that CI shows failing on a bad input: the floorplan and
+scan-target check, the flow's constraint, supply and endpoint checks, and the
+scan-path structure check behind the scan-port multicycle paths. The checks
+of `make signoff` are shown failing on their bad inputs by `make
+signoff-selftest`, outside CI.
