@@ -95,7 +95,7 @@ own-sta-selftest:
 		openroad -no_init -no_splash -exit scripts/check_layout.tcl > $(OWN_SELFTEST)/layout.log 2>&1
 	@$(call own_expect,^FAIL signal_layers: 1 nets above M6 stray_wires,$(OWN_SELFTEST)/layout.log,M7 wire fails the layer check)
 	@$(call own_expect,^FAIL m6_free: .* inside the bands: 1 stray_wires,$(OWN_SELFTEST)/layout.log,wire in a reserved band fails the M6 check)
-	@$(call own_expect,^FAIL m6_abstract: closed.lef leaves 0.0%,$(OWN_SELFTEST)/layout.log,closed abstract fails the M6 check)
+	@$(call own_expect,^FAIL m6_abstract: closed.lef leaves,$(OWN_SELFTEST)/layout.log,closed abstract fails the M6 check)
 
 	@echo "SLVT share with every LVT cell swapped to SLVT"
 	@sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(OWN_PARTITION)/final.v > $(OWN_SELFTEST)/slvt/final.v

@@ -1549,6 +1549,13 @@ module faenzal_tb;
           mac_tx_data[n] = word[15:0];
           mac_tx_datak[n] = word[17:16];
         end
+
+        // requests the lane must ignore and send as data
+        // The choice is taken from bits of the word already drawn, so the random sequence of the run is unchanged.
+        if (rate >= 2 && mon_pos[n] != 0 && mac_tx_data[n][15:13] == 3'b101)
+          mac_tx_os[n] = mac_tx_data[n][2:0];
+        if (rate < 2 && mac_tx_os[n] == 0 && mac_tx_data[n][15:12] == 4'h6)
+          mac_tx_os[n] = 3'd6 | 3'(mac_tx_data[n][0]);
       end
     end
   endfunction
@@ -4334,30 +4341,54 @@ module faenzal_tb;
     stop_lanes(0);
     wait_cycles(200);
 
-    // loopback: each lane receives its own transmit words, and the PHY sees the same line as before
-    write_port_ctrl(0, port_ctrl_value[0] | 32'h800);
-    for (int n = 0; n < 2; n++) begin
-      rx_ignore[n] = 1'b1;
-      loopback_words[n].delete();
-      loopback_index[n] = -1;
-      loopback_blocks[n] = 0;
-      loopback_check[n] = 1'b1;
+    loopback_ports('{0});
+
+    // the same on the other ports, woken from L1.2 and brought up at Gen4
+    for (int p = 1; p < 4; p++)
+      exit_l1(p, 1'b0);
+    for (int n = 2; n < 8; n++) begin
+      loop_source[n] = n;
+      lane_plan(n, 40, 0, 20);
+    end
+    for (int p = 1; p < 4; p++)
+      bring_up(p, 3, slots);
+    loopback_ports('{1, 2, 3});
+  endtask
+
+  // LOOPBACK
+  // Each lane receives its own transmit words, and the PHY sees the same line as before.
+  task automatic loopback_ports(int ports [$]);
+    foreach (ports[i]) begin
+      write_port_ctrl(ports[i], port_ctrl_value[ports[i]] | 32'h800);
+      for (int n = 2 * ports[i]; n < 2 * ports[i] + 2; n++) begin
+        rx_ignore[n] = 1'b1;
+        loopback_words[n].delete();
+        loopback_index[n] = -1;
+        loopback_blocks[n] = 0;
+        loopback_check[n] = 1'b1;
+      end
     end
     wait_cycles(8);
-    start_lanes(0);
-    wait_aligned(0, 800);
+    foreach (ports[i])
+      start_lanes(ports[i]);
+    foreach (ports[i])
+      wait_aligned(ports[i], 800);
     wait_cycles(1500);
-    for (int n = 0; n < 2; n++)
-      if (loopback_blocks[n] < 150)
-        fail($sformatf("lane %0d: %0d blocks received in loopback", n, loopback_blocks[n]));
-    stop_lanes(0);
+    foreach (ports[i])
+      for (int n = 2 * ports[i]; n < 2 * ports[i] + 2; n++)
+        if (loopback_blocks[n] < 150)
+          fail($sformatf("lane %0d: %0d blocks received in loopback", n, loopback_blocks[n]));
+    foreach (ports[i])
+      stop_lanes(ports[i]);
     wait_cycles(200);
-    for (int n = 0; n < 2; n++) begin
-      loopback_check[n] = 1'b0;
-      rx_ignore[n] = 1'b0;
-      rx_check_reset(n);
+    foreach (ports[i]) begin
+      for (int n = 2 * ports[i]; n < 2 * ports[i] + 2; n++) begin
+        loopback_check[n] = 1'b0;
+        rx_ignore[n] = 1'b0;
+        rx_check_reset(n);
+      end
+      write_port_ctrl(ports[i], port_ctrl_value[ports[i]] & ~32'h800);
     end
-    write_port_ctrl(0, port_ctrl_value[0] & ~32'h800);
   endtask
 
   // RUN: RATES
@@ -5114,8 +5145,68 @@ module faenzal_tb;
     rx_clock_run[0] = 1'b1;
     wait_cycles(100);
     apb_expect(12'h024, 32'h1 << 21, 32'h1 << 21, "lane 0 ready after the clock restarted");
+
+    // the same on every other lane at once, with every line idle
+    stop_lanes(0);
+    wait_cycles(300);
+    for (int n = 1; n < 8; n++)
+      rx_clock_run[n] = 1'b0;
+    wait_cycles(10);
+    for (int n = 1; n < 8; n++) begin
+      rx_ignore[n] = 1'b1;
+      phy_rx_rst_n[n] = 1'b0;
+    end
+    wait_cycles(4);
+    for (int n = 1; n < 8; n++) begin
+      rx_check_reset(n);
+      rx_ignore[n] = 1'b0;
+      phy_rx_rst_n[n] = 1'b1;
+    end
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++)
+      apb_expect(12'h024 + 12'(16 * p), 32'h0, (p == 0) ? 32'h1 << 22 : 32'h3 << 21,
+                 $sformatf("lanes of port %0d ready with their clocks stopped", p));
+    for (int n = 1; n < 8; n++) begin
+      pf_resume(n);
+      rx_clock_run[n] = 1'b1;
+    end
+    wait_cycles(100);
+    // a handed-over lane keeps its recovered-clock gate closed, so it is not ready until it is released
+    for (int p = 0; p < 4; p++)
+      apb_expect(12'h024 + 12'(16 * p), 32'h3 << 21, 32'({~lane_handed[2 * p + 1], ~lane_handed[2 * p]}) << 21,
+                 $sformatf("lanes of port %0d ready after the clocks restarted", p));
+
+    // clocks stopped 3 recovered-clock edges after the release: the synchronizer has released, but the lane needs
+    // 6 further edges before it reports ready
+    for (int n = 0; n < 8; n++) begin
+      if (lane_handed[n])
+        continue;
+      rx_ignore[n] = 1'b1;
+      phy_rx_rst_n[n] = 1'b0;
+      wait_cycles(4);
+      rx_check_reset(n);
+      rx_ignore[n] = 1'b0;
+      @(negedge phy_rx_clk[n]);
+      phy_rx_rst_n[n] = 1'b1;
+      repeat (3) @(posedge phy_rx_clk[n]);
+      rx_clock_run[n] = 1'b0;
+    end
+    wait_cycles(200);
+    for (int p = 0; p < 4; p++)
+      apb_expect(12'h024 + 12'(16 * p), 32'h0, 32'h3 << 21,
+                 $sformatf("lanes of port %0d ready 3 edges after their reset", p));
+    for (int n = 0; n < 8; n++) begin
+      pf_resume(n);
+      rx_clock_run[n] = 1'b1;
+    end
+    wait_cycles(100);
+    for (int p = 0; p < 4; p++)
+      apb_expect(12'h024 + 12'(16 * p), 32'h3 << 21, 32'({~lane_handed[2 * p + 1], ~lane_handed[2 * p]}) << 21,
+                 $sformatf("lanes of port %0d ready after the clocks restarted", p));
+    start_lanes(0);
     start_lanes(1);
     wait_aligned(0, 1500);
+    wait_aligned(1, 1500);
 
     // APB reset alone during a template write, and a transfer in the first cycle after it
     plan_repeat[0] = 1;
