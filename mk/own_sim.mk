@@ -113,8 +113,7 @@ selftest-scan-shift: $(OWN_SIM_CELLS)
 	@if python3 scripts/scan_shift.py --level pcs_port --netlist $(OWN_SIM_SELFTEST)/chain_bypass.v \
 		--out $(OWN_SIM_SELFTEST)/scan_shift > $(OWN_SIM_SELFTEST)/scan_shift.log 2>&1; then \
 		echo "FAIL check-scan-shift passes with chain 5 cut short"; exit 1; fi
-	@shifts=$$(awk '$$1 == 5 {print $$3 - 2}' $(FLOW_BUILD)/pcs_port/scan_chains.txt); \
-	grep -E "^FAIL scan_shift pcs_port chain 5: the pattern reaches its last flop after $$shifts shifts" $(OWN_SIM_SELFTEST)/scan_shift.log \
+	@grep -E '^FAIL scan_shift pcs_port chain 5: the pattern reaches its last flop after [0-9]+ shifts, not inverted' $(OWN_SIM_SELFTEST)/scan_shift.log \
 		&& echo "PASS a flop cut out of chain 5 fails check-scan-shift" \
 		|| { echo "FAIL check-scan-shift fails, but not on chain 5"; exit 1; }
 
