@@ -56,5 +56,35 @@ condition, and hold repair at global route fixed the path. The SRAM write
 clock mux was changed from AO22x1 to AO22x2, because the own clock-slew check
 measured 234 ps at the SRAM clock pin against its 227 ps limit.
 
-The sign-off run on this database is recorded in the run table when it
-completes. The routed picture is ``runs/pictures/pcs_port_routed.png``.
+The routed picture is ``runs/pictures/pcs_port_routed.png``.
+
+Own checks on this database
+---------------------------
+
+``make own-sta OWN_LEVELS=pcs_port`` and ``make own-sim
+OWN_SIM_LEVELS=pcs_port`` on the r03 results:
+
+- flat timing passes in all four modes at SS and FF (func setup +5.9 ps at
+  SS, hold +4.4 ps at FF; mbist hold +15.3 ps at SS, +5.7 ps at FF);
+- SLVT share 0 of 34,007 cells; clock-path slew at most 121.3 ps against the
+  SRAM clock pin's 227 ps at SS;
+- the layout check fails on utilization only: 56.6% against 52% +/- 4, the
+  floorplan target, since the tree, hold and slew repair added 12% to the
+  synthesized cells; outline, channels, layers and the M6 bands pass (390 of
+  1,110 tracks, 35.1%);
+- scan shift passes through all 16 chains (309 to 375 flops), and the
+  four-state reset check passes in its four sequences;
+- standard-cell power at TT, four partitions on their final netlist (the
+  top's own cells left out): idle 4.21 mW, partial 20.09 mW, full load 67.81
+  mW, so idle is 6.2% and partial 29.6% of full load (limits 15% and 35%).
+
+Sign-off
+--------
+
+``signoff run signoff/pcs_port.toml`` on this build: SIGNOFF FAIL with 22
+checks passed, including slack in all four modes at every corner, drc, lvs,
+gatesim, equiv, bench and coverage. It fails crossings (the reset bypass in
+scan_capture), ir (2.01% against 0.6%), clocks (one pin at 61.4 ps against
+60 at TT), electrical (slew on the scan-enable net, up to 0.354 ns against
+0.32 at FF) and record, and mutants are open at 25 of 30. Each is a row of
+``signoff/pending``.

@@ -45,7 +45,7 @@ Nothing here is signed off yet: no level has a SIGNOFF PASS.
 | line and branch coverage | 90% each | 98.5% lines, 98.2% branches at the top (pass at both levels) | a01d2ed, coverage |
 | mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and control pass; top 20 of 30 and 12 of 20 | a01d2ed, mutants |
 | SLVT share | at most 25% | 0% at both levels | r03, r04 |
-| idle and partial power | at most 15% and 35% of full load | 2.7% and 27.1% on the synthesized partition netlist; not yet on a final netlist of the frozen RTL | 77d10b3, own check |
+| idle and partial power | at most 15% and 35% of full load | 6.2% and 29.6% (4.21, 20.09 and 67.81 mW at TT, four partitions on their final netlist, top cells not included) | 51ecf3e, r03, own check |
 | static IR drop | 3% per rail at 1.25 x full load | top grid from bumps: 1.13% VDD, 1.87% VSS (flow's vectorless estimate) | see r04 |
 | sign-off, both levels | SIGNOFF PASS | not yet; misses listed in `signoff/pending` | r03, r04 |
 
@@ -110,8 +110,11 @@ Open, each with its figure in `signoff/pending`:
   not yet rebuilt on the frozen RTL;
 - the partition is about 37% over its cell estimate at the smallest deskew
   depth, and the top about 36% (r03, r04);
-- the own power-ratio check has not yet run on a final netlist of the frozen
-  RTL, and the own flat-timing and layout checks have not run at the top.
+- the own checks of `make signoff` have run on the partition of r03 only:
+  flat timing passes in every mode at both corners, SLVT share is 0%, clock
+  slew, scan shift through all 16 chains, the four-state reset check and
+  the power ratios pass, and the layout check fails on utilization (56.6%
+  routed against 52% +/- 4 at the floorplan). None has run at the top yet.
 
 Weaknesses found by probes and left in place, each written down:
 
