@@ -47,7 +47,7 @@ Nothing here is signed off yet: no level has a SIGNOFF PASS.
 | SLVT share | at most 25% | 0% at both levels | r03, r04 |
 | idle and partial power | at most 15% and 35% of full load | 6.2% and 29.6% (4.21, 20.09 and 67.81 mW at TT, four partitions on their final netlist, top cells not included) | 51ecf3e, r03, own check |
 | static IR drop | 3% per rail at 1.25 x full load | top grid from bumps: 1.13% VDD, 1.87% VSS (flow's vectorless estimate) | see r04 |
-| sign-off, both levels | SIGNOFF PASS | not yet; misses listed in `signoff/pending` | r03, r04 |
+| sign-off, both levels | SIGNOFF PASS | partition FAIL with 22 checks passed (slack, drc, lvs, gatesim among them), top not yet run in full on the frozen RTL; misses in `signoff/pending` | 51ecf3e, r03; r04 |
 
 ## Building and testing
 
