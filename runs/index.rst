@@ -15,8 +15,9 @@ r03 51ecf3e pcs_port    GDS   +6.5  0   +4.4  0        0   33,881 cells
 r04 see r04 faenzal_pcs GDS   +15.3 0   -18.4 0        0   16,285 cells
 === ======= =========== ===== ===== === ===== ======== === ==================
 
-The CI run of ``342809d`` (``make ci`` on a clean clone, empty HOME, 8
-threads) took 10 min 41 s and passed: lock and design pass at both levels,
-bench and mutants are open as listed in ``signoff/pending``, both early runs
-are PARTIAL with sdc, constrained and exceptions passing, and every own check
-fails on its bad input.
+The CI run of ``4c90589`` (``make ci`` on a clean clone, empty HOME, 8
+threads, on a machine loaded with other runs) took 25 min 39 s and passed:
+lock, design, bench and coverage pass at both levels, mutants are open as
+listed in ``signoff/pending``, both early runs are PARTIAL with sdc,
+constrained and exceptions passing, and every own check fails on its bad
+input.
