@@ -11,13 +11,13 @@ Cell counts
 We counted cells at the first synthesis of each level (Yosys, ASAP7 LVT at the
 slow corner, hierarchical, clock gates inferred, flops before the scan swap).
 
-========== ============ ========= ========== ============== ==========
-level      DESKEW_DEPTH cells     area (um2) flops          estimate
-========== ============ ========= ========== ============== ==========
-pcs_port   12           28,366    4,236      5,078          22,000
-pcs_port   8            27,188    4,053      4,790          22,000
-faenzal_pcs             12,717    2,977      2,195          12,000
-========== ============ ========= ========== ============== ==========
+=========== ============ ========= ========== ============== ==========
+level       DESKEW_DEPTH cells     area (um2) flops          estimate
+=========== ============ ========= ========== ============== ==========
+pcs_port    12           28,366    4,236      5,078          22,000
+pcs_port    8            27,188    4,053      4,790          22,000
+faenzal_pcs              12,717    2,977      2,195          12,000
+=========== ============ ========= ========== ============== ==========
 
 The partition stays about 24% over its estimate at the smallest depth, so we
 set ``DESKEW_DEPTH`` to 8 and record the gap. Each depth step moves the

@@ -18,7 +18,7 @@ placement       336 s   +32.5 ps     +5.8 ps
 clock tree      276 s   +20.4 ps     +10.3 ps   +9.4 ps     16,136
 global route            -32.1 ps     +8.0 ps    -0.8 ps
 repair at GR            +0.7 ps      +10.0 ps   +9.3 ps
-detailed route  48 min  (5 iterations)
+detailed route  48 min
 finish          527 s   +15.3 ps     +6.0 ps    -18.4 ps    16,285
 =============== ======= ============ ========== =========== ========
 
@@ -32,7 +32,7 @@ The flow's vectorless drop analysis from the bumps read 1.13% on VDD and
 Diagnosis
 ---------
 
-The first attempts at the clock tree stopped with RSZ-0060 after 3,825 hold
+Detailed routing took five iterations. The first attempts at the clock tree stopped with RSZ-0060 after 3,825 hold
 buffers, on the partitions' ``phy_rx_data`` and ``scan_in`` pins. The top has
 no register on a recovered clock, so its constraints timed those ports from
 the ideal clock edge, while the partition view needs the data one pin arrival
