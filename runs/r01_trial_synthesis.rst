@@ -35,14 +35,14 @@ core) with WNS +35.2 ps, TNS 0 and worst hold +32.3 ps at SS (0.63 V, 100 C),
 ideal clocks, with scan flops, clock gates, 5% derates (10% on the SRAMs) and
 30 ps uncertainty. The worst paths, read from ``3_place_timing.rpt``:
 
-=========================================== =============================================== ==========
-start                                       end                                             slack (ps)
-=========================================== =============================================== ==========
-``mac_tx_os_1[2]``                          ``u_lane1/u_tx_coder/gen_state[1]_reg/D``       35.2
-``mac_tx_os_1[2]``                          ``u_lane1/u_tx_coder/slot_now_reg/D``           39.5
-``mac_tx_os_1[2]``                          ``u_lane1/u_tx_coder/strobe_now_reg/D``         43.3
+=========================================== ================================================ ==========
+start                                       end                                              slack (ps)
+=========================================== ================================================ ==========
+``mac_tx_os_1[2]``                          ``u_lane1/u_tx_coder/gen_state[1]_reg/D``        35.2
+``mac_tx_os_1[2]``                          ``u_lane1/u_tx_coder/slot_now_reg/D``            39.5
+``mac_tx_os_1[2]``                          ``u_lane1/u_tx_coder/strobe_now_reg/D``          43.3
 ``u_lane1/u_rx_decoder/e1_data[10]_reg/QN`` ``u_lane1/u_rx_decoder/e2_set_kind[0][2]_reg/D`` 49.9
-=========================================== =============================================== ==========
+=========================================== ================================================ ==========
 
 The worst path runs from a MAC input port through the 500 ps input budget into
 the transmit request decode. The decoder's set-kind compare is the worst
