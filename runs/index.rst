@@ -13,6 +13,7 @@ r01 8a440c7 faenzal_pcs place +3.2  0   +36.5 n/a      n/a 39,871 with blocks
 r02 see r02 pcs_port    route +9.7  0   +2.7  0        0   31,035 cells
 r03 51ecf3e pcs_port    GDS   +6.5  0   +4.4  0        0   33,881 cells
 r04 see r04 faenzal_pcs GDS   +15.3 0   -18.4 0        0   16,285 cells
+r05 51ecf3e faenzal_pcs GDS   +0.9  0   -22.6 0        0   16,624 cells
 === ======= =========== ===== ===== === ===== ======== === ==================
 
 The CI run of ``4c90589`` (``make ci`` on a clean clone, empty HOME, 8
