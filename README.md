@@ -11,7 +11,7 @@ clock-gate control and memory BIST.
 
 ![faenzal_pcs after routing](runs/pictures/faenzal_pcs_routed.png)
 
-`faenzal_pcs` after routing (run r04 of `runs/`): the four `pcs_port`
+`faenzal_pcs` after routing (run r05 of `runs/`): the four `pcs_port`
 partitions in a row along the south edge, the strip above them with the
 equalization logs, the engine and the control units, and the M7 to M9 grid.
 
@@ -34,19 +34,19 @@ Nothing here is signed off yet: no level has a SIGNOFF PASS.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | routed setup +6.5 ps, hold +7.1 ps (SS), +4.4 ps (FF), flow's extraction | 51ecf3e, r03 |
-| core clock, top | 1.0 GHz | routed setup +15.3 ps (SS), hold -18.4 ps (FF, 101 endpoints), flow's extraction, on older RTL | see r04 |
+| core clock, top | 1.0 GHz | routed setup +0.9 ps (SS), hold -9.4 ps (SS) and -22.6 ps (FF) on MAC inputs of `u_port0`, flow's extraction | 51ecf3e, r05 |
 | partition cells | about 22,000 (ceiling 44,000) | 30,126 at synthesis, 33,881 routed (`DESKEW_DEPTH` 8) | 51ecf3e, r03 |
-| top cells | about 12,000 (ceiling 24,000) | 16,285 routed, without the partitions | see r04 |
+| top cells | about 12,000 (ceiling 24,000) | 16,624 routed, without the partitions | 51ecf3e, r05 |
 | partition utilization, outline | 52% at the floorplan, 2:1 | 56.6% routed, 135.1 x 67.8 um core | 51ecf3e, r03 |
-| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels (flow's checks) | r03, r04 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels (flow's checks) | 51ecf3e, r03, r05 |
 | Gen4 line bits per cycle (bench) | at least 16 | 16 | a01d2ed, bench |
 | equalization loop, uncontended (bench) | at most 11 cycles | 10 | a01d2ed, bench |
 | testbench runs passing | 12 of 12 | 12 of 12 | a01d2ed, bench |
 | line and branch coverage | 90% each | 98.5% lines, 98.2% branches at the top (pass at both levels) | a01d2ed, coverage |
 | mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and control pass; top 20 of 30 and 12 of 20 | a01d2ed, mutants |
-| SLVT share | at most 25% | 0% at both levels | r03, r04 |
+| SLVT share | at most 25% | 0% in the partition, 3 cells at the top | 51ecf3e, r03, r05 |
 | idle and partial power | at most 15% and 35% of full load | 6.2% and 29.6% (4.21, 20.09 and 67.81 mW at TT, four partitions on their final netlist, top cells not included) | 51ecf3e, r03, own check |
-| static IR drop | 3% per rail at 1.25 x full load | top grid from bumps: 1.13% VDD, 1.87% VSS (flow's vectorless estimate) | see r04 |
+| static IR drop | 3% per rail at 1.25 x full load | top grid from bumps: 1.14% VDD, 1.79% VSS (flow's vectorless estimate); partition 2.0% against its 0.6% share (sign-off) | 51ecf3e, r05, r03 |
 | sign-off, both levels | SIGNOFF PASS | partition FAIL with 22 checks passed (slack, drc, lvs, gatesim among them), top not yet run in full on the frozen RTL; misses in `signoff/pending` | 51ecf3e, r03; r04 |
 
 ## Building and testing
@@ -99,17 +99,18 @@ design off.
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass,
 both goals met, coverage above 90%), constraints in four modes, the flow to
-GDS with hand-off views at both levels, and the own checks of `make signoff`.
+GDS at both levels with the partition's hand-off views, and the own checks of `make signoff`.
 
 Open, each with its figure in `signoff/pending`:
 
 - mutants: the partition catches 25 of 30 (26 needed), the top 20 of 30 and
   12 of 20 (26 and 14 needed);
-- the full sign-off runs of r03 and r04 leave misses (listed there), and the
-  top of r04 was built on older RTL and older partition views, so the top is
-  not yet rebuilt on the frozen RTL;
+- the full sign-off run of the partition (r03) leaves misses, listed there;
+  the top on the frozen RTL (r05) misses hold by 22.6 ps at FF, and its
+  sign-off run was started at the end of the session, so the top's rows
+  still come from r04, built on older RTL;
 - the partition is about 37% over its cell estimate at the smallest deskew
-  depth, and the top about 36% (r03, r04);
+  depth, and the top about 39% (r03, r05);
 - the own checks of `make signoff` have run on the partition of r03 only:
   flat timing passes in every mode at both corners, SLVT share is 0%, clock
   slew, scan shift through all 16 chains, the four-state reset check and
