@@ -41,3 +41,18 @@ The ECO repair (``ECO_REPAIR=1``) reroutes the whole top and was not run in
 this session.
 
 The routed picture is ``runs/pictures/faenzal_pcs_routed.png``.
+
+Sign-off
+--------
+
+``signoff run signoff/faenzal_pcs.toml`` on this build, with every check but
+drc and mutants (CI judges mutants; drc at the top was left for a later
+run): 19 checks pass, among them lvs, equiv, bench, coverage, gatesim,
+power, sdc, constrained, exceptions and routing. Open are hold (-24.0 ps at
+FF on 168 endpoints into ``u_port0``, -8.3 ps at SS on ``scan_in[49]`` into
+``u_port3``), clock slew (109.9 ps against 60 ps at TT at the log SRAM read
+registers), electrical slew (0.614 ns at ``u_mbist_ctrl``), the scan_capture
+reset crossings (1,842), ir (VSS 4.40% against 1.8%, and VDD not judged
+because one bump point of the configuration lies on no VDD wire of this
+grid), levels (the partition's run fails) and record. Each is a row of
+``signoff/pending``.

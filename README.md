@@ -47,7 +47,7 @@ Nothing here is signed off yet: no level has a SIGNOFF PASS.
 | SLVT share | at most 25% | 0% in the partition, 3 cells at the top | 51ecf3e, r03, r05 |
 | idle and partial power | at most 15% and 35% of full load | 6.2% and 29.6% (4.21, 20.09 and 67.81 mW at TT, four partitions on their final netlist, top cells not included) | 51ecf3e, r03, own check |
 | static IR drop | 3% per rail at 1.25 x full load | top grid from bumps: 1.14% VDD, 1.79% VSS (flow's vectorless estimate); partition 2.0% against its 0.6% share (sign-off) | 51ecf3e, r05, r03 |
-| sign-off, both levels | SIGNOFF PASS | partition FAIL with 22 checks passed (slack, drc, lvs, gatesim among them), top not yet run in full on the frozen RTL; misses in `signoff/pending` | 51ecf3e, r03; r04 |
+| sign-off, both levels | SIGNOFF PASS | partition FAIL with 22 checks passed (slack, drc, lvs, gatesim among them); top FAIL with 19 passed (lvs, gatesim, power among them; drc not run); misses in `signoff/pending` | 51ecf3e, r03, r05 |
 
 ## Building and testing
 
@@ -105,10 +105,10 @@ Open, each with its figure in `signoff/pending`:
 
 - mutants: the partition catches 25 of 30 (26 needed), the top 20 of 30 and
   12 of 20 (26 and 14 needed);
-- the full sign-off run of the partition (r03) leaves misses, listed there;
-  the top on the frozen RTL (r05) misses hold by 22.6 ps at FF, and its
-  sign-off run was started at the end of the session, so the top's rows
-  still come from r04, built on older RTL;
+- the full sign-off runs of the partition (r03) and the top (r05, without
+  drc) leave misses, listed there: top hold at FF (-24 ps into `u_port0`),
+  IR drop at both levels, clock and data slew, and the reset crossings in
+  scan_capture;
 - the partition is about 37% over its cell estimate at the smallest deskew
   depth, and the top about 39% (r03, r05);
 - the own checks of `make signoff` have run on the partition of r03 only:
