@@ -16,9 +16,10 @@ r04 see r04 faenzal_pcs GDS   +15.3 0   -18.4 0        0   16,285 cells
 r05 51ecf3e faenzal_pcs GDS   +0.9  0   -22.6 0        0   16,624 cells
 === ======= =========== ===== ===== === ===== ======== === ==================
 
-The CI run of ``4c90589`` (``make ci`` on a clean clone, empty HOME, 8
-threads, on a machine loaded with other runs) took 25 min 39 s and passed:
+The CI run of ``7f9176b`` (``make ci`` on a clean clone, empty HOME, 8
+threads, on a machine loaded with other runs) took 24 min 6 s and passed:
 lock, design, bench and coverage pass at both levels, mutants are open as
 listed in ``signoff/pending``, both early runs are PARTIAL with sdc,
 constrained and exceptions passing, and every own check fails on its bad
-input.
+input. The commits after it change documents and rows of
+``signoff/pending`` for checks that CI does not run.
