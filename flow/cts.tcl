@@ -148,7 +148,24 @@ foreach {iterm net} $clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
+    set leaf_buffer [driver_of $best]
+    if {[[[$iterm getInst] getMaster] isBlock] && $leaf_buffer ne "NULL" && [string match BUF* [[$leaf_buffer getMaster] getName]]} {
+        # An SRAM clock pin loads a leaf as much as its registers do together, and the far
+        # registers then missed the clock slew limit (61 ps against 60 at TT). The pin gets a
+        # buffer of its own beside the leaf buffer, fed from the same net, so it keeps the
+        # leaf's depth.
+        set name [string map {/ _} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] ${name}_buffer]
+        set branch [odb::dbNet_create $block ${name}_branch]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+        [$buffer findITerm Y] connect $branch
+        $iterm connect $branch
+        set box [$leaf_buffer getBBox]
+        move_to $buffer [$box xMin] [$box yMin]
+    } else {
+        $iterm connect $best
+    }
     puts [format "cts: %s/%s on %s, sinks %.1f um away" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }

@@ -40,16 +40,16 @@ set slew_misses [sta::max_slew_violation_count]
 set hold_modes [hold_misses]
 puts "eco: $slew_misses slew violations, hold missed in $hold_modes modes"
 
-# The detailed route below reroutes the whole block from its guides, which takes about as long
-# as the first route. The stage therefore only reports the misses and passes the database on,
-# unless ECO_REPAIR=1 asks for the repair.
-if {(!$slew_misses && !$hold_modes) || !([info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR))} {
+# The repair runs where the extracted wires show misses that the global routes hid (hold at FF
+# into the partitions' MAC pins, long nets to all four partitions at the top). ECO_REPAIR=0
+# leaves the database as routed and only reports.
+if {(!$slew_misses && !$hold_modes) || ([info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR))} {
     exit
 }
 
 # REPAIR
-# The resizer reads no extracted parasitics, so it works from the global routes. As at placement,
-# the mode ports' trees are repaired with their case analysis lifted. Only new and
+# The resizer works from the extracted parasitics, and estimates only the nets it changes. As at
+# placement, the mode ports' trees are repaired with their case analysis lifted. Only new and
 # resized cells may move, so every other cell is locked around the legalizer. The wires of each
 # net at a changed cell are taken off and routed again.
 set masters {}
@@ -57,9 +57,8 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_mode mbist_mode}]
-repair_design -slew_margin 10
+repair_design -slew_margin 25
 read_constraints
 repair_hold
 

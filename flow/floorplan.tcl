@@ -39,10 +39,11 @@ set margin [expr {4 * $row_height}]
 
 # OUTLINE
 if {$design eq "pcs_port"} {
-    # 2:1 rectangle at the target utilization over cells, taps and macros.
+    # 2:1 rectangle at the target utilization over cells, taps and macros, with the cells grown
+    # by what the tree and the repairs will add.
     set tap_total 0.0
     for {set pass 0} {$pass < 3} {incr pass} {
-        set core_area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
+        set core_area [expr {($cell_area * $cell_growth + $macro_area + $tap_total) / $utilization}]
         set core_height [snap [expr {sqrt($core_area * $aspect_ratio)}] $row_height]
         set core_width [snap [expr {$core_area / $core_height}] $site_width]
         set rows [expr {round($core_height / $row_height)}]

@@ -24,11 +24,18 @@ if {$design eq "pcs_port"} {
     # SRAM GRID
     # The SRAM supply pins run on M4 across each macro. The core grid leaves the macros out, so
     # the SRAM grid draws its own M5 straps over them, fed from the M6 straps above.
-    define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram7_256x32 fakeregfile_32x46} \
-        -halo [lrepeat 4 $macro_halo]
+    define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_256x32 -halo [lrepeat 4 $macro_halo]
     add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch $pdn_strap_pitch -offset 0.300
     add_pdn_connect -grid sram -layers {M4 M5}
     add_pdn_connect -grid sram -layers {M5 M6}
+
+    # The elastic-buffer register files read and write every cycle (7 mW each) through M4 pins
+    # only 6 um long, so their straps are wider and five times as dense. With the template
+    # SRAM's pitch they dropped 2.0%, and 0.40% with these on the same routed block.
+    define_pdn_grid -name regfile -voltage_domains CORE -macro -cells fakeregfile_32x46 -halo [lrepeat 4 $macro_halo]
+    add_pdn_stripe -grid regfile -layer M5 -width 0.216 -spacing 0.072 -pitch 1.08 -offset 0.300
+    add_pdn_connect -grid regfile -layers {M4 M5}
+    add_pdn_connect -grid regfile -layers {M5 M6}
 } else {
     # CORE GRID
     # Rails, M5 and M6 straps in the strip and channels, M7 straps that land on the partitions'

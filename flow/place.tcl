@@ -23,11 +23,12 @@ foreach name {scan_en scan_mode mbist_mode} {
 # DESIGN REPAIR
 # The mode ports are held by case analysis in every mode, and the resizer leaves constant nets
 # alone. Their fanout trees are built with the case analysis lifted, which is then set back to
-# the functional values.
+# the functional values. Slew keeps a margin of 25%, since the extracted scan-enable tree came
+# out 23% slower than the estimate (0.354 ns at FF against the limit of 0.32).
 estimate_parasitics -placement
 set mode_ports [get_ports {scan_en scan_mode mbist_mode}]
 unset_case_analysis $mode_ports
-repair_design
+repair_design -slew_margin 25
 set_case_analysis 0 $mode_ports
 repair_tie_fanout -separation 5 [get_lib_pins */[join $tie_low /]]
 repair_tie_fanout -separation 5 [get_lib_pins */[join $tie_high /]]

@@ -57,6 +57,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cl
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 
+# Inside the partitions each recovered clock meets core_clk through the same synchronizers and
+# Gray pointers, bounded as in the partition's own constraints. Only flat timing of both
+# netlists sees those paths.
+for {set lane 0} {$lane < 8} {incr lane} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks phy_rx_clk_$lane] -to [get_clocks core_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_rx_clk_$lane]
+    set_false_path -hold -from [get_clocks phy_rx_clk_$lane] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_rx_clk_$lane]
+}
+
 # ASYNCHRONOUS PORTS
 # Resets, electrical idle, CLKREQ# and the handover handshake have no clock at the pins and
 # enter through reset_sync or sync_2ff, at the top or in the partitions. Their paths are bounded
@@ -110,6 +120,21 @@ proc view_tree_midpoint {cell port corner} {
 proc partition_arrival {clock} {
     sta::worst_slack_cmd max
     set blocks [::clock_arrival::macros]
+    if {![llength $blocks]} {
+        # A timer session without the database reads the partitions as netlists (flat timing),
+        # so the latency is the arrival at their own registers. The result is empty where the
+        # clock reaches no register, as with views read as plain Liberty cells.
+        set times {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            if {[dict exists $arrivals $clock]} {
+                dict for {corner arrival} [dict get $arrivals $clock] {
+                    lappend times [sta::time_sta_ui $arrival]
+                }
+            }
+        }
+        return [expr {[llength $times] ? [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]] : {}}]
+    }
     set view_dir [expr {[info exists ::env(BUILD_DIR)] ? [file dirname $::env(BUILD_DIR)] : "build"}]
     if {![llength [lmap block $blocks {expr {[llength [glob -nocomplain [file join $view_dir $block ${block}_*.lib]]] ? $block : [continue]}}]]} {
         # No partition view has been written yet, as on the synthesized netlist before the
