@@ -84,41 +84,49 @@ report_stage final {slow fast}
 
 # SUPPLY BUMPS AND STATIC DROP
 # Each rail's bumps stand at the bump pitch on M9, VSS half a pitch from VDD in both directions.
-# A bump feeds the strap of its rail nearest to it over the width of its pad. The drop is
-# estimated here with vectorless activity at the typical corner.
+# A bump feeds every M9 strap of its rail under its pad, at three points along each. The points
+# go to power_sources.toml for the sign-off configuration. The drop is estimated here with
+# vectorless activity at the typical corner.
 if {[info exists bump_pitch]} {
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set die [$block getDieArea]
     set sources [open $out/power_sources.toml w]
+    puts $sources "# Written by flow/finish.tcl from the M9 straps of this layout."
     foreach {net shift} {VDD 0.0 VSS 0.5} {
         set straps {}
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-                    lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                    lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [expr {double([$box dx]) / $dbu}]]
                 }
             }
         }
-        set straps [lsort -real -unique $straps]
         set points {}
+        set bumps 0
         set handle [open $out/bumps_$net.loc w]
         for {set y [expr {($shift + 0.25) * $bump_pitch}]} {$y < [$die yMax] / $dbu} {set y [expr {$y + $bump_pitch}]} {
             for {set x [expr {($shift + 0.05) * $bump_pitch}]} {$x < [$die xMax] / $dbu} {set x [expr {$x + $bump_pitch}]} {
-                set strap [lindex $straps 0]
-                foreach candidate $straps {
-                    if {abs($candidate - $x) < abs($strap - $x)} {
-                        set strap $candidate
+                puts $handle [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $supply_voltage]
+                incr bumps
+                foreach strap $straps {
+                    lassign $strap center bottom top width
+                    if {abs($center - $x) > ($bump_pad - $width) / 2} continue
+                    foreach along [list [expr {-($bump_pad - $width) / 2}] 0.0 [expr {($bump_pad - $width) / 2}]] {
+                        set point_y [expr {$y + $along}]
+                        if {$point_y - $width / 2 < $bottom || $point_y + $width / 2 > $top} continue
+                        lappend points [format {["M9", %.3f, %.3f]} $center $point_y]
                     }
-                }
-                puts $handle [format "%.3f, %.3f, %.1f, %.3f" $strap $y $bump_pad $supply_voltage]
-                foreach along [list [expr {-$bump_pad / 2}] 0.0 [expr {$bump_pad / 2}]] {
-                    lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $along}]]
                 }
             }
         }
         close $handle
-        puts $sources "sources.$net = \[[join $points {, }]\]"
+        if {![llength $points]} {
+            error "finish: no M9 strap of $net lies under a bump"
+        }
+        puts "finish: $bumps bumps of $net, [llength $points] source points on M9"
+        puts $sources "sources.$net = \[\n    [join $points {, }],\n\]"
         set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
         analyze_power_grid -net $net -corner typical -vsrc $out/bumps_$net.loc -error_file $out/final_ir_$net.rpt
     }

@@ -13,6 +13,12 @@ to = ["u_core_reset_sync.stage*_n_reg", "u_core_reset_apb_sync.stage*_n_reg", "u
 modes = ["mbist"]
 reason = "scan_mode is low in BIST, so the reset synchronizers work as in functional mode"
 
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_presetn", "phy_rx_rst_n_*"]
+modes = ["scan_capture"]
+reason = "in scan capture scan_mode passes each port reset straight through its reset_sync, at the top and in the partitions, so the resets are direct asynchronous controls of the tester. The test protocol holds them inactive while capture clocks pulse and changes them only with every clock stopped. Not checked by structure."
+
 # APB HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
