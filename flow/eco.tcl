@@ -36,14 +36,116 @@ proc hold_misses {} {
     return $misses
 }
 set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# TOP TREE AGAINST THE PARTITIONS
+# The tree stage balances the top's registers against the partitions' on estimated wires. Once
+# extracted, the top's tree of r05 came out 35 to 60 ps early (top registers at 499 ps mean,
+# the partitions' at 535 to 558 ps, in flat timing at SS), and the MAC inputs into the late
+# partitions missed hold. Delay buffers go in at the root of the early side until the means at
+# the slow corner are within 10 ps or change order. A mean is taken midway between early and
+# late arrival, and a partition's is its pin's plus the midpoint of its view's clock tree path.
+proc mean_arrival {pins clock} {
+    sta::worst_slack_cmd max
+    set total 0.0
+    foreach pin $pins {
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        set total [expr {$total + [sta::time_sta_ui [dict get $arrivals $clock slow]]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+proc view_tree_delay {block_name port} {
+    set handle [open [block_view $block_name _slow.lib]]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$port\")" $text]
+    set found {}
+    foreach kind {min max} {
+        if {$start < 0 || ![regexp -start $start "timing_type : ${kind}_clock_tree_path;\[^v\]*values\\(\"(\[0-9.\]+)\"" $text -> value]} {
+            error "eco: the $block_name view gives no ${kind}_clock_tree_path for $port"
+        }
+        lappend found $value
+    }
+    return [expr {([lindex $found 0] + [lindex $found 1]) / 2.0}]
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "eco: [$net getName] has no driver"
+}
+proc delay_loads {net loads name} {
+    set delay [odb::dbInst_create $::block [[ord::get_db] findMaster $::clock_root_buffer] $name]
+    set delayed [odb::dbNet_create $::block ${name}_net]
+    $delayed setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $delayed
+    }
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    set box [[[lindex $loads 0] getInst] getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+}
+set balance_buffers 0
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    set trunk_buffer [$block findInst [$net getName]_trunk_buffer]
+    if {$trunk_buffer eq "NULL"} continue
+    set taps {}
+    set partition_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ne [$port getName]} continue
+            lappend taps [driver_of [$iterm getNet]]
+            lappend partition_pins [get_pins [$inst getName]/[$port getName]]
+        }
+    }
+    if {![llength $partition_pins]} continue
+    set clock [lindex [get_property [lindex $partition_pins 0] clocks] 0]
+    set registers [lmap pin [all_registers -clock $clock -clock_pins] {expr {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] ? [continue] : $pin}}]
+    if {![llength $registers]} continue
+    set inside [view_tree_delay [lindex $blocks 0] [$port getName]]
+    set name [get_name $clock]
+    set top_early {}
+    for {set round 0} {$round < 6} {incr round} {
+        set partition_mean [expr {[mean_arrival $partition_pins $name] + $inside}]
+        set top_mean [mean_arrival $registers $name]
+        puts [format "eco: %s registers at %.1f ps, partition registers at about %.1f ps" $name $top_mean $partition_mean]
+        if {$top_early eq ""} {
+            set top_early [expr {$top_mean < $partition_mean}]
+        }
+        if {abs($top_mean - $partition_mean) <= 10.0 || ($top_mean < $partition_mean) != $top_early} break
+        if {$top_early} {
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_buffer ? $iterm : [continue]}}]
+            delay_loads $net $loads [$net getName]_top_delay_eco_$round
+        } else {
+            foreach tap $taps {
+                set input [$tap findITerm A]
+                delay_loads [$input getNet] [list $input] [$tap getName]_delay_eco_$round
+            }
+        }
+        incr balance_buffers
+        global_connect
+    }
+}
+
 set slew_misses [sta::max_slew_violation_count]
 set hold_modes [hold_misses]
-puts "eco: $slew_misses slew violations, hold missed in $hold_modes modes"
+puts "eco: $balance_buffers balancing steps, $slew_misses slew violations, hold missed in $hold_modes modes"
 
 # The repair runs where the extracted wires show misses that the global routes hid (hold at FF
 # into the partitions' MAC pins, long nets to all four partitions at the top). ECO_REPAIR=0
 # leaves the database as routed and only reports.
-if {(!$slew_misses && !$hold_modes) || ([info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR))} {
+if {(!$balance_buffers && !$slew_misses && !$hold_modes) || ([info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR))} {
     exit
 }
 
@@ -51,12 +153,7 @@ if {(!$slew_misses && !$hold_modes) || ([info exists ::env(ECO_REPAIR)] && !$::e
 # The resizer works from the extracted parasitics, and estimates only the nets it changes. As at
 # placement, the mode ports' trees are repaired with their case analysis lifted. Only new and
 # resized cells may move, so every other cell is locked around the legalizer. The wires of each
-# net at a changed cell are taken off and routed again.
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
+# net at a changed cell, the balancing buffers' too, are taken off and routed again.
 unset_case_analysis [get_ports {scan_en scan_mode mbist_mode}]
 repair_design -slew_margin 25
 read_constraints
