@@ -152,8 +152,7 @@ if {(!$balance_buffers && !$slew_misses && !$hold_modes) || ([info exists ::env(
 # REPAIR
 # The resizer works from the extracted parasitics, and estimates only the nets it changes. As at
 # placement, the mode ports' trees are repaired with their case analysis lifted. Only new and
-# resized cells may move, so every other cell is locked around the legalizer. The wires of each
-# net at a changed cell, the balancing buffers' too, are taken off and routed again.
+# resized cells may move, so every other cell is locked around the legalizer.
 unset_case_analysis [get_ports {scan_en scan_mode mbist_mode}]
 repair_design -slew_margin 25
 read_constraints
@@ -174,29 +173,31 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
-set nets {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
 global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
 global_connect
 check_placement -verbose
 check_supplies
 
+# The detailed router, given back only the changed nets, crashed on the partition of r06
+# (checkConnectivity break on cfg_tpl_wdata[10], then a segmentation fault). Every
+# signal wire is therefore taken off, and the block is routed again from its guides, which the
+# incremental global route kept for every unchanged net.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: [llength $changed] new or resized cells, $rerouted nets routed again from their guides"
 detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set handle [open $out/5_eco_drc.rpt]
 puts "eco: [regexp -all -line {^\s*violation type:} [read $handle]] DRC violations after detailed route"
 close $handle
+if {[check_antennas -report_file $out/5_eco_antennas.rpt]} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    check_antennas -report_file $out/5_eco_antennas.rpt
+}
 
 write_stage 5_eco
