@@ -1583,6 +1583,14 @@ module faenzal_tb;
   longint rx_delivered_min [8];
   longint rx_clock_cycles [8];
 
+  // SKP symbols added at the line, as a retimer in the link may add them
+  int     skp_extra [8];              // SKP symbols added to each lengthened 8b/10b SKP set
+  int     skp_sets_left [8];          // SKP sets still to lengthen
+  bit     skp_after_com [8];
+  longint skp_added [8];              // SKP symbols added in the current burst
+  longint skp_added_at [8][$];        // FIFO bit index of each added code
+  longint ref_code_start [8];
+
   // receive reference state, on the delivered bits
   localparam int MAX_BLOCK_WORDS = 12;
   typedef struct {
@@ -1679,6 +1687,9 @@ module faenzal_tb;
             pf_bits[m][pf_write[m] % 8192] = b[0];
             pf_write[m]++;
           end
+          skp_added[m] = 0;
+          skp_added_at[m].delete();
+          skp_after_com[m] = 1'b0;
           rx_reference_start(m);
           // words of the last burst may still be draining; the checker then goes on from them to the new lock
           if (rx_blocks[m].size() == 0 && rx_symbols[m].size() <= 1)
@@ -1689,11 +1700,33 @@ module faenzal_tb;
         for (int b = 0; b < width; b++) begin
           pf_bits[m][pf_write[m] % 8192] = phy_tx_data[source][b];
           pf_write[m]++;
+          if (width == 20 && b % 10 == 9)
+            line_code_sent(m, phy_tx_data[source][b-9 +: 10]);
         end
         if (pf_fill(m) > 8000)
           fail($sformatf("bench: loopback FIFO of lane %0d overflows", m));
       end
     end
+  endfunction
+
+  // The first SKP after a COM is repeated at the line. K28.0 has equal ones and zeros, so every copy keeps the
+  // running disparity.
+  function automatic void line_code_sent(int m, logic [9:0] code);
+    bit is_skp = code == control_negative[SKP] || code == ~control_negative[SKP];
+    if (is_skp && skp_after_com[m] && skp_sets_left[m] > 0) begin
+      skp_sets_left[m]--;
+      /* verilator unroll_disable */
+      for (int copy = 0; copy < skp_extra[m]; copy++) begin
+        skp_added_at[m].push_back(pf_write[m]);
+        skp_added[m]++;
+        /* verilator unroll_disable */
+        for (int b = 0; b < 10; b++) begin
+          pf_bits[m][pf_write[m] % 8192] = code[b];
+          pf_write[m]++;
+        end
+      end
+    end
+    skp_after_com[m] = code == control_negative[COM] || code == ~control_negative[COM];
   endfunction
 
   // Receive side: one PHY word per strobe on the lane's own clock, changed on the falling edge.
@@ -1842,8 +1875,10 @@ module faenzal_tb;
         ref_bit_index[lane] = 0;
       end
     end else begin
-      if (ref_bit_index[lane] == 0)
+      if (ref_bit_index[lane] == 0) begin
+        ref_code_start[lane] = pf_read[lane];
         rx_code_begin(lane);
+      end
       value = pf_get_bit(lane, pf_read[lane]);
       ref_code[lane][ref_bit_index[lane]] = value;
       ref_bit_index[lane]++;
@@ -2068,6 +2103,13 @@ module faenzal_tb;
     rx_symbol_t symbol;
     bit allowed;
     ref_units[lane]++;
+    // an added SKP takes the tag of the symbol before it, so the partner's symbol times stay the same on both lanes
+    while (skp_added_at[lane].size() != 0 && skp_added_at[lane][0] < ref_code_start[lane])
+      void'(skp_added_at[lane].pop_front());
+    if (skp_added_at[lane].size() != 0 && skp_added_at[lane][0] == ref_code_start[lane]) begin
+      void'(skp_added_at[lane].pop_front());
+      ref_units[lane]--;
+    end
     if (!ref_locked[lane]) begin
       if (code == control_negative[COM] || code == ~control_negative[COM]) begin
         ref_locked[lane] = 1'b1;
@@ -2156,6 +2198,7 @@ module faenzal_tb;
   int     rxc_drop_limit [8];
   int     rxc_dropped [8];
   bit     rxc_cut [8];                 // the block was taken up without its start
+  bit     rxc_fall_word [8];           // 8b/10b: the next word is the last one before the held words are dropped
   // 8b/10b set in progress
   bit     rxc_in_skp [8];
   longint rxc_tag [8];
@@ -2194,6 +2237,7 @@ module faenzal_tb;
     rxc_hold[lane] = 0;
     rxc_drop_limit[lane] = -1;
     rxc_cut[lane] = 1'b0;
+    rxc_fall_word[lane] = 1'b0;
     rxc_symbol_history[lane].delete();
     rx_blocks[lane].delete();
     rx_symbols[lane].delete();
@@ -2651,6 +2695,16 @@ module faenzal_tb;
     rx_symbol_t expected;
     bit partial_word = 1'b0;
     rxc_tag_valid[lane] = 1'b0;
+    // The word delivered as the alignment ends still follows the stream, but the held words after it are dropped.
+    // A COM in it is passed in the reference too, and the lane is taken up at the next one.
+    if (rxc_fall_word[lane]) begin
+      rxc_fall_word[lane] = 1'b0;
+      if (rxc_resync[lane]) begin
+        if (com_positions(lane))
+          while (rx_symbols[lane].size() != 0 && !rx_symbols[lane].pop_front().resync_point);
+        return;
+      end
+    end
     if (!rxc_resync[lane] && repeat_window(lane) && !word8b_continues(lane) && rx_repeat8b(lane)) begin
       repeat_seen(lane);
       skp_word = 1'b0;
@@ -2901,6 +2955,14 @@ module faenzal_tb;
   bit     words_disagree_prev [4];
   int     aligned_losses [4];
 
+  bit     skew_walk_active [4];
+
+  // Line skew between the lanes of a port in 8b/10b symbols, with the SKP symbols added at the line.
+  function automatic int line_skew_symbols(int p);
+    int skew = (loop_skew_bits[2*p+1] - loop_skew_bits[2*p]) / 10 + int'(skp_added[2*p+1] - skp_added[2*p]);
+    return (skew < 0) ? -skew : skew;
+  endfunction
+
   function automatic void disturb(int p, int cycles);
     if (cycle + cycles > port_disturbed_until[p])
       port_disturbed_until[p] = cycle + cycles;
@@ -2940,12 +3002,16 @@ module faenzal_tb;
       disagree = 1'b1;
     if (fell) begin
       aligned_losses[p]++;
-      if (checks_on && cycle > port_disturbed_until[p] && !words_disagree_prev[p])
+      // A hold beyond the window ends the alignment. The window is at least 7 words, and an elastic-buffer
+      // adjustment on each lane can move the hold by one symbol more than the line skew.
+      if (checks_on && cycle > port_disturbed_until[p] && !words_disagree_prev[p] &&
+          !(skew_walk_active[p] && line_skew_symbols(p) >= 12))
         fail($sformatf("port %0d: mac_aligned fell with both lanes locked and their words in agreement", p));
       // the words held back are dropped, so each lane is taken up again at the next block or COM
       /* verilator unroll_disable */
       for (int n = a; n <= b; n++) begin
         drop_window_until[n] = cycle + 8;
+        rxc_fall_word[n] = port_rate[p] < 2 && !rxc_resync[n];
         // a 128b/130b lane that kept its lock drops at most its hold
         if (!rxc_resync[n]) begin
           rxc_drop_limit[n] = (port_rate[p] >= 2 && cycle > lane_disturbed_until[n]) ? rxc_hold[n] : -1;
@@ -4404,6 +4470,38 @@ module faenzal_tb;
     apb_expect(12'h028 + 12'(16 * port), 32'h0, 32'hFFFF_FFFF, "PORT_ERRORS after a read");
   endtask
 
+  // SKP SETS LENGTHENED AT THE LINE
+  task automatic lengthen_skp_sets(int n, int count, int extra);
+    longint start = cycle;
+    skp_extra[n] = extra;
+    skp_sets_left[n] = count;
+    while (skp_sets_left[n] > 0 && cycle < start + 400 * count)
+      @(negedge core_clk);
+    if (skp_sets_left[n] > 0)
+      fail($sformatf("bench: lane %0d sent %0d of %0d SKP sets to lengthen", n, count - skp_sets_left[n], count));
+    skp_sets_left[n] = 0;
+  endtask
+
+  // The early lane is lengthened until it is late, and the other lane back to zero skew, so the deskew both trims
+  // the lane held back and pads the other lane. The skew then grows until the hold leaves the window, which must
+  // end the alignment before the largest window (23 words) is passed.
+  task automatic skew_walk(int p);
+    int early = (loop_skew_bits[2*p+1] >= loop_skew_bits[2*p]) ? 2 * p : 2 * p + 1;
+    int late = early ^ 1;
+    int losses;
+    skew_walk_active[p] = 1'b1;
+    lengthen_skp_sets(early, line_skew_symbols(p) + 4, 1);
+    lengthen_skp_sets(late, 4, 1);
+    if (mac_aligned[p] !== 1'b1)
+      fail($sformatf("port %0d lost its alignment with the line skew at %0d symbols", p, line_skew_symbols(p)));
+    losses = aligned_losses[p];
+    while (aligned_losses[p] == losses && line_skew_symbols(p) < 48)
+      lengthen_skp_sets(late, 1, 2);
+    if (aligned_losses[p] == losses)
+      fail($sformatf("port %0d still aligned with the line skew at %0d symbols", p, line_skew_symbols(p)));
+    note($sformatf("port %0d: alignment ended at a line skew of %0d symbols", p, line_skew_symbols(p)));
+  endtask
+
   task automatic run_rates();
     int slots_both [$];
     int slots_8b [$];
@@ -4518,6 +4616,41 @@ module faenzal_tb;
     for (int n = 0; n < 8; n++)
       if (injected_errors[n] == 0)
         fail($sformatf("bench: no line error injected on lane %0d", n));
+
+    // SKP sets lengthened at the line on ports 0 and 1. Port 2 sends TS1s into port 3 and stops one lane early, so
+    // port 3 delivers that lane's EIOS unaligned beside the other lane's TS1s.
+    for (int p = 2; p < 4; p++)
+      load_slots(p, 1, slots_8b);
+    for (int p = 0; p < 4; p++)
+      set_rate(p, 1);
+    for (int n = 0; n < 8; n++)
+      lane_plan(n, 20, 0, 50);
+    plan_repeat[4] = 1;
+    plan_repeat[5] = 1;
+    fork
+      start_lanes(0);
+      start_lanes(1);
+      start_lanes(2);
+      start_lanes(3);
+    join
+    for (int p = 0; p < 4; p++)
+      wait_aligned(p, 1500);
+    fork
+      skew_walk(0);
+      skew_walk(1);
+      begin
+        wait_cycles(300);
+        tx_run[4] = 1'b0;
+        wait_cycles(600);
+      end
+    join
+    for (int p = 0; p < 4; p++)
+      stop_lanes(p);
+    wait_cycles(300);
+    for (int p = 0; p < 4; p++)
+      check_error_counters(p);
+    for (int p = 0; p < 2; p++)
+      skew_walk_active[p] = 1'b0;
     note($sformatf("SKP added %0d, removed %0d on lane 0; %0d and %0d on lane 1", rx_skp_added[0], rx_skp_removed[0],
                    rx_skp_added[1], rx_skp_removed[1]));
   endtask
@@ -5994,6 +6127,9 @@ module faenzal_tb;
       pf_rate[n] = 0;
       filler_forced[n] = -1;
       rx_delivered_min[n] = 1 << 30;
+      skp_extra[n] = 0;
+      skp_sets_left[n] = 0;
+      skp_added[n] = 0;
       phy_rx_valid[n] = 1'b0;
       phy_rx_data[n] = '0;
       phy_rx_elec_idle[n] = 1'b1;
@@ -6097,6 +6233,7 @@ module faenzal_tb;
       words_disagree_prev[p] = 1'b0;
       aligned_losses[p] = 0;
       repeat_deadline[p] = -1;
+      skew_walk_active[p] = 1'b0;
     end
     // recovered clocks at +300 ppm on ports 0 and 2 and -300 ppm on ports 1 and 3; both lanes of a link share the
     // partner's clock, so only their phases differ
