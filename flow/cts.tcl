@@ -288,11 +288,17 @@ dict for {net root} $partition_roots {
     set inside [view_tree_delay [lindex $blocks 0] [get_property [lindex $partition_pins 0] lib_pin_name]]
     set top_delays 0
     set partition_delays 0
+    set top_early {}
     while {$top_delays + $partition_delays < 40} {
         set partition_mean [expr {[mean_arrival $partition_pins] + $inside}]
         set top_mean [mean_arrival $registers]
-        if {abs($top_mean - $partition_mean) <= 10.0} break
-        if {$top_mean < $partition_mean} {
+        if {$top_early eq ""} {
+            set top_early [expr {$top_mean < $partition_mean}]
+        }
+        # Only the side that starts early is delayed. A buffer moves a side by more than twice the
+        # tolerance, and delaying both in turn stacked 23 buffers on the top and 17 on each branch.
+        if {abs($top_mean - $partition_mean) <= 10.0 || ($top_mean < $partition_mean) != $top_early} break
+        if {$top_early} {
             set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $trunk_buffer ? $iterm : [continue]}}]
             delay_loads $net $loads [$net getName]_top_delay_$top_delays
             incr top_delays
