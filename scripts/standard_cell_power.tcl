@@ -22,8 +22,8 @@ set partition_spef [expr {[file normalize $partition_netlist] eq [file normalize
 if {$level eq "faenzal_pcs"} {
     read_spef $build/faenzal_pcs/final.spef
     if {$partition_spef ne ""} {
-        foreach instance [get_full_name [get_cells -filter "ref_name == pcs_port" *]] {
-            read_spef -path $instance $partition_spef
+        foreach instance [get_cells -filter "ref_name == pcs_port" *] {
+            read_spef -path [get_full_name $instance] $partition_spef
         }
     }
 } elseif {$partition_spef ne ""} {
