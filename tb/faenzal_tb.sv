@@ -4502,10 +4502,19 @@ module faenzal_tb;
     note($sformatf("port %0d: alignment ended at a line skew of %0d symbols", p, line_skew_symbols(p)));
   endtask
 
+  task automatic lengthen_spaced_skp_sets(int n, int count);
+    repeat (count) begin
+      lengthen_skp_sets(n, 1, 2);
+      lengthen_skp_sets(n, 2, 0);
+    end
+  endtask
+
   task automatic run_rates();
     int slots_both [$];
     int slots_8b [$];
     int slots_128b [$];
+    int losses;
+    longint removed;
     apply_resets(60);
     for (int n = 0; n < 8; n++) begin
       loop_source[n] = n ^ 2;
@@ -4651,6 +4660,38 @@ module faenzal_tb;
       check_error_counters(p);
     for (int p = 0; p < 2; p++)
       skew_walk_active[p] = 1'b0;
+
+    // Port 0 receives at +9000 ppm, so its elastic buffers remove a SKP symbol in most sets. The line adds two SKP
+    // symbols to every third set, which keeps the loopback FIFO from running empty and every set even. With the line
+    // bit offset below 10, COM stays in the first code of each received pair, and the buffers must remove there to
+    // keep their fill and the port aligned.
+    rx_ppm[0] = 9000.0;
+    rx_ppm[1] = 9000.0;
+    filler_forced[0] = 4;
+    filler_forced[1] = 4;
+    fork
+      start_lanes(0);
+      start_lanes(1);
+    join
+    wait_aligned(0, 1500);
+    losses = aligned_losses[0];
+    removed = rx_skp_removed[0] + rx_skp_removed[1];
+    fork
+      lengthen_spaced_skp_sets(0, 20);
+      lengthen_spaced_skp_sets(1, 20);
+    join
+    rx_ppm[0] = 300.0;
+    rx_ppm[1] = 300.0;
+    filler_forced[0] = -1;
+    filler_forced[1] = -1;
+    if (aligned_losses[0] != losses || mac_aligned[0] !== 1'b1)
+      fail("port 0 lost its alignment with SKP symbols added at the line on both lanes");
+    note($sformatf("port 0: %0d SKP symbols removed", rx_skp_removed[0] + rx_skp_removed[1] - removed));
+    for (int p = 0; p < 2; p++)
+      stop_lanes(p);
+    wait_cycles(300);
+    for (int p = 0; p < 2; p++)
+      check_error_counters(p);
     note($sformatf("SKP added %0d, removed %0d on lane 0; %0d and %0d on lane 1", rx_skp_added[0], rx_skp_removed[0],
                    rx_skp_added[1], rx_skp_removed[1]));
   endtask
