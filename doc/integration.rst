@@ -75,7 +75,10 @@ Supply and bumps
 Supply enters on M9 from a bump array at 50 um pitch per rail, VSS offset from
 VDD by half a pitch. Over the die this places 24 VDD and 22 VSS bumps
 (planned). M8 and M9 carry power inside the block, so the chip's bump array
-must line up with the block's M9 straps. The static drop budget inside the
+must line up with the block's M9 straps. They are 1.6 um wide and run the
+full height of the die, with VDD centred at 6.28 um from the west edge and
+every 6.4 um after it, and VSS 3.2 um east of each VDD strap. Every 16 um bump
+then lands on two or three straps of its rail. The static drop budget inside the
 block is 2.4% at full load (1.8% at the top, 0.6% in each partition). The
 chip must deliver the supply at the bumps within its own share of the 3%
 limit at 1.25 times full load.

@@ -99,7 +99,7 @@ if {[info exists bump_pitch]} {
             foreach box [$swire getWires] {
                 if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
                     lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [expr {double([$box dx]) / $dbu}]]
+                        [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}] [expr {double([$box xMax] - [$box xMin]) / $dbu}]]
                 }
             }
         }

@@ -41,6 +41,8 @@ view.max_hier()
 
 numbers = {info.name: f"{info.layer}/{info.datatype}" for info in layout_object.layer_infos()}
 for name, number, fill, frame, pattern in STYLE:
+    if name in left_out.split():
+        continue
     source = number if is_gds else numbers.get(name, "")
     if not source:
         continue
