@@ -15,6 +15,7 @@ r03 51ecf3e pcs_port    GDS   +6.5  0   +4.4  0        0   33,881 cells
 r04 see r04 faenzal_pcs GDS   +15.3 0   -18.4 0        0   16,285 cells
 r05 51ecf3e faenzal_pcs GDS   +0.9  0   -22.6 0        0   16,624 cells
 r06 b198f12 pcs_port    GDS   +6.8  0   +9.2  0        0   33,423 cells
+r07 c9c6590 faenzal_pcs GDS   +3.8  0   +4.7  0        0   16,273 cells
 === ======= =========== ===== ===== === ===== ======== === ==================
 
 The CI run of ``7f9176b`` (``make ci`` on a clean clone, empty HOME, 8

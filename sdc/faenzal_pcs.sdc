@@ -59,12 +59,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
 
 # Inside the partitions each recovered clock meets core_clk through the same synchronizers and
 # Gray pointers, bounded as in the partition's own constraints. Only flat timing of both
-# netlists sees those paths.
-for {set lane 0} {$lane < 8} {incr lane} {
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks phy_rx_clk_$lane] -to [get_clocks core_clk]
-    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_rx_clk_$lane]
-    set_false_path -hold -from [get_clocks phy_rx_clk_$lane] -to [get_clocks core_clk]
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_rx_clk_$lane]
+# netlists sees those paths, so the bounds are set only where the partitions are netlists: with
+# the partition views they would match no path.
+if {![llength [::clock_arrival::macros]]} {
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks phy_rx_clk_$lane] -to [get_clocks core_clk]
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_rx_clk_$lane]
+        set_false_path -hold -from [get_clocks phy_rx_clk_$lane] -to [get_clocks core_clk]
+        set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_rx_clk_$lane]
+    }
 }
 
 # ASYNCHRONOUS PORTS

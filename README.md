@@ -11,15 +11,16 @@ clock-gate control and memory BIST.
 
 ![faenzal_pcs after routing](runs/pictures/faenzal_pcs_routed.png)
 
-`faenzal_pcs` after routing (run r05 of `runs/`): the four `pcs_port`
-partitions in a row along the south edge, the strip above them with the
-equalization logs, the engine and the control units, and the M7 to M9 grid.
+`faenzal_pcs` after routing (run r07 of `runs/`, M8 and M9 left out of the
+picture): the four `pcs_port` partitions in a row along the south edge, the
+strip above them with the equalization logs, the engine and the control
+units, and the M7 straps over the partitions.
 
 ![pcs_port after routing](runs/pictures/pcs_port_routed.png)
 
-`pcs_port` after routing (run r03): template SRAM at the middle of the south
-edge, lane 0 and lane 1 elastic buffers at the west and east edges, M5 and M6
-power straps.
+`pcs_port` after routing (run r06): template SRAM at the middle of the south
+edge, lane 0 and lane 1 elastic buffers at the west and east edges under
+their dense M5 straps, and the M5 and M6 power straps.
 
 ## RTL freeze
 
@@ -33,21 +34,22 @@ Nothing here is signed off yet: no level has a SIGNOFF PASS.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | routed setup +6.5 ps, hold +7.1 ps (SS), +4.4 ps (FF), flow's extraction | 51ecf3e, r03 |
-| core clock, top | 1.0 GHz | routed setup +0.9 ps (SS), hold -9.4 ps (SS) and -22.6 ps (FF) on MAC inputs of `u_port0`, flow's extraction | 51ecf3e, r05 |
-| partition cells | about 22,000 (ceiling 44,000) | 30,126 at synthesis, 33,881 routed (`DESKEW_DEPTH` 8) | 51ecf3e, r03 |
-| top cells | about 12,000 (ceiling 24,000) | 16,624 routed, without the partitions | 51ecf3e, r05 |
-| partition utilization, outline | 52% at the floorplan, 2:1 | 56.6% routed, 135.1 x 67.8 um core | 51ecf3e, r03 |
-| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels (flow's checks) | 51ecf3e, r03, r05 |
-| Gen4 line bits per cycle (bench) | at least 16 | 16 | a01d2ed, bench |
-| equalization loop, uncontended (bench) | at most 11 cycles | 10 | a01d2ed, bench |
-| testbench runs passing | 12 of 12 | 12 of 12 | a01d2ed, bench |
-| line and branch coverage | 90% each | 98.5% lines, 98.2% branches at the top (pass at both levels) | a01d2ed, coverage |
-| mutants | 26 of 30 and 14 of 20 caught | partition 25 of 30 and control pass; top 20 of 30 and 12 of 20 | a01d2ed, mutants |
-| SLVT share | at most 25% | 0% in the partition, 3 cells at the top | 51ecf3e, r03, r05 |
-| idle and partial power | at most 15% and 35% of full load | 6.2% and 29.6% (4.21, 20.09 and 67.81 mW at TT, four partitions on their final netlist, top cells not included) | 51ecf3e, r03, own check |
-| static IR drop | 3% per rail at 1.25 x full load | top grid from bumps: 1.14% VDD, 1.79% VSS (flow's vectorless estimate); partition 2.0% against its 0.6% share (sign-off) | 51ecf3e, r05, r03 |
-| sign-off, both levels | SIGNOFF PASS | partition FAIL with 22 checks passed (slack, drc, lvs, gatesim among them); top FAIL with 19 passed (lvs, gatesim, power among them; drc not run); misses in `signoff/pending` | 51ecf3e, r03, r05 |
+| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +8.2 ps (SS), hold +9.2 ps (FF), all four modes pass | b198f12, r06 |
+| core clock, top | 1.0 GHz | sign-off hold passes in every mode; setup passes in func and the scan modes and misses by 2.9 ps at SS in mbist (2 endpoints) | c9c6590, r07 |
+| partition cells | about 22,000 (ceiling 44,000) | 30,126 at synthesis, 33,423 routed (`DESKEW_DEPTH` 8) | b198f12, r06 |
+| top cells | about 12,000 (ceiling 24,000) | 16,273 routed, without the partitions | c9c6590, r07 |
+| partition utilization, outline | 52%, 2:1 | 53.5% routed, 141.4 x 70.5 um core | b198f12, r06 |
+| top outline | about 584 x 125 um | 607.0 x 130.1 um die | c9c6590, r07 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes in the partition | r06, r07 |
+| Gen4 line bits per cycle (bench) | at least 16 | 16 | 0f23637, bench |
+| equalization loop, uncontended (bench) | at most 11 cycles | 10 | 0f23637, bench |
+| testbench runs passing | 12 of 12 | 12 of 12 | 0f23637, bench |
+| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | 0f23637, coverage |
+| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20 (pass); partition 25 of 30 (open) and 17 of 20 | 0f23637, mutants |
+| SLVT share | at most 25% | 1 cell at each level | r06, r07 |
+| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.14, 22.47 and 71.11 mW at TT, whole design on its final netlists) | c9c6590, r07, own check |
+| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 2.14% VDD (open), VSS passes (sign-off) | r06, r07 |
+| sign-off, both levels | SIGNOFF PASS | partition: every check passes but mutants (25 of 30); top: see `runs/r07_top_second_pass.rst` | r06, r07 |
 
 ## Building and testing
 
@@ -99,23 +101,26 @@ design off.
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass,
 both goals met, coverage above 90%), constraints in four modes, the flow to
-GDS at both levels with the partition's hand-off views, and the own checks of `make signoff`.
+GDS at both levels with the partition's hand-off views, full sign-off runs
+of both levels (r06, r07), and the own checks of `make signoff` on both.
 
 Open, each with its figure in `signoff/pending`:
 
-- mutants: the partition catches 25 of 30 (26 needed), the top 20 of 30 and
-  12 of 20 (26 and 14 needed);
-- the full sign-off runs of the partition (r03) and the top (r05, without
-  drc) leave misses, listed there: top hold at FF (-24 ps into `u_port0`),
-  IR drop at both levels, clock and data slew, and the reset crossings in
-  scan_capture;
+- the partition (r06) passes every sign-off check but mutants, where it
+  catches 25 of 30 (26 needed); its own checks all pass;
+- the top (r07, on the r06 views) misses setup by 2.9 ps at SS in mbist on
+  two MAC inputs, the slew limit on two BIST command nets (0.584 ns), the
+  clock slew limit at one register (80 ps), and the IR share on VDD (2.14%
+  against 1.8%), and it stays open while the partition is; the rest of its
+  sign-off run is in `runs/r07_top_second_pass.rst`;
+- flat timing over both levels (own check) misses at the top: setup by 32.1
+  ps at SS on MAC input budgets into `u_port2`, and hold by 1.1 ps at FF from
+  `u_port1` into the equalization engine. In a flat netlist the budgets count
+  from the mean arrival over every register of the hierarchy, which lies
+  about 40 ps after the capturing partition's registers, and the partition
+  keeps only 8 ps on those paths;
 - the partition is about 37% over its cell estimate at the smallest deskew
-  depth, and the top about 39% (r03, r05);
-- the own checks of `make signoff` have run on the partition of r03 only:
-  flat timing passes in every mode at both corners, SLVT share is 0%, clock
-  slew, scan shift through all 16 chains, the four-state reset check and
-  the power ratios pass, and the layout check fails on utilization (56.6%
-  routed against 52% +/- 4 at the floorplan). None has run at the top yet.
+  depth, and the top about 36% (r06, r07).
 
 Weaknesses found by probes and left in place, each written down:
 
@@ -129,7 +134,21 @@ Weaknesses found by probes and left in place, each written down:
   IDL) still loses that pair at electrical idle;
 - the `eq_errors` run loses lane 1's third request in the logging loop
   because the phase changes a few cycles before it completes; the design
-  ignores it correctly, but that request is not tested.
+  ignores it correctly, but that request is not tested;
+- the `rates` run ends with a stress stage beyond the specification: port 0
+  at Gen2 with both receive clocks 9,000 ppm fast (the specification allows
+  300), COM first in every received pair and every third SKP set two symbols
+  longer. It makes a skipped SKP removal show within the run's length;
+- while the bench's skew walk was being built, one seed of the `rates` run
+  showed the two aligned lanes of port 2 delivering SKP sets of 1 and 3
+  symbols, after which the port lost alignment. The interface allows a loss
+  of alignment on a word mismatch, so the bench accepts it, but the deskew
+  may fail to even out a two-symbol difference in SKP set length. The cause
+  was not traced;
+- `signoff`'s IR check takes each partition at the top as one load at its
+  supply pins, so the top's figure leaves out the partition's own drop,
+  which the partition's run judges (0.53%). The two add, within the 1.8% and
+  0.6% shares of the plan.
 
 Own checks that CI shows failing on a bad input: the floorplan and
 scan-target check, the flow's constraint, supply and endpoint checks, and the
