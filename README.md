@@ -49,7 +49,7 @@ Nothing here is signed off yet: no level has a SIGNOFF PASS.
 | SLVT share | at most 25% | 1 cell at each level | r06, r07 |
 | idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.14, 22.47 and 71.11 mW at TT, whole design on its final netlists) | c9c6590, r07, own check |
 | static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 2.14% VDD (open), VSS passes (sign-off) | r06, r07 |
-| sign-off, both levels | SIGNOFF PASS | partition: every check passes but mutants (25 of 30); top: see `runs/r07_top_second_pass.rst` | r06, r07 |
+| sign-off, both levels | SIGNOFF PASS | partition: FAIL only on three stale rows of `signoff/pending`, since removed, so OPEN on mutants (25 of 30); top: FAIL on exceptions, since passed with `1640d78`, and open on ir, drc, slack, clocks, electrical and levels | r06, r07 |
 
 ## Building and testing
 
@@ -113,6 +113,12 @@ Open, each with its figure in `signoff/pending`:
   clock slew limit at one register (80 ps), and the IR share on VDD (2.14%
   against 1.8%), and it stays open while the partition is; the rest of its
   sign-off run is in `runs/r07_top_second_pass.rst`;
+- the top's drc finds 380 markers of M4.W.3 (an M4 width that is an even
+  multiple of the minimum) inside `u_port3`, at the west elastic-buffer
+  register file's supply pin where the dense M5 straps of r06 land. The
+  partition's own drc passed on the 36 of its 120 windows that it drew, none
+  of them there, so the partition's pass does not clear this; the grid
+  needs its strap width or via rule changed and both levels rebuilt;
 - flat timing over both levels (own check) misses at the top: setup by 32.1
   ps at SS on MAC input budgets into `u_port2`, and hold by 1.1 ps at FF from
   `u_port1` into the equalization engine. In a flat netlist the budgets count
