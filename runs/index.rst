@@ -18,12 +18,10 @@ r06 b198f12 pcs_port    GDS   +6.8  0   +9.2  0        0   33,423 cells
 r07 c9c6590 faenzal_pcs GDS   +3.8  0   +4.7  0        0   16,273 cells
 === ======= =========== ===== ===== === ===== ======== === ==================
 
-The CI run of ``0f23637`` (``make ci`` on a clean clone, empty HOME, 4
-threads, on a machine loaded with the flow and sign-off runs of r07) took 46
-min 11 s and passed: lock, design, bench and coverage pass at both levels,
-the top's mutants pass and the partition's are open as listed in
-``signoff/pending``, both early runs are PARTIAL with sdc, constrained and
-exceptions passing, and every own check fails on its bad input. The commits
-after it change the top's constraints (its early run was repeated by hand and
-passes), the finish stage, the bump points of the top's configuration,
-documents and rows of ``signoff/pending`` for checks that CI does not run.
+The CI run of ``1640d78`` (``make ci`` on a clean clone, empty HOME, 8
+threads) took 27 min 19 s and passed: lock, design, bench and coverage pass
+at both levels, the top's mutants pass and the partition's are open as
+listed in ``signoff/pending``, both early runs are PARTIAL with sdc,
+constrained and exceptions passing, and every own check fails on its bad
+input. The commits after it change documents and rows of
+``signoff/pending`` for checks that CI does not run.
