@@ -41,16 +41,18 @@ if {$design eq "pcs_port"} {
     # Rails, M5 and M6 straps in the strip and channels, M7 straps that land on the partitions'
     # M6 pins, and M8 and M9 carrying power from the bumps. Vias above M6 get a cut pitch, since
     # the default arrays break the V6 and V8 spacing rules. Each partition draws its whole current
-    # through its M6 pins, so M7 lands on them every 5.4 um, and M8 and M9 repeat every 6.4 um so
-    # that two or three straps of each rail pass under every 16 um bump. M8 and M9 reach the die
-    # edge, since bumps near the edge otherwise miss their rail's straps. The drop from the bumps
-    # fell from 8.7% to 1.8% on a regridded copy of r05 (sign-off's solver, VSS).
+    # through its M6 pins, and the solver takes that current in where each pin crosses the
+    # partition's middle, so M7 lands on the pins every 1.8 um. M7 carries almost no signal wire
+    # at the top (401 um in r07). M8 and M9 repeat every 6.4 um so that two or three straps of
+    # each rail pass under every 16 um bump, and reach the die edge, since bumps near the edge
+    # otherwise miss their rail's straps. On regridded copies of r07 (sign-off's solver), VDD
+    # dropped 2.14% with M7 every 5.4 um, 1.61% every 2.7 um and 1.43% every 1.8 um.
     define_pdn_grid -name core -voltage_domains CORE
     add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
     add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
     add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 1.0
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 1.8 -offset 1.0
     add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0 -extend_to_boundary
     add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 2.0 -extend_to_boundary
     add_pdn_connect -grid core -layers {M1 M2}

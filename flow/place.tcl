@@ -20,6 +20,32 @@ foreach name {scan_en scan_mode mbist_mode} {
     }
 }
 
+# CONSTANTS INTO PARTITIONS
+# Synthesis drives a unit's constant output through a buffer behind a tie cell. The timer holds
+# that buffer's net constant, so the resizer never buffers it, and at the top of r07 two such
+# nets ran 460 um to all four partitions with 0.58 ns of slew. Where a partition pin is among
+# the loads, the buffer goes and the tie fanout repair below gives each load a tie of its own.
+set block [ord::get_db_block]
+set tie_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} continue
+    set drivers [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1 || ![string match TIE* [[[lindex $drivers 0] getMaster] getName]]} continue
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {![llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]]} continue
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr tie_buffers
+}
+puts "place: $tie_buffers buffers between a tie cell and partition pins removed"
+
 # DESIGN REPAIR
 # The mode ports are held by case analysis in every mode, and the resizer leaves constant nets
 # alone. Their fanout trees are built with the case analysis lifted, which is then set back to

@@ -30,6 +30,16 @@ if {[worst_slack -max] < 0} {
     repair_timing -setup -repair_tns 100 -verbose
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
+
+# Setup in the other modes that the level's settings name. At the top of r07 the mbist mode's
+# port budgets, which follow that mode's register arrivals, left an input 2.9 ps short.
+if {[info exists setup_modes]} {
+    foreach mode $setup_modes {
+        read_constraints $mode
+        repair_timing -setup -repair_tns 100 -verbose
+    }
+    read_constraints
+}
 repair_hold
 global_route -start_incremental
 detailed_placement
