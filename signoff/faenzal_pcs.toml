@@ -48,7 +48,7 @@ sdc = ["sdc/faenzal_pcs_mbist.sdc"]
 # Each rail's bumps stand 50 um apart on M9, VSS half a pitch from VDD in both directions. A bump
 # feeds every M9 strap of its rail under its 16 um pad, at three points along each. The points
 # below are generated: flow/finish.tcl writes them from the layout's straps into
-# power_sources.toml of the level's build folder, and they are copied here for each layout.
+# power_sources.toml of the level's build folder, and scripts/power_sources.py copies them here.
 [power]
 sources.VDD = [
     ["M9", 6.280, 5.300], ["M9", 6.280, 12.500], ["M9", 6.280, 19.700], ["M9", 57.480, 5.300], ["M9", 57.480, 12.500], ["M9", 57.480, 19.700], ["M9", 51.080, 5.300], ["M9", 51.080, 12.500], ["M9", 51.080, 19.700], ["M9", 108.680, 5.300], ["M9", 108.680, 12.500], ["M9", 108.680, 19.700], ["M9", 102.280, 5.300], ["M9", 102.280, 12.500], ["M9", 102.280, 19.700], ["M9", 95.880, 5.300], ["M9", 95.880, 12.500], ["M9", 95.880, 19.700], ["M9", 153.480, 5.300], ["M9", 153.480, 12.500], ["M9", 153.480, 19.700], ["M9", 147.080, 5.300], ["M9", 147.080, 12.500], ["M9", 147.080, 19.700], ["M9", 204.680, 5.300], ["M9", 204.680, 12.500], ["M9", 204.680, 19.700], ["M9", 198.280, 5.300], ["M9", 198.280, 12.500], ["M9", 198.280, 19.700], ["M9", 255.880, 5.300], ["M9", 255.880, 12.500], ["M9", 255.880, 19.700], ["M9", 249.480, 5.300], ["M9", 249.480, 12.500], ["M9", 249.480, 19.700], ["M9", 307.080, 5.300], ["M9", 307.080, 12.500], ["M9", 307.080, 19.700], ["M9", 300.680, 5.300], ["M9", 300.680, 12.500], ["M9", 300.680, 19.700], ["M9", 358.280, 5.300], ["M9", 358.280, 12.500], ["M9", 358.280, 19.700], ["M9", 351.880, 5.300], ["M9", 351.880, 12.500], ["M9", 351.880, 19.700], ["M9", 345.480, 5.300], ["M9", 345.480, 12.500], ["M9", 345.480, 19.700], ["M9", 409.480, 5.300], ["M9", 409.480, 12.500], ["M9", 409.480, 19.700], ["M9", 403.080, 5.300], ["M9", 403.080, 12.500], ["M9", 403.080, 19.700], ["M9", 396.680, 5.300], ["M9", 396.680, 12.500], ["M9", 396.680, 19.700], ["M9", 454.280, 5.300], ["M9", 454.280, 12.500], ["M9", 454.280, 19.700], ["M9", 447.880, 5.300], ["M9", 447.880, 12.500], ["M9", 447.880, 19.700], ["M9", 505.480, 5.300], ["M9", 505.480, 12.500], ["M9", 505.480, 19.700], ["M9", 499.080, 5.300], ["M9", 499.080, 12.500], ["M9", 499.080, 19.700], ["M9", 556.680, 5.300], ["M9", 556.680, 12.500], ["M9", 556.680, 19.700], ["M9", 550.280, 5.300], ["M9", 550.280, 12.500], ["M9", 550.280, 19.700], ["M9", 601.480, 5.300], ["M9", 601.480, 12.500], ["M9", 601.480, 19.700], ["M9", 6.280, 55.300], ["M9", 6.280, 62.500], ["M9", 6.280, 69.700], ["M9", 57.480, 55.300], ["M9", 57.480, 62.500], ["M9", 57.480, 69.700], ["M9", 51.080, 55.300], ["M9", 51.080, 62.500], ["M9", 51.080, 69.700], ["M9", 108.680, 55.300], ["M9", 108.680, 62.500], ["M9", 108.680, 69.700], ["M9", 102.280, 55.300], ["M9", 102.280, 62.500], ["M9", 102.280, 69.700], ["M9", 95.880, 55.300], ["M9", 95.880, 62.500], ["M9", 95.880, 69.700], ["M9", 153.480, 55.300], ["M9", 153.480, 62.500], ["M9", 153.480, 69.700], ["M9", 147.080, 55.300], ["M9", 147.080, 62.500], ["M9", 147.080, 69.700], ["M9", 204.680, 55.300], ["M9", 204.680, 62.500], ["M9", 204.680, 69.700], ["M9", 198.280, 55.300], ["M9", 198.280, 62.500], ["M9", 198.280, 69.700], ["M9", 255.880, 55.300], ["M9", 255.880, 62.500], ["M9", 255.880, 69.700], ["M9", 249.480, 55.300], ["M9", 249.480, 62.500], ["M9", 249.480, 69.700], ["M9", 307.080, 55.300], ["M9", 307.080, 62.500], ["M9", 307.080, 69.700], ["M9", 300.680, 55.300], ["M9", 300.680, 62.500], ["M9", 300.680, 69.700], ["M9", 358.280, 55.300], ["M9", 358.280, 62.500], ["M9", 358.280, 69.700], ["M9", 351.880, 55.300], ["M9", 351.880, 62.500], ["M9", 351.880, 69.700], ["M9", 345.480, 55.300], ["M9", 345.480, 62.500], ["M9", 345.480, 69.700], ["M9", 409.480, 55.300], ["M9", 409.480, 62.500], ["M9", 409.480, 69.700], ["M9", 403.080, 55.300], ["M9", 403.080, 62.500], ["M9", 403.080, 69.700], ["M9", 396.680, 55.300], ["M9", 396.680, 62.500], ["M9", 396.680, 69.700], ["M9", 454.280, 55.300], ["M9", 454.280, 62.500], ["M9", 454.280, 69.700], ["M9", 447.880, 55.300], ["M9", 447.880, 62.500], ["M9", 447.880, 69.700], ["M9", 505.480, 55.300], ["M9", 505.480, 62.500], ["M9", 505.480, 69.700], ["M9", 499.080, 55.300], ["M9", 499.080, 62.500], ["M9", 499.080, 69.700], ["M9", 556.680, 55.300], ["M9", 556.680, 62.500], ["M9", 556.680, 69.700], ["M9", 550.280, 55.300], ["M9", 550.280, 62.500], ["M9", 550.280, 69.700], ["M9", 601.480, 55.300], ["M9", 601.480, 62.500], ["M9", 601.480, 69.700], ["M9", 6.280, 105.300], ["M9", 6.280, 112.500], ["M9", 6.280, 119.700], ["M9", 57.480, 105.300], ["M9", 57.480, 112.500], ["M9", 57.480, 119.700], ["M9", 51.080, 105.300], ["M9", 51.080, 112.500], ["M9", 51.080, 119.700], ["M9", 108.680, 105.300], ["M9", 108.680, 112.500], ["M9", 108.680, 119.700], ["M9", 102.280, 105.300], ["M9", 102.280, 112.500], ["M9", 102.280, 119.700], ["M9", 95.880, 105.300], ["M9", 95.880, 112.500], ["M9", 95.880, 119.700], ["M9", 153.480, 105.300], ["M9", 153.480, 112.500], ["M9", 153.480, 119.700], ["M9", 147.080, 105.300], ["M9", 147.080, 112.500], ["M9", 147.080, 119.700], ["M9", 204.680, 105.300], ["M9", 204.680, 112.500], ["M9", 204.680, 119.700], ["M9", 198.280, 105.300], ["M9", 198.280, 112.500], ["M9", 198.280, 119.700], ["M9", 255.880, 105.300], ["M9", 255.880, 112.500], ["M9", 255.880, 119.700], ["M9", 249.480, 105.300], ["M9", 249.480, 112.500], ["M9", 249.480, 119.700], ["M9", 307.080, 105.300], ["M9", 307.080, 112.500], ["M9", 307.080, 119.700], ["M9", 300.680, 105.300], ["M9", 300.680, 112.500], ["M9", 300.680, 119.700], ["M9", 358.280, 105.300], ["M9", 358.280, 112.500], ["M9", 358.280, 119.700], ["M9", 351.880, 105.300], ["M9", 351.880, 112.500], ["M9", 351.880, 119.700], ["M9", 345.480, 105.300], ["M9", 345.480, 112.500], ["M9", 345.480, 119.700], ["M9", 409.480, 105.300], ["M9", 409.480, 112.500], ["M9", 409.480, 119.700], ["M9", 403.080, 105.300], ["M9", 403.080, 112.500], ["M9", 403.080, 119.700], ["M9", 396.680, 105.300], ["M9", 396.680, 112.500], ["M9", 396.680, 119.700], ["M9", 454.280, 105.300], ["M9", 454.280, 112.500], ["M9", 454.280, 119.700], ["M9", 447.880, 105.300], ["M9", 447.880, 112.500], ["M9", 447.880, 119.700], ["M9", 505.480, 105.300], ["M9", 505.480, 112.500], ["M9", 505.480, 119.700], ["M9", 499.080, 105.300], ["M9", 499.080, 112.500], ["M9", 499.080, 119.700], ["M9", 556.680, 105.300], ["M9", 556.680, 112.500], ["M9", 556.680, 119.700], ["M9", 550.280, 105.300], ["M9", 550.280, 112.500], ["M9", 550.280, 119.700], ["M9", 601.480, 105.300], ["M9", 601.480, 112.500], ["M9", 601.480, 119.700],
