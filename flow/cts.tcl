@@ -134,56 +134,6 @@ proc distance_to_sinks {net x y} {
     return $nearest
 }
 
-# FAR SINKS
-# The sink clustering can leave a wide leaf. At the top of r07 one register sat 74 um from the
-# rest of its leaf and saw 80 ps of clock slew at TT (limit 60). Where the level's settings give
-# a reach, a register farther than that from its leaf buffer moves to the leaf of the same
-# branch whose buffer lies nearest, so that its depth in the tree stays the same.
-if {[info exists clock_sink_reach]} {
-    set reach [expr {round($clock_sink_reach * $dbu)}]
-    set branch_leaves {}
-    set moved_sinks 0
-    foreach buffer [$block getInsts] {
-        if {![string match BUF* [[$buffer getMaster] getName]]} continue
-        set leaf [[$buffer findITerm Y] getNet]
-        if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
-        set root [[$buffer findITerm A] getNet]
-        while {$root ne "NULL"} {
-            set upper [driver_of $root]
-            if {$upper eq "NULL" || ![string match BUF* [[$upper getMaster] getName]]} break
-            set root [[$upper findITerm A] getNet]
-        }
-        if {$root eq "NULL"} continue
-        if {![dict exists $branch_leaves [$root getName]]} {
-            dict set branch_leaves [$root getName] [leaf_nets $root]
-        }
-        set origin [$buffer getBBox]
-        foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} continue
-            set box [[$iterm getInst] getBBox]
-            set distance [expr {abs([$box xMin] - [$origin xMin]) + abs([$box yMin] - [$origin yMin])}]
-            if {$distance <= $reach} continue
-            set best $leaf
-            foreach other [dict get $branch_leaves [$root getName]] {
-                set other_buffer [driver_of $other]
-                if {$other_buffer eq "NULL" || ![string match BUF* [[$other_buffer getMaster] getName]]} continue
-                set other_box [$other_buffer getBBox]
-                set other_distance [expr {abs([$box xMin] - [$other_box xMin]) + abs([$box yMin] - [$other_box yMin])}]
-                if {$other_distance < $distance} {
-                    set best $other
-                    set distance $other_distance
-                }
-            }
-            if {$best ne $leaf} {
-                $iterm disconnect
-                $iterm connect $best
-                incr moved_sinks
-            }
-        }
-    }
-    puts "cts: $moved_sinks registers moved to a nearer leaf of their branch"
-}
-
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each pin joins the leaf net, among those of its former net, whose registers or clock gates
 # lie nearest. A pin never goes behind a gate, which would gate the SRAM's clock too.

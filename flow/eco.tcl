@@ -142,10 +142,24 @@ set slew_misses [sta::max_slew_violation_count]
 set hold_modes [hold_misses]
 puts "eco: $balance_buffers balancing steps, $slew_misses slew violations, hold missed in $hold_modes modes"
 
+# Setup in the modes that the level's settings name, on the extracted wires. At the top of r08
+# the mbist mode's MAC inputs came out 4.6 ps short after the balancing above.
+set setup_modes_missed {}
+if {[info exists setup_modes]} {
+    foreach mode [concat func $setup_modes] {
+        read_constraints $mode
+        if {[worst_slack -max] < 0} {
+            lappend setup_modes_missed $mode
+        }
+    }
+    read_constraints func
+    puts "eco: setup missed in [llength $setup_modes_missed] modes: $setup_modes_missed"
+}
+
 # The repair runs where the extracted wires show misses that the global routes hid (hold at FF
 # into the partitions' MAC pins, long nets to all four partitions at the top). ECO_REPAIR=0
 # leaves the database as routed and only reports.
-if {(!$balance_buffers && !$slew_misses && !$hold_modes) || ([info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR))} {
+if {(!$balance_buffers && !$slew_misses && !$hold_modes && ![llength $setup_modes_missed]) || ([info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR))} {
     exit
 }
 
@@ -155,6 +169,10 @@ if {(!$balance_buffers && !$slew_misses && !$hold_modes) || ([info exists ::env(
 # resized cells may move, so every other cell is locked around the legalizer.
 unset_case_analysis [get_ports {scan_en scan_mode mbist_mode}]
 repair_design -slew_margin 25
+foreach mode $setup_modes_missed {
+    read_constraints $mode
+    repair_timing -setup -repair_tns 100 -verbose
+}
 read_constraints
 repair_hold
 

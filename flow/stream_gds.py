@@ -31,49 +31,7 @@ for path in block_gds.split():
     layout.read(path, block_options)
 
 # EMPTY CELLS
-# The kit's memories have a LEF and no layout. Their cells get the LEF's pin rectangles on the
-# metal drawing layers, as sign-off takes a black box at the level that places it. Without them,
-# a partition's GDS carries only the via landings on those pins, and at the top, where the
-# partition is a layout of its own, each landing reads as an M4 shape of forbidden width.
-def lef_pins(paths):
-    pins = {}
-    for path in paths:
-        macro = layer = None
-        in_pin = False
-        for line in open(path):
-            words = line.replace(";", " ").split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-                pins[macro] = []
-            elif words[0] == "PIN" and macro:
-                in_pin = True
-            elif words[0] == "OBS" or (words[0] == "END" and len(words) > 1 and words[1] == macro):
-                in_pin = False
-            elif words[0] == "END" and len(words) == 1:
-                continue
-            elif in_pin and words[0] == "LAYER":
-                layer = words[1]
-            elif in_pin and words[0] == "RECT":
-                pins[macro].append((layer, [float(word) for word in words[1:5]]))
-            elif in_pin and words[0] == "POLYGON":
-                raise SystemExit(f"stream_gds: polygon pin in {macro} of {path} is not read")
-    return pins
-
-
-drawing = {f"M{n}": layout.layer(n * 10 if n > 2 else 18 + n, 0) for n in range(1, 10)}
 allowed = re.compile(allow_empty)
-pins = lef_pins(lefs.split())
-filled = []
-for index in top.called_cells():
-    cell = layout.cell(index)
-    if cell.is_empty() and allowed.fullmatch(cell.name) and pins.get(cell.name):
-        for layer, box in pins[cell.name]:
-            cell.shapes(drawing[layer]).insert(pya.DBox(*box))
-        filled.append(f"{cell.name} ({len(pins[cell.name])} rectangles)")
-if filled:
-    print(f"stream_gds: LEF pins drawn in {', '.join(sorted(filled))}")
 missing = []
 for index in top.called_cells():
     cell = layout.cell(index)
