@@ -143,7 +143,7 @@
     ],
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=idle",
+      "+test=idle +squelch",
       "+test=partial +seed=3",
       "+test=rates +seed=4",
       "+test=eq_contention +seed=5",

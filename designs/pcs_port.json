@@ -74,7 +74,7 @@
     "instance": "dut.u_port0",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=idle",
+      "+test=idle +squelch",
       "+test=partial +seed=3",
       "+test=rates +seed=4",
       "+test=eq_contention +seed=5",

@@ -1566,6 +1566,7 @@ module faenzal_tb;
   int     loop_skew_bits [8];
   int     loop_base_words = 14;
   bit     rx_force_idle [8];          // hold phy_rx_elec_idle high
+  int     rx_squelch [8];             // 8b/10b squelch, 1 armed for the next burst, 2 opening at the next word
   bit     pf_bits [8][0:8191];
   longint pf_write [8];
   longint pf_read [8];
@@ -1732,6 +1733,30 @@ module faenzal_tb;
   // Receive side: one PHY word per strobe on the lane's own clock, changed on the falling edge.
   longint pf_strobe [8];
 
+  // The squelch holds electrical idle over the first words of an 8b/10b burst and opens at the word whose last bit
+  // starts a COM. Its last idle word carries noise with K28.5 three codes ahead of that COM, which the aligner must
+  // not use for the symbol boundary.
+  function automatic void squelch_word(int m);
+    longint com_start = pf_read[m] + 39;   // last bit of the next word
+    logic [9:0] code;
+    if (rx_squelch[m] == 2) begin
+      rx_squelch[m] = 0;
+      rx_force_idle[m] = 1'b0;
+      return;
+    end
+    if (com_start + 10 > pf_write[m])
+      return;
+    /* verilator unroll_disable */
+    for (int b = 0; b < 10; b++)
+      code[b] = pf_get_bit(m, com_start + b);
+    if (code != control_negative[COM] && code != ~control_negative[COM])
+      return;
+    /* verilator unroll_disable */
+    for (int b = 0; b < 10; b++)
+      pf_set_bit(m, com_start - 30 + b, control_negative[COM][b]);
+    rx_squelch[m] = 2;
+  endfunction
+
   function automatic void phy_deliver_cycle(int m);
     int width;
     int period;
@@ -1744,6 +1769,8 @@ module faenzal_tb;
     if (pf_state[m] == 1 && pf_fill(m) >= loop_base_words * width + loop_skew_bits[m] + pf_filler[m]) begin
       pf_state[m] = 2;
       pf_strobe[m] = 0;
+      if (rx_squelch[m] != 0 && width == 20)
+        rx_force_idle[m] = 1'b1;
     end
     if (pf_state[m] == 2 && pf_strobe[m] % period == 0) begin
       // the filler leaves the tail of the last transmit word short of a PHY word; zeros fill it
@@ -1755,6 +1782,8 @@ module faenzal_tb;
         end
       end
       if (pf_fill(m) >= width) begin
+        if (rx_force_idle[m] && rx_squelch[m] != 0)
+          squelch_word(m);
         /* verilator unroll_disable */
         for (int b = 0; b < width; b++) begin
           rx_reference_bit(m);
@@ -4696,6 +4725,45 @@ module faenzal_tb;
                    rx_skp_added[1], rx_skp_removed[1]));
   endtask
 
+  // RUN STAGE: SQUELCH EXIT
+  // The PHY keeps electrical idle over the start of the first 8b/10b burst into port 0 and opens it at the word whose
+  // last bit starts a COM, at line offset 19. The noise word before it carries a K28.5 three codes early.
+  task automatic run_squelch();
+    int slots [$];
+    apply_resets(60);
+    for (int n = 0; n < 4; n++) begin
+      loop_source[n] = n ^ 2;
+      lane_plan(n, 40, 0, 50);
+      plan_k_symbols[n] = 1'b1;
+    end
+    slots = '{0, 1, 2, 3, 4};
+    for (int p = 0; p < 2; p++)
+      bring_up(p, 0, slots);
+    for (int n = 0; n < 2; n++) begin
+      filler_forced[n] = 19;
+      rx_squelch[n] = 1;
+    end
+    fork
+      start_lanes(0);
+      start_lanes(1);
+    join
+    for (int p = 0; p < 2; p++)
+      wait_aligned(p, 1500);
+    for (int n = 0; n < 2; n++)
+      if (rx_squelch[n] != 0)
+        fail($sformatf("bench: lane %0d squelch never opened", n));
+    wait_cycles(1000);
+    for (int p = 0; p < 2; p++)
+      stop_lanes(p);
+    wait_cycles(300);
+    for (int p = 0; p < 2; p++)
+      check_error_counters(p);
+    for (int n = 0; n < 2; n++) begin
+      filler_forced[n] = -1;
+      rx_squelch[n] = 0;
+    end
+  endtask
+
   // RUN: EQ CONTENTION
   function automatic logic [22:0] legal_request(int index);
     int pre = index % 4;
@@ -6164,6 +6232,7 @@ module faenzal_tb;
       loop_filler[n] = -1;
       tail_bursts[n] = 0;
       rx_force_idle[n] = 1'b0;
+      rx_squelch[n] = 0;
       pf_state[n] = 0;
       pf_rate[n] = 0;
       filler_forced[n] = -1;
@@ -6326,6 +6395,13 @@ module faenzal_tb;
     endcase
     wait_cycles(20);
     final_checks();
+
+    // squelch exit after the run, from a fresh reset
+    if ($test$plusargs("squelch")) begin
+      run_squelch();
+      wait_cycles(20);
+      final_checks();
+    end
     finish_run();
   end
 
