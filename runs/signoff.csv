@@ -1,0 +1,17 @@
+name,figure,value
+pcs_port,bench_eq_loop_cycles,10
+pcs_port,bench_gen4_line_bits_per_cycle,16
+pcs_port,cell_area_um2,4739.75
+pcs_port,core_area_um2,9966.29
+pcs_port,die_area_um2,10428.7
+pcs_port,excepted_endpoints,17840
+pcs_port,exceptions,15
+pcs_port,hold_slack_ns,0.009205
+pcs_port,max_delays_ns,1
+pcs_port,multicycles,19
+pcs_port,period_ns,1
+pcs_port,power_mw,32.2732
+pcs_port,setup_slack_ns,0.008164
+pcs_port,synth_cells,30123
+pcs_port,timed_endpoints,43745
+pcs_port,wire_length_um,160112
