@@ -5,18 +5,24 @@ Each row names the commit and the run record behind its figures. Timing is at
 SS (0.63 V, 100 C) unless noted; WNS, TNS and hold are in ps, and hold is
 the worse of SS and FF. The figures are the flow's own, with its extraction.
 
-=== ======= =========== ===== ===== === ===== ======== === ==================
-run commit  level       stage WNS   TNS hold  overflow DRC area (um2)
-=== ======= =========== ===== ===== === ===== ======== === ==================
-r01 8a440c7 pcs_port    place +35.2 0   +32.3 n/a      n/a 4,401 cells
-r01 8a440c7 faenzal_pcs place +3.2  0   +36.5 n/a      n/a 39,871 with blocks
-r02 see r02 pcs_port    route +9.7  0   +2.7  0        0   31,035 cells
-r03 51ecf3e pcs_port    GDS   +6.5  0   +4.4  0        0   33,881 cells
-r04 see r04 faenzal_pcs GDS   +15.3 0   -18.4 0        0   16,285 cells
-r05 51ecf3e faenzal_pcs GDS   +0.9  0   -22.6 0        0   16,624 cells
-r06 b198f12 pcs_port    GDS   +6.8  0   +9.2  0        0   33,423 cells
-r07 c9c6590 faenzal_pcs GDS   +3.8  0   +4.7  0        0   16,273 cells
-=== ======= =========== ===== ===== === ===== ======== === ==================
+=== ======= =========== ===== ===== ==== ===== ======== === ==================
+run commit  level       stage WNS   TNS  hold  overflow DRC area (um2)
+=== ======= =========== ===== ===== ==== ===== ======== === ==================
+r01 8a440c7 pcs_port    place +35.2 0    +32.3 n/a      n/a 4,401 cells
+r01 8a440c7 faenzal_pcs place +3.2  0    +36.5 n/a      n/a 39,871 with blocks
+r02 see r02 pcs_port    route +9.7  0    +2.7  0        0   31,035 cells
+r03 51ecf3e pcs_port    GDS   +6.5  0    +4.4  0        0   33,881 cells
+r04 see r04 faenzal_pcs GDS   +15.3 0    -18.4 0        0   16,285 cells
+r05 51ecf3e faenzal_pcs GDS   +0.9  0    -22.6 0        0   16,624 cells
+r06 b198f12 pcs_port    GDS   +6.8  0    +9.2  0        0   33,423 cells
+r07 c9c6590 faenzal_pcs GDS   +3.8  0    +4.7  0        0   16,273 cells
+r08 66d0668 faenzal_pcs GDS   -0.6  -0.6 +9.1  0        0   16,476 cells
+r09 e9c3fdd faenzal_pcs GDS   +1.5  0    +0.7  0        0   16,272 cells
+=== ======= =========== ===== ===== ==== ===== ======== === ==================
+
+The partition of r09 is the r06 database; its sign-off run with the bench
+of ``db0fbce`` is the first SIGNOFF PASS (``runs/signoff.csv``). Records:
+``r08_third_pass.rst`` covers r08 and r09.
 
 The CI run of ``1640d78`` (``make ci`` on a clean clone, empty HOME, 8
 threads) took 27 min 19 s and passed: lock, design, bench and coverage pass

@@ -1,4 +1,20 @@
 name,figure,value
+faenzal_pcs,bench_eq_loop_cycles,10
+faenzal_pcs,bench_gen4_line_bits_per_cycle,16
+faenzal_pcs,cell_area_um2,2250.53
+faenzal_pcs,core_area_um2,77409.2
+faenzal_pcs,die_area_um2,78996.8
+faenzal_pcs,excepted_endpoints,8838
+faenzal_pcs,exceptions,15
+faenzal_pcs,hold_slack_ns,0.000686
+faenzal_pcs,max_delays_ns,1
+faenzal_pcs,multicycles,19
+faenzal_pcs,period_ns,1
+faenzal_pcs,power_mw,140.315
+faenzal_pcs,setup_slack_ns,-0.00716
+faenzal_pcs,synth_cells,12711
+faenzal_pcs,timed_endpoints,23788
+faenzal_pcs,wire_length_um,327685
 pcs_port,bench_eq_loop_cycles,10
 pcs_port,bench_gen4_line_bits_per_cycle,16
 pcs_port,cell_area_um2,4739.75

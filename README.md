@@ -11,10 +11,10 @@ clock-gate control and memory BIST.
 
 ![faenzal_pcs after routing](runs/pictures/faenzal_pcs_routed.png)
 
-`faenzal_pcs` after routing (run r07 of `runs/`, M8 and M9 left out of the
-picture): the four `pcs_port` partitions in a row along the south edge, the
-strip above them with the equalization logs, the engine and the control
-units, and the M7 straps over the partitions.
+`faenzal_pcs` after routing (run r09 of `runs/`, M7, M8 and M9 left out of
+the picture, since the M7 straps every 1.8 um would hide the rest): the four
+`pcs_port` partitions in a row along the south edge, and the strip above
+them with the equalization logs, the engine and the control units.
 
 ![pcs_port after routing](runs/pictures/pcs_port_routed.png)
 
@@ -30,26 +30,26 @@ from a report, a review finding or a failing test, named in its commit.
 ## Targets and results
 
 Each figure names the commit and the run that made it (records in `runs/`).
-Nothing here is signed off yet: no level has a SIGNOFF PASS.
+The partition has a SIGNOFF PASS; the top does not yet.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +8.2 ps (SS), hold +9.2 ps (FF), all four modes pass | b198f12, r06 |
-| core clock, top | 1.0 GHz | sign-off hold passes in every mode; setup passes in func and the scan modes and misses by 2.9 ps at SS in mbist (2 endpoints) | c9c6590, r07 |
+| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +8.2 ps (SS), hold +9.2 ps (FF), all four modes pass | 8abd693, r09 sign-off of the r06 database |
+| core clock, top | 1.0 GHz | sign-off hold passes in every mode (+0.7 ps at FF); setup passes in func and the scan modes (+0.3 ps at SS) and misses by 7.2 ps at SS in mbist (8 endpoints) | e9c3fdd, r09 |
 | partition cells | about 22,000 (ceiling 44,000) | 30,126 at synthesis, 33,423 routed (`DESKEW_DEPTH` 8) | b198f12, r06 |
-| top cells | about 12,000 (ceiling 24,000) | 16,273 routed, without the partitions | c9c6590, r07 |
+| top cells | about 12,000 (ceiling 24,000) | 16,272 routed, without the partitions | e9c3fdd, r09 |
 | partition utilization, outline | 52%, 2:1 | 53.5% routed, 141.4 x 70.5 um core | b198f12, r06 |
-| top outline | about 584 x 125 um | 607.0 x 130.1 um die | c9c6590, r07 |
-| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes in the partition | r06, r07 |
-| Gen4 line bits per cycle (bench) | at least 16 | 16 | 0f23637, bench |
-| equalization loop, uncontended (bench) | at most 11 cycles | 10 | 0f23637, bench |
-| testbench runs passing | 12 of 12 | 12 of 12 | 0f23637, bench |
-| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | 0f23637, coverage |
-| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20 (pass); partition 25 of 30 (open) and 17 of 20 | 0f23637, mutants |
-| SLVT share | at most 25% | 1 cell at each level | r06, r07 |
+| top outline | about 584 x 125 um | 607.0 x 130.1 um die | e9c3fdd, r09 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes in the partition, and at the top is a tool item (memory black boxes) | r06, r09 |
+| Gen4 line bits per cycle (bench) | at least 16 | 16 | db0fbce, bench |
+| equalization loop, uncontended (bench) | at most 11 cycles | 10 | db0fbce, bench |
+| testbench runs passing | 12 of 12 | 12 of 12 | db0fbce, bench |
+| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | db0fbce, coverage |
+| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 26 of 30 and 17 of 20 (both pass) | db0fbce, mutants |
+| SLVT share | at most 25% | 1 cell at each level | r06, r09 |
 | idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.14, 22.47 and 71.11 mW at TT, whole design on its final netlists) | c9c6590, r07, own check |
-| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 2.14% VDD (open), VSS passes (sign-off) | r06, r07 |
-| sign-off, both levels | SIGNOFF PASS | partition: FAIL only on three stale rows of `signoff/pending`, since removed, so OPEN on mutants (25 of 30); top: FAIL on exceptions, since passed with `1640d78`, and open on ir, drc, slack, clocks, electrical and levels | r06, r07 |
+| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 1.43% VDD, 1.12% VSS (sign-off, both pass) | r09 (partition 8abd693, top e9c3fdd) |
+| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS; top: FAIL on slack (mbist setup, listed after the run), open on drc (tool item) and clocks, 26 checks passed | r09 (partition 8abd693, top e9c3fdd) |
 
 ## Building and testing
 
@@ -102,38 +102,51 @@ Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass,
 both goals met, coverage above 90%), constraints in four modes, the flow to
 GDS at both levels with the partition's hand-off views, full sign-off runs
-of both levels (r06, r07), and the own checks of `make signoff` on both.
+of both levels, and the own checks of `make signoff` on both. The partition
+is signed off: its full run on the r06 database with the bench of `db0fbce`
+gives SIGNOFF PASS, and its figures are in `runs/signoff.csv`.
 
 Open, each with its figure in `signoff/pending`:
 
-- the partition (r06) passes every sign-off check but mutants, where it
-  catches 25 of 30 (26 needed); its own checks all pass;
-- the top (r07, on the r06 views) misses setup by 2.9 ps at SS in mbist on
-  two MAC inputs, the slew limit on two BIST command nets (0.584 ns), the
-  clock slew limit at one register (80 ps), and the IR share on VDD (2.14%
-  against 1.8%), and it stays open while the partition is; the rest of its
-  sign-off run is in `runs/r07_top_second_pass.rst`;
-- the top's drc finds 380 markers of M4.W.3 (an M4 width that is an even
-  multiple of the minimum) inside `u_port3`, at the west elastic-buffer
-  register file's supply pin where the dense M5 straps of r06 land. The
-  partition's own drc passed on the 36 of its 120 windows that it drew, none
-  of them there, so the partition's pass does not clear this; the grid
-  needs its strap width or via rule changed and both levels rebuilt;
-- flat timing over both levels (own check) misses at the top: setup by 32.1
-  ps at SS on MAC input budgets into `u_port2`, and hold by 1.1 ps at FF from
-  `u_port1` into the equalization engine. In a flat netlist the budgets count
-  from the mean arrival over every register of the hierarchy, which lies
-  about 40 ps after the capturing partition's registers, and the partition
-  keeps only 8 ps on those paths;
+- the top (r09, on the partition's views) misses setup by 7.2 ps at SS in
+  mbist on MAC inputs into `u_port2` (8 endpoints). In mbist the input
+  budget counts from that mode's mean register arrival, about 45 ps later
+  than in func, and the top's part of the path is one input buffer, so the
+  ECO stage's setup repair could not recover it. One register,
+  `u_clock_gate_ctrl/cg_port_req[0]_reg`, sits 74 um from the rest of its
+  clock leaf and sees 75.4 ps of clock slew at TT (limit 60). Everything
+  else in its full sign-off run passes, IR, slew, hold, levels and mutants
+  included (`runs/r08_third_pass.rst`). Its verdict was SIGNOFF FAIL, since
+  the setup row was added to `signoff/pending` only after the run had read
+  the list;
+- `signoff`'s drc takes a kit memory as a black box, drawn from its LEF pins,
+  only at the level that places it. At the top the memory cells inside the
+  partition's GDS are empty, so the grid's via landings on their 96 nm M4
+  supply pins read as M4.W.3 (an M4 width that is an even multiple of the
+  minimum). This stays open as a tool item. In its place,
+  `scripts/check_drc_memories.py` (run by `make signoff`) shows that every
+  marker of a failed rule lies inside a partition memory's outline. Drawing
+  the LEF pins into the memory cells was tried in r08 and gave M4.S.2 and
+  M4.S.3 markers between the router's stubs at the memories' signal pins;
+- flat timing over both levels (own check) misses at the top: setup by
+  21.5 ps at SS on MAC input budgets into the partitions, in func and scan
+  capture, and hold by 6.5 ps at FF from `u_port1/u_port_eq_if` into the
+  engine's input registers, in every mode. In a flat netlist the budgets
+  count from the mean arrival over every register of the hierarchy, which
+  lies after the capturing partition's registers, and the partition keeps
+  only 8 ps on those paths. The hold path passes at sign-off with the
+  partition's timing view by 0.7 ps, so the view reads that output about 7
+  ps later than the flat netlist does;
 - the partition is about 37% over its cell estimate at the smallest deskew
-  depth, and the top about 36% (r06, r07).
+  depth, and the top about 36%.
 
 Weaknesses found by probes and left in place, each written down:
 
-- in the `power_states` run, other seeds (20, 22, 23, 24, 27 and more) report
-  a block start with no block sent after a Gen4-to-Gen3 change. The design
-  delivers the partial block received before the change, as the interface
-  note allows, and the bench is stricter; seed 10, in the run list, passes;
+- in the `power_states` run, other seeds (2, 4, 6, 8, 9, 20, 22, 23, 24, 27
+  and more) report a block start with no block sent after a Gen4-to-Gen3
+  change. The design delivers the partial block received before the change,
+  as the interface note allows, and the bench is stricter; seed 10, in the
+  run list, passes;
 - in the `eq_contention` run, other seeds miss the bench's own guard that the
   contended latency of 13 is reached; no design error is reported;
 - at 8b/10b a burst that ends at bit offset 0 in a pair of data codes (not
@@ -145,19 +158,34 @@ Weaknesses found by probes and left in place, each written down:
   at Gen2 with both receive clocks 9,000 ppm fast (the specification allows
   300), COM first in every received pair and every third SKP set two symbols
   longer. It makes a skipped SKP removal show within the run's length;
-- while the bench's skew walk was being built, one seed of the `rates` run
-  showed the two aligned lanes of port 2 delivering SKP sets of 1 and 3
-  symbols, after which the port lost alignment. The interface allows a loss
-  of alignment on a word mismatch, so the bench accepts it, but the deskew
-  may fail to even out a two-symbol difference in SKP set length. The cause
-  was not traced;
-- `signoff`'s IR check takes each partition at the top as one load at its
-  supply pins, so the top's figure leaves out the partition's own drop,
-  which the partition's run judges (0.53%). The two add, within the 1.8% and
-  0.6% shares of the plan.
+- the bench's 8b/10b checker picks the stream up wrongly after a port loses
+  alignment. On the word that reopens the check it opens the SKP set but
+  does not count that word's add or remove status, and it resumes at the
+  first COM of its reference queue rather than at the COM actually
+  delivered. None of the twelve runs reaches this, but a variant that
+  restarts ports 0 and 1 at Gen2 after the skew walk failed on every seed
+  with "SKP set of 2 symbols (3 sent) with adjustment statuses add 0 remove
+  0" while the design had reported the removal on the set's first word as
+  the interface requires. A checker fix exists outside the repository and
+  passed the variant on 60 seeds and the twelve runs; it is not in the bench;
+- one seed of the `rates` run, while the skew walk was being built, showed
+  port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
+  the port lost alignment. The checker fault above does not explain it,
+  since it acts only after alignment is lost. The cause was not traced;
+- the partition's mutant 8 (a bit of `hold_count` in `lane_handover`) is
+  held to be equivalent by reasoning only, and mutants 10, 21 and 28 are
+  reached by no run (see `runs/r08_third_pass.rst`);
+- `signoff`'s IR check takes each partition's power in where each of its M6
+  supply pins crosses the partition's middle, so the top's figure gathers
+  the partition's current at a few points and leaves out the partition's
+  own drop, which the partition's run judges (0.53%). The two
+  add, within the 1.8% and 0.6% shares of the plan.
 
 Own checks that CI shows failing on a bad input: the floorplan and
 scan-target check, the flow's constraint, supply and endpoint checks, and the
 scan-path structure check behind the scan-port multicycle paths. The checks
 of `make signoff` are shown failing on their bad inputs by `make
-signoff-selftest`, outside CI.
+signoff-selftest`, outside CI. Among them are two small checks at the top:
+the bump points in `signoff/faenzal_pcs.toml` must equal those that the
+finish stage writes from the layout (`make power-sources` copies them), and
+the drc markers must lie inside the partitions' memories as described above.
