@@ -115,7 +115,8 @@ mutants           26 of 30, control 14 of 20       26 of 30, control 14 of 20   
 
 The verdict was SIGNOFF FAIL with 26 checks passed, failed on slack and
 open on drc and clocks. The setup row was not yet in ``signoff/pending``
-when the run read it; it is there now. The mbist miss is on the MAC inputs:
+when the run read it; it is there now, and ``signoff run --only slack``
+on the same database then reads OPEN. The mbist miss is on the MAC inputs:
 in mbist the input budget counts from that mode's mean register arrival
 (``u_apb_regs/tpl_wdata[22]_reg`` at 610 ps at SS, against 565 ps in func),
 and the top's part of the path is one input buffer of 23 ps, so the ECO
@@ -144,8 +145,9 @@ pass. Flat timing fails in six of its eight sessions: setup -21.5 ps at SS
 on MAC input budgets (func and scan capture), and hold -6.5 ps at FF from
 ``u_port1/u_port_eq_if/eq_req_data_0[13]_reg`` into the engine, in every
 mode. With the partition's view that hold path passes by 0.7 ps.
-Scan shift through every chain passes. The idle, partial and full-load
-power runs on r09 had not finished when this record was written, so the
-power ratios in the README are those of r07.
+Scan shift through all 80 chains passes. Standard-cell power at TT over the
+whole design on its final netlists: idle 5.15 mW, partial 22.48 mW and full
+load 71.12 mW, so idle is 7.2% and partial 31.6% of full load (limits 15%
+and 35%).
 
 The routed picture is ``runs/pictures/faenzal_pcs_routed.png``.

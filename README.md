@@ -47,7 +47,7 @@ The partition has a SIGNOFF PASS; the top does not yet.
 | line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | db0fbce, coverage |
 | mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 26 of 30 and 17 of 20 (both pass) | db0fbce, mutants |
 | SLVT share | at most 25% | 1 cell at each level | r06, r09 |
-| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.14, 22.47 and 71.11 mW at TT, whole design on its final netlists) | c9c6590, r07, own check |
+| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.48 and 71.12 mW at TT, whole design on its final netlists) | e9c3fdd, r09, own check |
 | static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 1.43% VDD, 1.12% VSS (sign-off, both pass) | r09 (partition 8abd693, top e9c3fdd) |
 | sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS; top: FAIL on slack (mbist setup, listed after the run), open on drc (tool item) and clocks, 26 checks passed | r09 (partition 8abd693, top e9c3fdd) |
 
