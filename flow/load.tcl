@@ -88,6 +88,17 @@ proc read_constraints {{mode func} {sdc ""}} {
     if {[llength $::constraint_misses]} {
         error "constraints match nothing: [join $::constraint_misses {; }]"
     }
+
+    # VIEW HOLD MARGIN
+    # Through the partition views the top read hold 7 ps better than flat timing did (r09: +0.7 ps
+    # against -6.5 ps at FF from u_port1's eq_req_data into the engine). Where the level's
+    # settings ask for it, the flow derates the views' early arcs further, so its hold repair
+    # leaves that margin on the partitions' outputs.
+    if {[info exists ::block_early_derate]} {
+        foreach block $::blocks {
+            set_timing_derate -early -cell_delay $::block_early_derate [get_cells -filter "ref_name == $block" *]
+        }
+    }
     source $platform_dir/setRC.tcl
 
     # The platform's clock wire estimate is 51 ohm/um, about M1's. Clock trunks run on M5

@@ -9,9 +9,9 @@ proc verdict {name ok detail} {
 }
 
 # TARGETS
-# Faenzal-PCS statement of work (Targets) and Faenzal-PCS architecture (Floorplan). The tolerance
-# on utilization is that of the placement check.
-set utilization_tolerance 4.0
+# Faenzal-PCS statement of work (Targets) and Faenzal-PCS architecture (Floorplan). The routed
+# partition must stay within the outline goal's window of 51% to 53%.
+set utilization_tolerance 1.0
 set aspect_tolerance 0.02
 set max_channel 12.0
 set reserved_share [expr {1.0 / 3.0}]

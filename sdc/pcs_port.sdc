@@ -79,6 +79,11 @@ proc budget {functional} {
 set core [at_mean_arrival core_clk]
 set top_route 40
 
+# The MAC inputs keep 90 ps for the top. Beyond its port buffer, flat timing derates the top's
+# tree ahead of the partition pin (about 30 ps at SS), and in mbist the top's reference
+# arrival lies 45 ps later than in func while the partition's view keeps its func arcs.
+set mac_top_route 90
+
 # PHY TRANSMIT AND CONTROL
 set phy_outputs [get_ports {phy_tx_* phy_lane_sel_* phy_rate* phy_powerdown*}]
 set_output_delay {*}$core -max [budget [expr {400 + $top_route}]] $phy_outputs
@@ -93,7 +98,7 @@ foreach lane {0 1} {
 }
 
 # MAC
-set_input_delay {*}$core -max [budget [expr {500 + $top_route}]] [get_ports -filter "direction == input" mac_*]
+set_input_delay {*}$core -max [budget [expr {500 + $mac_top_route}]] [get_ports -filter "direction == input" mac_*]
 set_input_delay {*}$core -min 0 [get_ports -filter "direction == input" mac_*]
 set_output_delay {*}$core -max [budget [expr {500 + $top_route}]] [get_ports -filter "direction == output" mac_*]
 set_output_delay {*}$core -min 0 [get_ports -filter "direction == output" mac_*]
