@@ -205,9 +205,10 @@ detailed_placement
 
 # FAR SINKS
 # A register that placement leaves alone, far from the rest of its leaf, sees a slow clock edge
-# at the end of the long leaf wire (r09: 74 um and 75 ps at TT on the top's cg_port_req[0]).
-# Where the level's settings give a reach, such a register gets a repeater halfway along the
-# wire. Only that register's arrival moves, by one buffer, and every other sink keeps its leaf.
+# at the end of the long leaf wire (r09: 80 um and 75 ps at TT on the top's cg_port_req[0], where
+# 70 um still passed). Where the level's settings give a reach, such a register gets a repeater
+# halfway along the wire. Only that register's arrival moves, by one buffer, and every other
+# sink keeps its leaf.
 if {[info exists clock_sink_reach]} {
     set reach [expr {round($clock_sink_reach * $dbu)}]
     set repeater_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
