@@ -1,23 +1,34 @@
 source flow/load.tcl
 set corner $::env(CORNER)
+set views [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $out}]
 read_views $corner
 read_design final.odb
 
 # The timing view counts a driving cell on the clock port into every arc, so this session
-# reads the constraints without one. The clocks are propagated through the built tree.
+# reads the constraints without one. The top's constraints set their driving cell whatever the
+# flag says, so the command does nothing while they are read. The early derate on the
+# partition views is a margin of the top's hold repair and stays out of the top's view. The
+# clocks are propagated through the built tree.
 set ::timing_model_view 1
 set ::clock_tree_built 1
+unset -nocomplain block_early_derate
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
 read_constraints
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
 read_spef $out/final.spef
 
 # TIMING VIEW
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 
 # ABSTRACT
-# Every occupied layer is closed over the whole block, except the M6 bands that the block
+# Every occupied layer is closed over the whole block, except the M6 bands that the partition
 # reserves for the top: its own M6 obstructions mark them, and they stay open in the abstract.
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out/$design.lef.full
+if {$corner eq "slow" && ![info exists reserved_layer]} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+} elseif {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef.full
     set block [ord::get_db_block]
     set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
     set die [$block getDieArea]
@@ -45,7 +56,7 @@ if {$corner eq "slow"} {
             [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
     }
 
-    set source [open $out/$design.lef.full]
+    set source [open $views/$design.lef.full]
     set lines [split [read $source] "\n"]
     close $source
     set result {}
@@ -67,8 +78,8 @@ if {$corner eq "slow"} {
         if {$in_obs && $layer eq $reserved_layer && [regexp {^\s*RECT} $line]} continue
         lappend result $line
     }
-    set handle [open $out/$design.lef w]
+    set handle [open $views/$design.lef w]
     puts -nonewline $handle [join $result "\n"]
     close $handle
-    file delete $out/$design.lef.full
+    file delete $views/$design.lef.full
 }

@@ -73,7 +73,9 @@ model` (the Murphi models, needs the Debian package rumur; outside CI),
 `make LEVEL-STAGE` for one flow stage (`synth`, `scan`, `floorplan`, `pdn`,
 `place`, `cts`, `route`, `eco`, `finish`, and `pcs_port-abstract`), `make
 vectors` (regenerates `tests/cases` from `model/`), `make power-sources` (copies
-the top's bump points from its finish stage into `signoff/faenzal_pcs.toml`).
+the top's bump points from its finish stage into `signoff/faenzal_pcs.toml`),
+`make handoff` (the hand-off views of both levels from their final databases
+into `build/handoff`, with a manifest; it builds no flow stage).
 
 Tools the project needs, used where they are installed: Yosys (with
 read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3,
