@@ -17,6 +17,16 @@ check-vectors:
 	python3 model/gen_cases.py --out build/vectors_check
 	for file in build/vectors_check/*; do diff -q $$file tests/cases/$$(basename $$file) || exit 1; done
 
+# PLAN TABLE
+# Cells and area per unit of both levels' synthesis netlists, which the plan includes. The
+# netlists are read as they stand, so this starts no synthesis.
+.PHONY: unit-table
+unit-table:
+	python3 scripts/unit_table.py --level pcs_port $(FLOW_BUILD)/pcs_port/synth.v 22000 \
+		--level faenzal_pcs $(FLOW_BUILD)/faenzal_pcs/synth.v 12000 > doc/unit_cells.rst.new \
+		|| { rm -f doc/unit_cells.rst.new; exit 1; }
+	mv doc/unit_cells.rst.new doc/unit_cells.rst
+
 # CONTINUOUS INTEGRATION
 ci:
 	bash scripts/ci.sh

@@ -85,6 +85,49 @@ The top adds about 12,000 cells (planned as 3,000 flops and 9,000 other
 cells, about 2,200 um2 with buffers) and
 two 256x64 logs of 16.72 x 42.0 um (702 um2 each).
 
+Sizes after synthesis
+~~~~~~~~~~~~~~~~~~~~~
+
+The first synthesis replaced these estimates. At the smallest deskew depth
+(8) the partition synthesizes to about 30,100 cells and the top to about
+12,700, against the 22,000 and 12,000 above. Routing adds 11% in the
+partition (33,423 cells in r06) and 28% at the top (16,272 in r09), mostly
+buffers at its 1,325 pins and in its clock tree. Both stay under the
+ceilings of 44,000 and 24,000. The corrected plan takes the
+partition's routed area (cells, taps and macros, about 5,330 um2) at 52%,
+which gives a core of about 10,250 um2 (143 x 71.6 um) and a die of about
+10,720 um2 with its 1.08 um margins. The die area is held between 10,500 and
+10,950 um2 (r06, on the earlier outline, ended at 143.6 x 72.6 um, 10,429
+um2, with 53.5% routed). The top follows from the partition's width, so its die grows to
+about 607 x 130 um (r09) from the planned 584 x 125 um.
+
+The table below gives each unit's own cells, summed over its instances, from
+the synthesis netlists of r06 (partition, commit ``b198f12``) and r09 (top,
+``e9c3fdd``). Flops are counted before the scan swap, and the area is the
+cells' drawn area. ``make unit-table`` writes it again from the current
+netlists.
+
+.. include:: unit_cells.rst
+
+The partition's excess lies in logic, not in flops. It has 5,234 flops, 13%
+under the 6,000 planned, but 24,889 other cells against 16,000, or 4.8 per
+flop where the estimate took 2.7. Two lanes (``rx_aligner``, ``rx_decoder``,
+``tx_coder``, ``rx_elastic`` and ``pcs_lane``) hold 21,057 cells, 70% of the
+partition, and ``lane_deskew`` another 5,064. In these units every flop
+carries 4.3 to 5.7 other cells:
+
+- ``rx_aligner`` (8,917 for two lanes) extracts symbols at any bit offset of
+  the PHY word, regroups 8b/10b pairs around each SKP add and removal, and
+  holds and counts the SKP entries of a 128b/130b set;
+- ``rx_decoder`` and ``tx_coder`` (5,775 and 5,427) each advance the LFSR over
+  16 bits a cycle through its linear maps, and the coder encodes both symbols
+  of a word for both disparities;
+- ``lane_deskew`` keeps 8 entries a lane with their status and, at 8b/10b,
+  chooses symbols in four registered steps.
+
+The top is 6% over its estimate, mostly in ``eq_engine`` (4,331), the two
+``eq_log`` queues (3,636) and ``apb_regs`` (3,007).
+
 Deskew depth
 ~~~~~~~~~~~~
 
@@ -94,8 +137,9 @@ two lanes' elastic buffers differ by one SKP adjustment. Every depth from 8 to
 24 covers it, and throughput does not depend on it. ``DESKEW_DEPTH`` is
 therefore the sizing parameter. From 8 to 24 entries it moves the partition by
 about 1,100 flops. We set it after the first synthesis to bring the partition
-nearest 22,000 cells, and record the choice with the cell count at the planned
-depth of 12 and at the chosen depth in runs/.
+nearest 22,000 cells. The partition stayed over that at every depth (28,366
+cells at the planned 12 and 27,188 at 8 in the trial synthesis of r01), so
+``DESKEW_DEPTH`` is 8.
 
 The difference stays at one adjustment because the deskew removes SKP
 symbols from the longer set of the lane it holds back where it can, and pads
