@@ -2,26 +2,180 @@ Faenzal-PCS integration notes
 =============================
 
 Faenzal-PCS is delivered as the top ``faenzal_pcs`` with four placed
-instances of the hardened port partition ``pcs_port``, on a die of about
-584 x 125 um (planned, final figure in the README). It has one supply and no
-power switches. The ports and registers are given in the Faenzal-PCS
-interface note.
+instances of the hardened port partition ``pcs_port``, on a die of
+607.0 x 130.1 um (r09). The partitions stand in a row on the south edge,
+``u_port0`` to ``u_port3`` at x = 1.104, 154.704, 308.256 and 461.856 um and
+y = 5.4 um, all R0. The design has one supply and no power switches. The
+ports and registers are given in the Faenzal-PCS interface note.
 
-Clocks
-------
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels from their final databases
+into ``build/handoff/LEVEL``. It runs no flow stage and stops, naming the
+file, when a database or a partition view is missing. Each folder has a
+``manifest.tsv`` with every file, how it was made and its SHA-256, headed by
+the commit and the checksums of the ``final.odb`` and ``final.spef`` it read.
+
+============ ======================== =================================================== ================================================
+view         files                    made by                                             caveats
+============ ======================== =================================================== ================================================
+GDS          ``LEVEL.gds``            the finish stage (KLayout over the final DEF and    kit SRAM cells are empty; the top's GDS holds
+                                      the kit GDS), copied                                the partition's
+LEF          ``LEVEL.lef``            ``write_abstract_lef -bloat_occupied_layers`` in    every used layer is closed over the die, except
+                                      ``flow/abstract.tcl``                               the partition's reserved M6 bands; the top's
+                                                                                          supply pins are only its strap ends at the die
+                                                                                          edge (see Supply)
+Liberty      ``LEVEL_slow.lib``,      ``write_timing_model``, one OpenROAD session per    func mode only; no driving cell on the inputs;
+             ``_typical``, ``_fast``  corner, on the final database and SPEF with the     SRAM arcs from the kit's typical views
+                                      func constraints; the top's reads
+                                      ``pcs_port_CORNER.lib``
+netlist      ``LEVEL.v``              ``write_verilog`` at the finish stage, copied       no fill, tap or other physical-only cells; the
+                                                                                          top instantiates ``pcs_port`` as a module of
+                                                                                          the partition's netlist
+SPEF         ``LEVEL_slow.spef``,     OpenRCX at the finish stage, copied                 one extraction under three names (see below);
+             ``_typical``, ``_fast``                                                      the top's has no nets inside the partitions
+SDC          ``LEVEL_MODE.sdc`` for   ``write_sdc`` of ``sdc/LEVEL_MODE.sdc`` as read on  values for the final tree; port delays refer to
+             the four modes           the final database with the tree built and the      one register clock pin; the flow's hold-repair
+                                      SPEF at every corner (``flow/handoff_sdc.tcl``)     derate is left out
+============ ======================== =================================================== ================================================
+
+The kit has one set of extraction rules, ``rcx_patterns.rules``, with a
+single density model (model 0) and no corner variants, and the flow extracts
+once with it. The three SPEF files are therefore one extraction at nominal
+wire resistance and capacitance, and the corners differ only in their cell
+libraries. A chip flow with corner-specific wire models must extract again
+from the GDS.
+
+The written SDC evaluates the level's constraint files as the flow reads
+them at the finish stage (``::clock_tree_built`` set, clocks propagated).
+The port budgets then refer, through ``-reference_pin``, to the register
+clock pin whose arrival lies nearest the mean of its clock at every corner,
+and the top's virtual recovered clocks carry the partition view's tree
+latency. The constraint files themselves need the sign-off command's
+``sdc.tcl`` helpers, so the written files are the ones to use outside the
+flow. The early derate of 0.91 that the top's flow puts on the partition
+views for its hold repair is not a constraint and is left out.
+
+On the r06 partition the views written by ``make handoff`` equal byte for
+byte those the top of r09 was built on (commit ``d85f5fd``).
+
+Partition outline and pins
+--------------------------
+
+The partition is 143.586 x 72.63 um (r06), routed on M1 to M6. Every signal
+pin is on M5 at the north or south edge.
+
+===== ===== ===== ================================================================================
+edge  layer pins  contents, west to east
+===== ===== ===== ================================================================================
+south M5    138   PHY of lane 0 (x = 2.6 to 60.6 um), rate and power state (62 to 65), CLKREQ#
+                  (65 to 66), PHY of lane 1 (78 to 141); each lane's recovered clock and reset
+                  inside its group
+north M5    415   handover and MAC of lane 0 (x = 2.3 to 21.8 um), BIST (22 to 28),
+                  configuration (28 to 75) with ``core_clk`` at 71.8, clock gate and
+                  ``core_rst_n`` (75 to 75.5), equalization (76 to 106), MAC of the port (106
+                  to 110), ``mbist_mode`` and scan (110 to 122), MAC and handover of lane 1 (122
+                  to 141)
+===== ===== ===== ================================================================================
+
+The partition reserves a third of its M6 tracks for the top. Thirteen bands
+of 1.984 um (31 tracks at the 64 nm pitch) lie midway between its M6 straps,
+the first from y = 3.301 to 5.285 um and then every 5.4 um. They hold 403 of
+the 1,134 M6 tracks (35.5%). The partition draws no M6 in them, and its
+abstract leaves them open while it closes the rest of M1 to M6. At the top,
+with the partitions at y = 5.4 um, the bands lie from y = 8.701 + 5.4 k to
+10.685 + 5.4 k um (k = 0 to 12).
+
+The supply pins are the M6 straps, 0.288 um wide across the block (x = 1.08
+to 142.506 um), 13 of each rail. VSS is centred at y = 1.593 + 5.4 k um and
+VDD at 1.977 + 5.4 k um. The top lands M7 straps on them every 1.8 um.
+
+Top outline and pins
+--------------------
+
+The top is 607.014 x 130.14 um (r09), routed on M1 to M7 with power on M8 and
+M9.
+
+===== ===== ===== ================================================================================
+edge  layer pins  contents
+===== ===== ===== ================================================================================
+south M5    552   PHY and CLKREQ# of each port, under its partition
+north M5    518   MAC and handover of each port, over its partition; ``core_clk`` and
+                  ``core_rst_n`` at x = 303 to 304 um
+west  M4    90    APB, y = 80 to 127 um
+east  M4    165   scan, ``scan_mode``, ``scan_en``, ``mbist_mode``, ``mbist_done`` and
+                  ``mbist_fail``, y = 80 to 127 um
+===== ===== ===== ================================================================================
+
+The abstract closes M1 to M9 over the whole die.
+
+Supply, straps and bumps
+------------------------
+
+Supply enters on M9 from bumps of 16 um at a 50 um pitch per rail, VSS half
+a pitch from VDD in both directions. M8 (horizontal) and M9 (vertical)
+straps are 1.6 um wide at a 6.4 um pitch and reach the die edge. VDD straps
+are centred at 6.28 + 6.4 k um from the west edge (M9) and from the south
+edge (M8), VSS straps at 3.08 + 6.4 k um.
+
+===== ================================== ====== =====================
+rail  bump centres (um)                  bumps  M9 source points
+===== ================================== ====== =====================
+VDD   x = 2.5 + 50 i, y = 12.5 + 50 j    39     243
+VSS   x = 27.5 + 50 i, y = 37.5 + 50 j   24     162
+===== ================================== ====== =====================
+
+The finish stage writes the bump centres into ``bumps_VDD.loc`` and
+``bumps_VSS.loc`` and the points where each bump meets its rail's M9 straps
+(three along each strap under the pad) into ``power_sources.toml``. The
+chip's bump array must put its bumps on these centres, or at least over the
+same straps, for the IR figures to hold. The abstract gives the supply pins
+only as the straps' 40 nm ends at the die edge, so the strap positions above
+are the reference for the bumps.
+
+The static drop limit is 3% per rail at 1.25 times full load, 2.4% at full
+load, shared as 1.8% at the top and 0.6% in each partition. Sign-off reads
+1.43% (VDD) and 1.12% (VSS) at the top in r09 and 0.53% and 0.43% in the
+partition. The chip must deliver the supply at the bumps within its own share
+of the 3%.
+
+Clocks and port budgets
+-----------------------
 
 ======================== ========================== =================================================
 clock                    source                     requirement
 ======================== ========================== =================================================
 ``core_clk``             chip PLL                   1.0 GHz, running whenever ``core_rst_n`` is low
-``phy_rx_clk_<n>``       PHY recovered clock, lane  1.0 GHz +/-300 ppm at every rate, may stop during
-                                                    a lane reset or while the lane sleeps
+``phy_rx_clk_<n>``       PHY recovered clock, lane  1.0 GHz +/-300 ppm at every rate (0.9997 ns in
+                                                    the constraints), may stop during a lane reset or
+                                                    while the lane sleeps
 ``apb_pclk``             chip peripheral clock      100 MHz, running whenever ``apb_presetn`` is low
 ======================== ========================== =================================================
 
 The three kinds of clock are asynchronous to each other. The design divides
 and generates no clock, and every crossing is inside it. In scan shift every
-clock port is driven at 10 ns by the tester.
+clock port is driven at 10 ns by the tester. The constraints add 30 ps of
+setup and 10 ps of hold uncertainty to every clock.
+
+The budgets below are what the top's constraints give each port in func,
+scan capture and BIST. In scan shift every budget is at least 4 ns, 40% of
+the tester period. Inputs are driven by a BUFx4 in the constraints, outputs
+see 10 fF (4 fF on the PHY).
+
+=============================================== ==================== ============================================
+ports                                           clock                input and output budget
+=============================================== ==================== ============================================
+``phy_tx_*``, ``phy_lane_sel``, ``phy_rate``,   ``core_clk``         400 ps
+``phy_powerdown``
+``phy_rx_data``, ``phy_rx_valid``               ``phy_rx_clk_<n>``   400 ps
+``mac_*``, ``mbist_done``, ``mbist_fail``       ``core_clk``         500 ps
+``apb_*``                                       ``apb_pclk``         4.5 ns
+``scan_in``, ``scan_out``                       clock of the chain   500 ps, 10 periods outside scan shift
+resets, ``phy_rx_elec_idle``, ``pm_clkreq_n``,  none                 1.0 ns inside the block, hold not checked
+``alt_req``, ``alt_sel``, ``alt_gnt``,
+``pm_clkreq_oe``
+=============================================== ==================== ============================================
 
 Resets
 ------
@@ -34,9 +188,10 @@ reset                        minimum low time       driven by
 ``phy_rx_rst_n_<n>``         8 ns                   PHY, asserted on loss of CDR lock
 ============================ ====================== ===============================================
 
-All are asynchronous in assertion and synchronized inside. They can be
-applied in any order and alone. At power-up we expect ``core_rst_n`` and
-``apb_presetn`` together with both clocks running. After the core reset:
+The minimums and what each reset clears are derived in the interface note
+(Resets). All are asynchronous in assertion and synchronized inside. They
+can be applied in any order and alone. At power-up we expect ``core_rst_n``
+and ``apb_presetn`` together with both clocks running. After the core reset:
 
 - load the templates of every port in use over APB (the template SRAMs are not
   initialized), then flip ``PORT_CTRL_<p>[9]`` and load the other bank if
@@ -66,22 +221,7 @@ bits 16p+15 to 16p for port p, bits 79 to 64 for the top. Each chain stays in
 one clock domain, so shift needs only that every clock port is pulsed from
 the tester at 10 ns, with ``scan_mode`` and ``scan_en`` high. Chains are built
 from QN-only scan flops, so each chain inverts an odd or even number of times
-as the inserted scan definition states. Input and output budgets on the scan
-ports are 40% of the shift period.
-
-Supply and bumps
-----------------
-
-Supply enters on M9 from a bump array at 50 um pitch per rail, VSS offset from
-VDD by half a pitch. Over the die this places 24 VDD and 22 VSS bumps
-(planned). M8 and M9 carry power inside the block, so the chip's bump array
-must line up with the block's M9 straps. They are 1.6 um wide and run the
-full height of the die, with VDD centred at 6.28 um from the west edge and
-every 6.4 um after it, and VSS 3.2 um east of each VDD strap. Every 16 um bump
-then lands on two or three straps of its rail. The static drop budget inside the
-block is 2.4% at full load (1.8% at the top, 0.6% in each partition). The
-chip must deliver the supply at the bumps within its own share of the 3%
-limit at 1.25 times full load.
+as the inserted scan definition states.
 
 Signals to tie or drive
 -----------------------
@@ -101,8 +241,7 @@ Signals to tie or drive
 PHY assumptions
 ---------------
 
-- The PHY is adjacent to the south edge, and every PHY port has a 400 ps
-  input and output budget with 4 fF of load.
+- The PHY is adjacent to the south edge.
 - Words are 20 bits, bit 0 first. At Gen3 and Gen4 the PHY takes and gives 16
   line bits in ``[15:0]`` and leaves the block framing to the PCS.
 - ``phy_rx_data_<n>`` and ``phy_rx_valid_<n>`` are launched on
@@ -117,9 +256,8 @@ PHY assumptions
 MAC assumptions
 ---------------
 
-- The interface is PIPE-style on ``core_clk`` with a 500 ps budget on every
-  port. The MAC scrambles 8b/10b data itself, and the PCS scrambles at Gen3
-  and Gen4.
+- The interface is PIPE-style on ``core_clk``. The MAC scrambles 8b/10b data
+  itself, and the PCS scrambles at Gen3 and Gen4.
 - The MAC requests every ordered set through ``mac_tx_os_<n>`` and keeps
   ``mac_tx_valid_<n>`` high in every slot at Gen3 and Gen4.
 - At 8b/10b a received COM can be in either byte of a word.
@@ -129,15 +267,28 @@ MAC assumptions
 APB
 ---
 
-The APB port has a 4.5 ns input and output budget. ``apb_pready`` can be low
-for up to 12 ``apb_pclk`` cycles on a register access and 25 on a template
-access, and a transfer during a core reset ends at once with
-``apb_pslverr``.
+``apb_pready`` can be low for up to 12 ``apb_pclk`` cycles on a register
+access and 25 on a template access, and a transfer during a core reset ends
+at once with ``apb_pslverr``.
 
-Hand-off views
---------------
+Estimates
+---------
 
-The Makefile builds GDS, LEF, Liberty, the netlist, SPEF and the SDC for both
-levels. The SDC has one set per mode (functional, scan shift, scan capture and
-BIST). The Liberty and timing figures rest on the kit's abstract,
-typical-only SRAM views and are estimates for the memories.
+These figures rest on stated values rather than on views or measurements of
+the real parts:
+
+- The kit SRAMs (``fakeram7_256x32``, ``fakeregfile_32x46``,
+  ``fakeram_256x64``) have one typical timing view, read at every corner with
+  a 10% early and late derate. Every timing figure and Liberty arc through
+  them is an estimate.
+- Their power is a stated figure: 2.5 mW (256x32), 1.5 mW (32x46) and 4 mW
+  (256x64), 30 mW for all 14. The power ratios and the IR drop use it.
+- Their layout is an abstract only. Their cells are empty in the GDS, so
+  DRC and LVS inside them are not judged, and the top's drc markers on the
+  partition memories' supply pins stay open as a tool item (README).
+- Through the partition's timing views the top reads hold on
+  ``u_port1``'s ``eq_req_data`` about 7 ps later than flat timing of both
+  netlists does (r09). The top's flow repairs hold with a 0.91 early derate on
+  the views for that reason. The hand-off views and SDC carry no such margin,
+  so a chip that times the top on the views should add it or time the
+  partitions flat.
