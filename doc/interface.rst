@@ -645,9 +645,8 @@ port 0. A grant clears only the lanes it takes. A request captured at the
 engine input register in the cycle in which its port is granted stays there
 and is taken at the port's next grant.
 
-The engine keeps one outstanding bit per lane, set from the capture in the
-engine input register until the response leaves the response register.
-``EQ_STATUS[p]`` is the OR of the two bits of port p.
+``EQ_STATUS[p]`` is high while a request of port p is in the engine input
+register, in the pipeline or in the response register.
 
 A preset request (use preset set) is turned into coefficients from FS and LF
 (``EQ_FS_LF``). ``pre = (FS * A + 32) >> 6``, ``post = (FS * B + 32) >> 6`` and
@@ -724,8 +723,8 @@ and requests are still served after expiry.
 Requests across resets, L1 and handover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The port and the engine share ``core_rst_n``, whose minimum length of 50
-cycles is far longer than the loop, so no request or response survives a core
+The port and the engine share ``core_rst_n``, whose minimum length (see
+Resets) is far longer than the loop, so no request or response survives a core
 reset. The reset synchronizers of the partition and the top can release one
 cycle apart. That does no harm, because no lane completes a request within a
 cycle of the release, so the port needs no drain logic. If the partition ever
@@ -749,10 +748,10 @@ DisplayPort. The lane sends no new request until that response has arrived,
 even if it is returned to PCIe first. ``alt_gnt_<n>`` does not wait for the
 response.
 
-A response for a lane with no request outstanding is dropped by the port,
-and a request for a lane that the engine still holds is flagged by the
-engine. Both are protocol errors. Neither occurs in legal operation, and the
-testbench fails on either.
+A response for a lane with no request outstanding is dropped by the port.
+The engine has no check of its own for a second request of a lane (see
+Shared resources for what it does with one). Both are protocol errors that
+the port never makes in legal operation.
 
 Log records
 ~~~~~~~~~~~
@@ -919,9 +918,10 @@ Access rules
   that no record has written since power-up is undefined until BIST or a
   record write sets it. ``LOG_x_DATA_HI`` reads 0 after core reset until the
   first ``LOG_x_DATA_LO`` read.
-- ``MBIST_CTRL[0]`` is honoured only while ``mbist_mode`` is high and BIST is
-  not running. ``MBIST_CTRL[1]`` clears done, fail and the map, and is ignored
-  while BIST runs. Both bits read 0.
+- ``MBIST_CTRL[0]`` and ``MBIST_CTRL[1]`` are honoured only while
+  ``mbist_mode`` is high and BIST is not running, and are otherwise ignored
+  without an error. ``MBIST_CTRL[1]`` clears done, fail and the map. Both bits
+  read 0.
 - ``CG_CTRL`` resets to 0. ``LOG_x_READ[7:0]`` resets to 0.
 
 PORT_STATUS
@@ -967,14 +967,9 @@ top counts the pulses (16-bit, saturating, cleared on read), and
 Hardware updates against writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- A timeout that sets ``EQ_STATUS[7:4]`` in the cycle in which a clear is
-  written stays set.
-- A ``PORT_ERRORS_<p>`` read returns the count before any increment of the
-  same cycle, and that increment is kept after the clear.
-- ``LOG_x_READ[23:16]`` changes only with record writes.
-- ``EQ_FS_LF`` and the timeout limits apply to checks and compares from the
-  cycle after the write. A request in the legality check in that cycle uses
-  the old values.
+``LOG_x_READ[23:16]`` changes only with record writes. Where a write or a
+read meets a hardware update of the same register, Shared resources gives
+the outcome.
 
 APB timing
 ~~~~~~~~~~
@@ -1044,7 +1039,8 @@ that bit. Reads return the inactive bank too.
   has a set open from the bank it addresses. Every set is therefore wholly
   old or wholly new.
 - Read slots alternate between the lanes (lane 0 in even cycles, lane 1 in odd
-  cycles of a free-running counter). A lane's word is read within 4 cycles of
+  cycles of the port clock counted from core reset, which stops while the
+  root gate is closed). A lane's word is read within 4 cycles of
   its request, so a lane read is never deferred and APB gets only the slots
   the lanes leave free. One read serves both lanes when they send the same
   set in the same block, and APB then gets every other slot.
@@ -1057,8 +1053,9 @@ Memory BIST
 -----------
 
 BIST runs March C- over all 14 SRAMs, and only while ``mbist_mode`` is high,
-where the elastic-buffer write clocks are ``core_clk``. It starts on the
-release of the core reset with ``mbist_mode`` high, and again on a write of
+where the elastic-buffer write clocks are ``core_clk``. It starts once after
+each core reset, in the first cycle in which ``mbist_mode`` is high (at the
+release when the pin is already high), and again on a write of
 ``MBIST_CTRL[0]``. A start or clear written to ``MBIST_CTRL`` takes effect
 once the write's handshake has cleared in the core, about 3 core cycles after
 the transfer's ``apb_pready`` cycle, so BIST never takes the memories in the
@@ -1089,38 +1086,98 @@ Shared resources
 
 Where requests can meet on one address or resource, the outcome is as below.
 
-===================================== ===============================================================
-meeting                               outcome
-===================================== ===============================================================
-template SRAM, two lanes              lane 0 even and lane 1 odd slots; one read serves both lanes
-                                      on the same set in the same block
-template SRAM, APB and lanes          APB uses free slots and only the bank from which no lane has a
-                                      set open; sets are wholly old or new
-template SRAM, BIST                   only in ``mbist_mode``, where functional access is refused
-equalization engine, four ports       round robin, one port per cycle, at most 3 cycles of wait
-equalization engine, two lanes        one grant takes the lanes pending in that cycle and clears
-                                      only those; a lane captured in the grant cycle or later
-                                      waits for the port's next grant
-phase timer expiry and EQ requests    no request changes; a response and ``eq_timeout`` in one
-                                      cycle both take effect
-EQ log, two ports                     records queued in response order, lane 0 first
-EQ log, records and APB reads         queued writes first; no record is lost
-register write and hardware update    sticky set wins over clear; clear on read keeps the same
-                                      cycle's increment; new limits apply from the next cycle
-PORT_CTRL write and sets in progress  a set keeps the fields and bank it started with
-BIST and functional use               exclusive by ``mbist_mode``
-lane handover and traffic             grant waits for transmit electrical idle between sets
-lane handover and core reset          grant and select follow the synchronized request
-lane handover and EQ request          an outstanding request completes and its answer is applied;
-                                      the lane requests again only after that response
-L1.2 entry and EQ requests            entry waits until no request is outstanding, and no request
-                                      is sent from the start of entry until the port is back in L0
-L1.2 and template access              access proceeds with the root gate opened for it alone
-L1.2 and lane handover                handover proceeds on the free-running clock
-lane reset and EQ request             an outstanding request completes; the lane keeps its last
-                                      request and reject flag
-two APB transfers                     APB is serial; the next starts after the handshake clears
-===================================== ===============================================================
+====================================== ==============================================================
+meeting                                outcome
+====================================== ==============================================================
+template SRAM, two lanes               read slots alternate (Templates); a request in the other
+                                       lane's slot waits one cycle, and one read serves both lanes
+                                       when they ask for the same word of one bank and slot
+template SRAM, lanes and APB           APB takes a slot only when the slot's lane reads nothing, and
+                                       only while no lane has a set open from the bank it addresses;
+                                       every set is wholly old or wholly new
+template SRAM, BIST                    BIST drives the macro only in ``mbist_mode``, where the lanes
+                                       read nothing and APB template access is refused
+elastic buffer, write and read         never the same entry; a write into a full buffer is lost
+                                       (overflow) and a read slot that finds it empty is skipped
+                                       (underflow), each reported as in Decoder and status
+elastic buffer, BIST                   in ``mbist_mode`` BIST takes both ports, the write port on
+                                       ``core_clk``
+log, records of two ports              queued in the order the responses leave the engine, lane 0
+                                       before lane 1 of one response
+log, records and APB reads             a read takes only a cycle with no record queued, so no record
+                                       is lost; a record that reaches the log in the read's cycle is
+                                       written after the read
+log, BIST                              only while BIST runs in ``mbist_mode``, where no record is
+                                       written and log reads are refused
+``GLOBAL_CTRL[0]`` and records         a record is kept when the bit is set in the cycle the record
+                                       reaches the log
+engine, four ports                     one port granted per cycle, round robin from the port after
+                                       the last one granted (Engine)
+engine, two lanes of a port            a grant takes every lane pending in that cycle and clears only
+                                       those; a lane captured in the grant cycle waits for the port's
+                                       next grant
+engine, second request of a lane       a protocol error; one that reaches the input register while
+                                       the first still waits there replaces it, and one that comes
+                                       after the first was granted is answered after it, both without
+                                       a flag
+``EQ_FS_LF`` write and requests        a request in the legality check in the write's cycle uses the
+                                       old FS, LF and preset table, and the next request the new ones
+timeout limit write and timer          the limit in the register applies from the cycle after the
+                                       write; one at or below the count expires the timer
+phase change and timer                 the timer restarts from 0 for the new phase and never expires
+                                       in the cycle of a change
+timer expiry and requests              no request changes; a response and ``eq_timeout`` in one cycle
+                                       both take effect
+response and ``eq_phase`` change       in one cycle, the lane's coefficients and reject flag take the
+                                       response, and its last request is cleared
+request and ``eq_phase`` change        a request that completes in the cycle ``eq_phase`` changes is
+                                       not sent
+timeout and ``EQ_STATUS_CLEAR``        in one cycle, the timeout bit stays set
+receive error and ``PORT_ERRORS`` read in one cycle, the read returns the count before the error, and
+                                       the error is kept as a count of 1
+``PORT_CTRL`` write and sets           a set keeps the fields and bank it started with; each lane
+                                       takes the new ones at its next set start
+start and clear of ``MBIST_CTRL``      in one write, the result is cleared and BIST starts
+responses of two lanes or ports        the order is free; the responses of one lane keep request
+                                       order
+two APB transfers                      APB is serial; the next starts after the handshake has cleared
+rate change and power-state change     a rate change waits until both transmitters are idle or handed
+                                       over and the port is out of L1.1 and L1.2; changes that
+                                       complete in one cycle give one ``mac_phy_status`` pulse each,
+                                       a low cycle apart
+L1 entry and power-state change        entry does not start in a cycle in which ``phy_powerdown_<p>``
+                                       changes
+L1 entry and EQ requests               entry waits for a cycle with no request outstanding or sent,
+                                       and no request is sent from the start of entry until the port
+                                       is back in L0
+L1 entry and its withdrawal            until the port has entered the substate,
+                                       ``mac_l1_substate_<p>`` at 0 or a power state other than P1
+                                       returns it to L0 with no pulse, and so does CLKREQ# seen low
+                                       again after it was seen high
+L1.1 or L1.2 and template access       the access proceeds with the root gate opened for it alone;
+                                       the port stays in the substate
+L1.1 or L1.2 and lane handover         the handover proceeds on the free-running clock
+lane handover and power control        a handed-over lane counts as idle for L1 entry and rate
+                                       changes, and its recovered-clock gate closes once the lane has
+                                       been handed over for 7 core cycles
+lane handover and MAC traffic          the grant waits until the transmitter is idle between sets;
+                                       from then the lane stays idle and takes no word or set request
+lane handover and EQ request           an outstanding request completes and its answer is applied;
+                                       the lane requests again only after that response
+lane handover and core reset           grant and select follow the synchronized request
+resets of different domains            any order, alone or together, with the effects given in Resets
+core reset and an APB transfer         a transfer in flight when the reset asserts ends with
+                                       ``apb_pslverr``, and whether it was performed is free; one
+                                       started during the reset ends with ``apb_pslverr`` and no
+                                       effect
+APB reset and an APB transfer          the core completes the transfer if it had accepted it, and
+                                       never performs it twice
+lane reset and EQ request              an outstanding request completes; the lane keeps its
+                                       coefficients, last request and reject flag
+lane reset in L1.1 or L1.2             the recovered-clock gate opens only for the window given in
+                                       Lane reset alone, and a longer reset leaves the lane not ready
+                                       until the port wakes
+====================================== ==============================================================
 
 Resets
 ------
@@ -1208,6 +1265,22 @@ contents are kept. During the reset:
   request level low, so a minimum-length reset never replays a write.
 
 With ``mbist_mode`` high, BIST starts when the core reset is released.
+
+Software clears
+~~~~~~~~~~~~~~~
+
+There is no software reset. These accesses clear state, and nothing else:
+
+======================================== ======================================================
+access                                   clears
+======================================== ======================================================
+write ``EQ_STATUS_CLEAR[7:4]``           the timeout-seen bits written with 1
+read ``PORT_ERRORS_<p>``                 both lane counts of port p
+``MBIST_CTRL[1]``, or ``[0]`` before the  ``MBIST_STATUS`` done, fail and map, and every
+run it starts                            partition's ``bist_fail``
+write ``LOG_x_READ``                     the read address only; records, the write address and
+                                         ``LOG_x_DATA_HI`` are kept
+======================================== ======================================================
 
 No transfer into reset logic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -594,9 +594,10 @@ interface note (Equalization) states them in full.
 6. A request outstanding at a lane handover completes normally, because the
    interface has no cancel message. The lane requests again only after that
    response, even if it is returned to PCIe first.
-7. The port drops a response for a lane with nothing outstanding, and the
-   engine flags a request for a lane that it still holds. The testbench fails
-   on either.
+7. The port drops a response for a lane with nothing outstanding. A request
+   for a lane that the engine still holds is an error in the models, and the
+   port never sends one. The engine's RTL has no check for it (the interface
+   note, Shared resources, gives what it does with one).
 8. Phase timer expiry changes no request. A response and ``eq_timeout`` in
    the same cycle both take effect.
 9. A request that completes while its lane is busy is not sent, because the
