@@ -57,8 +57,13 @@ latency. The constraint files themselves need the sign-off command's
 flow. The early derate of 0.91 that the top's flow puts on the partition
 views for its hold repair is not a constraint and is left out.
 
+Timing the netlists needs the kit's sequential Liberty with the condition on
+the clock gate's falling arc left out, as ``flow/load.tcl`` reads it. With the
+kit's own view, registers behind a gate whose enable is held at 1 go untimed
+in mbist.
+
 On the r06 partition the views written by ``make handoff`` equal byte for
-byte those the top of r09 was built on (commit ``d85f5fd``).
+byte those the top of r09 was built on (``runs/handoff_r06_r09.rst``).
 
 Partition outline and pins
 --------------------------

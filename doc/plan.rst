@@ -88,18 +88,21 @@ two 256x64 logs of 16.72 x 42.0 um (702 um2 each).
 Sizes after synthesis
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first synthesis replaced these estimates. At the smallest deskew depth
-(8) the partition synthesizes to about 30,100 cells and the top to about
-12,700, against the 22,000 and 12,000 above. Routing adds 11% in the
+Synthesis replaced these estimates. On the frozen RTL, at the smallest
+deskew depth (8), the partition synthesizes to about 30,100 cells (r03 and
+r06, against 27,188 in the trial synthesis of r01 on earlier RTL) and the top
+to about 12,700, against the 22,000 and 12,000 above. Routing adds 11% in the
 partition (33,423 cells in r06) and 28% at the top (16,272 in r09), mostly
 buffers at its 1,325 pins and in its clock tree. Both stay under the
-ceilings of 44,000 and 24,000. The corrected plan takes the
-partition's routed area (cells, taps and macros, about 5,330 um2) at 52%,
-which gives a core of about 10,250 um2 (143 x 71.6 um) and a die of about
-10,720 um2 with its 1.08 um margins. The die area is held between 10,500 and
-10,950 um2 (r06, on the earlier outline, ended at 143.6 x 72.6 um, 10,429
-um2, with 53.5% routed). The top follows from the partition's width, so its die grows to
-about 607 x 130 um (r09) from the planned 584 x 125 um.
+ceilings of 44,000 and 24,000.
+
+The corrected plan takes the partition's routed area (cells, taps and
+macros, about 5,330 um2) at 52%, which gives a core of about 10,250 um2
+(143 x 71.6 um) and a die of about 10,720 um2 with its 1.08 um margins. The
+die area is held between 10,500 and 10,950 um2. The r06 partition, on the
+earlier outline, ended at 143.6 x 72.6 um (10,429 um2) with 53.5% routed. The
+top follows from the partition's width, so its die grows to about 607 x 130
+um (r09) from the planned 584 x 125 um.
 
 The table below gives each unit's own cells, summed over its instances, from
 the synthesis netlists of r06 (partition, commit ``b198f12``) and r09 (top,
@@ -126,7 +129,7 @@ carries 4.3 to 5.7 other cells:
   chooses symbols in four registered steps.
 
 The top is 6% over its estimate, mostly in ``eq_engine`` (4,331), the two
-``eq_log`` queues (3,636) and ``apb_regs`` (3,007).
+``eq_log`` units (3,636) and ``apb_regs`` (3,007).
 
 Deskew depth
 ~~~~~~~~~~~~
