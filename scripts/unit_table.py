@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Cells and area per RTL unit of each synthesized level, as reStructuredText tables."""
 import argparse
 import collections
 import glob
@@ -112,7 +111,7 @@ def table(level, netlist, sizes, blocks, estimate):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description='Cells and area per RTL unit of synthesis netlists.')
     parser.add_argument('--level', nargs=3, action='append', required=True, metavar=('NAME', 'NETLIST', 'ESTIMATE'),
                         help='level name, its synthesis netlist and its planned cell count')
     parser.add_argument('--lef-dir', default='/opt/orfs/flow/platforms/asap7/lef')
