@@ -42,6 +42,60 @@ foreach inst [$block getInsts] {
 }
 puts "finish: [llength $renamed] instances renamed: $renamed"
 
+# MEMORY SUPPLY LANDINGS
+# The kit memories have no layout, so where the partition is placed its grid's M4 landings on
+# their supply pins stand alone. A landing as tall as the 96 nm pin then breaks M4.W.3 (a width
+# that is an even multiple of 24 nm). Such landings are redrawn with one row of cuts, as tall as
+# memory_landing_height and flush with the pin's upper edge, so that they stay inside the pin.
+if {[info exists memory_landing_height]} {
+    set tech [[ord::get_db] getTech]
+    set height [expr {round($memory_landing_height * [$tech getDbUnitsPerMicron])}]
+    set m4_width [[$tech findLayer M4] getWidth]
+    set outlines {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $sram_masters} {
+            lappend outlines [$inst getBBox]
+        }
+    }
+    set landings {}
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || [$via getViaGenerateRule] eq "NULL"
+                        || [[$via getBottomLayer] getName] ne "M4"} continue
+                set inside 0
+                foreach outline $outlines {
+                    if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]
+                            && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+                        set inside 1
+                    }
+                }
+                set m4 [lindex [lmap shape [$via getBoxes] {expr {[[$shape getTechLayer] getName] eq "M4" ? $shape : [continue]}}] 0]
+                set old_height [expr {[$m4 yMax] - [$m4 yMin]}]
+                if {$inside && $old_height % (2 * $m4_width) == 0} {
+                    lappend landings [list $swire $box $via [$m4 yMax]]
+                }
+            }
+        }
+    }
+    foreach landing $landings {
+        lassign $landing swire box via m4_top
+        set name [$via getName]_landing$height
+        if {[set shorter [$block findVia $name]] eq "NULL"} {
+            set params [$via getViaParams]
+            $params setNumCutRows 1
+            $params setYBottomEnclosure [expr {($height - [$params getYCutSize]) / 2}]
+            set shorter [odb::dbVia_create $block $name]
+            $shorter setViaGenerateRule [$via getViaGenerateRule]
+            $shorter setViaParams $params
+        }
+        lassign [$box getViaXY] x y
+        odb::dbSBox_create $swire $shorter $x [expr {$y + $m4_top - $height / 2}] [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+    }
+    puts "finish: [llength $landings] memory supply landings redrawn $memory_landing_height um tall"
+}
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to the wires. Rows
 # beside SLVT cells take the SLVT fillers, whose implant matches.
