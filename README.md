@@ -128,7 +128,11 @@ Open, each with its figure in `signoff/pending`:
   `scripts/check_drc_memories.py` (run by `make signoff`) shows that every
   marker of a failed rule lies inside a partition memory's outline. Drawing
   the LEF pins into the memory cells was tried in r08 and gave M4.S.2 and
-  M4.S.3 markers between the router's stubs at the memories' signal pins;
+  M4.S.3 markers between the router's stubs at the memories' signal pins.
+  The finish stage now redraws those landings 72 nm tall, inside the pin.
+  On copies of r06 and r09 the top's drc then passes with no M4.W.3 marker
+  (`runs/r10_memory_landings.rst`), and the row and the check go once a
+  rebuilt partition shows the same;
 - flat timing over both levels (own check) misses at the top: setup by
   21.5 ps at SS on MAC input budgets into the partitions, in func and scan
   capture, and hold by 6.5 ps at FF from `u_port1/u_port_eq_if` into the
