@@ -2,8 +2,9 @@ Run r10: memory supply landings at 72 nm
 ========================================
 
 This run tries a finish-stage change (``5c4b918``) on copies of the r06
-partition and the r09 top, so that the top's drc no longer reads M4.W.3 inside the partitions'
-register files. Nothing was rebuilt before the finish stage.
+partition and the r09 top, so that the top's drc no longer reads M4.W.3
+inside the partitions' register files. Nothing was rebuilt before the finish
+stage.
 
 Cause
 -----
