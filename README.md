@@ -133,7 +133,7 @@ Open, each with its figure in `signoff/pending`:
   M4.S.3 markers between the router's stubs at the memories' signal pins.
   The finish stage now redraws those landings 72 nm tall, inside the pin.
   On copies of r06 and r09 the top's drc then passes with no M4.W.3 marker
-  (`runs/r10_memory_landings.rst`), and the row and the check go once a
+  (`runs/memory_landings_r06_r09.rst`), and the row and the check go once a
   rebuilt partition shows the same;
 - flat timing over both levels (own check) misses at the top: setup by
   21.5 ps at SS on MAC input budgets into the partitions, in func and scan
