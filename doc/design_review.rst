@@ -75,9 +75,9 @@ S5   A core reset of minimum length ends while the APB side       high     After
      new request and performs the write again.                             includes the APB synchronizer and handshake clearing (50     once)
                                                                            cycles).
 S6   In L1.2 the PHY asserts ``phy_rx_rst_n`` on loss of CDR      medium   A lane reset forces the gate open for 16 core cycles only,   power_states (CDR loss in L1.2, lane ready only
-     lock with the clock running. Forcing the gate open for the            then gate control returns to ``port_power``.                 after wake); idle (no SRAM enabled, idle power
-     whole reset keeps the recovered-clock domains clocking and                                                                         ratio)
-     breaks the idle budget.
+     lock with the clock running. Forcing the gate open for the            then gate control returns to ``port_power``.                 after wake); idle and partial activity runs with
+     whole reset keeps the recovered-clock domains clocking and                                                                         the L1.2 lanes' resets held through the window
+     breaks the idle budget.                                                                                                            (power ratios, no SRAM enabled; power note)
 ==== ============================================================ ======== ============================================================ ===============================================
 
 Protocol model

@@ -10,6 +10,12 @@ POWER_PARTIAL_LIMIT := 0.35
 POWER_RUNS := idle partial workload
 POWER_WINDOW_CYCLES := 1500
 
+# The idle and partial runs again with the PHY holding phy_rx_rst_n low on every lane in L1.2
+# through the window, with the recovered clocks running (design review S6).
+POWER_LANE_RESET_RUNS := idle_cdr partial_cdr
+SIM_ARGS_idle_cdr = $(SIM_ARGS_idle) +cdr_loss
+SIM_ARGS_partial_cdr = $(SIM_ARGS_partial) +cdr_loss
+
 .PHONY: own-sim own-sim-selftest check-scan-shift check-reset-x check-power-ratios \
 	selftest-scan-shift selftest-reset-x selftest-power-ratios
 
@@ -41,6 +47,7 @@ power_rtl_pcs_port = $(filter-out rtl/pcs_port.sv,$(shell python3 -c 'import jso
 power_netlists_pcs_port = $(POWER_PARTITION_NETLIST)
 power_netlists_faenzal_pcs = $(FLOW_BUILD)/faenzal_pcs/final.v $(POWER_PARTITION_NETLIST)
 POWER_BENCH = tests/power_trace.vlt tb/sram_activity_pkg.sv $(sort $(wildcard macros/*.v)) $(OWN_SIM_CELLS)
+POWER_MONITORS = tests/activity_window.sv tests/sram_enables.sv
 
 # The synthesized partition is hierarchical, so it is flattened with the final netlist's separator.
 # Its absolute path keeps the flow's synthesis rule from running here.
@@ -54,7 +61,7 @@ $(OWN_SIM_DIR)/power/pcs_port_synth_flat.v: $(abspath $(FLOW_BUILD)/pcs_port/syn
 # Verilator's C++ is compiled without optimization: the netlists and their trace code come to
 # about 200 MB, which -O1 takes three times as long to compile, and a run needs a few minutes at most.
 define power_level
-$(POWER_DIR)/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv tests/activity_window.sv
+$(POWER_DIR)/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv $(POWER_MONITORS)
 	@mkdir -p $(POWER_DIR)/$(1)
 	@start=$$$$(date +%s); \
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
@@ -62,7 +69,7 @@ $(POWER_DIR)/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netl
 	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $$(if $$(shell command -v ccache),-MAKEFLAGS OBJCACHE=ccache) --trace-saif --trace-underscore \
 	  --Mdir $(POWER_DIR)/$(1)/obj --top-module faenzal_tb -o Vfaenzal_tb \
-	  $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv tests/activity_window.sv \
+	  $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv $(POWER_MONITORS) \
 	  > $(POWER_DIR)/$(1)/build.log 2>&1 || { tail -30 $(POWER_DIR)/$(1)/build.log; exit 1; }; \
 	echo "activity build $(1): $$$$(( $$$$(date +%s) - start )) s"
 
@@ -73,11 +80,15 @@ $(POWER_DIR)/$(1)/%.saif: $(POWER_DIR)/$(1)/obj/Vfaenzal_tb
 	echo "activity run $(1) $$*: $$$$(( $$$$(date +%s) - start )) s, $$$$(grep -E '^BENCH (PASS|FAIL)' $(POWER_DIR)/$(1)/$$*.log | tail -1)"; \
 	test -s $$@
 
-check-power-ratios-$(1): $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(1)/$(run).saif)
+check-power-ratios-$(1): $(foreach run,$(POWER_RUNS) $(POWER_LANE_RESET_RUNS),$(POWER_DIR)/$(1)/$(run).saif)
 	python3 scripts/power_ratios.py --level $(1) --build $(FLOW_BUILD) --netlist $(POWER_PARTITION_NETLIST) \
-		--cells $(OWN_SIM_CELLS) --out $(POWER_DIR)/$(1)/sta --activity $$^ \
-		--logs $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(1)/$(run).log) --cycles $(POWER_WINDOW_CYCLES) \
-		--idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT)
+		--cells $(OWN_SIM_CELLS) --out $(POWER_DIR)/$(1)/sta \
+		--activity $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(1)/$(run).saif) \
+		--logs $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(1)/$(run).log) \
+		--lane-reset-activity $(foreach run,$(POWER_LANE_RESET_RUNS),$(POWER_DIR)/$(1)/$(run).saif) \
+		--lane-reset-logs $(foreach run,$(POWER_LANE_RESET_RUNS),$(POWER_DIR)/$(1)/$(run).log) \
+		--cycles $(POWER_WINDOW_CYCLES) --idle-limit $(POWER_IDLE_LIMIT) --partial-limit $(POWER_PARTIAL_LIMIT) \
+		--json $(POWER_DIR)/$(1)/power.json
 endef
 
 $(foreach level,pcs_port faenzal_pcs,$(eval $(call power_level,$(level))))

@@ -11,7 +11,8 @@ SIGNOFF_STEPS := \
 	"$(MAKE) --no-print-directory check-floorplan" \
 	"$(MAKE) --no-print-directory check-scan" \
 	"$(MAKE) --no-print-directory own-sta" \
-	"$(MAKE) --no-print-directory own-sim"
+	"$(MAKE) --no-print-directory own-sim" \
+	"$(MAKE) --no-print-directory power-report-tables"
 
 .PHONY: signoff signoff-selftest
 signoff: pcs_port-abstract faenzal_pcs-finish
@@ -35,6 +36,7 @@ power-sources: faenzal_pcs-finish
 signoff-selftest:
 	$(MAKE) --no-print-directory own-sta-selftest
 	$(MAKE) --no-print-directory own-sim-selftest
+	$(MAKE) --no-print-directory power-report-selftest
 	@mkdir -p $(FLOW_BUILD)/flow_scratch/selftest
 	@sed -E '/^sources\.VDD/,/^\]/{s/, \["M9", [0-9.]+, [0-9.]+\],$$/,/}' signoff/faenzal_pcs.toml > $(FLOW_BUILD)/flow_scratch/selftest/one_point_less.toml
 	@if python3 scripts/power_sources.py --generated $(FLOW_BUILD)/faenzal_pcs/power_sources.toml \

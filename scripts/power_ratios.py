@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -15,12 +17,26 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--activity", nargs=3, required=True, metavar=("IDLE", "PARTIAL", "WORKLOAD"),
                     help="SAIF files of the idle, partial and workload windows")
 parser.add_argument("--logs", nargs=3, required=True, metavar=("IDLE", "PARTIAL", "WORKLOAD"), help="the runs' logs")
+parser.add_argument("--lane-reset-activity", nargs=2, metavar=("IDLE", "PARTIAL"),
+                    help="SAIF files of the idle and partial windows with the L1.2 lanes' PHY resets held")
+parser.add_argument("--lane-reset-logs", nargs=2, metavar=("IDLE", "PARTIAL"))
 parser.add_argument("--cycles", type=int, required=True, help="core cycles in each window")
 parser.add_argument("--idle-limit", type=float, required=True)
 parser.add_argument("--partial-limit", type=float, required=True)
+parser.add_argument("--json", help="every figure of the measurement, for the power report")
 args = parser.parse_args()
 
 RUNS = ["idle", "partial", "workload"]
+activity_files = list(args.activity)
+log_files = list(args.logs)
+if bool(args.lane_reset_activity) != bool(args.lane_reset_logs):
+    parser.error("--lane-reset-activity and --lane-reset-logs go together")
+if args.lane_reset_activity:
+    RUNS += ["idle_cdr", "partial_cdr"]
+    activity_files += args.lane_reset_activity
+    log_files += args.lane_reset_logs
+BASE = {"idle": "idle", "partial": "partial", "workload": "workload", "idle_cdr": "idle", "partial_cdr": "partial"}
+LIMITS = {"idle": args.idle_limit, "partial": args.partial_limit}
 PARTITIONS = 4
 CORE_PERIOD_NS = 1.0
 STANDARD_CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
@@ -41,9 +57,12 @@ def fail(message):
 # time 0, so it is set aside when those lanes were quiet through the window.
 PRE_RESET_CYCLES = 4
 QUIET_LANES = {"idle": range(0, 8), "partial": range(2, 8), "workload": range(0)}
+L1_2_PORTS = {"idle": [0, 1, 2, 3], "partial": [1, 2, 3], "workload": []}
 windows = {}
 bench_failures = []
-for run, path in zip(RUNS, args.logs):
+run_figures = {}
+for run, path in zip(RUNS, log_files):
+    base = BASE[run]
     text = open(path).read() if os.path.exists(path) else ""
     opened = re.search(r"^ACTIVITY window open at ([\d.]+) ns", text, re.M)
     closed = re.search(r"^ACTIVITY window closed at ([\d.]+) ns, cycle \d+, (\d+) cycles", text, re.M)
@@ -52,8 +71,8 @@ for run, path in zip(RUNS, args.logs):
     windows[run] = (float(opened.group(1)), float(closed.group(1)))
     moved = {int(lane): (int(tx), int(rx)) for lane, tx, rx in
              re.findall(r"^ACTIVITY lane (\d+): (\d+) transmit and (\d+) receive words", text, re.M)}
-    loud = [lane for lane in QUIET_LANES[run] if moved.get(lane, (1, 1)) != (0, 0)]
-    silent = [lane for lane in range(8) if lane not in QUIET_LANES[run] and 0 in moved.get(lane, (0, 0))]
+    loud = [lane for lane in QUIET_LANES[base] if moved.get(lane, (1, 1)) != (0, 0)]
+    silent = [lane for lane in range(8) if lane not in QUIET_LANES[base] and 0 in moved.get(lane, (0, 0))]
     verdict = re.findall(r"^BENCH (?:PASS|FAIL.*)$", text, re.M)
     errors = re.findall(r"^\[[\d.]+ ns, cycle (\d+)\] ERROR (.*)$", text, re.M)
     kinds = collections.Counter()
@@ -62,7 +81,7 @@ for run, path in zip(RUNS, args.logs):
             kinds["scan_out"] += 1
         elif int(cycle) <= PRE_RESET_CYCLES:
             kinds["before reset"] += 1
-        elif run == "partial" and re.match(r"lane [2-7] of a port in L1\.2 moved words", message) and not loud:
+        elif base == "partial" and re.match(r"lane [2-7] of a port in L1\.2 moved words", message) and not loud:
             kinds["quiet lanes counted from time 0"] += 1
         else:
             kinds["others"] += 1
@@ -74,8 +93,40 @@ for run, path in zip(RUNS, args.logs):
         print(f"FAIL power_ratios {args.level}: lanes {loud} moved words in the {run} window")
     if silent:
         print(f"FAIL power_ratios {args.level}: lanes {silent} moved no words in the {run} window")
+
+    # Port states, equalization and APB traffic in the window, as the run defines them. The
+    # idle runs have APB quiet, and only full load equalizes.
+    ports = {int(port): (int(l1_2), int(requests), int(responses)) for port, l1_2, requests, responses in
+             re.findall(r"^ACTIVITY port (\d+): (\d+) cycles in L1\.2, (\d+) with an equalization request, "
+                        r"(\d+) with a response", text, re.M)}
+    apb = re.search(r"^ACTIVITY APB: (\d+) transfers", text, re.M)
+    if sorted(ports) != [0, 1, 2, 3] or apb is None:
+        fail(f"the {run} run's log gives no port states or APB transfers, see {path}")
+    misplaced = [port for port in range(4) if ports[port][0] != (args.cycles if port in L1_2_PORTS[base] else 0)]
+    requests = sum(ports[port][1] for port in range(4))
+    condition = []
+    if misplaced:
+        condition.append(f"ports {misplaced} not in L1.2 exactly as the run defines")
+    if base == "workload" and ports[0][1] == 0:
+        condition.append("port 0 sent no equalization request")
+    if base != "workload" and requests:
+        condition.append(f"{requests} cycles with an equalization request")
+    if base == "idle" and int(apb.group(1)):
+        condition.append(f"{apb.group(1)} APB transfers")
+    held = sorted(int(lane) for lane in re.findall(r"^ACTIVITY lane (\d+): phy_rx_rst_n asserted at cycle", text, re.M))
+    released = sorted(int(lane) for lane in re.findall(r"^ACTIVITY lane (\d+): phy_rx_rst_n released at cycle", text, re.M))
+    expected_held = list(QUIET_LANES[base]) if run.endswith("_cdr") else []
+    if held != expected_held or released != expected_held:
+        condition.append(f"phy_rx_rst_n held on lanes {held} and released on {released}, not on {expected_held}")
+    for message in condition:
+        print(f"FAIL power_ratios {args.level}: the {run} window does not match its definition: {message}")
+    run_figures[run] = {"log": path, "window_ns": list(windows[run]), "bench": verdict[-1] if verdict else None,
+                        "errors": dict(kinds), "words": {str(lane): list(moved.get(lane, (0, 0))) for lane in range(8)},
+                        "ports": {str(port): dict(zip(["l1_2_cycles", "request_cycles", "response_cycles"], ports[port]))
+                                  for port in range(4)},
+                        "apb_transfers": int(apb.group(1)), "lane_resets_held": held}
     if not verdict or "further errors are counted only" in text or kinds["others"] or loud or silent \
-            or (verdict[-1] != "BENCH PASS" and not errors):
+            or condition or (verdict[-1] != "BENCH PASS" and not errors):
         bench_failures.append(run)
 
 
@@ -180,7 +231,7 @@ def activity_script(nets, timescale, window_units, scope, path):
 scopes = [f"u_port{port}" for port in range(PARTITIONS)] if args.level == "pcs_port" else [""]
 os.makedirs(args.out, exist_ok=True)
 jobs = []
-for run, path in zip(RUNS, args.activity):
+for run, path in zip(RUNS, activity_files):
     if not os.path.exists(path):
         fail(f"{run} activity {path} missing")
     nets, timescale, window_units = read_saif(path, windows[run])
@@ -199,6 +250,7 @@ with open(driver, "w") as out:
         out.write(f"puts \"POWER {run} {scope} {count}\"\n")
         out.write(f"source {script}\n")
         out.write("report_power -digits 6\n")
+        out.write("report_power_by_level\n")
 log = f"{args.out}/power.log"
 with open(log, "w") as output:
     status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", driver], stdout=output, stderr=subprocess.STDOUT,
@@ -211,8 +263,13 @@ if missing:
     fail(f"{missing} annotated pins not found in the netlist, see {log}")
 
 # STANDARD-CELL POWER
+# The report's groups and the sums by level must agree, so that no cell is left out of a level
+# or put in another group. The report adds up its groups in single precision, which at the top
+# leaves them a few parts in 10,000 from the sums by level.
 power = collections.defaultdict(float)
 by_scope = collections.defaultdict(float)
+groups = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
+levels = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
 current = None
 for line in open(log):
     header = re.match(r"POWER (\w+) (\w+) (\d+)", line)
@@ -220,12 +277,22 @@ for line in open(log):
         current, scope = header.group(1), header.group(2)
         continue
     fields = line.split()
-    if current and fields and fields[0] in STANDARD_CELL_GROUPS and len(fields) >= 5:
-        power[current] += float(fields[4])
-        by_scope[(current, scope)] += float(fields[4])
+    if current and fields and fields[0] in STANDARD_CELL_GROUPS + ["Macro"] and len(fields) >= 5:
+        groups[(current, fields[0])] = [value + float(field) for value, field in zip(groups[(current, fields[0])], fields[1:4])]
+        if fields[0] != "Macro":
+            power[current] += float(fields[4])
+            by_scope[(current, scope)] += float(fields[4])
+    if current and fields and fields[0] == "LEVEL" and len(fields) == 6:
+        level_scope = scope if args.level == "pcs_port" else fields[1]
+        key = (current, level_scope, fields[2])
+        levels[key] = [value + float(field) for value, field in zip(levels[key], fields[3:6])]
 for run in RUNS:
     if power[run] <= 0.0:
         fail(f"no standard-cell power read for {run}, see {log}")
+    for group in STANDARD_CELL_GROUPS + ["Macro"]:
+        summed = [sum(levels[key][part] for key in levels if key[0] == run and key[2] == group) for part in range(3)]
+        if any(abs(a - b) > 1e-3 * max(abs(b), 1e-6) for a, b in zip(summed, groups[(run, group)])):
+            fail(f"{run}: the levels' {group} power {summed} differs from the report's {groups[(run, group)]}, see {log}")
 
 final_netlist = os.path.normpath(partition_netlist) == os.path.normpath(f"{args.build}/pcs_port/final.v")
 source = "final netlist" if final_netlist else f"{partition_netlist}, not the final netlist"
@@ -235,11 +302,45 @@ for run in RUNS:
     print(f"power {args.level} {run}: {power[run] * 1e3:.3f} mW standard cells ({parts}), {where}, "
           f"typical corner, {args.cycles} cycles")
 failed = False
-for run, limit in [("idle", args.idle_limit), ("partial", args.partial_limit)]:
-    ratio = power[run] / power["workload"]
-    verdict = "PASS" if ratio <= limit else "FAIL"
+ratios = {}
+for run in RUNS:
+    if run == "workload":
+        continue
+    limit = LIMITS[BASE[run]]
+    ratios[run] = power[run] / power["workload"]
+    verdict = "PASS" if ratios[run] <= limit else "FAIL"
     failed |= verdict == "FAIL"
-    print(f"{verdict} power_ratios {args.level} {run}/full: {ratio * 100:.1f}% (limit {limit * 100:.0f}%)")
+    print(f"{verdict} power_ratios {args.level} {run}/full: {ratios[run] * 100:.1f}% (limit {limit * 100:.0f}%)")
 for run in bench_failures:
     print(f"FAIL power_ratios {args.level}: the {run} run's activity is not valid on the netlist")
+
+
+# FIGURES FOR THE REPORT
+# Powers in mW. By level and group: clock, sequential and combinational are the internal and
+# switching power of their cells, and leakage is that of all three; macros are apart.
+def digest(path):
+    with open(path, "rb") as file:
+        return hashlib.sha256(file.read()).hexdigest()
+
+
+if args.json:
+    scopes_seen = sorted({key[1] for key in levels})
+    figures = {"level": args.level, "cycles": args.cycles, "netlists": {path: digest(path) for path in netlists.values()},
+               "partition_netlist_final": final_netlist, "limits": LIMITS, "runs": {}}
+    for run in RUNS:
+        by_level = {}
+        for level_scope in scopes_seen:
+            part = {group: levels[(run, level_scope, group)] for group in STANDARD_CELL_GROUPS + ["Macro"]}
+            by_level[level_scope] = {
+                "clock": (part["Clock"][0] + part["Clock"][1]) * 1e3,
+                "sequential": (part["Sequential"][0] + part["Sequential"][1]) * 1e3,
+                "combinational": (part["Combinational"][0] + part["Combinational"][1]) * 1e3,
+                "leakage": sum(part[group][2] for group in STANDARD_CELL_GROUPS) * 1e3,
+                "standard_cells": sum(sum(part[group]) for group in STANDARD_CELL_GROUPS) * 1e3,
+                "macros": sum(part["Macro"]) * 1e3}
+        figures["runs"][run] = dict(run_figures[run], activity=activity_files[RUNS.index(run)],
+                                    standard_cells_mw=power[run] * 1e3, by_level=by_level,
+                                    ratio=ratios.get(run), valid=run not in bench_failures)
+    with open(args.json, "w") as out:
+        json.dump(figures, out, indent=1, sort_keys=True)
 sys.exit(1 if failed or bench_failures else 0)

@@ -1,0 +1,42 @@
+# POWER AND IR REPORT
+# Rewrites the generated tables of doc/power.rst from the top's activity runs on its final
+# netlists and the last sign-off runs of both levels in $(SIGNOFF_OUT). The tables are written
+# even when a budget fails; the target then fails. POWER_REPORT_DATABASES names the databases
+# as the run records do, for example "r06 partition, r09 top".
+# power-report-tables only rewrites the tables from the figures that check-power-ratios left,
+# as make signoff does after its own checks.
+POWER_REPORT_DATABASES ?=
+POWER_REPORT_JSON = $(POWER_DIR)/faenzal_pcs/power.json
+POWER_REPORT_COMMAND = python3 scripts/power_report.py --power $(POWER_REPORT_JSON) --build $(FLOW_BUILD) \
+	--signoff $(SIGNOFF_OUT) --doc doc/power.rst --databases "$(POWER_REPORT_DATABASES)"
+
+.PHONY: power-report power-report-tables
+power-report: $(foreach run,$(POWER_RUNS) $(POWER_LANE_RESET_RUNS),$(POWER_DIR)/faenzal_pcs/$(run).saif)
+	@rm -f $(POWER_REPORT_JSON); status=0; \
+	$(MAKE) --no-print-directory check-power-ratios-faenzal_pcs || status=1; \
+	$(POWER_REPORT_COMMAND) || status=1; \
+	exit $$status
+
+power-report-tables:
+	$(POWER_REPORT_COMMAND)
+
+# BAD INPUTS
+# The report must fail on an idle log in which port 2's template SRAM is enabled on an idle
+# cycle, and on a top VDD drop raised to 2.0%, which at full load scaled by 1.25 passes 3%.
+POWER_REPORT_SELFTEST = $(FLOW_BUILD)/flow_scratch/selftest/power_report
+
+.PHONY: power-report-selftest
+power-report-selftest:
+	@test -s $(POWER_REPORT_JSON) || { echo "FAIL power-report-selftest: $(POWER_REPORT_JSON) missing, run make power-report"; exit 1; }
+	@python3 tests/cases/power_report_bad_inputs.py --power $(POWER_REPORT_JSON) --signoff $(SIGNOFF_OUT) \
+		--out $(POWER_REPORT_SELFTEST)
+	@if python3 scripts/power_report.py --power $(POWER_REPORT_SELFTEST)/power.json --build $(FLOW_BUILD) \
+		--signoff $(POWER_REPORT_SELFTEST)/signoff_runs --doc $(POWER_REPORT_SELFTEST)/power.rst \
+		> $(POWER_REPORT_SELFTEST)/report.log 2>&1; then \
+		echo "FAIL power_report passes an enabled SRAM and a raised drop"; exit 1; fi
+	@grep -q "^FAIL power_report: u_port2/u_tpl_sram/u_macro enabled on 1 idle cycles in the idle run" $(POWER_REPORT_SELFTEST)/report.log \
+		&& echo "PASS an SRAM enabled on an idle cycle fails the power report" \
+		|| { echo "FAIL power_report fails, but not on the enabled SRAM"; exit 1; }
+	@grep -q "^FAIL power_report VDD at 1.25 x full load" $(POWER_REPORT_SELFTEST)/report.log \
+		&& echo "PASS a raised VDD drop fails the power report" \
+		|| { echo "FAIL power_report fails, but not on the VDD drop"; exit 1; }
