@@ -24,6 +24,11 @@ The partition of r09 is the r06 database; its sign-off run with the bench
 of ``db0fbce`` is the first SIGNOFF PASS (``runs/signoff.csv``). Records:
 ``r08_third_pass.rst`` covers r08 and r09.
 
+The activity runs of commit ``75b654e`` on the r06 partition and the r09 top
+(idle, partial and full load, and idle and partial with the L1.2 lanes' PHY
+resets held), with sign-off's IR drop of both levels at 1.25 times full load,
+are tabled in ``doc/power.rst``.
+
 The CI run of ``1640d78`` (``make ci`` on a clean clone, empty HOME, 8
 threads) took 27 min 19 s and passed: lock, design, bench and coverage pass
 at both levels, the top's mutants pass and the partition's are open as

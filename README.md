@@ -47,8 +47,9 @@ The partition has a SIGNOFF PASS; the top does not yet.
 | line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | db0fbce, coverage |
 | mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 26 of 30 and 17 of 20 (both pass) | db0fbce, mutants |
 | SLVT share | at most 25% | 1 cell at each level | r06, r09 |
-| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.48 and 71.12 mW at TT, whole design on its final netlists) | e9c3fdd, r09, own check |
-| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 1.43% VDD, 1.12% VSS (sign-off, both pass) | r09 (partition 8abd693, top e9c3fdd) |
+| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.48 and 71.12 mW at TT, whole design on its final netlists); 7.5% and 31.8% with the L1.2 lanes' PHY resets held (design review S6); by level and group in `doc/power.rst` | 75b654e, r06 partition and r09 top, `make power-report` |
+| SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets | 75b654e, r06 and r09, `make power-report` |
+| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 1.43% VDD, 1.12% VSS (sign-off, both pass); both levels scaled to 1.25 x the full-load window and added, 2.75% VDD and 2.17% VSS (estimate, `doc/power.rst`) | r09 (partition 8abd693, top e9c3fdd); sum 75b654e |
 | sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS; top: FAIL on slack (mbist setup, listed after the run), open on drc (tool item) and clocks, 26 checks passed | r09 (partition 8abd693, top e9c3fdd) |
 
 ## Building and testing
@@ -65,14 +66,18 @@ and then every own check on the final results: floorplan and scan targets,
 scan-path structure, flat timing over the hierarchy in every mode and corner,
 layout (outline, utilization, channels, M6 reservation, layers), SLVT share,
 clock-path slew, scan shift through every chain, the four-state reset check,
-and the idle, partial and full-load power ratios at TT. `make
+the idle, partial and full-load power ratios at TT (idle and partial also
+with the L1.2 lanes' PHY resets held), and the tables of `doc/power.rst`
+with the IR drop of both levels at 1.25 times full load. `make
 signoff-selftest` shows each of those own checks failing on a bad input.
 
 Other targets: `make sim` (the twelve testbench runs in Verilator), `make
 model` (the Murphi models, needs the Debian package rumur; outside CI),
 `make LEVEL-STAGE` for one flow stage (`synth`, `scan`, `floorplan`, `pdn`,
 `place`, `cts`, `route`, `eco`, `finish`, and `pcs_port-abstract`), `make
-vectors` (regenerates `tests/cases` from `model/`), `make power-sources` (copies
+vectors` (regenerates `tests/cases` from `model/`), `make power-report` (the
+activity runs of the top and sign-off's last IR runs into the tables of
+`doc/power.rst`), `make power-sources` (copies
 the top's bump points from its finish stage into `signoff/faenzal_pcs.toml`).
 
 Tools the project needs, used where they are installed: Yosys (with
@@ -94,7 +99,7 @@ design off.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | own checks and CI steps |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | plan, interface, design review, integration notes |
+| `doc/` | plan, interface, design review, integration notes, power and IR drop |
 | `runs/` | run table, run records, layout pictures |
 
 ## Status
@@ -180,7 +185,12 @@ Weaknesses found by probes and left in place, each written down:
   supply pins crosses the partition's middle, so the top's figure gathers
   the partition's current at a few points and leaves out the partition's
   own drop, which the partition's run judges (0.53%). The two
-  add, within the 1.8% and 0.6% shares of the plan.
+  add, within the 1.8% and 0.6% shares of the plan;
+- the `partial` run fails on the RTL when it is built with the activity
+  runs' options (`tests/power_trace.vlt`, SAIF tracing, C++ at -O0): from
+  cycle 1892 the SDS and SKP symbols that come from the template SRAM read
+  as 00. The plain RTL build and the netlist builds of the activity runs pass
+  it. The cause was not traced.
 
 Own checks that CI shows failing on a bad input: the floorplan and
 scan-target check, the flow's constraint, supply and endpoint checks, and the
