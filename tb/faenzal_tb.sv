@@ -4723,6 +4723,34 @@ module faenzal_tb;
       check_error_counters(p);
     note($sformatf("SKP added %0d, removed %0d on lane 0; %0d and %0d on lane 1", rx_skp_added[0], rx_skp_removed[0],
                    rx_skp_added[1], rx_skp_removed[1]));
+
+    // SHORT BURST AFTER THE SKEW WALK
+    // Ports 0 and 1 start again at Gen2, port 0 behind a late squelch exit at line offset 19, and stop as soon as
+    // both are aligned. A lane of each port reaches electrical idle first, so each port loses its alignment with words
+    // held back. The words that drain after the loss are taken up at a COM: on lane 0 the dropped words hold a COM, so
+    // the take-up is at a later one, and on the other lanes the take-up word reports the elastic buffer's removal.
+    for (int n = 0; n < 2; n++) begin
+      filler_forced[n] = 19;
+      rx_squelch[n] = 1;
+    end
+    fork
+      start_lanes(0);
+      start_lanes(1);
+    join
+    for (int p = 0; p < 2; p++)
+      wait_aligned(p, 1500);
+    for (int n = 0; n < 2; n++)
+      if (rx_squelch[n] != 0)
+        fail($sformatf("bench: lane %0d squelch never opened", n));
+    for (int p = 0; p < 2; p++)
+      stop_lanes(p);
+    wait_cycles(300);
+    for (int p = 0; p < 2; p++)
+      check_error_counters(p);
+    for (int n = 0; n < 2; n++) begin
+      filler_forced[n] = -1;
+      rx_squelch[n] = 0;
+    end
   endtask
 
   // RUN STAGE: SQUELCH EXIT
