@@ -9,7 +9,7 @@ SIM_PERIOD := 1.0
 SIM_RUNS := workload idle partial rates eq_contention eq_errors resets reset_sweep handover power_states registers bist
 
 SIM_ARGS_workload := +test=workload +seed=1
-SIM_ARGS_idle := +test=idle
+SIM_ARGS_idle := +test=idle +squelch
 SIM_ARGS_partial := +test=partial +seed=3
 SIM_ARGS_rates := +test=rates +seed=4
 SIM_ARGS_eq_contention := +test=eq_contention +seed=5
