@@ -2228,6 +2228,8 @@ module faenzal_tb;
   int     rxc_dropped [8];
   bit     rxc_cut [8];                 // the block was taken up without its start
   bit     rxc_fall_word [8];           // 8b/10b: the next word is the last one before the held words are dropped
+  bit     rxc_fall_search [8];         // 8b/10b: the take-up COM is found from the symbols delivered since the fall
+  logic [8:0] rxc_fall_seen [8][$];    // {k, value} of those symbols, SKP left out
   // 8b/10b set in progress
   bit     rxc_in_skp [8];
   longint rxc_tag [8];
@@ -2267,6 +2269,8 @@ module faenzal_tb;
     rxc_drop_limit[lane] = -1;
     rxc_cut[lane] = 1'b0;
     rxc_fall_word[lane] = 1'b0;
+    rxc_fall_search[lane] = 1'b0;
+    rxc_fall_seen[lane].delete();
     rxc_symbol_history[lane].delete();
     rx_blocks[lane].delete();
     rx_symbols[lane].delete();
@@ -2703,6 +2707,34 @@ module faenzal_tb;
       rxc_in_block[lane] = 1'b0;
   endfunction
 
+  // The held words that a loss of alignment drops can hold a COM, so the first COM left in the reference is not
+  // always the one delivered. The take-up COM is the first one whose preceding symbols, SKP left out, are those
+  // delivered since the fall word, within the largest hold (23 words). Returns -1 when none fits.
+  function automatic int fall_take_up_index(int lane);
+    int need = rxc_fall_seen[lane].size();
+    int ahead = 0;
+    for (int i = 0; i < rx_symbols[lane].size() && ahead - need <= 50; i++) begin
+      if (rx_symbols[lane][i].resync_point && ahead >= need) begin
+        bit same = 1'b1;
+        int k = need - 1;
+        for (int j = i - 1; j >= 0 && k >= 0; j--) begin
+          if (rx_symbols[lane][j].control && rx_symbols[lane][j].value == SKP)
+            continue;
+          if ({rx_symbols[lane][j].control, rx_symbols[lane][j].value} != rxc_fall_seen[lane][k]) begin
+            same = 1'b0;
+            break;
+          end
+          k--;
+        end
+        if (same)
+          return i;
+      end
+      if (!(rx_symbols[lane][i].control && rx_symbols[lane][i].value == SKP))
+        ahead++;
+    end
+    return -1;
+  endfunction
+
   // 8b/10b: one received word of two symbols.
   // Inside a SKP set the elastic buffer reports its adjustment on the COM word, and an aligned port reports the
   // deskew's on the padded words and on the word delivered in place of removed symbols.
@@ -2749,7 +2781,17 @@ module faenzal_tb;
             fail($sformatf("lane %0d: symbol %02x K %0d delivered before lock", lane, value, control));
           if (rxc_resync[lane] == 1)
             return;
+          if (rxc_fall_search[lane] && !(control && value == SKP))
+            rxc_fall_seen[lane].push_back({control, value});
           continue;
+        end
+        if (rxc_fall_search[lane]) begin
+          int index = fall_take_up_index(lane);
+          /* verilator unroll_disable */
+          for (int i = 0; i < index; i++)
+            void'(rx_symbols[lane].pop_front());
+          rxc_fall_search[lane] = 1'b0;
+          rxc_fall_seen[lane].delete();
         end
         partial_word = 1'b1;
         while (rx_symbols[lane].size() != 0 && !rx_symbols[lane][0].resync_point)
@@ -2785,6 +2827,7 @@ module faenzal_tb;
                        expected.value, expected.control));
         rxc_resync[lane] = 2;
         rxc_in_skp[lane] = 1'b0;
+        rxc_fall_search[lane] = 1'b0;
         return;
       end
       base = status_pick(base, expected.status);
@@ -2808,6 +2851,17 @@ module faenzal_tb;
       end
     end
     rx_words_checked[lane]++;
+
+    // The take-up word is the first word of its SKP set, so an elastic-buffer adjustment is reported on it. A
+    // status of another kind may belong to the symbol ahead of the COM, and the set is then not judged.
+    if (partial_word && !rxc_resync[lane] && holds_skp_com) begin
+      if (status == 1)
+        rxc_skp_adds[lane]++;
+      else if (status == 2)
+        rxc_skp_removes[lane]++;
+      else if (status != 0)
+        rxc_skp_masked[lane] = 1'b1;
+    end
     if (rxc_resync[lane] || partial_word)
       return;
     if (mac_rx_os[lane] !== 3'(code))
@@ -3041,6 +3095,8 @@ module faenzal_tb;
       for (int n = a; n <= b; n++) begin
         drop_window_until[n] = cycle + 8;
         rxc_fall_word[n] = port_rate[p] < 2 && !rxc_resync[n];
+        rxc_fall_search[n] = rxc_fall_word[n];
+        rxc_fall_seen[n].delete();
         // a 128b/130b lane that kept its lock drops at most its hold
         if (!rxc_resync[n]) begin
           rxc_drop_limit[n] = (port_rate[p] >= 2 && cycle > lane_disturbed_until[n]) ? rxc_hold[n] : -1;

@@ -159,16 +159,10 @@ Weaknesses found by probes and left in place, each written down:
   at Gen2 with both receive clocks 9,000 ppm fast (the specification allows
   300), COM first in every received pair and every third SKP set two symbols
   longer. It makes a skipped SKP removal show within the run's length;
-- the bench's 8b/10b checker picks the stream up wrongly after a port loses
-  alignment. On the word that reopens the check it opens the SKP set but
-  does not count that word's add or remove status, and it resumes at the
-  first COM of its reference queue rather than at the COM actually
-  delivered. None of the twelve runs reaches this, but a variant that
-  restarts ports 0 and 1 at Gen2 after the skew walk failed on every seed
-  with "SKP set of 2 symbols (3 sent) with adjustment statuses add 0 remove
-  0" while the design had reported the removal on the set's first word as
-  the interface requires. A checker fix exists outside the repository and
-  passed the variant on 60 seeds and the twelve runs; it is not in the bench;
+- at 8b/10b the checker takes a lane up after a loss of alignment at the
+  first COM whose preceding symbols match those delivered since the fall,
+  searching up to 50 symbols ahead. It does not check the count of words
+  dropped against the lane's hold, as it does at 128b/130b;
 - one seed of the `rates` run, while the skew walk was being built, showed
   port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
   the port lost alignment. The checker fault above does not explain it,
