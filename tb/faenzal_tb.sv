@@ -1604,6 +1604,7 @@ module faenzal_tb;
     bit follows_eieos;
     bit parity_ok;
     longint burst;
+    int cut_words;                    // -1, or the block may be left out or end after this many words
   } rx_block_t;
 
   typedef struct {
@@ -1856,7 +1857,7 @@ module faenzal_tb;
       return;
     drain_deadline[lane] = -1;
     foreach (rx_blocks[lane][i])
-      if (rx_blocks[lane][i].burst == drain_burst[lane])
+      if (rx_blocks[lane][i].burst == drain_burst[lane] && rx_blocks[lane][i].cut_words < 0)
         left++;
     foreach (rx_symbols[lane][i])
       if (rx_symbols[lane][i].burst == drain_burst[lane] && !rx_symbols[lane][i].last_copy)
@@ -2022,6 +2023,7 @@ module faenzal_tb;
     block.follows_eieos = ref_after_eieos[lane];
     block.parity_ok = 1'b1;
     block.burst = pf_bursts[lane];
+    block.cut_words = -1;
     ref_after_eieos[lane] = 1'b0;
     plain = raw;
     if (header != 2'b01) begin
@@ -2088,6 +2090,26 @@ module faenzal_tb;
     block.code = code;
     block.symbols = plain;
     rx_blocks[lane].push_back(block);
+  endfunction
+
+  // 128b/130b: a rate change ends the lock in the middle of a block. The words of that block received before the
+  // change may still be delivered, the start first, and the block then ends short, so it is kept with the count of
+  // its words wholly received and zeros for the bits still to come. The rest of the block still arrives and is
+  // counted then, so the unit count steps back.
+  function automatic void rx_block_cut(int lane);
+    int words = (ref_bit_index[lane] - 2) / 16;
+    logic [127:0] eieos = eieos_symbols(pf_rate[lane]);
+    if (!ref_locked[lane] || pf_rate[lane] < 2 || ref_bit_index[lane] < 18)
+      return;
+    /* verilator unroll_disable */
+    for (int b = ref_bit_index[lane]; b < 130; b++)
+      ref_block_bits[lane][b] = 1'b0;
+    rx_block_end(lane);
+    ref_units[lane]--;
+    rx_blocks[lane][$].cut_words = words;
+    // the first four symbols decide EIEOS on the first word
+    if (words >= 2 && ref_block_bits[lane][1:0] == 2'b01 && ref_block_bits[lane][33:2] == eieos[31:0])
+      rx_blocks[lane][$].code = 5;
   endfunction
 
   // 8b/10b: a code error or a flipped code is applied before the code's first bit leaves.
@@ -2514,6 +2536,9 @@ module faenzal_tb;
           repeat_seen(lane);
         end
       end
+      // a block cut by a rate change ends short
+      if (rxc_in_block[lane] && rxc_block[lane].cut_words >= 0)
+        rxc_in_block[lane] = 1'b0;
       if (rxc_in_block[lane] && !rxc_resync[lane] && (cycle <= drop_window_until[lane] || rxc_cut[lane]))
         rxc_resync[lane] = 2;
       if (rxc_in_block[lane] && !rxc_resync[lane])
@@ -2554,6 +2579,9 @@ module faenzal_tb;
         end
         rxc_resync[lane] = 0;
       end else begin
+        while (rx_blocks[lane].size() != 0 && rx_blocks[lane][0].cut_words >= 0 &&
+               !(rx_blocks[lane][0].header == mac_rx_sync_header[lane] && rx_blocks[lane][0].symbols[15:0] == data))
+          void'(rx_blocks[lane].pop_front());
         if (rx_blocks[lane].size() == 0) begin
           fail($sformatf("lane %0d: block start %04x with no block sent", lane, data));
           return;
@@ -2621,6 +2649,11 @@ module faenzal_tb;
       rxc_tag_start[lane] = 1'b0;
     end
     rx_words_checked[lane]++;
+    // the elastic buffer and the deskew change a SKP set's length, so only other blocks are held to the count
+    if (rxc_in_block[lane] && rxc_block[lane].cut_words >= 0 && rxc_word[lane] >= rxc_block[lane].cut_words &&
+        !(rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01))
+      fail($sformatf("lane %0d: block %0d word %0d delivered, but only %0d words of it came before the rate change", lane,
+                     rxc_block[lane].tag, rxc_word[lane], rxc_block[lane].cut_words));
 
     if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01) begin
       // SKP: any count of 0xAA in steps of four, then SKP_END and the three fields
@@ -3929,6 +3962,7 @@ module faenzal_tb;
   // Both lanes are idle; the rate changes and the bench's reference follows phy_rate.
   task automatic set_rate(int port, int rate);
     longint start;
+    int previous = port_rate[port];
     mac_rate[port] = 2'(rate);
     start = cycle;
     while (phy_rate[port] !== 2'(rate) && cycle < start + 17)
@@ -3938,6 +3972,8 @@ module faenzal_tb;
     port_rate[port] = rate;
     // lock is lost: the words received before still drain to the MAC, and nothing after it is delivered
     for (int n = 2 * port; n <= 2 * port + 1; n++) begin
+      if (previous >= 2)
+        rx_block_cut(n);
       ref_locked[n] = 1'b0;
       ref_seeded[n] = 1'b0;
       rx_pending[n].delete();

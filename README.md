@@ -143,11 +143,6 @@ Open, each with its figure in `signoff/pending`:
 
 Weaknesses found by probes and left in place, each written down:
 
-- in the `power_states` run, other seeds (2, 4, 6, 8, 9, 20, 22, 23, 24, 27
-  and more) report a block start with no block sent after a Gen4-to-Gen3
-  change. The design delivers the partial block received before the change,
-  as the interface note allows, and the bench is stricter; seed 10, in the
-  run list, passes;
 - in the `eq_contention` run, other seeds miss the bench's own guard that the
   contended latency of 13 is reached; no design error is reported;
 - at 8b/10b a burst that ends at bit offset 0 in a pair of data codes (not
