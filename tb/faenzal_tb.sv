@@ -4927,6 +4927,35 @@ module faenzal_tb;
       wait_aligned(p, 800);
   endtask
 
+  // PORTS IN STEP
+  // Port 3 waits three cycles only when the completing words of all four ports reach the engine in one cycle with
+  // the grant pointer on port 0. A port reads its elastic buffers on every second cycle of its frame, and the frames
+  // restart at a rate change, so the four ports change rate together. The receive clocks then run at the core
+  // frequency, so no elastic buffer adjusts and the ports keep their distance, and every burst starts at the same line
+  // bit offset.
+  task automatic bring_ports_in_step();
+    for (int p = 0; p < 4; p++)
+      stop_lanes(p);
+    wait_cycles(100);
+    fork
+      set_rate(0, 2);
+      set_rate(1, 2);
+      set_rate(2, 2);
+      set_rate(3, 2);
+    join
+    fork
+      set_rate(0, 3);
+      set_rate(1, 3);
+      set_rate(2, 3);
+      set_rate(3, 3);
+    join
+    for (int n = 0; n < 8; n++) begin
+      rx_ppm[n] = 0.0;
+      filler_forced[n] = 0;
+    end
+    restart_ports(0, 3);
+  endtask
+
   task automatic run_eq_contention();
     int slots [$];
     longint block;
@@ -4938,7 +4967,7 @@ module faenzal_tb;
     bit apart_waited;
     int c;
     bit skew_seen [8];
-    bit worst_seen;
+    int worst_rounds;
     int first_entry;
     int e0;
     int e1;
@@ -4947,6 +4976,7 @@ module faenzal_tb;
     bit offset_seen [64];
     longint write_to_block;
     int serial = 0;
+    real ppm_before [8];
     requests[0] = preset_request(7);
     requests[1] = coefficient_request(3, 18, 3);
     requests[2] = preset_request(11);              // preset above 10
@@ -4985,13 +5015,13 @@ module faenzal_tb;
     // can reach the engine one cycle after lane 0, behind the other three ports.
     foreach (skew_seen[i])
       skew_seen[i] = 1'b0;
-    worst_seen = 1'b0;
+    worst_rounds = 0;
     apart_waited = 1'b0;
     configs = '{0, 1, 2, 3, 4};
     while (configs.size() != 0) begin
       c = configs.pop_front();
-      // configuration 4: port 0 lane 0 and ports 1 to 3 in step, port 0 lane 1 two words behind, and the engine
-      // pointer on port 0 at each round
+      // configuration 4: port 0 lane 0 and ports 1 to 3 brought in step, port 0 lane 1 two words behind, and the
+      // engine pointer on port 0 at each round, so port 3 waits behind the other three
       loop_skew_bits[0] = 0;
       loop_skew_bits[1] = 16 * skew_words[c % 4] + ((c == 4) ? 32 : 0);
       loop_skew_bits[2] = (c == 4) ? 0 : 16;
@@ -5003,7 +5033,11 @@ module faenzal_tb;
       // TS1s every fourth block hold the requests at two places of the 65-cycle frame, every third block at all eight
       for (int n = 0; n < 8; n++)
         plan_ts1_interval[n] = (c < 2) ? 4 : 3;
-      restart_ports(0, 3);
+      if (c == 4) begin
+        ppm_before = rx_ppm;
+        bring_ports_in_step();
+      end else
+        restart_ports(0, 3);
       first_entry = eq_expects.size();
       for (int round = 0; round < 4; round++) begin
         if (c == 4) begin
@@ -5034,20 +5068,25 @@ module faenzal_tb;
             note($sformatf("port 0 lanes %0d cycles apart at the buffer read, latencies %0d and %0d", gap,
                            eq_expects[i].latency, eq_expects[j].latency));
           end
+      if (c == 4)
+        for (int i = first_entry; i < eq_expects.size(); i++)
+          if (eq_expects[i].lane == 6 && eq_expects[i].latency == 13)
+            worst_rounds++;
     end
     // A 128b/130b buffer entry holds two words, and the lanes' completing reads come an even number of cycles apart
     // unless the frame's idle cycle falls between them, so a gap of 1 cannot be made at the pins.
     if (!skew_seen[0] || !skew_seen[2])
       fail("bench: port 0 lanes did not complete requests both 0 and 2 cycles apart");
     // Lane 1 reaches 13 only one cycle behind lane 0, which the pins cannot make; it waits behind the other ports
-    // after lane 0 was granted alone, and port 3 reaches 13 behind the other three.
-    foreach (eq_expects[i])
-      if (eq_expects[i].latency == 13)
-        worst_seen = 1'b1;
+    // after lane 0 was granted alone. Port 3 reaches 13 behind the other three in every round of configuration 4.
+    if (worst_rounds < 4)
+      fail($sformatf("bench: port 3 reached the contended latency of 13 in %0d of 4 rounds with the ports in step",
+                     worst_rounds));
     if (!apart_waited)
       fail("bench: port 0 lane 1 never waited behind two ports after lane 0 was granted alone");
-    if (!worst_seen)
-      fail("bench: no request reached the contended latency of 13");
+    rx_ppm = ppm_before;
+    for (int n = 0; n < 8; n++)
+      filler_forced[n] = -1;
     foreach (eq_expects[i])
       if (eq_expects[i].latency > 13)
         fail($sformatf("lane %0d: latency %0d under contention", eq_expects[i].lane, eq_expects[i].latency));

@@ -143,8 +143,6 @@ Open, each with its figure in `signoff/pending`:
 
 Weaknesses found by probes and left in place, each written down:
 
-- in the `eq_contention` run, other seeds miss the bench's own guard that the
-  contended latency of 13 is reached; no design error is reported;
 - at 8b/10b a burst that ends at bit offset 0 in a pair of data codes (not
   IDL) still loses that pair at electrical idle;
 - the `eq_errors` run loses lane 1's third request in the logging loop
