@@ -2698,6 +2698,7 @@ module faenzal_tb;
         rx_skp_lengths[lane].push_back({32'(rxc_block[lane].tag), 32'(rxc_skp_seen[lane])});
         if (rx_skp_lengths[lane].size() > 16)
           void'(rx_skp_lengths[lane].pop_front());
+        skp_lengths_compare(lane, rxc_block[lane].tag, rxc_skp_seen[lane]);
         rxc_in_block[lane] = 1'b0;
       end else if (status != 0 && status != 1 && status != 2)
         fail($sformatf("lane %0d: SKP set %0d status %0d inside the set", lane, rxc_block[lane].tag, status));
@@ -2775,6 +2776,10 @@ module faenzal_tb;
   int rxc_skp_removes [8];
   bit rxc_skp_masked [8];
   bit rxc_skp_deskew [8];
+  longint skp_com_tag [8];             // partner symbol time of the set's COM, and each lane's last set
+  longint skp_set_tag [8];
+  int     skp_set_length [8];
+  longint skp_set_cycle [8];
 
   function automatic void rx_check_word8b(int lane);
     int status = mac_rx_status[lane];
@@ -2880,6 +2885,7 @@ module faenzal_tb;
         rxc_skp_removes[lane] = 0;
         rxc_skp_masked[lane] = 1'b0;
         rxc_skp_deskew[lane] = 1'b0;
+        skp_com_tag[lane] = expected.tag;
         holds_skp_com = 1'b1;
       end
     end
@@ -2943,6 +2949,25 @@ module faenzal_tb;
     rx_skp_lengths[lane].push_back({32'(rxc_tag[lane]), 32'(rxc_skp_seen[lane])});
     if (rx_skp_lengths[lane].size() > 16)
       void'(rx_skp_lengths[lane].pop_front());
+    skp_lengths_compare(lane, skp_com_tag[lane], rxc_skp_seen[lane]);
+  endfunction
+
+  // SKP SET LENGTHS IN AN ALIGNED PORT
+  // The deskew evens out the two lanes' SKP sets, so a port aligned since before a set delivers it with one length on
+  // both lanes. Words that disagree after unequal sets would end the alignment, which the alignment check accepts, so
+  // the lengths are compared here, on the lanes' last sets when both carry the same partner symbol time.
+  function automatic void skp_lengths_compare(int lane, longint tag, int length);
+    int p = lane / 2;
+    int other = lane ^ 1;
+    skp_set_tag[lane] = tag;
+    skp_set_length[lane] = length;
+    skp_set_cycle[lane] = cycle;
+    if (mac_aligned[p] !== 1'b1 || skp_set_cycle[other] <= aligned_rise[p] + 40 || lane_handed[lane] ||
+        lane_handed[other] || rx_ignore[lane] || rx_ignore[other])
+      return;
+    if (skp_set_tag[other] == tag && skp_set_length[other] != length)
+      fail($sformatf("port %0d aligned, but its lanes deliver the SKP set of partner %0s %0d with %0d and %0d SKP symbols",
+                     p, port_rate[p] >= 2 ? "block" : "symbol", tag, skp_set_length[other], length));
   endfunction
 
   function automatic void rx_monitor_cycle(int n);

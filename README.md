@@ -158,8 +158,13 @@ Weaknesses found by probes and left in place, each written down:
   dropped against the lane's hold, as it does at 128b/130b;
 - one seed of the `rates` run, while the skew walk was being built, showed
   port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
-  the port lost alignment. The checker fault above does not explain it,
-  since it acts only after alignment is lost. The cause was not traced;
+  the port lost alignment. That seed was not found again: seeds 1 to 1000 of
+  the present `rates` run, the skew walk run on port 2 as well (60 seeds)
+  and one lane into port 2 stopped early (30 seeds) showed no aligned port
+  delivering unequal SKP sets, and the cause is not traced. The bench had
+  accepted such a loss of alignment, since words that disagree are a listed
+  cause. It now compares the SKP set lengths of an aligned port's two lanes,
+  so a repeat fails the run;
 - the partition's mutant 8 (a bit of `hold_count` in `lane_handover`) is
   held to be equivalent by reasoning only, and mutants 10, 21 and 28 are
   reached by no run (see `runs/r08_third_pass.rst`);
