@@ -43,7 +43,7 @@ The partition has a SIGNOFF PASS; the top does not yet.
 | routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes in the partition, and at the top is a tool item (memory black boxes) | r06, r09 |
 | Gen4 line bits per cycle (bench) | at least 16 | 16 | db0fbce, bench |
 | equalization loop, uncontended (bench) | at most 11 cycles | 10 | db0fbce, bench |
-| testbench runs passing | 12 of 12 | 12 of 12 | db0fbce, bench |
+| testbench runs passing | 12 of 12 | 12 of 12, each on seeds 1 to 20 | 1e10f7c, r10 |
 | line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | db0fbce, coverage |
 | mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 26 of 30 and 17 of 20 (both pass) | db0fbce, mutants |
 | SLVT share | at most 25% | 1 cell at each level | r06, r09 |
