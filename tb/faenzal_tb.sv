@@ -4843,9 +4843,9 @@ module faenzal_tb;
 
     // SHORT BURST AFTER THE SKEW WALK
     // Ports 0 and 1 start again at Gen2, port 0 behind a late squelch exit at line offset 19, and stop as soon as
-    // both are aligned. A lane of each port reaches electrical idle first, so each port loses its alignment with words
-    // held back. The words that drain after the loss are taken up at a COM: on lane 0 the dropped words hold a COM, so
-    // the take-up is at a later one, and on the other lanes the take-up word reports the elastic buffer's removal.
+    // both are aligned. Each port loses its alignment at electrical idle with words still held back, and the words
+    // that drain after the loss are taken up at a COM. On lane 0 the dropped words hold a COM, so the take-up is at a
+    // later one, and on the other lanes the take-up word reports the elastic buffer's removal.
     for (int n = 0; n < 2; n++) begin
       filler_forced[n] = 19;
       rx_squelch[n] = 1;
