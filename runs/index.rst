@@ -32,6 +32,9 @@ The activity runs of commit ``75b654e`` on the r06 partition and the r09 top
 resets held), with sign-off's IR drop of both levels at 1.25 times full load,
 are tabled in ``doc/power.rst``.
 
+The bench of ``1e10f7c`` ran on seeds 1 to 20 of every run with no flow
+stage (``bench_seeds_1e10f7c.rst``).
+
 The CI run of ``1640d78`` (``make ci`` on a clean clone, empty HOME, 8
 threads) took 27 min 19 s and passed: lock, design, bench and coverage pass
 at both levels, the top's mutants pass and the partition's are open as

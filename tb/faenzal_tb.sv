@@ -1604,6 +1604,7 @@ module faenzal_tb;
     bit follows_eieos;
     bit parity_ok;
     longint burst;
+    int cut_words;                    // -1, or the block may be left out or end after this many words
   } rx_block_t;
 
   typedef struct {
@@ -1856,7 +1857,7 @@ module faenzal_tb;
       return;
     drain_deadline[lane] = -1;
     foreach (rx_blocks[lane][i])
-      if (rx_blocks[lane][i].burst == drain_burst[lane])
+      if (rx_blocks[lane][i].burst == drain_burst[lane] && rx_blocks[lane][i].cut_words < 0)
         left++;
     foreach (rx_symbols[lane][i])
       if (rx_symbols[lane][i].burst == drain_burst[lane] && !rx_symbols[lane][i].last_copy)
@@ -2022,6 +2023,7 @@ module faenzal_tb;
     block.follows_eieos = ref_after_eieos[lane];
     block.parity_ok = 1'b1;
     block.burst = pf_bursts[lane];
+    block.cut_words = -1;
     ref_after_eieos[lane] = 1'b0;
     plain = raw;
     if (header != 2'b01) begin
@@ -2088,6 +2090,26 @@ module faenzal_tb;
     block.code = code;
     block.symbols = plain;
     rx_blocks[lane].push_back(block);
+  endfunction
+
+  // 128b/130b: a rate change ends the lock in the middle of a block. The words of that block received before the
+  // change may still be delivered, the start first, and the block then ends short, so it is kept with the count of
+  // its words wholly received and zeros for the bits still to come. The rest of the block still arrives and is
+  // counted then, so the unit count steps back.
+  function automatic void rx_block_cut(int lane);
+    int words = (ref_bit_index[lane] - 2) / 16;
+    logic [127:0] eieos = eieos_symbols(pf_rate[lane]);
+    if (!ref_locked[lane] || pf_rate[lane] < 2 || ref_bit_index[lane] < 18)
+      return;
+    /* verilator unroll_disable */
+    for (int b = ref_bit_index[lane]; b < 130; b++)
+      ref_block_bits[lane][b] = 1'b0;
+    rx_block_end(lane);
+    ref_units[lane]--;
+    rx_blocks[lane][$].cut_words = words;
+    // the first four symbols decide EIEOS on the first word
+    if (words >= 2 && ref_block_bits[lane][1:0] == 2'b01 && ref_block_bits[lane][33:2] == eieos[31:0])
+      rx_blocks[lane][$].code = 5;
   endfunction
 
   // 8b/10b: a code error or a flipped code is applied before the code's first bit leaves.
@@ -2228,6 +2250,8 @@ module faenzal_tb;
   int     rxc_dropped [8];
   bit     rxc_cut [8];                 // the block was taken up without its start
   bit     rxc_fall_word [8];           // 8b/10b: the next word is the last one before the held words are dropped
+  bit     rxc_fall_search [8];         // 8b/10b: the take-up COM is found from the symbols delivered since the fall
+  logic [8:0] rxc_fall_seen [8][$];    // {k, value} of those symbols, SKP left out
   // 8b/10b set in progress
   bit     rxc_in_skp [8];
   longint rxc_tag [8];
@@ -2267,6 +2291,8 @@ module faenzal_tb;
     rxc_drop_limit[lane] = -1;
     rxc_cut[lane] = 1'b0;
     rxc_fall_word[lane] = 1'b0;
+    rxc_fall_search[lane] = 1'b0;
+    rxc_fall_seen[lane].delete();
     rxc_symbol_history[lane].delete();
     rx_blocks[lane].delete();
     rx_symbols[lane].delete();
@@ -2510,6 +2536,9 @@ module faenzal_tb;
           repeat_seen(lane);
         end
       end
+      // a block cut by a rate change ends short
+      if (rxc_in_block[lane] && rxc_block[lane].cut_words >= 0)
+        rxc_in_block[lane] = 1'b0;
       if (rxc_in_block[lane] && !rxc_resync[lane] && (cycle <= drop_window_until[lane] || rxc_cut[lane]))
         rxc_resync[lane] = 2;
       if (rxc_in_block[lane] && !rxc_resync[lane])
@@ -2550,6 +2579,9 @@ module faenzal_tb;
         end
         rxc_resync[lane] = 0;
       end else begin
+        while (rx_blocks[lane].size() != 0 && rx_blocks[lane][0].cut_words >= 0 &&
+               !(rx_blocks[lane][0].header == mac_rx_sync_header[lane] && rx_blocks[lane][0].symbols[15:0] == data))
+          void'(rx_blocks[lane].pop_front());
         if (rx_blocks[lane].size() == 0) begin
           fail($sformatf("lane %0d: block start %04x with no block sent", lane, data));
           return;
@@ -2617,6 +2649,11 @@ module faenzal_tb;
       rxc_tag_start[lane] = 1'b0;
     end
     rx_words_checked[lane]++;
+    // the elastic buffer and the deskew change a SKP set's length, so only other blocks are held to the count
+    if (rxc_in_block[lane] && rxc_block[lane].cut_words >= 0 && rxc_word[lane] >= rxc_block[lane].cut_words &&
+        !(rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01))
+      fail($sformatf("lane %0d: block %0d word %0d delivered, but only %0d words of it came before the rate change", lane,
+                     rxc_block[lane].tag, rxc_word[lane], rxc_block[lane].cut_words));
 
     if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01) begin
       // SKP: any count of 0xAA in steps of four, then SKP_END and the three fields
@@ -2661,6 +2698,7 @@ module faenzal_tb;
         rx_skp_lengths[lane].push_back({32'(rxc_block[lane].tag), 32'(rxc_skp_seen[lane])});
         if (rx_skp_lengths[lane].size() > 16)
           void'(rx_skp_lengths[lane].pop_front());
+        skp_lengths_compare(lane, rxc_block[lane].tag, rxc_skp_seen[lane]);
         rxc_in_block[lane] = 1'b0;
       end else if (status != 0 && status != 1 && status != 2)
         fail($sformatf("lane %0d: SKP set %0d status %0d inside the set", lane, rxc_block[lane].tag, status));
@@ -2703,6 +2741,34 @@ module faenzal_tb;
       rxc_in_block[lane] = 1'b0;
   endfunction
 
+  // The held words that a loss of alignment drops can hold a COM, so the first COM left in the reference is not
+  // always the one delivered. The take-up COM is the first one whose preceding symbols, SKP left out, are those
+  // delivered since the fall word, within the largest hold (23 words). Returns -1 when none fits.
+  function automatic int fall_take_up_index(int lane);
+    int need = rxc_fall_seen[lane].size();
+    int ahead = 0;
+    for (int i = 0; i < rx_symbols[lane].size() && ahead - need <= 50; i++) begin
+      if (rx_symbols[lane][i].resync_point && ahead >= need) begin
+        bit same = 1'b1;
+        int k = need - 1;
+        for (int j = i - 1; j >= 0 && k >= 0; j--) begin
+          if (rx_symbols[lane][j].control && rx_symbols[lane][j].value == SKP)
+            continue;
+          if ({rx_symbols[lane][j].control, rx_symbols[lane][j].value} != rxc_fall_seen[lane][k]) begin
+            same = 1'b0;
+            break;
+          end
+          k--;
+        end
+        if (same)
+          return i;
+      end
+      if (!(rx_symbols[lane][i].control && rx_symbols[lane][i].value == SKP))
+        ahead++;
+    end
+    return -1;
+  endfunction
+
   // 8b/10b: one received word of two symbols.
   // Inside a SKP set the elastic buffer reports its adjustment on the COM word, and an aligned port reports the
   // deskew's on the padded words and on the word delivered in place of removed symbols.
@@ -2710,6 +2776,10 @@ module faenzal_tb;
   int rxc_skp_removes [8];
   bit rxc_skp_masked [8];
   bit rxc_skp_deskew [8];
+  longint skp_com_tag [8];             // partner symbol time of the set's COM, and each lane's last set
+  longint skp_set_tag [8];
+  int     skp_set_length [8];
+  longint skp_set_cycle [8];
 
   function automatic void rx_check_word8b(int lane);
     int status = mac_rx_status[lane];
@@ -2749,7 +2819,17 @@ module faenzal_tb;
             fail($sformatf("lane %0d: symbol %02x K %0d delivered before lock", lane, value, control));
           if (rxc_resync[lane] == 1)
             return;
+          if (rxc_fall_search[lane] && !(control && value == SKP))
+            rxc_fall_seen[lane].push_back({control, value});
           continue;
+        end
+        if (rxc_fall_search[lane]) begin
+          int index = fall_take_up_index(lane);
+          /* verilator unroll_disable */
+          for (int i = 0; i < index; i++)
+            void'(rx_symbols[lane].pop_front());
+          rxc_fall_search[lane] = 1'b0;
+          rxc_fall_seen[lane].delete();
         end
         partial_word = 1'b1;
         while (rx_symbols[lane].size() != 0 && !rx_symbols[lane][0].resync_point)
@@ -2785,6 +2865,7 @@ module faenzal_tb;
                        expected.value, expected.control));
         rxc_resync[lane] = 2;
         rxc_in_skp[lane] = 1'b0;
+        rxc_fall_search[lane] = 1'b0;
         return;
       end
       base = status_pick(base, expected.status);
@@ -2804,10 +2885,22 @@ module faenzal_tb;
         rxc_skp_removes[lane] = 0;
         rxc_skp_masked[lane] = 1'b0;
         rxc_skp_deskew[lane] = 1'b0;
+        skp_com_tag[lane] = expected.tag;
         holds_skp_com = 1'b1;
       end
     end
     rx_words_checked[lane]++;
+
+    // The take-up word is the first word of its SKP set, so an elastic-buffer adjustment is reported on it. A
+    // status of another kind may belong to the symbol ahead of the COM, and the set is then not judged.
+    if (partial_word && !rxc_resync[lane] && holds_skp_com) begin
+      if (status == 1)
+        rxc_skp_adds[lane]++;
+      else if (status == 2)
+        rxc_skp_removes[lane]++;
+      else if (status != 0)
+        rxc_skp_masked[lane] = 1'b1;
+    end
     if (rxc_resync[lane] || partial_word)
       return;
     if (mac_rx_os[lane] !== 3'(code))
@@ -2856,6 +2949,25 @@ module faenzal_tb;
     rx_skp_lengths[lane].push_back({32'(rxc_tag[lane]), 32'(rxc_skp_seen[lane])});
     if (rx_skp_lengths[lane].size() > 16)
       void'(rx_skp_lengths[lane].pop_front());
+    skp_lengths_compare(lane, skp_com_tag[lane], rxc_skp_seen[lane]);
+  endfunction
+
+  // SKP SET LENGTHS IN AN ALIGNED PORT
+  // The deskew evens out the two lanes' SKP sets, so a port aligned since before a set delivers it with one length on
+  // both lanes. Words that disagree after unequal sets would end the alignment, which the alignment check accepts, so
+  // the lengths are compared here, on the lanes' last sets when both carry the same partner symbol time.
+  function automatic void skp_lengths_compare(int lane, longint tag, int length);
+    int p = lane / 2;
+    int other = lane ^ 1;
+    skp_set_tag[lane] = tag;
+    skp_set_length[lane] = length;
+    skp_set_cycle[lane] = cycle;
+    if (mac_aligned[p] !== 1'b1 || skp_set_cycle[other] <= aligned_rise[p] + 40 || lane_handed[lane] ||
+        lane_handed[other] || rx_ignore[lane] || rx_ignore[other])
+      return;
+    if (skp_set_tag[other] == tag && skp_set_length[other] != length)
+      fail($sformatf("port %0d aligned, but its lanes deliver the SKP set of partner %0s %0d with %0d and %0d SKP symbols",
+                     p, port_rate[p] >= 2 ? "block" : "symbol", tag, skp_set_length[other], length));
   endfunction
 
   function automatic void rx_monitor_cycle(int n);
@@ -3041,6 +3153,8 @@ module faenzal_tb;
       for (int n = a; n <= b; n++) begin
         drop_window_until[n] = cycle + 8;
         rxc_fall_word[n] = port_rate[p] < 2 && !rxc_resync[n];
+        rxc_fall_search[n] = rxc_fall_word[n];
+        rxc_fall_seen[n].delete();
         // a 128b/130b lane that kept its lock drops at most its hold
         if (!rxc_resync[n]) begin
           rxc_drop_limit[n] = (port_rate[p] >= 2 && cycle > lane_disturbed_until[n]) ? rxc_hold[n] : -1;
@@ -3873,6 +3987,7 @@ module faenzal_tb;
   // Both lanes are idle; the rate changes and the bench's reference follows phy_rate.
   task automatic set_rate(int port, int rate);
     longint start;
+    int previous = port_rate[port];
     mac_rate[port] = 2'(rate);
     start = cycle;
     while (phy_rate[port] !== 2'(rate) && cycle < start + 17)
@@ -3882,6 +3997,8 @@ module faenzal_tb;
     port_rate[port] = rate;
     // lock is lost: the words received before still drain to the MAC, and nothing after it is delivered
     for (int n = 2 * port; n <= 2 * port + 1; n++) begin
+      if (previous >= 2)
+        rx_block_cut(n);
       ref_locked[n] = 1'b0;
       ref_seeded[n] = 1'b0;
       rx_pending[n].delete();
@@ -4723,6 +4840,34 @@ module faenzal_tb;
       check_error_counters(p);
     note($sformatf("SKP added %0d, removed %0d on lane 0; %0d and %0d on lane 1", rx_skp_added[0], rx_skp_removed[0],
                    rx_skp_added[1], rx_skp_removed[1]));
+
+    // SHORT BURST AFTER THE SKEW WALK
+    // Ports 0 and 1 start again at Gen2, port 0 behind a late squelch exit at line offset 19, and stop as soon as
+    // both are aligned. Each port loses its alignment at electrical idle with words still held back, and the words
+    // that drain after the loss are taken up at a COM. On lane 0 the dropped words hold a COM, so the take-up is at a
+    // later one, and on the other lanes the take-up word reports the elastic buffer's removal.
+    for (int n = 0; n < 2; n++) begin
+      filler_forced[n] = 19;
+      rx_squelch[n] = 1;
+    end
+    fork
+      start_lanes(0);
+      start_lanes(1);
+    join
+    for (int p = 0; p < 2; p++)
+      wait_aligned(p, 1500);
+    for (int n = 0; n < 2; n++)
+      if (rx_squelch[n] != 0)
+        fail($sformatf("bench: lane %0d squelch never opened", n));
+    for (int p = 0; p < 2; p++)
+      stop_lanes(p);
+    wait_cycles(300);
+    for (int p = 0; p < 2; p++)
+      check_error_counters(p);
+    for (int n = 0; n < 2; n++) begin
+      filler_forced[n] = -1;
+      rx_squelch[n] = 0;
+    end
   endtask
 
   // RUN STAGE: SQUELCH EXIT
@@ -4807,6 +4952,35 @@ module faenzal_tb;
       wait_aligned(p, 800);
   endtask
 
+  // PORTS IN STEP
+  // Port 3 waits three cycles only when the completing words of all four ports reach the engine in one cycle with
+  // the grant pointer on port 0. A port reads its elastic buffers on every second cycle of its frame, and the frames
+  // restart at a rate change, so the four ports change rate together. The receive clocks then run at the core
+  // frequency, so no elastic buffer adjusts and the ports keep their distance, and every burst starts at the same line
+  // bit offset.
+  task automatic bring_ports_in_step();
+    for (int p = 0; p < 4; p++)
+      stop_lanes(p);
+    wait_cycles(100);
+    fork
+      set_rate(0, 2);
+      set_rate(1, 2);
+      set_rate(2, 2);
+      set_rate(3, 2);
+    join
+    fork
+      set_rate(0, 3);
+      set_rate(1, 3);
+      set_rate(2, 3);
+      set_rate(3, 3);
+    join
+    for (int n = 0; n < 8; n++) begin
+      rx_ppm[n] = 0.0;
+      filler_forced[n] = 0;
+    end
+    restart_ports(0, 3);
+  endtask
+
   task automatic run_eq_contention();
     int slots [$];
     longint block;
@@ -4818,7 +4992,7 @@ module faenzal_tb;
     bit apart_waited;
     int c;
     bit skew_seen [8];
-    bit worst_seen;
+    int worst_rounds;
     int first_entry;
     int e0;
     int e1;
@@ -4827,6 +5001,7 @@ module faenzal_tb;
     bit offset_seen [64];
     longint write_to_block;
     int serial = 0;
+    real ppm_before [8];
     requests[0] = preset_request(7);
     requests[1] = coefficient_request(3, 18, 3);
     requests[2] = preset_request(11);              // preset above 10
@@ -4865,13 +5040,13 @@ module faenzal_tb;
     // can reach the engine one cycle after lane 0, behind the other three ports.
     foreach (skew_seen[i])
       skew_seen[i] = 1'b0;
-    worst_seen = 1'b0;
+    worst_rounds = 0;
     apart_waited = 1'b0;
     configs = '{0, 1, 2, 3, 4};
     while (configs.size() != 0) begin
       c = configs.pop_front();
-      // configuration 4: port 0 lane 0 and ports 1 to 3 in step, port 0 lane 1 two words behind, and the engine
-      // pointer on port 0 at each round
+      // configuration 4: port 0 lane 0 and ports 1 to 3 brought in step, port 0 lane 1 two words behind, and the
+      // engine pointer on port 0 at each round, so port 3 waits behind the other three
       loop_skew_bits[0] = 0;
       loop_skew_bits[1] = 16 * skew_words[c % 4] + ((c == 4) ? 32 : 0);
       loop_skew_bits[2] = (c == 4) ? 0 : 16;
@@ -4883,7 +5058,11 @@ module faenzal_tb;
       // TS1s every fourth block hold the requests at two places of the 65-cycle frame, every third block at all eight
       for (int n = 0; n < 8; n++)
         plan_ts1_interval[n] = (c < 2) ? 4 : 3;
-      restart_ports(0, 3);
+      if (c == 4) begin
+        ppm_before = rx_ppm;
+        bring_ports_in_step();
+      end else
+        restart_ports(0, 3);
       first_entry = eq_expects.size();
       for (int round = 0; round < 4; round++) begin
         if (c == 4) begin
@@ -4914,20 +5093,25 @@ module faenzal_tb;
             note($sformatf("port 0 lanes %0d cycles apart at the buffer read, latencies %0d and %0d", gap,
                            eq_expects[i].latency, eq_expects[j].latency));
           end
+      if (c == 4)
+        for (int i = first_entry; i < eq_expects.size(); i++)
+          if (eq_expects[i].lane == 6 && eq_expects[i].latency == 13)
+            worst_rounds++;
     end
     // A 128b/130b buffer entry holds two words, and the lanes' completing reads come an even number of cycles apart
     // unless the frame's idle cycle falls between them, so a gap of 1 cannot be made at the pins.
     if (!skew_seen[0] || !skew_seen[2])
       fail("bench: port 0 lanes did not complete requests both 0 and 2 cycles apart");
     // Lane 1 reaches 13 only one cycle behind lane 0, which the pins cannot make; it waits behind the other ports
-    // after lane 0 was granted alone, and port 3 reaches 13 behind the other three.
-    foreach (eq_expects[i])
-      if (eq_expects[i].latency == 13)
-        worst_seen = 1'b1;
+    // after lane 0 was granted alone. Port 3 reaches 13 behind the other three in every round of configuration 4.
+    if (worst_rounds < 4)
+      fail($sformatf("bench: port 3 reached the contended latency of 13 in %0d of 4 rounds with the ports in step",
+                     worst_rounds));
     if (!apart_waited)
       fail("bench: port 0 lane 1 never waited behind two ports after lane 0 was granted alone");
-    if (!worst_seen)
-      fail("bench: no request reached the contended latency of 13");
+    rx_ppm = ppm_before;
+    for (int n = 0; n < 8; n++)
+      filler_forced[n] = -1;
     foreach (eq_expects[i])
       if (eq_expects[i].latency > 13)
         fail($sformatf("lane %0d: latency %0d under contention", eq_expects[i].lane, eq_expects[i].latency));

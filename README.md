@@ -43,7 +43,7 @@ The partition has a SIGNOFF PASS; the top does not yet.
 | routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes in the partition, and at the top is a tool item (memory black boxes) | r06, r09 |
 | Gen4 line bits per cycle (bench) | at least 16 | 16 | db0fbce, bench |
 | equalization loop, uncontended (bench) | at most 11 cycles | 10 | db0fbce, bench |
-| testbench runs passing | 12 of 12 | 12 of 12 | db0fbce, bench |
+| testbench runs passing | 12 of 12 | 12 of 12, each on seeds 1 to 20 | 1e10f7c, r10 |
 | line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | db0fbce, coverage |
 | mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 26 of 30 and 17 of 20 (both pass) | db0fbce, mutants |
 | SLVT share | at most 25% | 1 cell at each level | r06, r09 |
@@ -154,13 +154,6 @@ Open, each with its figure in `signoff/pending`:
 
 Weaknesses found by probes and left in place, each written down:
 
-- in the `power_states` run, other seeds (2, 4, 6, 8, 9, 20, 22, 23, 24, 27
-  and more) report a block start with no block sent after a Gen4-to-Gen3
-  change. The design delivers the partial block received before the change,
-  as the interface note allows, and the bench is stricter; seed 10, in the
-  run list, passes;
-- in the `eq_contention` run, other seeds miss the bench's own guard that the
-  contended latency of 13 is reached; no design error is reported;
 - at 8b/10b a burst that ends at bit offset 0 in a pair of data codes (not
   IDL) still loses that pair at electrical idle;
 - the `eq_errors` run loses lane 1's third request in the logging loop
@@ -170,20 +163,19 @@ Weaknesses found by probes and left in place, each written down:
   at Gen2 with both receive clocks 9,000 ppm fast (the specification allows
   300), COM first in every received pair and every third SKP set two symbols
   longer. It makes a skipped SKP removal show within the run's length;
-- the bench's 8b/10b checker picks the stream up wrongly after a port loses
-  alignment. On the word that reopens the check it opens the SKP set but
-  does not count that word's add or remove status, and it resumes at the
-  first COM of its reference queue rather than at the COM actually
-  delivered. None of the twelve runs reaches this, but a variant that
-  restarts ports 0 and 1 at Gen2 after the skew walk failed on every seed
-  with "SKP set of 2 symbols (3 sent) with adjustment statuses add 0 remove
-  0" while the design had reported the removal on the set's first word as
-  the interface requires. A checker fix exists outside the repository and
-  passed the variant on 60 seeds and the twelve runs; it is not in the bench;
+- at 8b/10b the checker takes a lane up after a loss of alignment at the
+  first COM whose preceding symbols match those delivered since the fall,
+  searching up to 50 symbols ahead. It does not check the count of words
+  dropped against the lane's hold, as it does at 128b/130b;
 - one seed of the `rates` run, while the skew walk was being built, showed
   port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
-  the port lost alignment. The checker fault above does not explain it,
-  since it acts only after alignment is lost. The cause was not traced;
+  the port lost alignment. That seed was not found again: seeds 1 to 1000 of
+  the present `rates` run, the skew walk run on port 2 as well (60 seeds)
+  and one lane into port 2 stopped early (30 seeds) showed no aligned port
+  delivering unequal SKP sets, and the cause is not traced. The bench had
+  accepted such a loss of alignment, since words that disagree are a listed
+  cause. It now compares the SKP set lengths of an aligned port's two lanes,
+  so a repeat fails the run;
 - the partition's mutant 8 (a bit of `hold_count` in `lane_handover`) is
   held to be equivalent by reasoning only, and mutants 10, 21 and 28 are
   reached by no run (see `runs/r08_third_pass.rst`);
