@@ -1,5 +1,5 @@
-Run r10: bench fixes before the final sign-off run
-==================================================
+Bench fixes before the final sign-off run
+=========================================
 
 This record covers the testbench only, at the RTL, with no flow run. The
 bench of ``1e10f7c`` was run on seeds 1 to 20 of each of its twelve runs
