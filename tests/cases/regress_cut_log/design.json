@@ -1,0 +1,7 @@
+{
+  "bench": {
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  }
+}
