@@ -20,6 +20,10 @@ for level in pcs_port faenzal_pcs; do
     signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/$level.function"
 done
 
+# EQUIVALENT MUTANT
+step "partition mutant 8 proved equivalent"
+make -s prove-mutant8
+
 # PARTITION THROUGH PLACEMENT
 step "partition flow through placement"
 make -s pcs_port-place THREADS="$THREADS"
@@ -40,5 +44,7 @@ signoff run signoff/faenzal_pcs.toml --early build/faenzal_pcs/synth.v -j "$THRE
 step "own checks fail on bad inputs"
 make -s check-selftest THREADS="$THREADS"
 make -s check-scan-selftest THREADS="$THREADS"
+make -s regress-selftest
+make -s prove-mutant8-selftest
 
 step "all steps passed"
