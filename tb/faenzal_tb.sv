@@ -5037,6 +5037,60 @@ module faenzal_tb;
       @(negedge core_clk);
   endtask
 
+  // PHASE TIMER AFTER A WITHDRAWN L1 ENTRY
+  // An L1.1 entry withdrawn after CLKREQ# was seen high, before the gates close, leaves port 0 in L0, where
+  // cg_port_active is high and keeps the top's engine gate open (Faenzal-PCS interface, L1 substates and Clock gates).
+  // With ports 1 to 3 in L1.2 and the engine otherwise idle, port 0's phase timer must then expire the same number of
+  // cycles after a phase change as it did before the withdrawn entry.
+  function automatic int timeout_offset(int port);
+    return int'(eq_timeout_edge[port] - 1 - phase_changed[port]);
+  endfunction
+
+  task automatic timer_after_withdrawn_entry();
+    int baseline;
+    int prior;
+    longint start;
+    set_phase(0, 0);
+    wait_eq_quiet(0);
+    set_powerdown(0, 2);
+    set_powerdown(1, 2);
+    for (int p = 1; p < 4; p++)
+      enter_l1(p, 2);
+    for (int p = 1; p < 4; p++)
+      expect_l1_entered(p, 2);
+    apb_write(12'h00C, 32'd40);
+    apb_write(12'h018, 32'hF0);
+
+    wait_cycles(20);
+    set_phase(0, 2);
+    expect_timeout(0, phase_changed[0], 40);
+    baseline = timeout_offset(0);
+    set_phase(0, 0);
+    wait_cycles(20);
+
+    // the substate request falls 3 cycles after the release is seen, while the port stops its receive side
+    prior = phy_status_pulses[0];
+    mac_l1_substate[0] = 2'd1;
+    start = cycle;
+    while (pm_clkreq_oe[0] !== 1'b0 && cycle < start + 40)
+      @(negedge core_clk);
+    wait_cycles(3);
+    mac_l1_substate[0] = 2'd0;
+    wait_cycles(24);
+    if (pm_clkreq_oe[0] !== 1'b1 || phy_powerdown[0] !== 2'd2 || phy_status_pulses[0] != prior)
+      fail($sformatf("port 0: L1.1 withdrawn during entry, then pm_clkreq_oe %b phy_powerdown %0d and %0d pulses",
+                     pm_clkreq_oe[0], phy_powerdown[0], phy_status_pulses[0] - prior));
+
+    set_phase(0, 2);
+    expect_timeout(0, phase_changed[0], 40);
+    if (timeout_offset(0) != baseline)
+      fail($sformatf("port 0: phase timer expired %0d cycles after the phase change following a withdrawn L1.1 entry, %0d before it",
+                     timeout_offset(0), baseline));
+    set_phase(0, 0);
+    apb_write(12'h018, 32'hF0);
+    apb_write(12'h00C, 32'd32000000);
+  endtask
+
   // RUN: EQ ERRORS
   task automatic expect_timeout(int port, longint changed, int limit);
     longint start;
@@ -5227,6 +5281,7 @@ module faenzal_tb;
     check_error_counters(0);
     for (int p = 0; p < 2; p++)
       stop_lanes(p);
+    timer_after_withdrawn_entry();
   endtask
 
   // RECEIVE CLOCK RESTART
