@@ -4728,6 +4728,80 @@ module faenzal_tb;
   // RUN STAGE: SQUELCH EXIT
   // The PHY keeps electrical idle over the start of the first 8b/10b burst into port 0 and opens it at the word whose
   // last bit starts a COM, at line offset 19. The noise word before it carries a K28.5 three codes early.
+  // SQUELCH CHATTER
+  // The squelch of receive lane 0 drops out for one recovered-clock cycle in the middle of an 8b/10b burst, at each
+  // phase of the PHY word strobe, and again 320 cycles later, with no COM on the line in between. Lock is lost at the
+  // first dropout, and words received without lock are dropped, so every word that the lane delivers afterwards was
+  // received before it, until the lane locks again on the next COM. At Gen1 a word reaches the MAC port within 216
+  // cycles plus the deskew hold, at most the 7-word window (Faenzal-PCS interface, Alignment and Receive latency), so
+  // the first word after 272 cycles must be the one that holds the COM of the new lock. Port 0's symbol checks are
+  // off for the stage, because the check of lane 1 does not yet pick its stream up correctly after the port loses
+  // alignment.
+  task automatic squelch_dropout(int lane);
+    repeat (2) @(posedge phy_rx_clk[lane]);
+    rx_force_idle[lane] = 1'b1;
+    @(posedge phy_rx_clk[lane]);
+    rx_force_idle[lane] = 1'b0;
+  endtask
+
+  // One SKP set into lane 0 and none into lane 1, so that the port does not pair markers while lane 0 locks again.
+  task automatic send_one_skp_set(int source);
+    plan_skp_interval[source] = 0;
+    plan_skp_interval[source ^ 1] = 0;
+    plan_queue[source].push_back(3);
+  endtask
+
+  task automatic wait_com_word(int lane, longint from, longint limit, string when);
+    while (cycle < limit && !(mac_rx_valid[lane] === 1'b1 && cycle > from))
+      @(negedge core_clk);
+    if (mac_rx_valid[lane] !== 1'b1)
+      fail($sformatf("lane %0d: no word by %0d cycles %s", lane, limit - from, when));
+    else if (!com_positions(lane))
+      fail($sformatf("lane %0d: word %04x K %b delivered %s, before the COM of the new lock", lane, mac_rx_data[lane],
+                     mac_rx_datak[lane], when));
+  endtask
+
+  task automatic squelch_chatter();
+    int source = loop_source[0];
+    longint first;
+    fork
+      start_lanes(0);
+      start_lanes(1);
+    join
+    for (int p = 0; p < 2; p++)
+      wait_aligned(p, 1500);
+    rx_ignore[0] = 1'b1;
+    rx_ignore[1] = 1'b1;
+    send_one_skp_set(source);
+    while (plan_queue[source].size() != 0)
+      @(negedge core_clk);
+    wait_cycles(300);
+
+    for (int phase = 0; phase < 8; phase++) begin
+      while (pf_strobe[0] % 8 != phase)
+        @(posedge phy_rx_clk[0]);
+      squelch_dropout(0);
+      first = cycle;
+      wait_cycles(320);
+      squelch_dropout(0);
+      wait_cycles(80);
+      send_one_skp_set(source);
+      wait_com_word(0, first + 272, first + 1200, "after lock was lost at a squelch dropout");
+      wait_cycles(40);
+    end
+    plan_skp_interval[source] = 40;
+    plan_skp_interval[source ^ 1] = 40;
+    for (int p = 0; p < 2; p++)
+      stop_lanes(p);
+    wait_cycles(600);
+    for (int n = 0; n < 2; n++) begin
+      rx_check_reset(n);
+      rx_ignore[n] = 1'b0;
+    end
+    for (int p = 0; p < 2; p++)
+      check_error_counters(p);
+  endtask
+
   task automatic run_squelch();
     int slots [$];
     apply_resets(60);
@@ -4762,6 +4836,7 @@ module faenzal_tb;
       filler_forced[n] = -1;
       rx_squelch[n] = 0;
     end
+    squelch_chatter();
   endtask
 
   // RUN: EQ CONTENTION
