@@ -22,7 +22,9 @@ r09 e9c3fdd faenzal_pcs GDS   +1.5  0    +0.7  0        0   16,272 cells
 
 The partition of r09 is the r06 database; its sign-off run with the bench
 of ``db0fbce`` is the first SIGNOFF PASS (``runs/signoff.csv``). Records:
-``r08_third_pass.rst`` covers r08 and r09.
+``r08_third_pass.rst`` covers r08 and r09. ``r10_mutants.rst`` covers the
+seed regression (``regress_seeds.rst``) and the partition's surviving
+mutants, with no new layout.
 
 The CI run of ``1640d78`` (``make ci`` on a clean clone, empty HOME, 8
 threads) took 27 min 19 s and passed: lock, design, bench and coverage pass

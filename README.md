@@ -45,7 +45,7 @@ The partition has a SIGNOFF PASS; the top does not yet.
 | equalization loop, uncontended (bench) | at most 11 cycles | 10 | db0fbce, bench |
 | testbench runs passing | 12 of 12 | 12 of 12 | db0fbce, bench |
 | line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | db0fbce, coverage |
-| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 26 of 30 and 17 of 20 (both pass) | db0fbce, mutants |
+| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20 (db0fbce); partition 28 of 30 and 17 of 20 (540a8d8, r10); both pass | mutants |
 | SLVT share | at most 25% | 1 cell at each level | r06, r09 |
 | idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.48 and 71.12 mW at TT, whole design on its final netlists) | e9c3fdd, r09, own check |
 | static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 1.43% VDD, 1.12% VSS (sign-off, both pass) | r09 (partition 8abd693, top e9c3fdd) |
