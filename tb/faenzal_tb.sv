@@ -4725,10 +4725,7 @@ module faenzal_tb;
                    rx_skp_added[1], rx_skp_removed[1]));
   endtask
 
-  // RUN STAGE: SQUELCH EXIT
-  // The PHY keeps electrical idle over the start of the first 8b/10b burst into port 0 and opens it at the word whose
-  // last bit starts a COM, at line offset 19. The noise word before it carries a K28.5 three codes early.
-  // SQUELCH CHATTER
+  // RUN STAGE: SQUELCH CHATTER
   // The squelch of receive lane 0 drops out for one recovered-clock cycle in the middle of an 8b/10b burst, at each
   // phase of the PHY word strobe, and again 320 cycles later, with no COM on the line in between. Lock is lost at the
   // first dropout, and words received without lock are dropped, so every word that the lane delivers afterwards was
@@ -4802,6 +4799,9 @@ module faenzal_tb;
       check_error_counters(p);
   endtask
 
+  // RUN STAGE: SQUELCH EXIT
+  // The PHY keeps electrical idle over the start of the first 8b/10b burst into port 0 and opens it at the word whose
+  // last bit starts a COM, at line offset 19. The noise word before it carries a K28.5 three codes early.
   task automatic run_squelch();
     int slots [$];
     apply_resets(60);
@@ -5112,7 +5112,7 @@ module faenzal_tb;
       @(negedge core_clk);
   endtask
 
-  // PHASE TIMER AFTER A WITHDRAWN L1 ENTRY
+  // RUN STAGE: PHASE TIMER AFTER A WITHDRAWN L1 ENTRY
   // An L1.1 entry withdrawn after CLKREQ# was seen high, before the gates close, leaves port 0 in L0, where
   // cg_port_active is high and keeps the top's engine gate open (Faenzal-PCS interface, L1 substates and Clock gates).
   // With ports 1 to 3 in L1.2 and the engine otherwise idle, port 0's phase timer must then expire the same number of
