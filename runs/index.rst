@@ -35,6 +35,9 @@ are tabled in ``doc/power.rst``.
 The bench of ``1e10f7c`` ran on seeds 1 to 20 of every run with no flow
 stage (``bench_seeds_1e10f7c.rst``).
 
+``mutants_540a8d8.rst`` covers the seed regression (``regress_seeds.rst``)
+and the partition's surviving mutants, with no new layout.
+
 The CI run of ``1640d78`` (``make ci`` on a clean clone, empty HOME, 8
 threads) took 27 min 19 s and passed: lock, design, bench and coverage pass
 at both levels, the top's mutants pass and the partition's are open as
