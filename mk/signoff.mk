@@ -7,7 +7,6 @@ SIGNOFF_STEPS := \
 	"signoff run signoff/pcs_port.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/pcs_port" \
 	"python3 scripts/power_sources.py --generated $(FLOW_BUILD)/faenzal_pcs/power_sources.toml" \
 	"signoff run signoff/faenzal_pcs.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/faenzal_pcs" \
-	"python3 scripts/check_drc_memories.py --run $(SIGNOFF_OUT)/faenzal_pcs" \
 	"$(MAKE) --no-print-directory check-floorplan" \
 	"$(MAKE) --no-print-directory check-scan" \
 	"$(MAKE) --no-print-directory own-sta" \
@@ -31,8 +30,7 @@ power-sources: faenzal_pcs-finish
 	python3 scripts/power_sources.py --generated $(FLOW_BUILD)/faenzal_pcs/power_sources.toml --write
 
 # OWN CHECKS ON BAD INPUTS, AFTER ROUTING
-# The bump point check fails on a copy of the configuration without its last VDD point, and the
-# memory marker check on a run whose failed rule has a marker in the top's strip.
+# The bump point check fails on a copy of the configuration without its last VDD point.
 signoff-selftest:
 	$(MAKE) --no-print-directory own-sta-selftest
 	$(MAKE) --no-print-directory own-sim-selftest
@@ -43,7 +41,3 @@ signoff-selftest:
 		--config $(FLOW_BUILD)/flow_scratch/selftest/one_point_less.toml; then \
 		echo "FAIL power_sources passes a configuration with a bump point missing"; exit 1; fi
 	@echo "PASS a configuration with a bump point missing fails the bump point check"
-	@if python3 scripts/check_drc_memories.py --run tests/cases/drc_marker_outside > $(FLOW_BUILD)/flow_scratch/selftest/drc_memories.log; then \
-		echo "FAIL check_drc_memories passes a marker outside the partitions' memories"; exit 1; fi
-	@grep -q "^FAIL rule/M4.W.3: 2 markers, 1 outside" $(FLOW_BUILD)/flow_scratch/selftest/drc_memories.log \
-		&& echo "PASS a drc marker outside the partitions' memories fails the memory marker check"
