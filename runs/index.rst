@@ -18,7 +18,13 @@ r06 b198f12 pcs_port    GDS   +6.8  0    +9.2  0        0   33,423 cells
 r07 c9c6590 faenzal_pcs GDS   +3.8  0    +4.7  0        0   16,273 cells
 r08 66d0668 faenzal_pcs GDS   -0.6  -0.6 +9.1  0        0   16,476 cells
 r09 e9c3fdd faenzal_pcs GDS   +1.5  0    +0.7  0        0   16,272 cells
+r10 0f8a3d1 pcs_port    GDS   +4.4  0    +3.1  0        0   33,200 cells
+r10 0f8a3d1 faenzal_pcs GDS   +35.9 0    +1.5  0        0   16,369 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
+
+r10 rebuilt both levels at the outline goal (``r10_closure.rst``): the
+partition passes sign-off at 145.53 x 73.71 um and 51.9%, and the top's
+hold figure is its flow's, with the views' early arcs derated to 0.91.
 
 The partition of r09 is the r06 database; its sign-off run with the bench
 of ``db0fbce`` is the first SIGNOFF PASS (``runs/signoff.csv``). Records:
