@@ -5346,8 +5346,30 @@ module faenzal_tb;
       fail($sformatf("port 0: phase timer expired %0d cycles after the phase change following a withdrawn L1.1 entry, %0d before it",
                      timeout_offset(0), baseline));
     set_phase(0, 0);
+    wait_cycles(20);
+    timer_with_engine_gate_held(baseline);
     apb_write(12'h018, 32'hF0);
     apb_write(12'h00C, 32'd32000000);
+  endtask
+
+  // RUN STAGE: PHASE TIMER WITH THE ENGINE GATE HELD
+  // With all four ports in L1.2 no cg_port_active is high, and only CG_CTRL[0] holds the top's engine gate open
+  // (Faenzal-PCS interface, Clock gates). Port 0's phase timer must then expire as many cycles after a phase change
+  // as it did with port 0 in L0.
+  task automatic timer_with_engine_gate_held(int baseline);
+    enter_l1(0, 2);
+    expect_l1_entered(0, 2);
+    apb_write(12'h110, 32'h1);
+    wait_cycles(20);
+
+    set_phase(0, 2);
+    expect_timeout(0, phase_changed[0], 40);
+    if (timeout_offset(0) != baseline)
+      fail($sformatf("port 0: phase timer expired %0d cycles after the phase change in L1.2 with CG_CTRL[0] set, %0d in L0",
+                     timeout_offset(0), baseline));
+    set_phase(0, 0);
+    wait_cycles(20);
+    apb_write(12'h110, 32'h0);
   endtask
 
   // RUN: EQ ERRORS
