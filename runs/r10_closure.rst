@@ -103,12 +103,69 @@ with ideal clocks.
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+Both levels had full runs with ``--record``: the partition on the bench of
+``0db2532`` (``signoff run signoff/pcs_port.toml -j 6 --record``), then the
+top on the bench of ``677a979`` (``-j 8``). Both say SIGNOFF PASS, with
+``signoff/pending`` empty.
+
+========================= ======================== ========================
+figure                    pcs_port                 faenzal_pcs
+========================= ======================== ========================
+verdict                   PASS, 28 checks          PASS, 29 checks
+setup, SS                 +4.9 ps                  +34.3 ps
+hold                      +3.1 ps (FF)             +4.4 ps
+IR drop, VDD / VSS        0.548% / 0.532% (0.6)    1.225% / 1.155% (1.8)
+clock-pin slew, TT        28.4 ps                  52.6 ps (limit 60)
+mutants                   28 of 30, 17 of 20       26 of 30, 14 of 20
+coverage, lines/branches  98.5% / 98.2%            98.8% / 98.5%
+die                       145.53 x 73.71 um        614.79 x 130.14 um
+========================= ======================== ========================
+
+The top's first full run (bench of ``0db2532``, started beside the
+partition's) failed on two items. Its levels check ran before the partition's
+run had written its report, and its mutants caught 25 of 30, since
+mutant 18 (the software hold of the engine's clock gate ignored) survived
+the bench of that commit. The bench of ``677a979`` catches it with a stage
+at the end of the ``eq_errors`` run, and the second run passes. The IR
+figures above are from the second run. The first, without the partition's
+report, took the top's power as 11.3 mW instead of 140.4 mW and read only
+0.46% on VDD. Before the full runs, a run of the partition's layout checks
+on the redrawn landings passed drc, lvs, grid, routing, macros and ir, and
+the top's run of the physical checks passed drc with no M4.W.3 marker.
 
 Own checks
 ----------
 
-OWN_RESULTS
+``make check-floorplan``, ``make check-scan``, ``make own-sta`` and ``make
+own-sim`` ran on the r10 databases (bench of ``0db2532`` for the activity
+runs, whose windows the later bench stages do not reach). All pass.
+
+==================== ============================================================
+check                r10
+==================== ============================================================
+floorplan            pass at both levels (after the two fixes below)
+scan paths           pass
+flat timing, setup   +9.2 ps at SS (func and scan capture), +47.8 ps in mbist
+flat timing, hold    +4.0 ps at FF in every mode (r09: -6.5 ps)
+layout               partition 51.9% (52% +/- 1), core 143.37 x 71.55 um;
+                     top die 614.8 x 130.1 um
+SLVT                 21 cells in the partition, none at the top
+clock-path slew      121.3 ps worst at SS, an elastic-buffer SRAM's write clock
+                     pin in the partition (own limit 227); top 65.5 ps
+scan shift           every chain of both levels
+four-state reset     every sequence, no unknown control output
+power ratios, TT     idle 7.2%, partial 31.6%; with the L1.2 lanes' resets held
+                     7.5% and 31.8% (5.14, 22.49, 5.31, 22.61 of 71.20 mW)
+==================== ============================================================
+
+The floorplan check failed twice on its first run, on two of its own
+faults. It judged the placed partition (47.2%) against the routed target of
+52% +/- 4, although the floorplan leaves room for 9.5% of growth, and it
+judges the placed cells grown by that factor now (51.7%). At the top it
+looked for the partitions on the core's south edge, where they have stood on
+the 4.32 um port band since r07, so the top's floorplan check had failed on
+every top since then. The seed regression (``make regress``) passes 240 of
+240 on the merged bench.
 
 Not run, and open
 -----------------

@@ -10,7 +10,7 @@ faenzal_pcs,hold_slack_ns,0.004383
 faenzal_pcs,max_delays_ns,1
 faenzal_pcs,multicycles,19
 faenzal_pcs,period_ns,1
-faenzal_pcs,power_mw,11.2534
+faenzal_pcs,power_mw,140.428
 faenzal_pcs,setup_slack_ns,0.034285
 faenzal_pcs,synth_cells,12711
 faenzal_pcs,timed_endpoints,23780

@@ -9,18 +9,13 @@ placed four times under the top `faenzal_pcs`, which holds the shared
 equalization engine, two 256x64 equalization logs, the APB register bank,
 clock-gate control and memory BIST.
 
-![faenzal_pcs after routing](runs/pictures/faenzal_pcs_routed.png)
+![faenzal_pcs after routing](runs/pictures/faenzal_pcs_small.png)
 
-`faenzal_pcs` after routing (run r09 of `runs/`, M7, M8 and M9 left out of
-the picture, since the M7 straps every 1.8 um would hide the rest): the four
+`faenzal_pcs` after routing (run r10, flow of `0f8a3d1`; M7, M8 and M9 are
+left out, since the M7 straps every 1.8 um would hide the rest): the four
 `pcs_port` partitions in a row along the south edge, and the strip above
-them with the equalization logs, the engine and the control units.
-
-![pcs_port after routing](runs/pictures/pcs_port_routed.png)
-
-`pcs_port` after routing (run r06): template SRAM at the middle of the south
-edge, lane 0 and lane 1 elastic buffers at the west and east edges under
-their dense M5 straps, and the M5 and M6 power straps.
+them with the equalization logs, the engine and the control units. Larger
+pictures of both levels are in `runs/pictures/`.
 
 ## RTL freeze
 
@@ -30,27 +25,31 @@ from a report, a review finding or a failing test, named in its commit.
 ## Targets and results
 
 Each figure names the commit and the run that made it (records in `runs/`).
-The partition has a SIGNOFF PASS; the top does not yet.
+Both levels have a SIGNOFF PASS from run r10 (`runs/r10_closure.rst`), with
+`signoff/pending` empty; the final `make signoff` from a clean checkout is
+still to be run.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +8.2 ps (SS), hold +9.2 ps (FF), all four modes pass | 8abd693, r09 sign-off of the r06 database |
-| core clock, top | 1.0 GHz | sign-off hold passes in every mode (+0.7 ps at FF); setup passes in func and the scan modes (+0.3 ps at SS) and misses by 7.2 ps at SS in mbist (8 endpoints) | e9c3fdd, r09 |
-| partition cells | about 22,000 (ceiling 44,000) | 30,126 at synthesis, 33,423 routed (`DESKEW_DEPTH` 8) | b198f12, r06 |
-| top cells | about 12,000 (ceiling 24,000) | 16,272 routed, without the partitions | e9c3fdd, r09 |
-| partition utilization, outline | 52%, 2:1 | 53.5% routed, 141.4 x 70.5 um core | b198f12, r06 |
-| top outline | about 584 x 125 um | 607.0 x 130.1 um die | e9c3fdd, r09 |
-| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes in the partition, and at the top is a tool item (memory black boxes) | r06, r09 |
-| Gen4 line bits per cycle (bench) | at least 16 | 16 | db0fbce, bench |
-| equalization loop, uncontended (bench) | at most 11 cycles | 10 | db0fbce, bench |
-| testbench runs passing | 12 of 12 | 12 of 12, each on seeds 1 to 20 | 1e10f7c, r10 |
-| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | db0fbce, coverage |
-| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20 (db0fbce); partition 28 of 30 and 17 of 20 (540a8d8, r10); both pass | mutants |
-| SLVT share | at most 25% | 1 cell at each level | r06, r09 |
-| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.48 and 71.12 mW at TT, whole design on its final netlists); 7.5% and 31.8% with the L1.2 lanes' PHY resets held (design review S6); by level and group in `doc/power.rst` | 75b654e, r06 partition and r09 top, `make power-report` |
-| SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets | 75b654e, r06 and r09, `make power-report` |
-| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.53% VDD, 0.43% VSS; top 1.43% VDD, 1.12% VSS (sign-off, both pass); both levels scaled to 1.25 x the full-load window and added, 2.75% VDD and 2.17% VSS (estimate, `doc/power.rst`) | r09 (partition 8abd693, top e9c3fdd); sum 75b654e |
-| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS; top: FAIL on slack (mbist setup, listed after the run), open on drc (tool item) and clocks, 26 checks passed | r09 (partition 8abd693, top e9c3fdd) |
+| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +4.9 ps (SS), hold +3.1 ps (FF), all four modes pass; the MAC inputs keep 90 ps of their budget for the top | 0f8a3d1, r10 |
+| core clock, top | 1.0 GHz | sign-off setup +34.3 ps (SS), hold +4.4 ps, all four modes pass; MAC inputs through the views +43.1 ps in func and +37.2 ps in mbist | 0f8a3d1, r10 |
+| flat timing over both levels (own check) | passes | setup +9.2 ps (SS, MAC inputs), hold +4.0 ps (FF), every mode | 0f8a3d1, r10 |
+| partition cells | about 22,000 (ceiling 44,000) | 30,123 at synthesis, 33,326 placed (`DESKEW_DEPTH` 8) | 0f8a3d1, r10 |
+| top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,475 placed, without the partitions | 0f8a3d1, r10 |
+| partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2, 51.9% routed | 0f8a3d1, r10 |
+| top outline | about 584 x 125 um (the plan's rule gives 614 um with the partition as built) | 614.8 x 130.1 um die | 0f8a3d1, r10 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes at both levels | 0f8a3d1, r10 |
+| clock-pin slew at TT | at most 60 ps | partition 28.4 ps, top 52.6 ps (sign-off) | 0f8a3d1, r10 |
+| Gen4 line bits per cycle (bench) | at least 16 | 16 | 677a979, bench |
+| equalization loop, uncontended (bench) | at most 11 cycles | 10 | 677a979, bench |
+| testbench runs passing | 12 of 12 | 12 of 12, each on seeds 1 to 20 (`make regress`) | 4473468, regression |
+| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | 677a979 and 0db2532, r10 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 28 of 30 and 17 of 20 (mutant 8 proved equivalent by `make prove-mutant8`) | 677a979, r10 sign-off |
+| SLVT share | at most 25% | 21 cells in the partition, none at the top | 0f8a3d1, r10 |
+| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.14, 22.49 and 71.20 mW at TT, whole design on its final netlists); 7.5% and 31.8% with the L1.2 lanes' PHY resets held (design review S6); by level and group in `doc/power.rst` | r10, `make power-report` |
+| SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets | r10, `make power-report` |
+| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.55% VDD, 0.53% VSS; top 1.22% VDD, 1.16% VSS (sign-off, both pass); both levels scaled to 1.25 x the full-load window and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`) | 0f8a3d1, r10 |
+| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks) | r10 (partition with the bench of 0db2532, top with that of 677a979) |
 
 ## Building and testing
 
@@ -112,50 +111,34 @@ design off.
 ## Status
 
 Done: specification, review table, reference model, Murphi models (both
-pass), RTL of every unit (frozen), the testbench with twelve runs (all pass,
-both goals met, coverage above 90%), constraints in four modes, the flow to
-GDS at both levels with the partition's hand-off views, full sign-off runs
-of both levels, and the own checks of `make signoff` on both. The partition
-is signed off: its full run on the r06 database with the bench of `db0fbce`
-gives SIGNOFF PASS, and its figures are in `runs/signoff.csv`.
+pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
+on seeds 1 to 20, both goals met, coverage above 90%), constraints in four
+modes, the flow to GDS at both levels with the partition's hand-off views,
+and full sign-off runs of both levels on run r10 (`runs/r10_closure.rst`),
+with the own checks of `make signoff` on both. r10 rebuilt the partition at
+the outline goal (145.53 x 73.71 um, 10,727.0 um2, 51.9% routed) and the top
+on its views. Both full runs give SIGNOFF PASS: the partition with the bench of `0db2532`
+(28 checks; the later bench stage changes none of its mutant figures, 28 of
+30 and 17 of 20 in a bench-and-mutants run on `677a979`), and the top with
+that of `677a979` (29 checks). Their figures are in `runs/signoff.csv`.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- the top (r09, on the partition's views) misses setup by 7.2 ps at SS in
-  mbist on MAC inputs into `u_port2` (8 endpoints). In mbist the input
-  budget counts from that mode's mean register arrival, about 45 ps later
-  than in func, and the top's part of the path is one input buffer, so the
-  ECO stage's setup repair could not recover it. One register,
-  `u_clock_gate_ctrl/cg_port_req[0]_reg`, sits 74 um from the rest of its
-  clock leaf and sees 75.4 ps of clock slew at TT (limit 60). Everything
-  else in its full sign-off run passes, IR, slew, hold, levels and mutants
-  included (`runs/r08_third_pass.rst`). Its verdict was SIGNOFF FAIL, since
-  the setup row was added to `signoff/pending` only after the run had read
-  the list;
-- `signoff`'s drc takes a kit memory as a black box, drawn from its LEF pins,
-  only at the level that places it. At the top the memory cells inside the
-  partition's GDS are empty, so the grid's via landings on their 96 nm M4
-  supply pins read as M4.W.3 (an M4 width that is an even multiple of the
-  minimum). This stays open as a tool item. In its place,
-  `scripts/check_drc_memories.py` (run by `make signoff`) shows that every
-  marker of a failed rule lies inside a partition memory's outline. Drawing
-  the LEF pins into the memory cells was tried in r08 and gave M4.S.2 and
-  M4.S.3 markers between the router's stubs at the memories' signal pins.
-  The finish stage now redraws those landings 72 nm tall, inside the pin.
-  On copies of r06 and r09 the top's drc then passes with no M4.W.3 marker
-  (`runs/memory_landings_r06_r09.rst`), and the row and the check go once a
-  rebuilt partition shows the same;
-- flat timing over both levels (own check) misses at the top: setup by
-  21.5 ps at SS on MAC input budgets into the partitions, in func and scan
-  capture, and hold by 6.5 ps at FF from `u_port1/u_port_eq_if` into the
-  engine's input registers, in every mode. In a flat netlist the budgets
-  count from the mean arrival over every register of the hierarchy, which
-  lies after the capturing partition's registers, and the partition keeps
-  only 8 ps on those paths. The hold path passes at sign-off with the
-  partition's timing view by 0.7 ps, so the view reads that output about 7
-  ps later than the flat netlist does;
+- flat timing over both levels (own check) passes, but the MAC inputs keep
+  only 9.2 ps at SS in func and scan capture, against the 20 ps that the
+  partition and the top now keep at their own levels (+50 ps against the
+  old 540 ps share inside the partition, +37.2 ps in mbist through the
+  views). The capturing `tx_coder` registers sit on a leaf 54 ps ahead of
+  the partition's mean clock arrival, and flat timing derates the whole tree
+  above them (`runs/r10_closure.rst`);
+- the cause of the 7 ps by which the partition views read hold on the
+  partition's outputs later than flat timing does was not traced. The top's
+  flow derates the views' early arcs to 0.91 for its hold repair, and flat
+  hold now passes by 4.0 ps at FF;
+- `make signoff` from a clean checkout has not been run; r10 was built
+  stage by stage, and sign-off and the own checks ran on its results;
 - the partition is about 37% over its cell estimate at the smallest deskew
-  depth, and the top about 36%.
+  depth, and the top about 36% (`doc/plan.rst`).
 
 Weaknesses found by probes and left in place, each written down:
 
@@ -217,7 +200,6 @@ Own checks that CI shows failing on a bad input: the floorplan and
 scan-target check, the flow's constraint, supply and endpoint checks, and the
 scan-path structure check behind the scan-port multicycle paths. The checks
 of `make signoff` are shown failing on their bad inputs by `make
-signoff-selftest`, outside CI. Among them are two small checks at the top:
+signoff-selftest`, outside CI. Among them is a small check at the top:
 the bump points in `signoff/faenzal_pcs.toml` must equal those that the
-finish stage writes from the layout (`make power-sources` copies them), and
-the drc markers must lie inside the partitions' memories as described above.
+finish stage writes from the layout (`make power-sources` copies them).
