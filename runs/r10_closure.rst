@@ -167,6 +167,15 @@ the 4.32 um port band since r07, so the top's floorplan check had failed on
 every top since then. The seed regression (``make regress``) passes 240 of
 240 on the merged bench.
 
+Hand-off
+--------
+
+``make handoff THREADS=3`` wrote the views of both levels from the r10
+databases into ``build/handoff`` (about 11 minutes, from a checkout of
+``677a979`` with uncommitted record edits only, as its manifests say). The
+partition's LEF and three Liberty views equal byte for byte those the top of
+r10 was built on.
+
 Not run, and open
 -----------------
 
