@@ -89,26 +89,31 @@ Sizes after synthesis
 ~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis replaced these estimates. On the frozen RTL, at the smallest
-deskew depth (8), the partition synthesizes to about 30,100 cells (r03 and
-r06, against 27,188 in the trial synthesis of r01 on earlier RTL) and the top
-to about 12,700, against the 22,000 and 12,000 above. Routing adds 11% in the
-partition (33,423 cells in r06) and 28% at the top (16,272 in r09), mostly
-buffers at its 1,325 pins and in its clock tree. Both stay under the
-ceilings of 44,000 and 24,000.
+deskew depth (8), the partition synthesizes to 30,123 cells (r06 and r10,
+about 30,100 in r03, against 27,188 in the trial synthesis of r01 on earlier
+RTL) and the top to 12,711 (r09 and r10), against the 22,000 and 12,000
+above. Routing adds 10% in the partition (33,200 cells in r10) and 29% at
+the top (16,369 in r10), mostly buffers at its 1,325 pins and in its clock
+tree. Both stay under the ceilings of 44,000 and 24,000.
 
 The corrected plan takes the partition's routed area (cells, taps and
 macros, about 5,330 um2) at 52%, which gives a core of about 10,250 um2
 (143 x 71.6 um) and a die of about 10,720 um2 with its 1.08 um margins. The
-die area is held between 10,500 and 10,950 um2. The r06 partition, on the
-earlier outline, ended at 143.6 x 72.6 um (10,429 um2) with 53.5% routed. The
-top follows from the partition's width, so its die grows to about 607 x 130
-um (r09) from the planned 584 x 125 um.
+die area is held between 10,500 and 10,950 um2. The r06 partition ended
+below that, at 143.6 x 72.6 um (10,429 um2) with 53.5% routed, because its
+cells grew by 10% past the scan netlist while the floorplan allowed 6%. With
+an allowance of 9.5%, the r10 partition is 145.53 x 73.71 um (10,727 um2),
+with a core of 143.37 x 71.55 um and 51.9% routed. The top follows from the
+partition's width, so its die grows to 614.8 x 130.1 um (r10) from the
+planned 584 x 125 um. Its strip above the partitions is 50 um high, 2 um
+under the plan, so that the die keeps the height of r09 with the taller
+partition.
 
 The table below gives each unit's own cells, summed over its instances, from
 the synthesis netlists of r06 (partition, commit ``b198f12``) and r09 (top,
-``e9c3fdd``). Flops are counted before the scan swap, and the area is the
-cells' drawn area. ``make unit-table`` writes it again from the current
-netlists.
+``e9c3fdd``). The synthesis netlists of r10 are the same files byte for byte.
+Flops are counted before the scan swap, and the area is the cells' drawn
+area. ``make unit-table`` writes it again from the current netlists.
 
 .. include:: unit_cells.rst
 
