@@ -3,8 +3,8 @@ Faenzal-PCS integration notes
 
 Faenzal-PCS is delivered as the top ``faenzal_pcs`` with four placed
 instances of the hardened port partition ``pcs_port``, on a die of
-607.0 x 130.1 um (r09). The partitions stand in a row on the south edge,
-``u_port0`` to ``u_port3`` at x = 1.104, 154.704, 308.256 and 461.856 um and
+614.79 x 130.14 um (r10). The partitions stand in a row on the south edge,
+``u_port0`` to ``u_port3`` at x = 1.104, 156.624, 312.144 and 467.712 um and
 y = 5.4 um, all R0. The design has one supply and no power switches. The
 ports and registers are given in the Faenzal-PCS interface note.
 
@@ -62,44 +62,48 @@ the clock gate's falling arc left out, as ``flow/load.tcl`` reads it. With the
 kit's own view, registers behind a gate whose enable is held at 1 go untimed
 in mbist.
 
-On the r06 partition the views written by ``make handoff`` equal byte for
-byte those the top of r09 was built on (``runs/handoff_r06_r09.rst``).
+On the r10 partition the LEF and Liberty views written by ``make handoff``
+equal byte for byte those of its abstract stage, on which the top of r10 was
+built. The hand-off manifests name ``5f0fd90`` for the top and ``677a979`` with
+local changes for the partition. The same held for r06 and the top of r09
+(``runs/handoff_r06_r09.rst``).
 
 Partition outline and pins
 --------------------------
 
-The partition is 143.586 x 72.63 um (r06), routed on M1 to M6. Every signal
+The partition is 145.53 x 73.71 um (r10), routed on M1 to M6. Every signal
 pin is on M5 at the north or south edge.
 
 ===== ===== ===== ================================================================================
 edge  layer pins  contents, west to east
 ===== ===== ===== ================================================================================
-south M5    138   PHY of lane 0 (x = 2.6 to 60.6 um), rate and power state (62 to 65), CLKREQ#
-                  (65 to 66), PHY of lane 1 (78 to 141); each lane's recovered clock and reset
+south M5    138   PHY of lane 0 (x = 2.6 to 61.5 um), rate and power state (63 to 66), CLKREQ#
+                  (66 to 67), PHY of lane 1 (79 to 143); each lane's recovered clock and reset
                   inside its group
-north M5    415   handover and MAC of lane 0 (x = 2.3 to 21.8 um), BIST (22 to 28),
-                  configuration (28 to 75) with ``core_clk`` at 71.8, clock gate and
-                  ``core_rst_n`` (75 to 75.5), equalization (76 to 106), MAC of the port (106
-                  to 110), ``mbist_mode`` and scan (110 to 122), MAC and handover of lane 1 (122
-                  to 141)
+north M5    415   handover and MAC of lane 0 (x = 2.3 to 22.0 um), BIST (22 to 28),
+                  configuration (28 to 75.5) with ``core_clk`` at 72.8, clock gate and
+                  ``core_rst_n`` (76 to 76.5), equalization (77 to 107.5), MAC of the port (108
+                  to 111), ``mbist_mode`` and scan (112 to 123), MAC and handover of lane 1
+                  (123.5 to 143.3)
 ===== ===== ===== ================================================================================
 
 The partition reserves a third of its M6 tracks for the top. Thirteen bands
 of 1.984 um (31 tracks at the 64 nm pitch) lie midway between its M6 straps,
 the first from y = 3.301 to 5.285 um and then every 5.4 um. They hold 403 of
-the 1,134 M6 tracks (35.5%). The partition draws no M6 in them, and its
+the 1,152 M6 tracks (35.0%). The partition draws no M6 in them, and its
 abstract leaves them open while it closes the rest of M1 to M6. At the top,
 with the partitions at y = 5.4 um, the bands lie from y = 8.701 + 5.4 k to
 10.685 + 5.4 k um (k = 0 to 12).
 
 The supply pins are the M6 straps, 0.288 um wide across the block (x = 1.08
-to 142.506 um), 13 of each rail. VSS is centred at y = 1.593 + 5.4 k um and
-VDD at 1.977 + 5.4 k um. The top lands M7 straps on them every 1.8 um.
+to 144.45 um), 14 of each rail. VSS is centred at y = 1.593 + 5.4 k um and
+VDD at 1.977 + 5.4 k um (k = 0 to 13). The top lands M7 straps on them every
+1.8 um.
 
 Top outline and pins
 --------------------
 
-The top is 607.014 x 130.14 um (r09), routed on M1 to M7 with power on M8 and
+The top is 614.79 x 130.14 um (r10), routed on M1 to M7 with power on M8 and
 M9.
 
 ===== ===== ===== ================================================================================
@@ -107,10 +111,10 @@ edge  layer pins  contents
 ===== ===== ===== ================================================================================
 south M5    552   PHY and CLKREQ# of each port, under its partition
 north M5    518   MAC and handover of each port, over its partition; ``core_clk`` and
-                  ``core_rst_n`` at x = 303 to 304 um
-west  M4    90    APB, y = 80 to 127 um
+                  ``core_rst_n`` at x = 307 to 308 um
+west  M4    90    APB, y = 81 to 127 um
 east  M4    165   scan, ``scan_mode``, ``scan_en``, ``mbist_mode``, ``mbist_done`` and
-                  ``mbist_fail``, y = 80 to 127 um
+                  ``mbist_fail``, y = 81 to 127 um
 ===== ===== ===== ================================================================================
 
 The abstract closes M1 to M9 over the whole die.
@@ -122,18 +126,20 @@ Supply enters on M9 from bumps of 16 um at a 50 um pitch per rail, VSS half
 a pitch from VDD in both directions. M8 (horizontal) and M9 (vertical)
 straps are 1.6 um wide at a 6.4 um pitch and reach the die edge. VDD straps
 are centred at 6.28 + 6.4 k um from the west edge (M9) and from the south
-edge (M8), VSS straps at 3.08 + 6.4 k um.
+edge (M8), VSS straps at 3.08 + 6.4 k um. The r10 die holds 13 x 3 VDD bumps
+and 12 x 2 VSS bumps.
 
 ===== ================================== ====== =====================
 rail  bump centres (um)                  bumps  M9 source points
 ===== ================================== ====== =====================
-VDD   x = 2.5 + 50 i, y = 12.5 + 50 j    39     243
+VDD   x = 2.5 + 50 i, y = 12.5 + 50 j    39     252
 VSS   x = 27.5 + 50 i, y = 37.5 + 50 j   24     162
 ===== ================================== ====== =====================
 
 The finish stage writes the bump centres into ``bumps_VDD.loc`` and
 ``bumps_VSS.loc`` and the points where each bump meets its rail's M9 straps
 (three along each strap under the pad) into ``power_sources.toml``. The
+top's sign-off configuration carries the same points as that file of r10. The
 chip's bump array must put its bumps on these centres, or at least over the
 same straps, for the IR figures to hold. The abstract gives the supply pins
 only as the straps' 40 nm ends at the die edge, so the strap positions above
@@ -141,7 +147,7 @@ are the reference for the bumps.
 
 The static drop limit is 3% per rail at 1.25 times full load, 2.4% at full
 load, shared as 1.8% at the top and 0.6% in each partition. Sign-off reads
-1.43% (VDD) and 1.12% (VSS) at the top in r09 and 0.53% and 0.43% in the
+1.225% (VDD) and 1.155% (VSS) at the top in r10 and 0.548% and 0.532% in the
 partition. The chip must deliver the supply at the bumps within its own share
 of the 3%.
 
@@ -289,11 +295,16 @@ the real parts:
 - Their power is a stated figure: 2.5 mW (256x32), 1.5 mW (32x46) and 4 mW
   (256x64), 30 mW for all 14. The power ratios and the IR drop use it.
 - Their layout is an abstract only. Their cells are empty in the GDS, so
-  DRC and LVS inside them are not judged, and the top's drc markers on the
-  partition memories' supply pins stay open as a tool item (README).
-- Through the partition's timing views the top reads hold on
-  ``u_port1``'s ``eq_req_data`` about 7 ps later than flat timing of both
-  netlists does (r09). The top's flow repairs hold with a 0.91 early derate on
-  the views for that reason. The hand-off views and SDC carry no such margin,
-  so a chip that times the top on the views should add it or time the
-  partitions flat.
+  DRC and LVS inside them are not judged. The finish stage draws the grid's
+  M4 landings on the register files' supply pins 72 nm tall, inside the
+  96 nm pins, so they are legal alone where the top's GDS holds an empty
+  cell. The top's sign-off drc passes in r10
+  (``runs/memory_landings_r06_r09.rst``).
+- Through the partition's timing views the top read hold on ``u_port1``'s
+  ``eq_req_data`` about 7 ps later than flat timing of both netlists did
+  (r09), and the cause was not traced (``runs/r10_closure.rst``). Since r10
+  the top's flow derates the views' early arcs to 0.91 for its hold repair,
+  where the constraints give 0.95. Flat hold over both levels passes by
+  4.0 ps at FF in every mode in r10 (r09: -6.5 ps). The hand-off views and
+  SDC carry no such margin, so a chip that times the top on the views should
+  add it or time the partitions flat.
