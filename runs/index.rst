@@ -22,9 +22,10 @@ r10 0f8a3d1 pcs_port    GDS   +4.4  0    +3.1  0        0   33,200 cells
 r10 0f8a3d1 faenzal_pcs GDS   +35.9 0    +1.5  0        0   16,369 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
 
-r10 rebuilt both levels at the outline goal (``r10_closure.rst``): the
-partition passes sign-off at 145.53 x 73.71 um and 51.9%, and the top's
-hold figure is its flow's, with the views' early arcs derated to 0.91.
+r10 rebuilt both levels at the outline goal (``r10_closure.rst``). Both pass
+sign-off, the partition at 145.53 x 73.71 um and 51.9%. The top's hold
+figure in the table is its flow's, with the views' early arcs derated to
+0.91; sign-off reads +4.4 ps.
 
 The partition of r09 is the r06 database; its sign-off run with the bench
 of ``db0fbce`` is the first SIGNOFF PASS (``runs/signoff.csv``). Records:
@@ -33,10 +34,10 @@ of ``db0fbce`` is the first SIGNOFF PASS (``runs/signoff.csv``). Records:
 records the finish stage's 72 nm memory supply landings, tried on copies of
 the r06 partition and the r09 top (layout and deck checks only, no table row).
 
-The activity runs of commit ``75b654e`` on the r06 partition and the r09 top
-(idle, partial and full load, and idle and partial with the L1.2 lanes' PHY
-resets held), with sign-off's IR drop of both levels at 1.25 times full load,
-are tabled in ``doc/power.rst``.
+The activity runs (idle, partial and full load, and idle and partial with
+the L1.2 lanes' PHY resets held) were first run at ``75b654e`` on the r06
+partition and the r09 top. ``doc/power.rst`` now holds those of r10, with
+sign-off's IR drop of both levels at 1.25 times full load.
 
 The bench of ``1e10f7c`` ran on seeds 1 to 20 of every run with no flow
 stage (``bench_seeds_1e10f7c.rst``).

@@ -188,7 +188,7 @@ Weaknesses found by probes and left in place, each written down:
 - `signoff`'s IR check takes each partition's power in where each of its M6
   supply pins crosses the partition's middle, so the top's figure gathers
   the partition's current at a few points and leaves out the partition's
-  own drop, which the partition's run judges (0.53%). The two
+  own drop, which the partition's run judges (0.55% in r10). The two
   add, within the 1.8% and 0.6% shares of the plan;
 - the `partial` run fails on the RTL when it is built with the activity
   runs' options (`tests/power_trace.vlt`, SAIF tracing, C++ at -O0): from
