@@ -42,7 +42,7 @@ still to be run.
 | clock-pin slew at TT | at most 60 ps | partition 28.4 ps, top 52.6 ps (sign-off) | 0f8a3d1, r10 |
 | Gen4 line bits per cycle (bench) | at least 16 | 16 | 677a979, bench |
 | equalization loop, uncontended (bench) | at most 11 cycles | 10 | 677a979, bench |
-| testbench runs passing | 12 of 12 | 12 of 12, each on seeds 1 to 20 (`make regress`) | 4473468, regression |
+| testbench runs passing | 12 of 12 | 12 of 12, each on seeds 1 to 20 (`make regress`, bench of 0db2532); `eq_errors` with the stage added in 677a979 also on seeds 1 to 20 | 0db2532 and 677a979, `runs/regress_seeds.rst` |
 | line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | 677a979 and 0db2532, r10 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 28 of 30 and 17 of 20 (mutant 8 proved equivalent by `make prove-mutant8`) | 677a979, r10 sign-off |
 | SLVT share | at most 25% | 21 cells in the partition, none at the top | 0f8a3d1, r10 |
