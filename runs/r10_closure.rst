@@ -167,6 +167,11 @@ the 4.32 um port band since r07, so the top's floorplan check had failed on
 every top since then. The seed regression (``make regress``) passes 240 of
 240 on the merged bench.
 
+``make signoff-selftest`` on ``a4a407d`` shows each of the 14 own checks of
+``make signoff`` failing on its bad input. The layout check's narrower
+window fails on the r06 partition (53.5% against 52% +/- 1). The floorplan
+check's port band test was not shown failing on a bad input.
+
 Hand-off
 --------
 
