@@ -170,7 +170,9 @@ every top since then. The seed regression (``make regress``) passes 240 of
 ``make signoff-selftest`` on ``a4a407d`` shows each of the 14 own checks of
 ``make signoff`` failing on its bad input. The layout check's narrower
 window fails on the r06 partition (53.5% against 52% +/- 1). The floorplan
-check's port band test was not shown failing on a bad input.
+check's port band test fails on a copy of the top's r10 placement with
+``u_port0`` moved 2 um down (2.32 um above the core's edge against 4.32);
+that copy was made by hand and is not among the self-tests.
 
 Hand-off
 --------
