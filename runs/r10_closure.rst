@@ -6,9 +6,9 @@ from synthesis with ``make pcs_port-abstract THREADS=8``, then the top from
 synthesis on its new views with ``make faenzal_pcs-finish THREADS=8``. The
 RTL is unchanged (``7448df4``). The partition's finish stage ran a second
 time once the memory landings below were in, and its views came out byte for
-byte the same. Both levels then had full sign-off runs with ``--record`` on
-the bench of ``0db2532``, and the own checks of ``make signoff`` ran on the
-results.
+byte the same. Both levels then had full sign-off runs with ``--record``,
+the partition on the bench of ``0db2532`` and the top on that of
+``677a979``, and the own checks of ``make signoff`` ran on the results.
 
 Causes and fixes
 ----------------
@@ -40,12 +40,12 @@ Causes and fixes
   pin's slew, the output load, the derates inside the arc) makes the 7 ps
   was not traced. The top's flow constraints now derate the views' early
   arcs to 0.91 (the constraints give 0.95), so its hold repair leaves that
-  margin. The tree stage on the
-  r09 placement added 1,534 hold buffers against 1,489 without it.
+  margin. The tree stage on the r09 placement added 1,534 hold buffers
+  against 1,489 without it.
 - Clock slew. ``cg_port_req[0]_reg`` sat 80 um from the wire buffer of its
   leaf. The tree stage now gives any register more than 72 um from its leaf
   driver a repeater halfway along the wire, which moves only that register
-  by one buffer. In r10 placement put ``cg_port_req[0]`` near its leaf, and
+  by one buffer. In r10 ``cg_port_req[0]`` came within 72 um of its leaf, and
   ``cg_port_req[2]`` and ``[3]`` got repeaters (74.8 and 73.5 um out). A
   reach of 50 um, tried on the r09 placement, also caught 14 of the engine's
   timestamp registers, whose clock slew had passed, so 72 um is used.
