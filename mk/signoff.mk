@@ -3,10 +3,12 @@
 # the own checks on the final results. Every step runs even when an earlier one fails, so one
 # pass shows every miss; the target fails at the end if any step did.
 SIGNOFF_OUT := $(FLOW_BUILD)/signoff_runs
+# SIGNOFF_FLAGS=--release holds both levels to the release bars, where nothing may be open.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
-	"signoff run signoff/pcs_port.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/pcs_port" \
+	"signoff run signoff/pcs_port.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/pcs_port" \
 	"python3 scripts/power_sources.py --generated $(FLOW_BUILD)/faenzal_pcs/power_sources.toml" \
-	"signoff run signoff/faenzal_pcs.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/faenzal_pcs" \
+	"signoff run signoff/faenzal_pcs.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/faenzal_pcs" \
 	"$(MAKE) --no-print-directory check-floorplan" \
 	"$(MAKE) --no-print-directory check-scan" \
 	"$(MAKE) --no-print-directory own-sta" \
