@@ -357,12 +357,12 @@ dict for {net root} $partition_roots {
 }
 
 # TIMING REPAIR
-# Setup with LVT first. SLVT is let in only if setup still fails, then hold at both corners
-# in the modes that share the functional clocks.
-repair_timing -setup -repair_tns 100 -verbose
-if {[worst_slack -max] < 0} {
+# Setup with LVT first, to the level's setup margin. SLVT is let in only if setup still lies
+# under that margin, then hold at both corners in the modes that share the functional clocks.
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
+if {[worst_slack -max] < $::setup_margin} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 repair_hold

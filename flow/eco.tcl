@@ -171,7 +171,7 @@ unset_case_analysis [get_ports {scan_en scan_mode mbist_mode}]
 repair_design -slew_margin 25
 foreach mode $setup_modes_missed {
     read_constraints $mode
-    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
 }
 read_constraints
 repair_hold

@@ -1,4 +1,6 @@
 source flow/asap7.tcl
+# Setup repair aims this far above zero where the level's settings ask for it (ps).
+set setup_margin 0
 source flow/$::env(DESIGN).cfg
 set out $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
@@ -112,11 +114,16 @@ proc read_constraints {{mode func} {sdc ""}} {
 }
 
 # Hold is repaired in each mode whose clocks are the functional ones, since the mode pins
-# move the SRAM write clocks and the BIST paths. The functional constraints are read last.
+# move the SRAM write clocks and the BIST paths. The functional constraints are read last. A
+# hold buffer may not take a path below the level's setup margin.
 proc repair_hold {} {
     foreach mode {func mbist scan_capture} {
         read_constraints $mode
-        repair_timing -hold -hold_margin $::hold_margin -verbose
+        repair_timing -hold -hold_margin $::hold_margin -setup_margin $::setup_margin -verbose
+        # Where no hold buffer could keep the setup margin, hold comes first.
+        if {$::setup_margin > 0 && [worst_slack -min] < 0} {
+            repair_timing -hold -hold_margin $::hold_margin -verbose
+        }
     }
     read_constraints func
 }

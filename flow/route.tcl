@@ -17,17 +17,17 @@ report_stage 5_1_global_route {slow fast}
 
 # REPAIR AT GLOBAL ROUTE
 # Wire parasitics from the routes replace the placement estimate. Setup with LVT first and
-# SLVT only if it still fails, then hold at both corners in the modes that share the
+# SLVT only if it still lies under the level's setup margin, then hold at both corners in the modes that share the
 # functional clocks. Slew keeps a margin of 25%, since the extracted wires come out slower
 # than the route estimate. As at placement, the mode ports' trees are repaired with their case
 # analysis lifted.
 unset_case_analysis [get_ports {scan_en scan_mode mbist_mode}]
 repair_design -slew_margin 25
 read_constraints
-repair_timing -setup -repair_tns 100 -verbose
-if {[worst_slack -max] < 0} {
+repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
+if {[worst_slack -max] < $::setup_margin} {
     unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
     set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 }
 
@@ -36,7 +36,7 @@ if {[worst_slack -max] < 0} {
 if {[info exists setup_modes]} {
     foreach mode $setup_modes {
         read_constraints $mode
-        repair_timing -setup -repair_tns 100 -verbose
+        repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -verbose
     }
     read_constraints
 }
