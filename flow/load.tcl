@@ -93,9 +93,14 @@ proc read_constraints {{mode func} {sdc ""}} {
 
     # VIEW HOLD MARGIN
     # Through the partition views the top read hold 7 ps better than flat timing did (r09: +0.7 ps
-    # against -6.5 ps at FF from u_port1's eq_req_data into the engine). Where the level's
-    # settings ask for it, the flow derates the views' early arcs further, so its hold repair
-    # leaves that margin on the partitions' outputs.
+    # against -6.5 ps at FF from u_port1's eq_req_data into the engine). The cause: a timing
+    # view holds one table per arc, and write_timing_model fills it from the late delay
+    # calculation (r10 at FF, eq_req_data_0[13] at 10 fF: view 239.3 ps, the partition's late
+    # path 239.7 ps underated, its early path 229.7 ps). The top derates that table by its early
+    # 0.95 alone, so the partition's own early/late spread (larger pin loads and slews on the late
+    # side, 10 ps on this arc) is lost: the top read 220 ps through the view where flat timing
+    # reads 215 ps. Where the level's settings ask for it, the flow derates the views' early arcs
+    # further, so its hold repair leaves that margin on the partitions' outputs.
     if {[info exists ::block_early_derate]} {
         foreach block $::blocks {
             set_timing_derate -early -cell_delay $::block_early_derate [get_cells -filter "ref_name == $block" *]
