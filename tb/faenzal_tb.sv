@@ -1261,6 +1261,8 @@ module faenzal_tb;
   int     plan_since_ts1 [8];
   int     plan_gap_permille [8];      // MAC words left invalid
   bit     plan_k_symbols [8];         // K symbols in 8b/10b data
+  bit     plan_count [8];             // 8b/10b data symbols count up
+  logic [7:0] plan_counter [8];
 
   function automatic int plan_code(int lane);
     if (plan_queue[lane].size() != 0)
@@ -1548,6 +1550,11 @@ module faenzal_tb;
           word = random_8b10b_word(n);
           mac_tx_data[n] = word[15:0];
           mac_tx_datak[n] = word[17:16];
+          if (plan_count[n]) begin
+            mac_tx_data[n] = {plan_counter[n] + 8'd1, plan_counter[n]};
+            mac_tx_datak[n] = 2'b00;
+            plan_counter[n] += 8'd2;
+          end
         end
 
         // requests the lane must ignore and send as data
@@ -4868,6 +4875,88 @@ module faenzal_tb;
       filler_forced[n] = -1;
       rx_squelch[n] = 0;
     end
+    buffer_overflow();
+  endtask
+
+  // RUN STAGE: ELASTIC BUFFER OVERFLOW
+  // Port 1 sends counting data at Gen2 into port 0, which stays at Gen1, so port 0's elastic buffers are written at
+  // twice the rate they are read and overflow again and again. A write into a full buffer is lost and the next stored
+  // entry carries the overflow status (Faenzal-PCS interface, Shared resources and Decoder and status). While port 0
+  // stays aligned, the count on each lane may therefore jump only at a word with status 5.
+  int     count_next [8];
+  int     count_run [8];              // symbols in sequence since the last alignment
+  longint count_jumps [8];
+
+  function automatic void count_check(int n, bit judge);
+    logic [7:0] value;
+    if (mac_aligned[n / 2] !== 1'b1)
+      count_run[n] = 0;
+    if (mac_rx_valid[n] !== 1'b1)
+      return;
+    rx_count_status(n, mac_rx_status[n]);
+    if (!judge)
+      return;
+    for (int s = 0; s < 2; s++) begin
+      if (mac_rx_datak[n][s])
+        continue;
+      value = mac_rx_data[n][8*s +: 8];
+      if (count_run[n] >= 4 && int'(value) != count_next[n]) begin
+        if (mac_rx_status[n] != 5)
+          fail($sformatf("lane %0d: count %02x delivered after %02x with status %0d", n, value,
+                         8'(count_next[n] - 1), mac_rx_status[n]));
+        count_jumps[n]++;
+      end
+      if (int'(value) == count_next[n])
+        count_run[n]++;
+      else if (count_run[n] < 4)
+        count_run[n] = 0;
+      count_next[n] = (int'(value) + 1) % 256;
+    end
+  endfunction
+
+  task automatic buffer_overflow();
+    for (int n = 0; n < 4; n++) begin
+      lane_plan(n, 0, 0, 0);
+      plan_k_symbols[n] = 1'b0;
+      plan_counter[n] = 8'd0;
+      count_run[n] = 0;
+      count_jumps[n] = 0;
+    end
+    plan_count[2] = 1'b1;
+    plan_count[3] = 1'b1;
+    set_rate(0, 0);
+    rx_ignore[0] = 1'b1;
+    rx_ignore[1] = 1'b1;
+    // Port 0's recovered clocks run 3% slow, far beyond the 300 ppm of the interface. The writes then move by about
+    // four core cycles against the reads from one overflow to the next, so the overflows meet the pointer
+    // synchronizers at every phase of the Gen1 read cadence. The loop FIFO, filled on the core clock, never runs empty.
+    rx_ppm[0] = -30000.0;
+    rx_ppm[1] = -30000.0;
+    start_lanes(1);
+    repeat (2000) begin
+      @(negedge core_clk);
+      count_check(0, 1'b1);
+      count_check(1, 1'b1);
+    end
+    tx_run[2] = 1'b0;
+    tx_run[3] = 1'b0;
+    repeat (600) begin
+      @(negedge core_clk);
+      count_check(0, 1'b0);
+      count_check(1, 1'b0);
+    end
+    note($sformatf("overflow stage: %0d and %0d jumps in the count", count_jumps[0], count_jumps[1]));
+    rx_ppm[0] = 300.0;
+    rx_ppm[1] = 300.0;
+    for (int n = 0; n < 2; n++) begin
+      rx_check_reset(n);
+      rx_ignore[n] = 1'b0;
+      if (count_jumps[n] == 0)
+        fail($sformatf("bench: no overflow seen on lane %0d", n));
+    end
+    plan_count[2] = 1'b0;
+    plan_count[3] = 1'b0;
+    check_error_counters(0);
   endtask
 
   // RUN STAGE: SQUELCH CHATTER
