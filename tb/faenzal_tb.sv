@@ -4876,6 +4876,7 @@ module faenzal_tb;
       rx_squelch[n] = 0;
     end
     buffer_overflow();
+    loopback_8b10b();
   endtask
 
   // RUN STAGE: ELASTIC BUFFER OVERFLOW
@@ -4957,6 +4958,51 @@ module faenzal_tb;
     plan_count[2] = 1'b0;
     plan_count[3] = 1'b0;
     check_error_counters(0);
+  endtask
+
+  // RUN STAGE: 8B/10B LOOPBACK
+  // Port 2 loops its own transmit words back at Gen2, with 30 data words ahead of the first SKP set. In loopback a
+  // lane locks at the first COM of its own words and drops the words before it (Faenzal-PCS interface, Loopback and
+  // Alignment), so the first word that each lane delivers holds that COM in symbol 0. Port 3 receives the same line
+  // and is checked as usual, so its lanes must drop those data words as well.
+  task automatic loopback_8b10b();
+    bit first_seen [2];
+    longint start;
+    write_port_ctrl(2, port_ctrl_value[2] | 32'h800);
+    for (int n = 4; n < 6; n++) begin
+      loop_source[n] = n;
+      lane_plan(n, 30, 0, 0);
+      plan_k_symbols[n] = 1'b0;
+      rx_ignore[n] = 1'b1;
+      first_seen[n - 4] = 1'b0;
+    end
+    wait_cycles(8);
+    @(negedge core_clk);
+    tx_run[4] = 1'b1;
+    tx_run[5] = 1'b1;
+    start = cycle;
+    while (!(first_seen[0] && first_seen[1]) && cycle < start + 600) begin
+      @(negedge core_clk);
+      for (int n = 4; n < 6; n++) begin
+        if (first_seen[n - 4] || mac_rx_valid[n] !== 1'b1)
+          continue;
+        first_seen[n - 4] = 1'b1;
+        if (mac_rx_datak[n][0] !== 1'b1 || mac_rx_data[n][7:0] !== 8'hBC)
+          fail($sformatf("lane %0d in loopback: first word %04x K %b, expected the COM of its first SKP set", n,
+                         mac_rx_data[n], mac_rx_datak[n]));
+      end
+    end
+    for (int n = 4; n < 6; n++)
+      if (!first_seen[n - 4])
+        fail($sformatf("lane %0d delivered no word in 8b/10b loopback", n));
+    stop_lanes(2);
+    wait_cycles(200);
+    write_port_ctrl(2, port_ctrl_value[2] & ~32'h800);
+    for (int n = 4; n < 6; n++) begin
+      loop_source[n] = n ^ 2;
+      rx_ignore[n] = 1'b0;
+      rx_check_reset(n);
+    end
   endtask
 
   // RUN STAGE: SQUELCH CHATTER
