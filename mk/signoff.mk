@@ -4,6 +4,8 @@
 # pass shows every miss; the target fails at the end if any step did.
 SIGNOFF_OUT := $(FLOW_BUILD)/signoff_runs
 # SIGNOFF_FLAGS=--release holds both levels to the release bars, where nothing may be open.
+# The command refuses --record and --release together: record first, then release, in runs
+# of their own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := \
 	"signoff run signoff/pcs_port.toml $(SIGNOFF_FLAGS) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)/pcs_port" \
