@@ -7,13 +7,13 @@ a failing case, with its fix and the testbench run (``faenzal_tb``,
 ``+test=NAME``) or flow run that covers it. The plan, the interface note and
 the architecture carry the fixes.
 
-At run r10 every testbench run named in the last column passes. The bench
-of ``677a979`` passes sign-off's bench check at both levels, and ``make
-regress`` passed every run on seeds 1 to 20 with the bench of ``0db2532``,
-before the last stage went into ``eq_errors`` (which passes on the same
-seeds). The four-state reset check, the power ratios with the L1.2 lanes'
-resets held and the SRAM enable counts pass on the r10 netlists
-(``runs/r10_closure.rst``, ``doc/power.rst``), as does the floorplan check.
+At the release run r11 every testbench run named in the last column passes
+in sign-off's bench check at both levels (bench of ``f367736``), and ``make
+regress`` passed every run on seeds 1 to 20 with the bench of ``0db2532``
+(``eq_errors`` and ``rates`` also with the later stages of ``677a979`` and
+``057e187``). The four-state reset check, the power ratios with the L1.2
+lanes' resets held, the SRAM enable counts and the floorplan check pass on
+the r11 netlists and layouts (``runs/r11_release.rst``, ``doc/power.rst``).
 Cases that a row names as not built stay so.
 
 First reading

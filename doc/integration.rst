@@ -3,7 +3,7 @@ Faenzal-PCS integration notes
 
 Faenzal-PCS is delivered as the top ``faenzal_pcs`` with four placed
 instances of the hardened port partition ``pcs_port``, on a die of
-614.79 x 130.14 um (r10). The partitions stand in a row on the south edge,
+614.79 x 130.14 um (r11). The partitions stand in a row on the south edge,
 ``u_port0`` to ``u_port3`` at x = 1.104, 156.624, 312.144 and 467.712 um and
 y = 5.4 um, all R0. The design has one supply and no power switches. The
 ports and registers are given in the Faenzal-PCS interface note.
@@ -62,16 +62,15 @@ the clock gate's falling arc left out, as ``flow/load.tcl`` reads it. With the
 kit's own view, registers behind a gate whose enable is held at 1 go untimed
 in mbist.
 
-On the r10 partition the LEF and Liberty views written by ``make handoff``
-equal byte for byte those of its abstract stage, on which the top of r10 was
-built. The hand-off manifests name ``5f0fd90`` for the top and ``677a979`` with
-local changes for the partition. The same held for r06 and the top of r09
+On the r11 partition the LEF and Liberty views written by ``make handoff``
+equal byte for byte those of its abstract stage, on which the top of r11 was
+built. Both manifests name ``f367736``. The same held for r10, and for r06 and the top of r09
 (``runs/handoff_r06_r09.rst``).
 
 Partition outline and pins
 --------------------------
 
-The partition is 145.53 x 73.71 um (r10), routed on M1 to M6. Every signal
+The partition is 145.53 x 73.71 um (r11), routed on M1 to M6. Every signal
 pin is on M5 at the north or south edge.
 
 ===== ===== ===== ================================================================================
@@ -103,7 +102,7 @@ VDD at 1.977 + 5.4 k um (k = 0 to 13). The top lands M7 straps on them every
 Top outline and pins
 --------------------
 
-The top is 614.79 x 130.14 um (r10), routed on M1 to M7 with power on M8 and
+The top is 614.79 x 130.14 um (r11), routed on M1 to M7 with power on M8 and
 M9.
 
 ===== ===== ===== ================================================================================
@@ -126,7 +125,7 @@ Supply enters on M9 from bumps of 16 um at a 50 um pitch per rail, VSS half
 a pitch from VDD in both directions. M8 (horizontal) and M9 (vertical)
 straps are 1.6 um wide at a 6.4 um pitch and reach the die edge. VDD straps
 are centred at 6.28 + 6.4 k um from the west edge (M9) and from the south
-edge (M8), VSS straps at 3.08 + 6.4 k um. The r10 die holds 13 x 3 VDD bumps
+edge (M8), VSS straps at 3.08 + 6.4 k um. The r11 die holds 13 x 3 VDD bumps
 and 12 x 2 VSS bumps.
 
 ===== ================================== ====== =====================
@@ -139,7 +138,7 @@ VSS   x = 27.5 + 50 i, y = 37.5 + 50 j   24     162
 The finish stage writes the bump centres into ``bumps_VDD.loc`` and
 ``bumps_VSS.loc`` and the points where each bump meets its rail's M9 straps
 (three along each strap under the pad) into ``power_sources.toml``. The
-top's sign-off configuration carries the same points as that file of r10. The
+top's sign-off configuration carries the same points as that file of r11. The
 chip's bump array must put its bumps on these centres, or at least over the
 same straps, for the IR figures to hold. The abstract gives the supply pins
 only as the straps' 40 nm ends at the die edge, so the strap positions above
@@ -147,7 +146,7 @@ are the reference for the bumps.
 
 The static drop limit is 3% per rail at 1.25 times full load, 2.4% at full
 load, shared as 1.8% at the top and 0.6% in each partition. Sign-off reads
-1.225% (VDD) and 1.155% (VSS) at the top in r10 and 0.548% and 0.532% in the
+1.225% (VDD) and 1.156% (VSS) at the top in r11 and 0.547% and 0.532% in the
 partition. The chip must deliver the supply at the bumps within its own share
 of the 3%.
 
@@ -298,13 +297,18 @@ the real parts:
   DRC and LVS inside them are not judged. The finish stage draws the grid's
   M4 landings on the register files' supply pins 72 nm tall, inside the
   96 nm pins, so they are legal alone where the top's GDS holds an empty
-  cell. The top's sign-off drc passes in r10
+  cell. The top's sign-off drc passes in r10 and r11
   (``runs/memory_landings_r06_r09.rst``).
 - Through the partition's timing views the top read hold on ``u_port1``'s
   ``eq_req_data`` about 7 ps later than flat timing of both netlists did
-  (r09), and the cause was not traced (``runs/r10_closure.rst``). Since r10
+  (r09). A view holds one delay table per arc, and ``write_timing_model``
+  fills it from the partition's late delay calculation. Early analysis at
+  the top derates that table by 0.95 and loses the partition's own spread
+  between early and late delays on its clock tree and output path (10 ps
+  underated on this arc at FF, with larger pin loads and slews on the late
+  side; ``runs/r11_release.rst``). Since r10
   the top's flow derates the views' early arcs to 0.91 for its hold repair,
   where the constraints give 0.95. Flat hold over both levels passes by
-  4.0 ps at FF in every mode in r10 (r09: -6.5 ps). The hand-off views and
+  4.3 ps at FF in every mode in r11 (r10: 4.0 ps, r09: -6.5 ps). The hand-off views and
   SDC carry no such margin, so a chip that times the top on the views should
   add it or time the partitions flat.

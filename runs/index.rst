@@ -20,7 +20,16 @@ r08 66d0668 faenzal_pcs GDS   -0.6  -0.6 +9.1  0        0   16,476 cells
 r09 e9c3fdd faenzal_pcs GDS   +1.5  0    +0.7  0        0   16,272 cells
 r10 0f8a3d1 pcs_port    GDS   +4.4  0    +3.1  0        0   33,200 cells
 r10 0f8a3d1 faenzal_pcs GDS   +35.9 0    +1.5  0        0   16,369 cells
+r11 f367736 pcs_port    GDS   +27.6 0    +3.3  0        0   33,209 cells
+r11 f367736 faenzal_pcs GDS   +28.7 0    +4.7  0        0   16,439 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
+
+r11 is the release run (``r11_release.rst``): one ``make signoff`` from a
+clean clone of ``f367736``, then ``signoff run`` with ``--record`` and with
+``--release`` at each level on the same build. The routed pictures in
+``pictures/`` are of r11; ``pcs_port_placed.png`` is older.
+``mutants_057e187.rst`` records the function checks of the bench of
+``057e187``, which came after r11.
 
 r10 rebuilt both levels at the outline goal (``r10_closure.rst``). Both pass
 sign-off, the partition at 145.53 x 73.71 um and 51.9%. The top's hold

@@ -1,33 +1,33 @@
 name,figure,value
 faenzal_pcs,bench_eq_loop_cycles,10
 faenzal_pcs,bench_gen4_line_bits_per_cycle,16
-faenzal_pcs,cell_area_um2,2260.54
+faenzal_pcs,cell_area_um2,2267.2
 faenzal_pcs,core_area_um2,78404.4
 faenzal_pcs,die_area_um2,80008.8
-faenzal_pcs,excepted_endpoints,8838
+faenzal_pcs,excepted_endpoints,8840
 faenzal_pcs,exceptions,15
-faenzal_pcs,hold_slack_ns,0.004383
+faenzal_pcs,hold_slack_ns,0.004716
 faenzal_pcs,max_delays_ns,1
 faenzal_pcs,multicycles,19
 faenzal_pcs,period_ns,1
-faenzal_pcs,power_mw,140.428
-faenzal_pcs,setup_slack_ns,0.034285
+faenzal_pcs,power_mw,140.41
+faenzal_pcs,setup_slack_ns,0.030011
 faenzal_pcs,synth_cells,12711
-faenzal_pcs,timed_endpoints,23780
-faenzal_pcs,wire_length_um,331969
+faenzal_pcs,timed_endpoints,23792
+faenzal_pcs,wire_length_um,332543
 pcs_port,bench_eq_loop_cycles,10
 pcs_port,bench_gen4_line_bits_per_cycle,16
-pcs_port,cell_area_um2,4724.23
+pcs_port,cell_area_um2,4727.11
 pcs_port,core_area_um2,10258.1
 pcs_port,die_area_um2,10727
 pcs_port,excepted_endpoints,17840
 pcs_port,exceptions,15
-pcs_port,hold_slack_ns,0.003051
+pcs_port,hold_slack_ns,0.00331
 pcs_port,max_delays_ns,1
 pcs_port,multicycles,19
 pcs_port,period_ns,1
-pcs_port,power_mw,32.2936
-pcs_port,setup_slack_ns,0.004882
+pcs_port,power_mw,32.2975
+pcs_port,setup_slack_ns,0.027614
 pcs_port,synth_cells,30123
 pcs_port,timed_endpoints,43745
-pcs_port,wire_length_um,159629
+pcs_port,wire_length_um,159745

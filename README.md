@@ -11,11 +11,11 @@ clock-gate control and memory BIST.
 
 ![faenzal_pcs after routing](runs/pictures/faenzal_pcs_small.png)
 
-`faenzal_pcs` after routing (run r10, flow of `0f8a3d1`; M7, M8 and M9 are
-left out, since the M7 straps every 1.8 um would hide the rest): the four
-`pcs_port` partitions in a row along the south edge, and the strip above
-them with the equalization logs, the engine and the control units. Larger
-pictures of both levels are in `runs/pictures/`.
+`faenzal_pcs` after routing (release run r11, commit `f367736`; M7, M8 and
+M9 are left out, since the M7 straps every 1.8 um would hide the rest): the
+four `pcs_port` partitions in a row along the south edge, and the strip
+above them with the equalization logs, the engine and the control units.
+Larger pictures of both levels are in `runs/pictures/`.
 
 ## RTL freeze
 
@@ -24,32 +24,33 @@ from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Each figure names the commit and the run that made it (records in `runs/`).
-Both levels have a SIGNOFF PASS from run r10 (`runs/r10_closure.rst`), with
-`signoff/pending` empty; the final `make signoff` from a clean checkout is
-still to be run.
+Every figure below comes from run r11 (`runs/r11_release.rst`): one `make
+signoff THREADS=7` from a clean clone of commit `f367736` with an empty
+`build/`, which built both levels from synthesis and ran every own check, and
+then `signoff run` on the same build, with `--record` and then with
+`--release` at each level. Bench figures name the bench that made them.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +4.9 ps (SS), hold +3.1 ps (FF), all four modes pass; the MAC inputs keep 90 ps of their budget for the top | 0f8a3d1, r10 |
-| core clock, top | 1.0 GHz | sign-off setup +34.3 ps (SS), hold +4.4 ps, all four modes pass; MAC inputs through the views +43.1 ps in func and +37.2 ps in mbist | 0f8a3d1, r10 |
-| flat timing over both levels (own check) | passes | setup +9.2 ps (SS, MAC inputs), hold +4.0 ps (FF), every mode | 0f8a3d1, r10 |
-| partition cells | about 22,000 (ceiling 44,000) | 30,123 at synthesis, 33,326 placed (`DESKEW_DEPTH` 8) | 0f8a3d1, r10 |
-| top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,475 placed, without the partitions | 0f8a3d1, r10 |
-| partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2, 51.9% routed | 0f8a3d1, r10 |
-| top outline | about 584 x 125 um (the plan's rule gives 614 um with the partition as built) | 614.8 x 130.1 um die | 0f8a3d1, r10 |
-| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes at both levels | 0f8a3d1, r10 |
-| clock-pin slew at TT | at most 60 ps | partition 28.4 ps, top 52.6 ps (sign-off) | 0f8a3d1, r10 |
-| Gen4 line bits per cycle (bench) | at least 16 | 16 | 677a979, bench |
-| equalization loop, uncontended (bench) | at most 11 cycles | 10 | 677a979, bench |
-| testbench runs passing | 12 of 12 | 12 of 12, each on seeds 1 to 20 (`make regress`, bench of 0db2532); `eq_errors` with the stage added in 677a979 also on seeds 1 to 20 | 0db2532 and 677a979, `runs/regress_seeds.rst` |
-| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | 677a979 and 0db2532, r10 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20; partition 28 of 30 and 17 of 20 (mutant 8 proved equivalent by `make prove-mutant8`) | 677a979, r10 sign-off |
-| SLVT share | at most 25% | 21 cells in the partition, none at the top | 0f8a3d1, r10 |
-| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.14, 22.49 and 71.20 mW at TT, whole design on its final netlists); 7.5% and 31.8% with the L1.2 lanes' PHY resets held (design review S6); by level and group in `doc/power.rst` | r10, `make power-report` |
-| SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets | r10, `make power-report` |
-| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.55% VDD, 0.53% VSS; top 1.22% VDD, 1.16% VSS (sign-off, both pass); both levels scaled to 1.25 x the full-load window and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`) | 0f8a3d1, r10 |
-| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS (28 checks); top: SIGNOFF PASS (29 checks) | r10 (partition with the bench of 0db2532, top with that of 677a979) |
+| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +27.6 ps (SS), hold +3.3 ps (FF), all four modes pass; the MAC inputs keep 90 ps of their budget for the top and have +27.6 ps at the partition's own budget | f367736, r11 |
+| core clock, top | 1.0 GHz | sign-off setup +30.0 ps (SS, func and scan capture; +37.5 ps in mbist), hold +4.7 ps (FF), all four modes pass, so the MAC inputs through the views keep at least 30 ps | f367736, r11 |
+| flat timing over both levels (own check) | passes, MAC inputs at least 20 ps at SS | setup +17.4 ps (SS, scan shift and capture; in capture from `core_rst_n` into `u_port3`), hold +4.3 ps (FF), every mode; MAC inputs +28.0 ps in func and scan capture, +78.1 ps in mbist | f367736, r11 |
+| partition cells | about 22,000 (ceiling 44,000) | 30,123 at synthesis, 33,209 after routing (`DESKEW_DEPTH` 8) | f367736, r11 |
+| top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,439 after routing, without the partitions | f367736, r11 |
+| partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2, 51.9% routed | f367736, r11 |
+| top outline | about 584 x 125 um (the plan's rule gives 614 um with the partition as built) | 614.8 x 130.1 um die | f367736, r11 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes at both levels | f367736, r11 |
+| clock-pin slew at TT | at most 60 ps | partition 28.6 ps, top 49.9 ps (sign-off) | f367736, r11 |
+| Gen4 line bits per cycle (bench) | at least 16 | 16 | f367736, r11 sign-off |
+| equalization loop, uncontended (bench) | at most 11 cycles | 10 | f367736, r11 sign-off |
+| testbench runs passing | 12 of 12 | 12 of 12 in sign-off's bench check at both levels; each on seeds 1 to 20 (`make regress`, bench of 0db2532), `eq_errors` of 677a979 and `rates` of 057e187 also on seeds 1 to 20 | f367736, r11; `runs/regress_seeds.rst`, `runs/mutants_057e187.rst` |
+| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | f367736, r11 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20, partition 28 of 30 and 17 of 20 (mutant 8 proved equivalent by `make prove-mutant8`); with the bench of 057e187 the top catches 27 of 30 and 16 of 20 | f367736, r11 sign-off; 057e187, `runs/mutants_057e187.rst` |
+| SLVT share | at most 25% | 93 cells in the partition (0.3%), none at the top | f367736, r11 |
+| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.47 and 71.20 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held (design review S6); by level and group in `doc/power.rst` | f367736, r11 |
+| SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (`doc/power.rst`) | f367736, r11 |
+| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.547% VDD, 0.532% VSS; top 1.225% VDD, 1.156% VSS (sign-off, both pass); both levels scaled to 1.25 x the full-load window and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`) | f367736, r11 |
+| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks); top: SIGNOFF PASS with `--record` (29 checks), and SIGNOFF FAIL in its first `--release` run, on levels and record (see Status); `signoff/pending` empty | f367736, r11 |
 
 ## Building and testing
 
@@ -70,6 +71,10 @@ the idle, partial and full-load power ratios at TT (idle and partial also
 with the L1.2 lanes' PHY resets held), and the tables of `doc/power.rst`
 with the IR drop of both levels at 1.25 times full load. `make
 signoff-selftest` shows each of those own checks failing on a bad input.
+A release records the figures and then holds them to the release bars, in
+runs of their own on the built results, the partition before the top:
+`signoff run signoff/LEVEL.toml --record`, then `signoff run
+signoff/LEVEL.toml --release` (the command refuses both flags in one run).
 
 Other targets: `make sim` (the twelve testbench runs in Verilator), `make
 model` (the Murphi models, needs the Debian package rumur; outside CI),
@@ -110,33 +115,46 @@ design off.
 
 ## Status
 
+Release 1.0 is the layout of run r11, commit `f367736`. The partition's `signoff run --release` gives SIGNOFF PASS
+(29 checks). The top's first `--release` run gives SIGNOFF FAIL on two
+checks, levels and record. It was started beside the partition's release
+run and looks for that run's report in its own output folder, which was
+not yet written when it judged levels, so it found no run of the partition
+on this GDS and took the top's power without the partitions (11.22 mW
+against the recorded 140.41 mW). Every other check passes (28). A second
+top release run, started after the partition's report was written, had
+not ended at this commit.
+
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
 on seeds 1 to 20, both goals met, coverage above 90%), constraints in four
 modes, the flow to GDS at both levels with the partition's hand-off views,
-and full sign-off runs of both levels on run r10 (`runs/r10_closure.rst`),
-with the own checks of `make signoff` on both. r10 rebuilt the partition at
-the outline goal (145.53 x 73.71 um, 10,727.0 um2, 51.9% routed) and the top
-on its views. Both full runs give SIGNOFF PASS: the partition with the bench of `0db2532`
-(28 checks; the later bench stage changes none of its mutant figures, 28 of
-30 and 17 of 20 in a bench-and-mutants run on `677a979`), and the top with
-that of `677a979` (29 checks). Their figures are in `runs/signoff.csv`.
+the power and IR document (`doc/power.rst`), the hand-off views of both
+levels (`make handoff`, `doc/integration.rst`), and the release run r11 with
+every own check of `make signoff` passing. Each row of the design review
+table (`doc/design_review.rst`) names the test or run that covers it. At r11
+every testbench run named there passes in sign-off's bench check at both
+levels, and the four-state reset check, the power ratios with the lane
+resets held, the SRAM enable counts and the floorplan check pass on the r11
+results. Rows that name the record of an earlier run (trial synthesis, depth
+choice) keep it, and cases that a row names as not built stay so.
+
+Closed in r11: the MAC inputs keep at least 20 ps at SS at each level and
+in flat timing (the partition's setup repair aims 25 ps above zero), the
+cause of the partition views' hold optimism is traced (one delay table per
+arc, filled from the late delay calculation, `runs/r11_release.rst`), and
+`make signoff` ran from a clean checkout.
 
 Open:
 
-- flat timing over both levels (own check) passes, but the MAC inputs keep
-  only 9.2 ps at SS in func and scan capture, against the 20 ps that the
-  partition and the top now keep at their own levels (+50 ps against the
-  old 540 ps share inside the partition, +37.2 ps in mbist through the
-  views). The capturing `tx_coder` registers sit on a leaf 54 ps ahead of
-  the partition's mean clock arrival, and flat timing derates the whole tree
-  above them (`runs/r10_closure.rst`);
-- the cause of the 7 ps by which the partition views read hold on the
-  partition's outputs later than flat timing does was not traced. The top's
-  flow derates the views' early arcs to 0.91 for its hold repair, and flat
-  hold now passes by 4.0 ps at FF;
-- `make signoff` from a clean checkout has not been run; r10 was built
-  stage by stage, and sign-off and the own checks ran on its results;
+- `make signoff` runs `signoff run` with `SIGNOFF_FLAGS`, but the command
+  refuses `--record` and `--release` in one run, so r11's sign-off steps
+  inside `make signoff` stopped at once. The command then ran on the same
+  build by hand, first with `--record`, then with `--release`
+  (`runs/r11_release.rst`); no flow stage ran again;
+- the bench of `057e187` (two stages at the end of `rates`) came after the
+  release run. Its function checks pass at both levels, but sign-off's
+  gate-level simulation of it on the r11 netlists was not run;
 - the partition is about 37% over its cell estimate at the smallest deskew
   depth, and the top about 36% (`doc/plan.rst`).
 
@@ -174,6 +192,26 @@ Weaknesses found by probes and left in place, each written down:
   Sign-off counts it, and mutant 8, as survivors: mutant 8 is proved
   equivalent by `make prove-mutant8`, but sign-off's own proof of it stays
   undecided;
+- three of the top's mutants survive the bench of `057e187`
+  (`runs/mutants_057e187.rst`), and no check within the interface note
+  tells them apart from the design. Mutant 3 (in `eq_log`, log B's
+  clock-gate request held by its record term) keeps log B's gate open in
+  every cycle. Records still reach the log in the same cycles, since the
+  engine raises `record_next` a cycle ahead of each record, and an APB read
+  of log B is answered one core cycle sooner, within the stated bound of 12
+  `apb_pclk` cycles. Mutant 10 (in port 2 lane 1's `rx_decoder`, bit 1 of
+  `rx_os` cleared at 128b/130b between the two words of an entry) changes
+  `rx_os` only in cycles where `rx_valid` is low. The deskew takes words
+  only in cycles where a lane in use delivers one, so outside loopback the
+  value never reaches the MAC port, and in loopback it could appear only
+  with `mac_rx_valid_5` low, where the port is undefined. Mutant 26 (in
+  port 3's `port_power`, lane 1's handover count loading 2 instead of 0 in
+  core reset) is held to be equivalent by reasoning. The count closes the
+  lane's recovered-clock gate 7 cycles after a handover. The lane's gate
+  hold, loaded in the same reset, keeps the gate open for 16 cycles after
+  release, and with either start value the count has settled before the
+  hold ends. Sign-off's proofs of mutants 3 and 26 do not finish on the
+  top;
 - a lane that locks again at 8b/10b while its partner lane kept lock, with
   its COM one symbol ahead of the partner's COM in the same word slot, is
   held back by a symbol it never delivered. The port is then aligned for
