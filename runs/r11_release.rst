@@ -132,8 +132,8 @@ record.
 figure                    pcs_port                 faenzal_pcs
 ========================= ======================== ========================
 ``--record`` run          SIGNOFF PASS, 28 checks  SIGNOFF PASS, 29 checks
-``--release`` run         SIGNOFF PASS, 29 checks  SIGNOFF FAIL, levels and
-                                                   record (28 pass)
+``--release`` run         SIGNOFF PASS, 29 checks  SIGNOFF PASS, 30 checks
+                                                   (second run)
 setup, SS                 +27.6 ps (func)          +30.0 ps (func), +37.5 ps
                                                    (mbist)
 hold, FF                  +3.3 ps                  +4.7 ps
@@ -148,7 +148,7 @@ die                       145.53 x 73.71 um        614.79 x 130.14 um
 Not applicable in the record runs: frozen, antenna (the kit has no antenna
 rules), rebuilt and faults at both levels, levels at the partition, and
 record (figures written, not compared). In the release runs record passes
-(18 of 18 at the partition).
+(18 of 18 at each level).
 
 The top's release run was started while the partition's release run was
 still going, and it looks for the partition's report beside its own output
@@ -162,8 +162,15 @@ folder. It judged levels before that report was written::
 Without the partition's run the top's power leaves out the partitions, so
 the record check failed on power as well. Every other check passed (28),
 among them mutants, drc and ir. The top's release run was started again
-once the partition's report was in place. The runs took 30 and 55 minutes
-(record) and 46 and 76 minutes (release), beside other jobs.
+once the partition's report was in place, and passes::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS faenzal_pcs: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record runs took 30 and 55 minutes, and the release runs 46 minutes
+(partition) and 30 minutes (the top's second run, alone on the machine at
+``-j 14``; the first took 76 beside other jobs).
 
 Own checks
 ----------

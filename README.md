@@ -50,7 +50,7 @@ then `signoff run` on the same build, with `--record` and then with
 | idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.47 and 71.20 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held (design review S6); by level and group in `doc/power.rst` | f367736, r11 |
 | SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (`doc/power.rst`) | f367736, r11 |
 | static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.547% VDD, 0.532% VSS; top 1.225% VDD, 1.156% VSS (sign-off, both pass); both levels scaled to 1.25 x the full-load window and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`) | f367736, r11 |
-| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks); top: SIGNOFF PASS with `--record` (29 checks), and SIGNOFF FAIL in its first `--release` run, on levels and record (see Status); `signoff/pending` empty | f367736, r11 |
+| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks); top: SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks, second run; see Status); `signoff/pending` empty | f367736, r11 |
 
 ## Building and testing
 
@@ -115,15 +115,14 @@ design off.
 
 ## Status
 
-Release 1.0 is the layout of run r11, commit `f367736`. The partition's `signoff run --release` gives SIGNOFF PASS
-(29 checks). The top's first `--release` run gives SIGNOFF FAIL on two
-checks, levels and record. It was started beside the partition's release
-run and looks for that run's report in its own output folder, which was
-not yet written when it judged levels, so it found no run of the partition
-on this GDS and took the top's power without the partitions (11.22 mW
-against the recorded 140.41 mW). Every other check passes (28). A second
-top release run, started after the partition's report was written, had
-not ended at this commit.
+Release 1.0 is the layout of run r11, commit `f367736`. `signoff run
+--release` gives SIGNOFF PASS at both levels (29 checks at the partition, 30
+at the top), with `signoff/pending` empty. The top's first
+release run, started beside the partition's before that run had written its
+report, gave SIGNOFF FAIL on levels and record. It found no run of the
+partition on this GDS and took the top's power without the partitions
+(11.22 mW against the recorded 140.41 mW). The second, started once the
+report was written, passes (`runs/r11_release.rst`).
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
