@@ -15,6 +15,8 @@ parser.add_argument("--build", default="build")
 parser.add_argument("--signoff", default="build/signoff_runs", help="folder of the last sign-off runs of both levels")
 parser.add_argument("--doc", default="doc/power.rst")
 parser.add_argument("--databases", default="", help="name of the databases measured, as the run records give it")
+parser.add_argument("--run", default="unnamed run", help="name of the run that writes these tables, as the run records give it")
+parser.add_argument("--release", action="store_true", help="refuse an unnamed run, unnamed databases or a checkout with changes")
 parser.add_argument("--load-scale", type=float, default=1.25, help="load of the IR target, in times full load")
 parser.add_argument("--ir-limit", type=float, default=3.0, help="static drop per rail at that load, in % of the supply")
 args = parser.parse_args()
@@ -46,12 +48,74 @@ def digest(path):
         return hashlib.sha256(file.read()).hexdigest()
 
 
+# Two runs that give the same layout can write databases that differ byte for byte, although
+# write_db stores no date or path, so a layout is named by its netlist and parasitics instead.
+# OpenRCX writes the time of extraction into the SPEF header, and that one line is left out.
+SPEF_BODY = (b"*NAME_MAP", b"*POWER_NETS", b"*GROUND_NETS", b"*PORTS", b"*PHYSICAL_PORTS", b"*DEFINE", b"*PDEFINE",
+             b"*VARIATION_PARAMETERS", b"*D_NET", b"*R_NET", b"*D_PNET", b"*R_PNET")
+
+
+def layout_digest(netlist, spef):
+    sha = hashlib.sha256()
+    with open(netlist, "rb") as file:
+        sha.update(file.read())
+    with open(spef, "rb") as file:
+        header = True
+        for line in file:
+            header = header and not line.startswith(SPEF_BODY)
+            if header and line.startswith(b"*DATE"):
+                continue
+            sha.update(line)
+    return sha.hexdigest()
+
+
 def table(header, rows):
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
     lines = [rule, " ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
     lines += [" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     return lines + [rule, ""]
+
+
+# PROVENANCE
+# Notes and run records do not feed the build, so changes to them do not mark the checkout.
+def git(*command):
+    result = subprocess.run(["git", *command], capture_output=True, text=True)
+    return result.stdout if result.returncode == 0 else None
+
+
+commit = git("rev-parse", "--short=7", "HEAD")
+commit = commit.strip() if commit else None
+changed = git("status", "--porcelain", "--untracked-files=all", "--", ".", ":!doc", ":!runs", ":!README.md")
+changed_files = sorted(line[3:] for line in changed.splitlines()) if changed else []
+unnamed = args.run.strip() in ("", parser.get_default("run"))
+if args.release:
+    refusals = []
+    if commit is None or changed is None:
+        refusals.append("the commit of the checkout is unknown (git failed)")
+    if changed_files:
+        refusals.append(f"uncommitted changes in {len(changed_files)} files that the build reads: {', '.join(changed_files)}")
+    if unnamed:
+        refusals.append("no run name (RUN=rNN)")
+    if not args.databases:
+        refusals.append("the databases are not named (POWER_REPORT_DATABASES)")
+    for refusal in refusals:
+        print(f"FAIL power_report: release refused, {refusal}")
+    if refusals:
+        sys.exit(1)
+if commit is None:
+    print("WARNING power_report: the commit of the checkout is unknown (git failed)")
+    commit = "unknown"
+if changed_files:
+    print(f"WARNING power_report: uncommitted changes in {len(changed_files)} files that the build reads, "
+          f"a release would refuse these tables: {', '.join(changed_files)}")
+    listed = ", ".join(f"``{name}``" for name in changed_files[:4])
+    more = f" and {len(changed_files) - 4} more" if len(changed_files) > 4 else ""
+    source = f"commit {commit} with uncommitted changes to {listed}{more}"
+else:
+    source = f"commit {commit}"
+if unnamed:
+    print("WARNING power_report: no run name (RUN=rNN), a release would refuse these tables")
 
 
 # ACTIVITY RUNS
@@ -193,10 +257,14 @@ for level in LEVELS:
             fail(f"{folder}/ir/{rail}.log is at {rails[rail]['power_w'] * 1e3:.1f} mW, the run's power is "
                  f"{figures['power_mw']:.1f} mW")
     bench = report.get("inputs", {}).get("tb/faenzal_tb.sv")
+    netlist, spef = f"{args.build}/{level}/final.v", f"{args.build}/{level}/final.spef"
+    for path in [netlist, spef]:
+        if not os.path.exists(path):
+            fail(f"{path} missing")
     signoff[level] = {"folder": folder, "verdict": report.get("verdict"), "version": report.get("version"),
                       "power_mw": figures["power_mw"], "macro_mw": figures.get("macro_power_mw", 0.0),
                       "workload_ns": figures.get("workload_ns"), "rails": rails, "same_layout": same_layout,
-                      "odb": digest(odb), "same_bench": bench == digest("tb/faenzal_tb.sv")}
+                      "layout": layout_digest(netlist, spef), "same_bench": bench == digest("tb/faenzal_tb.sv")}
     signoff[level]["scale"] = window_mw[level] / figures["power_mw"]
 
 scaled = {}
@@ -207,31 +275,23 @@ for rail in RAILS:
         miss(f"{rail} drop at {args.load_scale} times full load is {scaled[rail][1]:.2f}% (limit {args.ir_limit}%)")
 
 
-# PROVENANCE
-def git(*command):
-    return subprocess.run(["git", *command], capture_output=True, text=True).stdout.strip()
-
-
-commit = git("rev-parse", "--short", "HEAD") or "unknown"
-changed = git("status", "--porcelain", "--", ".", f":!{args.doc}")
-if changed:
-    commit += " with uncommitted changes"
-netlist_names = {path: sha[:12] for path, sha in power["netlists"].items()}
-
-
 # DOCUMENT
 def mw(value):
     return f"{value:.3f}"
 
 
+netlist_names = {path: sha[:12] for path, sha in power["netlists"].items()}
+run = "an unnamed run" if unnamed else f"run {args.run}"
+databases = f"the databases of {args.databases}" if args.databases else "unnamed databases"
 lines = [BEGIN, "",
-         f".. Generated by scripts/power_report.py (make power-report) at commit {commit}. Edit the script, not these tables.",
+         f".. Generated by scripts/power_report.py (make power-report) in {run} at {source}. Edit the script, "
+         "not these tables.",
          ""]
-databases = args.databases or "databases not named"
-lines += [f"Figures of {databases}, commit {commit}. Netlists (sha256): "
+lines += [f"Every table below was written in {run} at {source}, on {databases}. "
+          "Netlists (sha256): "
           + ", ".join(f"``{os.path.relpath(path)}`` {sha}" for path, sha in netlist_names.items())
-          + ". Layouts of the sign-off runs (sha256): "
-          + ", ".join(f"``{level}`` {signoff[level]['odb'][:12]}" for level in LEVELS) + ".", ""]
+          + ". Layouts of the sign-off runs (sha256 of ``final.v`` and ``final.spef`` without its date line): "
+          + ", ".join(f"``{level}`` {signoff[level]['layout'][:12]}" for level in LEVELS) + ".", ""]
 
 lines += ["Activity runs", "~~~~~~~~~~~~~", ""]
 rows = []
