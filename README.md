@@ -82,7 +82,9 @@ model` (the Murphi models, needs the Debian package rumur; outside CI),
 `place`, `cts`, `route`, `eco`, `finish`, and `pcs_port-abstract`), `make
 vectors` (regenerates `tests/cases` from `model/`), `make power-report` (the
 activity runs of the top and sign-off's last IR runs into the tables of
-`doc/power.rst`), `make power-sources` (copies the top's bump points from its
+`doc/power.rst`, named by `RUN=rNN` and the commit; with
+`SIGNOFF_FLAGS=--release` it refuses an unnamed run or a checkout with
+uncommitted changes to the files the build reads), `make power-sources` (copies the top's bump points from its
 finish stage into `signoff/faenzal_pcs.toml`), `make handoff` (the hand-off
 views of both levels from their final databases into `build/handoff`, with a
 manifest; it builds no flow stage), `make regress` (every run of the sign-off
