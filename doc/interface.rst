@@ -841,31 +841,85 @@ Clock gates
 ~~~~~~~~~~~
 
 ================================ ==============================================================
-gate                             open when
+partition gate                   open when
 ================================ ==============================================================
 port root (``core_clk``)         out of L1.1 and L1.2, a template access in its handshake,
                                  ``PORT_CTRL_<p>[10]``, core reset, ``mbist_mode``
 recovered clock of lane n        out of L1.1 and L1.2 and not handed over, core reset, 16 core
                                  cycles after a lane reset is seen in the core domain,
                                  ``mbist_mode``
-top engine                       any ``cg_port_active``, a request pending or in the pipeline,
-                                 a phase change not yet seen by the timers, a timer running,
-                                 ``CG_CTRL[0]``, core reset, ``mbist_mode``
-top logs                         a record queued or an APB log access, ``CG_CTRL[1]``, core
-                                 reset, ``mbist_mode``
-top registers (core side of      an APB request seen or a transfer in progress, BIST running,
-``apb_regs``, ``mbist_ctrl``,    ``CG_CTRL[2]``, core reset, ``mbist_mode``
-top side of ``cfg_``, ``bist_``)
-register groups                  their write enable, ``CG_CTRL[2]``, core reset
 ================================ ==============================================================
 
-Every gate is also open in scan shift through its test enable (``scan_en``).
-The enable of a recovered-clock gate is registered on the free-running core
-clock and passes a two-stage synchronizer on the ungated recovered clock, so
-it reaches the gate 2 to 3 recovered-clock edges late. Only ``mbist_mode``
-forces these gates open directly. A lane in L1.2 whose PHY holds
-``phy_rx_rst_n_<n>`` low with the clock running keeps its gate closed after
-the 16 cycles.
+Every gate of both levels is also open in scan shift through its test enable
+(``scan_en``). The enable of a recovered-clock gate is registered on the
+free-running core clock and passes a two-stage synchronizer on the ungated
+recovered clock, so it reaches the gate 2 to 3 recovered-clock edges late.
+Only ``mbist_mode`` forces these gates open directly. A lane in L1.2 whose PHY
+holds ``phy_rx_rst_n_<n>`` low with the clock running keeps its gate closed
+after the 16 cycles.
+
+The top's gates are listed below, with cycle k ending at core edge k. The
+four root gates are in ``u_clock_gate_ctrl``, the engine's own gates in
+``u_eq_engine`` and the register groups in ``u_apb_regs``. A root gate
+registers its request on ``core_clk``, so it passes edge k + 1 exactly when
+the request is high in cycle k. It therefore opens one cycle after its request
+rises and passes one edge more after the request falls. The other gates take
+their enable directly and pass exactly the edges that end a cycle with the
+enable high. Core reset opens every gate, and the root gates also pass the
+first edge after its release, because their enable flops reset high.
+``mbist_mode`` opens the root gates and the engine's own gates, but not the
+register groups.
+
+=============================== ============================ ============================================= ===========================================
+top gate                        clock of                     request or enable high in a cycle with        closing
+=============================== ============================ ============================================= ===========================================
+``u_engine_gate``               engine grant, check,         any ``cg_port_active`` (registered), a        last edge k + 1 once the last
+                                response and record          request valid or pending at the engine        ``cg_port_active`` is low from cycle k and
+                                registers, phase timers      input, a request in the pipeline or the       nothing else holds the request
+                                                             response register, a timeout pulse, a timer
+                                                             running, a phase change not yet seen by its
+                                                             timer, ``CG_CTRL[0]``
+``g_input[p].u_input_gate``     engine input register of     ``eq_req_valid`` of either lane of port p,    the capture edge and every edge up to the
+                                port p (request, pending     or a lane of port p pending                   grant that takes the last pending lane, 2
+                                flag and wait count of both                                                edges for a request granted at once and
+                                lanes)                                                                     2 + w after a wait of w cycles
+``u_table_gate``                preset table (FS shares and  a write of ``EQ_FS_LF``                       one edge per write, the one that also loads
+                                P10 post)                                                                  ``EQ_FS_LF``
+``u_log_a_gate``                log A queue, write address,  as log B, for ports 0 and 1 and               as log B
+                                read handshake and SRAM      ``LOG_A_DATA_LO``
+``u_log_b_gate``                log B queue, write address,  a request of port 2 or 3 in the engine's      one record: request high 3 cycles (check,
+                                read handshake and SRAM      check register (``log_b_next``), a log B      record and queue), 3 edges (queue, SRAM
+                                                             record in the record register, a record in    write, one idle); two records of one
+                                                             the queue, a ``LOG_B_DATA_LO`` read           response: 4 cycles, 4 edges; a read with
+                                                             requested, in the SRAM or acknowledged        the queue empty: 4 cycles, 4 edges, of
+                                                             (``log_b_req``, ``read_pending``,             which the first reads the SRAM
+                                                             ``read_ack``), ``CG_CTRL[1]``
+``u_regs_gate``                 core side of ``apb_regs``,   the APB request after its synchronizer, the   last edge one after the edge that returns
+                                ``mbist_ctrl``, partition    core side busy (from the accept until the     the core side to idle
+                                input registers (template    request is seen low after the acknowledge),
+                                returns, ``PORT_STATUS``,    BIST running, ``CG_CTRL[2]``
+                                BIST results)
+``u_cfg_gate``                  ``GLOBAL_CTRL``,             a write to one of them, ``CG_CTRL[2]``        one edge per write, the one that ends its
+                                ``EQ_FS_LF``,                                                              decode cycle
+                                ``EQ_P2_TIMEOUT``,
+                                ``EQ_P3_TIMEOUT``,
+                                ``CG_CTRL``
+``u_port_gate``                 every ``PORT_CTRL_<p>``      a write to one of them, ``CG_CTRL[2]``        one edge per write
+``u_log_addr_gate``             read addresses of            a write of ``LOG_x_READ``, a read of          one edge per access
+                                ``LOG_A_READ`` and           ``LOG_x_DATA_HI``, ``CG_CTRL[2]``
+                                ``LOG_B_READ``
+``u_sticky_gate``               timeout seen                 an ``eq_timeout`` pulse of any port, a write  one edge per pulse or write
+                                (``EQ_STATUS[7:4]``)         of ``EQ_STATUS_CLEAR`` with byte 0 strobed,
+                                                             ``CG_CTRL[2]``
+``g_errors[p].u_errors_gate``   ``PORT_ERRORS_<p>``          an error event on either lane of port p, a    one edge per event or read
+                                                             read of ``PORT_ERRORS_<p>``, ``CG_CTRL[2]``
+=============================== ============================ ============================================= ===========================================
+
+A log's request does not look at ``GLOBAL_CTRL[0]``. With logging off, a
+response for the log still holds the request for 2 cycles (check and record
+registers), and the log's clock gives 2 edges that take no record. A read
+that finds records queued waits behind their writes, and the request stays
+high until its acknowledge has cleared.
 
 Lane handover
 -------------
