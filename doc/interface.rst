@@ -436,9 +436,10 @@ Alignment
   The aligner stores the symbols it holds (at 8b/10b an odd last symbol is
   stored twice to fill its entry), and the elastic buffer drains without an
   underflow status. At 8b/10b the aligner also stores the code pair that lies
-  in the last received PHY word. Each of its codes is kept only when it was
-  wholly received and is IDL, so the end of the EIOS reaches the MAC and the
-  line padding after it is never stored.
+  in the last received PHY word. Each of its codes that was wholly received
+  is kept unless it is zero. The PHY fills the last word with zeros behind
+  the last line bit, and no 8b/10b code is zero, so every code received
+  before the loss reaches the MAC and the padding never does.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -525,7 +526,10 @@ Gen1 and Gen2 is at most 6 symbols.
 ``mac_aligned_<p>`` rises when both lanes have lock and a pair of markers is
 found. The lane that is held back then steps back by the skew, so it delivers
 the words from its own marker on a second time, now in step with the other
-lane. From then on:
+lane. A lane is never held back by a symbol it has not delivered. When a lane
+that has just locked has its marker on symbol 0 and the other lane's is on
+symbol 1, the hold would start at the symbol ahead of that marker, so the pair
+is not taken and the port aligns on the next pair. From then on:
 
 - ``mac_rx_valid_0`` and ``mac_rx_valid_1`` of the port are equal, and symbols
   that the partner sent in the same symbol time appear in the same cycle and

@@ -1,5 +1,8 @@
 # SETTINGS
-OWN_SIM_DIR := build/own_sim
+OWN_SIM_DIR ?= $(FLOW_BUILD)/own_sim
+OWN_RTL_DIR ?= rtl
+OWN_TB_DIR ?= tb
+OWN_TOP_JSON ?= designs/faenzal_pcs.json
 OWN_SIM_LEVELS ?= pcs_port faenzal_pcs
 OWN_SIM_CELLS := $(OWN_SIM_DIR)/cells.v
 OWN_SIM_SELFTEST := $(OWN_SIM_DIR)/selftest
@@ -27,12 +30,12 @@ $(OWN_SIM_CELLS): scripts/cell_models.py
 # SCAN SHIFT THROUGH EVERY CHAIN
 check-scan-shift: $(OWN_SIM_CELLS)
 	@status=0; for level in $(OWN_SIM_LEVELS); do \
-		python3 scripts/scan_shift.py --level $$level --out $(OWN_SIM_DIR)/scan_shift/$$level || status=1; \
+		python3 scripts/scan_shift.py --level $$level --build $(FLOW_BUILD) --cells $(OWN_SIM_CELLS) --out $(OWN_SIM_DIR)/scan_shift/$$level || status=1; \
 	done; exit $$status
 
 # CONTROL OUTPUTS KNOWN AFTER RESET
 check-reset-x: $(OWN_SIM_CELLS)
-	python3 scripts/reset_x.py --out $(OWN_SIM_DIR)/reset_x
+	python3 scripts/reset_x.py --rtl $(OWN_RTL_DIR) --cells $(OWN_SIM_CELLS) --out $(OWN_SIM_DIR)/reset_x
 
 # ACTIVITY RUNS ON THE FINAL NETLISTS
 # The partition's netlist stands in all four places of the top's RTL; at the top both netlists
@@ -43,10 +46,10 @@ check-reset-x: $(OWN_SIM_CELLS)
 POWER_LEVEL ?= $(if $(wildcard $(FLOW_BUILD)/faenzal_pcs/final.v),faenzal_pcs,pcs_port)
 POWER_PARTITION_NETLIST ?= $(FLOW_BUILD)/pcs_port/final.v
 POWER_DIR = $(OWN_SIM_DIR)/power$(if $(filter-out $(FLOW_BUILD)/pcs_port/final.v,$(POWER_PARTITION_NETLIST)),_$(basename $(notdir $(POWER_PARTITION_NETLIST))))
-power_rtl_pcs_port = $(filter-out rtl/pcs_port.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("designs/faenzal_pcs.json"))["files"]))'))
+power_rtl_pcs_port = $(filter-out %/pcs_port.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(OWN_TOP_JSON)"))["files"]))'))
 power_netlists_pcs_port = $(POWER_PARTITION_NETLIST)
 power_netlists_faenzal_pcs = $(FLOW_BUILD)/faenzal_pcs/final.v $(POWER_PARTITION_NETLIST)
-POWER_BENCH = tests/power_trace.vlt tb/sram_activity_pkg.sv $(sort $(wildcard macros/*.v)) $(OWN_SIM_CELLS)
+POWER_BENCH = tests/power_trace.vlt $(OWN_TB_DIR)/sram_activity_pkg.sv $(sort $(wildcard macros/*.v)) $(OWN_SIM_CELLS)
 POWER_MONITORS = tests/activity_window.sv tests/sram_enables.sv
 
 # The synthesized partition is hierarchical, so it is flattened with the final netlist's separator.
@@ -61,7 +64,7 @@ $(OWN_SIM_DIR)/power/pcs_port_synth_flat.v: $(abspath $(FLOW_BUILD)/pcs_port/syn
 # Verilator's C++ is compiled without optimization: the netlists and their trace code come to
 # about 200 MB, which -O1 takes three times as long to compile, and a run needs a few minutes at most.
 define power_level
-$(POWER_DIR)/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv $(POWER_MONITORS)
+$(POWER_DIR)/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) $(OWN_TB_DIR)/faenzal_tb.sv $(POWER_MONITORS)
 	@mkdir -p $(POWER_DIR)/$(1)
 	@start=$$$$(date +%s); \
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
@@ -69,7 +72,7 @@ $(POWER_DIR)/$(1)/obj/Vfaenzal_tb: $(POWER_BENCH) $(power_rtl_$(1)) $(power_netl
 	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 	  $$(if $$(shell command -v ccache),-MAKEFLAGS OBJCACHE=ccache) --trace-saif --trace-underscore \
 	  --Mdir $(POWER_DIR)/$(1)/obj --top-module faenzal_tb -o Vfaenzal_tb \
-	  $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) tb/faenzal_tb.sv $(POWER_MONITORS) \
+	  $(POWER_BENCH) $(power_rtl_$(1)) $(power_netlists_$(1)) $(OWN_TB_DIR)/faenzal_tb.sv $(POWER_MONITORS) \
 	  > $(POWER_DIR)/$(1)/build.log 2>&1 || { tail -30 $(POWER_DIR)/$(1)/build.log; exit 1; }; \
 	echo "activity build $(1): $$$$(( $$$$(date +%s) - start )) s"
 

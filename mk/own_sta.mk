@@ -5,6 +5,7 @@ OWN_BUILD ?= $(FLOW_BUILD)
 OWN_LEVELS ?= pcs_port faenzal_pcs
 OWN_MODES ?= func scan_shift scan_capture mbist
 OWN_CORNERS ?= slow fast
+OWN_SLEW_CORNERS ?= $(OWN_CORNERS)
 OWN_REPORTS := $(OWN_BUILD)/own_sta
 own_env = DESIGN=$(1) BUILD_DIR=$(OWN_BUILD)/$(1) THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(FLOW_PLATFORM) TMPDIR=/tmp
 
@@ -21,17 +22,19 @@ own-$(1)-$(3)-$(4)-$(5):
 		grep -E '^(PASS|FAIL|Error)' $(OWN_REPORTS)/$(1)/$(3)/$(4)_$(5).log || true
 endef
 
-own_sessions = $(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),own-$(1)-$(level)-$(mode)-$(corner))))
+own_sessions = $(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(or $(2),$(OWN_CORNERS)),own-$(1)-$(level)-$(mode)-$(corner))))
 
 $(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_CORNERS),\
-	$(eval $(call own_session,flat_timing,sta,$(level),$(mode),$(corner)))\
+	$(eval $(call own_session,flat_timing,sta,$(level),$(mode),$(corner))))))
+$(foreach level,$(OWN_LEVELS),$(foreach mode,$(OWN_MODES),$(foreach corner,$(OWN_SLEW_CORNERS),\
 	$(eval $(call own_session,clock_slew,openroad,$(level),$(mode),$(corner))))))
 
-# Gathers one check's session results for every level. Arguments: check, tool.
+# Gathers one check's session results for every level. Arguments: check, tool, corners if not
+# OWN_CORNERS.
 define own_summary
 	@status=0; for level in $(OWN_LEVELS); do \
 		echo "$(1): $$level"; \
-		$(call own_env,$$level) REPORT_DIR=$(OWN_REPORTS)/$(1)/$$level MODES="$(OWN_MODES)" CORNERS="$(OWN_CORNERS)" \
+		$(call own_env,$$level) REPORT_DIR=$(OWN_REPORTS)/$(1)/$$level MODES="$(OWN_MODES)" CORNERS="$(or $(3),$(OWN_CORNERS))" \
 			$(2) -no_init -no_splash -exit scripts/check_$(1).tcl || status=1; \
 	done; exit $$status
 endef
@@ -57,8 +60,8 @@ check-slvt:
 	done; exit $$status
 
 # Slew at every clock-tree pin of the routed database, every mode at the slow and the fast corner.
-check-clock-slew: $(call own_sessions,clock_slew)
-	$(call own_summary,clock_slew,openroad)
+check-clock-slew: $(call own_sessions,clock_slew,$(OWN_SLEW_CORNERS))
+	$(call own_summary,clock_slew,openroad,$(OWN_SLEW_CORNERS))
 
 # OWN CHECKS ON BAD INPUTS
 # Each check runs on a bad copy of the routed partition and must fail on the fault that the
@@ -109,3 +112,8 @@ own-sta-selftest:
 	@! $(call own_env,pcs_port) SDC_DIR=$(OWN_SELFTEST)/sdc REPORT_DIR=$(OWN_SELFTEST)/slew MODE=func CORNER=slow \
 		openroad -no_init -no_splash -exit scripts/check_clock_slew.tcl > $(OWN_SELFTEST)/slew.log 2>&1
 	@$(call own_expect,^FAIL clock_slew/func/slow: .* of 20.0 ps,$(OWN_SELFTEST)/slew.log,clock slew over the SDC limit fails the slew check)
+
+	@echo "clock-pin slew at TT on release 1.0's partition, whose write clock pins the ECO buffers"
+	@! $(call own_env,pcs_port) BUILD_DIR=$(FLOW_BUILD)/pcs_port REPORT_DIR=$(OWN_SELFTEST)/slew_typical MODE=func CORNER=typical \
+		openroad -no_init -no_splash -exit scripts/check_clock_slew.tcl > $(OWN_SELFTEST)/slew_typical.log 2>&1
+	@$(call own_expect,^FAIL clock_slew/func/typical: .*u_eb_sram/u_macro/wclk at [0-9.]+ of 60.0 ps,$(OWN_SELFTEST)/slew_typical.log,clock pin over 60 ps at TT fails the slew check)

@@ -11,8 +11,10 @@
 RUN ?=
 POWER_REPORT_DATABASES ?=
 POWER_REPORT_JSON = $(POWER_DIR)/faenzal_pcs/power.json
+POWER_REPORT_SUFFIX ?=
+POWER_REPORT_BENCH ?= tb/faenzal_tb.sv
 POWER_REPORT_COMMAND = python3 scripts/power_report.py --power $(POWER_REPORT_JSON) --build $(FLOW_BUILD) \
-	--signoff $(SIGNOFF_OUT) --doc doc/power.rst --databases "$(POWER_REPORT_DATABASES)" --run "$(RUN)" \
+	--signoff $(SIGNOFF_OUT) --config-suffix "$(POWER_REPORT_SUFFIX)" --bench $(POWER_REPORT_BENCH) --doc doc/power.rst --databases "$(POWER_REPORT_DATABASES)" --run "$(RUN)" \
 	$(if $(filter --release,$(SIGNOFF_FLAGS)),--release)
 
 .PHONY: power-report power-report-tables

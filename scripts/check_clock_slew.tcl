@@ -135,6 +135,22 @@ foreach line [split $text "\n"] {
     }
 }
 
+# The specification holds the clock pins of registers and macros to 60 ps at the typical corner.
+# A clock pin is an input whose cell passes no clock on, since the timer's register list leaves
+# out the elastic-buffer SRAMs' write clocks.
+set sink_limit 60.0
+proc is_clock_sink {pin} {
+    if {[get_property $pin direction] ne "input"} {
+        return 0
+    }
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[sta::is_clock $output]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # CLOCK-TREE PINS
 # Every cell pin that a clock reaches: tree buffers and inverters, clock gates, muxes, and the
 # clock pins of registers and macros. The slew is the late one, rise or fall.
@@ -160,6 +176,9 @@ foreach pin [get_pins -hierarchical *] {
         if {[dict exists $clock_path_limits [get_name $clock]]} {
             set limit [expr {min($limit, [dict get $clock_path_limits [get_name $clock]])}]
         }
+    }
+    if {$corner eq "typical" && [is_clock_sink $pin]} {
+        set limit [expr {min($limit, $sink_limit)}]
     }
     if {$limit - $slew < $worst_margin} {
         set worst_margin [expr {$limit - $slew}]

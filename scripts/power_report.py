@@ -13,6 +13,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--power", required=True, help="figures of the top's activity runs, from power_ratios.py --json")
 parser.add_argument("--build", default="build")
 parser.add_argument("--signoff", default="build/signoff_runs", help="folder of the last sign-off runs of both levels")
+parser.add_argument("--config-suffix", default="", help="of the sign-off configurations' names, _eco for the ECO's")
+parser.add_argument("--bench", default="tb/faenzal_tb.sv", help="the bench that the sign-off runs read")
 parser.add_argument("--doc", default="doc/power.rst")
 parser.add_argument("--databases", default="", help="name of the databases measured, as the run records give it")
 parser.add_argument("--run", default="unnamed run", help="name of the run that writes these tables, as the run records give it")
@@ -237,13 +239,13 @@ window_mw = {"pcs_port": window_partitions[busiest], "faenzal_pcs": window_total
 
 signoff = {}
 for level in LEVELS:
-    folder = f"{args.signoff}/{level}"
+    folder = f"{args.signoff}/{level}{args.config_suffix}"
     report_path = f"{folder}/report.json"
     if not os.path.exists(report_path):
         fail(f"{report_path} missing")
     report = json.load(open(report_path))
     odb = f"{args.build}/{level}/final.odb"
-    same_layout = report.get("inputs", {}).get(f"build/{level}/final.odb") == digest(odb)
+    same_layout = report.get("inputs", {}).get(odb) == digest(odb)
     if not same_layout:
         miss(f"the sign-off run in {folder} is not of {odb}")
     figures = report.get("figures", {})
@@ -256,7 +258,7 @@ for level in LEVELS:
         if abs(rails[rail]["power_w"] * 1e3 - figures["power_mw"]) > 0.01 * figures["power_mw"]:
             fail(f"{folder}/ir/{rail}.log is at {rails[rail]['power_w'] * 1e3:.1f} mW, the run's power is "
                  f"{figures['power_mw']:.1f} mW")
-    bench = report.get("inputs", {}).get("tb/faenzal_tb.sv")
+    bench = report.get("inputs", {}).get(args.bench)
     netlist, spef = f"{args.build}/{level}/final.v", f"{args.build}/{level}/final.spef"
     for path in [netlist, spef]:
         if not os.path.exists(path):
@@ -264,7 +266,7 @@ for level in LEVELS:
     signoff[level] = {"folder": folder, "verdict": report.get("verdict"), "version": report.get("version"),
                       "power_mw": figures["power_mw"], "macro_mw": figures.get("macro_power_mw", 0.0),
                       "workload_ns": figures.get("workload_ns"), "rails": rails, "same_layout": same_layout,
-                      "layout": layout_digest(netlist, spef), "same_bench": bench == digest("tb/faenzal_tb.sv")}
+                      "layout": layout_digest(netlist, spef), "same_bench": bench == digest(args.bench)}
     signoff[level]["scale"] = window_mw[level] / figures["power_mw"]
 
 scaled = {}

@@ -23,7 +23,7 @@ def points(text):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--generated", default="build/faenzal_pcs/power_sources.toml")
-parser.add_argument("--config", default="signoff/faenzal_pcs.toml")
+parser.add_argument("--config", default="signoff/faenzal_pcs_common.toml")
 parser.add_argument("--write", action="store_true")
 arguments = parser.parse_args()
 

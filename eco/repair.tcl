@@ -1,0 +1,140 @@
+source flow/load.tcl
+read_views {slow fast}
+read_db $out/5_edit.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+
+# The checkpoint is written ahead of the extraction, which drops the router's patches. A repair
+# writes it again.
+write_db $out/5_eco.odb
+
+# PARASITICS
+set ::clock_tree_built 1
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_eco_routed.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_eco_routed.spef
+}
+read_constraints
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_eco_routed.spef
+}
+
+# SLACK BY MODE
+# Setup at SS and hold at FF in each mode, on the extracted wires. Scan shift runs at 100 MHz and
+# is left to sign-off.
+proc slack_table {title} {
+    set lines [list $title]
+    set misses {}
+    foreach mode {func scan_capture mbist} {
+        read_constraints $mode
+        set setup [worst_slack -max -corner slow]
+        set hold [worst_slack -min -corner fast]
+        lappend lines [format "  %-13s setup %7.1f ps  hold %7.1f ps" $mode $setup $hold]
+        if {$setup < 0 || $hold < 0} {
+            lappend misses $mode
+        }
+    }
+    read_constraints func
+    set slew [sta::max_slew_violation_count]
+    lappend lines "  slew violations $slew"
+    return [list [join $lines "\n"] $misses $slew]
+}
+lassign [slack_table "after the edit"] before modes_missed slew_misses
+puts $before
+set report [open $out/5_eco_repair.rpt w]
+puts $report $before
+close $report
+
+# ECO_REPAIR=0 leaves the database as edited and only reports.
+if {(![llength $modes_missed] && !$slew_misses) || ([info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR))} {
+    exit
+}
+
+# REPAIR
+# Only misses are repaired, so the released paths keep their cells. Released cells are locked
+# around the legalizer, and only the nets of new and resized cells are routed again.
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+if {$slew_misses} {
+    repair_design
+}
+foreach mode $modes_missed {
+    read_constraints $mode
+    if {[worst_slack -max -corner slow] < 0} {
+        repair_timing -setup -setup_margin 0 -verbose
+    }
+    if {[worst_slack -min -corner fast] < 0} {
+        repair_timing -hold -hold_margin $::hold_margin -verbose
+    }
+}
+read_constraints func
+
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && [dict exists $masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+check_supplies
+
+set rerouted {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [lsearch -exact $rerouted [$net getName]] < 0} {
+            lappend rerouted [$net getName]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $out/5_eco_congestion.rpt
+detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set handle [open $out/5_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
+if {[check_antennas -report_file $out/5_eco_antennas.rpt]} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    check_antennas -report_file $out/5_eco_antennas.rpt
+}
+write_db $out/5_eco.odb
+
+# SLACK AFTER THE REPAIR
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/5_eco_repaired.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_eco_repaired.spef
+}
+read_constraints
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/5_eco_repaired.spef
+}
+lassign [slack_table "after the repair: [llength $changed] new or resized cells, [llength $rerouted] nets routed again, $violations DRC violations"] after
+puts $after
+set report [open $out/5_eco_repair.rpt a]
+puts $report $after
+foreach inst $changed {
+    puts $report "  [$inst getName] [[$inst getMaster] getName]"
+}
+close $report
+if {$violations} {
+    error "eco: $violations DRC violations after the repair's detailed route"
+}
