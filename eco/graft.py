@@ -157,12 +157,31 @@ for instance in instances:
         if key and key[0] == "cell" and f"{instance}/{source}" in layout_cells:
             released_by_key.setdefault(key, (source, pin))
 
+    # Each root is a pin of the released layout and the patched net that it takes: a register's D,
+    # or, for "REGISTER gate", the enable of the clock gate that clocks the register, where both
+    # netlists gate the same registers with it.
+    def clock_gate(module, driven, cell):
+        source = driven.get(resolve(module, module["cells"][cell][1]["CLK"]))
+        if source is None or not module["cells"][source[0]][0].startswith("ICG"):
+            fail(f"{instance}/{cell} has no clock gate")
+        gated = sorted(name for name, (master, pins) in module["cells"].items()
+                       if "CLK" in pins and resolve(module, pins["CLK"]) == resolve(module, module["cells"][source[0]][1]["GCLK"]))
+        return source[0], gated
+
     roots = {}
     for register in registers:
-        cell = register + "_reg"
+        name, _, kind = register.partition(":")
+        cell = name + "_reg"
         if cell not in new["cells"] or cell not in old["cells"]:
             fail(f"{instance}/{cell} is missing from one of the netlists")
-        roots[cell] = resolve(new, new["cells"][cell][1]["D"])
+        if kind == "gate":
+            new_gate, new_gated = clock_gate(new, new_driven, cell)
+            old_gate, old_gated = clock_gate(old, old_driven, cell)
+            if new_gated != old_gated:
+                fail(f"{instance}: the clock gates of {cell} gate different registers")
+            roots[f"{old_gate}/ENA"] = resolve(new, new["cells"][new_gate][1]["ENA"])
+        else:
+            roots[f"{cell}/D"] = resolve(new, new["cells"][cell][1]["D"])
 
     # Cone cells, from the D pins back to register outputs, module inputs, constants and released
     # cells that compute the same
@@ -226,7 +245,7 @@ for instance in instances:
                 fail(f"{instance}: input {net} fed no cell in release 1.0")
             nets[net] = f"[input_net {{{' '.join(instance + '/' + pin for pin in pins)}}}]"
         else:
-            nets[net] = f"[tie_net {what} {{{instance}/eco_{tag}_tie{what}}} {{{instance}/{next(iter(roots))}}}]"
+            nets[net] = f"[tie_net {what} {{{instance}/eco_{tag}_tie{what}}} {{{instance}/{next(iter(roots)).rsplit('/', 1)[0]}}}]"
     for source in cone:
         master, pins = new["cells"][source]
         for pin, net in pins.items():
@@ -234,9 +253,10 @@ for instance in instances:
             if net not in nets:
                 nets[net] = f"[new_net {{{instance}/eco_{tag}_n{len(nets)}}}]"
 
-    # Each new cell is placed at the register that it serves first.
+    # Each new cell is placed at the register or gate that it serves first.
     near = {}
-    for cell, root in roots.items():
+    for target, root in roots.items():
+        cell = target.rsplit("/", 1)[0]
         stack, visited = [root], set()
         while stack:
             net = stack.pop()
@@ -257,9 +277,9 @@ for instance in instances:
         pairs = " ".join(f"{pin} [dict get $eco_nets {{{resolve(new, net)}}}]" for pin, net in pins.items())
         commands.append(f"add_cell {{{instance}/eco_{source.strip('_')}}} {master} {{{instance}/{near[source]}}} [list {pairs}]")
     commands.append("set released_nets {}")
-    for cell, root in roots.items():
-        commands.append(f"lappend released_nets [[pin_term {{{instance}/{cell}/D}}] getNet]")
-        commands.append(f"move_pin {{{instance}/{cell}/D}} [dict get $eco_nets {{{root}}}]")
+    for target, root in roots.items():
+        commands.append(f"lappend released_nets [[pin_term {{{instance}/{target}}}] getNet]")
+        commands.append(f"move_pin {{{instance}/{target}}} [dict get $eco_nets {{{root}}}]")
     commands.append("foreach net $released_nets { remove_dead $net }")
     print(f"graft: {instance}: {len(registers)} registers, {len(cone)} cells, {len(leaves)} leaves "
           f"({sum(1 for kind, _ in leaves.values() if kind == 'register')} registers, "

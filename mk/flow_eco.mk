@@ -45,9 +45,10 @@ $(ECO_SOURCES)/patched: $(ECO_BUILD)/sources.hash
 eco-sources: $(ECO_SOURCES)/patched
 
 # PARTITION
-# The patched RTL is synthesized as the main flow does, for the equivalence check of the ECO
-# netlist.
-$(eval $(call eco_stage,pcs_port,synth,synth.v,flow/synth.tcl flow/asap7.tcl flow/pcs_port.cfg $(ECO_SOURCES)/patched,RTL_FILES="$(call eco_rtl,pcs_port)" yosys -c flow/synth.tcl))
+# The patched RTL is synthesized as the main flow does, and the modules of the units that the
+# patches change replace release 1.0's in its synthesis netlist, for the equivalence check of the
+# ECO netlist and the new cones.
+$(eval $(call eco_stage,pcs_port,synth,synth.v,flow/synth.tcl flow/asap7.tcl flow/pcs_port.cfg eco/compose_synth.py $(ECO_SOURCES)/patched $(FLOW_BUILD)/pcs_port/synth.v,RTL_FILES="$(call eco_rtl,pcs_port)" BUILD_DIR=$(ECO_BUILD)/pcs_port/resynthesis yosys -c flow/synth.tcl && python3 eco/compose_synth.py --patched $(ECO_BUILD)/pcs_port/resynthesis/synth.v --released $(FLOW_BUILD)/pcs_port/synth.v --patches $(filter %rtl.patch,$(ECO_PATCHES)) --out $(ECO_BUILD)/pcs_port/synth.v))
 # The patched next state of the registers that eco/pcs_port_registers.txt names, as new cells.
 $(ECO_BUILD)/pcs_port/cones.tcl: eco/graft.py eco/pcs_port_registers.txt $(ECO_BUILD)/pcs_port/synth.v $(FLOW_BUILD)/pcs_port/synth.v $(FLOW_BUILD)/pcs_port/final.gds
 	python3 eco/graft.py --patched $(ECO_BUILD)/pcs_port/synth.v --released $(FLOW_BUILD)/pcs_port/synth.v --layout $(FLOW_BUILD)/pcs_port/final.v \
