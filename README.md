@@ -112,7 +112,7 @@ design off.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | own checks and CI steps |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | plan, interface, design review, integration notes, power and IR drop |
+| `doc/` | plan, interface, design review, integration notes, power and IR drop, known weaknesses |
 | `runs/` | run table, run records, layout pictures |
 
 ## Status
@@ -159,81 +159,36 @@ Open:
 - the partition is about 37% over its cell estimate at the smallest deskew
   depth, and the top about 36% (`doc/plan.rst`).
 
-Weaknesses found by probes and left in place, each written down:
+Weaknesses found by probes are written down in `doc/weaknesses.rst`, one
+section each:
 
-- at 8b/10b a burst that ends at bit offset 0 in a pair of data codes (not
-  IDL) still loses that pair at electrical idle;
-- the `eq_errors` run loses lane 1's third request in the logging loop
-  because the phase changes a few cycles before it completes; the design
-  ignores it correctly, but that request is not tested;
-- the `rates` run ends with a stress stage beyond the specification: port 0
-  at Gen2 with both receive clocks 9,000 ppm fast (the specification allows
-  300), COM first in every received pair and every third SKP set two symbols
-  longer. It makes a skipped SKP removal show within the run's length;
-- at 8b/10b the checker takes a lane up after a loss of alignment at the
-  first COM whose preceding symbols match those delivered since the fall,
-  searching up to 50 symbols ahead. It does not check the count of words
-  dropped against the lane's hold, as it does at 128b/130b;
-- one seed of the `rates` run, while the skew walk was being built, showed
-  port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
-  the port lost alignment. That seed was not found again: seeds 1 to 1000 of
-  the present `rates` run, the skew walk run on port 2 as well (60 seeds)
-  and one lane into port 2 stopped early (30 seeds) showed no aligned port
-  delivering unequal SKP sets, and the cause is not traced. The bench had
-  accepted such a loss of alignment, since words that disagree are a listed
-  cause. It now compares the SKP set lengths of an aligned port's two lanes,
-  so a repeat fails the run;
-- the partition's mutant 28 (in `lane_deskew`, lane 1's third 8b/10b
-  candidate keeps its valid bit when its word is not yet stored) is held to
-  be equivalent by reasoning and a probe only. It changes the candidate only
-  when lane 1 delivers a word in the cycle after a deskew slot, and both
-  lanes' word frames start from the port's core reset and restart on the
-  port's rate change, so their words always arrive in the same cycles. A
-  probe found no such cycle in 69 simulations (`runs/mutants_540a8d8.rst`).
-  Sign-off counts it, and mutant 8, as survivors: mutant 8 is proved
-  equivalent by `make prove-mutant8`, but sign-off's own proof of it stays
-  undecided;
-- three of the top's mutants survive the bench of `057e187`
-  (`runs/mutants_057e187.rst`), and no check within the interface note
-  tells them apart from the design. Mutant 3 (in `eq_log`, log B's
-  clock-gate request held by its record term) keeps log B's gate open in
-  every cycle. Records still reach the log in the same cycles, since the
-  engine raises `record_next` a cycle ahead of each record, and an APB read
-  of log B is answered one core cycle sooner, within the stated bound of 12
-  `apb_pclk` cycles. Mutant 10 (in port 2 lane 1's `rx_decoder`, bit 1 of
-  `rx_os` cleared at 128b/130b between the two words of an entry) changes
-  `rx_os` only in cycles where `rx_valid` is low. The deskew takes words
-  only in cycles where a lane in use delivers one, so outside loopback the
-  value never reaches the MAC port, and in loopback it could appear only
-  with `mac_rx_valid_5` low, where the port is undefined. Mutant 26 (in
-  port 3's `port_power`, lane 1's handover count loading 2 instead of 0 in
-  core reset) is held to be equivalent by reasoning. The count closes the
-  lane's recovered-clock gate 7 cycles after a handover. The lane's gate
-  hold, loaded in the same reset, keeps the gate open for 16 cycles after
-  release, and with either start value the count has settled before the
-  hold ends. Sign-off's proofs of mutants 3 and 26 do not finish on the
-  top;
-- a lane that locks again at 8b/10b while its partner lane kept lock, with
-  its COM one symbol ahead of the partner's COM in the same word slot, is
-  held back by a symbol it never delivered. The port is then aligned for
-  four cycles, in which the partner lane delivers a word and the lane none,
-  and drops the alignment with the lane's COM word. The interface allows a
-  fall in the cycle after such words, while the bench's deskew check fails
-  on them. The squelch chatter stage met it when its SKP sets went to both
-  lanes, and now sends them into lane 0 only;
-- the squelch chatter stage turns off port 0's symbol checks while it runs.
-  It was written before the checker's take-up after a loss of alignment was
-  fixed, and judges only the first word of each new lock;
-- `signoff`'s IR check takes each partition's power in where each of its M6
-  supply pins crosses the partition's middle, so the top's figure gathers
-  the partition's current at a few points and leaves out the partition's
-  own drop, which the partition's run judges (0.55% in r10). The two
-  add, within the 1.8% and 0.6% shares of the plan;
-- the `partial` run fails on the RTL when it is built with the activity
-  runs' options (`tests/power_trace.vlt`, SAIF tracing, C++ at -O0): from
-  cycle 1892 the SDS and SKP symbols that come from the template SRAM read
-  as 00. The plain RTL build and the netlist builds of the activity runs pass
-  it. The cause was not traced.
+- release 1.0 lost the last data codes of an 8b/10b burst at electrical
+  idle, fixed in release 1.1 (Known weaknesses, Last codes of an 8b/10b
+  burst);
+- release 1.1 loses up to three codes when lock is lost just after a PHY
+  word strobe (Known weaknesses, Loss of lock after a word strobe);
+- in release 1.0 a lane that locked again could be held back by a symbol it
+  never delivered, fixed in release 1.1 (Known weaknesses, Hold after a new
+  lock);
+- the `eq_errors` run does not test lane 1's third request (Known
+  weaknesses, Third request lost in the logging loop);
+- the `rates` run ends with a stress stage beyond the specification (Known
+  weaknesses, Receive clocks beyond the specification);
+- at 8b/10b the checker does not compare the words dropped at a loss of
+  alignment with the hold (Known weaknesses, Checker take-up at 8b/10b);
+- the unequal SKP sets once seen on port 2 are not traced (Known
+  weaknesses, Unequal SKP sets on port 2);
+- the squelch chatter stage ran without port 0's symbol checks until the 1.1
+  bench (Known weaknesses, Symbol checks in the squelch chatter stage);
+- the `partial` run's failure with the activity runs' options came from the
+  bench's table files, not the RTL (Known weaknesses, Table files of the
+  testbench);
+- the partition's mutant 28 is held equivalent by reasoning and a probe only
+  (Known weaknesses, Partition mutant 28);
+- the top's mutants 10 and 26 survive, and the 1.1 bench catches mutant 3
+  (Known weaknesses, Top mutants 10 and 26);
+- the top's IR figure leaves out the partition's own drop (Known
+  weaknesses, Partition current in the top's IR check).
 
 Own checks that CI shows failing on a bad input: the floorplan and
 scan-target check, the flow's constraint, supply and endpoint checks, and the
