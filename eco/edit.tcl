@@ -209,6 +209,29 @@ if {[info exists ::env(ECO_PLACED)]} {
 }
 
 # ROUTING OF CHANGED NETS
+# A new cell can take the access points of its released neighbours' pins, and the router then
+# stops with DRT-1231 on their untouched nets. The nets of every released cell within a site row
+# of a new or resized cell are routed again too.
+set margin [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+foreach name $changed {
+    set box [[$block findInst $name] getBBox]
+    if {![dict exists $rows [$box yMin]]} continue
+    foreach neighbour [dict get $rows [$box yMin]] {
+        set near [$neighbour getBBox]
+        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
+        foreach iterm [$neighbour getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                touch $net
+            }
+        }
+    }
+}
 foreach name $touched {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {

@@ -29,7 +29,8 @@ eco-$(1)-$(2): $(ECO_BUILD)/$(1)/$(3)
 endef
 
 # PATCHED SOURCES
-ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)
+# The RTL, the bench and the SRAM models, whose bench hooks the bench patch may change.
+ECO_SOURCE_FILES := $(sort $(wildcard rtl/*.sv tb/*.sv macros/*.v)) $(ECO_PATCHES)
 $(ECO_BUILD)/sources.hash: $(ECO_SOURCE_FILES) FLOW_FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_SOURCE_FILES) | sha256sum > $@.new
@@ -37,9 +38,9 @@ $(ECO_BUILD)/sources.hash: $(ECO_SOURCE_FILES) FLOW_FORCE
 
 $(ECO_SOURCES)/patched: $(ECO_BUILD)/sources.hash
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
+	cp -r rtl tb macros $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
-	cd $(ECO_SOURCES) && find rtl tb -type f | sort | xargs sha256sum > patched
+	cd $(ECO_SOURCES) && find rtl tb macros -type f | sort | xargs sha256sum > patched
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SOURCES)/patched
@@ -59,6 +60,8 @@ $(eval $(call eco_stage,pcs_port,repair,5_eco.odb,eco/repair.tcl $(FLOW_COMMON) 
 $(eval $(call eco_stage,pcs_port,finish,final.gds,flow/finish.tcl flow/stream_gds.py scripts/clock_report.tcl $(FLOW_COMMON) flow/pcs_port.cfg $(call flow_sdc,pcs_port) $(ECO_BUILD)/pcs_port/5_eco.odb,openroad -no_init -exit flow/finish.tcl && $(call flow_clock_report,pcs_port,final)))
 $(eval $(call eco_stage,pcs_port,abstract,pcs_port_fast.lib,flow/abstract.tcl $(FLOW_COMMON) flow/pcs_port.cfg $(call flow_sdc,pcs_port) $(ECO_BUILD)/pcs_port/final.gds,CORNER=slow openroad -no_init -exit flow/abstract.tcl && CORNER=typical openroad -no_init -exit flow/abstract.tcl && CORNER=fast openroad -no_init -exit flow/abstract.tcl))
 
+$(ECO_BUILD)/pcs_port/pcs_port.lef $(ECO_BUILD)/pcs_port/pcs_port_slow.lib $(ECO_BUILD)/pcs_port/pcs_port_typical.lib: $(ECO_BUILD)/pcs_port/pcs_port_fast.lib
+
 # The abstract must equal the released one, so that the top's floorplan, grid and routes stay
 # valid.
 .PHONY: eco-check-abstract
@@ -71,8 +74,10 @@ eco-check-abstract: $(ECO_BUILD)/pcs_port/pcs_port_fast.lib $(FLOW_BUILD)/pcs_po
 # The top's RTL is unchanged, so its released synthesis netlist is the resynthesized RTL. It
 # takes the ECO partition's views and GDS.
 ECO_BLOCK_VIEWS := $(ECO_BUILD)/pcs_port/pcs_port_fast.lib $(ECO_BUILD)/pcs_port/final.gds
-$(eval $(call eco_stage,faenzal_pcs,edit,5_edit.odb,eco/edit.tcl eco/faenzal_pcs_changes.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(FLOW_BUILD)/faenzal_pcs/final.gds $(ECO_BLOCK_VIEWS),START_DB=$(FLOW_BUILD)/faenzal_pcs/5_eco.odb CHANGES=eco/faenzal_pcs_changes.tcl openroad -no_init -exit eco/edit.tcl))
-$(eval $(call eco_stage,faenzal_pcs,repair,5_eco.odb,eco/repair.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(call flow_sdc,faenzal_pcs) $(ECO_BUILD)/faenzal_pcs/5_edit.odb,openroad -no_init -exit eco/repair.tcl))
+# The edit places and routes without timing, so it needs only the partition's abstract, which
+# equals release 1.0's.
+$(eval $(call eco_stage,faenzal_pcs,edit,5_edit.odb,eco/edit.tcl eco/faenzal_pcs_changes.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(FLOW_BUILD)/faenzal_pcs/final.gds $(ECO_BUILD)/pcs_port/pcs_port.lef,START_DB=$(FLOW_BUILD)/faenzal_pcs/5_eco.odb CHANGES=eco/faenzal_pcs_changes.tcl openroad -no_init -exit eco/edit.tcl))
+$(eval $(call eco_stage,faenzal_pcs,repair,5_eco.odb,eco/repair.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(call flow_sdc,faenzal_pcs) $(ECO_BUILD)/faenzal_pcs/5_edit.odb $(ECO_BLOCK_VIEWS),openroad -no_init -exit eco/repair.tcl))
 $(eval $(call eco_stage,faenzal_pcs,finish,final.gds,flow/finish.tcl flow/stream_gds.py scripts/clock_report.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(call flow_sdc,faenzal_pcs) $(ECO_BUILD)/faenzal_pcs/5_eco.odb $(ECO_BLOCK_VIEWS),openroad -no_init -exit flow/finish.tcl && $(call flow_clock_report,faenzal_pcs,final)))
 
 $(ECO_BUILD)/faenzal_pcs/synth.v: $(FLOW_BUILD)/faenzal_pcs/synth.v
@@ -92,7 +97,7 @@ eco: $(ECO_BUILD)/pcs_port/synth.v eco-check-abstract $(ECO_BUILD)/faenzal_pcs/f
 # The checks of make signoff read the ECO's build folder, RTL and bench. Clock-pin slew is read at
 # the typical corner as well, where the specification sets its limit.
 ECO_OWN_VARS = FLOW_BUILD=$(ECO_BUILD) SIGNOFF_OUT=$(ECO_BUILD)/signoff_runs OWN_RTL_DIR=$(ECO_SOURCES)/rtl \
-	OWN_TB_DIR=$(ECO_SOURCES)/tb OWN_TOP_JSON=designs/faenzal_pcs_eco.json OWN_SLEW_CORNERS="slow typical fast" \
+	OWN_TB_DIR=$(ECO_SOURCES)/tb OWN_MACROS_DIR=$(ECO_SOURCES)/macros OWN_TOP_JSON=designs/faenzal_pcs_eco.json OWN_SLEW_CORNERS="slow typical fast" \
 	POWER_REPORT_SUFFIX=_eco POWER_REPORT_BENCH=$(ECO_SOURCES)/tb/faenzal_tb.sv
 .PHONY: eco-own-checks
 eco-own-checks:

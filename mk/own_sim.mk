@@ -2,6 +2,7 @@
 OWN_SIM_DIR ?= $(FLOW_BUILD)/own_sim
 OWN_RTL_DIR ?= rtl
 OWN_TB_DIR ?= tb
+OWN_MACROS_DIR ?= macros
 OWN_TOP_JSON ?= designs/faenzal_pcs.json
 OWN_SIM_LEVELS ?= pcs_port faenzal_pcs
 OWN_SIM_CELLS := $(OWN_SIM_DIR)/cells.v
@@ -49,7 +50,7 @@ POWER_DIR = $(OWN_SIM_DIR)/power$(if $(filter-out $(FLOW_BUILD)/pcs_port/final.v
 power_rtl_pcs_port = $(filter-out %/pcs_port.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(OWN_TOP_JSON)"))["files"]))'))
 power_netlists_pcs_port = $(POWER_PARTITION_NETLIST)
 power_netlists_faenzal_pcs = $(FLOW_BUILD)/faenzal_pcs/final.v $(POWER_PARTITION_NETLIST)
-POWER_BENCH = tests/power_trace.vlt $(OWN_TB_DIR)/sram_activity_pkg.sv $(sort $(wildcard macros/*.v)) $(OWN_SIM_CELLS)
+POWER_BENCH = tests/power_trace.vlt $(OWN_TB_DIR)/sram_activity_pkg.sv $(sort $(wildcard $(OWN_MACROS_DIR)/*.v)) $(OWN_SIM_CELLS)
 POWER_MONITORS = tests/activity_window.sv tests/sram_enables.sv
 
 # The synthesized partition is hierarchical, so it is flattened with the final netlist's separator.

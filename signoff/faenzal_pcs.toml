@@ -13,3 +13,16 @@ name = "pcs_port"
 lef = "build/pcs_port/pcs_port.lef"
 gds = "build/pcs_port/final.gds"
 lib = { slow = "build/pcs_port/pcs_port_slow.lib", typical = "build/pcs_port/pcs_port_typical.lib", fast = "build/pcs_port/pcs_port_fast.lib" }
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]

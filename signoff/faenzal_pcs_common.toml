@@ -1,16 +1,3 @@
-# MEMORIES
-[[macro]]
-name = "fakeram_256x64"
-model = ["macros/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["macros/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_32x46"
-model = ["macros/fakeregfile_32x46.v"]
-
 # MODES
 [[mode]]
 name = "func"

@@ -17,6 +17,20 @@ gds = "build/eco/pcs_port/final.gds"
 lib = { slow = "build/eco/pcs_port/pcs_port_slow.lib", typical = "build/eco/pcs_port/pcs_port_typical.lib", fast = "build/eco/pcs_port/pcs_port_fast.lib" }
 report = "build/eco/signoff_runs/pcs_port_eco/report.json"
 
+# MEMORIES
+# The models as the ECO's bench patch leaves them
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/eco/src/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["build/eco/src/macros/fakeregfile_32x46.v"]
+
 # RELEASE 1.0 KEPT
 # The only netlist change is a clock buffer at log A's SRAM clock pin, so the logic is kept
 # too. The fill is removed ahead of the edit and placed again by the finish stage.
@@ -25,3 +39,11 @@ start = "build/faenzal_pcs/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
 except = ["FILLER_*"]
 reason = "fill cells are removed ahead of the edit and placed again around the new cells"
+
+# LOG CLOCK GATES
+# The logs' clock-gate requests held open on every cycle, in a copy of the patched sources: the
+# idle run's check of the log SRAMs' clock edges must fail.
+[[fault]]
+name = "eco_log_gate_open"
+build = "patch -s build/eco/src/rtl/eq_log.sv tests/faults/eco_log_gate_open.patch"
+fails = "bench"

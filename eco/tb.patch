@@ -1,0 +1,489 @@
+Functional ECO 1 on release 1.0, bench and SRAM model hooks
+
+- rates: a last stage that ends 8b/10b bursts in data codes at each line bit offset.
+- idle: the squelch chatter stage sends SKP sets into both lanes, checks port 0 symbols, and the
+  deskew check takes a word on one lane only while aligned exactly when the port falls next cycle;
+  the log SRAMs see no clock edge over the idle window.
+- A run whose table files cannot be opened fails at once.
+
+diff --git a/macros/fakeram_256x64.v b/macros/fakeram_256x64.v
+index f913eb8..735fd99 100644
+--- a/macros/fakeram_256x64.v
++++ b/macros/fakeram_256x64.v
+@@ -13,6 +13,7 @@ module fakeram_256x64 (
+   localparam int unsigned FAULT_KIND = 3;   // fault_kind code of this macro
+ 
+   reg [63:0] mem [0:255];
++  integer    model_index = -1;
+ 
+   // ACCESS
+   always @(posedge clk) begin
+@@ -30,4 +31,13 @@ module fakeram_256x64 (
+     end
+   end
+ 
++  // CLOCK EDGES
++  always @(posedge clk) begin
++    /* verilator lint_off BLKSEQ */
++    if (model_index < 0)
++      model_index = log_model_index($sformatf("%m"));
++    log_clock_edges[model_index] += 1;
++    /* verilator lint_on BLKSEQ */
++  end
++
+ endmodule
+diff --git a/tb/faenzal_tb.sv b/tb/faenzal_tb.sv
+index 8ec8b8a..315010c 100644
+--- a/tb/faenzal_tb.sv
++++ b/tb/faenzal_tb.sv
+@@ -445,6 +445,20 @@ module faenzal_tb;
+     $display("%s %s", now(), message);
+   endfunction
+ 
++  // TABLE FILES
++  // A missing $readmemh file draws only a warning from the simulator and leaves the array at
++  // zero, which shows up thousands of cycles later as wrong template symbols. The paths are
++  // relative to the repository root, so a run started elsewhere stops here.
++  function automatic bit table_found(string file);
++    int handle = $fopen(file, "r");
++    if (handle == 0) begin
++      fail($sformatf("bench: cannot open %s, the run must start in the repository root", file));
++      return 1'b0;
++    end
++    $fclose(handle);
++    return 1'b1;
++  endfunction
++
+   task automatic finish_run();
+     if (figure_line_bits >= 0)
+       $display("FIGURE gen4_line_bits_per_cycle %0d", figure_line_bits);
+@@ -1584,6 +1598,9 @@ module faenzal_tb;
+   int     loop_filler [8];            // line bit offset of every burst, -1 for a random one
+   int     tail_bursts [8];            // 8b/10b bursts whose last code pair lay in the last PHY word
+   int     filler_forced [8];          // bit offset of the next burst, -1 for a random one
++  bit     pf_cut_armed [8];           // end the line after the next transmit word of two data codes
++  bit     pf_cut [8];                 // the line has ended, and the rest of the transmit burst is dropped
++  int     data_tails [8][20];         // bursts that ended in data codes, by line bit offset
+   longint pf_bursts [8];
+   longint pf_burst_cycle [8];
+   longint pf_pad_from [8];
+@@ -1672,6 +1689,8 @@ module faenzal_tb;
+       if (phy_tx_elec_idle[source] === 1'b1) begin
+         if (pf_state[m] != 0)
+           pf_burst_end[m] = 1'b1;
++        pf_cut[m] = 1'b0;
++      end else if (pf_cut[m]) begin
+       end else if (phy_tx_valid[source] === 1'b1) begin
+         if (pf_state[m] == 0) begin
+           pf_state[m] = 1;
+@@ -1712,12 +1731,24 @@ module faenzal_tb;
+           if (width == 20 && b % 10 == 9)
+             line_code_sent(m, phy_tx_data[source][b-9 +: 10]);
+         end
++        // well past the training sets, so the line ends in data
++        if (pf_cut_armed[m] && width == 20 && pf_write[m] >= pf_filler[m] + 20 * 24 &&
++            data_code(phy_tx_data[source][9:0]) && data_code(phy_tx_data[source][19:10])) begin
++          pf_cut_armed[m] = 1'b0;
++          pf_cut[m] = 1'b1;
++          pf_burst_end[m] = 1'b1;
++          data_tails[m][pf_filler[m]]++;
++        end
+         if (pf_fill(m) > 8000)
+           fail($sformatf("bench: loopback FIFO of lane %0d overflows", m));
+       end
+     end
+   endfunction
+ 
++  function automatic bit data_code(logic [9:0] code);
++    return decode_valid[code] && !decode_symbol[code][8];
++  endfunction
++
+   // The first SKP after a COM is repeated at the line. K28.0 has equal ones and zeros, so every copy keeps the
+   // running disparity.
+   function automatic void line_code_sent(int m, logic [9:0] code);
+@@ -1780,6 +1811,8 @@ module faenzal_tb;
+       if (rx_squelch[m] != 0 && width == 20)
+         rx_force_idle[m] = 1'b1;
+     end
++    if (pf_state[m] == 2 && ref_locked[m] && squelch_dropout_cycle(m))
++      rx_reference_lock_lost(m);
+     if (pf_state[m] == 2 && pf_strobe[m] % period == 0) begin
+       // the filler leaves the tail of the last transmit word short of a PHY word; zeros fill it
+       if (pf_burst_end[m] && pf_fill(m) > 0 && pf_fill(m) < width) begin
+@@ -1819,11 +1852,16 @@ module faenzal_tb;
+       ref_locked[m] = 1'b0;
+       ref_seeded[m] = 1'b0;
+       rx_pending[m].delete();
+-      if (checks_on)
++      if (checks_on && !squelch_dropout_cycle(m))
+         rx_check_reset(m);
+     end
+   endfunction
+ 
++  // An 8b/10b squelch dropout in the middle of a burst, as opposed to the squelch at its start
++  function automatic bit squelch_dropout_cycle(int m);
++    return rx_force_idle[m] && rx_squelch[m] == 0 && pf_rate[m] < 2 && phy_lane_sel[m] === 2'd0;
++  endfunction
++
+   // RECEIVE REFERENCE
+   function automatic void rx_reference_start(int lane);
+     ref_bit_index[lane] = -pf_filler[lane];
+@@ -1835,24 +1873,38 @@ module faenzal_tb;
+   endfunction
+ 
+   function automatic void rx_reference_end(int lane);
+-    rx_symbol_t copy;
+     if (pf_rate[lane] < 2 && pf_filler[lane] % 10 == 0)
+       tail_bursts[lane]++;
+     rx_flush_pending(lane, 1'b1);
+-    if (pf_rate[lane] < 2 && rx_symbols[lane].size() != 0) begin
+-      copy = rx_symbols[lane][$];
+-      copy.last_copy = 1'b1;
+-      copy.status = 0;
+-      copy.code = 0;
+-      copy.resync_point = 1'b0;
+-      rx_symbols[lane].push_back(copy);
+-    end
++    if (pf_rate[lane] < 2)
++      rx_push_last_copy(lane);
+     ref_locked[lane] = 1'b0;
+     drain_deadline[lane] = cycle + ((pf_rate[lane] == 3) ? 90 : (pf_rate[lane] == 2) ? 110 : (pf_rate[lane] == 1) ? 180 : 300);
+     drain_deadline_start[lane] = cycle - 200;
+     drain_burst[lane] = pf_bursts[lane];
+   endfunction
+ 
++  // The words received before a dropout are still delivered, as at the end of a burst, and the symbols after it are
++  // taken from the COM of the new lock (Faenzal-PCS interface, Alignment). The word of the idle cycle is not received.
++  function automatic void rx_reference_lock_lost(int lane);
++    rx_flush_pending(lane, 1'b1);
++    rx_push_last_copy(lane);
++    ref_locked[lane] = 1'b0;
++    ref_seeded[lane] = 1'b0;
++  endfunction
++
++  function automatic void rx_push_last_copy(int lane);
++    rx_symbol_t copy;
++    if (rx_symbols[lane].size() == 0 || rx_symbols[lane][$].last_copy)
++      return;
++    copy = rx_symbols[lane][$];
++    copy.last_copy = 1'b1;
++    copy.status = 0;
++    copy.code = 0;
++    copy.resync_point = 1'b0;
++    rx_symbols[lane].push_back(copy);
++  endfunction
++
+   // Words received before electrical idle are still delivered, the EIOS included.
+   longint drain_deadline [8];
+   longint drain_deadline_start [8];
+@@ -2355,6 +2407,9 @@ module faenzal_tb;
+           index++;
+         in_skp = 1'b0;
+       end
++      if (index < rx_symbols[lane].size() && rx_symbols[lane][index].last_copy &&
++          !symbol_is(rx_symbols[lane][index], value, control))
++        index++;
+       if (index >= rx_symbols[lane].size() || !symbol_is(rx_symbols[lane][index], value, control))
+         return 1'b0;
+       if (rx_symbols[lane][index].code == 3)
+@@ -2761,6 +2816,9 @@ module faenzal_tb;
+         for (int j = i - 1; j >= 0 && k >= 0; j--) begin
+           if (rx_symbols[lane][j].control && rx_symbols[lane][j].value == SKP)
+             continue;
++          if (rx_symbols[lane][j].last_copy &&
++              {rx_symbols[lane][j].control, rx_symbols[lane][j].value} != rxc_fall_seen[lane][k])
++            continue;
+           if ({rx_symbols[lane][j].control, rx_symbols[lane][j].value} != rxc_fall_seen[lane][k]) begin
+             same = 1'b0;
+             break;
+@@ -2776,6 +2834,21 @@ module faenzal_tb;
+     return -1;
+   endfunction
+ 
++  // A COM word of a new lock with symbols received before the loss of lock still ahead of it in the reference, which
++  // would otherwise pass for the repeat of an earlier marker
++  function automatic void lock_loss_missing(int lane);
++    int missing = -1;
++    for (int i = 0; i + 1 < rx_symbols[lane].size() && !rx_symbols[lane][i].resync_point && missing < 0; i++)
++      if (rx_symbols[lane][i].last_copy && rx_symbols[lane][i + 1].resync_point)
++        missing = i;
++    if (missing <= 0)
++      return;
++    fail($sformatf("lane %0d: %0d symbols received before lock was lost never reached the MAC port, the first %02x K %0d",
++                   lane, missing, rx_symbols[lane][0].value, rx_symbols[lane][0].control));
++    repeat (missing + 1)
++      void'(rx_symbols[lane].pop_front());
++  endfunction
++
+   // 8b/10b: one received word of two symbols.
+   // Inside a SKP set the elastic buffer reports its adjustment on the COM word, and an aligned port reports the
+   // deskew's on the padded words and on the word delivered in place of removed symbols.
+@@ -2811,6 +2884,8 @@ module faenzal_tb;
+         return;
+       end
+     end
++    if (!rxc_resync[lane] && mac_rx_datak[lane][0] && mac_rx_data[lane][7:0] == COM && !word8b_continues(lane))
++      lock_loss_missing(lane);
+     if (!rxc_resync[lane] && repeat_window(lane) && !word8b_continues(lane) && rx_repeat8b(lane)) begin
+       repeat_seen(lane);
+       skp_word = 1'b0;
+@@ -2861,6 +2936,10 @@ module faenzal_tb;
+         rxc_in_skp[lane] = 1'b0;
+         set_ended = 1'b1;
+       end
++      // the copy of an odd last symbol comes only when the aligner held one
++      if (rx_symbols[lane].size() != 0 && rx_symbols[lane][0].last_copy &&
++          {control, value} != {rx_symbols[lane][0].control, rx_symbols[lane][0].value})
++        void'(rx_symbols[lane].pop_front());
+       if (rx_symbols[lane].size() == 0) begin
+         fail($sformatf("lane %0d: symbol %02x K %0d with none sent", lane, value, control));
+         return;
+@@ -3008,8 +3087,14 @@ module faenzal_tb;
+ 
+   // DESKEW CHECK
+   // With the port aligned, both lanes deliver in the same cycles, and words that the partner sent together come together.
++  // A word on one lane only is allowed as the cause of a fall, so mac_aligned must be low in the next cycle
++  // (Faenzal-PCS interface, Deskew and alignment status).
+   longint aligned_cycles [4];
++  bit     one_lane_word [4];          // a word on one lane only in the last cycle, with the port aligned
+   function automatic void deskew_cycle(int p);
++    if (one_lane_word[p] && mac_aligned[p] === 1'b1)
++      fail($sformatf("port %0d aligned, but mac_rx_valid differed between its lanes in the cycle before", p));
++    one_lane_word[p] = 1'b0;
+     if (mac_aligned[p] === 1'b1 && !aligned_before[p])
+       aligned_rise[p] = cycle;
+     aligned_before[p] = mac_aligned[p] === 1'b1;
+@@ -3023,7 +3108,7 @@ module faenzal_tb;
+       aligned_cycles[p]++;
+       if (mac_rx_valid[2*p] !== mac_rx_valid[2*p+1] && !lane_handed[2*p] && !lane_handed[2*p+1] &&
+           alt_gnt[2*p] !== 1'b1 && alt_gnt[2*p+1] !== 1'b1 && phy_lane_sel[2*p] === 2'd0 && phy_lane_sel[2*p+1] === 2'd0)
+-        fail($sformatf("port %0d aligned, but mac_rx_valid differs between its lanes", p));
++        one_lane_word[p] = 1'b1;
+       else if (rxc_tag_valid[2*p] && rxc_tag_valid[2*p+1] && !rx_ignore[2*p] && !rx_ignore[2*p+1]) begin
+         if (rxc_tag[2*p] != rxc_tag[2*p+1] || (port_rate[p] >= 2 && rxc_tag_start[2*p] != rxc_tag_start[2*p+1]))
+           fail($sformatf("port %0d aligned, but its lanes deliver partner %s %0d and %0d together%s", p,
+@@ -4509,6 +4594,7 @@ module faenzal_tb;
+   // RUN: IDLE
+   task automatic run_idle();
+     int enables;
++    int unsigned log_edges [LOG_MODELS];
+     apply_resets(60);
+     for (int p = 0; p < 4; p++)
+       enter_l1(p, 2);
+@@ -4517,11 +4603,20 @@ module faenzal_tb;
+     wait_cycles(40);
+     held_signature = output_signature();
+     enables = enable_count;
++    log_edges = log_clock_edges;
+     hold_outputs = 1'b1;
+     wait_cycles(3000);
+     hold_outputs = 1'b0;
+     if (enable_count != enables)
+       fail($sformatf("%0d SRAM enables while every port is in L1.2", enable_count - enables));
++
++    // The logs' clock gates stop their clocks with no record or APB access due. The gates are open in core reset, so
++    // both SRAMs have seen edges by now.
++    if (log_models != 2)
++      fail($sformatf("bench: %0d equalization log SRAMs saw a clock edge before the idle window, expected 2", log_models));
++    for (int i = 0; i < log_models && i < LOG_MODELS; i++)
++      if (log_clock_edges[i] != log_edges[i])
++        fail($sformatf("%0d clock edges at %s on idle cycles", log_clock_edges[i] - log_edges[i], log_model_name[i]));
+     apb_expect(12'h024, 32'h2 << 13, 32'h3 << 13, "PORT_STATUS L1 substate");
+   endtask
+ 
+@@ -4877,6 +4972,7 @@ module faenzal_tb;
+     end
+     buffer_overflow();
+     loopback_8b10b();
++    data_tails_stage();
+   endtask
+ 
+   // RUN STAGE: ELASTIC BUFFER OVERFLOW
+@@ -5005,15 +5101,79 @@ module faenzal_tb;
+     end
+   endtask
+ 
++  // RUN STAGE: 8B/10B BURSTS ENDING IN DATA
++  // Port 1 sends into port 0 at Gen1 and port 3 into port 2 at Gen2. The line into each receive lane ends after a
++  // transmit word of two data codes, at each line bit offset, and the PHY fills its last word with zeros. Words
++  // received before electrical idle are still delivered, and the aligner keeps each code of the last PHY word that
++  // was wholly received (Faenzal-PCS interface, Alignment). Every code on the line is whole, the last one included,
++  // which at offsets 1 to 9 straddles the last two PHY words, so the drain check needs all of them on the MAC port in
++  // order. The code that straddles the end of the last word at offsets 11 to 19 is zero fill, and any fill code
++  // delivered fails the symbol check.
++  // Lane 0 of each port starts with TS1s and lane 1 with TS2s, and no SKP set follows, so no markers pair and the
++  // ports stay unaligned. A loss of alignment would drop held words, and the check would take each lane up only at
++  // its next COM.
++  task automatic data_tails_stage();
++    int receivers [4] = '{0, 1, 4, 5};
++    longint checked [4];
++    longint start;
++    bit waiting;
++    bit aligned [2];
++    set_rate(1, 0);
++    foreach (receivers[i]) begin
++      lane_plan(receivers[i] ^ 2, 0, 0, 0);
++      plan_k_symbols[receivers[i] ^ 2] = 1'b0;
++    end
++    for (int offset = 0; offset < 20; offset++) begin
++      foreach (receivers[i]) begin
++        filler_forced[receivers[i]] = offset;
++        pf_cut_armed[receivers[i]] = 1'b1;
++        checked[i] = rx_words_checked[receivers[i]];
++        plan_queue[receivers[i] ^ 2].delete();
++        plan_queue[receivers[i] ^ 2].push_back(1 + i % 2);
++        plan_queue[receivers[i] ^ 2].push_back(1 + i % 2);
++      end
++      @(negedge core_clk);
++      foreach (receivers[i])
++        tx_run[receivers[i] ^ 2] = 1'b1;
++      start = cycle;
++      aligned = '{1'b0, 1'b0};
++      do begin
++        @(negedge core_clk);
++        waiting = 1'b0;
++        foreach (receivers[i]) begin
++          if (!pf_cut_armed[receivers[i]])
++            tx_run[receivers[i] ^ 2] = 1'b0;
++          waiting |= pf_cut_armed[receivers[i]] || pf_state[receivers[i]] != 0 || drain_deadline[receivers[i]] >= 0;
++        end
++        for (int k = 0; k < 2; k++)
++          aligned[k] |= mac_aligned[2 * k] === 1'b1;
++      end while (waiting && cycle < start + 2000);
++      stop_lanes(1);
++      stop_lanes(3);
++      for (int k = 0; k < 2; k++)
++        if (aligned[k])
++          fail($sformatf("port %0d aligned with TS1s on lane 0 and TS2s on lane 1", 2 * k));
++      foreach (receivers[i])
++        if (data_tails[receivers[i]][offset] == 0 || rx_words_checked[receivers[i]] < checked[i] + 20)
++          fail($sformatf("bench: lane %0d ended no checked burst in data codes at line bit offset %0d", receivers[i],
++                         offset));
++    end
++    foreach (receivers[i]) begin
++      filler_forced[receivers[i]] = -1;
++      pf_cut_armed[receivers[i]] = 1'b0;
++    end
++    check_error_counters(0);
++    check_error_counters(2);
++  endtask
++
+   // RUN STAGE: SQUELCH CHATTER
+   // The squelch of receive lane 0 drops out for one recovered-clock cycle in the middle of an 8b/10b burst, at each
+   // phase of the PHY word strobe, and again 320 cycles later, with no COM on the line in between. Lock is lost at the
+   // first dropout, and words received without lock are dropped, so every word that the lane delivers afterwards was
+   // received before it, until the lane locks again on the next COM. At Gen1 a word reaches the MAC port within 216
+   // cycles plus the deskew hold, at most the 7-word window (Faenzal-PCS interface, Alignment and Receive latency), so
+-  // the first word after 272 cycles must be the one that holds the COM of the new lock. Port 0's symbol checks are
+-  // off for the stage, because the check of lane 1 does not yet pick its stream up correctly after the port loses
+-  // alignment.
++  // the first word after 272 cycles must be the one that holds the COM of the new lock. The words received before the
++  // dropout are checked as they drain, and the port falls when lane 0 runs dry.
+   task automatic squelch_dropout(int lane);
+     repeat (2) @(posedge phy_rx_clk[lane]);
+     rx_force_idle[lane] = 1'b1;
+@@ -5021,11 +5181,12 @@ module faenzal_tb;
+     rx_force_idle[lane] = 1'b0;
+   endtask
+ 
+-  // One SKP set into lane 0 and none into lane 1, so that the port does not pair markers while lane 0 locks again.
++  // One SKP set into both lanes, so that the port pairs the markers while lane 0 locks again.
+   task automatic send_one_skp_set(int source);
+     plan_skp_interval[source] = 0;
+     plan_skp_interval[source ^ 1] = 0;
+     plan_queue[source].push_back(3);
++    plan_queue[source ^ 1].push_back(3);
+   endtask
+ 
+   task automatic wait_com_word(int lane, longint from, longint limit, string when);
+@@ -5047,8 +5208,6 @@ module faenzal_tb;
+     join
+     for (int p = 0; p < 2; p++)
+       wait_aligned(p, 1500);
+-    rx_ignore[0] = 1'b1;
+-    rx_ignore[1] = 1'b1;
+     send_one_skp_set(source);
+     while (plan_queue[source].size() != 0)
+       @(negedge core_clk);
+@@ -5071,10 +5230,6 @@ module faenzal_tb;
+     for (int p = 0; p < 2; p++)
+       stop_lanes(p);
+     wait_cycles(600);
+-    for (int n = 0; n < 2; n++) begin
+-      rx_check_reset(n);
+-      rx_ignore[n] = 1'b0;
+-    end
+     for (int p = 0; p < 2; p++)
+       check_error_counters(p);
+   endtask
+@@ -5535,6 +5690,8 @@ module faenzal_tb;
+     int prior;
+     logic [31:0] table_words [0:1023];
+     apply_resets(60);
++    if (!table_found("tests/cases/eq_table.hex"))
++      finish_run();
+     $readmemh("tests/cases/eq_table.hex", table_words);
+     loop_source[0] = 2;
+     loop_source[1] = 3;
+@@ -6707,6 +6864,10 @@ module faenzal_tb;
+       pf_state[n] = 0;
+       pf_rate[n] = 0;
+       filler_forced[n] = -1;
++      pf_cut_armed[n] = 1'b0;
++      pf_cut[n] = 1'b0;
++      foreach (data_tails[n][f])
++        data_tails[n][f] = 0;
+       rx_delivered_min[n] = 1 << 30;
+       skp_extra[n] = 0;
+       skp_sets_left[n] = 0;
+@@ -6812,6 +6973,7 @@ module faenzal_tb;
+       aligned_posedge_prev[p] = 1'b0;
+       port_disturbed_until[p] = 0;
+       words_disagree_prev[p] = 1'b0;
++      one_lane_word[p] = 1'b0;
+       aligned_losses[p] = 0;
+       repeat_deadline[p] = -1;
+       skew_walk_active[p] = 1'b0;
+@@ -6823,6 +6985,7 @@ module faenzal_tb;
+     case (test_name)
+       "workload": watchdog_cycles = 40000;
+       "idle": watchdog_cycles = 20000;
++      "rates": watchdog_cycles = 80000;
+       default: watchdog_cycles = 60000;
+     endcase
+   endfunction
+@@ -6838,6 +7001,8 @@ module faenzal_tb;
+     trace_eq = $test$plusargs("trace_eq");
+     void'($value$plusargs("error_print_limit=%d", error_print_limit));
+     build_code_tables();
++    if (!table_found("tests/cases/templates.hex") || !table_found("tests/cases/regs.hex"))
++      finish_run();
+     $readmemh("tests/cases/templates.hex", default_templates);
+     $readmemh("tests/cases/regs.hex", register_table);
+     configure();
+diff --git a/tb/sram_activity_pkg.sv b/tb/sram_activity_pkg.sv
+index 0e19ca3..5c18946 100644
+--- a/tb/sram_activity_pkg.sv
++++ b/tb/sram_activity_pkg.sv
+@@ -3,4 +3,21 @@ package sram_activity_pkg;
+   int unsigned enable_count = 0;   // SRAM clock edges with an enable high, all models
+   int unsigned fault_kind = 0;     // 0 none, 1 fakeram7_256x32, 2 fakeregfile_32x46, 3 fakeram_256x64
+ 
++  // CLOCK EDGES AT THE 256X64 MODELS
++  // Each model takes an index at its first clock edge and names itself, because the bench cannot look into the
++  // design, which may be a flat netlist.
++  localparam int LOG_MODELS = 4;
++  int unsigned log_models = 0;
++  string       log_model_name [LOG_MODELS];
++  int unsigned log_clock_edges [LOG_MODELS];
++
++  function automatic int log_model_index(string name);
++    if (log_models == LOG_MODELS)
++      return LOG_MODELS - 1;
++    log_model_name[log_models] = name;
++    log_clock_edges[log_models] = 0;
++    log_models++;
++    return log_models - 1;
++  endfunction
++
+ endpackage
