@@ -208,37 +208,20 @@ if {[info exists ::env(ECO_PLACED)]} {
     exit
 }
 
-# ROUTING OF CHANGED NETS
-# A new cell can take the access points of its released neighbours' pins, and the router then
-# stops with DRT-1231 on their untouched nets. The nets of every released cell within a site row
-# of a new or resized cell are routed again too.
-set margin [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend rows [[$inst getBBox] yMin] $inst
-}
-foreach name $changed {
-    set box [[$block findInst $name] getBBox]
-    if {![dict exists $rows [$box yMin]]} continue
-    foreach neighbour [dict get $rows [$box yMin]] {
-        set near [$neighbour getBBox]
-        if {[$near xMax] < [$box xMin] - $margin || [$near xMin] > [$box xMax] + $margin} continue
-        foreach iterm [$neighbour getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                touch $net
-            }
-        }
-    }
-}
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
+# ROUTING
+# The detailed router, run on the released wires, stopped with DRT-1231 (a pin without access
+# point) on nets far from any change: u_lane1/u_rx_aligner/eb_push_data[30]_reg/SE in the
+# partition and u_log_b/queue[1][46]_reg/SI at the top, 45 and 16 minutes in. Every signal wire
+# is therefore taken off, and the level is routed again from the global routes, which keep every
+# unchanged net's guides. Cells stay where release 1.0 placed them.
 global_route -end_incremental -congestion_report_file $out/5_edit_congestion.rpt
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
 detailed_route -output_drc $out/5_edit_drc.rpt -drc_report_iter_step 1 -droute_end_iter $route_end_iteration -verbose 1
 
 set violations 0
@@ -263,10 +246,11 @@ puts $report "cells removed: [llength $removed]"
 foreach name [lsort $removed] {
     puts $report "  $name"
 }
-puts $report "nets routed again: [llength $touched]"
+puts $report "nets with changed pins: [llength $touched]"
 foreach name [lsort $touched] {
     puts $report "  $name"
 }
+puts $report "signal and clock nets routed again from their global routes: $rerouted"
 puts $report "DRC violations after detailed route: $violations"
 close $report
 puts [read [open $out/5_edit_changes.rpt]]

@@ -1,0 +1,93 @@
+r12: functional ECO 1 on release 1.0
+=====================================
+
+Release 1.1 is release 1.0 (run r11, commit ``f367736``) with four functional
+faults fixed and the clock pins over 60 ps at TT buffered. The RTL, the bench
+and the flow scripts of release 1.0 stay as they are. The RTL and bench
+changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make
+applies to copies in ``build/eco/src``, and the layout change is a script on
+release 1.0's routed databases (``make eco``, ``mk/flow_eco.mk``).
+
+The figures below come from the ECO stages run on the release 1.0 build of
+r11 (``/var/cache`` build of a clean clone of ``f367736``; the flow is
+deterministic at a fixed thread count, and the partition's and the top's
+stages of that build equal a clean ``make`` of ``4b23474`` to the tenth of a
+picosecond). They were made at commit __COMMIT__.
+
+Faults and their stages on release 1.0
+--------------------------------------
+
+Each new bench stage was run on the release 1.0 RTL first.
+
+1. Last codes of an 8b/10b burst. The new last stage of ``rates`` ends
+   bursts in data codes at each of the 20 line bit offsets, on both lanes of
+   port 0 at Gen1 and of port 2 at Gen2. On the 1.0 RTL it fails on all four
+   lanes at offset 0 and at offsets 10 to 19::
+
+       ERROR lane 0: 2 symbols received before electrical idle never reached the MAC port
+       ERROR lane 4: symbol 48 is 92 K 0, expected 9c K 0
+       BENCH FAIL: 44 errors in test rates
+
+   Cause: at a loss of lock the aligner stored the code pair of the last
+   PHY word only where its codes were IDL. The symbol offset does not tell
+   line offsets F and F + 10 apart, so the rule kept the end of an EIOS but
+   lost data codes wherever the last code lay whole in the last word. Fix:
+   each wholly received code is kept unless it is zero. The PHY fills the
+   last word with zeros behind the last line bit, and no 8b/10b code is
+   zero (Faenzal-PCS interface, Alignment).
+
+2. ``partial`` with the activity runs' options. The bench read
+   ``tests/cases/templates.hex``, ``regs.hex`` and ``eq_table.hex`` relative
+   to the working directory. Verilator only warns when such a file is
+   missing (``%Warning: tests/cases/templates.hex:0: $readmem file not
+   found``), so a run started outside the repository root wrote zero
+   templates into every template SRAM, and from cycle 1892 the SDS and SKP
+   symbols read as 00::
+
+       [1892.500 ns, cycle 1892] ERROR lane 0: SDS requested at edge 1876 has line symbol 0 00
+
+   The plain build fails the same way from another folder, and the
+   activity build passes from the root; the build options play no part. It
+   is a bench fault, not a race in the RTL. Fix: the bench opens each table
+   file first and fails at once, naming it.
+
+3. Hold after a new lock. The squelch chatter stage sends its SKP sets into
+   both lanes again. On the 1.0 RTL ``idle +squelch`` fails::
+
+       ERROR lane 0: word 1c1c K 11 delivered after lock was lost at a squelch dropout, before the COM of the new lock
+       BENCH FAIL: 12 errors in test idle
+
+   Cause: lane 0, just locked with its COM on symbol 0, was paired with lane
+   1's COM on symbol 1 and held back to the symbol ahead of its COM, which
+   it never delivered. The port was aligned for four cycles, and in the last
+   of them lane 1 delivered a word and lane 0 none, so lane 0's COM word was
+   lost and the port fell in the next cycle. The interface says that the
+   held lane delivers its symbols a second time and that the lanes are in
+   step while aligned, which such a hold cannot meet, so this is a design
+   fault (Faenzal-PCS interface, Deskew and alignment status). Fix: no pair
+   is taken whose hold would start at a symbol that the held lane never
+   delivered, and the port aligns on the next pair. The bench's deskew check
+   now accepts a word on one lane only while the port is aligned exactly
+   when ``mac_aligned_<p>`` is low in the next cycle.
+
+4. Port 0's symbol checks in the squelch chatter stage are on again. At a
+   dropout the reference now ends as it does at electrical idle (pending
+   symbols flushed, the copy of an odd last symbol optional) and takes up at
+   the COM of the new lock.
+
+5. Top mutant 3 (log B's clock-gate request held open). In the ``idle`` run
+   each log SRAM must see clock edges before the idle window and none over
+   its 3000 cycles. The SRAM model counts its clock edges into the bench's
+   activity package, so the check works on the flat netlists too. With the
+   mutant planted::
+
+       ERROR 3000 clock edges at faenzal_tb.dut.u_log_b.u_sram.u_macro on idle cycles
+
+Each fix has a sign-off fault that plants the 1.0 behaviour again in a copy
+of the patched sources (``tests/faults/eco_*.patch``), which the patched
+bench must fail.
+
+The ECO
+-------
+
+__ECO__
