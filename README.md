@@ -56,25 +56,38 @@ then `signoff run` on the same build, with `--record` and then with
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model checks, the sign-off command's function checks (lock, design,
-bench, coverage, mutants) at both levels, the equivalence proof of the
-partition's mutant 8 (`make prove-mutant8`), the partition flow through
-placement with the floorplan and scan-path checks, `signoff run --early` on
-both levels, and the own checks on bad inputs.
+bench, coverage, mutants) at both levels of release 1.0 and of the ECO, the
+equivalence proof of the partition's mutant 8 (`make prove-mutant8`), the
+partition flow through placement with the floorplan and scan-path checks,
+`signoff run --early` on both levels, and the own checks on bad inputs.
 
-`make signoff` builds both levels to GDS from a clean checkout (the partition
-and its views first, then the top on them), runs `signoff run` on each level
-and then every own check on the final results: floorplan and scan targets,
-scan-path structure, flat timing over the hierarchy in every mode and corner,
-layout (outline, utilization, channels, M6 reservation, layers), SLVT share,
-clock-path slew, scan shift through every chain, the four-state reset check,
-the idle, partial and full-load power ratios at TT (idle and partial also
-with the L1.2 lanes' PHY resets held), and the tables of `doc/power.rst`
+`make signoff` builds release 1.0 at both levels to GDS from a clean checkout
+(the partition and its views first, then the top on them), then the ECO on
+its routed databases (`make eco`), runs `signoff run` on each level of both,
+the floorplan and scan-path checks of release 1.0, and every own check on the
+ECO'd design: flat timing over the hierarchy in every mode and corner, layout
+(outline, utilization, channels, M6 reservation, layers), SLVT share,
+clock-path slew (at TT as well, where clock pins are held to 60 ps), scan
+shift through every chain, the four-state reset check, the idle, partial and
+full-load power ratios at TT (idle and partial also with the L1.2 lanes' PHY
+resets held) with the SRAM enable counts, and the tables of `doc/power.rst`
 with the IR drop of both levels at 1.25 times full load. `make
 signoff-selftest` shows each of those own checks failing on a bad input.
-A release records the figures and then holds them to the release bars, in
-runs of their own on the built results, the partition before the top:
-`signoff run signoff/LEVEL.toml --record`, then `signoff run
-signoff/LEVEL.toml --release` (the command refuses both flags in one run).
+`make signoff-release` records the figures and then holds them to the
+release bars, on the built results: `--record`, then `--release`, one
+configuration at a time and each partition before its top
+(`RELEASE_CONFIGS`, default all four), since the command refuses both flags
+in one run and a top's levels check reads its partition's report. Run one
+make at a time in a build folder: two at once race on the stage hashes.
+
+The ECO keeps release 1.0's RTL, bench and flow scripts. `make eco` applies
+`eco/rtl.patch` and `eco/tb.patch` to copies of `rtl/`, `tb/` and `macros/`
+in `build/eco/src`, synthesizes the patched RTL, and adds the gates of the
+changed registers' next state to release 1.0's routed partition
+(`eco/graft.py`, `eco/edit.tcl`), with the clock buffers of
+`eco/LEVEL_changes.tcl`, then repairs timing (`eco/repair.tcl`) and runs the
+main flow's finish and view stages. The top takes the ECO partition's views
+and GDS. The ECO's sign-off configurations are `signoff/LEVEL_eco.toml`.
 
 Other targets: `make sim` (the twelve testbench runs in Verilator), `make
 model` (the Murphi models, needs the Debian package rumur; outside CI),
@@ -85,7 +98,7 @@ activity runs of the top and sign-off's last IR runs into the tables of
 `doc/power.rst`, named by `RUN=rNN` and the commit; with
 `SIGNOFF_FLAGS=--release` it refuses an unnamed run or a checkout with
 uncommitted changes to the files the build reads), `make power-sources` (copies the top's bump points from its
-finish stage into `signoff/faenzal_pcs.toml`), `make handoff` (the hand-off
+finish stage into `signoff/faenzal_pcs_common.toml`, which both top configurations include), `make handoff` (the hand-off
 views of both levels from their final databases into `build/handoff`, with a
 manifest; it builds no flow stage), `make regress` (every run of the sign-off
 bench list on seeds 1 to 20 in RTL, `REGRESS_JOBS` at a time, default 3;
@@ -108,8 +121,10 @@ design off.
 | `tb/` | the self-checking top-level testbench `faenzal_tb` |
 | `model/` | Python reference model, Murphi models of the equalization protocol |
 | `tests/cases/` | generated vectors (with their generator) and bad inputs of the own checks |
+| `tests/faults/` | the release 1.0 behaviours that the ECO's sign-off plants again |
 | `sdc/` | constraints by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `eco/` | the ECO's RTL and bench patches, its edit, graft and repair scripts |
 | `scripts/` | own checks and CI steps |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
 | `doc/` | plan, interface, design review, integration notes, power and IR drop, known weaknesses |
@@ -195,5 +210,5 @@ scan-target check, the flow's constraint, supply and endpoint checks, and the
 scan-path structure check behind the scan-port multicycle paths. The checks
 of `make signoff` are shown failing on their bad inputs by `make
 signoff-selftest`, outside CI. Among them is a small check at the top:
-the bump points in `signoff/faenzal_pcs.toml` must equal those that the
+the bump points in `signoff/faenzal_pcs_common.toml` must equal those that the
 finish stage writes from the layout (`make power-sources` copies them).
