@@ -16,6 +16,14 @@ lanes' resets held, the SRAM enable counts and the floorplan check pass on
 the r11 netlists and layouts (``runs/r11_release.rst``, ``doc/power.rst``).
 Cases that a row names as not built stay so.
 
+Release 1.1 (functional ECO 1, ``runs/r12_eco1.rst``) keeps every run named
+below and adds stages to ``rates`` (bursts ending in data codes at each line
+bit offset) and ``idle`` (SKP sets into both lanes in the squelch chatter
+stage with port 0's checks on, and no log SRAM clock edge over the idle
+window). On the patched RTL, sign-off's bench, coverage and mutant checks
+pass at both levels, and the bench fails on each release 1.0 behaviour
+planted again.
+
 First reading
 -------------
 

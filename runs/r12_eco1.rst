@@ -90,4 +90,66 @@ bench must fail.
 The ECO
 -------
 
-__ECO__
+The changed registers' next state is taken from the synthesis of the patched
+RTL. Yosys numbers its internal names across the whole design, and ABC's
+result follows that numbering, so the resynthesis gave the unchanged
+``rx_decoder`` and ``tx_coder`` other structures, equivalent but with other
+register merges, and a first ``equiv`` failed on 178 of their registers. The
+ECO's synthesis netlist is therefore release 1.0's, with the modules of the
+two changed units taken from the resynthesis (``eco/compose_synth.py``).
+
+``eco/graft.py`` compares the changed modules with release 1.0's and copies
+the input cone of each register that ``eco/pcs_port_registers.txt`` names,
+back to register outputs, module inputs and released cells of equal
+structure that the layout still has. The deskew's position registers sit
+behind clock gates whose enables carry the new pairing term, so the gates'
+enables are grafted too. The released cells that then drive nothing are
+removed.
+
+============================ ========= ===== ============ ==============
+module                       registers cells register and released cells
+                                             input leaves reused
+============================ ========= ===== ============ ==============
+``u_lane0/u_rx_aligner``     2         164   23           14
+``u_lane1/u_rx_aligner``     2         175   23           7
+``u_lane_deskew``            21 and 2  550   128          46
+                             gates
+============================ ========= ===== ============ ==============
+
+With the two clock buffers, 891 cells go into the partition. ``equiv``
+passes on the placed edit (6 of 6 items, 34 s).
+
+Clock pins at TT
+~~~~~~~~~~~~~~~~
+
+Release 1.0 read these clock pins at TT in function mode (own session on
+r11's databases):
+
+============================================= ======== ====== ========
+pin                                           TT (ps)  SS     driver
+============================================= ======== ====== ========
+``u_lane0/u_eb_sram/u_macro/wclk``            79.8     121.1  write clock mux (AO22x2)
+``u_lane1/u_eb_sram/u_macro/wclk``            79.6     120.9  write clock mux (AO22x2)
+``u_log_a/u_sram/u_macro/clk``                64.1     69.8   BUFx12, 45 um of wire away
+============================================= ======== ====== ========
+
+The mux drove the SRAM's 25 fF write clock pin alone, and log A's branch
+buffer stands 45 um from its pin. A BUFx12 beside each of the three pins
+takes the load. Log B's SRAM clock pin read 55.3 ps at TT. The own clock-slew check now also runs at TT, where it holds
+register and macro clock pins to 60 ps. On release 1.0's partition it fails
+on both write clock pins (``make own-sta-selftest``).
+
+Routing
+~~~~~~~
+
+The detailed router, run on release 1.0's wires with the new cells' nets
+and their neighbours' taken off, stopped with DRT-1231 (a pin without access
+point) on pins far from any change, 45 minutes in at the partition
+(``u_lane1/u_rx_aligner/eb_push_data[30]_reg/SE``) and 16 at the top
+(``u_log_b/queue[1][46]_reg/SI``). Left alone, it also found 415 violations
+in its first pass on release 1.0's partition with no change at all, so it
+routes every net again in any case. The edit therefore takes every signal
+and clock wire off and routes the level again from its global routes. No
+released cell moves, and every net is routed again.
+
+__RESULTS__
