@@ -142,6 +142,16 @@ Sign-off counts it, and mutant 8, as survivors. Mutant 8 is proved
 equivalent by ``make prove-mutant8``, but sign-off's own proof of it stays
 undecided.
 
+Hold gap of lane 1 in the 1.1 deskew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the release 1.1 RTL the partition's control mutant 112 survives: in
+``lane_deskew``, the pair-take term ``~hold_gap[1]`` stuck at 1. The squelch
+chatter stage meets the new hold rule only with lane 0 locking again ahead
+of lane 1, so lane 1's side of the rule is not tested. A stage with lane 1
+locking again ahead of lane 0, its COM one symbol before lane 0's in the same
+word slot, would test it; it is not built yet.
+
 Top mutants 10 and 26
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -134,12 +134,21 @@ design off.
 
 Release 1.0 is the layout of run r11, commit `f367736`. `signoff run
 --release` gives SIGNOFF PASS at both levels (29 checks at the partition, 30
-at the top), with `signoff/pending` empty. The top's first
-release run, started beside the partition's before that run had written its
-report, gave SIGNOFF FAIL on levels and record. It found no run of the
-partition on this GDS and took the top's power without the partitions
-(11.22 mW against the recorded 140.41 mW). The second, started once the
-report was written, passes (`runs/r11_release.rst`).
+at the top), with `signoff/pending` empty (`runs/r11_release.rst`).
+
+Release 1.1, functional ECO 1 on release 1.0, is in progress and not
+signed off (`runs/r12_eco1.rst`). It fixes the 8b/10b tail pair lost at electrical idle
+and the hold after a new lock in the RTL, traces the `partial` run's failure
+to the bench's table files, turns port 0's checks back on in the squelch
+chatter stage, buffers the three clock pins that read over 60 ps at TT in
+release 1.0, and gives top mutant 3 a check. On the patched RTL and bench,
+sign-off's lock, design, bench, coverage, mutant and fault checks pass at
+both levels (top mutants 28 of 30 and 15 of 20, partition 28 of 30 and 17 of
+20), and `equiv` passes on the placed ECO partition. The top's edit is routed
+with no DRC. The partition's edit is still in detailed routing, so the ECO
+layouts, their sign-off runs, the own checks on the ECO'd design and the
+release runs of `make signoff-release` are open, as is one clean `make
+signoff` over both releases.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -163,11 +172,10 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
-- `make signoff` runs `signoff run` with `SIGNOFF_FLAGS`, but the command
-  refuses `--record` and `--release` in one run, so r11's sign-off steps
-  inside `make signoff` stopped at once. The command then ran on the same
-  build by hand, first with `--record`, then with `--release`
-  (`runs/r11_release.rst`); no flow stage ran again;
+- the release steps of r11 ran by hand, since the command refuses
+  `--record` and `--release` in one run; `make signoff-release` now runs
+  them, one configuration at a time and each partition first, and has not
+  run yet;
 - the bench of `057e187` (two stages at the end of `rates`) came after the
   release run. Its function checks pass at both levels, but sign-off's
   gate-level simulation of it on the r11 netlists was not run;
@@ -200,6 +208,9 @@ section each:
   testbench);
 - the partition's mutant 28 is held equivalent by reasoning and a probe only
   (Known weaknesses, Partition mutant 28);
+- the 1.1 bench does not test the new hold rule with lane 1 locking again
+  ahead of lane 0, and the partition's control mutant 112 survives (Known
+  weaknesses, Hold gap of lane 1 in the 1.1 deskew);
 - the top's mutants 10 and 26 survive, and the 1.1 bench catches mutant 3
   (Known weaknesses, Top mutants 10 and 26);
 - the top's IR figure leaves out the partition's own drop (Known
