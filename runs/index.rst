@@ -22,7 +22,14 @@ r10 0f8a3d1 pcs_port    GDS   +4.4  0    +3.1  0        0   33,200 cells
 r10 0f8a3d1 faenzal_pcs GDS   +35.9 0    +1.5  0        0   16,369 cells
 r11 f367736 pcs_port    GDS   +27.6 0    +3.3  0        0   33,209 cells
 r11 f367736 faenzal_pcs GDS   +28.7 0    +4.7  0        0   16,439 cells
+r12 see r12 faenzal_pcs edit  +29.6 0    +4.4  0        0   r11 + 1 cell
 === ======= =========== ===== ===== ==== ===== ======== === ==================
+
+r12 is functional ECO 1 on release 1.0 (``r12_eco1.rst``), run stage by stage
+on r11's build. Its top row is the edit (one clock buffer, every net routed
+again) timed with release 1.0's partition views, before the ECO partition's
+views exist. The partition's edit was still in detailed routing when this
+table was written.
 
 r11 is the release run (``r11_release.rst``): one ``make signoff`` from a
 clean clone of ``f367736``, then ``signoff run`` with ``--record`` and with

@@ -8,11 +8,11 @@ changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make
 applies to copies in ``build/eco/src``, and the layout change is a script on
 release 1.0's routed databases (``make eco``, ``mk/flow_eco.mk``).
 
-The figures below come from the ECO stages run on the release 1.0 build of
-r11 (``/var/cache`` build of a clean clone of ``f367736``; the flow is
-deterministic at a fixed thread count, and the partition's and the top's
-stages of that build equal a clean ``make`` of ``4b23474`` to the tenth of a
-picosecond). They were made at commit __COMMIT__.
+The figures below come from the ECO stages run on r11's own build (a clean
+clone of ``f367736`` built at 7 threads). A later clean ``make signoff`` of
+``4b23474`` gave the same netlists and stage figures, so that build stands
+for the release 1.0 database that make rebuilds. The ECO stages ran at
+commits ``5fd8c64`` (edit script) and ``8079b50`` (graft and synthesis).
 
 Faults and their stages on release 1.0
 --------------------------------------
@@ -152,4 +152,36 @@ routes every net again in any case. The edit therefore takes every signal
 and clock wire off and routes the level again from its global routes. No
 released cell moves, and every net is routed again.
 
-__RESULTS__
+Results so far
+~~~~~~~~~~~~~~
+
+Top edit (``make eco-faenzal_pcs-edit``, 7 threads, 2983 s): one BUFx12 at
+log A's SRAM clock pin, no cell removed or moved, 18,188 nets routed again,
+and the detailed router's violations went 5547, 651, 494, 5, 0 over its five
+passes. Timed in ``eco/repair.tcl`` with ``ECO_REPAIR=0`` on release 1.0's
+partition views (the ECO partition's views did not exist yet), on the
+extracted wires:
+
+============= ============ ===========
+mode          setup, SS    hold, FF
+============= ============ ===========
+func          +29.6 ps     +4.4 ps
+scan_capture  +29.6 ps     +4.4 ps
+mbist         +38.2 ps     +5.1 ps
+============= ============ ===========
+
+with no slew violation, against r11's +30.0 ps and +4.7 ps in sign-off.
+
+Partition edit (8 threads): 891 cells placed (2 clock buffers and the
+grafted logic), every net routed again. The router's violations went 13110,
+2578, 2286, 1080, 830, 690, 572, 495 over its first eight passes, against
+10249, 1146, 587, 18, 1, 0 in release 1.0's route. The new cells stand at
+the register or gate that they serve first, so the grafted cones sit in a few
+dense clusters, which is the likely cause of the slow convergence. Spreading
+them (each cell at the centroid of the pins that it connects, with placement
+padding) is the next step if this run does not finish.
+
+Not run yet: the partition's repair, finish and views, the top's repair and
+finish on the ECO partition's views, ``signoff run`` on both ECO
+configurations, the own checks on the ECO'd design, ``make
+signoff-release``, and one clean ``make signoff`` over both releases.
