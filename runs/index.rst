@@ -28,8 +28,8 @@ r12 see r12 faenzal_pcs edit  +29.6 0    +4.4  0        0   r11 + 1 cell
 r12 is functional ECO 1 on release 1.0 (``r12_eco1.rst``), run stage by stage
 on r11's build. Its top row is the edit (one clock buffer, every net routed
 again) timed with release 1.0's partition views, before the ECO partition's
-views exist. The partition's edit was still in detailed routing when this
-table was written.
+views exist. The partition's edit was stopped in detailed routing with 337
+violations after fourteen passes.
 
 r11 is the release run (``r11_release.rst``): one ``make signoff`` from a
 clean clone of ``f367736``, then ``signoff run`` with ``--record`` and with

@@ -174,12 +174,19 @@ with no slew violation, against r11's +30.0 ps and +4.7 ps in sign-off.
 
 Partition edit (8 threads): 891 cells placed (2 clock buffers and the
 grafted logic), every net routed again. The router's violations went 13110,
-2578, 2286, 1080, 830, 690, 572, 495 over its first eight passes, against
-10249, 1146, 587, 18, 1, 0 in release 1.0's route. The new cells stand at
-the register or gate that they serve first, so the grafted cones sit in a few
-dense clusters, which is the likely cause of the slow convergence. Spreading
-them (each cell at the centroid of the pins that it connects, with placement
-padding) is the next step if this run does not finish.
+2578, 2286, 1080, 830, 690, 572, 495, 478, 454, 351, 351, 346, 337 over its
+first fourteen passes (about two hours at 8 threads), against 10249, 1146,
+587, 18, 1, 0 in release 1.0's route, and the run was stopped there with no
+DRC report written. The new cells stand at the register or gate that they
+serve first, so the grafted cones sit in a few dense clusters, which is the
+likely cause. A second run that moves each new cell to the centroid of the
+cells that it connects (nets of more than 20 pins left out, four passes) and
+keeps one free site on each side started at 11329 violations and had 3510
+late in its second pass when it was stopped; it is not part of the committed
+scripts. The DRC report of a stopped run would show where the violations
+lie, so the next attempt should end at a fixed pass with ``-droute_end_iter``
+and read it before choosing between spreading the cells and a smaller
+cone.
 
 Not run yet: the partition's repair, finish and views, the top's repair and
 finish on the ECO partition's views, ``signoff run`` on both ECO

@@ -145,10 +145,11 @@ release 1.0, and gives top mutant 3 a check. On the patched RTL and bench,
 sign-off's lock, design, bench, coverage, mutant and fault checks pass at
 both levels (top mutants 28 of 30 and 15 of 20, partition 28 of 30 and 17 of
 20), and `equiv` passes on the placed ECO partition. The top's edit is routed
-with no DRC. The partition's edit is still in detailed routing, so the ECO
-layouts, their sign-off runs, the own checks on the ECO'd design and the
-release runs of `make signoff-release` are open, as is one clean `make
-signoff` over both releases.
+with no DRC. The partition's edit did not converge in detailed routing (337
+violations after fourteen passes, when it was stopped), so the ECO layouts,
+their sign-off runs, the own checks on the ECO'd design and the release runs
+of `make signoff-release` are open, as is one clean `make signoff` over both
+releases. Until then the figures below are release 1.0's.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
