@@ -149,7 +149,7 @@ with no DRC. The partition's edit did not converge in detailed routing (337
 violations after fourteen passes, when it was stopped), so the ECO layouts,
 their sign-off runs, the own checks on the ECO'd design and the release runs
 of `make signoff-release` are open, as is one clean `make signoff` over both
-releases. Until then the figures below are release 1.0's.
+releases. Until then the targets table gives release 1.0's figures.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
