@@ -183,10 +183,25 @@ likely cause. A second run that moves each new cell to the centroid of the
 cells that it connects (nets of more than 20 pins left out, four passes) and
 keeps one free site on each side started at 11329 violations and had 3510
 late in its second pass when it was stopped; it is not part of the committed
-scripts. The DRC report of a stopped run would show where the violations
-lie, so the next attempt should end at a fixed pass with ``-droute_end_iter``
-and read it before choosing between spreading the cells and a smaller
-cone.
+scripts. A third run of the same edit at 14 threads wrote the router's report after
+its second pass (2578 violations, the same count as the first run, since the
+router repeats at any thread count here):
+
+=================== ===== ================================
+area (10 um tiles)  count where
+=================== ===== ================================
+x 70-90, y 50-70    1022  the deskew's grafted cells
+x 20-30, y 10-30    511   lane 0's grafted aligner cells
+x 110-130, y 10-20  209   lane 1's grafted aligner cells
+=================== ===== ================================
+
+By type: 1181 end-of-line keep-out, 423 shorts, 398 metal spacing, 281
+end-of-line spacing, 112 cut spacing; by layer: M2 1158, M3 765, M4 423.
+1230 of the 2578 name a net of the grafted logic. The placed edit holds the
+550 deskew cells within x 71.5 to 86.6 um, y 51.0 to 62.9 um, and lane 0's
+164 and lane 1's 175 aligner cells within about 7 by 7 um each, at x 21 and
+x 121. The violations sit where the grafted cones were legalized in clusters, so the next attempt spreads
+the new cells (or grafts a smaller cone) before routing.
 
 Not run yet: the partition's repair, finish and views, the top's repair and
 finish on the ECO partition's views, ``signoff run`` on both ECO
