@@ -5,11 +5,21 @@ For each register named in the list, the input cone of its D pin is taken from t
 synthesis netlist, back to register outputs, module inputs and constants, and written as new
 cells for eco/edit.tcl. Register outputs are found in the layout by the register's name, and a
 module input by a pin that it fed in the released synthesis netlist. The released cone's cells
-that then drive nothing are removed."""
+that then drive nothing are removed.
+
+The cone stops at every net whose function the released layout already computes. Both netlists
+are simulated on the same random words at their common leaves (register outputs by register
+name, module inputs by port name), and each patched net whose word equals a released net's word
+(or its complement) is a candidate. A candidate is taken only where z3 proves the two functions
+equal over all leaf values; the patched net then takes the released net (or a new inverter on
+it). A candidate that z3 refutes, or leaves undecided within its time limit, is not taken.
+Synthesis buffers are left out of the cone."""
 import argparse
+import hashlib
 import glob
 import gzip
 import re
+import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
@@ -28,11 +38,20 @@ def fail(message):
 
 
 # OUTPUT PINS OF THE KIT'S CELLS
+# and their Boolean functions, as Python expressions on the input pins' words
 outputs = {}
+functions = {}
 for path in glob.glob(f"{args.liberty}/asap7sc7p5t_*_LVT_SS_nldm_*"):
     text = gzip.open(path, "rt").read() if path.endswith(".gz") else open(path).read()
     for cell, body in re.findall(r'\bcell\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)(?=\n\s*cell\s*\(|\Z)', text, re.S):
-        outputs[cell] = set(re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?direction\s*:\s*output', body, re.S))
+        outputs[cell] = set()
+        for pin, head in re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)', body, re.S):
+            if not re.search(r'direction\s*:\s*output', head):
+                continue
+            outputs[cell].add(pin)
+            function = re.search(r'\bfunction\s*:\s*"([^"]*)"', head)
+            if function:
+                functions[(cell, pin)] = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
 if not outputs:
     fail(f"no Liberty found in {args.liberty}")
 
@@ -96,6 +115,142 @@ def drivers(module):
     return driven
 
 
+# SIMULATION
+# Every leaf gets a fixed random word of WORD bits, taken from its name, so that both netlists
+# see the same values at the same leaves.
+WORD = 1 << 15
+MASK = (1 << WORD) - 1
+
+
+def leaf_word(name):
+    return int.from_bytes(hashlib.shake_256(name.encode()).digest(WORD // 8), "little")
+
+
+def is_register(master):
+    return master.startswith(("DFF", "SDF", "ICG"))
+
+
+def simulate(module, driven, nets):
+    """Words of the given nets, and of every net in their fan-in, back to the leaves."""
+    words = {}
+    stack = list(nets)
+    while stack:
+        net = stack[-1]
+        if net in words:
+            stack.pop()
+            continue
+        if net.startswith("const:"):
+            words[net] = MASK if net.split(":")[1] != "0" else 0
+        elif net not in driven:
+            words[net] = leaf_word("input:" + net)
+        else:
+            source, pin = driven[net]
+            master, pins = module["cells"][source]
+            if is_register(master):
+                word = leaf_word("register:" + source)
+                words[net] = word ^ MASK if pin.startswith("QN") else word
+            else:
+                inputs = {input_pin: resolve(module, input_net) for input_pin, input_net in pins.items()
+                          if input_pin not in outputs[master]}
+                missing = [input_net for input_net in inputs.values() if input_net not in words]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                function = functions.get((master, pin))
+                if function is None:
+                    fail(f"no function for {master}/{pin}")
+                words[net] = eval(function, {"__builtins__": {}}, {k: words[v] for k, v in inputs.items()}) & MASK
+        stack.pop()
+    return words
+
+
+# PROOF
+class Term:
+    """An SMT-LIB Boolean term, built by evaluating a Liberty function on terms."""
+    def __init__(self, text):
+        self.text = text
+
+    def __and__(self, other):
+        return Term(f"(and {self.text} {other.text})")
+
+    def __or__(self, other):
+        return Term(f"(or {self.text} {other.text})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self.text} {other.text})")
+
+    def __invert__(self):
+        return Term(f"(not {self.text})")
+
+
+def smt_cone(module, driven, nets, prefix, names, lines):
+    """Defines the given nets and their fan-in as SMT-LIB functions; returns their symbols."""
+    stack = list(nets)
+    while stack:
+        net = stack[-1]
+        if (prefix, net) in names:
+            stack.pop()
+            continue
+        if net.startswith("const:"):
+            names[(prefix, net)] = "true" if net.split(":")[1] != "0" else "false"
+        elif net not in driven or is_register(module["cells"][driven[net][0]][0]):
+            if net in driven:
+                source, pin = driven[net]
+                leaf = "register:" + source
+            else:
+                leaf, pin = "input:" + net, ""
+            if ("leaf", leaf) not in names:
+                names[("leaf", leaf)] = f"l{len(names)}"
+                lines.append(f"(declare-const {names[('leaf', leaf)]} Bool)")
+            symbol = names[("leaf", leaf)]
+            names[(prefix, net)] = f"(not {symbol})" if pin.startswith("QN") else symbol
+        else:
+            source, pin = driven[net]
+            master, pins = module["cells"][source]
+            inputs = {input_pin: resolve(module, input_net) for input_pin, input_net in pins.items()
+                      if input_pin not in outputs[master]}
+            missing = [input_net for input_net in inputs.values() if (prefix, input_net) not in names]
+            if missing:
+                stack.extend(missing)
+                continue
+            term = eval(functions[(master, pin)], {"__builtins__": {}},
+                        {k: Term(names[(prefix, v)]) for k, v in inputs.items()})
+            symbol = f"{prefix}{len(names)}"
+            lines.append(f"(define-fun {symbol} () Bool {term.text})")
+            names[(prefix, net)] = symbol
+        stack.pop()
+
+
+def prove(new, new_driven, old, old_driven, pairs):
+    """For each (patched net, released net, inverted), whether z3 proves the two equal."""
+    if not pairs:
+        return []
+    names, lines = {}, ["(set-option :timeout 20000)"]
+    smt_cone(new, new_driven, [pair[0] for pair in pairs], "n", names, lines)
+    smt_cone(old, old_driven, [pair[1] for pair in pairs], "o", names, lines)
+    for net, released_net, inverted in pairs:
+        other = names[("o", released_net)]
+        other = f"(not {other})" if inverted else other
+        lines.append(f"(push)(assert (xor {names[('n', net)]} {other}))(check-sat)(pop)")
+    try:
+        result = subprocess.run(["z3", "-in", "-smt2"], input="\n".join(lines) + "\n",
+                                capture_output=True, text=True, timeout=3600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"z3 did not run: {error}")
+    answers = result.stdout.split()
+    if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
+        fail(f"z3 gave {len(answers)} answers for {len(pairs)} checks: {result.stdout[:200]} {result.stderr[:200]}")
+    return [answer == "unsat" for answer in answers]
+
+
+def drop_buffers(module):
+    """Synthesis buffers become aliases of their inputs."""
+    for cell, (master, pins) in list(module["cells"].items()):
+        if master.startswith("BUF"):
+            module["aliases"][resolve(module, pins["Y"])] = resolve(module, pins["A"])
+            del module["cells"][cell]
+
+
 def module_for(modules, instance):
     wanted = "$pcs_port." + instance.replace("/", ".")
     found = [name for name in modules if name.endswith(wanted)]
@@ -128,34 +283,16 @@ for instance in instances:
     old_driven = drivers(old)
     tag = re.sub(r"\W", "_", instance.split("/")[-1])
 
-    # Structural keys of both modules' nets, so that a patched cell whose master and inputs equal
-    # a released cell's reuses that cell's output
-    def net_key(module, driven, net, memo):
-        if net in memo:
-            return memo[net]
-        memo[net] = None
-        if net.startswith("const:"):
-            key = ("const", net)
-        elif net not in driven:
-            key = ("input", net)
-        else:
-            source, pin = driven[net]
-            master, pins = module["cells"][source]
-            if master.startswith(("DFF", "SDF", "ICG")):
-                key = ("register", source, pin)
-            else:
-                inputs = tuple(sorted((input_pin, net_key(module, driven, resolve(module, input_net), memo))
-                                      for input_pin, input_net in pins.items() if input_pin not in outputs[master]))
-                key = None if any(part[1] is None for part in inputs) else ("cell", master, pin, inputs)
-        memo[net] = key
-        return key
-
-    old_memo, new_memo = {}, {}
-    released_by_key = {}
-    for net, (source, pin) in old_driven.items():
-        key = net_key(old, old_driven, net, old_memo)
-        if key and key[0] == "cell" and f"{instance}/{source}" in layout_cells:
-            released_by_key.setdefault(key, (source, pin))
+    # Words of the released module's nets that a cell of the released layout drives, so that a
+    # patched net with the same word (or its complement) reuses that cell's output
+    old_words = simulate(old, old_driven, list(old_driven))
+    released_by_word = {}
+    for net, (source, pin) in sorted(old_driven.items()):
+        master = old["cells"][source][0]
+        word = old_words[net]
+        if is_register(master) or word in (0, MASK) or f"{instance}/{source}" not in layout_cells:
+            continue
+        released_by_word.setdefault(word, (source, pin))
 
     # Each root is a pin of the released layout and the patched net that it takes: a register's D,
     # or, for "REGISTER gate", the enable of the clock gate that clocks the register, where both
@@ -184,7 +321,35 @@ for instance in instances:
             roots[f"{cell}/D"] = resolve(new, new["cells"][cell][1]["D"])
 
     # Cone cells, from the D pins back to register outputs, module inputs, constants and released
-    # cells that compute the same
+    # nets that compute the same
+    drop_buffers(new)
+    new_driven = drivers(new)
+    roots = {target: resolve(new, net) for target, net in roots.items()}
+    new_words = simulate(new, new_driven, list(roots.values()))
+
+    # Candidates among all nets of the full cone, proved in one z3 session
+    full, stack = [], list(roots.values())
+    while stack:
+        net = stack.pop()
+        if net in full or net.startswith("const:") or net not in new_driven:
+            continue
+        master, pins = new["cells"][new_driven[net][0]]
+        if is_register(master):
+            continue
+        full.append(net)
+        stack.extend(resolve(new, n) for p, n in pins.items() if p not in outputs[master])
+    candidates = []
+    for net in full:
+        word = new_words[net]
+        if word in released_by_word:
+            candidates.append((net, released_by_word[word], False))
+        elif word ^ MASK in released_by_word:
+            candidates.append((net, released_by_word[word ^ MASK], True))
+    released_net = {pair: resolve(old, old["cells"][pair[0]][1][pair[1]]) for _, pair, _ in candidates}
+    proved = prove(new, new_driven, old, old_driven, [(net, released_net[pair], inverted) for net, pair, inverted in candidates])
+    matches = {net: (pair, inverted) for (net, pair, inverted), ok in zip(candidates, proved) if ok}
+    refuted = len(candidates) - len(matches)
+
     cone, leaves, seen = [], {}, set()
     queue = list(roots.values())
     while queue:
@@ -203,12 +368,12 @@ for instance in instances:
             continue
         source, pin = driver
         master, pins = new["cells"][source]
-        key = net_key(new, new_driven, net, new_memo)
-        if key in released_by_key and net not in roots.values():
-            leaves[net] = ("reuse", "/".join(released_by_key[key]))
-            continue
-        if master.startswith(("DFF", "SDF", "ICG")):
+        if is_register(master):
             leaves[net] = ("register", f"{source}/{pin}")
+            continue
+        if net in matches:
+            pair, inverted = matches[net]
+            leaves[net] = ("inverse" if inverted else "reuse", "/".join(pair))
             continue
         if source not in cone:
             cone.append(source)
@@ -235,10 +400,15 @@ for instance in instances:
                         pending.extend(resolve(old, out_net) for out_pin, out_net in pins.items() if out_pin in outputs[master])
         return sorted(found)[:8]
 
+    inverter = next((master for master, _ in new["cells"].values() if master.startswith("INVx1_")), "INVx1_ASAP7_75t_L")
+    inverters = []
     nets = {}
     for net, (kind, what) in leaves.items():
         if kind in ("register", "reuse"):
             nets[net] = f"[[pin_term {{{instance}/{what}}}] getNet]"
+        elif kind == "inverse":
+            nets[net] = f"[new_net {{{instance}/eco_{tag}_n{len(nets)}}}]"
+            inverters.append((f"{instance}/eco_{tag}_inv{len(inverters)}", what, net))
         elif kind == "input":
             pins = input_pins(net)
             if not pins:
@@ -268,7 +438,7 @@ for instance in instances:
             master, pins = new["cells"][source]
             stack.extend(resolve(new, n) for p, n in pins.items() if p not in outputs[master])
 
-    commands.append(f"# {instance}: {len(cone)} cells from the patched netlist for {len(roots)} registers")
+    commands.append(f"# {instance}: {len(cone)} cells from the patched netlist and {len(inverters)} inverters for {len(roots)} registers")
     commands.append("set eco_nets [dict create]")
     for net, command in nets.items():
         commands.append(f"dict set eco_nets {{{net}}} {command}")
@@ -276,15 +446,19 @@ for instance in instances:
         master, pins = new["cells"][source]
         pairs = " ".join(f"{pin} [dict get $eco_nets {{{resolve(new, net)}}}]" for pin, net in pins.items())
         commands.append(f"add_cell {{{instance}/eco_{source.strip('_')}}} {master} {{{instance}/{near[source]}}} [list {pairs}]")
+    for name, what, net in inverters:
+        commands.append(f"add_cell {{{name}}} {inverter} {{{instance}/{what.rsplit('/', 1)[0]}}} "
+                        f"[list A [[pin_term {{{instance}/{what}}}] getNet] Y [dict get $eco_nets {{{net}}}]]")
     commands.append("set released_nets {}")
     for target, root in roots.items():
         commands.append(f"lappend released_nets [[pin_term {{{instance}/{target}}}] getNet]")
         commands.append(f"move_pin {{{instance}/{target}}} [dict get $eco_nets {{{root}}}]")
     commands.append("foreach net $released_nets { remove_dead $net }")
-    print(f"graft: {instance}: {len(registers)} registers, {len(cone)} cells, {len(leaves)} leaves "
+    print(f"graft: {instance}: {len(registers)} registers, {len(cone)} cells, {len(inverters)} inverters, {len(leaves)} leaves "
           f"({sum(1 for kind, _ in leaves.values() if kind == 'register')} registers, "
           f"{sum(1 for kind, _ in leaves.values() if kind == 'input')} inputs, "
-          f"{sum(1 for kind, _ in leaves.values() if kind == 'reuse')} released cells)")
+          f"{sum(1 for kind, _ in leaves.values() if kind in ('reuse', 'inverse'))} released nets); "
+          f"{len(candidates)} simulation matches, {len(matches)} proved, {refuted} refuted or undecided")
 
 with open(args.out, "w") as out:
     out.write("# Written by eco/graft.py from the patched and released synthesis netlists.\n")

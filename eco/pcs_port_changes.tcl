@@ -11,3 +11,37 @@ foreach lane {0 1} {
 # PATCHED NEXT STATE
 # The registers' new input cones, written by eco/graft.py from the patched RTL's synthesis.
 source $out/cones.tcl
+
+# PLACEMENT OF THE NEW CELLS
+# Each new cell starts at the register that it serves, which packs a cone into the free sites
+# around one register. Over four passes each new cell moves to the centroid of the cells that it
+# connects by nets of up to 20 pins, and it keeps one free site on either side, so that the
+# legalizer spreads the cones along their wiring.
+set new_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $released [$inst getName]]} {
+        lappend new_cells $inst
+    }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    foreach inst $new_cells {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} continue
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                set box [[$other getInst] getBBox]
+                set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+                set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+                incr count
+            }
+        }
+        if {$count} {
+            $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+        }
+    }
+}
+set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 1 -right 1

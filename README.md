@@ -108,7 +108,8 @@ left no result line fails the target.
 
 Tools the project needs, used where they are installed: Yosys (with
 read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3,
-KLayout, the ASAP7 platform of OpenROAD-flow-scripts, and `signoff`, the
+KLayout, z3 (the ECO's cone matching), the ASAP7 platform of
+OpenROAD-flow-scripts, and `signoff`, the
 sign-off command. Only a SIGNOFF PASS from `signoff` at every level signs the
 design off.
 
