@@ -222,7 +222,7 @@ def smt_cone(module, driven, nets, prefix, names, lines):
 
 
 def prove(new, new_driven, old, old_driven, pairs):
-    """For each (patched net, released net, inverted), whether z3 proves the two equal."""
+    """For each (patched net, released net, inverted), z3's answer: unsat where the two are equal."""
     if not pairs:
         return []
     names, lines = {}, ["(set-option :timeout 20000)"]
@@ -240,7 +240,7 @@ def prove(new, new_driven, old, old_driven, pairs):
     answers = result.stdout.split()
     if len(answers) != len(pairs) or any(answer not in ("sat", "unsat", "unknown") for answer in answers):
         fail(f"z3 gave {len(answers)} answers for {len(pairs)} checks: {result.stdout[:200]} {result.stderr[:200]}")
-    return [answer == "unsat" for answer in answers]
+    return answers
 
 
 def drop_buffers(module):
@@ -347,8 +347,9 @@ for instance in instances:
             candidates.append((net, released_by_word[word ^ MASK], True))
     released_net = {pair: resolve(old, old["cells"][pair[0]][1][pair[1]]) for _, pair, _ in candidates}
     proved = prove(new, new_driven, old, old_driven, [(net, released_net[pair], inverted) for net, pair, inverted in candidates])
-    matches = {net: (pair, inverted) for (net, pair, inverted), ok in zip(candidates, proved) if ok}
-    refuted = len(candidates) - len(matches)
+    matches = {net: (pair, inverted) for (net, pair, inverted), answer in zip(candidates, proved) if answer == "unsat"}
+    refuted = proved.count("sat")
+    undecided = proved.count("unknown")
 
     cone, leaves, seen = [], {}, set()
     queue = list(roots.values())
@@ -458,7 +459,7 @@ for instance in instances:
           f"({sum(1 for kind, _ in leaves.values() if kind == 'register')} registers, "
           f"{sum(1 for kind, _ in leaves.values() if kind == 'input')} inputs, "
           f"{sum(1 for kind, _ in leaves.values() if kind in ('reuse', 'inverse'))} released nets); "
-          f"{len(candidates)} simulation matches, {len(matches)} proved, {refuted} refuted or undecided")
+          f"{len(candidates)} simulation matches, {len(matches)} proved, {refuted} refuted, {undecided} undecided")
 
 with open(args.out, "w") as out:
     out.write("# Written by eco/graft.py from the patched and released synthesis netlists.\n")

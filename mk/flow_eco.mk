@@ -93,6 +93,14 @@ $(ECO_BUILD)/%/scan_chains.txt: $(FLOW_BUILD)/%/scan_chains.txt
 eco: $(ECO_BUILD)/pcs_port/synth.v eco-check-abstract $(ECO_BUILD)/faenzal_pcs/final.gds $(ECO_BUILD)/faenzal_pcs/synth.v \
 	$(ECO_BUILD)/pcs_port/scan_chains.txt $(ECO_BUILD)/faenzal_pcs/scan_chains.txt
 
+# The [frozen] tables of the ECO sign-off configurations name the cells that each edit removed.
+# After an edit changes, this writes the lists again from its report; the configurations are
+# committed files, so a list that no longer matches the layout fails sign-off's frozen check.
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO_BUILD)/pcs_port/5_edit.odb $(ECO_BUILD)/faenzal_pcs/5_edit.odb
+	python3 eco/frozen_except.py --report $(ECO_BUILD)/pcs_port/5_edit_changes.rpt --released $(FLOW_BUILD)/pcs_port/final.v --config signoff/pcs_port_eco.toml
+	python3 eco/frozen_except.py --report $(ECO_BUILD)/faenzal_pcs/5_edit_changes.rpt --released $(FLOW_BUILD)/faenzal_pcs/final.v --config signoff/faenzal_pcs_eco.toml
+
 # OWN CHECKS ON THE ECO
 # The checks of make signoff read the ECO's build folder, RTL and bench. Clock-pin slew is read at
 # the typical corner as well, where the specification sets its limit.

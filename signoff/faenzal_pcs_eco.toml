@@ -37,7 +37,9 @@ model = ["build/eco/src/macros/fakeregfile_32x46.v"]
 [frozen]
 start = "build/faenzal_pcs/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
+# BEGIN except, written by eco/frozen_except.py from the edit's report
 except = ["FILLER_*"]
+# END except
 reason = "fill cells are removed ahead of the edit and placed again around the new cells"
 
 # LOG CLOCK GATES

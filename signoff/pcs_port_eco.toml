@@ -29,8 +29,10 @@ model = ["build/eco/src/macros/fakeram_256x64.v"]
 [frozen]
 start = "build/pcs_port/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+# BEGIN except, written by eco/frozen_except.py from the edit's report
 except = ["FILLER_*"]
-reason = "fill cells are removed ahead of the edit and placed again around the new cells"
+# END except
+reason = "fill cells are removed ahead of the edit and placed again around the new cells; the other cells named are the released next-state logic of the changed registers, which drives nothing once the patched cones replace it, and is removed by the edit"
 
 # RELEASE 1.0 BEHAVIOUR PLANTED AGAIN
 # Each fix of the ECO is undone in a copy of the patched sources, and the patched bench must fail.
