@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
 """Writes the except list of a level's [frozen] table in its ECO sign-off configuration.
 
-The list is the fill pattern and every cell that the edit removed, as its report
-(5_edit_changes.rpt) names them, under the names that release 1.0's final netlist gives them (the
-finish stage gives a cell that shares its name with a net the suffix _cell). The lines between
-the two marker comments of the configuration are replaced; nothing else changes."""
+The list is every cell that the edit removed, as its report (5_edit_changes.rpt) names them,
+under the names that release 1.0's final netlist gives them (the finish stage gives a cell that
+shares its name with a net the suffix _cell). The lines between the two marker comments of the
+configuration are replaced; nothing else changes."""
 import argparse
 import re
 import sys
@@ -43,7 +43,7 @@ text = open(args.config).read()
 if text.count(BEGIN) != 1 or text.count(END) != 1:
     fail(f"{args.config} needs one '{BEGIN}' and one '{END}' line")
 entries = "".join(f'    "{name}",\n' for name in sorted(names))
-block = f'{BEGIN}\nexcept = [\n    "FILLER_*",\n{entries}]\n{END}'
+block = f'{BEGIN}\nexcept = [\n{entries}]\n{END}'
 text = re.sub(re.escape(BEGIN) + r".*?" + re.escape(END), lambda _: block, text, flags=re.S)
 open(args.config, "w").write(text)
 print(f"frozen_except: {len(names)} removed cells listed in {args.config}")

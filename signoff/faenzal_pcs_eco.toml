@@ -33,14 +33,16 @@ model = ["build/eco/src/macros/fakeregfile_32x46.v"]
 
 # RELEASE 1.0 KEPT
 # The only netlist change is a clock buffer at log A's SRAM clock pin, so the logic is kept
-# too. The fill is removed ahead of the edit and placed again by the finish stage.
+# too. The fill is removed ahead of the edit and placed again by the finish stage; the frozen
+# check does not count fill.
 [frozen]
 start = "build/faenzal_pcs/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "logic"]
 # BEGIN except, written by eco/frozen_except.py from the edit's report
-except = ["FILLER_*"]
+except = [
+]
 # END except
-reason = "fill cells are removed ahead of the edit and placed again around the new cells"
+reason = "the top edit removes no cell; the list is written from its report"
 
 # LOG CLOCK GATES
 # The logs' clock-gate requests held open on every cycle, in a copy of the patched sources: the
