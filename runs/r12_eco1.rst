@@ -11,8 +11,9 @@ release 1.0's routed databases (``make eco``, ``mk/flow_eco.mk``).
 The figures below come from the ECO stages run on r11's own build (a clean
 clone of ``f367736`` built at 7 threads). A later clean ``make signoff`` of
 ``4b23474`` gave the same netlists and stage figures, so that build stands
-for the release 1.0 database that make rebuilds. The ECO stages ran at
-commits ``5fd8c64`` (edit script) and ``8079b50`` (graft and synthesis).
+for the release 1.0 database that make rebuilds. The top's edit ran at
+commits ``5fd8c64`` (edit script) and ``8079b50`` (synthesis); the
+partition's edit with the proved graft at ``f944b42``.
 
 Faults and their stages on release 1.0
 --------------------------------------
@@ -100,24 +101,44 @@ two changed units taken from the resynthesis (``eco/compose_synth.py``).
 
 ``eco/graft.py`` compares the changed modules with release 1.0's and copies
 the input cone of each register that ``eco/pcs_port_registers.txt`` names,
-back to register outputs, module inputs and released cells of equal
-structure that the layout still has. The deskew's position registers sit
-behind clock gates whose enables carry the new pairing term, so the gates'
-enables are grafted too. The released cells that then drive nothing are
-removed.
+back to register outputs, module inputs, constants and released nets that
+compute the same function. The deskew's position registers sit behind clock
+gates whose enables carry the new pairing term, so the gates' enables are
+grafted too. The released cells that then drive nothing are removed.
 
-============================ ========= ===== ============ ==============
-module                       registers cells register and released cells
-                                             input leaves reused
-============================ ========= ===== ============ ==============
-``u_lane0/u_rx_aligner``     2         164   23           14
-``u_lane1/u_rx_aligner``     2         175   23           7
-``u_lane_deskew``            21 and 2  550   128          46
+A first graft matched released cells by structure only (same master, same
+inputs). ABC had built the two netlists differently, so few cells matched,
+and the graft was 889 cells (261 of them synthesis buffers). That graft
+routed badly (below). The graft now leaves synthesis buffers out and finds
+released nets by function: both modules are simulated on the same 32768
+random words at their common leaves (register outputs by register name,
+module inputs by port name), and each patched net whose word equals a
+released net's word, or its complement, is a candidate. z3 then decides
+each candidate over all leaf values, and only a proved candidate is taken
+(through a new inverter for a complement). Simulation alone would have been
+wrong: z3 refuted 70 of the deskew's 277 candidates, among them all 23 of
+its roots (the 21 registers' next states and the 2 gate enables matched
+release 1.0's on every random word), since the new term changes them only on
+rare marker patterns that random words do not reach.
+
+============================ ========= ===== ========= ====== ==============
+module                       registers cells inverters leaves released nets
+                                                             (proved of
+                                                             candidates)
+============================ ========= ===== ========= ====== ==============
+``u_lane0/u_rx_aligner``     2         9     6         23     20 (114 of 114)
+``u_lane1/u_rx_aligner``     2         10    2         25     20 (119 of 119)
+``u_lane_deskew``            21 and 2  149   19        161    106 (207 of 277)
                              gates
-============================ ========= ===== ============ ==============
+============================ ========= ===== ========= ====== ==============
 
-With the two clock buffers, 891 cells go into the partition. ``equiv``
-passes on the placed edit (6 of 6 items, 34 s).
+With the two clock buffers, 197 cells go into the partition, and 149
+released cells are removed. ``equiv`` passes on the placed edit (6 of 6
+items, 33 s), so the grafted logic is proved against the patched RTL's
+synthesis, not trusted. The new cells start at the register that they serve,
+then move over four passes to the centroid of the cells that they connect by
+nets of up to 20 pins, and keep one free site on each side when legalized
+(``eco/pcs_port_changes.tcl``).
 
 Clock pins at TT
 ~~~~~~~~~~~~~~~~
@@ -172,20 +193,12 @@ mbist         +38.2 ps     +5.1 ps
 
 with no slew violation, against r11's +30.0 ps and +4.7 ps in sign-off.
 
-Partition edit (8 threads): 891 cells placed (2 clock buffers and the
-grafted logic), every net routed again. The router's violations went 13110,
-2578, 2286, 1080, 830, 690, 572, 495, 478, 454, 351, 351, 346, 337 over its
-first fourteen passes (about two hours at 8 threads), against 10249, 1146,
-587, 18, 1, 0 in release 1.0's route, and the run was stopped there with no
-DRC report written. The new cells stand at the register or gate that they
-serve first, so the grafted cones sit in a few dense clusters, which is the
-likely cause. A second run that moves each new cell to the centroid of the
-cells that it connects (nets of more than 20 pins left out, four passes) and
-keeps one free site on each side started at 11329 violations and had 3510
-late in its second pass when it was stopped; it is not part of the committed
-scripts. A third run of the same edit at 14 threads wrote the router's report after
-its second pass (2578 violations, the same count as the first run, since the
-router repeats at any thread count here):
+Partition edit, first graft (889 cells and 2 buffers, 8 threads): every net
+routed again. The router's violations went 13110, 2578, 2286, 1080, 830, 690,
+572, 495, 478, 454, 351, 351, 346, 337 over its first fourteen passes (about
+two hours), against 10249, 1146, 587, 18, 1, 0 in release 1.0's route, and
+the run was stopped there. A run of the same edit at 14 threads wrote the
+router's report after its second pass (2578 violations, the same count):
 
 =================== ===== ================================
 area (10 um tiles)  count where
@@ -197,11 +210,28 @@ x 110-130, y 10-20  209   lane 1's grafted aligner cells
 
 By type: 1181 end-of-line keep-out, 423 shorts, 398 metal spacing, 281
 end-of-line spacing, 112 cut spacing; by layer: M2 1158, M3 765, M4 423.
-1230 of the 2578 name a net of the grafted logic. The placed edit holds the
-550 deskew cells within x 71.5 to 86.6 um, y 51.0 to 62.9 um, and lane 0's
-164 and lane 1's 175 aligner cells within about 7 by 7 um each, at x 21 and
-x 121. The violations sit where the grafted cones were legalized in clusters, so the next attempt spreads
-the new cells (or grafts a smaller cone) before routing.
+1230 of the 2578 name a net of the grafted logic. The legalizer had packed
+the 550 deskew cells into x 71.5 to 86.6 um, y 51.0 to 62.9 um, and each
+lane's aligner cone into about 7 by 7 um. A trial that only spread those
+cells had 3510 violations late in its second pass and was stopped.
+
+Partition edit, proved graft (197 cells, ``make eco-pcs_port-edit``, 8
+threads, 2843 s, commit ``f944b42``): 149 cells removed, no released cell
+moved, 619 nets with changed pins, 32,799 signal and clock nets routed
+again. The router's violations went 10364, 1199, 722, 11, 2, 0 over six
+passes, as release 1.0's route did, with 0 antenna violations. Timed in
+``eco/repair.tcl`` on the extracted wires, before any repair:
+
+============= ============ ===========
+mode          setup, SS    hold, FF
+============= ============ ===========
+func          +28.0 ps     +3.6 ps
+scan_capture  +28.0 ps     +3.6 ps
+mbist         +48.2 ps     +3.6 ps
+============= ============ ===========
+
+with no slew violation, against release 1.0's +27.6 ps and +3.3 ps at the
+same stage, so the repair stage changed nothing.
 
 Not run yet: the partition's repair, finish and views, the top's repair and
 finish on the ECO partition's views, ``signoff run`` on both ECO
