@@ -43,6 +43,19 @@ The ``idle`` run with ``+squelch`` shows it on seeds 2 and 5 to 8.
 Sign-off's bench check runs it on the default seed, which passes. The fault
 is not fixed in release 1.1.
 
+The own power-ratio check meets it on release 1.1's netlists (run r12). Its
+``idle`` activity run, on the default seed but with both levels as gate-level
+netlists, fails at the same place as seeds 2 and 5 of the RTL run::
+
+    [14143.500 ns, cycle 14143] ERROR lane 0: symbol 1459 is 02 K 0, expected f7 K 1
+
+(seed 2 of the patched RTL: ``09 K 0, expected 5c K 1``; seed 5: ``75 K 0,
+expected f9 K 0``, both at cycle 14143, symbol 1459). The error lies after
+the activity window (cycles 143 to 1643), but a run with a functional error
+gives no valid activity, so ``check-power-ratios`` fails on the ECO'd design.
+The run stays as it is and the check stays failing until the aligner is
+fixed.
+
 Hold after a new lock
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -23,13 +23,17 @@ r10 0f8a3d1 faenzal_pcs GDS   +35.9 0    +1.5  0        0   16,369 cells
 r11 f367736 pcs_port    GDS   +27.6 0    +3.3  0        0   33,209 cells
 r11 f367736 faenzal_pcs GDS   +28.7 0    +4.7  0        0   16,439 cells
 r12 see r12 faenzal_pcs edit  +29.6 0    +4.4  0        0   r11 + 1 cell
+r12 99ddd8f pcs_port    GDS   +27.6 0    +3.6  0        0   33,257 cells
+r12 99ddd8f faenzal_pcs GDS   +29.0 0    +4.4  0        0   16,440 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
 
 r12 is functional ECO 1 on release 1.0 (``r12_eco1.rst``), run stage by stage
-on r11's build. Its top row is the edit (one clock buffer, every net routed
-again) timed with release 1.0's partition views, before the ECO partition's
-views exist. The partition's edit was stopped in detailed routing with 337
-violations after fourteen passes.
+on r11's build. Its first row is the top's edit (one clock buffer, every net
+routed again) timed with release 1.0's partition views. The GDS rows are the
+finish stages of ``make eco`` (ECO scripts of ``99ddd8f``; the partition's
+edit with the proved graft of ``f944b42``, the same cones), the top's on the
+ECO partition's views. A first partition edit with a larger graft was
+stopped in detailed routing with 337 violations after fourteen passes.
 
 r11 is the release run (``r11_release.rst``): one ``make signoff`` from a
 clean clone of ``f367736``, then ``signoff run`` with ``--record`` and with
