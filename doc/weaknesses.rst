@@ -39,9 +39,25 @@ is in the pipeline. Up to three codes received before electrical idle are
 then lost. This breaks the rule that the words received before the loss are
 still delivered (Faenzal-PCS interface, Alignment).
 
-The ``idle`` run with ``+squelch`` shows it on seeds 2 and 5 to 8.
-Sign-off's bench check runs it on the default seed, which passes. The fault
-is not fixed in release 1.1.
+The ``idle`` run with ``+squelch`` shows it on 11 of seeds 1 to 20 (2, 5,
+6, 7, 8, 10, 12, 13, 15, 19 and 20), each with one error on lane 0 at cycle
+14135 or 14143. Sign-off's bench check runs it on the default seed, which
+passes. The fault is not fixed in release 1.1.
+
+The pair goes through three pipeline stages (``s1_valid``, ``s2_valid``,
+``pair_valid``), the flush comes in the first cycle of ``clear``, and
+``clear`` also empties the next stage, so a pair in any stage is dropped, and
+the tail pair is skipped because ``tail_ready`` needs all three stages
+empty. A dropout 0, 1 or 2 cycles after a strobe lands in one of them. On
+seed 2 lane 0 lost codes at three dropouts (aligner cycles 12446, 13207 and
+13967, read with a monitor bound into the aligner), and the bench reports
+only the last of them, so the squelch chatter stage does not check every
+code that the lane received before a dropout. A draft fix, kept outside the
+repository, keeps the pair in flight and delays the flush until the pipeline
+is empty. It passed all twenty seeds and the ``rates``, ``partial``,
+``workload`` and ``resets`` runs in RTL, but it changes the next state of
+most of the aligner's output and carry registers, and it is not in release
+1.1.
 
 The own power-ratio check meets it on release 1.1's netlists (run r12). Its
 ``idle`` activity run, on the default seed but with both levels as gate-level
