@@ -233,7 +233,85 @@ mbist         +48.2 ps     +3.6 ps
 with no slew violation, against release 1.0's +27.6 ps and +3.3 ps at the
 same stage, so the repair stage changed nothing.
 
-Not run yet: the partition's repair, finish and views, the top's repair and
-finish on the ECO partition's views, ``signoff run`` on both ECO
-configurations, the own checks on the ECO'd design, ``make
-signoff-release``, and one clean ``make signoff`` over both releases.
+The rest of ``make eco`` (8 threads, at ``99ddd8f``): the partition's
+repair stage changed nothing (284 s), the finish stage took 356 s and the
+views 180 s, and ``eco-check-abstract`` found the abstract equal to release
+1.0's, so the top's edit stood. The top's repair on the ECO partition's
+views read setup +29.6 ps and hold +4.4 ps in func and scan capture (mbist
++38.2 ps and +4.4 ps) with no slew violation and changed nothing (227 s);
+its finish took 1083 s. Finish stages (flow timer, SS setup and FF hold):
+partition +27.6 ps and +3.6 ps, 33,257 cells (release 1.0: 33,209); top
++29.0 ps and +4.4 ps, 16,440 cells (16,439).
+
+Clock pins at TT after the ECO (own session, func mode):
+
+============================================= ======== ========
+pin                                           1.0 (ps) 1.1 (ps)
+============================================= ======== ========
+``u_lane0/u_eb_sram/u_macro/wclk``            79.8     20.7
+``u_lane1/u_eb_sram/u_macro/wclk``            79.6     21.4
+``u_log_a/u_sram/u_macro/clk``                64.1     20.4
+``u_log_b/u_sram/u_macro/clk``                55.3     55.3
+============================================= ======== ========
+
+Sign-off
+~~~~~~~~
+
+``make signoff-release RELEASE_CONFIGS=pcs_port_eco THREADS=7`` at
+``9a1dd40`` (118 min for both runs): SIGNOFF PASS with ``--record`` (30
+checks, 16 figures written to ``runs/signoff.csv``) and with ``--release``
+(31 checks). Among them: frozen 6 of 6 (197 cells added, 149 removed, none
+resized or moved, 15,562 nets rerouted), equiv 6 of 6, gatesim 24 of 24 on
+the ECO netlist, faults 3 of 3, mutants 28 of 30 and 17 of 20, coverage
+98.8% of lines and 98.5% of branches, setup +28.0 ps (SS) and hold +3.6 ps
+(FF), clock slew 28.4 ps at TT, IR drop 0.432% on VDD and 0.554% on VSS
+(limit 0.6%).
+
+``make signoff-release RELEASE_CONFIGS=faenzal_pcs_eco THREADS=7`` at
+``a7a6634``, after the partition's release run had written its report:
+SIGNOFF PASS with ``--record`` (31 checks) and a ``--release`` run that had passed its first 26 checks when it was stopped at the end of the session. Frozen 6
+of 6 (the edit added 1 cell and removed none; the check's own figures were
+not kept, since the release run empties the run folder first), gatesim 24 of 24, the fault
+that holds the log clock gates open fails the bench, mutants 28 of 30 and 15 of 20
+(survivors 10 and 26, and control 96, 101, 102, 107 and 109), coverage
+99.0% lines, 98.8% branches (function checks on the same RTL and bench), setup +30.0 ps (SS) and hold +4.4 ps (FF) (``runs/signoff.csv``), and the
+clock and IR checks passed; their figures were not kept.
+
+Own checks on the ECO'd design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-own-checks THREADS=4`` on the same build:
+
+- flat timing over both levels passes in every mode and corner: setup +10.6
+  ps at SS in scan shift and scan capture, hold +4.3 ps at FF. The worst
+  setup path is the 1 ns maximum delay from ``core_rst_n`` through the
+  top's reset buffers and ``u_port0``'s core reset synchronizer bypass into
+  ``u_port0/u_os_replay/set_parity_2[1][0]_reg``; release 1.0 had +17.4 ps
+  on the same kind of path into ``u_port3``. Neither level's cells on it
+  changed, so the 6.8 ps come from the wires, every one of which both edits
+  routed again. From the ``mac_*`` inputs (own sessions on the check's
+  set-up, worst path reported after it): +28.3 ps in func
+  (``mac_tx_elec_idle_4`` into ``u_port2/u_lane0/u_tx_coder/mac_tx_ready_reg``)
+  and +78.7 ps in mbist, against +28.0 and +78.1 ps in release 1.0;
+- layout, SLVT share, clock-path slew (SS, TT and FF), scan shift through
+  all 16 chains of the partition and all 80 of the top, and the four-state
+  reset check pass;
+- the power ratios fail. The ``idle`` activity run, and ``idle_cdr`` with
+  it, stop on one bench error on the gate-level netlists::
+
+      [14143.500 ns, cycle 14143] ERROR lane 0: symbol 1459 is 02 K 0, expected f7 K 1
+
+  The patched RTL fails at the same cycle and symbol on seeds 2 and 5 of the
+  ``idle +squelch`` run (seed 1 and the default seed pass): it is the listed
+  loss of lock after a word strobe (Known weaknesses), which the gate-level
+  netlists meet on the default seed. The ``partial`` and ``workload`` runs
+  pass. The ratios themselves are idle 7.2% and partial 31.5% of full load
+  (5.15, 22.48 and 71.26 mW of standard-cell power at TT), and 7.5% and
+  31.7% with the L1.2 lanes' PHY resets held, with no SRAM enabled on an
+  idle cycle or in a window in any of the four runs. The check fails because
+  a run with a functional error gives no valid activity.
+
+Not run: one clean ``make signoff`` over both releases from an empty build
+folder (release 1.0 alone took about 4 h 50 min); the ECO stages ran on r11's
+build. The own power-ratio check stays failing until the aligner's loss of
+lock after a word strobe is fixed.

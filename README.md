@@ -24,33 +24,49 @@ from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Every figure below comes from run r11 (`runs/r11_release.rst`): one `make
-signoff THREADS=7` from a clean clone of commit `f367736` with an empty
-`build/`, which built both levels from synthesis and ran every own check, and
-then `signoff run` on the same build, with `--record` and then with
-`--release` at each level. Bench figures name the bench that made them.
+Release 1.1 is release 1.0 with functional ECO 1 (run r12,
+`runs/r12_eco1.rst`): the 8b/10b tail pair and the hold after a new lock
+fixed in the RTL, three clock pins buffered, and a revised bench. Its
+figures come from the ECO stages of `make eco` on release 1.0's build of
+r11 (ECO scripts of commit `99ddd8f`), `make signoff-release` on both ECO
+configurations (the partition at commit `9a1dd40`, the top at `a7a6634`),
+and `make eco-own-checks` on the same build. A row marked r11 gives release
+1.0's figure, not measured again on 1.1. Bench figures name the bench that
+made them.
+
+What release 1.1 changed against release 1.0's databases (sign-off's frozen
+check, run r12; the top's row is from its edit report, since the check's own
+figures of the top's record run were not kept):
+
+| level | cells added | removed | resized | moved | nets rerouted |
+|---|---|---|---|---|---|
+| `pcs_port` | 197 | 149 | 0 | 0 | 15,562 |
+| `faenzal_pcs` | 1 | 0 | 0 | 0 | not kept |
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +27.6 ps (SS), hold +3.3 ps (FF), all four modes pass; the MAC inputs keep 90 ps of their budget for the top and have +27.6 ps at the partition's own budget | f367736, r11 |
-| core clock, top | 1.0 GHz | sign-off setup +30.0 ps (SS, func and scan capture; +37.5 ps in mbist), hold +4.7 ps (FF), all four modes pass, so the MAC inputs through the views keep at least 30 ps | f367736, r11 |
-| flat timing over both levels (own check) | passes, MAC inputs at least 20 ps at SS | setup +17.4 ps (SS, scan shift and capture; in capture from `core_rst_n` into `u_port3`), hold +4.3 ps (FF), every mode; MAC inputs +28.0 ps in func and scan capture, +78.1 ps in mbist | f367736, r11 |
-| partition cells | about 22,000 (ceiling 44,000) | 30,123 at synthesis, 33,209 after routing (`DESKEW_DEPTH` 8) | f367736, r11 |
-| top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,439 after routing, without the partitions | f367736, r11 |
-| partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2, 51.9% routed | f367736, r11 |
-| top outline | about 584 x 125 um (the plan's rule gives 614 um with the partition as built) | 614.8 x 130.1 um die | f367736, r11 |
-| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes at both levels | f367736, r11 |
-| clock-pin slew at TT | at most 60 ps | partition 28.6 ps, top 49.9 ps (sign-off) | f367736, r11 |
-| Gen4 line bits per cycle (bench) | at least 16 | 16 | f367736, r11 sign-off |
-| equalization loop, uncontended (bench) | at most 11 cycles | 10 | f367736, r11 sign-off |
-| testbench runs passing | 12 of 12 | 12 of 12 in sign-off's bench check at both levels; each on seeds 1 to 20 (`make regress`, bench of 0db2532), `eq_errors` of 677a979 and `rates` of 057e187 also on seeds 1 to 20 | f367736, r11; `runs/regress_seeds.rst`, `runs/mutants_057e187.rst` |
-| line and branch coverage | 90% each | 98.8% lines, 98.5% branches at the top; 98.5% and 98.2% in the partition | f367736, r11 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 14 of 20, partition 28 of 30 and 17 of 20 (mutant 8 proved equivalent by `make prove-mutant8`); with the bench of 057e187 the top catches 27 of 30 and 16 of 20 | f367736, r11 sign-off; 057e187, `runs/mutants_057e187.rst` |
-| SLVT share | at most 25% | 93 cells in the partition (0.3%), none at the top | f367736, r11 |
-| idle and partial power | at most 15% and 35% of full load | 7.2% and 31.6% (5.15, 22.47 and 71.20 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held (design review S6); by level and group in `doc/power.rst` | f367736, r11 |
-| SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (`doc/power.rst`) | f367736, r11 |
-| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.547% VDD, 0.532% VSS; top 1.225% VDD, 1.156% VSS (sign-off, both pass); both levels scaled to 1.25 x the full-load window and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`) | f367736, r11 |
-| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (28 checks) and with `--release` (29 checks); top: SIGNOFF PASS with `--record` (29 checks) and with `--release` (30 checks, second run; see Status); `signoff/pending` empty | f367736, r11 |
+| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +28.0 ps (SS), hold +3.6 ps (FF), all four modes pass | 9a1dd40, r12 |
+| core clock, top | 1.0 GHz | sign-off setup +30.0 ps (SS), hold +4.4 ps (FF), all four modes pass | a7a6634, r12 |
+| flat timing over both levels (own check) | passes, MAC inputs at least 20 ps at SS | setup +10.6 ps (SS, scan shift and capture: the reset path from `core_rst_n` into `u_port0/u_os_replay`, 1.0 had +17.4 ps), hold +4.3 ps (FF), every mode; MAC inputs +28.3 ps in func, +78.7 ps in mbist | 99ddd8f, r12 |
+| partition cells | about 22,000 (ceiling 44,000) | 30,203 at synthesis, 33,257 after routing (`DESKEW_DEPTH` 8) | 9a1dd40, r12 |
+| top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,440 after routing, without the partitions | a7a6634, r12 |
+| partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2, 51.95% routed (1.0: 51.9%) | 9a1dd40, r12 |
+| top outline | about 584 x 125 um (the plan's rule gives 614 um with the partition as built) | 614.8 x 130.1 um die (unchanged) | a7a6634, r12 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes at both levels | r12 |
+| clock-pin slew at TT | at most 60 ps | partition 28.4 ps (sign-off), top 55.3 ps at log B's SRAM clock (own check; sign-off's clocks check passes, its figure not kept); own check at TT: every clock pin under 60 ps, the EB SRAM write clocks 20.7 and 21.4 ps and log A's SRAM clock 20.4 ps (1.0: 79.8, 79.6 and 64.1 ps) | r12 |
+| Gen4 line bits per cycle (bench) | at least 16 | 16 | r12 sign-off |
+| equalization loop, uncontended (bench) | at most 11 cycles | 10 | r12 sign-off |
+| testbench runs passing | 12 of 12 | 12 of 12 in sign-off's bench check at both levels, with the 1.1 bench; seeds 1 to 20 (`make regress`) were run on the 1.0 bench only (r11) | r12 sign-off |
+| line and branch coverage | 90% each | 99.0% lines, 98.8% branches (function checks on the same RTL and bench) at the top; 98.8% and 98.5% in the partition | r12 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 at the top, partition 28 of 30 and 17 of 20 | r12 sign-off |
+| SLVT share | at most 25% | 93 cells in the partition (0.3%), none at the top | r12 |
+| idle and partial power | at most 15% and 35% of full load | idle 7.2% and partial 31.5% (5.15, 22.48 and 71.26 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held. The own check fails all the same: both idle runs stop on one bench error after their window, the listed loss of lock after a word strobe, so their activity is not valid | r12 |
+| SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (the activity runs' SRAM monitors) | r12 |
+| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.432% VDD, 0.554% VSS; top passes (sign-off, figure not kept) | r12 |
+| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks); top: SIGNOFF PASS with `--record` (31 checks); the `--release` run was stopped unfinished at the end of the session; `signoff/pending` empty | r12 |
+
+Release 1.0's figures (run r11, commit `f367736`) are in
+`runs/r11_release.rst`.
 
 ## Building and testing
 
@@ -137,20 +153,24 @@ Release 1.0 is the layout of run r11, commit `f367736`. `signoff run
 --release` gives SIGNOFF PASS at both levels (29 checks at the partition, 30
 at the top), with `signoff/pending` empty (`runs/r11_release.rst`).
 
-Release 1.1, functional ECO 1 on release 1.0, is in progress and not
-signed off (`runs/r12_eco1.rst`). It fixes the 8b/10b tail pair lost at electrical idle
-and the hold after a new lock in the RTL, traces the `partial` run's failure
-to the bench's table files, turns port 0's checks back on in the squelch
-chatter stage, buffers the three clock pins that read over 60 ps at TT in
-release 1.0, and gives top mutant 3 a check. On the patched RTL and bench,
-sign-off's lock, design, bench, coverage, mutant and fault checks pass at
-both levels (top mutants 28 of 30 and 15 of 20, partition 28 of 30 and 17 of
-20), and `equiv` passes on the placed ECO partition. The top's edit is routed
-with no DRC. The partition's edit did not converge in detailed routing (337
-violations after fourteen passes, when it was stopped), so the ECO layouts,
-their sign-off runs, the own checks on the ECO'd design and the release runs
-of `make signoff-release` are open, as is one clean `make signoff` over both
-releases. Until then the targets table gives release 1.0's figures.
+Release 1.1, functional ECO 1 on release 1.0, is run r12
+(`runs/r12_eco1.rst`). It fixes the 8b/10b tail pair lost at electrical
+idle and the hold after a new lock in the RTL, traces the `partial` run's
+failure to the bench's table files, turns port 0's checks back on in the
+squelch chatter stage, buffers the three clock pins that read over 60 ps at
+TT in release 1.0, and gives top mutant 3 a check. The changed registers'
+next state is grafted from the patched RTL's synthesis, stopping at every
+released net that z3 proves to compute the same function (197 cells in the
+partition, one buffer at the top). `make signoff-release` gave SIGNOFF PASS with `--record` and then with
+`--release` on the partition's ECO configuration, and with `--record` on the
+top's, whose `--release` run was stopped unfinished; `signoff/pending` is
+empty. In those runs there, `equiv` proves the grafted logic against the
+patched RTL's synthesis, `frozen` holds the rest of release 1.0, and the
+faults that plant the 1.0 behaviour again fail the 1.1 bench. One own check fails on the
+ECO'd design: the power ratios, whose two idle activity runs meet the listed
+loss of lock after a word strobe. One clean `make signoff` over both
+releases from an empty build folder has not run; the ECO stages ran on r11's
+build.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -174,13 +194,15 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
-- the release steps of r11 ran by hand, since the command refuses
-  `--record` and `--release` in one run; `make signoff-release` now runs
-  them, one configuration at a time and each partition first, and has not
-  run yet;
-- the bench of `057e187` (two stages at the end of `rates`) came after the
-  release run. Its function checks pass at both levels, but sign-off's
-  gate-level simulation of it on the r11 netlists was not run;
+- the own power-ratio check fails on release 1.1 (above) until the
+  aligner keeps the pair in its pipeline at a loss of lock;
+- one clean `make signoff` over release 1.0 and the ECO from an empty build
+  folder;
+- the release steps of r11 ran by hand; those of r12 ran through `make
+  signoff-release`;
+- sign-off's gate-level simulation of the bench of `057e187` (two stages at
+  the end of `rates`, after r11) was not run on the r11 netlists; the 1.1
+  bench, which holds them, passes it on the r12 netlists;
 - the partition is about 37% over its cell estimate at the smallest deskew
   depth, and the top about 36% (`doc/plan.rst`).
 
@@ -191,7 +213,10 @@ section each:
   idle, fixed in release 1.1 (Known weaknesses, Last codes of an 8b/10b
   burst);
 - release 1.1 loses up to three codes when lock is lost just after a PHY
-  word strobe (Known weaknesses, Loss of lock after a word strobe);
+  word strobe, and the own power-ratio check fails on it on the 1.1
+  netlists (Known weaknesses, Loss of lock after a word strobe);
+- the squelch chatter stage does not flag every code lost at a dropout
+  (same section);
 - in release 1.0 a lane that locked again could be held back by a symbol it
   never delivered, fixed in release 1.1 (Known weaknesses, Hold after a new
   lock);
