@@ -62,7 +62,7 @@ figures of the top's record run were not kept):
 | SLVT share | at most 25% | 93 cells in the partition (0.3%), none at the top | r12 |
 | idle and partial power | at most 15% and 35% of full load | idle 7.2% and partial 31.5% (5.15, 22.48 and 71.26 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held. The own check fails all the same: both idle runs stop on one bench error after their window, the listed loss of lock after a word strobe, so their activity is not valid | r12 |
 | SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (the activity runs' SRAM monitors) | r12 |
-| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.432% VDD, 0.554% VSS; top passes (sign-off, figure not kept) | r12 |
+| static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.432% VDD, 0.554% VSS; top passes (sign-off, figure not kept); release 1.0 scaled to 1.25 x full load and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`, r11) | r12 |
 | sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks); top: SIGNOFF PASS with `--record` (31 checks); the `--release` run was stopped unfinished at the end of the session; `signoff/pending` empty | r12 |
 
 Release 1.0's figures (run r11, commit `f367736`) are in
