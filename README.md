@@ -194,6 +194,8 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
+- the top's `--release` run of release 1.1 (`make signoff-release
+  RELEASE_CONFIGS=faenzal_pcs_eco`), stopped unfinished;
 - the own power-ratio check fails on release 1.1 (above) until the
   aligner keeps the pair in its pipeline at a loss of lock;
 - one clean `make signoff` over release 1.0 and the ECO from an empty build
