@@ -2,6 +2,9 @@ Functional ECO 1 on release 1.0, RTL
 
 - rx_aligner: at an 8b/10b loss of lock the tail pair keeps each wholly received code that is
   not zero, where release 1.0 kept only IDL codes.
+- rx_aligner: a pair that is past the comma stage when lock is lost is grouped as usual and
+  then flushed, where release 1.0 dropped it, and a word in the comma stage at the flush no
+  longer moves the tail pair.
 - lane_deskew: no 8b/10b pair is taken whose hold would start at a symbol that the held lane
   never delivered.
 
@@ -51,7 +54,7 @@ index 49e239f..cec2c8a 100644
  
        // At pairing both lanes deliver a marker of the paired set type, so the
 diff --git a/rtl/rx_aligner.sv b/rtl/rx_aligner.sv
-index 5f6d7eb..cf7d5e6 100644
+index 5f6d7eb..b15e6fe 100644
 --- a/rtl/rx_aligner.sv
 +++ b/rtl/rx_aligner.sv
 @@ -25,8 +25,6 @@ module rx_aligner (
@@ -63,16 +66,65 @@ index 5f6d7eb..cf7d5e6 100644
  
    // Header and first 31 line bits of EIEOS, bit 0 sent first
    localparam logic [32:0] EIEOS_GEN3 = 33'h1FC03FC01;
-@@ -548,7 +546,7 @@ module rx_aligner (
+@@ -40,7 +38,6 @@ module rx_aligner (
+   logic [15:0] hist2;
+   logic [1:0]  rate_q;
+   logic        clear;
+-  logic        clear_q;
+   logic        mode_128;
+ 
+   // PHY WORD REGISTER
+@@ -49,12 +46,10 @@ module rx_aligner (
+       word <= 20'd0;
+       tick <= 1'b0;
+       rate_q <= 2'd0;
+-      clear_q <= 1'b1;
+     end else begin
+       word <= phy_rx_data;
+       tick <= phy_rx_valid;
+       rate_q <= rate;
+-      clear_q <= clear;
+     end
+   end
+ 
+@@ -492,7 +487,7 @@ module rx_aligner (
+       pair_com <= 2'b00;
+       pair_skp <= 2'b00;
+     end else begin
+-      pair_valid <= s2_valid && (symbol_locked || lock_now) && !clear;
++      pair_valid <= s2_valid && (lock_now ? !clear : symbol_locked);
+       if (s2_valid) begin
+         pair_code[0] <= codes[9:0];
+         pair_code[1] <= codes[19:10];
+@@ -547,8 +542,9 @@ module rx_aligner (
+   logic [12:0] group_seq [4];
    logic [2:0]  group_count;
    logic [19:0] tail_codes;             // pair above the last one taken, zero beyond the last word
++  logic [19:0] tail_pair;
    logic        tail_ready;
 -  logic [1:0]  tail_idle;              // IDL codes of the tail pair, from the last cycle
 +  logic [1:0]  tail_idle;              // codes of the tail pair that are not padding, from the last cycle
    logic [1:0]  tail_live;
    logic [12:0] flush_item [5];
    logic [4:0]  flush_live;
-@@ -642,12 +640,12 @@ module rx_aligner (
+@@ -562,8 +558,14 @@ module rx_aligner (
+   // When lock is lost the waiting pair is still stored, without look-ahead,
+   // followed by the tail pair below, and a symbol left over is stored twice,
+   // marked as a copy, so that the last set before electrical idle (EIOS)
+-  // reaches the buffer.
+-  assign flush = clear && !clear_q && !mode_128;
++  // reaches the buffer. A pair that is past the comma stage at the loss is
++  // first taken as usual, and the flush waits for it, and for the second
++  // entry of the last group to move down, since the flush writes all three
++  // entries. Meanwhile lock is already clear and the waiting pair is valid, a
++  // state that is otherwise never reached, so it marks the pending flush
++  // without a register. Words are at least four cycles apart, so no word that
++  // comes after the loss reaches the offset stage before the flush.
++  assign flush = (symbol_locked ? clear : prev_valid) && !s2_valid && !pair_valid && !out_valid[1] && !mode_128;
+   assign ahead_live = pair_valid ? pair_live : 2'b00;
+   assign group_valid = (prev_valid && pair_valid && pair_first == 2'b00) || (flush && (prev_valid || carry_valid));
+ 
+@@ -642,14 +644,16 @@ module rx_aligner (
    // TAIL PAIR AT THE FLUSH
    // A pair that lies wholly in the last PHY word is normally taken when the
    // next word arrives, which never happens at electrical idle. The flush takes
@@ -85,13 +137,18 @@ index 5f6d7eb..cf7d5e6 100644
 +  // it from the last window. Behind the last line bit the PHY fills the word
 +  // with zeros, and no 8b/10b code is zero, so a code is kept unless it is
 +  // zero. The second code needs offset 0, where all its bits were received.
-+  // Nothing is taken with a pair still in the pipeline, because that pair is
-+  // dropped. The window and offset change only with a pair in the pipeline,
-+  // so the compare is registered a cycle early.
++  // The window and offset change only with a pair in the pipeline, so the
++  // compare is registered a cycle early. A word in the comma stage at the
++  // flush is not part of it, but it has already moved the window, so the
++  // tail pair is then read one word lower.
    assign tail_codes = 20'({20'd0, comma_window[39:20]} >> offset);
-   assign tail_ready = symbol_locked && prev_valid && !s1_valid && !s2_valid && !pair_valid;
+-  assign tail_ready = symbol_locked && prev_valid && !s1_valid && !s2_valid && !pair_valid;
++  assign tail_pair = s1_valid ? codes : tail_codes;
++  assign tail_ready = prev_valid;
    assign tail_live[0] = tail_ready && tail_idle[0];
-@@ -657,8 +655,8 @@ module rx_aligner (
+   assign tail_live[1] = tail_ready && tail_idle[1];
+ 
+@@ -657,8 +661,8 @@ module rx_aligner (
      if (!rst_n) begin
        tail_idle <= 2'b00;
      end else begin
@@ -102,7 +159,27 @@ index 5f6d7eb..cf7d5e6 100644
      end
    end
  
-@@ -771,10 +769,6 @@ module rx_aligner (
+@@ -667,8 +671,8 @@ module rx_aligner (
+     flush_item[0] = group_item[0];
+     flush_item[1] = group_item[1];
+     flush_item[2] = group_item[3];
+-    flush_item[3] = {3'b000, tail_codes[9:0]};
+-    flush_item[4] = {3'b000, tail_codes[19:10]};
++    flush_item[3] = {3'b000, tail_pair[9:0]};
++    flush_item[4] = {3'b000, tail_pair[19:10]};
+     flush_live = {tail_live, group_live[3], group_live[1], group_live[0]};
+ 
+     flush_count = 3'd0;
+@@ -700,7 +704,7 @@ module rx_aligner (
+       run_removed <= 1'b0;
+       carry_valid <= 1'b0;
+       carry <= 13'd0;
+-    end else if (clear || mode_128) begin
++    end else if (flush || mode_128) begin
+       prev_valid <= 1'b0;
+       pend_remove0 <= 1'b0;
+       pend_remove1 <= 1'b0;
+@@ -771,10 +775,6 @@ module rx_aligner (
      end
    end
  
