@@ -29,6 +29,8 @@ parser.add_argument("--registers", required=True, help="list: INSTANCE_PATH REGI
 parser.add_argument("--liberty", required=True, help="folder of the kit's NLDM Liberty")
 parser.add_argument("--layout", required=True, help="netlist of the released layout, for the cells that it still has")
 parser.add_argument("--out", required=True)
+parser.add_argument("--write-registers", action="store_true",
+                    help="write the register list again from the netlists, for its listed instances")
 args = parser.parse_args()
 
 
@@ -243,6 +245,42 @@ def prove(new, new_driven, old, old_driven, pairs):
     return answers
 
 
+def changed_registers(new, new_driven, old, old_driven):
+    """Registers of both netlists whose D differs, and as REGISTER:gate those whose clock gate's
+    enable differs. Different words show a change at once; equal words are proved equal by z3,
+    since a change can hide in input values that the random words never reach."""
+    def next_state(module, driven):
+        nets, gated = {}, {}
+        for cell, (master, pins) in module["cells"].items():
+            if not master.startswith(("DFF", "SDF")) or not cell.endswith("_reg"):
+                continue
+            nets[cell[:-4]] = resolve(module, pins["D"])
+            source = driven.get(resolve(module, pins["CLK"]))
+            if source and module["cells"][source[0]][0].startswith("ICG"):
+                gated.setdefault(source[0], []).append(cell[:-4])
+        # a clock gate goes by the first register that it clocks
+        for gate, names in gated.items():
+            nets[min(names, key=register_order) + ":gate"] = resolve(module, module["cells"][gate][1]["ENA"])
+        words = simulate(module, driven, list(nets.values()))
+        return {name: (net, words[net]) for name, net in nets.items()}
+
+    new_state = next_state(new, new_driven)
+    old_state = next_state(old, old_driven)
+    common = sorted(new_state.keys() & old_state.keys())
+    changed = {name for name in common if new_state[name][1] != old_state[name][1]}
+    alike = [name for name in common if name not in changed]
+    answers = prove(new, new_driven, old, old_driven, [(new_state[name][0], old_state[name][0], False) for name in alike])
+    if "unknown" in answers:
+        fail(f"z3 left the next state of {[name for name, answer in zip(alike, answers) if answer == 'unknown'][:5]} undecided")
+    return changed | {name for name, answer in zip(alike, answers) if answer == "sat"}
+
+
+def register_order(name):
+    """Registers by name and bit index, a register's clock gate after it."""
+    base, _, kind = name.partition(":")
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", base)] + [kind]
+
+
 def drop_buffers(module):
     """Synthesis buffers become aliases of their inputs."""
     for cell, (master, pins) in list(module["cells"].items()):
@@ -271,6 +309,7 @@ requests = [line.split() for line in open(args.registers) if line.strip() and no
 # CONES
 # One module instance at a time, so that logic that several registers share is added once.
 commands = []
+written = []
 instances = []
 for instance, register in requests:
     if instance not in instances:
@@ -304,6 +343,16 @@ for instance in instances:
         gated = sorted(name for name, (master, pins) in module["cells"].items()
                        if "CLK" in pins and resolve(module, pins["CLK"]) == resolve(module, module["cells"][source[0]][1]["GCLK"]))
         return source[0], gated
+
+    # The list must name exactly the registers whose next state differs on the random words: a
+    # register missed here would keep release 1.0's logic, and equiv would fail only much later.
+    changed = changed_registers(new, new_driven, old, old_driven)
+    listed = set(registers)
+    if args.write_registers:
+        registers = sorted(changed, key=register_order)
+        written.extend(f"{instance} {register}" for register in registers)
+    elif listed != changed:
+        fail(f"{instance}: the register list misses {sorted(changed - listed)} and names unchanged {sorted(listed - changed)}")
 
     roots = {}
     for register in registers:
@@ -460,6 +509,11 @@ for instance in instances:
           f"{sum(1 for kind, _ in leaves.values() if kind == 'input')} inputs, "
           f"{sum(1 for kind, _ in leaves.values() if kind in ('reuse', 'inverse'))} released nets); "
           f"{len(candidates)} simulation matches, {len(matches)} proved, {refuted} refuted, {undecided} undecided")
+
+if args.write_registers:
+    header = [line for line in open(args.registers) if line.startswith("#")]
+    with open(args.registers, "w") as out:
+        out.write("".join(header) + "\n".join(written) + "\n")
 
 with open(args.out, "w") as out:
     out.write("# Written by eco/graft.py from the patched and released synthesis netlists.\n")
