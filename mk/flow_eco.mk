@@ -62,6 +62,19 @@ $(eval $(call eco_stage,pcs_port,abstract,pcs_port_fast.lib,flow/abstract.tcl $(
 
 $(ECO_BUILD)/pcs_port/pcs_port.lef $(ECO_BUILD)/pcs_port/pcs_port_slow.lib $(ECO_BUILD)/pcs_port/pcs_port_typical.lib: $(ECO_BUILD)/pcs_port/pcs_port_fast.lib
 
+# The graft fails on a register list that leaves out a register whose next state changed.
+.PHONY: eco-graft-selftest
+eco-graft-selftest: $(ECO_BUILD)/pcs_port/synth.v $(FLOW_BUILD)/pcs_port/final.gds
+	@mkdir -p $(ECO_BUILD)/pcs_port/selftest
+	@grep -v '^u_lane0/u_rx_aligner pair_valid$$' eco/pcs_port_registers.txt > $(ECO_BUILD)/pcs_port/selftest/registers.txt
+	@if python3 eco/graft.py --patched $(ECO_BUILD)/pcs_port/synth.v --released $(FLOW_BUILD)/pcs_port/synth.v --layout $(FLOW_BUILD)/pcs_port/final.v \
+		--registers $(ECO_BUILD)/pcs_port/selftest/registers.txt --liberty $(FLOW_PLATFORM)/lib/NLDM --out $(ECO_BUILD)/pcs_port/selftest/cones.tcl \
+		> $(ECO_BUILD)/pcs_port/selftest/graft.log 2>&1; then \
+		echo "FAIL graft takes a register list without u_lane0/u_rx_aligner pair_valid"; exit 1; fi
+	@grep -q "u_lane0/u_rx_aligner: the register list misses \['pair_valid'\]" $(ECO_BUILD)/pcs_port/selftest/graft.log \
+		&& echo "PASS graft fails on a register list without u_lane0/u_rx_aligner pair_valid" \
+		|| { echo "FAIL graft fails, but not on the missing register"; cat $(ECO_BUILD)/pcs_port/selftest/graft.log; exit 1; }
+
 # The abstract must equal the released one, so that the top's floorplan, grid and routes stay
 # valid.
 .PHONY: eco-check-abstract

@@ -53,6 +53,7 @@ signoff-selftest:
 	$(MAKE) --no-print-directory own-sta-selftest
 	$(MAKE) --no-print-directory own-sim-selftest
 	$(MAKE) --no-print-directory power-report-selftest
+	$(MAKE) --no-print-directory eco-graft-selftest
 	@mkdir -p $(FLOW_BUILD)/flow_scratch/selftest
 	@sed -E '/^sources\.VDD/,/^\]/{s/, \["M9", [0-9.]+, [0-9.]+\],$$/,/}' signoff/faenzal_pcs_common.toml > $(FLOW_BUILD)/flow_scratch/selftest/one_point_less.toml
 	@if python3 scripts/power_sources.py --generated $(FLOW_BUILD)/faenzal_pcs/power_sources.toml \
