@@ -3,8 +3,9 @@ Functional ECO 1 on release 1.0, RTL
 - rx_aligner: at an 8b/10b loss of lock the tail pair keeps each wholly received code that is
   not zero, where release 1.0 kept only IDL codes.
 - rx_aligner: a pair that is past the comma stage when lock is lost is grouped as usual and
-  then flushed, where release 1.0 dropped it, and a word in the comma stage at the flush no
-  longer moves the tail pair.
+  then flushed, where release 1.0 dropped it. The tail pair is read from the last word received
+  before the loss, since neither a word in the comma stage at the flush nor a word that arrives
+  while the flush waits moves it.
 - lane_deskew: no 8b/10b pair is taken whose hold would start at a symbol that the held lane
   never delivered.
 
@@ -54,7 +55,7 @@ index 49e239f..cec2c8a 100644
  
        // At pairing both lanes deliver a marker of the paired set type, so the
 diff --git a/rtl/rx_aligner.sv b/rtl/rx_aligner.sv
-index 5f6d7eb..b15e6fe 100644
+index 5f6d7eb..05c86e5 100644
 --- a/rtl/rx_aligner.sv
 +++ b/rtl/rx_aligner.sv
 @@ -25,8 +25,6 @@ module rx_aligner (
@@ -87,6 +88,28 @@ index 5f6d7eb..b15e6fe 100644
      end
    end
  
+@@ -387,7 +382,7 @@ module rx_aligner (
+   // ==========================================================================
+ 
+   logic [39:0] window40;
+-  logic [39:0] comma_window;           // window of the last tick, stable for four cycles
++  logic [39:0] comma_window;           // window of the last tick, held while lock is clear
+   logic [19:0] comma_hit;
+   logic [19:0] comma_hit_q;
+   logic        s1_valid;
+@@ -411,10 +406,10 @@ module rx_aligner (
+       s1_valid <= 1'b0;
+     end else begin
+       s1_valid <= tick && !mode_128 && !clear;
+-      if (tick) begin
++      if (tick && !clear)
+         comma_window <= window40;
++      if (tick)
+         comma_hit_q <= comma_hit;
+-      end
+     end
+   end
+ 
 @@ -492,7 +487,7 @@ module rx_aligner (
        pair_com <= 2'b00;
        pair_skp <= 2'b00;
@@ -107,7 +130,7 @@ index 5f6d7eb..b15e6fe 100644
    logic [1:0]  tail_live;
    logic [12:0] flush_item [5];
    logic [4:0]  flush_live;
-@@ -562,8 +558,14 @@ module rx_aligner (
+@@ -562,8 +558,16 @@ module rx_aligner (
    // When lock is lost the waiting pair is still stored, without look-ahead,
    // followed by the tail pair below, and a symbol left over is stored twice,
    // marked as a copy, so that the last set before electrical idle (EIOS)
@@ -118,13 +141,15 @@ index 5f6d7eb..b15e6fe 100644
 +  // entry of the last group to move down, since the flush writes all three
 +  // entries. Meanwhile lock is already clear and the waiting pair is valid, a
 +  // state that is otherwise never reached, so it marks the pending flush
-+  // without a register. Words are at least four cycles apart, so no word that
-+  // comes after the loss reaches the offset stage before the flush.
++  // without a register. No word that comes after the loss enters the comma
++  // stage, and the comma window holds still while lock is clear, so the tail
++  // pair is read from the last word before the loss even when the flush
++  // waits past the next word.
 +  assign flush = (symbol_locked ? clear : prev_valid) && !s2_valid && !pair_valid && !out_valid[1] && !mode_128;
    assign ahead_live = pair_valid ? pair_live : 2'b00;
    assign group_valid = (prev_valid && pair_valid && pair_first == 2'b00) || (flush && (prev_valid || carry_valid));
  
-@@ -642,14 +644,16 @@ module rx_aligner (
+@@ -642,14 +646,16 @@ module rx_aligner (
    // TAIL PAIR AT THE FLUSH
    // A pair that lies wholly in the last PHY word is normally taken when the
    // next word arrives, which never happens at electrical idle. The flush takes
@@ -148,7 +173,7 @@ index 5f6d7eb..b15e6fe 100644
    assign tail_live[0] = tail_ready && tail_idle[0];
    assign tail_live[1] = tail_ready && tail_idle[1];
  
-@@ -657,8 +661,8 @@ module rx_aligner (
+@@ -657,8 +663,8 @@ module rx_aligner (
      if (!rst_n) begin
        tail_idle <= 2'b00;
      end else begin
@@ -159,7 +184,7 @@ index 5f6d7eb..b15e6fe 100644
      end
    end
  
-@@ -667,8 +671,8 @@ module rx_aligner (
+@@ -667,8 +673,8 @@ module rx_aligner (
      flush_item[0] = group_item[0];
      flush_item[1] = group_item[1];
      flush_item[2] = group_item[3];
@@ -170,7 +195,7 @@ index 5f6d7eb..b15e6fe 100644
      flush_live = {tail_live, group_live[3], group_live[1], group_live[0]};
  
      flush_count = 3'd0;
-@@ -700,7 +704,7 @@ module rx_aligner (
+@@ -700,7 +706,7 @@ module rx_aligner (
        run_removed <= 1'b0;
        carry_valid <= 1'b0;
        carry <= 13'd0;
@@ -179,7 +204,7 @@ index 5f6d7eb..b15e6fe 100644
        prev_valid <= 1'b0;
        pend_remove0 <= 1'b0;
        pend_remove1 <= 1'b0;
-@@ -771,10 +775,6 @@ module rx_aligner (
+@@ -771,10 +777,6 @@ module rx_aligner (
      end
    end
  
