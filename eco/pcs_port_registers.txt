@@ -1,6 +1,7 @@
 # Registers whose next state the patched RTL changes: INSTANCE REGISTER, or REGISTER:gate for the
 # enable of the clock gate that clocks the register. Written by eco/graft.py --write-registers from
 # the two synthesis netlists, for the instances listed here; every graft run checks the list again.
+u_lane0/u_rx_aligner candidate_valid
 u_lane0/u_rx_aligner carry[0]
 u_lane0/u_rx_aligner carry[1]
 u_lane0/u_rx_aligner carry[2]
@@ -118,6 +119,7 @@ u_lane0/u_rx_aligner run_count[2]
 u_lane0/u_rx_aligner run_removed
 u_lane0/u_rx_aligner tail_idle[0]
 u_lane0/u_rx_aligner tail_idle[1]
+u_lane1/u_rx_aligner candidate_valid
 u_lane1/u_rx_aligner carry[0]
 u_lane1/u_rx_aligner carry[1]
 u_lane1/u_rx_aligner carry[2]

@@ -4,8 +4,9 @@ Functional ECO 1 on release 1.0, RTL
   not zero, where release 1.0 kept only IDL codes.
 - rx_aligner: a pair that is past the comma stage when lock is lost is grouped as usual and
   then flushed, where release 1.0 dropped it. The tail pair is read from the last word received
-  before the loss, since neither a word in the comma stage at the flush nor a word that arrives
-  while the flush waits moves it.
+  before the loss, one word lower when a word is in the comma stage at the flush, and from the
+  lower half of the window when a word strobe came while the flush waited, which the otherwise
+  unused candidate flag records while lock is clear.
 - lane_deskew: no 8b/10b pair is taken whose hold would start at a symbol that the held lane
   never delivered.
 
@@ -55,7 +56,7 @@ index 49e239f..cec2c8a 100644
  
        // At pairing both lanes deliver a marker of the paired set type, so the
 diff --git a/rtl/rx_aligner.sv b/rtl/rx_aligner.sv
-index 5f6d7eb..05c86e5 100644
+index 5f6d7eb..d8d7661 100644
 --- a/rtl/rx_aligner.sv
 +++ b/rtl/rx_aligner.sv
 @@ -25,8 +25,6 @@ module rx_aligner (
@@ -88,29 +89,19 @@ index 5f6d7eb..05c86e5 100644
      end
    end
  
-@@ -387,7 +382,7 @@ module rx_aligner (
-   // ==========================================================================
- 
-   logic [39:0] window40;
--  logic [39:0] comma_window;           // window of the last tick, stable for four cycles
-+  logic [39:0] comma_window;           // window of the last tick, held while lock is clear
-   logic [19:0] comma_hit;
-   logic [19:0] comma_hit_q;
-   logic        s1_valid;
-@@ -411,10 +406,10 @@ module rx_aligner (
-       s1_valid <= 1'b0;
-     end else begin
-       s1_valid <= tick && !mode_128 && !clear;
--      if (tick) begin
-+      if (tick && !clear)
-         comma_window <= window40;
-+      if (tick)
-         comma_hit_q <= comma_hit;
--      end
-     end
-   end
- 
-@@ -492,7 +487,7 @@ module rx_aligner (
+@@ -466,8 +461,10 @@ module rx_aligner (
+       candidate_valid <= 1'b0;
+       candidate <= 4'd0;
+     end else if (clear || mode_128) begin
++      // No candidate is kept without lock, so the flag then records a word
++      // strobe since the loss, for the tail pair at the flush.
+       symbol_locked <= 1'b0;
+-      candidate_valid <= 1'b0;
++      candidate_valid <= tick || (candidate_valid && !symbol_locked);
+     end else if (s2_valid && s2_found) begin
+       if (lock_now) begin
+         symbol_locked <= 1'b1;
+@@ -492,7 +489,7 @@ module rx_aligner (
        pair_com <= 2'b00;
        pair_skp <= 2'b00;
      end else begin
@@ -119,9 +110,11 @@ index 5f6d7eb..05c86e5 100644
        if (s2_valid) begin
          pair_code[0] <= codes[9:0];
          pair_code[1] <= codes[19:10];
-@@ -547,8 +542,9 @@ module rx_aligner (
+@@ -546,9 +543,11 @@ module rx_aligner (
+   logic [4:0]  group_live;
    logic [12:0] group_seq [4];
    logic [2:0]  group_count;
++  logic [19:0] tail_word;              // last word before the loss
    logic [19:0] tail_codes;             // pair above the last one taken, zero beyond the last word
 +  logic [19:0] tail_pair;
    logic        tail_ready;
@@ -130,7 +123,7 @@ index 5f6d7eb..05c86e5 100644
    logic [1:0]  tail_live;
    logic [12:0] flush_item [5];
    logic [4:0]  flush_live;
-@@ -562,8 +558,16 @@ module rx_aligner (
+@@ -562,8 +561,14 @@ module rx_aligner (
    // When lock is lost the waiting pair is still stored, without look-ahead,
    // followed by the tail pair below, and a symbol left over is stored twice,
    // marked as a copy, so that the last set before electrical idle (EIOS)
@@ -142,14 +135,12 @@ index 5f6d7eb..05c86e5 100644
 +  // entries. Meanwhile lock is already clear and the waiting pair is valid, a
 +  // state that is otherwise never reached, so it marks the pending flush
 +  // without a register. No word that comes after the loss enters the comma
-+  // stage, and the comma window holds still while lock is clear, so the tail
-+  // pair is read from the last word before the loss even when the flush
-+  // waits past the next word.
++  // stage.
 +  assign flush = (symbol_locked ? clear : prev_valid) && !s2_valid && !pair_valid && !out_valid[1] && !mode_128;
    assign ahead_live = pair_valid ? pair_live : 2'b00;
    assign group_valid = (prev_valid && pair_valid && pair_first == 2'b00) || (flush && (prev_valid || carry_valid));
  
-@@ -642,14 +646,16 @@ module rx_aligner (
+@@ -642,14 +647,19 @@ module rx_aligner (
    // TAIL PAIR AT THE FLUSH
    // A pair that lies wholly in the last PHY word is normally taken when the
    // next word arrives, which never happens at electrical idle. The flush takes
@@ -159,21 +150,25 @@ index 5f6d7eb..05c86e5 100644
 -  // pair still in the pipeline, because that pair is dropped. The window and
 -  // offset change only with a pair in the pipeline, so the IDL compare is
 -  // registered a cycle early.
+-  assign tail_codes = 20'({20'd0, comma_window[39:20]} >> offset);
+-  assign tail_ready = symbol_locked && prev_valid && !s1_valid && !s2_valid && !pair_valid;
 +  // it from the last window. Behind the last line bit the PHY fills the word
 +  // with zeros, and no 8b/10b code is zero, so a code is kept unless it is
 +  // zero. The second code needs offset 0, where all its bits were received.
 +  // The window and offset change only with a pair in the pipeline, so the
 +  // compare is registered a cycle early. A word in the comma stage at the
 +  // flush is not part of it, but it has already moved the window, so the
-+  // tail pair is then read one word lower.
-   assign tail_codes = 20'({20'd0, comma_window[39:20]} >> offset);
--  assign tail_ready = symbol_locked && prev_valid && !s1_valid && !s2_valid && !pair_valid;
++  // tail pair is then read one word lower. At Gen2 the flush can also wait
++  // past the next word strobe, which moves the last word into the lower half
++  // of the window, and the flag in the candidate register then selects it.
++  assign tail_word = (!symbol_locked && candidate_valid) ? comma_window[19:0] : comma_window[39:20];
++  assign tail_codes = 20'({20'd0, tail_word} >> offset);
 +  assign tail_pair = s1_valid ? codes : tail_codes;
 +  assign tail_ready = prev_valid;
    assign tail_live[0] = tail_ready && tail_idle[0];
    assign tail_live[1] = tail_ready && tail_idle[1];
  
-@@ -657,8 +663,8 @@ module rx_aligner (
+@@ -657,8 +667,8 @@ module rx_aligner (
      if (!rst_n) begin
        tail_idle <= 2'b00;
      end else begin
@@ -184,7 +179,7 @@ index 5f6d7eb..05c86e5 100644
      end
    end
  
-@@ -667,8 +673,8 @@ module rx_aligner (
+@@ -667,8 +677,8 @@ module rx_aligner (
      flush_item[0] = group_item[0];
      flush_item[1] = group_item[1];
      flush_item[2] = group_item[3];
@@ -195,7 +190,7 @@ index 5f6d7eb..05c86e5 100644
      flush_live = {tail_live, group_live[3], group_live[1], group_live[0]};
  
      flush_count = 3'd0;
-@@ -700,7 +706,7 @@ module rx_aligner (
+@@ -700,7 +710,7 @@ module rx_aligner (
        run_removed <= 1'b0;
        carry_valid <= 1'b0;
        carry <= 13'd0;
@@ -204,7 +199,7 @@ index 5f6d7eb..05c86e5 100644
        prev_valid <= 1'b0;
        pend_remove0 <= 1'b0;
        pend_remove1 <= 1'b0;
-@@ -771,10 +777,6 @@ module rx_aligner (
+@@ -771,10 +781,6 @@ module rx_aligner (
      end
    end
  
