@@ -4,6 +4,11 @@ Functional ECO 1 on release 1.0, bench and SRAM model hooks
 - rates: a stage after it that sends electrical idle into 8b/10b data bursts 0 to 3 recovered-clock
   cycles after a word strobe, at each line bit offset at Gen1 and Gen2, and one or two words after
   two SKP sets with added SKPs. The rates watchdog is 160000 cycles.
+- rates: a last stage that drops the squelch out for one cycle four symbols ahead of a COM in a burst of
+  TS1s or TS2s, then sends electrical idle 0 to 3 recovered-clock cycles after the word behind the one
+  where the next COM starts, at each line bit offset at Gen1 and Gen2, so that at one phase the aligner
+  finds the K28.5 of its new lock in the cycle that clears lock. It names the first symbol received
+  before the idle that never reaches the MAC port. The rates watchdog goes to 200000 cycles.
 - idle: the squelch chatter stage sends SKP sets into both lanes, checks port 0 symbols, and the
   deskew check takes a word on one lane only while aligned exactly when the port falls next cycle;
   the log SRAMs see no clock edge over the idle window.
@@ -38,7 +43,7 @@ index f913eb8..735fd99 100644
 +
  endmodule
 diff --git a/tb/faenzal_tb.sv b/tb/faenzal_tb.sv
-index 8ec8b8a..4da52c0 100644
+index 8ec8b8a..8407cdf 100644
 --- a/tb/faenzal_tb.sv
 +++ b/tb/faenzal_tb.sv
 @@ -445,6 +445,20 @@ module faenzal_tb;
@@ -415,16 +420,17 @@ index 8ec8b8a..4da52c0 100644
      apb_expect(12'h024, 32'h2 << 13, 32'h3 << 13, "PORT_STATUS L1 substate");
    endtask
  
-@@ -4877,6 +5034,8 @@ module faenzal_tb;
+@@ -4877,6 +5034,9 @@ module faenzal_tb;
      end
      buffer_overflow();
      loopback_8b10b();
 +    data_tails_stage();
 +    idle_phases_stage();
++    first_com_stage();
    endtask
  
    // RUN STAGE: ELASTIC BUFFER OVERFLOW
-@@ -5005,15 +5164,194 @@ module faenzal_tb;
+@@ -5005,15 +5165,302 @@ module faenzal_tb;
      end
    endtask
  
@@ -608,6 +614,114 @@ index 8ec8b8a..4da52c0 100644
 +    check_error_counters(2);
 +  endtask
 +
++  // RUN STAGE: ELECTRICAL IDLE AT THE COM OF A NEW LOCK
++  // The set-up of the stage above, with TS1s or TS2s back to back. The squelch drops out for one recovered-clock cycle
++  // about four symbols ahead of the sixth COM, and electrical idle comes d recovered-clock cycles after the strobe of
++  // the PHY word behind the one where the sixth COM starts, for d from 0 to 3. Lock is lost at the dropout and taken
++  // again at the sixth COM, which the aligner finds in the offset stage with the word behind it. At d = 1 that happens in
++  // the cycle that clears lock. The lane has symbol lock from the new K28.5, and the words received before each loss
++  // are still delivered, the code pair of the last word included (Faenzal-PCS interface, Alignment), so the COM and
++  // every code after it up to the idle must reach the MAC port, behind the words received before the dropout.
++  // The elastic buffer is still draining the words before the dropout when the new lock is lost, so it goes on
++  // reading. A burst that loses its first lock before the buffer has filled to its centre is never read, so the
++  // stage does not start from an unlocked lane. The symbol check sees a wrong symbol, and the drain check counts the
++  // missing ones, so the first missing symbol is named here, just before the drain check.
++  int first_com_cases_failed;         // cases of the stage with errors
++  bit dropout_done [8];
++
++  task automatic first_com_dropout(int lane, longint from_bit);
++    longint limit = cycle + 3000;
++    while ((pf_state[lane] != 2 || pf_read[lane] < from_bit) && cycle < limit)
++      @(posedge phy_rx_clk[lane]);
++    if (cycle >= limit)
++      return;
++    squelch_dropout(lane);
++    dropout_done[lane] = 1'b1;
++  endtask
++
++  function automatic void first_com_missing(int lane, int offset, int phase);
++    foreach (rx_symbols[lane][i])
++      if (rx_symbols[lane][i].burst == drain_burst[lane] && !rx_symbols[lane][i].last_copy) begin
++        fail($sformatf("lane %0d: symbol %0d (%02x K %0d) received before electrical idle never reached the MAC port, COM at line bit offset %0d, electrical idle at phase %0d",
++                       lane, rx_symbols[lane][i].tag, rx_symbols[lane][i].value, rx_symbols[lane][i].control, offset, phase));
++        return;
++      end
++  endfunction
++
++  task automatic first_com_cut(int offset, int phase);
++    int receivers [4] = '{0, 1, 4, 5};
++    int errors = error_count;
++    bit drained [4];
++    longint start;
++    bit waiting;
++    foreach (receivers[i]) begin
++      int n = receivers[i];
++      filler_forced[n] = offset;
++      idle_phase[n] = (phase + 2 * (n % 2)) % 4;
++      idle_skp_words[n] = 0;
++      idle_from_bit[n] = ((offset + 160 * 5) / 20 + 2) * 20;
++      dropout_done[n] = 1'b0;
++      drained[i] = 1'b0;
++      plan_queue[n ^ 2].delete();
++      repeat (8)
++        plan_queue[n ^ 2].push_back(1 + n % 2);
++    end
++    @(negedge core_clk);
++    foreach (receivers[i])
++      tx_run[receivers[i] ^ 2] = 1'b1;
++    fork
++      first_com_dropout(0, offset + 160 * 4 + 120);
++      first_com_dropout(1, offset + 160 * 4 + 120);
++      first_com_dropout(4, offset + 160 * 4 + 120);
++      first_com_dropout(5, offset + 160 * 4 + 120);
++    join_none
++    start = cycle;
++    do begin
++      @(negedge core_clk);
++      waiting = 1'b0;
++      foreach (receivers[i]) begin
++        int n = receivers[i];
++        if (idle_phase[n] < 0 && rx_force_idle[n])
++          tx_run[n ^ 2] = 1'b0;
++        if (idle_phase[n] < 0 && rx_force_idle[n] && pf_state[n] == 0)
++          rx_force_idle[n] = 1'b0;
++        if (!drained[i] && drain_deadline[n] >= 0 && cycle + 2 >= drain_deadline[n]) begin
++          drained[i] = 1'b1;
++          first_com_missing(n, offset, (phase + 2 * (n % 2)) % 4);
++        end
++        waiting |= idle_phase[n] >= 0 || rx_force_idle[n] || pf_state[n] != 0 || drain_deadline[n] >= 0;
++      end
++    end while (waiting && cycle < start + 3000);
++    stop_lanes(1);
++    stop_lanes(3);
++    foreach (receivers[i]) begin
++      int n = receivers[i];
++      if (!dropout_done[n] || idle_phase[n] >= 0 || rx_force_idle[n] || !drained[i])
++        fail($sformatf("bench: lane %0d had no burst with a dropout and electrical idle at phase %0d, line bit offset %0d",
++                       n, (phase + 2 * (n % 2)) % 4, offset));
++      idle_phase[n] = -1;
++      rx_force_idle[n] = 1'b0;
++    end
++    if (error_count != errors) begin
++      first_com_cases_failed++;
++      note($sformatf("new lock stage: %0d errors at phase %0d of lane 0, line bit offset %0d", error_count - errors,
++                     phase, offset));
++    end
++  endtask
++
++  task automatic first_com_stage();
++    first_com_cases_failed = 0;
++    note("new lock stage: 40 cases of electrical idle at the COM of a new lock");
++    for (int offset = 0; offset < 20; offset++)
++      for (int phase = 0; phase < 2; phase++)
++        first_com_cut(offset, phase + 2 * (offset % 2));
++    note($sformatf("new lock stage: %0d of 40 cases with errors", first_com_cases_failed));
++    for (int n = 0; n < 8; n++)
++      filler_forced[n] = -1;
++    check_error_counters(0);
++    check_error_counters(2);
++  endtask
++
    // RUN STAGE: SQUELCH CHATTER
    // The squelch of receive lane 0 drops out for one recovered-clock cycle in the middle of an 8b/10b burst, at each
    // phase of the PHY word strobe, and again 320 cycles later, with no COM on the line in between. Lock is lost at the
@@ -622,7 +736,7 @@ index 8ec8b8a..4da52c0 100644
    task automatic squelch_dropout(int lane);
      repeat (2) @(posedge phy_rx_clk[lane]);
      rx_force_idle[lane] = 1'b1;
-@@ -5021,11 +5359,12 @@ module faenzal_tb;
+@@ -5021,11 +5468,12 @@ module faenzal_tb;
      rx_force_idle[lane] = 1'b0;
    endtask
  
@@ -636,7 +750,7 @@ index 8ec8b8a..4da52c0 100644
    endtask
  
    task automatic wait_com_word(int lane, longint from, longint limit, string when);
-@@ -5047,8 +5386,6 @@ module faenzal_tb;
+@@ -5047,8 +5495,6 @@ module faenzal_tb;
      join
      for (int p = 0; p < 2; p++)
        wait_aligned(p, 1500);
@@ -645,7 +759,7 @@ index 8ec8b8a..4da52c0 100644
      send_one_skp_set(source);
      while (plan_queue[source].size() != 0)
        @(negedge core_clk);
-@@ -5071,10 +5408,6 @@ module faenzal_tb;
+@@ -5071,10 +5517,6 @@ module faenzal_tb;
      for (int p = 0; p < 2; p++)
        stop_lanes(p);
      wait_cycles(600);
@@ -656,7 +770,7 @@ index 8ec8b8a..4da52c0 100644
      for (int p = 0; p < 2; p++)
        check_error_counters(p);
    endtask
-@@ -5535,6 +5868,8 @@ module faenzal_tb;
+@@ -5535,6 +5977,8 @@ module faenzal_tb;
      int prior;
      logic [31:0] table_words [0:1023];
      apply_resets(60);
@@ -665,7 +779,7 @@ index 8ec8b8a..4da52c0 100644
      $readmemh("tests/cases/eq_table.hex", table_words);
      loop_source[0] = 2;
      loop_source[1] = 3;
-@@ -6707,6 +7042,13 @@ module faenzal_tb;
+@@ -6707,6 +7151,13 @@ module faenzal_tb;
        pf_state[n] = 0;
        pf_rate[n] = 0;
        filler_forced[n] = -1;
@@ -679,7 +793,7 @@ index 8ec8b8a..4da52c0 100644
        rx_delivered_min[n] = 1 << 30;
        skp_extra[n] = 0;
        skp_sets_left[n] = 0;
-@@ -6812,6 +7154,7 @@ module faenzal_tb;
+@@ -6812,6 +7263,7 @@ module faenzal_tb;
        aligned_posedge_prev[p] = 1'b0;
        port_disturbed_until[p] = 0;
        words_disagree_prev[p] = 1'b0;
@@ -687,15 +801,15 @@ index 8ec8b8a..4da52c0 100644
        aligned_losses[p] = 0;
        repeat_deadline[p] = -1;
        skew_walk_active[p] = 1'b0;
-@@ -6823,6 +7166,7 @@ module faenzal_tb;
+@@ -6823,6 +7275,7 @@ module faenzal_tb;
      case (test_name)
        "workload": watchdog_cycles = 40000;
        "idle": watchdog_cycles = 20000;
-+      "rates": watchdog_cycles = 160000;
++      "rates": watchdog_cycles = 200000;
        default: watchdog_cycles = 60000;
      endcase
    endfunction
-@@ -6838,6 +7182,8 @@ module faenzal_tb;
+@@ -6838,6 +7291,8 @@ module faenzal_tb;
      trace_eq = $test$plusargs("trace_eq");
      void'($value$plusargs("error_print_limit=%d", error_print_limit));
      build_code_tables();
