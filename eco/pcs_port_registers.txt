@@ -39,6 +39,10 @@ u_lane0/u_rx_aligner flush_item[46]
 u_lane0/u_rx_aligner flush_item[47]
 u_lane0/u_rx_aligner flush_item[48]
 u_lane0/u_rx_aligner flush_item[51]
+u_lane0/u_rx_aligner offset[0]
+u_lane0/u_rx_aligner offset[1]
+u_lane0/u_rx_aligner offset[2]
+u_lane0/u_rx_aligner offset[3]
 u_lane0/u_rx_aligner out_data[0][0]
 u_lane0/u_rx_aligner out_data[0][1]
 u_lane0/u_rx_aligner out_data[0][2]
@@ -157,6 +161,10 @@ u_lane1/u_rx_aligner flush_item[46]
 u_lane1/u_rx_aligner flush_item[47]
 u_lane1/u_rx_aligner flush_item[48]
 u_lane1/u_rx_aligner flush_item[51]
+u_lane1/u_rx_aligner offset[0]
+u_lane1/u_rx_aligner offset[1]
+u_lane1/u_rx_aligner offset[2]
+u_lane1/u_rx_aligner offset[3]
 u_lane1/u_rx_aligner out_data[0][0]
 u_lane1/u_rx_aligner out_data[0][1]
 u_lane1/u_rx_aligner out_data[0][2]

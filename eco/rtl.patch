@@ -7,6 +7,8 @@ Functional ECO 1 on release 1.0, RTL
   before the loss, one word lower when a word is in the comma stage at the flush, and from the
   lower half of the window when a word strobe came while the flush waited, which the otherwise
   unused candidate flag records while lock is clear.
+- rx_aligner: a K28.5 found in the cycle that clears lock sets the symbol boundary and its pair
+  is taken and flushed, where release 1.0 dropped it.
 - lane_deskew: no 8b/10b pair is taken whose hold would start at a symbol that the held lane
   never delivered.
 
@@ -56,7 +58,7 @@ index 49e239f..cec2c8a 100644
  
        // At pairing both lanes deliver a marker of the paired set type, so the
 diff --git a/rtl/rx_aligner.sv b/rtl/rx_aligner.sv
-index 5f6d7eb..d8d7661 100644
+index 5f6d7eb..5d7a066 100644
 --- a/rtl/rx_aligner.sv
 +++ b/rtl/rx_aligner.sv
 @@ -25,8 +25,6 @@ module rx_aligner (
@@ -89,28 +91,32 @@ index 5f6d7eb..d8d7661 100644
      end
    end
  
-@@ -466,8 +461,10 @@ module rx_aligner (
+@@ -466,8 +461,14 @@ module rx_aligner (
        candidate_valid <= 1'b0;
        candidate <= 4'd0;
      end else if (clear || mode_128) begin
 +      // No candidate is kept without lock, so the flag then records a word
-+      // strobe since the loss, for the tail pair at the flush.
++      // strobe since the loss, for the tail pair at the flush. A K28.5 found
++      // in the cycle that clears lock still sets the boundary, since the lane
++      // has lock from it, and its pair is taken and flushed.
        symbol_locked <= 1'b0;
 -      candidate_valid <= 1'b0;
-+      candidate_valid <= tick || (candidate_valid && !symbol_locked);
++      candidate_valid <= tick || (candidate_valid && !symbol_locked && !lock_now);
++      if (lock_now)
++        offset <= s2_offset;
      end else if (s2_valid && s2_found) begin
        if (lock_now) begin
          symbol_locked <= 1'b1;
-@@ -492,7 +489,7 @@ module rx_aligner (
+@@ -492,7 +493,7 @@ module rx_aligner (
        pair_com <= 2'b00;
        pair_skp <= 2'b00;
      end else begin
 -      pair_valid <= s2_valid && (symbol_locked || lock_now) && !clear;
-+      pair_valid <= s2_valid && (lock_now ? !clear : symbol_locked);
++      pair_valid <= s2_valid && (lock_now || symbol_locked);
        if (s2_valid) begin
          pair_code[0] <= codes[9:0];
          pair_code[1] <= codes[19:10];
-@@ -546,9 +543,11 @@ module rx_aligner (
+@@ -546,9 +547,11 @@ module rx_aligner (
    logic [4:0]  group_live;
    logic [12:0] group_seq [4];
    logic [2:0]  group_count;
@@ -123,7 +129,7 @@ index 5f6d7eb..d8d7661 100644
    logic [1:0]  tail_live;
    logic [12:0] flush_item [5];
    logic [4:0]  flush_live;
-@@ -562,8 +561,14 @@ module rx_aligner (
+@@ -562,8 +565,14 @@ module rx_aligner (
    // When lock is lost the waiting pair is still stored, without look-ahead,
    // followed by the tail pair below, and a symbol left over is stored twice,
    // marked as a copy, so that the last set before electrical idle (EIOS)
@@ -140,7 +146,7 @@ index 5f6d7eb..d8d7661 100644
    assign ahead_live = pair_valid ? pair_live : 2'b00;
    assign group_valid = (prev_valid && pair_valid && pair_first == 2'b00) || (flush && (prev_valid || carry_valid));
  
-@@ -642,14 +647,19 @@ module rx_aligner (
+@@ -642,14 +651,19 @@ module rx_aligner (
    // TAIL PAIR AT THE FLUSH
    // A pair that lies wholly in the last PHY word is normally taken when the
    // next word arrives, which never happens at electrical idle. The flush takes
@@ -168,7 +174,7 @@ index 5f6d7eb..d8d7661 100644
    assign tail_live[0] = tail_ready && tail_idle[0];
    assign tail_live[1] = tail_ready && tail_idle[1];
  
-@@ -657,8 +667,8 @@ module rx_aligner (
+@@ -657,8 +671,8 @@ module rx_aligner (
      if (!rst_n) begin
        tail_idle <= 2'b00;
      end else begin
@@ -179,7 +185,7 @@ index 5f6d7eb..d8d7661 100644
      end
    end
  
-@@ -667,8 +677,8 @@ module rx_aligner (
+@@ -667,8 +681,8 @@ module rx_aligner (
      flush_item[0] = group_item[0];
      flush_item[1] = group_item[1];
      flush_item[2] = group_item[3];
@@ -190,7 +196,7 @@ index 5f6d7eb..d8d7661 100644
      flush_live = {tail_live, group_live[3], group_live[1], group_live[0]};
  
      flush_count = 3'd0;
-@@ -700,7 +710,7 @@ module rx_aligner (
+@@ -700,7 +714,7 @@ module rx_aligner (
        run_removed <= 1'b0;
        carry_valid <= 1'b0;
        carry <= 13'd0;
@@ -199,7 +205,7 @@ index 5f6d7eb..d8d7661 100644
        prev_valid <= 1'b0;
        pend_remove0 <= 1'b0;
        pend_remove1 <= 1'b0;
-@@ -771,10 +781,6 @@ module rx_aligner (
+@@ -771,10 +785,6 @@ module rx_aligner (
      end
    end
  
