@@ -202,6 +202,11 @@ name = "eco_aligner_drop_in_flight"
 build = "patch -s build/eco/src/rtl/rx_aligner.sv tests/faults/eco_aligner_drop_in_flight.patch"
 fails = "bench"
 
+[[fault]]
+name = "eco_aligner_lock_at_loss"
+build = "patch -s build/eco/src/rtl/rx_aligner.sv tests/faults/eco_aligner_lock_at_loss.patch"
+fails = "bench"
+
 # The bench reads its tables from the repository root, and a run that cannot open one fails.
 [[fault]]
 name = "eco_missing_templates"
