@@ -27,6 +27,13 @@ r12 99ddd8f pcs_port    GDS   +27.6 0    +3.6  0        0   33,257 cells
 r12 99ddd8f faenzal_pcs GDS   +29.0 0    +4.4  0        0   16,440 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
 
+r13 (``r13_aligner_drain.rst``) adds the aligner's drain at a loss of lock
+and its new lock at a loss to the ECO's RTL patch. It rebuilt release 1.0
+on a new machine (``make pcs_port-abstract`` and ``make faenzal_pcs-finish``
+at 7 threads): the partition's finish stage gave r11's figures again (+27.6
+ps, hold +3.3 ps at FF, 33,209 cells, 51.9%). Its ECO stages had not
+finished when the run stopped, so it has no row yet.
+
 r12 is functional ECO 1 on release 1.0 (``r12_eco1.rst``), run stage by stage
 on r11's build. Its first row is the top's edit (one clock buffer, every net
 routed again) timed with release 1.0's partition views. The GDS rows are the

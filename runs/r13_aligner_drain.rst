@@ -1,0 +1,186 @@
+r13: release 1.1 with the aligner's drain at a loss of lock
+===========================================================
+
+Run r12 built release 1.1 (functional ECO 1 on release 1.0) and left one
+listed fault: at an 8b/10b loss of lock just after a PHY word strobe the
+aligner lost up to three codes received before electrical idle (Known
+weaknesses, Loss of lock after a word strobe). Run r13 adds its fix to the
+ECO's RTL patch, with a bench stage that tests it and a sign-off fault that
+plants the r12 aligner again, and does the same for a second aligner fault
+that the work found (a K28.5 found in the cycle that clears lock). It then
+builds the ECO once more on a fresh build of release 1.0. The RTL, bench and flow scripts of release 1.0 stay as they
+are, and every other part of the ECO is r12's (``runs/r12_eco1.rst``).
+
+The bench stage, test first
+---------------------------
+
+The bench patch adds an idle phase stage at the end of ``rates``, after the
+data-tail stage of r12. It sends electrical idle into 8b/10b data bursts 0
+to 3 recovered-clock cycles after a PHY word strobe: 40 cases at each line
+bit offset on both lanes of port 0 (Gen1) and port 2 (Gen2), lane 1 two
+cycles later in the word than lane 0, and 16 cases at offsets 0 and 13 on
+lane 0 of each port, one or two words after two SKP sets into which the
+elastic buffer adds a SKP (the receive clock 3% slow). Each delivered
+symbol is checked against the reference, and a case fails when any symbol
+received before the idle does not reach the MAC port. The ``rates``
+watchdog is 200,000 cycles in the r13 bench.
+
+``make sim-rates`` in RTL with the bench of ``bfb8a6e``, on copies of the
+patched sources with the aligner of each attempt (the last row with the r13
+bench of ``05c85fe``, which adds the new-lock stage below):
+
+======================================== ============================ ========
+RTL                                      idle phase stage             rates
+======================================== ============================ ========
+release 1.0 (``rtl/``)                   56 of 56 cases with errors   292 errors
+r12's ECO patch (first attempt)          53 of 56                     198 errors
+second attempt (``eb478ea``)             3 of 56                      6 errors
+third attempt (``143322d``)              0 of 56                      PASS
+fourth change (``39d4562``)              0 of 56                      PASS
+r13 (``6a2ce10``)                        0 of 56                      PASS
+======================================== ============================ ========
+
+The first error of the r12 aligner::
+
+    [53743.500 ns, cycle 53743] ERROR lane 4: 2 symbols received before electrical idle never reached the MAC port
+
+Release 1.0 also fails the data-tail stage of r12 (44 errors up to cycle
+53280, as in r12), and the error count stops being printed after 40.
+
+Cause and fix
+-------------
+
+The aligner moves a code pair through three stages (``s1_valid``,
+``s2_valid``, ``pair_valid``) in the cycles after a word strobe. In r12 a
+loss of lock flushed in the first cycle of ``clear``, which also emptied the
+next stage, so a pair in any stage was dropped, and the flush then skipped
+the tail pair because ``tail_ready`` needed all three stages empty.
+
+First attempt (r12): the tail pair only; the pair in flight was still lost.
+
+Second attempt (``eb478ea``): a pair that is past the comma stage at the loss
+is grouped as usual, and the flush waits until the pipeline, and the second
+entry of the last group, are empty; a word still in the comma stage at the
+flush gives the tail pair one word lower. It failed 3 of the 56 cases, all
+at Gen2 on lane 4, offset 0, two words after the SKP sets, phases 1 to 3::
+
+    [101005.500 ns, cycle 101005] ERROR lane 4: symbol 371 is f6 K 0, expected 6b K 0
+
+The two-entry SKP write holds the flush behind ``out_valid[1]`` for a cycle,
+and at Gen2 the next word strobe came in that cycle and moved the comma
+window, so the tail pair was read from a word received after the loss.
+
+Third attempt (``143322d``): as the second, and the comma window takes a
+new word only while lock is not clear, so that the tail pair stays in its
+upper half however long the flush waits. It passed every case in RTL, but
+it could not be grafted. Release 1.0's synthesis keeps one register for
+``comma_window[39:20]`` and the PHY word history ``hist1`` (and one for
+``comma_window[15:0]`` and ``hist2``), since they load the same value on
+every strobe. Holding the window split them, the graft's register list grew
+to 211 registers per aligner, and the edit stopped on a leaf that the
+released layout does not have::
+
+    Error: edit.tcl, 182 eco: no instance u_lane0/u_rx_aligner/hist2[12]_reg in the released database
+
+Fourth change (``39d4562``): the window moves on every strobe again, as
+in release 1.0. While lock is clear the candidate register holds no relock
+candidate, so ``candidate_valid`` then records a strobe since the loss, and
+the tail pair is read from the lower half of the window when it is set. No
+register is added. That no wait passes two strobes rests on reasoning (Gen2
+words are four cycles apart, and the flush waits for at most the three
+pipeline stages and one cycle of the SKP write); the stage's two-word SKP
+cases, where the flush waits longest, pass.
+
+With the ``39d4562`` RTL, seeds 1 to 20 of ``rates`` and of ``idle +squelch``
+pass, and so do the twelve runs of ``make sim``. With the r12 aligner and
+the bench of ``bfb8a6e`` every seed of ``idle +squelch`` fails with three errors, for
+example on seed 1::
+
+    [13919.500 ns, cycle 13919] ERROR lane 0: 3 symbols lost ahead of the take-up COM, the first 27 K 0 (symbol 1268)
+
+The sign-off fault ``eco_aligner_drop_in_flight`` plants the r12 aligner
+again (its patch leaves ``rx_aligner.sv`` byte for byte as r12's patch made
+it); the r13 bench fails ``rates`` on it with 198 errors, 53 of 56 idle
+phase cases.
+
+Weaknesses that the stage leaves, listed in Known weaknesses: Gen1 phases
+4 to 7 after a strobe are not run, the SKP cases rely on the slow receive
+clock, a wait past two strobes is ruled out by reasoning only, and the
+``no COM within the hold`` message does not name the lost symbol.
+
+New lock at a loss
+------------------
+
+Sign-off's function checks on the ``143322d`` RTL left the partition's
+aligner mutant 22 alive: ``clear`` stuck at 0 in ``pair_valid <= s2_valid &&
+(lock_now ? !clear : symbol_locked)``. A new last stage of ``rates`` reaches
+that term. A one-cycle squelch dropout drops lock in a burst of TS1s or TS2s,
+the lane locks again at the next COM, and electrical idle comes 0 to 3 cycles
+after the word behind the one that holds that COM, at each line bit offset
+on both lanes of port 0 (Gen1) and port 2 (Gen2): 40 cases. A temporary
+monitor bound into the aligner (not kept) saw ``lock_now`` with ``clear`` in
+the 40 phase-1 bursts.
+
+On the ``39d4562`` RTL the stage fails 20 of its 40 cases (80 errors), and
+with mutant 22 planted it passes::
+
+    [125415.000 ns, cycle 125415] ERROR lane 4: symbol 81 (bc K 1) received before electrical idle never reached the MAC port, COM at line bit offset 0, electrical idle at phase 1
+
+The mutant does what the interface asks. The lane has lock from the first
+K28.5 (Faenzal-PCS interface, Alignment), but the aligner dropped the pair
+that holds it, and with lock gone no flush stored it. Fix (``6a2ce10``): the
+pair is taken and flushed, the boundary is set from it in the cycle that
+clears lock, and the strobe flag starts again there. The sign-off fault
+``eco_aligner_lock_at_loss`` plants the ``39d4562`` lines again and fails
+``rates`` the same way (80 errors, 20 of 40 cases). On ``6a2ce10``, seeds 1
+to 20 of ``rates`` and of ``idle +squelch`` and the twelve runs of ``make
+sim`` pass.
+
+A first form of the stage, with bursts into an unlocked lane, could not tell
+the mutant apart: every case failed on every RTL, because the elastic buffer
+never starts reading a burst that loses its first lock before the fill
+reaches the centre (Known weaknesses, Short bursts in the elastic buffer).
+
+The ECO
+-------
+
+The drain fix changes the next state of most of the aligner's grouping,
+flush and output registers, since the flush condition and the tail pair feed
+them all. The graft (``eco/graft.py`` at ``6a2ce10``) therefore copies far
+larger cones than r12's:
+
+============================ ========= ===== ========= ====== ==============
+module                       registers cells inverters leaves released nets
+                             and gates                        (proved of
+                                                              candidates)
+============================ ========= ===== ========= ====== ==============
+``u_lane0/u_rx_aligner``     122       687   48        358    196 (373 of 374)
+``u_lane1/u_rx_aligner``     122       679   64        359    199 (356 of 357)
+``u_lane_deskew``            23        143   15        148    97 (215 of 281)
+============================ ========= ===== ========= ====== ==============
+
+r12's graft was 9, 10 and 149 cells. The deskew's cone differs from r12's
+only because ABC built the resynthesized module differently; its RTL is
+r12's. ``equiv`` passed on the placed edit before routing (6 of 6 items,
+52 s, ``signoff run --only equiv`` on a copy of the configuration that reads
+the placed database).
+
+Release 1.0 was built again first, since the machine had been replaced:
+``make pcs_port-abstract THREADS=7`` at ``bfb8a6e`` gave r11's partition
+(finish stage +27.6 ps at SS, hold +3.3 ps at FF, 33,209 cells, 51.9%), and
+``make faenzal_pcs-finish THREADS=7`` followed. The partition's edit
+(``make eco-pcs_port-abstract THREADS=7`` at ``6a2ce10``) routes every net
+again from its global routes, as in r12. Its detailed router's violations
+went 13486 and 3152 over the first two passes, against 10364 and 1199 in
+r12's edit, with the top's route and other jobs sharing the machine.
+
+Not run
+-------
+
+The partition's edit had not finished routing when the run stopped, so the
+ECO's repair, finish and view stages, the top's ECO stages, sign-off with
+``make signoff-release`` on both ECO configurations and the own checks on
+the ECO'd design were not run on the r13 patch. Sign-off's function checks
+of the partition's ECO configuration on ``6a2ce10`` passed lock, design,
+bench (17 of 17 items) and coverage; its mutants did not finish. Release
+1.1's layout figures stay those of r12.

@@ -24,10 +24,14 @@ from a report, a review finding or a failing test, named in its commit.
 
 ## Targets and results
 
-Release 1.1 is release 1.0 with functional ECO 1 (run r12,
-`runs/r12_eco1.rst`): the 8b/10b tail pair and the hold after a new lock
-fixed in the RTL, three clock pins buffered, and a revised bench. Its
-figures come from the ECO stages of `make eco` on release 1.0's build of
+Release 1.1 is release 1.0 with functional ECO 1, and it is not released
+yet. Its layout figures below are those of run r12 (`runs/r12_eco1.rst`):
+the 8b/10b tail pair and the hold after a new lock fixed in the RTL, three
+clock pins buffered, and a revised bench. Since then the RTL patch has
+gained the aligner's drain at a loss of lock and its new lock at a loss,
+with two bench stages (run r13, `runs/r13_aligner_drain.rst`); they pass in
+RTL, but their layout and sign-off are not finished, so no figure below
+comes from them. The r12 figures come from the ECO stages of `make eco` on release 1.0's build of
 r11 (ECO scripts of commit `99ddd8f`), `make signoff-release` on both ECO
 configurations (the partition at commit `9a1dd40`, the top at `a7a6634`),
 and `make eco-own-checks` on the same build. A row marked r11 gives release
@@ -153,7 +157,7 @@ Release 1.0 is the layout of run r11, commit `f367736`. `signoff run
 --release` gives SIGNOFF PASS at both levels (29 checks at the partition, 30
 at the top), with `signoff/pending` empty (`runs/r11_release.rst`).
 
-Release 1.1, functional ECO 1 on release 1.0, is run r12
+Release 1.1, functional ECO 1 on release 1.0, was built in run r12
 (`runs/r12_eco1.rst`). It fixes the 8b/10b tail pair lost at electrical
 idle and the hold after a new lock in the RTL, traces the `partial` run's
 failure to the bench's table files, turns port 0's checks back on in the
@@ -166,11 +170,20 @@ partition, one buffer at the top). `make signoff-release` gave SIGNOFF PASS with
 top's, whose `--release` run was stopped unfinished; `signoff/pending` is
 empty. In those runs there, `equiv` proves the grafted logic against the
 patched RTL's synthesis, `frozen` holds the rest of release 1.0, and the
-faults that plant the 1.0 behaviour again fail the 1.1 bench. One own check fails on the
-ECO'd design: the power ratios, whose two idle activity runs meet the listed
-loss of lock after a word strobe. One clean `make signoff` over both
-releases from an empty build folder has not run; the ECO stages ran on r11's
-build.
+faults that plant the 1.0 behaviour again fail the 1.1 bench. One own check failed on the r12
+ECO'd design: the power ratios, whose two idle activity runs met the listed
+loss of lock after a word strobe.
+
+Run r13 (`runs/r13_aligner_drain.rst`) fixes that loss in the RTL patch, and
+a second aligner fault that a surviving mutant pointed to: a K28.5 found in
+the cycle that clears lock was dropped. Each has a new stage at the end of
+`rates` that fails on the earlier patch, and a sign-off fault that plants it
+again. The fixes pass the twelve runs, and `rates` and `idle +squelch` on
+seeds 1 to 20, in RTL. They change the next state of most of the aligner's
+grouping and output registers, so the graft grows to 687 and 679 cells per
+aligner, which `equiv` proves on the placed edit. Release 1.0 was built
+again on a new machine for it, and the partition's edit had not finished
+routing when the run stopped; nothing of r13 is signed off.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -194,10 +207,9 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
-- the top's `--release` run of release 1.1 (`make signoff-release
-  RELEASE_CONFIGS=faenzal_pcs_eco`), stopped unfinished;
-- the own power-ratio check fails on release 1.1 (above) until the
-  aligner keeps the pair in its pipeline at a loss of lock;
+- the layout of the r13 RTL patch at both levels, and its sign-off with
+  `make signoff-release RELEASE_CONFIGS="pcs_port_eco faenzal_pcs_eco"`;
+- the own checks on the r13 ECO'd design, the power ratios among them;
 - one clean `make signoff` over release 1.0 and the ECO from an empty build
   folder;
 - the release steps of r11 ran by hand; those of r12 ran through `make
@@ -214,11 +226,16 @@ section each:
 - release 1.0 lost the last data codes of an 8b/10b burst at electrical
   idle, fixed in release 1.1 (Known weaknesses, Last codes of an 8b/10b
   burst);
-- release 1.1 loses up to three codes when lock is lost just after a PHY
-  word strobe, and the own power-ratio check fails on it on the 1.1
-  netlists (Known weaknesses, Loss of lock after a word strobe);
-- the squelch chatter stage does not flag every code lost at a dropout
-  (same section);
+- the r12 netlists of release 1.1 lose up to three codes when lock is lost
+  just after a PHY word strobe, fixed in the r13 RTL patch, whose stage
+  leaves some phases and waits untested (Known weaknesses, Loss of lock
+  after a word strobe);
+- until the r13 RTL patch, a K28.5 found in the cycle that clears lock was
+  dropped; the boundary part of the fix has no failing test (Known
+  weaknesses, New lock at a loss);
+- the elastic buffer never reads a burst that loses its first lock before
+  the fill reaches the centre, and delivers it with a later burst (Known
+  weaknesses, Short bursts in the elastic buffer);
 - in release 1.0 a lane that locked again could be held back by a symbol it
   never delivered, fixed in release 1.1 (Known weaknesses, Hold after a new
   lock);
@@ -227,7 +244,8 @@ section each:
 - the `rates` run ends with a stress stage beyond the specification (Known
   weaknesses, Receive clocks beyond the specification);
 - at 8b/10b the checker does not compare the words dropped at a loss of
-  alignment with the hold (Known weaknesses, Checker take-up at 8b/10b);
+  alignment with the hold, and a take-up search that finds no COM does not
+  name the lost symbol (Known weaknesses, Checker take-up at 8b/10b);
 - the unequal SKP sets once seen on port 2 are not traced (Known
   weaknesses, Unequal SKP sets on port 2);
 - the squelch chatter stage ran without port 0's symbol checks until the 1.1
