@@ -31,8 +31,9 @@ r13 (``r13_aligner_drain.rst``) adds the aligner's drain at a loss of lock
 and its new lock at a loss to the ECO's RTL patch. It rebuilt release 1.0
 on a new machine (``make pcs_port-abstract`` and ``make faenzal_pcs-finish``
 at 7 threads): the partition's finish stage gave r11's figures again (+27.6
-ps, hold +3.3 ps at FF, 33,209 cells, 51.9%). Its ECO stages had not
-finished when the run stopped, so it has no row yet.
+ps, hold +3.3 ps at FF, 33,209 cells, 51.9%). The partition's ECO edit was
+stopped in detailed routing, not converging (1302 violations late in its
+fourth pass), so r13 has no row.
 
 r12 is functional ECO 1 on release 1.0 (``r12_eco1.rst``), run stage by stage
 on r11's build. Its first row is the top's edit (one clock buffer, every net

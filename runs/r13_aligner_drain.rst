@@ -159,7 +159,9 @@ module                       registers cells inverters leaves released nets
 ``u_lane_deskew``            23        143   15        148    97 (215 of 281)
 ============================ ========= ===== ========= ====== ==============
 
-r12's graft was 9, 10 and 149 cells. The deskew's cone differs from r12's
+With the inverters and the two clock buffers, 1,638 cells go into the
+partition. r12's graft was 9, 10 and 149 cells, 197 with its inverters and
+buffers. The deskew's cone differs from r12's
 only because ABC built the resynthesized module differently; its RTL is
 r12's. ``equiv`` passed on the placed edit before routing (6 of 6 items,
 52 s, ``signoff run --only equiv`` on a copy of the configuration that reads
@@ -168,19 +170,46 @@ the placed database).
 Release 1.0 was built again first, since the machine had been replaced:
 ``make pcs_port-abstract THREADS=7`` at ``bfb8a6e`` gave r11's partition
 (finish stage +27.6 ps at SS, hold +3.3 ps at FF, 33,209 cells, 51.9%), and
-``make faenzal_pcs-finish THREADS=7`` followed. The partition's edit
-(``make eco-pcs_port-abstract THREADS=7`` at ``6a2ce10``) routes every net
-again from its global routes, as in r12. Its detailed router's violations
-went 13486 and 3152 over the first two passes, against 10364 and 1199 in
-r12's edit, with the top's route and other jobs sharing the machine.
+``make faenzal_pcs-finish THREADS=7`` followed; the top was stopped after
+its route stage (0 violations), since its ECO could not start before the
+partition's.
+
+The partition's edit (``make eco-pcs_port-abstract THREADS=7`` at
+``6a2ce10``) routes every net again from its global routes, as in r12. Its
+detailed router did not converge, and it was stopped in its fourth pass:
+
+=========== ============================== ==============================
+pass        r13 edit (1,638 new cells)     r12 edit (197 new cells)
+=========== ============================== ==============================
+0           13486                          10364
+1           3152                           1199
+2           2558                           722
+3           1302 at 70%, stopped           11
+=========== ============================== ==============================
+
+The pattern is that of r12's first graft (889 cells), which stood at 337
+after fourteen passes. The router's report after pass 2 puts 1444 of the
+2558 violations in x 120 to 140 um, y 0 to 20 um (lane 1's aligner, in the
+south-east corner beside its PHY pins) and 415 in x 20 to 40 um, y 20 to
+30 um (lane 0's aligner); 1473 name a net of the grafted logic. By type:
+1156 end-of-line keep-out, 431 shorts, 339 metal spacing, 283 end-of-line
+spacing; by layer: M2 1078, M3 728, M4 471. The cell area does not explain
+it. In the placed edit the busiest 10 um tiles hold 267 and 362 new cells,
+but their cell area rises only from 39.6 to 50.8 um2 and from 56.2 to 65.4
+um2, since the released cones that the graft replaces are removed. The new
+cells are small and many, each with its pins on M1 and one free site on
+either side, so the violations point at pin access on M2 and M3 where the
+cones were packed beside their registers. The router ran beside the top's
+route and sign-off's function checks, 14 to 16 threads on 15 cores.
 
 Not run
 -------
 
-The partition's edit had not finished routing when the run stopped, so the
-ECO's repair, finish and view stages, the top's ECO stages, sign-off with
-``make signoff-release`` on both ECO configurations and the own checks on
-the ECO'd design were not run on the r13 patch. Sign-off's function checks
-of the partition's ECO configuration on ``6a2ce10`` passed lock, design,
-bench (17 of 17 items) and coverage; its mutants did not finish. Release
-1.1's layout figures stay those of r12.
+The partition's repair, finish and view stages, the top's ECO stages,
+sign-off with ``make signoff-release`` on both ECO configurations and the
+own checks on the ECO'd design were not run on the r13 patch. Sign-off's
+function checks of the partition's ECO configuration on ``6a2ce10`` passed
+lock, design, bench (17 of 17 items) and coverage; its mutants were stopped
+unfinished. Release 1.1's layout figures stay those of r12. The next edit of
+this graft needs the new cells spread beyond their registers' free sites, or
+a smaller graft, before it is routed again.

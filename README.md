@@ -180,10 +180,12 @@ the cycle that clears lock was dropped. Each has a new stage at the end of
 `rates` that fails on the earlier patch, and a sign-off fault that plants it
 again. The fixes pass the twelve runs, and `rates` and `idle +squelch` on
 seeds 1 to 20, in RTL. They change the next state of most of the aligner's
-grouping and output registers, so the graft grows to 687 and 679 cells per
-aligner, which `equiv` proves on the placed edit. Release 1.0 was built
-again on a new machine for it, and the partition's edit had not finished
-routing when the run stopped; nothing of r13 is signed off.
+grouping and output registers, so the graft grows to 1,638 cells in the
+partition (r12: 197), which `equiv` proves on the placed edit. Release 1.0
+was built again on a new machine for it. The partition's edit did not
+converge in detailed routing (1302 violations late in its fourth pass, most
+of them on M2 and M3 beside the grafted aligner cells) and was stopped, so
+nothing of r13 is routed or signed off.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -207,6 +209,8 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
+- a partition edit of the r13 graft that routes (the new cells spread
+  beyond their registers' free sites, or a smaller graft);
 - the layout of the r13 RTL patch at both levels, and its sign-off with
   `make signoff-release RELEASE_CONFIGS="pcs_port_eco faenzal_pcs_eco"`;
 - the own checks on the r13 ECO'd design, the power ratios among them;
