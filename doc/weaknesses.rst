@@ -225,6 +225,17 @@ of lane 1, so lane 1's side of the rule is not tested. A stage with lane 1
 locking again ahead of lane 0, its COM one symbol before lane 0's in the same
 word slot, would test it; it is not built yet.
 
+Partition mutant 30 of the r13 draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the RTL patch of run r13, sign-off's draw of partition mutants changes,
+and mutant 30 survives. Sign-off describes it as ``u_lane1.u_rx_decoder.
+lfsr_seeded stuck at 1 in 'lfsr_seeded <= 1'b1;'``, in the logic of that
+register (line 555 of ``rtl/rx_decoder.sv``, under ``e1_data[FIRST]`` at
+128b/130b). The flag lets the SKP check compare a SKP set against the
+scrambler. Whether any input can tell the mutant apart, so that a stage
+could kill it, or whether it is equivalent, was not analysed.
+
 Top mutants 10 and 26
 ~~~~~~~~~~~~~~~~~~~~~
 

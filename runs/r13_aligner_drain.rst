@@ -208,8 +208,15 @@ Not run
 The partition's repair, finish and view stages, the top's ECO stages,
 sign-off with ``make signoff-release`` on both ECO configurations and the
 own checks on the ECO'd design were not run on the r13 patch. Sign-off's
-function checks of the partition's ECO configuration on ``6a2ce10`` passed
-lock, design, bench (17 of 17 items) and coverage; its mutants were stopped
-unfinished. Release 1.1's layout figures stay those of r12. The next edit of
+function checks of the partition's ECO configuration passed on the RTL and
+bench of ``6a2ce10`` (``make ci`` on a clean clone of ``ecd751c``): design 14
+of 14, bench 17 of 17 (the four sign-off faults among them), coverage, and
+mutants 27 of 30 and 17 of 20. The surviving mutants are 8 (proved
+equivalent by ``make prove-mutant8``), 28 (the deskew's ``step[0]``, the
+listed partition mutant 28 of earlier draws) and 30, new in this draw: in
+lane 1's ``rx_decoder``, ``lfsr_seeded stuck at 1 in 'lfsr_seeded <=
+1'b1;'``. Whether
+mutant 30 is equivalent or needs a stage was not analysed. The control
+survivors are 92, 98 and 112 (``~hold_gap[1]``, listed). Release 1.1's layout figures stay those of r12. The next edit of
 this graft needs the new cells spread beyond their registers' free sites, or
 a smaller graft, before it is routed again.
