@@ -233,8 +233,13 @@ and mutant 30 survives. Sign-off describes it as ``u_lane1.u_rx_decoder.
 lfsr_seeded stuck at 1 in 'lfsr_seeded <= 1'b1;'``, in the logic of that
 register (line 555 of ``rtl/rx_decoder.sv``, under ``e1_data[FIRST]`` at
 128b/130b). The flag lets the SKP check compare a SKP set against the
-scrambler. Whether any input can tell the mutant apart, so that a stage
-could kill it, or whether it is equivalent, was not analysed.
+scrambler. It is held to be equivalent by reasoning from the RTL only. The
+flag is cleared only by the lane reset, and the first 128b/130b entry after
+any block lock carries ``FIRST``, which enables the check by itself, so the
+mutant differs from the design only before the first block lock after a
+reset, when no 128b/130b entry reaches the check. An 8b/10b entry still in
+the decoder's pipeline at a rate change is the one case that this reasoning
+does not rule out. No probe was run.
 
 Top mutants 10 and 26
 ~~~~~~~~~~~~~~~~~~~~~

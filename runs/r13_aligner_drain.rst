@@ -215,8 +215,9 @@ mutants 27 of 30 and 17 of 20. The surviving mutants are 8 (proved
 equivalent by ``make prove-mutant8``), 28 (the deskew's ``step[0]``, the
 listed partition mutant 28 of earlier draws) and 30, new in this draw: in
 lane 1's ``rx_decoder``, ``lfsr_seeded stuck at 1 in 'lfsr_seeded <=
-1'b1;'``. Whether
-mutant 30 is equivalent or needs a stage was not analysed. The control
+1'b1;'``. Mutant 30
+is held to be equivalent by reasoning only (Known weaknesses, Partition
+mutant 30 of the r13 draw). The control
 survivors are 92, 98 and 112 (``~hold_gap[1]``, listed). Release 1.1's layout figures stay those of r12. The next edit of
 this graft needs the new cells spread beyond their registers' free sites, or
 a smaller graft, before it is routed again.

@@ -263,8 +263,8 @@ section each:
   ahead of lane 0, and the partition's control mutant 112 survives (Known
   weaknesses, Hold gap of lane 1 in the 1.1 deskew);
 - on the r13 RTL patch the partition's mutant 30 (lane 1's
-  `lfsr_seeded`) survives, not analysed (Known weaknesses, Partition mutant
-  30 of the r13 draw);
+  `lfsr_seeded`) survives, held equivalent by reasoning only (Known
+  weaknesses, Partition mutant 30 of the r13 draw);
 - the top's mutants 10 and 26 survive, and the 1.1 bench catches mutant 3
   (Known weaknesses, Top mutants 10 and 26);
 - the top's IR figure leaves out the partition's own drop (Known
