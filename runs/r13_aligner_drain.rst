@@ -199,7 +199,9 @@ but their cell area rises only from 39.6 to 50.8 um2 and from 56.2 to 65.4
 um2, since the released cones that the graft replaces are removed. The new
 cells are small and many, each with its pins on M1 and one free site on
 either side, so the violations point at pin access on M2 and M3 where the
-cones were packed beside their registers. The router ran beside the top's
+cones were packed beside their registers. A global route of the placed edit
+with every wire taken off (an own session, not kept) had no overflow, at
+39% use of M2 and 36% of M3, so the global router sees no congestion there. The router ran beside the top's
 route and sign-off's function checks, 14 to 16 threads on 15 cores.
 
 Not run
