@@ -271,6 +271,15 @@ for clock edges at the log SRAMs on idle cycles.
 
 Sign-off's proofs of mutants 3 and 26 do not finish on the top.
 
+In the draw on the RTL patch of run r13 the top's control mutant 105 also
+survives: in port 1 lane 0's aligner, ``s2_offset != offset`` stuck at 1 in
+the candidate logic, so a K28.5 at the present boundary stores it as a
+candidate. It is held to be equivalent by reasoning. A relock needs
+``s2_offset != offset``, so such a candidate never causes one, and the next
+K28.5 elsewhere replaces it as it would replace an empty one. Without lock
+the flag is written only where lock is cleared, where the mutant changes
+nothing.
+
 Sign-off checks
 ---------------
 

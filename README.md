@@ -265,7 +265,8 @@ section each:
 - on the r13 RTL patch the partition's mutant 30 (lane 1's
   `lfsr_seeded`) survives, held equivalent by reasoning only (Known
   weaknesses, Partition mutant 30 of the r13 draw);
-- the top's mutants 10 and 26 survive, and the 1.1 bench catches mutant 3
+- the top's mutants 10 and 26 survive, control mutant 105 of the r13 draw
+  is held equivalent by reasoning, and the 1.1 bench catches mutant 3
   (Known weaknesses, Top mutants 10 and 26);
 - the top's IR figure leaves out the partition's own drop (Known
   weaknesses, Partition current in the top's IR check).
