@@ -179,7 +179,8 @@ a second aligner fault that a surviving mutant pointed to: a K28.5 found in
 the cycle that clears lock was dropped. Each has a new stage at the end of
 `rates` that fails on the earlier patch, and a sign-off fault that plants it
 again. The fixes pass the twelve runs, and `rates` and `idle +squelch` on
-seeds 1 to 20, in RTL. They change the next state of most of the aligner's
+seeds 1 to 20, in RTL, and sign-off's function checks of both ECO
+configurations pass on them (`make ci`). They change the next state of most of the aligner's
 grouping and output registers, so the graft grows to 1,638 cells in the
 partition (r12: 197), which `equiv` proves on the placed edit. Release 1.0
 was built again on a new machine for it. The partition's edit did not
@@ -210,7 +211,8 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 Open:
 
 - a partition edit of the r13 graft that routes (the new cells spread
-  beyond their registers' free sites, or a smaller graft);
+  beyond their registers' free sites, or a smaller graft); until then `make
+  eco`, and so `make signoff`, do not complete on the r13 patch;
 - the layout of the r13 RTL patch at both levels, and its sign-off with
   `make signoff-release RELEASE_CONFIGS="pcs_port_eco faenzal_pcs_eco"`;
 - the own checks on the r13 ECO'd design, the power ratios among them;
