@@ -211,7 +211,8 @@ The partition's repair, finish and view stages, the top's ECO stages,
 sign-off with ``make signoff-release`` on both ECO configurations and the
 own checks on the ECO'd design were not run on the r13 patch. Sign-off's
 function checks of the partition's ECO configuration passed on the RTL and
-bench of ``6a2ce10`` (``make ci`` on a clean clone of ``ecd751c``): design 14
+bench of ``6a2ce10`` (``make ci`` on a clean clone of ``ecd751c``, which passed in 89 minutes
+beside other jobs): design 14
 of 14, bench 17 of 17 (the four sign-off faults among them), coverage, and
 mutants 27 of 30 and 17 of 20. The surviving mutants are 8 (proved
 equivalent by ``make prove-mutant8``), 28 (the deskew's ``step[0]``, the
