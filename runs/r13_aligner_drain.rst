@@ -226,6 +226,8 @@ configuration passed the same checks in that run: bench 24 of 24, mutants
 28 of 30 (survivors 10 and 26, listed) and 15 of 20. Its control survivors
 are 96, 101, 105, 107 and 109; 105 is new, ``s2_offset != offset`` stuck at
 1 in the aligner's candidate logic, and is held to be equivalent by
-reasoning (Known weaknesses, Top mutants 10 and 26). Release 1.1's layout figures stay those of r12. The next edit of
+reasoning (Known weaknesses, Top mutants 10 and 26). Release 1.1's layout figures stay those of r12, and the ``[frozen]``
+tables of the ECO configurations still name r12's removed cells, since
+``make eco-frozen-except`` writes them from a finished edit. The next edit of
 this graft needs the new cells spread beyond their registers' free sites, or
 a smaller graft, before it is routed again.
