@@ -90,7 +90,8 @@ ECO_BLOCK_VIEWS := $(ECO_BUILD)/pcs_port/pcs_port_fast.lib $(ECO_BUILD)/pcs_port
 # The edit places and routes without timing, so it needs only the partition's abstract, which
 # equals release 1.0's.
 $(eval $(call eco_stage,faenzal_pcs,edit,5_edit.odb,eco/edit.tcl eco/faenzal_pcs_changes.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(FLOW_BUILD)/faenzal_pcs/final.gds $(ECO_BUILD)/pcs_port/pcs_port.lef,START_DB=$(FLOW_BUILD)/faenzal_pcs/5_eco.odb CHANGES=eco/faenzal_pcs_changes.tcl openroad -no_init -exit eco/edit.tcl))
-$(eval $(call eco_stage,faenzal_pcs,repair,5_eco.odb,eco/repair.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(call flow_sdc,faenzal_pcs) $(ECO_BUILD)/faenzal_pcs/5_edit.odb $(ECO_BLOCK_VIEWS),openroad -no_init -exit eco/repair.tcl))
+# The top's repair holds release 1.0's cells in place while the resizer runs (eco/faenzal_pcs_repair.tcl).
+$(eval $(call eco_stage,faenzal_pcs,repair,5_eco.odb,eco/faenzal_pcs_repair.tcl eco/repair.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(call flow_sdc,faenzal_pcs) $(ECO_BUILD)/faenzal_pcs/5_edit.odb $(ECO_BLOCK_VIEWS),openroad -no_init -exit eco/faenzal_pcs_repair.tcl))
 $(eval $(call eco_stage,faenzal_pcs,finish,final.gds,flow/finish.tcl flow/stream_gds.py scripts/clock_report.tcl $(FLOW_COMMON) flow/faenzal_pcs.cfg $(call flow_sdc,faenzal_pcs) $(ECO_BUILD)/faenzal_pcs/5_eco.odb $(ECO_BLOCK_VIEWS),openroad -no_init -exit flow/finish.tcl && $(call flow_clock_report,faenzal_pcs,final)))
 
 $(ECO_BUILD)/faenzal_pcs/synth.v: $(FLOW_BUILD)/faenzal_pcs/synth.v

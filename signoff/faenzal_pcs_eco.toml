@@ -32,8 +32,8 @@ name = "fakeregfile_32x46"
 model = ["build/eco/src/macros/fakeregfile_32x46.v"]
 
 # RELEASE 1.0 KEPT
-# The only netlist change is a clock buffer at log A's SRAM clock pin, so the logic is kept
-# too. The fill is removed ahead of the edit and placed again by the finish stage; the frozen
+# The netlist changes are a clock buffer at log A's SRAM clock pin and the repair's hold
+# buffers, so the logic is kept too. The fill is removed ahead of the edit and placed again by the finish stage; the frozen
 # check does not count fill.
 [frozen]
 start = "build/faenzal_pcs/final.odb"
