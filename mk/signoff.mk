@@ -28,17 +28,33 @@ signoff: pcs_port-abstract faenzal_pcs-finish eco
 	echo "==== $$failed step(s) failed"; exit $$(( failed > 0 ))
 
 # RELEASE
-# The command takes --record and --release only in runs of their own. Each configuration is
-# recorded and then released, one at a time and the partition first, since a top's levels check
-# reads its partition's report. The first failure stops the target. runs/signoff.csv then holds
-# the recorded figures, to be committed.
+# The command takes --record and --release only in runs of their own. Each partition is recorded
+# first, since its top's levels check reads the partition's report from the record run's folder.
+# The partition's release run then goes to a folder of its own, beside the top's record run, and
+# the top's release starts only when both have passed. The first failure stops the target.
+# runs/signoff.csv then holds the recorded figures, to be committed. The two runs side by side
+# take RELEASE_THREADS each; a run alone takes twice as many.
 RELEASE_CONFIGS ?= pcs_port faenzal_pcs pcs_port_eco faenzal_pcs_eco
+RELEASE_THREADS ?= $(FLOW_THREADS)
 release_out = $(if $(filter %_eco,$(1)),$(ECO_SIGNOFF_OUT),$(SIGNOFF_OUT))/$(1)
+release_run = echo "==== signoff run signoff/$(1).toml $(2) -j $(3) --out $(4)" && \
+	signoff run signoff/$(1).toml $(2) -j $(3) --out $(4)
+release_partition = $(call release_run,$(1),--record,$$(( 2 * $(RELEASE_THREADS) )),$(call release_out,$(1)))
+release_alone = $(call release_run,$(1),--release,$$(( 2 * $(RELEASE_THREADS) )),$(2))
+# A partition and its top: the partition's release and the top's record side by side.
+release_pair = $(call release_partition,$(1)) && \
+	{ ( $(call release_run,$(1),--release,$(RELEASE_THREADS),$(call release_out,$(1))_release) ) & partition=$$!; \
+	( $(call release_run,$(2),--record,$(RELEASE_THREADS),$(call release_out,$(2))) ); top=$$?; \
+	wait $$partition && [ $$top = 0 ]; } && \
+	$(call release_alone,$(2),$(call release_out,$(2)))
+# A configuration given without its partner runs alone, record then release.
+release_single = $(call release_run,$(1),--record,$$(( 2 * $(RELEASE_THREADS) )),$(call release_out,$(1))) && \
+	$(call release_alone,$(1),$(call release_out,$(1)))
+release_steps = $(strip \
+	$(if $(filter pcs_port,$(RELEASE_CONFIGS)),$(if $(filter faenzal_pcs,$(RELEASE_CONFIGS)),$(call release_pair,pcs_port,faenzal_pcs) &&,$(call release_single,pcs_port) &&),$(if $(filter faenzal_pcs,$(RELEASE_CONFIGS)),$(call release_single,faenzal_pcs) &&)) \
+	$(if $(filter pcs_port_eco,$(RELEASE_CONFIGS)),$(if $(filter faenzal_pcs_eco,$(RELEASE_CONFIGS)),$(call release_pair,pcs_port_eco,faenzal_pcs_eco) &&,$(call release_single,pcs_port_eco) &&),$(if $(filter faenzal_pcs_eco,$(RELEASE_CONFIGS)),$(call release_single,faenzal_pcs_eco) &&)))
 signoff-release:
-	@$(foreach config,$(RELEASE_CONFIGS),$(foreach flag,--record --release,\
-		echo "==== signoff run signoff/$(config).toml $(flag)" && \
-		signoff run signoff/$(config).toml $(flag) -j $(FLOW_THREADS) --out $(call release_out,$(config)) && )) \
-	echo "==== released: $(RELEASE_CONFIGS)"
+	@$(release_steps) echo "==== released: $(RELEASE_CONFIGS)"
 
 # BUMP POINTS
 # The top's sign-off configuration holds the bump points of its last layout. They are copied

@@ -94,10 +94,12 @@ resets held) with the SRAM enable counts, and the tables of `doc/power.rst`
 with the IR drop of both levels at 1.25 times full load. `make
 signoff-selftest` shows each of those own checks failing on a bad input.
 `make signoff-release` records the figures and then holds them to the
-release bars, on the built results: `--record`, then `--release`, one
-configuration at a time and each partition before its top
-(`RELEASE_CONFIGS`, default all four), since the command refuses both flags
-in one run and a top's levels check reads its partition's report. Run one
+release bars, on the built results (`RELEASE_CONFIGS`, default all four),
+since the command refuses `--record` and `--release` in one run. Each
+partition is recorded first, as its top's levels check reads that run's
+report; the partition's `--release` run (in a folder of its own) and the
+top's `--record` run then go side by side, and the top's `--release` starts
+when both have passed. Run one
 make at a time in a build folder: two at once race on the stage hashes.
 
 The ECO keeps release 1.0's RTL, bench and flow scripts. `make eco` applies
