@@ -49,17 +49,17 @@ pcs_port,timed_endpoints,43745
 pcs_port,wire_length_um,159745
 pcs_port_eco,bench_eq_loop_cycles,10
 pcs_port_eco,bench_gen4_line_bits_per_cycle,16
-pcs_port_eco,cell_area_um2,4731.44
+pcs_port_eco,cell_area_um2,4767.82
 pcs_port_eco,core_area_um2,10258.1
 pcs_port_eco,die_area_um2,10727
 pcs_port_eco,excepted_endpoints,17840
 pcs_port_eco,exceptions,15
-pcs_port_eco,hold_slack_ns,0.00363
+pcs_port_eco,hold_slack_ns,0.003533
 pcs_port_eco,max_delays_ns,1
 pcs_port_eco,multicycles,19
 pcs_port_eco,period_ns,1
-pcs_port_eco,power_mw,32.3111
-pcs_port_eco,setup_slack_ns,0.028044
-pcs_port_eco,synth_cells,30203
+pcs_port_eco,power_mw,32.378
+pcs_port_eco,setup_slack_ns,0.004127
+pcs_port_eco,synth_cells,30358
 pcs_port_eco,timed_endpoints,43745
-pcs_port_eco,wire_length_um,160501
+pcs_port_eco,wire_length_um,176127
