@@ -312,6 +312,108 @@ A global route of the edited level, with parasitics estimated from it (an
 own session, not kept), gave -207.3 ps where the extracted wires gave -222.6
 ps; a placement estimate gave -144.3 ps.
 
+The routed repair
+~~~~~~~~~~~~~~~~~
+
+The repair of ``70ef8c9`` routed the level again from its global routes
+with no violation in seven passes (12715, 2125, 1466, 57, 17, 17, 0) and,
+extracted, left +4.1 ps setup at SS in every mode, +3.5 ps hold at FF and
+no slew violation, with 116 new or resized cells. Its first run ended after
+its last line on a Tcl error ("Ambiguous command name t", at line 266 of a
+265-line script), and make removed the checkpoint. The cause was the
+script file itself: OpenROAD reads a script as it runs it, not whole at the
+start, and the script of ``dec35e1`` was written over it while the stage
+was routing; one line less put the reader inside a word. A test in an own
+session (a script that waits, rewritten with fewer lines while it waits)
+ran the new file's tail. No script of a running stage is edited since.
+
+``make eco-pcs_port-abstract THREADS=7`` at ``3146916`` then ran the same
+stage again (7379 s, beside the top's edit) and gave the same figures to
+the picosecond (``5_eco_repair.rpt``):
+
+=============================== =============== ============ ===========
+partition, in every mode         setup at SS     hold at FF   slew
+=============================== =============== ============ ===========
+after the edit, extracted        -222.6 ps       +3.1 ps      417
+after the repair, global routes  +10.0 ps (func, +6.4 ps      0
+                                 scan capture),
+                                 +27.3 ps mbist
+after the repair, extracted      +4.1 ps         +3.5 ps      0
+finish stage                     +4.1 ps         +3.5 ps
+=============================== =============== ============ ===========
+
+The finish stage (331 s) gave 33,620 cells, 155 of them SLVT (0.5%), and
+52.3% utilization; release 1.0 had 33,209 cells and 51.9%. Its clock
+latency at SS: ``core_clk`` 3,735 sinks, 259.0 to 299.5 ps (skew 40.5 ps),
+``phy_rx_clk_0`` and ``_1`` 751 sinks each, skew 41.1 and 43.4 ps. The
+abstract stage (155 s) wrote a LEF equal to release 1.0's (``make
+eco-check-abstract``). ``signoff run --only frozen`` on the finished
+partition passed 6 of 6 (placement: the 1,261 removed cells named in
+``except``).
+
+The top's ECO
+~~~~~~~~~~~~~
+
+The top's edit (eco/edit.tcl with ``eco/faenzal_pcs_changes.tcl``, run at
+``3146916`` on this machine's build of release 1.0's top, 6311 s beside the
+partition's repair) added the same one cell as in r12, the BUFx12 at log A's
+SRAM clock pin, removed none, changed the pins of two nets and routed
+18,163 nets again from their global routes with no violation in seven
+passes (5667, 696, 451, 10, 1, 1, 0). The top's ``except`` list
+stays empty.
+
+On extracted wires with the ECO partition's views, the edited top read
++15.5 ps setup at SS in func and scan capture (+23.2 ps in mbist) and
+-0.3 ps hold at FF in every mode, so its repair stage ran (r12: +29.6 ps
+and +4.4 ps, no repair). This machine's build of release 1.0's top
+already finished at +0.4 ps hold (r11: +4.7 ps; Known weaknesses,
+Rebuilding). With hold parasitics from a fresh global route the resizer
+saw -16.1 ps (TNS -376.6 ps) over 145 endpoints; the endpoints that its
+log names are ``port_active_q``, the engine's ``lane_request`` and
+``lane_pending`` registers, ``port_status_q`` and the template read data
+``tpl_rdata_q``.
+
+The first repair run stopped on its own check: the resizer's hold repair
+legalized the whole level by itself (21,399 cells) and moved the released
+inverter ``_0741_`` (INVx1, driving a net of the APB register bank), and
+the stage refused the result::
+
+    Error: repair.tcl, 200 eco: _0741_ moved in the repair
+
+The top's repair stage therefore runs ``eco/faenzal_pcs_repair.tcl``, which
+locks release 1.0's cells while ``repair_timing`` runs and then sources
+``eco/repair.tcl`` unchanged (the partition's repair widens released cells
+in place, so it cannot lock them, and its stage is left as it ran). In the
+second run the resizer's legalization took 73 cells, it put 148 hold
+buffers in (WNS +10.05 ps on its own figures, resizing nothing), and no
+released cell moved; on the global routes after the legalizer (no cell
+moved more than 2.7 um) the estimate was +0.5 ps setup in func and scan
+capture, +5.3 ps in mbist, -2.2 ps hold and one slew violation.
+
+Sign-off
+~~~~~~~~
+
+``make signoff-release RELEASE_CONFIGS=pcs_port_eco THREADS=7
+RELEASE_THREADS=4`` at ``d5dc10c`` (8 threads a run), on the partition
+above: SIGNOFF PASS with ``--record`` (30 checks, its last check ending
+at 2,845 s; not applicable:
+antenna, rebuilt, levels, record). Among them: frozen 6 of 6 (the 1,261
+removed cells named in ``except``), equiv 6 of 6, lvs 7 of 7, gatesim 24 of
+24 on the ECO netlist, faults 5 of 5, rtl 6 of 6, drc 3 of 3 (36 of 120
+windows), ir 2 of 2, slack 84 of 84, setup +4.1 ps and hold +3.5 ps, and
+mutants with the survivors of the function checks (8, 28 and 30; control
+92, 98 and 112). Its 16 figures are in ``runs/signoff.csv`` (30,358
+synthesis cells, 4,767.8 um2 of cells, 176,127 um of wire, 32.378 mW). The
+``--release`` run followed in the same folder (it empties it first, so the
+record run's per-check figures are kept only in its output) and gave
+SIGNOFF PASS with 31 checks, record 18 of 18 among them. Its figures:
+frozen 1,672 cells added, 1,261 removed, 68 resized, none moved, 18,704
+nets rerouted; mutants 90% (27 of 30) and control 85% (17 of 20); coverage
+98.8% of lines and 98.7% of branches; clock slew 29.3 ps at TT; IR drop
+0.441% (3.09 mV). The outputs of both runs are in
+``runs/excerpts/r13_pcs_port_eco_record.txt`` and
+``runs/excerpts/r13_pcs_port_eco_release.txt``.
+
 Not run
 -------
 
