@@ -395,8 +395,7 @@ Sign-off
 
 ``make signoff-release RELEASE_CONFIGS=pcs_port_eco THREADS=7
 RELEASE_THREADS=4`` at ``d5dc10c`` (8 threads a run), on the partition
-above: SIGNOFF PASS with ``--record`` (30 checks, its last check ending
-at 2,845 s; not applicable:
+above: SIGNOFF PASS with ``--record`` (30 checks; not applicable:
 antenna, rebuilt, levels, record). Among them: frozen 6 of 6 (the 1,261
 removed cells named in ``except``), equiv 6 of 6, lvs 7 of 7, gatesim 24 of
 24 on the ECO netlist, faults 5 of 5, rtl 6 of 6, drc 3 of 3 (36 of 120
