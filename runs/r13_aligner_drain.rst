@@ -388,7 +388,22 @@ second run the resizer's legalization took 73 cells, it put 148 hold
 buffers in (WNS +10.05 ps on its own figures, resizing nothing), and no
 released cell moved; on the global routes after the legalizer (no cell
 moved more than 2.7 um) the estimate was +0.5 ps setup in func and scan
-capture, +5.3 ps in mbist, -2.2 ps hold and one slew violation.
+capture, +5.3 ps in mbist, -2.2 ps hold and one slew violation. The level
+was then routed again from its global routes with no violation in seven
+passes (5902, 641, 533, 10, 1, 1, 0) and, extracted, read +15.1 ps setup
+at SS in func and scan capture (+23.4 ps in mbist), +2.9 ps hold at FF
+(+9.3 ps in mbist) and no slew violation, with 148 new cells (6529 s for
+the stage, ``make eco THREADS=7`` at ``d5dc10c``). The global route's
+estimate was thus 5.1 ps low on hold and 14.6 ps low on setup; on the
+edit it had been 15.8 ps low on hold.
+
+The top's finish stage (739 s): +14.7 ps setup at SS, +2.9 ps hold at FF,
+16,563 cells (one SLVT), 59.6% utilization; ``core_clk`` 2,107 sinks at
+466.5 to 566.9 ps at SS (skew 100.5 ps), ``apb_pclk`` 90 sinks. This
+machine's build of release 1.0's top had finished at +13.7 ps, +0.4 ps and
+16,414 cells; r12's ECO top at +29.0 ps, +4.4 ps and 16,440 cells. The bump
+points of the finished top match the configuration's
+(``scripts/power_sources.py``: 252 VDD and 162 VSS points).
 
 Sign-off
 ~~~~~~~~
