@@ -310,4 +310,8 @@ ps (16,198 cells against 16,202), and at the finish +13.7 ps setup at SS and
 same clock-tree database, gave the same global-route figures, so the stage
 repeats on one machine and differs between the two. The cause is not traced.
 Release 1.0 as signed off is r11's layout; this build of the top has not
-been through sign-off, and the ECO of run r13 starts from it.
+been through sign-off, and the ECO of run r13 starts from it. Its hold of
++0.4 ps left no room for the r13 partition's views: the top's edit read
+-0.3 ps hold at FF, and r13's top repair put in 148 hold buffers, where
+r12's top, on r11's build, needed none (``runs/r13_aligner_drain.rst``,
+The top's ECO).
