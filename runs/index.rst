@@ -25,6 +25,9 @@ r11 f367736 faenzal_pcs GDS   +28.7 0    +4.7  0        0   16,439 cells
 r12 see r12 faenzal_pcs edit  +29.6 0    +4.4  0        0   r11 + 1 cell
 r12 99ddd8f pcs_port    GDS   +27.6 0    +3.6  0        0   33,257 cells
 r12 99ddd8f faenzal_pcs GDS   +29.0 0    +4.4  0        0   16,440 cells
+r13 d5dc10c faenzal_pcs edit  +15.5 0    -0.3  0        0   rebuilt 1.0 + 1 cell
+r13 d5dc10c pcs_port    GDS   +4.1  0    +3.5  0        0   33,620 cells
+r13 d5dc10c faenzal_pcs GDS   +14.7 0    +2.9  0        0   16,563 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
 
 r13 (``r13_aligner_drain.rst``) adds the aligner's drain at a loss of lock
@@ -36,8 +39,13 @@ its clock tree and not from its global route on (finish +13.7 ps setup,
 +0.4 ps hold at FF, 16,414 cells, against r11's +28.7 ps, +4.7 ps and
 16,439). The partition's first ECO edit was stopped in detailed routing, not
 converging; the second (``ff0cb84``, the new cells spread) routed with no
-violation. Its repair routed at -86.5 ps setup at SS (``f7ece36``) and is
-being reworked, so r13 has no row.
+violation, and its repair (``eco/repair.tcl``, sizing and buffering on
+global-route parasitics) met timing once routed. Its rows come from ``make
+eco THREADS=7`` whose stage inputs are those of ``d5dc10c`` (no stage ran
+again at that commit): the top's edit timed with the ECO partition's views,
+and the finish stages of both levels, the top's after a repair of 148 hold
+buffers. The routed picture ``pictures/pcs_port_eco_routed.png`` is of
+r13's partition (``scripts/layout_picture`` on its finished database).
 
 r12 is functional ECO 1 on release 1.0 (``r12_eco1.rst``), run stage by stage
 on r11's build. Its first row is the top's edit (one clock buffer, every net
@@ -50,7 +58,8 @@ stopped in detailed routing with 337 violations after fourteen passes.
 r11 is the release run (``r11_release.rst``): one ``make signoff`` from a
 clean clone of ``f367736``, then ``signoff run`` with ``--record`` and with
 ``--release`` at each level on the same build. The routed pictures in
-``pictures/`` are of r11; ``pcs_port_placed.png`` is older.
+``pictures/`` are of r11, but for ``pcs_port_eco_routed.png`` (r13);
+``pcs_port_placed.png`` is older.
 ``mutants_057e187.rst`` records the function checks of the bench of
 ``057e187``, which came after r11.
 
