@@ -25,36 +25,34 @@ from a report, a review finding or a failing test, named in its commit.
 ## Targets and results
 
 Release 1.1 is release 1.0 with functional ECO 1, and it is not released
-yet. Its layout figures below are those of run r12 (`runs/r12_eco1.rst`):
-the 8b/10b tail pair and the hold after a new lock fixed in the RTL, three
-clock pins buffered, and a revised bench. Since then the RTL patch has
-gained the aligner's drain at a loss of lock and its new lock at a loss,
-with two bench stages (run r13, `runs/r13_aligner_drain.rst`); they pass in
-RTL, but their layout and sign-off are not finished, so no figure below
-comes from them. The r12 figures come from the ECO stages of `make eco` on release 1.0's build of
-r11 (ECO scripts of commit `99ddd8f`), `make signoff-release` on both ECO
-configurations (the partition at commit `9a1dd40`, the top at `a7a6634`),
-and `make eco-own-checks` on the same build. A row marked r11 gives release
-1.0's figure, not measured again on 1.1. Bench figures name the bench that
-made them.
+yet: its partition is, its top is not. The figures below are those of run
+r13 (`runs/r13_aligner_drain.rst`) where the row says r13: the 8b/10b tail
+pair, the hold after a new lock, the aligner's drain at a loss of lock and
+its new lock at a loss fixed in the RTL patch, three clock pins buffered,
+and the revised bench. They come from `make eco THREADS=7` on this
+machine's build of release 1.0, with the stage inputs of commit `d5dc10c`,
+and from `make signoff-release` at `d5dc10c` on each ECO configuration.
+Rows marked r12 give the figure of release 1.1's earlier layout
+(`runs/r12_eco1.rst`, without the drain fix), not measured again on r13,
+and a row marked r11 gives release 1.0's. Bench figures name the bench
+that made them.
 
 What release 1.1 changed against release 1.0's databases (sign-off's frozen
-check, run r12; the top's row is from its edit report, since the check's own
-figures of the top's record run were not kept):
+check, run r13; the top's row is from its edit and repair reports):
 
 | level | cells added | removed | resized | moved | nets rerouted |
 |---|---|---|---|---|---|
-| `pcs_port` | 197 | 149 | 0 | 0 | 15,562 |
-| `faenzal_pcs` | 1 | 0 | 0 | 0 | not kept |
+| `pcs_port` | 1,672 | 1,261 | 68 | 0 | 18,704 |
+| `faenzal_pcs` | 149 (a clock buffer and 148 hold buffers) | 0 | 0 | 0 | 18,017 routed again in the repair |
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +28.0 ps (SS), hold +3.6 ps (FF), all four modes pass | 9a1dd40, r12 |
+| core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +4.1 ps (SS), hold +3.5 ps (FF), all four modes pass (r12: +28.0 and +3.6 ps) | d5dc10c, r13 |
 | core clock, top | 1.0 GHz | sign-off setup +30.0 ps (SS), hold +4.4 ps (FF), all four modes pass | a7a6634, r12 |
 | flat timing over both levels (own check) | passes, MAC inputs at least 20 ps at SS | setup +10.6 ps (SS, scan shift and capture: the reset path from `core_rst_n` into `u_port0/u_os_replay`, 1.0 had +17.4 ps), hold +4.3 ps (FF), every mode; MAC inputs +28.3 ps in func, +78.7 ps in mbist | 99ddd8f, r12 |
-| partition cells | about 22,000 (ceiling 44,000) | 30,203 at synthesis, 33,257 after routing (`DESKEW_DEPTH` 8) | 9a1dd40, r12 |
+| partition cells | about 22,000 (ceiling 44,000) | 30,358 at synthesis of the patched RTL, 33,620 after routing (`DESKEW_DEPTH` 8) | d5dc10c, r13 |
 | top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,440 after routing, without the partitions | a7a6634, r12 |
-| partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2, 51.95% routed (1.0: 51.9%) | 9a1dd40, r12 |
+| partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2 (unchanged), 52.3% routed (1.0: 51.9%) | d5dc10c, r13 |
 | top outline | about 584 x 125 um (the plan's rule gives 614 um with the partition as built) | 614.8 x 130.1 um die (unchanged) | a7a6634, r12 |
 | routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes at both levels | r12 |
 | clock-pin slew at TT | at most 60 ps | partition 28.4 ps (sign-off), top 55.3 ps at log B's SRAM clock (own check; sign-off's clocks check passes, its figure not kept); own check at TT: every clock pin under 60 ps, the EB SRAM write clocks 20.7 and 21.4 ps and log A's SRAM clock 20.4 ps (1.0: 79.8, 79.6 and 64.1 ps) | r12 |
@@ -63,7 +61,7 @@ figures of the top's record run were not kept):
 | testbench runs passing | 12 of 12 | 12 of 12 in sign-off's bench check at both levels, with the 1.1 bench; seeds 1 to 20 (`make regress`) were run on the 1.0 bench only (r11) | r12 sign-off |
 | line and branch coverage | 90% each | 99.0% lines, 98.8% branches (function checks on the same RTL and bench) at the top; 98.8% and 98.5% in the partition | r12 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 at the top, partition 28 of 30 and 17 of 20 | r12 sign-off |
-| SLVT share | at most 25% | 93 cells in the partition (0.3%), none at the top | r12 |
+| SLVT share | at most 25% | 155 cells in the partition (0.5%), one at the top (flow's finish figures) | r13 |
 | idle and partial power | at most 15% and 35% of full load | idle 7.2% and partial 31.5% (5.15, 22.48 and 71.26 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held. The own check fails all the same: both idle runs stop on one bench error after their window, the listed loss of lock after a word strobe, so their activity is not valid | r12 |
 | SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (the activity runs' SRAM monitors) | r12 |
 | static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.432% VDD, 0.554% VSS; top passes (sign-off, figure not kept); release 1.0 scaled to 1.25 x full load and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`, r11) | r12 |
@@ -107,7 +105,9 @@ The ECO keeps release 1.0's RTL, bench and flow scripts. `make eco` applies
 in `build/eco/src`, synthesizes the patched RTL, and adds the gates of the
 changed registers' next state to release 1.0's routed partition
 (`eco/graft.py`, `eco/edit.tcl`), with the clock buffers of
-`eco/LEVEL_changes.tcl`, then repairs timing (`eco/repair.tcl`) and runs the
+`eco/LEVEL_changes.tcl`, then repairs timing (`eco/repair.tcl`; the top's through
+`eco/faenzal_pcs_repair.tcl`, which locks release 1.0's cells while the
+resizer runs) and runs the
 main flow's finish and view stages. The top takes the ECO partition's views
 and GDS. The ECO's sign-off configurations are `signoff/LEVEL_eco.toml`.
 
@@ -180,19 +180,19 @@ Run r13 (`runs/r13_aligner_drain.rst`) fixes that loss in the RTL patch, and
 a second aligner fault that a surviving mutant pointed to: a K28.5 found in
 the cycle that clears lock was dropped. Each has a new stage at the end of
 `rates` that fails on the earlier patch, and a sign-off fault that plants it
-again. The fixes pass the twelve runs, and `rates` and `idle +squelch` on
-seeds 1 to 20, in RTL, and sign-off's function checks of both ECO
-configurations pass on them (`make ci`). They change the next state of most of the aligner's
-grouping and output registers, so the graft grows to 1,638 cells in the
-partition (r12: 197), which `equiv` proves on the placed edit. Release 1.0
-was built again on a new machine for it (its top differs from r11 from the
-global route on; see the weaknesses below). The partition's first edit did
-not converge in detailed routing. The second (commit `ff0cb84`) spreads the
-new cells to 5 um bins within the flow's placement density and routes with
-no violation after eight passes. The edit leaves the partition at -222.6 ps
-setup at SS, which the repair stage must recover; its first runs failed or
-routed at -86.5 ps, and it now sizes and buffers on global-route parasitics
-(`eco/repair.tcl`). Nothing of r13 is signed off yet.
+again. The fixes change the next state of most of the aligner's grouping
+and output registers, so the graft grows to 1,638 cells in the partition
+(r12: 197). Release 1.0 was built again on a new machine for it (its top
+differs from r11 from the global route on; see the weaknesses below). The
+partition's edit spreads the new cells to 5 um bins within the flow's
+placement density and routes with no violation; it leaves -222.6 ps setup
+at SS, and the repair stage, sizing and buffering on global-route
+parasitics, routes at +4.1 ps setup and +3.5 ps hold. `make
+signoff-release` then gave SIGNOFF PASS on the partition's ECO
+configuration with `--record` (30 checks) and with `--release` (31
+checks, record 18 of 18). The top's edit read -0.3 ps hold on the new
+views; its repair added 148 hold buffers with release 1.0's cells locked,
+and routed at +15.1 ps setup and +2.9 ps hold.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -216,12 +216,15 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
-- a repair of the r13 partition edit that meets timing once routed (the
-  edit routes; the repaired layout of `f7ece36` was at -86.5 ps); until then
-  `make eco`, and so `make signoff`, give no ECO that can pass sign-off;
-- the layout of the r13 RTL patch at both levels, and its sign-off with
-  `make signoff-release RELEASE_CONFIGS="pcs_port_eco faenzal_pcs_eco"`;
-- the own checks on the r13 ECO'd design, the power ratios among them;
+- the top's `--release` run on the r13 ECO, and the top's figures of its
+  `--record` run in the table above (sign-off's r13 rows are the
+  partition's);
+- the own checks on the r13 ECO'd design that did not finish in r13 (the
+  record names those that ran), and the tables of `doc/power.rst` from a
+  clean checkout of the r13 build;
+- `make signoff-release` with a partition and its top together (the
+  partition's release beside the top's record) has not run; r13 ran each
+  ECO configuration alone;
 - one clean `make signoff` over release 1.0 and the ECO from an empty build
   folder;
 - the release steps of r11 ran by hand; those of r12 ran through `make
