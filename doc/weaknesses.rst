@@ -292,6 +292,29 @@ gathers the partition's current at a few points and leaves out the
 partition's own drop, which the partition's run judges (0.55% in r10). The
 two add, within the 1.8% and 0.6% shares of the plan.
 
+Timing
+------
+
+Reset path through the grafted aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's constraints bound each asynchronous input (``core_rst_n``,
+the PHY resets, electrical idle, CLKREQ# and the handover handshake) to
+1 ns from the partition pin and keep no share of it for the top. In scan
+modes the reset synchronizers pass the reset straight through, so the path
+from the top's ``core_rst_n`` port runs through the top's port buffers and
+into the partition's logic under that one bound. On the r13 ECO the
+grafted aligner's cones sit on it: flat timing over both levels reads
+-10.0 ps at SS in scan shift and scan capture, from ``core_rst_n`` through
+260 ps of the top and 729 ps of ``u_port3``'s lane 1 (the receive reset
+synchronizer bypass, released and grafted aligner cells and three slew
+buffers of the repair) into its ``out_data`` registers. Neither level's
+own timing sees it, since each gives the bound whole to its own part.
+Release 1.0 and r12 passed on the same kind of path with +17.4 and +10.6
+ps. A fix would budget the bound between the levels, or the partition's
+repair would have to meet the flat figure (``runs/r13_aligner_drain.rst``,
+Own checks on the ECO'd design).
+
 Rebuilding
 ----------
 

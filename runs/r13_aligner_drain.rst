@@ -428,23 +428,38 @@ nets rerouted; mutants 90% (27 of 30) and control 85% (17 of 20); coverage
 ``runs/excerpts/r13_pcs_port_eco_record.txt`` and
 ``runs/excerpts/r13_pcs_port_eco_release.txt``.
 
+Own checks on the ECO'd design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``own-sta`` and ``own-sim`` of ``make eco-own-checks`` ran on the build
+above, by hand with the target's variables (``THREADS=4`` and 2), beside
+the top's sign-off run.
+
+Flat timing over both levels fails in scan shift and in scan capture at SS:
+-10.0 ps each (TNS -19.7 ps) on the 1 ns bound of the asynchronous inputs, from ``core_rst_n``
+through the top's port buffers (260.2 ps to ``u_port3``'s input buffer),
+lane 1's receive reset synchronizer bypass, the released NAND ``_5103_``,
+the grafted cells ``eco_6500`` and ``eco_6501``, three buffers of the
+repair's ``repair_design`` (150 ps) and the grafted ``eco_7610`` to
+``eco_7612`` into ``u_port3/u_lane1/u_rx_aligner/out_data[0][16]_reg``. The
+partition's constraints give an asynchronous input its whole 1 ns from the
+partition pin, with no share kept for the top, so neither level's own
+timing sees the path; in r12 the same kind of reset path was the flat
+worst at +10.6 ps. The miss is listed (Known weaknesses, Reset path
+through the grafted aligner). Func passes (setup +4.1 ps at SS, hold +2.9 ps at FF), and so does hold in
+both scan modes (+2.9 ps at FF in scan shift, +17.3 ps at SS in scan
+capture) and the FF setup of scan shift.
+
 Not run
 -------
 
-A repaired partition that meets timing once routed, the top's ECO stages
-(the top's release 1.0 build was finished for them: its timing ECO stage
-3392 s in r11, 5338 s here, and its finish stage 645 s), sign-off with
-``make signoff-release`` on both ECO configurations and the own checks on the
-ECO'd design were not run on the r13 patch. The repair of ``70ef8c9`` routed with no
-violation in nine passes (12715, 2125, 1466, 57, then 17, 17 and 0) and,
-extracted, gave +4.1 ps setup at SS in every mode, +3.5 ps hold at FF and no
-slew violation, with 116 new or resized cells (``5_eco_repair.rpt``). The
-stage then ended with a Tcl error after its last line ("Ambiguous command
-name t", reported at line 266 of a 265-line script), not traced, and make
-removed its checkpoint, so no finish or view stage ran on it; the script of
-the next commit writes the checkpoint only at its end and must run again. The finish and view
-stages ran only on the repair of ``f7ece36`` (-86.5 ps), whose views the top
-must not take. Sign-off's
+The top's ``--release`` run, ``power-report-tables`` (it reads the top's
+sign-off IR run) and the tables of ``doc/power.rst`` from a clean checkout
+of this build were not run in r13, nor was one clean ``make signoff``. The
+pair mode of ``make signoff-release`` (a partition's release beside its
+top's record) has not run: each ECO configuration was given alone.
+
+Sign-off's
 function checks of the partition's ECO configuration passed on the RTL and
 bench of ``6a2ce10`` (``make ci`` on a clean clone of ``ecd751c``, which passed in 89 minutes
 beside other jobs): design 14
@@ -461,8 +476,4 @@ configuration passed the same checks in that run: bench 24 of 24, mutants
 28 of 30 (survivors 10 and 26, listed) and 15 of 20. Its control survivors
 are 96, 101, 105, 107 and 109; 105 is new, ``s2_offset != offset`` stuck at
 1 in the aligner's candidate logic, and is held to be equivalent by
-reasoning (Known weaknesses, Top mutants 10 and 26). Release 1.1's layout figures stay those of r12. The partition's ``[frozen]``
-table names the 1,261 cells that the second edit removed (``python3
-eco/frozen_except.py`` on its report, the partition's half of ``make
-eco-frozen-except``); the top's still names r12's, since its edit has not
-run.
+reasoning (Known weaknesses, Top mutants 10 and 26).

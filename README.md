@@ -49,7 +49,7 @@ check, run r13; the top's row is from its edit and repair reports):
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +4.1 ps (SS), hold +3.5 ps (FF), all four modes pass (r12: +28.0 and +3.6 ps) | d5dc10c, r13 |
 | core clock, top | 1.0 GHz | sign-off setup +30.0 ps (SS), hold +4.4 ps (FF), all four modes pass | a7a6634, r12 |
-| flat timing over both levels (own check) | passes, MAC inputs at least 20 ps at SS | setup +10.6 ps (SS, scan shift and capture: the reset path from `core_rst_n` into `u_port0/u_os_replay`, 1.0 had +17.4 ps), hold +4.3 ps (FF), every mode; MAC inputs +28.3 ps in func, +78.7 ps in mbist | 99ddd8f, r12 |
+| flat timing over both levels (own check) | passes, MAC inputs at least 20 ps at SS | fails: setup -10.0 ps (SS, scan shift and scan capture: the reset path from `core_rst_n` into `u_port3`'s grafted aligner, listed); func +4.1 ps setup, +2.9 ps hold (FF). r12: +10.6 ps, hold +4.3 ps, MAC inputs +28.3 ps in func and +78.7 ps in mbist | d5dc10c, r13 |
 | partition cells | about 22,000 (ceiling 44,000) | 30,358 at synthesis of the patched RTL, 33,620 after routing (`DESKEW_DEPTH` 8) | d5dc10c, r13 |
 | top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,440 after routing, without the partitions | a7a6634, r12 |
 | partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2 (unchanged), 52.3% routed (1.0: 51.9%) | d5dc10c, r13 |
@@ -281,6 +281,11 @@ section each:
   (Known weaknesses, Top mutants 10 and 26);
 - the top's IR figure leaves out the partition's own drop (Known
   weaknesses, Partition current in the top's IR check).
+- on the r13 ECO, flat timing fails at SS in both scan modes by 10.0 ps on
+  the reset path from `core_rst_n` into lane 1's grafted aligner in
+  `u_port3`, since the asynchronous inputs' 1 ns bound is not shared
+  between the levels (Known weaknesses, Reset path through the grafted
+  aligner);
 - release 1.0's top, built again on a new machine, differs from r11 from
   its global route on (+13.7 ps against +28.7 ps at the finish), and that
   build has not been through sign-off (Known weaknesses, Release 1.0's top
