@@ -306,8 +306,8 @@ from the top's ``core_rst_n`` port runs through the top's port buffers and
 into the partition's logic under that one bound. On the r13 ECO the
 grafted aligner's cones sit on it: flat timing over both levels reads
 -10.0 ps at SS in scan shift and scan capture, from ``core_rst_n`` through
-260 ps of the top and 729 ps of ``u_port3``'s lane 1 (the receive reset
-synchronizer bypass, released and grafted aligner cells and three slew
+189 ps of the top's buffers and 800 ps from there in ``u_port3``'s lane 1 (its input buffer, the receive
+reset synchronizer bypass, released and grafted aligner cells and three slew
 buffers of the repair) into its ``out_data`` registers. Neither level's
 own timing sees it, since each gives the bound whole to its own part.
 Release 1.0 and r12 passed on the same kind of path with +17.4 and +10.6

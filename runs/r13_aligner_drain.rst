@@ -437,7 +437,7 @@ the top's sign-off run.
 
 Flat timing over both levels fails in scan shift and in scan capture at SS:
 -10.0 ps each (TNS -19.7 ps) on the 1 ns bound of the asynchronous inputs, from ``core_rst_n``
-through the top's port buffers (260.2 ps to ``u_port3``'s input buffer),
+through the top's two port buffers (188.8 ps), ``u_port3``'s input buffer,
 lane 1's receive reset synchronizer bypass, the released NAND ``_5103_``,
 the grafted cells ``eco_6500`` and ``eco_6501``, three buffers of the
 repair's ``repair_design`` (150 ps) and the grafted ``eco_7610`` to
