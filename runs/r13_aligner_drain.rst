@@ -409,8 +409,10 @@ Sign-off
 ~~~~~~~~
 
 ``make signoff-release RELEASE_CONFIGS=pcs_port_eco THREADS=7
-RELEASE_THREADS=4`` at ``d5dc10c`` (8 threads a run), on the partition
-above: SIGNOFF PASS with ``--record`` (30 checks; not applicable:
+RELEASE_THREADS=4`` (8 threads a run), started on ``3146916`` with the new
+release target not yet committed (it is ``6a1d8b4``; no file that sign-off
+reads changed until ``d5dc10c``, which changed a comment in the top's
+configuration), on the partition above: SIGNOFF PASS with ``--record`` (30 checks; not applicable:
 antenna, rebuilt, levels, record). Among them: frozen 6 of 6 (the 1,261
 removed cells named in ``except``), equiv 6 of 6, lvs 7 of 7, gatesim 24 of
 24 on the ECO netlist, faults 5 of 5, rtl 6 of 6, drc 3 of 3 (36 of 120
@@ -427,6 +429,22 @@ nets rerouted; mutants 90% (27 of 30) and control 85% (17 of 20); coverage
 0.441% (3.09 mV). The outputs of both runs are in
 ``runs/excerpts/r13_pcs_port_eco_record.txt`` and
 ``runs/excerpts/r13_pcs_port_eco_release.txt``.
+
+``make signoff-release RELEASE_CONFIGS=faenzal_pcs_eco THREADS=7
+RELEASE_THREADS=5`` at ``1b6875f`` (10 threads a run), after the
+partition's release run had written its report: SIGNOFF PASS with
+``--record`` (31 checks; not applicable: antenna, rebuilt, record), among
+them levels 1 of 1 on the partition's release report, frozen 6 of 6 (logic,
+placement, pins and outline of release 1.0 kept, with 149 cells added),
+equiv 6 of 6, gatesim 24 of 24, bench 24 of 24, the fault that holds the
+log clock gates open caught (faults 1 of 1), slack 84 of 84 with setup
++15.6 ps at SS and hold +2.9 ps at FF, and mutants with survivors 10 and 26
+(28 of 30) and control survivors 96, 101, 105, 107 and 109 (15 of 20), as
+in the function checks. Its figures are in ``runs/signoff.csv`` (12,711
+synthesis cells, 2,280.4 um2 of cells at the top, 332,590 um of wire,
+140.73 mW). Its output is in ``runs/excerpts/r13_faenzal_pcs_eco_record.txt``.
+The ``--release`` run that the target started next was stopped unfinished at
+the end of the session.
 
 Own checks on the ECO'd design
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -17,20 +17,20 @@ faenzal_pcs,timed_endpoints,23792
 faenzal_pcs,wire_length_um,332543
 faenzal_pcs_eco,bench_eq_loop_cycles,10
 faenzal_pcs_eco,bench_gen4_line_bits_per_cycle,16
-faenzal_pcs_eco,cell_area_um2,2267.44
+faenzal_pcs_eco,cell_area_um2,2280.37
 faenzal_pcs_eco,core_area_um2,78404.4
 faenzal_pcs_eco,die_area_um2,80008.8
 faenzal_pcs_eco,excepted_endpoints,8840
 faenzal_pcs_eco,exceptions,15
-faenzal_pcs_eco,hold_slack_ns,0.004438
+faenzal_pcs_eco,hold_slack_ns,0.002864
 faenzal_pcs_eco,max_delays_ns,1
 faenzal_pcs_eco,multicycles,19
 faenzal_pcs_eco,period_ns,1
-faenzal_pcs_eco,power_mw,140.464
-faenzal_pcs_eco,setup_slack_ns,0.030048
+faenzal_pcs_eco,power_mw,140.733
+faenzal_pcs_eco,setup_slack_ns,0.015571
 faenzal_pcs_eco,synth_cells,12711
 faenzal_pcs_eco,timed_endpoints,23792
-faenzal_pcs_eco,wire_length_um,332549
+faenzal_pcs_eco,wire_length_um,332590
 pcs_port,bench_eq_loop_cycles,10
 pcs_port,bench_gen4_line_bits_per_cycle,16
 pcs_port,cell_area_um2,4727.11

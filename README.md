@@ -31,7 +31,9 @@ pair, the hold after a new lock, the aligner's drain at a loss of lock and
 its new lock at a loss fixed in the RTL patch, three clock pins buffered,
 and the revised bench. They come from `make eco THREADS=7` on this
 machine's build of release 1.0, with the stage inputs of commit `d5dc10c`,
-and from `make signoff-release` at `d5dc10c` on each ECO configuration.
+and from `make signoff-release` on each ECO configuration (the partition
+from `3146916` with the target of `6a1d8b4`, the top at `1b6875f`; no file
+that sign-off reads differs between them but a comment).
 Rows marked r12 give the figure of release 1.1's earlier layout
 (`runs/r12_eco1.rst`, without the drain fix), not measured again on r13,
 and a row marked r11 gives release 1.0's. Bench figures name the bench
@@ -48,24 +50,24 @@ check, run r13; the top's row is from its edit and repair reports):
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, partition | 1.0 GHz | sign-off setup +4.1 ps (SS), hold +3.5 ps (FF), all four modes pass (r12: +28.0 and +3.6 ps) | d5dc10c, r13 |
-| core clock, top | 1.0 GHz | sign-off setup +30.0 ps (SS), hold +4.4 ps (FF), all four modes pass | a7a6634, r12 |
+| core clock, top | 1.0 GHz | sign-off setup +15.6 ps (SS), hold +2.9 ps (FF), all four modes pass (r12: +30.0 and +4.4 ps) | 1b6875f, r13 |
 | flat timing over both levels (own check) | passes, MAC inputs at least 20 ps at SS | fails: setup -10.0 ps (SS, scan shift and scan capture: the reset path from `core_rst_n` into `u_port3`'s grafted aligner, listed); func +4.1 ps setup, +2.9 ps hold (FF). r12: +10.6 ps, hold +4.3 ps, MAC inputs +28.3 ps in func and +78.7 ps in mbist | d5dc10c, r13 |
 | partition cells | about 22,000 (ceiling 44,000) | 30,358 at synthesis of the patched RTL, 33,620 after routing (`DESKEW_DEPTH` 8) | d5dc10c, r13 |
-| top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,440 after routing, without the partitions | a7a6634, r12 |
+| top cells | about 12,000 (ceiling 24,000) | 12,711 at synthesis, 16,563 after routing (148 hold buffers more than r12), without the partitions | 1b6875f, r13 |
 | partition outline | 52%, 2:1, die 10,500 to 10,950 um2 | 145.53 x 73.71 um die, 10,727.0 um2 (unchanged), 52.3% routed (1.0: 51.9%) | d5dc10c, r13 |
 | top outline | about 584 x 125 um (the plan's rule gives 614 um with the partition as built) | 614.8 x 130.1 um die (unchanged) | a7a6634, r12 |
-| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc passes at both levels | r12 |
+| routing | no overflow, no DRC, no antenna | 0, 0, 0 at both levels; sign-off drc and routing pass at both levels | r13 |
 | clock-pin slew at TT | at most 60 ps | partition 28.4 ps (sign-off), top 55.3 ps at log B's SRAM clock (own check; sign-off's clocks check passes, its figure not kept); own check at TT: every clock pin under 60 ps, the EB SRAM write clocks 20.7 and 21.4 ps and log A's SRAM clock 20.4 ps (1.0: 79.8, 79.6 and 64.1 ps) | r12 |
 | Gen4 line bits per cycle (bench) | at least 16 | 16 | r12 sign-off |
 | equalization loop, uncontended (bench) | at most 11 cycles | 10 | r12 sign-off |
 | testbench runs passing | 12 of 12 | 12 of 12 in sign-off's bench check at both levels, with the 1.1 bench; seeds 1 to 20 (`make regress`) were run on the 1.0 bench only (r11) | r12 sign-off |
-| line and branch coverage | 90% each | 99.0% lines, 98.8% branches (function checks on the same RTL and bench) at the top; 98.8% and 98.5% in the partition | r12 sign-off |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 at the top, partition 28 of 30 and 17 of 20 | r12 sign-off |
+| line and branch coverage | 90% each | partition 98.8% lines, 98.7% branches (r13 sign-off); top 99.0% and 98.8% (r12; r13's coverage check passes, its figure not kept) | r13, r12 sign-off |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 at the top, partition 27 of 30 and 17 of 20 (r12: 28 of 30) | r13 sign-off |
 | SLVT share | at most 25% | 155 cells in the partition (0.5%), one at the top (flow's finish figures) | r13 |
 | idle and partial power | at most 15% and 35% of full load | idle 7.2% and partial 31.5% (5.15, 22.48 and 71.26 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held. The own check fails all the same: both idle runs stop on one bench error after their window, the listed loss of lock after a word strobe, so their activity is not valid | r12 |
 | SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (the activity runs' SRAM monitors) | r12 |
 | static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.432% VDD, 0.554% VSS; top passes (sign-off, figure not kept); release 1.0 scaled to 1.25 x full load and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`, r11) | r12 |
-| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks); top: SIGNOFF PASS with `--record` (31 checks); the `--release` run was stopped unfinished at the end of the session; `signoff/pending` empty | r12 |
+| sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks); top: SIGNOFF PASS with `--record` (31 checks), its `--release` run not finished; `signoff/pending` empty | r13 |
 
 Release 1.0's figures (run r11, commit `f367736`) are in
 `runs/r11_release.rst`.
@@ -192,7 +194,11 @@ signoff-release` then gave SIGNOFF PASS on the partition's ECO
 configuration with `--record` (30 checks) and with `--release` (31
 checks, record 18 of 18). The top's edit read -0.3 ps hold on the new
 views; its repair added 148 hold buffers with release 1.0's cells locked,
-and routed at +15.1 ps setup and +2.9 ps hold.
+and routed at +15.1 ps setup and +2.9 ps hold; the top's ECO configuration
+gave SIGNOFF PASS with `--record` (31 checks). Of the own checks on the
+r13 ECO, layout, SLVT share, clock-path slew at SS, TT and FF, the reset
+check and the five activity runs pass, and flat timing fails at SS in both
+scan modes by 10.0 ps (listed below).
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -216,12 +222,10 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
-- the top's `--release` run on the r13 ECO, and the top's figures of its
-  `--record` run in the table above (sign-off's r13 rows are the
-  partition's);
-- the own checks on the r13 ECO'd design that did not finish in r13 (the
-  record names those that ran), and the tables of `doc/power.rst` from a
-  clean checkout of the r13 build;
+- the top's `--release` run on the r13 ECO (its `--record` run passed);
+- flat timing on the r13 ECO fails in both scan modes (listed below); the
+  power ratios' result and the tables of `doc/power.rst` from a clean
+  checkout of the r13 build are not yet recorded;
 - `make signoff-release` with a partition and its top together (the
   partition's release beside the top's record) has not run; r13 ran each
   ECO configuration alone;
