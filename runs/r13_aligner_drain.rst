@@ -468,6 +468,21 @@ through the grafted aligner). Func passes (setup +4.1 ps at SS, hold +2.9 ps at 
 both scan modes (+2.9 ps at FF in scan shift, +17.3 ps at SS in scan
 capture) and the FF setup of scan shift.
 
+Of the rest (``check-layout``, ``check-slvt`` and ``check-clock-slew`` were
+run again with ``make -k``, since make stopped ``own-sta`` at the failed
+flat check): layout passes at both levels, on the database and on the DEF;
+the SLVT share is 155 of 33,746 cells in the partition, 1 of 16,669 at the
+top and 621 of 151,653 over both (0.4%); the partition's clock-tree pins
+pass in every mode at SS, TT and FF, nearest the limit
+``u_lane1/u_eb_sram/u_macro/rclk`` at 32.7 of 60.0 ps at TT and 40.0 ps at
+SS. Scan shift passes through all 80 chains of the top (and the
+partition's), the four-state reset check passes (4 reset sequences), and
+the five activity runs (idle, partial, workload, and idle and partial with
+the lane resets held) end with BENCH PASS and no bench error, where r12's
+idle runs had stopped on the loss of lock after a word strobe. The top's
+clock-path slew sessions and the power ratio script had not finished when
+the session ended and were stopped; their results are not known.
+
 Not run
 -------
 

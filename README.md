@@ -196,9 +196,11 @@ checks, record 18 of 18). The top's edit read -0.3 ps hold on the new
 views; its repair added 148 hold buffers with release 1.0's cells locked,
 and routed at +15.1 ps setup and +2.9 ps hold; the top's ECO configuration
 gave SIGNOFF PASS with `--record` (31 checks). Of the own checks on the
-r13 ECO, layout, SLVT share, clock-path slew at SS, TT and FF, the reset
-check and the five activity runs pass, and flat timing fails at SS in both
-scan modes by 10.0 ps (listed below).
+r13 ECO, layout, SLVT share, the partition's clock-path slew (every mode at
+SS, TT and FF), scan shift through all 80 chains of the top, the reset
+check and the five activity runs' benches pass; flat timing fails at SS in
+both scan modes by 10.0 ps (listed below); the top's clock-path slew and
+the power ratios did not finish in the session.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -224,8 +226,9 @@ Open:
 
 - the top's `--release` run on the r13 ECO (its `--record` run passed);
 - flat timing on the r13 ECO fails in both scan modes (listed below); the
-  power ratios' result and the tables of `doc/power.rst` from a clean
-  checkout of the r13 build are not yet recorded;
+  top's clock-path slew, the power ratios and the tables of
+  `doc/power.rst` from a clean checkout were not finished on the r13
+  build;
 - `make signoff-release` with a partition and its top together (the
   partition's release beside the top's record) has not run; r13 ran each
   ECO configuration alone;
