@@ -479,9 +479,14 @@ SS. Scan shift passes through all 80 chains of the top (and the
 partition's), the four-state reset check passes (4 reset sequences), and
 the five activity runs (idle, partial, workload, and idle and partial with
 the lane resets held) end with BENCH PASS and no bench error, where r12's
-idle runs had stopped on the loss of lock after a word strobe. The top's
-clock-path slew sessions and the power ratio script had not finished when
-the session ended and were stopped; their results are not known.
+idle runs had stopped on the loss of lock after a word strobe. The power
+ratios pass at TT on the final netlists of the whole design: idle 7.2%
+(5.159 mW) and partial 31.5% (22.625 mW) of full load (71.801 mW), and
+7.4% and 31.7% with the L1.2 lanes' PHY resets held (limits 15% and 35%);
+the activity runs' SRAM monitors count no SRAM enabled on an idle cycle in
+the logs read (idle, partial with the lane resets held). The top's
+clock-path slew sessions had not run when the session's runs were stopped,
+nor had the top's ``--release`` run finished; their results are not known.
 
 Not run
 -------

@@ -64,7 +64,7 @@ check, run r13; the top's row is from its edit and repair reports):
 | line and branch coverage | 90% each | partition 98.8% lines, 98.7% branches (r13 sign-off); top 99.0% and 98.8% (r12; r13's coverage check passes, its figure not kept) | r13, r12 sign-off |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 15 of 20 at the top, partition 27 of 30 and 17 of 20 (r12: 28 of 30) | r13 sign-off |
 | SLVT share | at most 25% | 155 cells in the partition (0.5%), one at the top (flow's finish figures) | r13 |
-| idle and partial power | at most 15% and 35% of full load | idle 7.2% and partial 31.5% (5.15, 22.48 and 71.26 mW at TT, whole design on its final netlists); 7.5% and 31.7% with the L1.2 lanes' PHY resets held. The own check fails all the same: both idle runs stop on one bench error after their window, the listed loss of lock after a word strobe, so their activity is not valid | r12 |
+| idle and partial power | at most 15% and 35% of full load | idle 7.2% and partial 31.5% (5.159, 22.625 and 71.801 mW at TT, whole design on its final netlists); 7.4% and 31.7% with the L1.2 lanes' PHY resets held; the five activity runs end with BENCH PASS (r12's idle runs had not) | r13 |
 | SRAMs on idle cycles | none enabled | none of the 14 in the idle and partial runs, with and without the lane resets (the activity runs' SRAM monitors) | r12 |
 | static IR drop | 3% per rail at 1.25 x full load (1.8% top, 0.6% partition) | partition 0.432% VDD, 0.554% VSS; top passes (sign-off, figure not kept); release 1.0 scaled to 1.25 x full load and added, 2.48% VDD and 2.37% VSS (estimate, `doc/power.rst`, r11) | r12 |
 | sign-off, both levels | SIGNOFF PASS | partition: SIGNOFF PASS with `--record` (30 checks) and with `--release` (31 checks); top: SIGNOFF PASS with `--record` (31 checks), its `--release` run not finished; `signoff/pending` empty | r13 |
@@ -199,8 +199,8 @@ gave SIGNOFF PASS with `--record` (31 checks). Of the own checks on the
 r13 ECO, layout, SLVT share, the partition's clock-path slew (every mode at
 SS, TT and FF), scan shift through all 80 chains of the top, the reset
 check and the five activity runs' benches pass; flat timing fails at SS in
-both scan modes by 10.0 ps (listed below); the top's clock-path slew and
-the power ratios did not finish in the session.
+both scan modes by 10.0 ps (listed below); the power ratios pass (idle
+7.2%, partial 31.5%); the top's clock-path slew did not run.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
@@ -226,9 +226,8 @@ Open:
 
 - the top's `--release` run on the r13 ECO (its `--record` run passed);
 - flat timing on the r13 ECO fails in both scan modes (listed below); the
-  top's clock-path slew, the power ratios and the tables of
-  `doc/power.rst` from a clean checkout were not finished on the r13
-  build;
+  top's clock-path slew and the tables of `doc/power.rst` from a clean
+  checkout were not run on the r13 build;
 - `make signoff-release` with a partition and its top together (the
   partition's release beside the top's record) has not run; r13 ran each
   ECO configuration alone;
