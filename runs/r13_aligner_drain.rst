@@ -331,16 +331,14 @@ ran the new file's tail. No script of a running stage is edited since.
 stage again (7379 s, beside the top's edit) and gave the same figures to
 the picosecond (``5_eco_repair.rpt``):
 
-=============================== =============== ============ ===========
-partition, in every mode         setup at SS     hold at FF   slew
-=============================== =============== ============ ===========
-after the edit, extracted        -222.6 ps       +3.1 ps      417
-after the repair, global routes  +10.0 ps (func, +6.4 ps      0
-                                 scan capture),
-                                 +27.3 ps mbist
-after the repair, extracted      +4.1 ps         +3.5 ps      0
-finish stage                     +4.1 ps         +3.5 ps
-=============================== =============== ============ ===========
+================================= ============================== ========== =====
+partition, in every mode          setup at SS                    hold at FF slew
+================================= ============================== ========== =====
+after the edit, extracted         -222.6 ps                      +3.1 ps    417
+after the repair, global routes   +10.0 ps, +27.3 ps in mbist    +6.4 ps    0
+after the repair, extracted       +4.1 ps                        +3.5 ps    0
+finish stage                      +4.1 ps                        +3.5 ps
+================================= ============================== ========== =====
 
 The finish stage (331 s) gave 33,620 cells, 155 of them SLVT (0.5%), and
 52.3% utilization; release 1.0 had 33,209 cells and 51.9%. Its clock
