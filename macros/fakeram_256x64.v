@@ -13,6 +13,7 @@ module fakeram_256x64 (
   localparam int unsigned FAULT_KIND = 3;   // fault_kind code of this macro
 
   reg [63:0] mem [0:255];
+  integer    model_index = -1;
 
   // ACCESS
   always @(posedge clk) begin
@@ -28,6 +29,15 @@ module fakeram_256x64 (
       else
         rd_out <= mem[addr_in];
     end
+  end
+
+  // CLOCK EDGES
+  always @(posedge clk) begin
+    /* verilator lint_off BLKSEQ */
+    if (model_index < 0)
+      model_index = log_model_index($sformatf("%m"));
+    log_clock_edges[model_index] += 1;
+    /* verilator lint_on BLKSEQ */
   end
 
 endmodule

@@ -121,6 +121,8 @@ module lane_deskew #(
   logic        both_markers;
   logic        held_same [2];
   logic        held_pending [2];
+  logic        before_valid [2];           // the word ahead of the pending marker was delivered
+  logic        hold_gap [2];               // the hold would reach a symbol the lane never delivered
   logic [2:0]  pair_os;
   logic [PAST:0] pair_position [2];
   logic        pair_high_next [2];
@@ -375,7 +377,21 @@ module lane_deskew #(
     end
     pair_found = both_markers | held_pending[0] | held_pending[1];
     pair_os = held_pending[0] ? in_os[1] : in_os[0];
-    pair_take = ~drop & ~aligned & pair_found;
+
+    // A lane held back against a marker on symbol 1, with its own marker on
+    // symbol 0, starts at the symbol ahead of its marker. After a new lock
+    // the lane never delivered that symbol, so the pair is not taken and the
+    // port aligns on the next one, with both markers consumed to keep either
+    // from pairing with a later set.
+    for (int lane = 0; lane < 2; lane++) begin
+      before_valid[lane] = 1'b0;
+      for (int index = 1; index < PAST; index++) begin
+        before_valid[lane] = before_valid[lane] | (pending_word[lane][index] & past[lane][index][W_HIGH + S_VALID]);
+      end
+      hold_gap[lane] = (held_same[lane] & ~past[lane][0][W_HIGH + S_VALID]) |
+                       (held_pending[lane] & ~both_markers & os_high[1-lane] & pending_age[lane][0] & ~before_valid[lane]);
+    end
+    pair_take = ~drop & ~aligned & pair_found & ~hold_gap[0] & ~hold_gap[1];
 
     // At 128b/130b the lane held back delivers its own marker again beside
     // the other lane's marker, from a copy taken when the marker arrived.
@@ -759,7 +775,7 @@ module lane_deskew #(
       end
       if (drop)
         aligned <= 1'b0;
-      else if (slot & pair_found)
+      else if (slot & pair_take)
         aligned <= 1'b1;
 
       // At pairing both lanes deliver a marker of the paired set type, so the
