@@ -20,16 +20,6 @@ for level in pcs_port faenzal_pcs; do
     signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/$level.function"
 done
 
-# FUNCTION OF THE ECO AT BOTH LEVELS
-# The patched RTL and bench, and the planted 1.0 faults that the patched bench must catch.
-step "ECO sources"
-make -s eco-sources
-
-for level in pcs_port faenzal_pcs; do
-    step "signoff function checks, ${level}_eco"
-    signoff run signoff/${level}_eco.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/${level}_eco.function"
-done
-
 # EQUIVALENT MUTANT
 step "partition mutant 8 proved equivalent"
 make -s prove-mutant8

@@ -81,37 +81,29 @@ equivalence proof of the partition's mutant 8 (`make prove-mutant8`), the
 partition flow through placement with the floorplan and scan-path checks,
 `signoff run --early` on both levels, and the own checks on bad inputs.
 
-`make signoff` builds release 1.0 at both levels to GDS from a clean checkout
-(the partition and its views first, then the top on them), then the ECO on
-its routed databases (`make eco`), runs `signoff run` on each level of both,
-the floorplan and scan-path checks of release 1.0, and every own check on the
-ECO'd design: flat timing over the hierarchy in every mode and corner, layout
-(outline, utilization, channels, M6 reservation, layers), SLVT share,
-clock-path slew (at TT as well, where clock pins are held to 60 ps), scan
-shift through every chain, the four-state reset check, the idle, partial and
-full-load power ratios at TT (idle and partial also with the L1.2 lanes' PHY
-resets held) with the SRAM enable counts, and the tables of `doc/power.rst`
-with the IR drop of both levels at 1.25 times full load. `make
-signoff-selftest` shows each of those own checks failing on a bad input.
-`make signoff-release` records the figures and then holds them to the
-release bars, on the built results (`RELEASE_CONFIGS`, default all four),
-since the command refuses `--record` and `--release` in one run. Each
-partition is recorded first, as its top's levels check reads that run's
-report; the partition's `--release` run (in a folder of its own) and the
-top's `--record` run then go side by side, and the top's `--release` starts
-when both have passed. Run one
-make at a time in a build folder: two at once race on the stage hashes.
+`make signoff` builds both levels to GDS from a clean checkout (the
+partition and its views first, then the top on them), runs `signoff run` on
+each level, the floorplan and scan-path checks, and every own check: flat
+timing over the hierarchy in every mode and corner, layout (outline,
+utilization, channels, M6 reservation, layers), SLVT share, clock-path slew
+(at TT as well, where clock pins are held to 60 ps), scan shift through every
+chain, the four-state reset check, the idle, partial and full-load power
+ratios at TT (idle and partial also with the L1.2 lanes' PHY resets held) with
+the SRAM enable counts, and the tables of `doc/power.rst` with the IR drop of
+both levels at 1.25 times full load. `make signoff-selftest` shows each of
+those own checks failing on a bad input. `make signoff-release` records the
+figures and then holds them to the release bars, on the built results, since
+the command refuses `--record` and `--release` in one run. The partition is
+recorded first, as the top's levels check reads that run's report; the
+partition's `--release` run (in a folder of its own) and the top's `--record`
+run then go side by side, and the top's `--release` starts when both have
+passed. Run one make at a time in a build folder: two at once race on the
+stage hashes.
 
-The ECO keeps release 1.0's RTL, bench and flow scripts. `make eco` applies
-`eco/rtl.patch` and `eco/tb.patch` to copies of `rtl/`, `tb/` and `macros/`
-in `build/eco/src`, synthesizes the patched RTL, and adds the gates of the
-changed registers' next state to release 1.0's routed partition
-(`eco/graft.py`, `eco/edit.tcl`), with the clock buffers of
-`eco/LEVEL_changes.tcl`, then repairs timing (`eco/repair.tcl`; the top's through
-`eco/faenzal_pcs_repair.tcl`, which locks release 1.0's cells while the
-resizer runs) and runs the
-main flow's finish and view stages. The top takes the ECO partition's views
-and GDS. The ECO's sign-off configurations are `signoff/LEVEL_eco.toml`.
+Release 1.1 was made by a functional ECO on release 1.0's routed databases.
+Its scripts, patches and sign-off configurations stay in `eco/`
+(`eco/flow_eco.mk`, `eco/signoff/`, `eco/designs/`), outside the build and
+CI; they run at commit `448a566`, where `make eco` applied them.
 
 Other targets: `make sim` (the twelve testbench runs in Verilator), `make
 model` (the Murphi models, needs the Debian package rumur; outside CI),
@@ -132,7 +124,7 @@ left no result line fails the target.
 
 Tools the project needs, used where they are installed: Yosys (with
 read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3,
-KLayout, z3 (the ECO's cone matching), the ASAP7 platform of
+KLayout, the ASAP7 platform of
 OpenROAD-flow-scripts, and `signoff`, the
 sign-off command. Only a SIGNOFF PASS from `signoff` at every level signs the
 design off.
