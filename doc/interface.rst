@@ -132,7 +132,8 @@ port                    dir width description
 eq_req_valid            out 2     coefficient request of lane 0 and lane 1
 eq_req_data_0           out 23    {use_preset, preset[3:0], post[5:0], cursor[5:0], pre[5:0]}
 eq_req_data_1           out 23    same for lane 1
-eq_phase                out 2     ``mac_eq_phase`` registered
+eq_phase                out 2     ``mac_eq_phase`` two cycles later, from the fourth
+                                  ``core_clk`` edge after the core reset release
 eq_rsp_valid            in  2     response of lane 0 and lane 1
 eq_rsp_data_0           in  19    {reject, post[5:0], cursor[5:0], pre[5:0]}
 eq_rsp_data_1           in  19    same for lane 1
@@ -339,10 +340,11 @@ bank are latched at the set start, so one set never mixes old and new values.
   number, 0 for lane 0 and 1 for lane 1, swapped when ``PORT_CTRL_<p>[8]``
   (lane reversal) is set. A link number of 0xF7 means PAD, and then symbols 1
   and 2 are both PAD.
-- In equalization phases 2 and 3 (``mac_eq_phase_<p>`` is 2 or 3 when the set
-  starts), 128b/130b TS1 and TS2 carry the lane's state. Symbol 6 bits 1:0 are
-  the phase, symbol 7 bits 5:0 the pre-cursor, symbol 8 bits 5:0 the cursor,
-  symbol 9 bits 5:0 the post-cursor and symbol 9 bit 6 the lane's reject flag.
+- In equalization phases 2 and 3 (``mac_eq_phase_<p>`` is 2 or 3 two cycles
+  before the set starts, the value of ``eq_phase`` at the set start), 128b/130b
+  TS1 and TS2 carry the lane's state. Symbol 6 bits 1:0 are that phase,
+  symbol 7 bits 5:0 the pre-cursor, symbol 8 bits 5:0 the cursor, symbol 9
+  bits 5:0 the post-cursor and symbol 9 bit 6 the lane's reject flag.
   The coefficients are those on ``phy_tx_coeff_<n>`` when the set starts. All
   other bits of symbols 6 to 8 come from the template.
 - Symbol 9 bit 7 of every 128b/130b TS1 and TS2 is the even parity of symbols
@@ -717,8 +719,10 @@ expires when the count reaches the limit that is in the register at that
 cycle. A write of a smaller limit than the count therefore expires the timer
 on the next cycle. On expiry ``EQ_STATUS[4+p]`` is set and
 ``mac_eq_timeout_<p>`` pulses once, between T + 4 and T + 8 cycles after
-``mac_eq_phase_<p>`` changed, where T is the limit. The timer stops on expiry
-and whenever the phase leaves 2 and 3.
+``mac_eq_phase_<p>`` changed, where T is the limit. A phase held at
+``mac_eq_phase_<p>`` for T + 2 cycles or more expires, and one held for T + 1
+cycles or fewer does not. The timer stops on expiry and whenever the phase
+leaves 2 and 3.
 
 Expiry changes no request. A request captured at the engine input register
 in the expiry cycle, and every request in the pipeline, is answered normally,
@@ -1187,7 +1191,10 @@ phase change and timer                 the timer restarts from 0 for the new pha
 timer expiry and requests              no request changes; a response and ``eq_timeout`` in one cycle
                                        both take effect
 response and ``eq_phase`` change       in one cycle, the lane's coefficients and reject flag take the
-                                       response, and its last request is cleared
+                                       response, and its last request is cleared. At the partition
+                                       pins they meet when ``eq_rsp_valid`` is high in the cycle
+                                       before ``eq_phase`` changes, the cycle after ``mac_eq_phase``
+                                       changes
 request and ``eq_phase`` change        a request that completes in the cycle ``eq_phase`` changes is
                                        not sent
 timeout and ``EQ_STATUS_CLEAR``        in one cycle, the timeout bit stays set
