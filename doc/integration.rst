@@ -255,7 +255,9 @@ PHY assumptions
 - Words are 20 bits, bit 0 first. At Gen3 and Gen4 the PHY takes and gives 16
   line bits in ``[15:0]`` and leaves the block framing to the PCS.
 - ``phy_rx_data_<n>`` and ``phy_rx_valid_<n>`` are launched on
-  ``phy_rx_clk_<n>``. ``phy_rx_elec_idle_<n>`` is asynchronous.
+  ``phy_rx_clk_<n>``. ``phy_rx_elec_idle_<n>`` is asynchronous. It rises at
+  the earliest in the recovered-clock cycle after the strobe of a burst's last
+  word.
 - ``phy_tx_coeff_<n>`` is applied by the PHY when it changes, and
   ``phy_lane_sel_<n>`` selects the lane's multiplexer. Both change only while
   the lane is idle or, for coefficients, during equalization.
@@ -273,6 +275,11 @@ MAC assumptions
 - At 8b/10b a received COM can be in either byte of a word.
 - ``mac_eq_phase_<p>`` is 2 or 3 only in a phase in which the port's own
   transmitters are adjusted.
+- Once raised, ``mac_tx_elec_idle_<n>`` stays high until
+  ``phy_tx_elec_idle_<n>`` has risen.
+- L1.1 or L1.2 entry, and the handover of a lane, start only after every word
+  that the lane received, up to the partner's EIOS, has reached the MAC. The
+  port does not wait for the elastic buffers to drain.
 
 APB
 ---
