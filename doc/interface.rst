@@ -528,10 +528,15 @@ Gen1 and Gen2 is at most 6 symbols.
 ``mac_aligned_<p>`` rises when both lanes have lock and a pair of markers is
 found. The lane that is held back then steps back by the skew, so it delivers
 the words from its own marker on a second time, now in step with the other
-lane. A lane is never held back by a symbol it has not delivered. When a lane
-that has just locked has its marker on symbol 0 and the other lane's is on
-symbol 1, the hold would start at the symbol ahead of that marker, so the pair
-is not taken and the port aligns on the next pair. From then on:
+lane. At 128b/130b the paired markers are on ``mac_rx_*`` in the cycle before
+``mac_aligned_<p>`` rises. At 8b/10b ``mac_aligned_<p>`` rises three cycles
+before the first deskewed words, which hold the paired markers. A lane is
+never held back by a symbol it has not delivered. When a lane that has just
+locked has its marker on symbol 0 and the other lane's is on symbol 1, the
+hold would start at the symbol ahead of that marker, so the pair is not taken
+and the port aligns on the next pair. A move of the 8b/10b aligner is not a
+new lock for this rule, and the lane can step back to a symbol it decoded
+before the move. From then on:
 
 - ``mac_rx_valid_0`` and ``mac_rx_valid_1`` of the port are equal, and symbols
   that the partner sent in the same symbol time appear in the same cycle and
@@ -992,8 +997,10 @@ PORT_STATUS
 ====== ====== =====================================================
 bits   reset  field
 ====== ====== =====================================================
-0      0      lane 0 has symbol or block lock
-1      0      lane 1 has symbol or block lock
+0      0      lane 0 has symbol or block lock, set in loopback while the
+              lane is ready
+1      0      lane 1 has symbol or block lock, set in loopback while the
+              lane is ready
 2      0      ``mac_aligned_<p>``
 3      0      lane 0 handed over (``alt_gnt``)
 4      0      lane 1 handed over
