@@ -483,6 +483,8 @@ all match seeds the descrambler.
 
 The copy of an odd last 8b/10b symbol that the aligner stores at a loss of
 lock carries no disparity status and leaves the running disparity unchanged.
+After a symbol with a code error the running disparity follows the received
+code, so a disparity error on the next symbol may go unreported.
 
 ``mac_rx_status_<n>`` applies to the word it comes with. When several apply,
 the highest in this list is given:
@@ -491,6 +493,8 @@ the highest in this list is given:
 code meaning            word that carries it
 ==== ================== ===========================================================
 5    overflow           the first word after words were lost; the buffer recenters
+                        (at 128b/130b that word and the words after it are
+                        descrambled wrongly until the next EIEOS)
 6    underflow          the first word after the buffer ran empty; it recenters
                         (not given when the buffer drains after a loss of lock)
 4    decode error       a symbol with a code error (sent as K30.7, 0xFE, K flag set),
@@ -507,7 +511,8 @@ code meaning            word that carries it
 The receive side checks the LFSR field of a 128b/130b SKP set once its
 descrambler has been seeded by a received EIEOS since block lock, and checks
 the parity bit when at least one data block arrived since the previous SKP set
-or SDS. Each word with status 4, 5, 6 or 7 counts once in
+or SDS. After a realign with no SDS since, the parity result of the first SKP
+set is free. Each word with status 4, 5, 6 or 7 counts once in
 ``PORT_ERRORS_<p>``. So does a 128b/130b TS1 or TS2 with a parity error in
 equalization phase 2 or 3.
 
