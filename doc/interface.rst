@@ -747,7 +747,8 @@ reset. The reset synchronizers of the partition and the top can release one
 cycle apart. That does no harm, because no lane completes a request within a
 cycle of the release, so the port needs no drain logic. If the partition ever
 gets a reset of its own while the engine runs on, the port must ignore
-``eq_rsp_valid`` and keep ``eq_req_valid`` low for 8 cycles after that reset.
+``eq_rsp_valid`` and keep ``eq_req_valid`` low for 8 cycles after that reset
+is released.
 A response to a request sent before it can arrive up to 7 cycles later.
 
 Entry into L1.1 or L1.2 starts only in a cycle in which neither lane has a
@@ -964,8 +965,9 @@ while ``alt_req_<n>`` is high.
 ``phy_lane_sel_<n>`` changes only while ``phy_tx_elec_idle_<n>`` is high.
 During core reset ``alt_gnt_<n>`` and ``phy_lane_sel_<n>`` follow the
 synchronized request and select, so a lane that is handed over stays with its
-controller and a free lane comes out of reset as an idle PCIe lane. The
-handover works in every power state, L1.2 included.
+controller and a free lane comes out of reset as an idle PCIe lane. During
+core reset ``phy_lane_sel_<n>`` and ``alt_gnt_<n>`` can change in the same
+cycle. The handover works in every power state, L1.2 included.
 
 Register behaviour
 ------------------
@@ -1151,9 +1153,9 @@ addresses above 31. Elastic-buffer writes set every bit of the write mask.
 - After BIST every SRAM holds zeros, so templates must be reloaded.
 
 In ``mbist_mode`` the design is not in functional use. Template and log
-accesses over APB complete at once with ``apb_pslverr``, no words are taken or
-delivered, the lanes stay in electrical idle and no log record is written.
-Register accesses work.
+accesses over APB complete with ``apb_pslverr`` within the register access
+figure of 12 ``apb_pclk`` cycles, no words are taken or delivered, the lanes
+stay in electrical idle and no log record is written. Register accesses work.
 
 Shared resources
 ----------------
@@ -1335,11 +1337,15 @@ contents are kept. During the reset:
   1, pulses low);
 - ``alt_gnt_<n>`` and ``phy_lane_sel_<n>`` follow the synchronized request, so
   handed-over lanes stay with their controllers;
-- the APB side answers every transfer at once with ``apb_pslverr``. A transfer
-  in flight when the reset asserts also ends with ``apb_pslverr`` and may or
-  may not have been performed, so software repeats it;
+- the APB side answers every transfer with ``apb_pslverr`` and no wait state.
+  A transfer in flight when the reset asserts also ends with ``apb_pslverr``
+  and may or may not have been performed, so software repeats it;
 - after the reset the core side accepts no request until it has seen the
   request level low, so a minimum-length reset never replays a write.
+
+After the release the port moves to ``mac_rate_<p>`` and ``mac_powerdown_<p>``
+as after a change of them in the release cycle. ``mac_phy_status_<p>`` pulses
+in the first 20 cycles after the release are free.
 
 With ``mbist_mode`` high, BIST starts when the core reset is released.
 
