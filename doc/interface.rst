@@ -132,7 +132,8 @@ port                    dir width description
 eq_req_valid            out 2     coefficient request of lane 0 and lane 1
 eq_req_data_0           out 23    {use_preset, preset[3:0], post[5:0], cursor[5:0], pre[5:0]}
 eq_req_data_1           out 23    same for lane 1
-eq_phase                out 2     ``mac_eq_phase`` registered
+eq_phase                out 2     ``mac_eq_phase`` two cycles later, from the fourth
+                                  ``core_clk`` edge after the core reset release
 eq_rsp_valid            in  2     response of lane 0 and lane 1
 eq_rsp_data_0           in  19    {reject, post[5:0], cursor[5:0], pre[5:0]}
 eq_rsp_data_1           in  19    same for lane 1
@@ -339,10 +340,11 @@ bank are latched at the set start, so one set never mixes old and new values.
   number, 0 for lane 0 and 1 for lane 1, swapped when ``PORT_CTRL_<p>[8]``
   (lane reversal) is set. A link number of 0xF7 means PAD, and then symbols 1
   and 2 are both PAD.
-- In equalization phases 2 and 3 (``mac_eq_phase_<p>`` is 2 or 3 when the set
-  starts), 128b/130b TS1 and TS2 carry the lane's state. Symbol 6 bits 1:0 are
-  the phase, symbol 7 bits 5:0 the pre-cursor, symbol 8 bits 5:0 the cursor,
-  symbol 9 bits 5:0 the post-cursor and symbol 9 bit 6 the lane's reject flag.
+- In equalization phases 2 and 3 (``mac_eq_phase_<p>`` is 2 or 3 two cycles
+  before the set starts, the value of ``eq_phase`` at the set start), 128b/130b
+  TS1 and TS2 carry the lane's state. Symbol 6 bits 1:0 are that phase,
+  symbol 7 bits 5:0 the pre-cursor, symbol 8 bits 5:0 the cursor, symbol 9
+  bits 5:0 the post-cursor and symbol 9 bit 6 the lane's reject flag.
   The coefficients are those on ``phy_tx_coeff_<n>`` when the set starts. All
   other bits of symbols 6 to 8 come from the template.
 - Symbol 9 bit 7 of every 128b/130b TS1 and TS2 is the even parity of symbols
@@ -481,6 +483,8 @@ all match seeds the descrambler.
 
 The copy of an odd last 8b/10b symbol that the aligner stores at a loss of
 lock carries no disparity status and leaves the running disparity unchanged.
+After a symbol with a code error the running disparity follows the received
+code, so a disparity error on the next symbol may go unreported.
 
 ``mac_rx_status_<n>`` applies to the word it comes with. When several apply,
 the highest in this list is given:
@@ -489,6 +493,8 @@ the highest in this list is given:
 code meaning            word that carries it
 ==== ================== ===========================================================
 5    overflow           the first word after words were lost; the buffer recenters
+                        (at 128b/130b that word and the words after it are
+                        descrambled wrongly until the next EIEOS)
 6    underflow          the first word after the buffer ran empty; it recenters
                         (not given when the buffer drains after a loss of lock)
 4    decode error       a symbol with a code error (sent as K30.7, 0xFE, K flag set),
@@ -505,7 +511,8 @@ code meaning            word that carries it
 The receive side checks the LFSR field of a 128b/130b SKP set once its
 descrambler has been seeded by a received EIEOS since block lock, and checks
 the parity bit when at least one data block arrived since the previous SKP set
-or SDS. Each word with status 4, 5, 6 or 7 counts once in
+or SDS. After a realign with no SDS since, the parity result of the first SKP
+set is free. Each word with status 4, 5, 6 or 7 counts once in
 ``PORT_ERRORS_<p>``. So does a 128b/130b TS1 or TS2 with a parity error in
 equalization phase 2 or 3.
 
@@ -526,10 +533,15 @@ Gen1 and Gen2 is at most 6 symbols.
 ``mac_aligned_<p>`` rises when both lanes have lock and a pair of markers is
 found. The lane that is held back then steps back by the skew, so it delivers
 the words from its own marker on a second time, now in step with the other
-lane. A lane is never held back by a symbol it has not delivered. When a lane
-that has just locked has its marker on symbol 0 and the other lane's is on
-symbol 1, the hold would start at the symbol ahead of that marker, so the pair
-is not taken and the port aligns on the next pair. From then on:
+lane. At 128b/130b the paired markers are on ``mac_rx_*`` in the cycle before
+``mac_aligned_<p>`` rises. At 8b/10b ``mac_aligned_<p>`` rises three cycles
+before the first deskewed words, which hold the paired markers. A lane is
+never held back by a symbol it has not delivered. When a lane that has just
+locked has its marker on symbol 0 and the other lane's is on symbol 1, the
+hold would start at the symbol ahead of that marker, so the pair is not taken
+and the port aligns on the next pair. A move of the 8b/10b aligner is not a
+new lock for this rule, and the lane can step back to a symbol it decoded
+before the move. From then on:
 
 - ``mac_rx_valid_0`` and ``mac_rx_valid_1`` of the port are equal, and symbols
   that the partner sent in the same symbol time appear in the same cycle and
@@ -717,8 +729,10 @@ expires when the count reaches the limit that is in the register at that
 cycle. A write of a smaller limit than the count therefore expires the timer
 on the next cycle. On expiry ``EQ_STATUS[4+p]`` is set and
 ``mac_eq_timeout_<p>`` pulses once, between T + 4 and T + 8 cycles after
-``mac_eq_phase_<p>`` changed, where T is the limit. The timer stops on expiry
-and whenever the phase leaves 2 and 3.
+``mac_eq_phase_<p>`` changed, where T is the limit. A phase held at
+``mac_eq_phase_<p>`` for T + 2 cycles or more expires, and one held for T + 1
+cycles or fewer does not. The timer stops on expiry and whenever the phase
+leaves 2 and 3.
 
 Expiry changes no request. A request captured at the engine input register
 in the expiry cycle, and every request in the pipeline, is answered normally,
@@ -733,7 +747,8 @@ reset. The reset synchronizers of the partition and the top can release one
 cycle apart. That does no harm, because no lane completes a request within a
 cycle of the release, so the port needs no drain logic. If the partition ever
 gets a reset of its own while the engine runs on, the port must ignore
-``eq_rsp_valid`` and keep ``eq_req_valid`` low for 8 cycles after that reset.
+``eq_rsp_valid`` and keep ``eq_req_valid`` low for 8 cycles after that reset
+is released.
 A response to a request sent before it can arrive up to 7 cycles later.
 
 Entry into L1.1 or L1.2 starts only in a cycle in which neither lane has a
@@ -950,8 +965,9 @@ while ``alt_req_<n>`` is high.
 ``phy_lane_sel_<n>`` changes only while ``phy_tx_elec_idle_<n>`` is high.
 During core reset ``alt_gnt_<n>`` and ``phy_lane_sel_<n>`` follow the
 synchronized request and select, so a lane that is handed over stays with its
-controller and a free lane comes out of reset as an idle PCIe lane. The
-handover works in every power state, L1.2 included.
+controller and a free lane comes out of reset as an idle PCIe lane. During
+core reset ``phy_lane_sel_<n>`` and ``alt_gnt_<n>`` can change in the same
+cycle. The handover works in every power state, L1.2 included.
 
 Register behaviour
 ------------------
@@ -988,8 +1004,10 @@ PORT_STATUS
 ====== ====== =====================================================
 bits   reset  field
 ====== ====== =====================================================
-0      0      lane 0 has symbol or block lock
-1      0      lane 1 has symbol or block lock
+0      0      lane 0 has symbol or block lock, set in loopback while the
+              lane is ready
+1      0      lane 1 has symbol or block lock, set in loopback while the
+              lane is ready
 2      0      ``mac_aligned_<p>``
 3      0      lane 0 handed over (``alt_gnt``)
 4      0      lane 1 handed over
@@ -1135,9 +1153,9 @@ addresses above 31. Elastic-buffer writes set every bit of the write mask.
 - After BIST every SRAM holds zeros, so templates must be reloaded.
 
 In ``mbist_mode`` the design is not in functional use. Template and log
-accesses over APB complete at once with ``apb_pslverr``, no words are taken or
-delivered, the lanes stay in electrical idle and no log record is written.
-Register accesses work.
+accesses over APB complete with ``apb_pslverr`` within the register access
+figure of 12 ``apb_pclk`` cycles, no words are taken or delivered, the lanes
+stay in electrical idle and no log record is written. Register accesses work.
 
 Shared resources
 ----------------
@@ -1187,7 +1205,10 @@ phase change and timer                 the timer restarts from 0 for the new pha
 timer expiry and requests              no request changes; a response and ``eq_timeout`` in one cycle
                                        both take effect
 response and ``eq_phase`` change       in one cycle, the lane's coefficients and reject flag take the
-                                       response, and its last request is cleared
+                                       response, and its last request is cleared. At the partition
+                                       pins they meet when ``eq_rsp_valid`` is high in the cycle
+                                       before ``eq_phase`` changes, the cycle after ``mac_eq_phase``
+                                       changes
 request and ``eq_phase`` change        a request that completes in the cycle ``eq_phase`` changes is
                                        not sent
 timeout and ``EQ_STATUS_CLEAR``        in one cycle, the timeout bit stays set
@@ -1316,11 +1337,15 @@ contents are kept. During the reset:
   1, pulses low);
 - ``alt_gnt_<n>`` and ``phy_lane_sel_<n>`` follow the synchronized request, so
   handed-over lanes stay with their controllers;
-- the APB side answers every transfer at once with ``apb_pslverr``. A transfer
-  in flight when the reset asserts also ends with ``apb_pslverr`` and may or
-  may not have been performed, so software repeats it;
+- the APB side answers every transfer with ``apb_pslverr`` and no wait state.
+  A transfer in flight when the reset asserts also ends with ``apb_pslverr``
+  and may or may not have been performed, so software repeats it;
 - after the reset the core side accepts no request until it has seen the
   request level low, so a minimum-length reset never replays a write.
+
+After the release the port moves to ``mac_rate_<p>`` and ``mac_powerdown_<p>``
+as after a change of them in the release cycle. ``mac_phy_status_<p>`` pulses
+in the first 20 cycles after the release are free.
 
 With ``mbist_mode`` high, BIST starts when the core reset is released.
 
