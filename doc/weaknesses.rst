@@ -292,6 +292,25 @@ gathers the partition's current at a few points and leaves out the
 partition's own drop, which the partition's run judges (0.55% in r10). The
 two add, within the 1.8% and 0.6% shares of the plan.
 
+Own checks
+----------
+
+What the reset crossing check does not see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-crossings`` reads the RTL in function, with the scan and
+BIST mode inputs held low, and crossings that exist only in scan or BIST
+are not checked. It gives a clock to every flop, clock gate and macro pin
+and knows the reset inputs, but the other inputs of the top have no clock
+for it. A flop that sampled electrical idle, CLKREQ# or the handover
+handshake without a synchronizer would therefore pass. A sync_2ff is
+accepted whatever it carries, including a bus that is not Gray-coded and
+whose bits can change in one cycle. A register of another clock that is
+loaded through a mux selected by a synchronizer output passes, as the APB
+request's held address and data and the core's read data and error do.
+That is safe only while the handshake holds the register still, which the
+check does not see.
+
 Timing
 ------
 
