@@ -125,6 +125,21 @@ that the held lane never delivered, and the port aligns on the next pair
 (Faenzal-PCS interface, Deskew and alignment status). The squelch chatter
 stage of the 1.1 bench sends its SKP sets into both lanes again.
 
+Register bank
+-------------
+
+Core reset pulse shorter than an APB cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side sees the core reset through a plain two-stage synchronizer
+that samples ``core_rst_n`` on ``apb_pclk``. A pulse shorter than one
+``apb_pclk`` period can fall between two samples. If the core had accepted a
+transfer, the pulse clears it while the APB side still holds the request,
+and the bus then waits until an APB reset. The minimum core reset is 50 ns,
+five periods, so only a glitch on ``core_rst_n`` can do this. The APB reset
+has no such case, because the APB side's own reset drops the request for at
+least two cycles, which the core sees.
+
 Testbench
 ---------
 
