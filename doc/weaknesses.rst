@@ -125,6 +125,24 @@ that the held lane never delivered, and the port aligns on the next pair
 (Faenzal-PCS interface, Deskew and alignment status). The squelch chatter
 stage of the 1.1 bench sends its SKP sets into both lanes again.
 
+Hold kept after a loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane keeps its deskew hold when the alignment ends at a loss of lock, and
+the hold shrinks only at word slots without an arriving word (Faenzal-PCS
+interface, Deskew and alignment status). Two cases are left:
+
+- At 8b/10b with a hold of an odd number of symbols, a word still stored when
+  the words stop arriving waits for the next arriving word, because a slot
+  on the step grid would pair its last symbol with an empty word.
+- When a new burst follows the old one in the elastic buffer without a gap,
+  the lane held back can still hold old words when the new markers arrive. A
+  pair that would move it past them is not taken, and at Gen2 no slot is
+  free while words arrive, so the port can stay unaligned until the stream
+  has a gap.
+
+No bench stage runs either case, and both were found by reading the RTL.
+
 Testbench
 ---------
 
