@@ -19,8 +19,11 @@ Larger pictures of both levels are in `runs/pictures/`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `7448df4`. Every later RTL change needs its reason
-from a report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit `7448df4` for release 1.0. `rtl/` and `tb/` now
+hold release 1.1's RTL and bench (the patches of `eco/` applied), the base of
+the receive-path repairs that are still in progress and not laid out. Every
+RTL change needs its reason from a report, a review finding or a failing
+test, named in its commit.
 
 ## Targets and results
 
