@@ -1246,9 +1246,9 @@ lane handover and EQ request           an outstanding request completes and its 
 lane handover and core reset           grant and select follow the synchronized request
 resets of different domains            any order, alone or together, with the effects given in Resets
 core reset and an APB transfer         a transfer in flight when the reset asserts ends with
-                                       ``apb_pslverr``, and whether it was performed is free; one
-                                       started during the reset ends with ``apb_pslverr`` and no
-                                       effect
+                                       ``apb_pslverr``, or with its response if the core acknowledged
+                                       it first, and whether it was performed is free; one started
+                                       during the reset ends with ``apb_pslverr`` and no effect
 APB reset and an APB transfer          the core completes the transfer if it had accepted it, and
                                        never performs it twice
 lane reset and EQ request              an outstanding request completes; the lane keeps its
@@ -1267,6 +1267,12 @@ while its domain is in reset. In ``scan_mode`` the reset ports act directly.
 The clocks must run during a reset, except that a recovered clock can be
 stopped during a lane reset.
 
+Each side of ``apb_regs`` also sees the other side's reset port, through a
+plain two-stage synchronizer in its own domain. That copy changes on its own
+clock edge in assertion as well as in release, because it qualifies handshake
+flops that it does not reset. It is seen only if the reset lasts at least one
+period of the receiving clock, which the minimums below cover.
+
 Minimum length
 ~~~~~~~~~~~~~~
 
@@ -1279,9 +1285,9 @@ reset              clock            stages gate  pipeline other domain          
 ================== ================ ====== ===== ======== ============================== ======================
 phy_rx_rst_n_<n>   phy_rx_clk_<n>   2      2     4        none                           8 cycles (8 ns)
 apb_presetn        apb_pclk         2      2     2        core clears acknowledge, 2     8 cycles (80 ns)
-core_rst_n         core_clk         2      2     4        APB side clears request,       50 cycles (50 ns)
-                                                          4 apb (40 ns), seen low in
-                                                          core, 2
+core_rst_n         core_clk         2      2     4        APB side sees it and clears    50 cycles (50 ns)
+                                                          its request, 4 apb (40 ns),
+                                                          seen low in core, 2
 ================== ================ ====== ===== ======== ============================== ======================
 
 The core reset also resets every lane's receive domain, which needs 8
@@ -1318,9 +1324,11 @@ while the APB side is in reset.
 - A transfer in progress ends without completion. If the core had already
   accepted it, the core performs it; otherwise it is dropped. It is never
   performed twice.
-- The APB reset, synchronized into the core, clears the core side's
-  acknowledge. After its own reset the APB side starts no request until it
-  sees the core side idle.
+- The core side sees the APB reset 2 to 3 ``core_clk`` edges after it
+  asserts. It then takes no new request and clears its acknowledge. After its
+  own reset the APB side starts no request until it sees the core side idle.
+- The held address and data have no reset, so a request raised on the edge
+  at which the reset asserts still carries its own transfer.
 - Registers, templates and logs are not affected.
 
 Core reset alone
@@ -1337,9 +1345,13 @@ contents are kept. During the reset:
   1, pulses low);
 - ``alt_gnt_<n>`` and ``phy_lane_sel_<n>`` follow the synchronized request, so
   handed-over lanes stay with their controllers;
-- the APB side answers every transfer with ``apb_pslverr`` and no wait state.
-  A transfer in flight when the reset asserts also ends with ``apb_pslverr``
-  and may or may not have been performed, so software repeats it;
+- the APB side sees the reset 2 to 3 ``apb_pclk`` edges after it asserts, and
+  from then until 2 to 3 edges after its release it answers every transfer
+  with ``apb_pslverr`` and no wait state;
+- a transfer in flight when the reset asserts ends with ``apb_pslverr`` and may
+  or may not have been performed, so software repeats it. If the core had
+  acknowledged it before the APB side saw the reset, it completes with its
+  response instead, because the response registers have no reset;
 - after the reset the core side accepts no request until it has seen the
   request level low, so a minimum-length reset never replays a write.
 
@@ -1377,8 +1389,8 @@ port                             while the logic behind it is in reset
 MAC transmit                     ``mac_tx_ready_<n>`` low (core reset)
 MAC receive                      ``mac_rx_valid_<n>`` low (core reset, lane not ready)
 PHY receive                      words dropped (lane reset, core reset)
-APB                              ``apb_pready`` low (APB reset); ``apb_pslverr`` at once and no
-                                 effect (core reset)
+APB                              ``apb_pready`` low (APB reset); ``apb_pslverr`` and no effect
+                                 (core reset)
 partition equalization interface both sides share the core reset
 ================================ ==============================================================
 

@@ -327,8 +327,8 @@ Crossings
 - ``phy_rx_elec_idle_<n>``, ``pm_clkreq_n_<p>``, ``alt_req_<n>`` and
   ``alt_sel_<n>`` into ``core_clk``.
 - ``apb_regs`` request and acknowledge levels, and each side's reset into the
-  other. Address and data are captured by the core on accept and are stable
-  while the request is high.
+  other through a ``sync_2ff``. Address and data are captured by the core on
+  accept and are stable while the request is high.
 
 Every crossing is bounded by set_max_delay of 1.0 ns with its hold cut.
 
@@ -449,8 +449,8 @@ reset                    minimum                        made of
                                                         its acknowledge 2
 ``core_rst_n``           50 core cycles (50 ns)         2 + 2 + 4 in the core,
                                                         40 ns for the APB side to
-                                                        clear its request, 2 to
-                                                        see it low
+                                                        see it and clear its
+                                                        request, 2 to see it low
 ======================== ============================== =========================
 
 What each reset does alone, and what the first access after it sees, is given
@@ -461,6 +461,11 @@ in the interface note. The points that shaped the design:
 - the APB handshake is four-phase on levels, each side's reset clears both
   halves, and the core side accepts nothing after its reset until it has seen
   the request low;
+- the other side's reset reaches each half of the handshake through a
+  two-stage synchronizer on its own clock, not a ``reset_sync``, so every flop
+  that it qualifies sees it change on the same edge. The held request and the
+  response have no reset, so a level taken on the edge at which a reset
+  asserts always comes with its own fields;
 - during a core reset the handover grant and select follow the synchronized
   request.
 

@@ -125,6 +125,21 @@ that the held lane never delivered, and the port aligns on the next pair
 (Faenzal-PCS interface, Deskew and alignment status). The squelch chatter
 stage of the 1.1 bench sends its SKP sets into both lanes again.
 
+Register bank
+-------------
+
+Core reset pulse shorter than an APB cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side sees the core reset through a plain two-stage synchronizer
+that samples ``core_rst_n`` on ``apb_pclk``. A pulse shorter than one
+``apb_pclk`` period can fall between two samples. If the core had accepted a
+transfer, the pulse clears it while the APB side still holds the request,
+and the bus then waits until an APB reset. The minimum core reset is 50 ns,
+five periods, so only a glitch on ``core_rst_n`` can do this. The APB reset
+has no such case, because the APB side's own reset drops the request for at
+least two cycles, which the core sees.
+
 Testbench
 ---------
 
@@ -291,6 +306,25 @@ supply pins crosses the partition's middle. The top's figure therefore
 gathers the partition's current at a few points and leaves out the
 partition's own drop, which the partition's run judges (0.55% in r10). The
 two add, within the 1.8% and 0.6% shares of the plan.
+
+Own checks
+----------
+
+What the reset crossing check does not see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-crossings`` reads the RTL in function, with the scan and
+BIST mode inputs held low, and crossings that exist only in scan or BIST
+are not checked. It gives a clock to every flop, clock gate and macro pin
+and knows the reset inputs, but the other inputs of the top have no clock
+for it. A flop that sampled electrical idle, CLKREQ# or the handover
+handshake without a synchronizer would therefore pass. A sync_2ff is
+accepted whatever it carries, including a bus that is not Gray-coded and
+whose bits can change in one cycle. A register of another clock that is
+loaded through a mux selected by a synchronizer output passes, as the APB
+request's held address and data and the core's read data and error do.
+That is safe only while the handshake holds the register still, which the
+check does not see.
 
 Timing
 ------

@@ -3,7 +3,7 @@ module apb_regs (
   // APB SIDE
   input  logic             apb_pclk,
   input  logic             apb_rst_n,
-  input  logic             core_ready_apb,       // core reset released, seen on apb_pclk
+  input  logic             core_ready_apb,       // core_rst_n synchronized to apb_pclk
   input  logic [11:0]      apb_paddr,
   input  logic             apb_psel,
   input  logic             apb_penable,
@@ -19,7 +19,7 @@ module apb_regs (
   input  logic             core_clk,
   input  logic             regs_clk,
   input  logic             rst_n,
-  input  logic             apb_ready_core,       // APB reset released, seen on core_clk
+  input  logic             apb_ready_core,       // apb_presetn synchronized to core_clk
   input  logic             scan_en,
   input  logic             mbist_mode,
   output logic             busy,
@@ -191,10 +191,6 @@ module apb_regs (
   always_ff @(posedge apb_pclk) begin
     if (!apb_rst_n) begin
       req <= 1'b0;
-      hold_word <= 10'd0;
-      hold_write <= 1'b0;
-      hold_wdata <= 32'd0;
-      hold_strb <= 4'd0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
@@ -212,11 +208,18 @@ module apb_regs (
         apb_prdata <= core_rdata;
       end else if (apb_start) begin
         req <= 1'b1;
-        hold_word <= apb_paddr[11:2];
-        hold_write <= apb_pwrite;
-        hold_wdata <= apb_pwdata;
-        hold_strb <= apb_pstrb;
       end
+    end
+  end
+
+  // The held request has no reset and loads on the start alone, so a request
+  // raised on the edge where the APB reset asserts carries its own fields.
+  always_ff @(posedge apb_pclk) begin
+    if (apb_start) begin
+      hold_word <= apb_paddr[11:2];
+      hold_write <= apb_pwrite;
+      hold_wdata <= apb_pwdata;
+      hold_strb <= apb_pstrb;
     end
   end
 
@@ -310,8 +313,6 @@ module apb_regs (
       access_strb <= 4'd0;
       core_ack <= 1'b0;
       core_busy <= 1'b0;
-      core_err <= 1'b0;
-      core_rdata <= 32'd0;
       tpl_req <= 4'd0;
       tpl_write <= 1'b0;
       tpl_addr <= 8'd0;
@@ -337,8 +338,6 @@ module apb_regs (
           end
         end
         DECODE: begin
-          core_err <= error;
-          core_rdata <= read_ok ? read_value : 32'd0;
           if (!error & sel_template) begin
             state <= TEMPLATE;
             tpl_req[tpl_port] <= 1'b1;
@@ -367,8 +366,6 @@ module apb_regs (
             state <= DONE;
             core_ack <= 1'b1;
             tpl_req <= 4'd0;
-            if (!tpl_write)
-              core_rdata <= tpl_rdata[tpl_port];
           end
         end
         LOG: begin
@@ -377,7 +374,6 @@ module apb_regs (
             core_ack <= 1'b1;
             log_a_req <= 1'b0;
             log_b_req <= 1'b0;
-            core_rdata <= log_a_req ? log_a_data[31:0] : log_b_data[31:0];
           end
         end
         default: begin
@@ -393,6 +389,28 @@ module apb_regs (
         end
       endcase
     end
+  end
+
+  // RESPONSE
+  // The response has no reset and loads on the state alone, so an acknowledge
+  // set on the edge where the core reset asserts still comes with its own
+  // answer, and an acknowledge still in the APB synchronizer finds it held.
+  always_ff @(posedge regs_clk) begin
+    case (state)
+      DECODE: begin
+        core_err <= error;
+        core_rdata <= read_ok ? read_value : 32'd0;
+      end
+      TEMPLATE: begin
+        if (|(tpl_ack & tpl_req) & ~tpl_write)
+          core_rdata <= tpl_rdata[tpl_port];
+      end
+      LOG: begin
+        if ((log_a_req & log_a_ack) | (log_b_req & log_b_ack))
+          core_rdata <= log_a_req ? log_a_data[31:0] : log_b_data[31:0];
+      end
+      default: ;
+    endcase
   end
 
   // WRITE ENABLES

@@ -315,8 +315,8 @@ module faenzal_pcs (
   // RESETS
   logic core_rst_sync_n;
   logic apb_rst_sync_n;
-  logic apb_ready_core;                  // apb_presetn released, seen on core_clk
-  logic core_ready_apb;                  // core_rst_n released, seen on apb_pclk
+  logic apb_ready_core;                  // apb_presetn synchronized to core_clk
+  logic core_ready_apb;                  // core_rst_n synchronized to apb_pclk
 
   // CLOCK GATES
   logic force_open;
@@ -411,8 +411,9 @@ module faenzal_pcs (
   logic [7:0]       lane_error_next;
 
   // RESET SYNCHRONIZERS
-  // Each side of the APB crossing also sees the other side's reset, with
-  // asynchronous assertion, so it clears its half of the handshake at once.
+  // Each side of the APB crossing also sees the other side's reset. Those two
+  // pass a plain sync_2ff, asserting on a clock edge as well, because they
+  // qualify handshake flops that they do not reset.
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
@@ -427,18 +428,16 @@ module faenzal_pcs (
     .rst_out_n (apb_rst_sync_n)
   );
 
-  reset_sync u_apb_reset_core_sync (
-    .clk       (core_clk),
-    .rst_in_n  (apb_presetn),
-    .scan_mode (scan_mode),
-    .rst_out_n (apb_ready_core)
+  sync_2ff #(.WIDTH(1)) u_apb_reset_core_sync (
+    .clk (core_clk),
+    .d   (apb_presetn),
+    .q   (apb_ready_core)
   );
 
-  reset_sync u_core_reset_apb_sync (
-    .clk       (apb_pclk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_ready_apb)
+  sync_2ff #(.WIDTH(1)) u_core_reset_apb_sync (
+    .clk (apb_pclk),
+    .d   (core_rst_n),
+    .q   (core_ready_apb)
   );
 
   // CLOCK GATE CONTROL

@@ -46,5 +46,10 @@ make -s check-selftest THREADS="$THREADS"
 make -s check-scan-selftest THREADS="$THREADS"
 make -s regress-selftest
 make -s prove-mutant8-selftest
+make -s check-reset-crossings-selftest
+
+# RESET AND CLOCK CROSSINGS
+step "reset and clock crossings of the RTL"
+make -s check-reset-crossings
 
 step "all steps passed"

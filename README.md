@@ -82,7 +82,9 @@ reference model checks, the sign-off command's function checks (lock, design,
 bench, coverage, mutants) at both levels of release 1.0 and of the ECO, the
 equivalence proof of the partition's mutant 8 (`make prove-mutant8`), the
 partition flow through placement with the floorplan and scan-path checks,
-`signoff run --early` on both levels, and the own checks on bad inputs.
+`signoff run --early` on both levels, the own checks on bad inputs, and
+last the structural check of the RTL's reset and clock crossings (`make
+check-reset-crossings`).
 
 `make signoff` builds both levels to GDS from a clean checkout (the
 partition and its views first, then the top on them), runs `signoff run` on
