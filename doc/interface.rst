@@ -427,10 +427,16 @@ Alignment
   disparity) in the received stream. It moves to another position only when it
   sees K28.5 there in two consecutive ordered sets. The lane has symbol lock
   from the first K28.5.
-- Gen3 and Gen4: the lane takes block lock at the end of the first EIEOS and
-  then expects a sync header every 130 bits. A received EIEOS at another
-  position moves the block boundary. An invalid sync header (``2'b00`` or
-  ``2'b11``) is reported as a decode error and does not drop lock.
+- Gen3 and Gen4: the lane takes block lock at the end of the first EIEOS.
+  The next sync header then follows 130 bits after the last one, except
+  after a SKP ordered set (an ordered-set block whose first symbol is 0xAA).
+  A received SKP set holds 4 to 20 0xAA in groups of four and ends with
+  SKP_END and three LFSR symbols, so it is 66, 98, 130, 162 or 194 bits long
+  and the next sync header follows 32 bits after the start of SKP_END. The
+  first group of four symbols that does not start with 0xAA is taken as the
+  one with SKP_END. A received EIEOS at another position moves the block
+  boundary. An invalid sync header (``2'b00`` or ``2'b11``) is reported as a
+  decode error and does not drop lock.
 - Lock is lost on a lane reset, a rate change, and while
   ``phy_rx_elec_idle_<n>`` is high. Words received without lock are dropped.
 - When lock is lost without a lane reset, the words received before the loss

@@ -121,11 +121,17 @@ module rx_aligner (
   end
 
   // EXTRACTION
+  localparam logic [7:0] SKP_SYMBOL = 8'hAA;
+
   logic        block_locked;
   logic [7:0]  pos;                    // next unconsumed bit in window48
   logic [7:0]  hdr_pos;                // next sync header in window48
   logic [2:0]  word_idx;               // next word of the block
   logic        block_first;
+  logic        skp_run;                // words up to the last emitted one are in a SKP set's run of 0xAA
+  logic        run_word;               // the last emitted word is in that run
+  logic        run_last;               // the last emitted word starts the group of SKP_END
+  logic [2:0]  word_next;
   logic [17:0] shifted;
   logic        header_next;
   logic        room;
@@ -144,6 +150,23 @@ module rx_aligner (
   assign realign = d2_found && (!block_locked || hdr_pos != d2_check);
   assign emit = tick && mode_128 && block_locked && room && !realign && !clear;
 
+  // SKP SET LENGTH
+  // A received SKP set holds 4 to 20 0xAA in groups of four, so the block ends
+  // with the group that starts with SKP_END. The last emitted word decides, so
+  // the index never waits on the shifter: in the run it alternates between 2
+  // and 3, and after the first word of the SKP_END group it goes to 0 behind
+  // one more word.
+  assign run_word = x_start ? (x_header == 2'b01 && x_data[7:0] == SKP_SYMBOL) : skp_run;
+  assign run_last = run_word && !x_odd && x_data[7:0] != SKP_SYMBOL;
+
+  always_comb begin
+    word_next = word_idx + 3'd1;
+    if (run_last)
+      word_next = 3'd0;
+    else if (run_word && word_idx[0])
+      word_next = 3'd2;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_locked <= 1'b0;
@@ -151,10 +174,12 @@ module rx_aligner (
       hdr_pos <= 8'd0;
       word_idx <= 3'd0;
       block_first <= 1'b0;
+      skp_run <= 1'b0;
     end else if (clear || !mode_128) begin
       block_locked <= 1'b0;
       word_idx <= 3'd0;
       block_first <= 1'b0;
+      skp_run <= 1'b0;
     end else if (tick) begin
       if (realign) begin
         block_locked <= 1'b1;
@@ -162,12 +187,16 @@ module rx_aligner (
         hdr_pos <= d2_target;
         word_idx <= 3'd0;
         block_first <= 1'b1;
+        skp_run <= 1'b0;
       end else if (emit) begin
-        word_idx <= word_idx + 3'd1;
+        word_idx <= word_next;
         block_first <= 1'b0;
+        skp_run <= run_word && !run_last;
         if (header_next) begin
           pos <= pos + 8'd2;
           hdr_pos <= pos + 8'd114;
+        end else if (run_last) begin
+          hdr_pos <= pos;
         end else begin
           hdr_pos <= hdr_pos - 8'd16;
         end
