@@ -439,6 +439,8 @@ Alignment
   decode error and does not drop lock.
 - Lock is lost on a lane reset, a rate change, and while
   ``phy_rx_elec_idle_<n>`` is high. Words received without lock are dropped.
+  The search for K28.5 or EIEOS never joins bits received before a loss with
+  bits received after it.
 - When lock is lost without a lane reset, the words received before the loss
   are still delivered, so the EIOS ahead of electrical idle reaches the MAC.
   The aligner stores the symbols it holds (at 8b/10b an odd last symbol is

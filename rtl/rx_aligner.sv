@@ -36,6 +36,8 @@ module rx_aligner (
   logic        tick;
   logic [19:0] hist1;
   logic [15:0] hist2;
+  logic [1:0]  hist_live;              // hist1 and hist2 hold words received since lock was last cleared
+  logic        clear_q;
   logic [1:0]  rate_q;
   logic        clear;
   logic        mode_128;
@@ -64,6 +66,24 @@ module rx_aligner (
     end else if (tick) begin
       hist1 <= word;
       hist2 <= hist1[15:0];
+    end
+  end
+
+  // SEARCH HISTORY
+  // The comma and EIEOS searches must not join bits from before electrical
+  // idle to bits after it, so the history is cut in the first cycle of clear.
+  // The idle is seen at least two cycles after the last word strobe, so a word
+  // that arrives while clear is high belongs to the stream after the idle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hist_live <= 2'b00;
+      clear_q <= 1'b0;
+    end else begin
+      clear_q <= clear;
+      if (clear && !clear_q)
+        hist_live <= {1'b0, tick};
+      else if (tick)
+        hist_live <= {hist_live[0], 1'b1};
     end
   end
 
@@ -113,7 +133,7 @@ module rx_aligner (
       eieos_hit_q <= 16'd0;
       d2_found <= 1'b0;
     end else if (tick) begin
-      eieos_hit_q <= eieos_hit;
+      eieos_hit_q <= (&hist_live) ? eieos_hit : 16'd0;
       d2_found <= eieos_found;
       d2_target <= {4'd0, eieos_offset} + 8'd82;
       d2_check <= {4'd0, eieos_offset} + 8'd98;
@@ -434,7 +454,7 @@ module rx_aligner (
       comma_hit_q <= 20'd0;
       s1_valid <= 1'b0;
     end else begin
-      s1_valid <= tick && !mode_128 && !clear;
+      s1_valid <= tick && !mode_128 && !clear && hist_live[0];
       if (tick) begin
         comma_window <= window40;
         comma_hit_q <= comma_hit;
