@@ -444,12 +444,13 @@ Alignment
 - When lock is lost without a lane reset, the words received before the loss
   are still delivered, so the EIOS ahead of electrical idle reaches the MAC.
   The aligner stores the symbols it holds (at 8b/10b an odd last symbol is
-  stored twice to fill its entry), and the elastic buffer drains without an
-  underflow status. At 8b/10b the aligner also stores the code pair that lies
-  in the last received PHY word. Each of its codes that was wholly received
-  is kept unless it is zero. The PHY fills the last word with zeros behind
-  the last line bit, and no 8b/10b code is zero, so every code received
-  before the loss reaches the MAC and the padding never does.
+  stored twice to fill its entry), and the elastic buffer drains them
+  without an underflow status, however few it holds. At 8b/10b the aligner
+  also stores the code pair that lies in the last received PHY word. Each of
+  its codes that was wholly received is kept unless it is zero. The PHY
+  fills the last word with zeros behind the last line bit, and no 8b/10b
+  code is zero, so every code received before the loss reaches the MAC and
+  the padding never does.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -468,6 +469,12 @@ adjustment per set, in the direction that moves the fill towards its centre:
   first four symbols, and a removal drops the next four when they are all
   0xAA, so every change is ahead of SKP_END. A set keeps at least four and at
   most twenty.
+
+Under lock the buffer starts reading once its fill reaches the centre. After
+a loss of lock it reads whatever it holds until it is empty. Reading never
+runs on from the entries of one lock into those of a later lock. It stops at
+the first entry of the new lock, which is read once the new lock's entries
+fill the buffer to the centre.
 
 With both clocks within 300 ppm and SKP sets at the standard intervals the
 buffer never overflows or underflows.

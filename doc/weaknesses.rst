@@ -92,22 +92,6 @@ boundary update has no failing test, since the bench's line model keeps one
 code boundary per burst, so a new lock at another boundary in the same cycle
 as a loss is not run.
 
-Short bursts in the elastic buffer
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The elastic buffer starts reading only once its fill reaches the centre (16
-entries at 8b/10b) while the lane is locked. A burst into an unlocked lane
-that loses its first lock after a few words never fills that far, so none of
-its entries are read, against the rules that words received before a loss
-are delivered and that the buffer drains (Faenzal-PCS interface, Alignment).
-Those entries stay in the buffer and come out with a later burst, as a probe
-of short bursts at Gen2 showed::
-
-    lane 4: symbol 80 K 0 with none sent
-
-The fault is not fixed in release 1.1, no bench stage tests it, and its
-cause was read from the RTL only.
-
 Hold after a new lock
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -4,6 +4,7 @@ module rx_elastic (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_wide,          // 128b/130b entries, centre 8
+  input  logic        wr_locked,        // aligner lock
   input  logic        push,
   input  logic [44:0] push_data,
   output logic [5:0]  wr_fill,
@@ -17,11 +18,14 @@ module rx_elastic (
   input  logic        rd_wide,
   input  logic        rd_enable,        // lane locked, reads may start
   input  logic        rd_slot,          // read cadence strobe
+  input  logic [45:0] rd_data,          // sram read data
   output logic        sram_ren,
   output logic [4:0]  sram_raddr,
   output logic        rd_valid,         // sram read data valid this cycle
   output logic        rd_underflow      // with rd_valid: the buffer ran empty before this entry
 );
+
+  localparam int GENERATION = 40;     // spare entry bit
 
   logic [5:0] wr_ptr;
   logic [5:0] wr_gray;
@@ -30,6 +34,9 @@ module rx_elastic (
   logic       wr_full;
   logic       wr_accept;
   logic       overflow_pending;
+  logic       wr_relock;            // lock was lost since the last entry stored under lock
+  logic       wr_generation;
+  logic       entry_generation;
   logic       recentering;
   logic [5:0] wr_center;
   logic [5:0] rd_ptr;
@@ -40,6 +47,10 @@ module rx_elastic (
   logic       rd_empty;
   logic       rd_started;
   logic       rd_fire;
+  logic       rd_check;             // read data of the last fire is out
+  logic       rd_stale;
+  logic       run_known;            // the run has delivered an entry
+  logic       run_generation;
   logic       underflow_pending;
   logic [5:0] rd_center;
 
@@ -99,9 +110,27 @@ module rx_elastic (
     end
   end
 
+  // LOCK GENERATION
+  // Entries stored under one lock carry one value of a spare bit, and the first
+  // entry stored under a new lock flips it. Entries that the aligner flushes
+  // after a loss of lock keep the value of the lock they were received under.
+  assign entry_generation = wr_generation ^ (wr_locked && wr_relock);
+
+  always_ff @(posedge wr_clk) begin
+    if (!wr_rst_n) begin
+      wr_relock <= 1'b1;
+      wr_generation <= 1'b0;
+    end else if (!wr_locked) begin
+      wr_relock <= 1'b1;
+    end else if (wr_accept) begin
+      wr_relock <= 1'b0;
+      wr_generation <= entry_generation;
+    end
+  end
+
   assign sram_wen = wr_accept;
   assign sram_waddr = wr_ptr[4:0];
-  assign sram_wdata = {overflow_pending, push_data};
+  assign sram_wdata = {overflow_pending, push_data[44:GENERATION+1], entry_generation, push_data[GENERATION-1:0]};
 
   // READ POINTER
 
@@ -115,42 +144,58 @@ module rx_elastic (
   assign rd_empty = (wr_ptr_rd == rd_ptr);
   assign rd_fire = rd_slot && rd_started && !rd_empty;
 
+  // A read run never passes into the entries of a later lock. An entry whose
+  // generation differs from the run's is not delivered and the pointer stays
+  // on it, so the pointer moves one cycle after the read. Read slots are at
+  // least two cycles apart, so it has moved before the next one.
+  assign rd_stale = rd_check && run_known && rd_data[GENERATION] != run_generation;
+  assign rd_valid = rd_check && !rd_stale;
+
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_ptr <= 6'd0;
       rd_gray <= 6'd0;
       wr_ptr_rd <= 6'd0;
       rd_fill <= 6'd0;
-      rd_valid <= 1'b0;
+      rd_check <= 1'b0;
       rd_underflow <= 1'b0;
+      run_generation <= 1'b0;
     end else begin
       wr_ptr_rd <= gray_to_binary(wr_gray_rd_sync);
       rd_fill <= wr_ptr_rd - rd_ptr;
-      rd_valid <= rd_fire;
+      rd_check <= rd_fire;
       rd_underflow <= rd_fire && underflow_pending;
-      if (rd_fire) begin
+      if (rd_valid) begin
         rd_ptr <= rd_ptr + 6'd1;
         rd_gray <= (rd_ptr + 6'd1) ^ ((rd_ptr + 6'd1) >> 1);
+        run_generation <= rd_data[GENERATION];
       end
     end
   end
 
   // START AND UNDERFLOW
-  // Reads start once the fill reaches the centre, and only while the lane is
-  // locked. A read slot that finds the buffer empty stops reading until the fill
-  // is back at the centre. If the lane is still locked, the first entry read
-  // after that carries the underflow flag; after a loss of lock the buffer just
-  // drains, so the last words before electrical idle still reach the MAC.
+  // Under lock, reads start once the fill reaches the centre. Without lock the
+  // buffer drains whatever it holds, however few entries. A run ends when a read
+  // slot finds the buffer empty or at an entry of a later lock, which waits for
+  // the centre in turn. If the lane is still locked when the buffer runs empty,
+  // the first entry of the next run carries the underflow flag.
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_started <= 1'b0;
+      run_known <= 1'b0;
       underflow_pending <= 1'b0;
     end else begin
-      if (rd_slot && rd_started && rd_empty) begin
+      if (rd_stale) begin
+        rd_started <= 1'b0;
+      end else if (rd_slot && rd_started && rd_empty) begin
         rd_started <= 1'b0;
         underflow_pending <= rd_enable;
-      end else if (!rd_started && rd_enable && rd_fill >= rd_center) begin
+      end else if (!rd_started && (rd_enable ? rd_fill >= rd_center : !rd_empty)) begin
         rd_started <= 1'b1;
+        run_known <= 1'b0;
+      end
+      if (rd_valid) begin
+        run_known <= 1'b1;
       end
       if (rd_fire || !rd_enable) begin
         underflow_pending <= 1'b0;
