@@ -474,7 +474,8 @@ Under lock the buffer starts reading once its fill reaches the centre. After
 a loss of lock it reads whatever it holds until it is empty. Reading never
 runs on from the entries of one lock into those of a later lock. It stops at
 the first entry of the new lock, which is read once the new lock's entries
-fill the buffer to the centre.
+fill the buffer to the centre. The end of such a drain gives no underflow
+status, even when the lane has locked again.
 
 With both clocks within 300 ppm and SKP sets at the standard intervals the
 buffer never overflows or underflows.

@@ -49,6 +49,7 @@ module rx_elastic (
   logic       rd_fire;
   logic       rd_check;             // read data of the last fire is out
   logic       rd_stale;
+  logic       rd_drain;             // the read run has been without lock
   logic       run_known;            // the run has delivered an entry
   logic       run_generation;
   logic       underflow_pending;
@@ -177,11 +178,12 @@ module rx_elastic (
   // Under lock, reads start once the fill reaches the centre. Without lock the
   // buffer drains whatever it holds, however few entries. A run ends when a read
   // slot finds the buffer empty or at an entry of a later lock, which waits for
-  // the centre in turn. If the lane is still locked when the buffer runs empty,
-  // the first entry of the next run carries the underflow flag.
+  // the centre in turn. Only a run that had lock throughout and is still locked
+  // gives the underflow flag on the first entry of the next run.
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_started <= 1'b0;
+      rd_drain <= 1'b0;
       run_known <= 1'b0;
       underflow_pending <= 1'b0;
     end else begin
@@ -189,13 +191,18 @@ module rx_elastic (
         rd_started <= 1'b0;
       end else if (rd_slot && rd_started && rd_empty) begin
         rd_started <= 1'b0;
-        underflow_pending <= rd_enable;
+        underflow_pending <= rd_enable && !rd_drain;
       end else if (!rd_started && (rd_enable ? rd_fill >= rd_center : !rd_empty)) begin
         rd_started <= 1'b1;
         run_known <= 1'b0;
       end
       if (rd_valid) begin
         run_known <= 1'b1;
+      end
+      if (!rd_enable) begin
+        rd_drain <= 1'b1;
+      end else if (!rd_started) begin
+        rd_drain <= 1'b0;
       end
       if (rd_fire || !rd_enable) begin
         underflow_pending <= 1'b0;
