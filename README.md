@@ -251,9 +251,6 @@ section each:
 - until the r13 RTL patch, a K28.5 found in the cycle that clears lock was
   dropped; the boundary part of the fix has no failing test (Known
   weaknesses, New lock at a loss);
-- the elastic buffer never reads a burst that loses its first lock before
-  the fill reaches the centre, and delivers it with a later burst (Known
-  weaknesses, Short bursts in the elastic buffer);
 - in release 1.0 a lane that locked again could be held back by a symbol it
   never delivered, fixed in release 1.1 (Known weaknesses, Hold after a new
   lock);
