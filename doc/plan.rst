@@ -130,8 +130,8 @@ carries 4.3 to 5.7 other cells:
 - ``rx_decoder`` and ``tx_coder`` (5,775 and 5,427) each advance the LFSR over
   16 bits a cycle through its linear maps, and the coder encodes both symbols
   of a word for both disparities;
-- ``lane_deskew`` keeps 8 entries a lane with their status and, at 8b/10b,
-  chooses symbols in four registered steps.
+- ``lane_deskew`` keeps 8 entries a lane in these netlists, with their
+  status and, at 8b/10b, chooses symbols in four registered steps.
 
 The top is 6% over its estimate, mostly in ``eq_engine`` (4,331), the two
 ``eq_log`` units (3,636) and ``apb_regs`` (3,007).
@@ -139,24 +139,32 @@ The top is 6% over its estimate, mostly in ``eq_engine`` (4,331), the two
 Deskew depth
 ~~~~~~~~~~~~
 
-The deskew must absorb at most 7 entries: 5 words of receive skew at Gen4
-(5 ns at one word a cycle), 3 at Gen3 and 2.5 at Gen1, plus 2 words when the
-two lanes' elastic buffers differ by one SKP adjustment. Every depth from 8 to
-24 covers it, and throughput does not depend on it. ``DESKEW_DEPTH`` is
-therefore the sizing parameter. From 8 to 24 entries it moves the partition by
-about 1,100 flops. We set it after the first synthesis to bring the partition
-nearest 22,000 cells. The partition stayed over that at every depth (28,366
-cells at the planned 12 and 27,188 at 8 in the trial synthesis of r01), so
-``DESKEW_DEPTH`` is 8.
+The deskew must absorb the receive skew and what the two elastic buffers
+add to it in one SKP set. The skew is 5 words at Gen4 (5 ns at one word a
+cycle), 3 at Gen3 and 6 symbols at Gen1 and Gen2. Each buffer chooses its
+adjustment alone, towards its own centre, so in one set the two buffers can
+adjust in opposite directions. At 128b/130b the two sets then differ by two
+adjustments of four 0xAA, which is 4 words, and when the lane held back has
+the shorter set the deskew can only pad it. The hold must therefore reach
+9 words at Gen4 and 7 at Gen3. At 8b/10b the same case adds 2 symbols, for 8
+symbols (4 words) at Gen1 and Gen2.
 
-The difference stays at one adjustment because the deskew removes SKP
-symbols from the longer set of the lane it holds back where it can, and pads
-the other lane's set only otherwise. The hold then follows the skew and does
-not grow at a ppm offset, as it would with padding alone. At 8b/10b one
-adjustment is one symbol, so the skew at Gen1 and Gen2 is at most 6 symbols.
-Markers pair with the latest marker of the same set type on the other lane,
-which is unambiguous below half the spacing of back-to-back TS1s, 8 symbols
-at 8b/10b.
+A lane stores ``DESKEW_DEPTH`` words, and a 128b/130b hold can reach one word
+less, so the smallest depth that covers Gen4 is 10. Throughput does not
+depend on the depth, and each stored word costs about 70 flops (1,100 from
+8 to 24). The partition was over 22,000 cells at every depth (28,366 cells
+at the planned 12 and 27,188 at 8 in the trial synthesis of r01), so
+``DESKEW_DEPTH`` is 10, the smallest that covers the hold.
+
+Where it can, the deskew removes SKP symbols from the longer set of the lane
+it holds back, and it pads the other lane's set only otherwise. The hold then
+follows the skew and does not grow at a ppm offset, as it would with padding
+alone. Markers pair with the latest marker of the same set type on the other
+lane within a window. At 8b/10b the window is 7 symbols, which covers the
+skew of 6 symbols and stays under half the spacing of back-to-back TS1s
+(8 symbols), so a marker never pairs with the other lane's previous set. The
+window limits only the pairing, and the hold can then grow to the stored
+words.
 
 Elastic buffer
 ~~~~~~~~~~~~~~

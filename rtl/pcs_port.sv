@@ -1,6 +1,6 @@
 // One Type-C port of the PCS: two lanes, ordered-set replay, deskew, power, handover and equalization interface.
 module pcs_port #(
-  parameter int DESKEW_DEPTH = 8
+  parameter int DESKEW_DEPTH = 10
 ) (
   // CLOCKS, RESETS AND MODES
   input  logic        core_clk,
