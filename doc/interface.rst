@@ -498,7 +498,7 @@ rate is therefore reported as EIEOS (5), but only a block whose 16 symbols
 all match seeds the descrambler.
 
 The copy of an odd last 8b/10b symbol that the aligner stores at a loss of
-lock carries no disparity status and leaves the running disparity unchanged.
+lock carries no status of its own and leaves the running disparity unchanged.
 After a symbol with a code error the running disparity follows the received
 code, so a disparity error on the next symbol may go unreported.
 
@@ -538,13 +538,15 @@ Deskew and alignment status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port deskews its two lanes on markers: every COM at 8b/10b, and the first
-word of SKP, SDS and EIEOS blocks at 128b/130b. A marker pairs with the latest
+word of SKP, SDS and EIEOS blocks at 128b/130b. Only markers received since
+the lane's present lock count, so the words of an ended burst that still
+drain from the elastic buffer never pair. A marker pairs with the latest
 marker of the same set type (``mac_rx_os_<n>``) on the other lane within a
-window of ``DESKEW_DEPTH`` minus 1 words, at least 7 for every allowed depth.
-The lane whose marker came first is held back by the distance. At 8b/10b the
-pairing is unambiguous only for a skew under half the spacing of two sets of
-one type, which is 8 symbols (4 words) with back-to-back TS1s. The skew at
-Gen1 and Gen2 is at most 6 symbols.
+window, and the lane whose marker came first is held back by the distance.
+The window is 7 symbols at 8b/10b, under half the 16-symbol spacing of
+back-to-back TS1s, so a marker never pairs with the other lane's previous
+set. It covers the skew at Gen1 and Gen2, at most 6 symbols. At 128b/130b the
+window is ``DESKEW_DEPTH`` minus 1 words.
 
 ``mac_aligned_<p>`` rises when both lanes have lock and a pair of markers is
 found. The lane that is held back then steps back by the skew, so it delivers
@@ -555,9 +557,12 @@ before the first deskewed words, which hold the paired markers. A lane is
 never held back by a symbol it has not delivered. When a lane that has just
 locked has its marker on symbol 0 and the other lane's is on symbol 1, the
 hold would start at the symbol ahead of that marker, so the pair is not taken
-and the port aligns on the next pair. A move of the 8b/10b aligner is not a
-new lock for this rule, and the lane can step back to a symbol it decoded
-before the move. From then on:
+and the port aligns on the next pair. Nor is a pair taken that would move a
+lane past a word it has not delivered: a lane that still holds words from an
+ended alignment pairs only when the pair gives it at least its present hold
+and the other lane has none. A move of the 8b/10b aligner is not a new lock
+for this rule, and the lane can step back to a symbol it decoded before the
+move. From then on:
 
 - ``mac_rx_valid_0`` and ``mac_rx_valid_1`` of the port are equal, and symbols
   that the partner sent in the same symbol time appear in the same cycle and
@@ -574,20 +579,44 @@ before the move. From then on:
   place of the removed symbols and SKP added on each padded word, not on the
   set's first word.
 
-``mac_aligned_<p>`` falls when either lane loses lock, is reset, or sees
-electrical idle, on a rate change, when the hold would exceed the window, and
-when the two lanes' words at the MAC port disagree (one valid without the
-other, different set types, or a marker on one lane only). It is low in the
-cycle after such words are on ``mac_rx_*``. Both lanes then return to no
-hold, the words that were held are dropped without a status, and the port
-deskews again on the next markers. Before alignment each lane delivers its
-own words without deskew. A lane that is handed over is left out, and the
-port runs on the other lane alone. The handover ends the alignment as a loss
-of lock does. A lane held back by h words drops exactly those h words when
-the alignment ends. It delivers its word of that cycle and, from the next
+``mac_aligned_<p>`` falls when either lane loses lock, is reset or handed
+over, or sees electrical idle, on a rate change, in L1, when a padded word
+would take the hold past the stored words, and when the two lanes' words at
+the MAC port disagree (one valid without the other, different set types, or a
+marker on one lane only). It is low in the cycle after such words are on
+``mac_rx_*``. The port then deskews again on the next markers, and before
+alignment each lane delivers its own words without deskew.
+
+When the alignment ends at a loss of lock, at electrical idle or at a rate
+change within one coding, each lane keeps its hold, so every word it received
+before the loss reaches the MAC, in order and once. While words keep arriving
+the held lane delivers them in the slots in which they would have come
+aligned, except that a slot without a word shortens its hold by one word.
+After ``mac_aligned_<p>`` falls the held lane's remaining words appear at the
+MAC pins as follows:
+
+- Gen3 and Gen4: every cycle in which neither lane has an arriving word also
+  delivers the next held word. While words arrive this is one cycle in 65 at
+  Gen4, and once they stop the held words follow in the next cycles.
+- Gen1 and Gen2: a slot of the four-cycle step grid in which neither lane has
+  an arriving word delivers the next held word, 4 cycles after the port's
+  previous MAC word, as long as the hold is a whole number of words. While
+  words arrive this is every second slot at Gen1 and none at Gen2. With a
+  hold of an odd number of symbols the held words come only beside later
+  arriving words.
+
+A lane has no hold again once it has delivered every stored word, so a burst
+that starts after the previous one has drained starts without hold and
+aligns on its own markers.
+
+Disagreeing words, a hold past the stored words, a change between 8b/10b and
+128b/130b, a lane reset, a handover and L1 release the hold instead. Both
+lanes then return to no hold and the words that were held are dropped without
+a status. A released lane delivers its word of that cycle and, from the next
 slot on, the words as they arrive, with no cycle without
-``mac_rx_valid_<n>``. When a block start is among the dropped words, the
-rest of that block is delivered without its start.
+``mac_rx_valid_<n>``. When a block start is among the dropped words, the rest
+of that block is delivered without its start. A lane that is handed over is
+left out, and the port runs on the other lane alone.
 
 Loopback
 ~~~~~~~~

@@ -124,6 +124,24 @@ five periods, so only a glitch on ``core_rst_n`` can do this. The APB reset
 has no such case, because the APB side's own reset drops the request for at
 least two cycles, which the core sees.
 
+Hold kept after a loss of lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane keeps its deskew hold when the alignment ends at a loss of lock, and
+the hold shrinks only at word slots without an arriving word (Faenzal-PCS
+interface, Deskew and alignment status). Two cases are left:
+
+- At 8b/10b with a hold of an odd number of symbols, a word still stored when
+  the words stop arriving waits for the next arriving word, because a slot
+  on the step grid would pair its last symbol with an empty word.
+- When a new burst follows the old one in the elastic buffer without a gap,
+  the lane held back can still hold old words when the new markers arrive. A
+  pair that would move it past them is not taken, and at Gen2 no slot is
+  free while words arrive, so the port can stay unaligned until the stream
+  has a gap.
+
+No bench stage runs either case, and both were found by reading the RTL.
+
 Testbench
 ---------
 

@@ -13,19 +13,23 @@ module lane_deskew #(
 
   // LANE WORDS
   input  logic        rx_valid_0,
+  input  logic        rx_first_0,         // first word after lock
   input  logic [15:0] rx_data_0,
   input  logic [1:0]  rx_datak_0,
   input  logic        rx_start_block_0,
   input  logic [1:0]  rx_sync_header_0,
   input  logic [2:0]  rx_os_0,
   input  logic [2:0]  rx_status_0,
+  input  logic [2:0]  rx_status_high_0,
   input  logic        rx_valid_1,
+  input  logic        rx_first_1,
   input  logic [15:0] rx_data_1,
   input  logic [1:0]  rx_datak_1,
   input  logic        rx_start_block_1,
   input  logic [1:0]  rx_sync_header_1,
   input  logic [2:0]  rx_os_1,
   input  logic [2:0]  rx_status_1,
+  input  logic [2:0]  rx_status_high_1,
 
   // MAC WORDS
   output logic        mac_rx_valid_0,
@@ -47,7 +51,11 @@ module lane_deskew #(
 
   localparam int PAST = DESKEW_DEPTH;               // stored words per lane
   localparam int PW = $clog2(2 * PAST + 4);         // symbol age width
-  localparam logic [PW-1:0] HOLD_MAX = PW'(2 * PAST - 2);
+  // Pairing window in symbols of hold. At 8b/10b it stays under half the
+  // 16-symbol spacing of back-to-back TS1s, so a marker never pairs with the
+  // other lane's previous set.
+  localparam logic [PW-1:0] WINDOW_128B = PW'(2 * PAST - 2);
+  localparam logic [PW-1:0] WINDOW_8B = PW'(7);
   localparam int RUN_STAGES = $clog2(PAST);
 
   localparam logic [7:0] COM = 8'hBC;
@@ -60,9 +68,10 @@ module lane_deskew #(
   localparam logic [2:0] ST_SKP_REMOVED = 3'd2;
 
   // A symbol on its way through the delay line: {valid, status, os, k, data}.
-  // The set type and status ride on the symbol that starts the set, or on
-  // symbol 0 of the word. A word is {skp_word, start_block, sync_header,
-  // symbol 1, symbol 0}, where skp_word marks 0xAA 0xAA of a 128b/130b SKP set.
+  // The set type rides on the symbol that starts the set, or on symbol 0 of
+  // the word, and each symbol carries its own status. A word is {skp_word,
+  // start_block, sync_header, symbol 1, symbol 0}, where skp_word marks
+  // 0xAA 0xAA of a 128b/130b SKP set.
   localparam int S_DATA = 0;
   localparam int S_K = 8;
   localparam int S_OS = 9;
@@ -89,19 +98,32 @@ module lane_deskew #(
   logic [1:0]  stale;                       // out of use since its last lock
   logic        both_active;
   logic        pair_mode;
+  logic [PW-1:0] window;
   logic        aligned;
   logic        drop;
   logic        drop_now;
-  logic        restart;                     // 128b/130b lanes read the arriving word while the alignment ends
+  logic        hold_release_now;            // the alignment ends and the held words are dropped
+  logic        hold_release;
+  logic        release_soon;                // a release that does not wait for the slot
+  logic        restart;                     // 128b/130b lanes read the arriving word while the hold is released
+  logic        real_slot;
+  logic        drain_slot;
+  logic        step_done;                   // four cycles after the last 8b/10b slot
+  logic        grid_known;                  // that slot came at the present rate
+  logic [1:0]  lock_seen;
+  logic [1:0]  fresh;                       // words since the first word of the present lock
+  logic        fresh_now [2];
 
   // INPUT WORDS
   logic        in_valid [2];
+  logic        in_first [2];
   logic [15:0] in_data [2];
   logic [1:0]  in_datak [2];
   logic        in_start_block [2];
   logic [1:0]  in_sync_header [2];
   logic [2:0]  in_os [2];
   logic [2:0]  in_status [2];
+  logic [2:0]  in_status_high [2];
   logic        os_high [2];
   logic [WW-1:0] in_word [2];
 
@@ -195,6 +217,15 @@ module lane_deskew #(
   logic        out_aligned;                 // the MAC words were chosen while aligned
   logic        out_mismatch;
   logic [1:0]  hold_clear;                  // the lane delivers without hold
+  logic [PAST:0] held_mask [2];             // stored words the lane has not delivered, at no slot
+  logic [1:0]  held_left;
+  logic [1:0]  bubble_next;                 // the lane would read a word without data in the next slot
+  logic [1:0]  compress;
+  logic [1:0]  drained;
+  logic [PAST:0] valid_line [2];            // {stored words, arriving word}
+  logic [PW-1:0] hold_symbols [2];
+  logic        pair_ahead [2];              // a pair would not move this lane past a word it has not delivered
+  logic        pair_safe;
 
   function automatic logic [2:0] status_merge(input logic [2:0] first, input logic [2:0] second);
     // priority 5, 6, 4, 7, 1, 2, 0
@@ -230,6 +261,7 @@ module lane_deskew #(
   assign block_code = rate[1];
   assign both_active = lane_active[0] & lane_active[1];
   assign pair_mode = both_active & in_lock[0] & in_lock[1];
+  assign window = block_code ? WINDOW_128B : WINDOW_8B;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -255,26 +287,49 @@ module lane_deskew #(
     end
   end
 
+  // Words received before a loss of lock still drain ahead of the first word
+  // of the next lock. Only markers from that first word on are paired, so an
+  // ended burst never sets the hold of the next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_seen <= 2'b00;
+      fresh <= 2'b00;
+    end else begin
+      lock_seen <= in_lock;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (lock_seen[lane] & ~in_lock[lane])
+          fresh[lane] <= 1'b0;
+        else if (in_valid[lane] & in_use[lane] & in_first[lane])
+          fresh[lane] <= 1'b1;
+      end
+    end
+  end
+
   // ==========================================================================
   // INPUT WORDS AND DELAY LINES
   // ==========================================================================
 
   assign in_valid[0] = rx_valid_0;
+  assign in_first[0] = rx_first_0;
   assign in_data[0] = rx_data_0;
   assign in_datak[0] = rx_datak_0;
   assign in_start_block[0] = rx_start_block_0;
   assign in_sync_header[0] = rx_sync_header_0;
   assign in_os[0] = rx_os_0;
   assign in_status[0] = rx_status_0;
+  assign in_status_high[0] = rx_status_high_0;
   assign in_valid[1] = rx_valid_1;
+  assign in_first[1] = rx_first_1;
   assign in_data[1] = rx_data_1;
   assign in_datak[1] = rx_datak_1;
   assign in_start_block[1] = rx_start_block_1;
   assign in_sync_header[1] = rx_sync_header_1;
   assign in_os[1] = rx_os_1;
   assign in_status[1] = rx_status_1;
+  assign in_status_high[1] = rx_status_high_1;
 
-  assign slot = (in_valid[0] & in_use[0]) | (in_valid[1] & in_use[1]);
+  assign real_slot = (in_valid[0] & in_use[0]) | (in_valid[1] & in_use[1]);
+  assign slot = real_slot | drain_slot;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -284,12 +339,12 @@ module lane_deskew #(
       in_word[lane][W_START] = in_start_block[lane];
       in_word[lane][W_SYNC +: 2] = in_sync_header[lane];
       in_word[lane][W_LOW + S_VALID] = in_valid[lane] & in_use[lane];
-      in_word[lane][W_LOW + S_STATUS +: 3] = os_high[lane] ? 3'd0 : in_status[lane];
+      in_word[lane][W_LOW + S_STATUS +: 3] = in_status[lane];
       in_word[lane][W_LOW + S_OS +: 3] = os_high[lane] ? 3'd0 : in_os[lane];
       in_word[lane][W_LOW + S_K] = in_datak[lane][0];
       in_word[lane][W_LOW + S_DATA +: 8] = in_data[lane][7:0];
       in_word[lane][W_HIGH + S_VALID] = in_valid[lane] & in_use[lane];
-      in_word[lane][W_HIGH + S_STATUS +: 3] = os_high[lane] ? in_status[lane] : 3'd0;
+      in_word[lane][W_HIGH + S_STATUS +: 3] = in_status_high[lane];
       in_word[lane][W_HIGH + S_OS +: 3] = os_high[lane] ? in_os[lane] : 3'd0;
       in_word[lane][W_HIGH + S_K] = in_datak[lane][1];
       in_word[lane][W_HIGH + S_DATA +: 8] = in_data[lane][15:8];
@@ -313,12 +368,11 @@ module lane_deskew #(
     end
   end
 
-  // In the cycle after the alignment ends a 128b/130b lane reads the arriving
-  // word before its position is reset, so a lane held back by h words drops
-  // exactly those h words and still delivers in every slot. The select is
-  // built from registers only (rate_seen equals rate in that cycle) to keep
-  // drop_now and the heavily loaded rate input off the word path.
-  assign restart = drop & rate_seen[1];
+  // In the cycle after the hold is released a 128b/130b lane reads the
+  // arriving word before its position is reset, so it still delivers in
+  // every slot. The select is built from registers only to keep the release
+  // and the heavily loaded rate input off the word path.
+  assign restart = hold_release & rate_seen[1];
 
   // WORD SELECT
   // One AND-OR select per lane serves both codings: 128b/130b reads from
@@ -356,11 +410,12 @@ module lane_deskew #(
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       // At 8b/10b every word with a set type holds the set's COM.
-      in_marker[lane] = in_word[lane][W_LOW + S_VALID] & (in_os[lane] != 3'd0) &
+      fresh_now[lane] = fresh[lane] | in_first[lane];
+      in_marker[lane] = in_word[lane][W_LOW + S_VALID] & fresh_now[lane] & (in_os[lane] != 3'd0) &
                         (~block_code | is_marker(in_data[lane][7:0], in_datak[lane][0], in_os[lane], in_start_block[lane], 1'b1));
       pending_after[lane] = pending_age[lane] + PW'(2);
-      window_low[lane] = (pending_age[lane] <= HOLD_MAX + PW'(1));
-      window_high[lane] = (pending_age[lane] <= HOLD_MAX);
+      window_low[lane] = (pending_age[lane] <= window + PW'(1));
+      window_high[lane] = (pending_age[lane] <= window);
       for (int index = 0; index <= PAST; index++) begin
         pending_word[lane][index] = (pending_age[lane][PW-1:1] == (PW-1)'(index));
       end
@@ -391,7 +446,17 @@ module lane_deskew #(
       hold_gap[lane] = (held_same[lane] & ~past[lane][0][W_HIGH + S_VALID]) |
                        (held_pending[lane] & ~both_markers & os_high[1-lane] & pending_age[lane][0] & ~before_valid[lane]);
     end
-    pair_take = ~drop & ~aligned & pair_found & ~hold_gap[0] & ~hold_gap[1];
+    // A lane can still hold words from an alignment that ended at a loss of
+    // lock. The pair is then taken only when it moves no lane past a word it
+    // has not delivered: the lane held back must reach a hold of at least its
+    // present one (age less one symbol, or the age itself against a marker on
+    // symbol 1), and the other lane must be without hold.
+    for (int lane = 0; lane < 2; lane++) begin
+      pair_ahead[lane] = hold_clear[1-lane] &
+                         (os_high[1-lane] ? (pending_age[lane] >= hold_symbols[lane]) : (pending_age[lane] > hold_symbols[lane]));
+    end
+    pair_safe = both_markers ? (hold_clear[0] & hold_clear[1]) : (held_pending[0] ? pair_ahead[0] : pair_ahead[1]);
+    pair_take = ~drop & ~aligned & pair_found & pair_safe & ~hold_gap[0] & ~hold_gap[1];
 
     // At 128b/130b the lane held back delivers its own marker again beside
     // the other lane's marker, from a copy taken when the marker arrived.
@@ -439,7 +504,7 @@ module lane_deskew #(
           pending_age[lane] <= os_high[lane] ? PW'(2) : PW'(3);
           marker_word[lane] <= in_word[lane];
         end else if (pending[lane]) begin
-          pending[lane] <= (pending_after[lane] <= HOLD_MAX + PW'(1));
+          pending[lane] <= (pending_after[lane] <= window + PW'(1));
           pending_age[lane] <= pending_after[lane];
         end
       end
@@ -731,14 +796,19 @@ module lane_deskew #(
   end
 
   // A lane in receive electrical idle ends the alignment at once, while its
-  // last words, the EIOS among them, are still delivered unaligned.
-  assign drop_now = ~pair_mode | (rate != rate_seen) | (|(lane_active & lane_idle)) | (check & out_mismatch) |
-                    (slot & block_code & aligned & block_overrun) | (step[3] & aligned & symbol_overrun);
+  // last words, the EIOS among them, are still delivered. Disagreeing words,
+  // an overrun, a change of coding, a lane reset or handover and L1 also
+  // release the hold.
+  assign release_soon = (check & out_mismatch) | (rate[1] != rate_seen[1]) | ~run | (|(~lane_active | ~lane_ready));
+  assign hold_release_now = release_soon | (slot & block_code & aligned & block_overrun) |
+                            (step[3] & aligned & symbol_overrun);
+  assign drop_now = hold_release_now | ~pair_mode | (rate != rate_seen) | (|(lane_active & lane_idle));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_seen <= 2'd0;
       drop <= 1'b1;
+      hold_release <= 1'b1;
       aligned <= 1'b0;
       for (int lane = 0; lane < 2; lane++) begin
         position[lane] <= POSITION_128B;
@@ -750,20 +820,23 @@ module lane_deskew #(
     end else begin
       rate_seen <= rate;
       drop <= drop_now;
+      hold_release <= hold_release_now;
       // The pairing choice is the late input, so it is the last select.
       for (int lane = 0; lane < 2; lane++) begin
         if (slot & pair_take) begin
           position[lane] <= pair_position[lane];
           high_next[lane] <= pair_high_next[lane];
-        end else if (drop) begin
+        end else if (hold_release | drained[lane]) begin
           position[lane] <= block_code ? POSITION_128B : POSITION_8B;
           high_next[lane] <= 1'b0;
-        end else if (aligned & slot & block_code) begin
+        end else if (compress[lane]) begin
+          position[lane] <= {1'b0, position[lane][PAST:1]};
+        end else if (aligned & ~drop & slot & block_code) begin
           if (block_pad[lane])
             position[lane] <= {position[lane][PAST-1:0], 1'b0};
           else if (block_trim[lane])
             position[lane] <= trim_position[lane];
-        end else if (aligned & step[3]) begin
+        end else if (step[3]) begin
           // the position moves by two symbols less the symbols taken
           if (used[lane][0] | (used[lane][1] & ~high_next[lane]))
             position[lane] <= {position[lane][PAST-1:0], 1'b0};
@@ -810,6 +883,84 @@ module lane_deskew #(
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       hold_clear[lane] = block_code ? position[lane][0] : (position[lane][1] & ~high_next[lane]);
+    end
+  end
+
+  // ==========================================================================
+  // HOLD AFTER A LOSS OF LOCK
+  // ==========================================================================
+
+  // A loss of lock ends the alignment, but each lane keeps its hold, so the
+  // words it holds still reach the MAC in order. The hold then shrinks by a
+  // word at each word without data that reaches the lane's read position,
+  // and returns to none once the lane has no stored word left to deliver.
+  // At 128b/130b a cycle without an arriving word delivers held words too,
+  // and at 8b/10b so does an empty slot on the four-cycle step grid.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      valid_line[lane][0] = in_word[lane][W_LOW + S_VALID];
+      for (int index = 1; index <= PAST; index++) begin
+        valid_line[lane][index] = past[lane][index-1][W_LOW + S_VALID];
+      end
+
+      // Undelivered stored words: those newer than the read position at
+      // 128b/130b, and at 8b/10b, where the next read takes the word after
+      // the next shift, those newer than the word at the read position.
+      held_mask[lane] = '0;
+      for (int index = 1; index <= PAST; index++) begin
+        for (int newer = 1; newer <= PAST; newer++) begin
+          if ((newer < index) || (block_code && (newer == index)))
+            held_mask[lane][newer] = held_mask[lane][newer] | position[lane][index];
+        end
+      end
+      held_left[lane] = |(held_mask[lane] & valid_line[lane]);
+
+      bubble_next[lane] = block_code & position[lane][1] & ~valid_line[lane][0];
+      for (int index = 2; index <= PAST; index++) begin
+        bubble_next[lane] = bubble_next[lane] | (position[lane][index] & ~valid_line[lane][index-1]);
+      end
+
+      hold_symbols[lane] = '0;
+      for (int index = 1; index <= PAST; index++) begin
+        if (position[lane][index])
+          hold_symbols[lane] = hold_symbols[lane] | (block_code ? PW'(2 * index) : PW'(2 * index - 2));
+      end
+      hold_symbols[lane] = hold_symbols[lane] - {{(PW-1){1'b0}}, ~block_code & high_next[lane]};
+    end
+  end
+
+  // An odd 8b/10b hold would pair a held symbol with an empty word, so the
+  // grid slot is left out then.
+  always_comb begin
+    drain_slot = 1'b0;
+    if (~aligned & ~hold_release & ~release_soon & ~real_slot) begin
+      if (block_code)
+        drain_slot = held_left[0] | held_left[1];
+      else
+        drain_slot = step_done & grid_known & (held_left[0] | held_left[1]) &
+                     ~(held_left[0] & high_next[0]) & ~(held_left[1] & high_next[1]);
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      compress[lane] = ~aligned & ~hold_release & ~release_soon & slot & ~hold_clear[lane] & ~high_next[lane] &
+                       bubble_next[lane];
+      drained[lane] = ~aligned & ~hold_release & ~release_soon & ~slot & (block_code | (step == 4'b0000)) &
+                      ~hold_clear[lane] & ~held_left[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_done <= 1'b0;
+      grid_known <= 1'b0;
+    end else begin
+      step_done <= step[3];
+      if (rate != rate_seen)
+        grid_known <= 1'b0;
+      else if (real_slot)
+        grid_known <= 1'b1;
     end
   end
 

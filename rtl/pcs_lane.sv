@@ -47,12 +47,14 @@ module pcs_lane (
 
   // RECEIVED WORDS
   output logic        rx_valid,
+  output logic        rx_first,
   output logic [15:0] rx_data,
   output logic [1:0]  rx_datak,
   output logic        rx_start_block,
   output logic [1:0]  rx_sync_header,
   output logic [2:0]  rx_os,
   output logic [2:0]  rx_status,
+  output logic [2:0]  rx_status_high,
 
   // TS1 AND TS2 FIELDS
   output logic        rx_ts_valid,
@@ -353,12 +355,14 @@ module pcs_lane (
     .loop_valid         (loop_valid),
     .loop_data          (loop_data),
     .rx_valid           (rx_valid),
+    .rx_first           (rx_first),
     .rx_data            (rx_data),
     .rx_datak           (rx_datak),
     .rx_start_block     (rx_start_block),
     .rx_sync_header     (rx_sync_header),
     .rx_os              (rx_os),
     .rx_status          (rx_status),
+    .rx_status_high     (rx_status_high),
     .rx_ts_valid        (rx_ts_valid),
     .rx_ts_parity_error (rx_ts_parity_error),
     .rx_ts_type2        (rx_ts_type2),

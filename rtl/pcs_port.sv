@@ -220,12 +220,14 @@ module pcs_port #(
 
   // RECEIVED WORDS
   logic        rx_valid [2];
+  logic        rx_first [2];
   logic [15:0] rx_data [2];
   logic [1:0]  rx_datak [2];
   logic        rx_start_block [2];
   logic [1:0]  rx_sync_header [2];
   logic [2:0]  rx_os [2];
   logic [2:0]  rx_status [2];
+  logic [2:0]  rx_status_high [2];
 
   // TS1 FIELDS
   logic        ts_valid [2];
@@ -563,19 +565,23 @@ module pcs_port #(
     .lane_locked          (rx_locked),
     .lane_idle            ({mac_rx_elec_idle_1, mac_rx_elec_idle_0}),
     .rx_valid_0           (rx_valid[0]),
+    .rx_first_0           (rx_first[0]),
     .rx_data_0            (rx_data[0]),
     .rx_datak_0           (rx_datak[0]),
     .rx_start_block_0     (rx_start_block[0]),
     .rx_sync_header_0     (rx_sync_header[0]),
     .rx_os_0              (rx_os[0]),
     .rx_status_0          (rx_status[0]),
+    .rx_status_high_0     (rx_status_high[0]),
     .rx_valid_1           (rx_valid[1]),
+    .rx_first_1           (rx_first[1]),
     .rx_data_1            (rx_data[1]),
     .rx_datak_1           (rx_datak[1]),
     .rx_start_block_1     (rx_start_block[1]),
     .rx_sync_header_1     (rx_sync_header[1]),
     .rx_os_1              (rx_os[1]),
     .rx_status_1          (rx_status[1]),
+    .rx_status_high_1     (rx_status_high[1]),
     .mac_rx_valid_0       (mac_rx_valid_0),
     .mac_rx_data_0        (mac_rx_data_0),
     .mac_rx_datak_0       (mac_rx_datak_0),
@@ -668,12 +674,14 @@ module pcs_port #(
     .phy_rx_valid       (phy_rx_valid_0),
     .phy_rx_elec_idle   (phy_rx_elec_idle_0),
     .rx_valid           (rx_valid[0]),
+    .rx_first           (rx_first[0]),
     .rx_data            (rx_data[0]),
     .rx_datak           (rx_datak[0]),
     .rx_start_block     (rx_start_block[0]),
     .rx_sync_header     (rx_sync_header[0]),
     .rx_os              (rx_os[0]),
     .rx_status          (rx_status[0]),
+    .rx_status_high     (rx_status_high[0]),
     .rx_ts_valid        (ts_valid[0]),
     .rx_ts_parity_error (ts_parity_error[0]),
     .rx_ts_type2        (ts_type2[0]),
@@ -727,12 +735,14 @@ module pcs_port #(
     .phy_rx_valid       (phy_rx_valid_1),
     .phy_rx_elec_idle   (phy_rx_elec_idle_1),
     .rx_valid           (rx_valid[1]),
+    .rx_first           (rx_first[1]),
     .rx_data            (rx_data[1]),
     .rx_datak           (rx_datak[1]),
     .rx_start_block     (rx_start_block[1]),
     .rx_sync_header     (rx_sync_header[1]),
     .rx_os              (rx_os[1]),
     .rx_status          (rx_status[1]),
+    .rx_status_high     (rx_status_high[1]),
     .rx_ts_valid        (ts_valid[1]),
     .rx_ts_parity_error (ts_parity_error[1]),
     .rx_ts_type2        (ts_type2[1]),

@@ -17,12 +17,14 @@ module rx_decoder (
 
   // RECEIVED WORDS
   output logic        rx_valid,
+  output logic        rx_first,        // the word holds the first symbol after lock
   output logic [15:0] rx_data,
   output logic [1:0]  rx_datak,
   output logic        rx_start_block,
   output logic [1:0]  rx_sync_header,
   output logic [2:0]  rx_os,
   output logic [2:0]  rx_status,
+  output logic [2:0]  rx_status_high,  // 8b/10b: errors of symbol 1, or the set's status when its COM is there
 
   // TS1 AND TS2 FIELDS
   output logic        rx_ts_valid,
@@ -60,6 +62,7 @@ module rx_decoder (
   localparam logic [2:0] ST_OVERFLOW = 3'd5;
   localparam logic [2:0] ST_UNDERFLOW = 3'd6;
   localparam logic [2:0] ST_DISPARITY = 3'd7;
+  localparam logic [7:0] ERROR_FLAGS = 8'h90;      // decode and disparity
 
   localparam logic [9:0] COM_NEG = 10'h17C;
   localparam logic [9:0] COM_POS = 10'h283;
@@ -613,10 +616,11 @@ module rx_decoder (
   logic [31:0] e2_sym;
   logic [1:0]  e2_k;
   logic        e2_start;
+  logic        e2_first;
   logic [1:0]  e2_header;
   logic [2:0]  e2_os;
   logic [7:0]  e2_flags0;              // status conditions of the first word
-  logic [7:0]  e2_flags1;              // status conditions of the second word
+  logic [7:0]  e2_flags1;              // status conditions of the second word, or of symbol 1 at 8b/10b
   logic [1:0]  e2_com;
   logic [1:0]  e2_next_set;            // symbol is SKP, IDL or EIE
   logic [2:0]  e2_set_kind [2];        // OS code that this symbol gives a COM before it
@@ -640,6 +644,7 @@ module rx_decoder (
       e2_sym <= 32'd0;
       e2_k <= 2'd0;
       e2_start <= 1'b0;
+      e2_first <= 1'b0;
       e2_header <= 2'd0;
       e2_os <= OS_NONE;
       e2_flags0 <= 8'd0;
@@ -654,6 +659,9 @@ module rx_decoder (
       ts_sym7 <= 8'd0;
     end else begin
       e2_valid <= e1_valid;
+      if (e1_valid) begin
+        e2_first <= e1_data[FIRST];
+      end
       e2_ts_done <= 1'b0;
       if (e1_valid && mode_128) begin
         e2_sym <= {clear_sym[3], clear_sym[2], clear_sym[1], clear_sym[0]};
@@ -678,9 +686,11 @@ module rx_decoder (
         e2_header <= 2'd0;
         e2_os <= OS_NONE;
         e2_flags0 <= entry_flags;
-        e2_flags0[ST_DECODE] <= decoded0[11] || decoded1[11];
-        e2_flags0[ST_DISPARITY] <= decoded0[10] || (decoded1[10] && !e1_data[REPEAT]);
+        e2_flags0[ST_DECODE] <= decoded0[11];
+        e2_flags0[ST_DISPARITY] <= decoded0[10];
         e2_flags1 <= 8'd0;
+        e2_flags1[ST_DECODE] <= decoded1[11] && !e1_data[REPEAT];
+        e2_flags1[ST_DISPARITY] <= decoded1[10] && !e1_data[REPEAT];
         e2_com <= {decoded1[8] && decoded1[7:0] == 8'hBC, decoded0[8] && decoded0[7:0] == 8'hBC};
         for (int i = 0; i < 2; i++) begin
           logic [8:0] symbol;
@@ -745,9 +755,11 @@ module rx_decoder (
   // word follows within the set's run of SKP symbols.
   typedef struct packed {
     logic        valid;
+    logic        first;
     logic [15:0] data;
     logic [1:0]  k;
     logic [7:0]  flags;
+    logic [7:0]  flags_high;
     logic        added;
     logic [1:0]  com;
     logic [1:0]  next_set;
@@ -767,16 +779,20 @@ module rx_decoder (
   logic  look_shift;
   logic [2:0] look_os;
   logic  look_added;
+  logic [7:0] look_flags_low;
+  logic [7:0] look_flags_high;
 
   assign look_shift = loopback ? e2_valid : slot_delay[2];
 
   always_comb begin
     look_in = '0;
     look_in.valid = e2_valid;
+    look_in.first = e2_first;
     look_in.data = e2_sym[15:0];
     look_in.k = e2_k;
     look_in.flags = e2_flags0;
     look_in.flags[ST_ADDED] = 1'b0;
+    look_in.flags_high = e2_flags1;
     look_in.added = e2_flags0[ST_ADDED];
     look_in.com = e2_com;
     look_in.next_set = e2_next_set;
@@ -808,6 +824,17 @@ module rx_decoder (
         look_os = look0.kind1;
       end
     end
+
+    // STATUS PER SYMBOL
+    // Code and disparity errors stay with their own symbol, because the
+    // deskew can pair the two symbols into different MAC words. The other
+    // conditions go with the COM of a set that starts on symbol 1.
+    look_flags_low = look3.flags | {6'd0, look_added, 1'b0};
+    look_flags_high = look3.flags_high;
+    if (look_os != OS_NONE && !look3.com[0]) begin
+      look_flags_high = look_flags_high | (look_flags_low & ~ERROR_FLAGS);
+      look_flags_low = look_flags_low & ERROR_FLAGS;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -836,12 +863,14 @@ module rx_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_valid <= 1'b0;
+      rx_first <= 1'b0;
       rx_data <= 16'd0;
       rx_datak <= 2'd0;
       rx_start_block <= 1'b0;
       rx_sync_header <= 2'd0;
       rx_os <= OS_NONE;
       rx_status <= ST_GOOD;
+      rx_status_high <= ST_GOOD;
       second_pending <= 1'b0;
       second_wait <= 1'b0;
       second_data <= 16'd0;
@@ -849,8 +878,10 @@ module rx_decoder (
     end else begin
       rx_valid <= 1'b0;
       if (mode_128) begin
+        rx_status_high <= ST_GOOD;
         if (e2_valid) begin
           rx_valid <= 1'b1;
+          rx_first <= e2_first;
           rx_data <= e2_sym[15:0];
           rx_datak <= 2'd0;
           rx_start_block <= e2_start;
@@ -866,6 +897,7 @@ module rx_decoder (
         end else if (second_pending) begin
           second_pending <= 1'b0;
           rx_valid <= 1'b1;
+          rx_first <= 1'b0;
           rx_data <= second_data;
           rx_start_block <= 1'b0;
           rx_sync_header <= 2'd0;
@@ -874,12 +906,14 @@ module rx_decoder (
         end
       end else if (look_shift) begin
         rx_valid <= look3.valid;
+        rx_first <= look3.first;
         rx_data <= look3.data;
         rx_datak <= look3.k;
         rx_start_block <= 1'b0;
         rx_sync_header <= 2'd0;
         rx_os <= look_os;
-        rx_status <= pick_status(look3.flags | {6'd0, look_added, 1'b0});
+        rx_status <= pick_status(look_flags_low);
+        rx_status_high <= pick_status(look_flags_high);
         second_pending <= 1'b0;
       end
     end
