@@ -14,6 +14,7 @@ module lane_deskew #(
   // LANE WORDS
   input  logic        rx_valid_0,
   input  logic        rx_first_0,         // first word after lock
+  input  logic        rx_copy_0,          // symbol 1 only copies symbol 0
   input  logic [15:0] rx_data_0,
   input  logic [1:0]  rx_datak_0,
   input  logic        rx_start_block_0,
@@ -23,6 +24,7 @@ module lane_deskew #(
   input  logic [2:0]  rx_status_high_0,
   input  logic        rx_valid_1,
   input  logic        rx_first_1,
+  input  logic        rx_copy_1,
   input  logic [15:0] rx_data_1,
   input  logic [1:0]  rx_datak_1,
   input  logic        rx_start_block_1,
@@ -108,8 +110,11 @@ module lane_deskew #(
   logic        restart;                     // 128b/130b lanes read the arriving word while the hold is released
   logic        real_slot;
   logic        drain_slot;
-  logic        step_done;                   // four cycles after the last 8b/10b slot
-  logic        grid_known;                  // that slot came at the present rate
+  logic [1:0]  grid_count;                  // cycles since the last 8b/10b slot, modulo 4
+  logic        grid_point;                  // a slot of the four-cycle step grid
+  logic        grid_known;                  // the last slot came at the present rate
+  logic        grid_empty;                  // a grid point without an arriving word since then
+  logic        grid_quiet;                  // a whole word period passed without a word
   logic [1:0]  lock_seen;
   logic [1:0]  fresh;                       // words since the first word of the present lock
   logic        fresh_now [2];
@@ -117,6 +122,7 @@ module lane_deskew #(
   // INPUT WORDS
   logic        in_valid [2];
   logic        in_first [2];
+  logic        in_copy [2];
   logic [15:0] in_data [2];
   logic [1:0]  in_datak [2];
   logic        in_start_block [2];
@@ -205,6 +211,8 @@ module lane_deskew #(
   logic [SW-1:0] second_choice [2];
   logic [4:0]  used_choice [2];
   logic [SW-1:0] second_out [2];
+  logic        straddle [2];                // the read starts at symbol 1 of a word
+  logic        lone [2];                    // the last symbol of a straddling lane
   logic [4:0]  used [2];                    // one-hot: 0 to 4 symbols taken
   logic [SW-1:0] current_b [2];
   logic [SW-1:0] following_b [2];
@@ -311,6 +319,7 @@ module lane_deskew #(
 
   assign in_valid[0] = rx_valid_0;
   assign in_first[0] = rx_first_0;
+  assign in_copy[0] = rx_copy_0;
   assign in_data[0] = rx_data_0;
   assign in_datak[0] = rx_datak_0;
   assign in_start_block[0] = rx_start_block_0;
@@ -320,6 +329,7 @@ module lane_deskew #(
   assign in_status_high[0] = rx_status_high_0;
   assign in_valid[1] = rx_valid_1;
   assign in_first[1] = rx_first_1;
+  assign in_copy[1] = rx_copy_1;
   assign in_data[1] = rx_data_1;
   assign in_datak[1] = rx_datak_1;
   assign in_start_block[1] = rx_start_block_1;
@@ -343,7 +353,7 @@ module lane_deskew #(
       in_word[lane][W_LOW + S_OS +: 3] = os_high[lane] ? 3'd0 : in_os[lane];
       in_word[lane][W_LOW + S_K] = in_datak[lane][0];
       in_word[lane][W_LOW + S_DATA +: 8] = in_data[lane][7:0];
-      in_word[lane][W_HIGH + S_VALID] = in_valid[lane] & in_use[lane];
+      in_word[lane][W_HIGH + S_VALID] = in_valid[lane] & in_use[lane] & ~in_copy[lane];
       in_word[lane][W_HIGH + S_STATUS +: 3] = in_status_high[lane];
       in_word[lane][W_HIGH + S_OS +: 3] = os_high[lane] ? in_os[lane] : 3'd0;
       in_word[lane][W_HIGH + S_K] = in_datak[lane][1];
@@ -674,8 +684,22 @@ module lane_deskew #(
       end
     end
 
+    // Unaligned, a lane that reads from symbol 1 of a word finds its last
+    // symbol alone ahead of an empty word. It is completed by a copy without
+    // status, as the aligner does at a loss of lock, and the empty word is
+    // passed over, so the lane reads whole words again.
     for (int lane = 0; lane < 2; lane++) begin
-      if (side1_pad[lane]) begin
+      lone[lane] = straddle[lane] & ~aligned & first_out[lane][S_VALID] & (first_used[lane] == 2'd1) &
+                   ~current_b[lane][S_VALID];
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lone[lane]) begin
+        second_choice[lane] = first_out[lane];
+        second_choice[lane][S_STATUS +: 3] = 3'd0;
+        second_choice[lane][S_OS +: 3] = 3'd0;
+        used_choice[lane] = 5'b01000;
+      end else if (side1_pad[lane]) begin
         second_choice[lane] = SKP_SYMBOL_8B;
         second_choice[lane][S_STATUS +: 3] = ST_SKP_ADDED;
         used_choice[lane] = 5'b00001 << first_used[lane];
@@ -714,6 +738,7 @@ module lane_deskew #(
         first_skp[lane] <= 1'b0;
         second_out[lane] <= '0;
         used[lane] <= 5'd0;
+        straddle[lane] <= 1'b0;
       end
     end else begin
       step <= {step[2:0], slot & ~block_code};
@@ -725,6 +750,7 @@ module lane_deskew #(
       end
       if (step[0]) begin
         for (int lane = 0; lane < 2; lane++) begin
+          straddle[lane] <= high_next[lane];
           if (high_next[lane]) begin
             candidate[lane][0] <= word_0[lane][W_HIGH +: SW];
             candidate[lane][1] <= word_1[lane][W_LOW +: SW];
@@ -767,6 +793,11 @@ module lane_deskew #(
             first_out[lane] <= candidate[lane][2];
             first_out[lane][S_STATUS +: 3] <= status_merge(candidate[lane][2][S_STATUS +: 3], ST_SKP_REMOVED);
             first_used[lane] <= 2'd3;
+            first_skp[lane] <= 1'b0;
+          end else if (straddle[lane] & ~aligned & ~candidate[lane][0][S_VALID]) begin
+            // an aligner's copy or an empty word is passed over
+            first_out[lane] <= candidate[lane][1];
+            first_used[lane] <= 2'd2;
             first_skp[lane] <= 1'b0;
           end else begin
             first_out[lane] <= candidate[lane][0];
@@ -929,16 +960,21 @@ module lane_deskew #(
     end
   end
 
-  // An odd 8b/10b hold would pair a held symbol with an empty word, so the
-  // grid slot is left out then.
+  // A lane that reads from symbol 1 of a word completes its last symbol at
+  // the empty word that a grid slot adds, which is right only once its words
+  // have stopped. Its grid slots therefore wait for a word period without a
+  // word, one grid point at Gen2 and two at Gen1.
+  assign grid_point = (grid_count == 2'd3);
+  assign grid_quiet = rate[0] | grid_empty;
+
   always_comb begin
     drain_slot = 1'b0;
     if (~aligned & ~hold_release & ~release_soon & ~real_slot) begin
       if (block_code)
         drain_slot = held_left[0] | held_left[1];
       else
-        drain_slot = step_done & grid_known & (held_left[0] | held_left[1]) &
-                     ~(held_left[0] & high_next[0]) & ~(held_left[1] & high_next[1]);
+        drain_slot = grid_point & grid_known & (held_left[0] | held_left[1]) &
+                     (grid_quiet | ~(held_left[0] & high_next[0]) & ~(held_left[1] & high_next[1]));
     end
   end
 
@@ -953,14 +989,19 @@ module lane_deskew #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      step_done <= 1'b0;
+      grid_count <= 2'd0;
       grid_known <= 1'b0;
+      grid_empty <= 1'b0;
     end else begin
-      step_done <= step[3];
+      grid_count <= slot ? 2'd0 : grid_count + 2'd1;
       if (rate != rate_seen)
         grid_known <= 1'b0;
       else if (real_slot)
         grid_known <= 1'b1;
+      if (real_slot)
+        grid_empty <= 1'b0;
+      else if (grid_point)
+        grid_empty <= 1'b1;
     end
   end
 

@@ -48,6 +48,7 @@ module pcs_lane (
   // RECEIVED WORDS
   output logic        rx_valid,
   output logic        rx_first,
+  output logic        rx_copy,
   output logic [15:0] rx_data,
   output logic [1:0]  rx_datak,
   output logic        rx_start_block,
@@ -356,6 +357,7 @@ module pcs_lane (
     .loop_data          (loop_data),
     .rx_valid           (rx_valid),
     .rx_first           (rx_first),
+    .rx_copy            (rx_copy),
     .rx_data            (rx_data),
     .rx_datak           (rx_datak),
     .rx_start_block     (rx_start_block),

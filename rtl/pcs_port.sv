@@ -221,6 +221,7 @@ module pcs_port #(
   // RECEIVED WORDS
   logic        rx_valid [2];
   logic        rx_first [2];
+  logic        rx_copy [2];
   logic [15:0] rx_data [2];
   logic [1:0]  rx_datak [2];
   logic        rx_start_block [2];
@@ -566,6 +567,7 @@ module pcs_port #(
     .lane_idle            ({mac_rx_elec_idle_1, mac_rx_elec_idle_0}),
     .rx_valid_0           (rx_valid[0]),
     .rx_first_0           (rx_first[0]),
+    .rx_copy_0            (rx_copy[0]),
     .rx_data_0            (rx_data[0]),
     .rx_datak_0           (rx_datak[0]),
     .rx_start_block_0     (rx_start_block[0]),
@@ -575,6 +577,7 @@ module pcs_port #(
     .rx_status_high_0     (rx_status_high[0]),
     .rx_valid_1           (rx_valid[1]),
     .rx_first_1           (rx_first[1]),
+    .rx_copy_1            (rx_copy[1]),
     .rx_data_1            (rx_data[1]),
     .rx_datak_1           (rx_datak[1]),
     .rx_start_block_1     (rx_start_block[1]),
@@ -675,6 +678,7 @@ module pcs_port #(
     .phy_rx_elec_idle   (phy_rx_elec_idle_0),
     .rx_valid           (rx_valid[0]),
     .rx_first           (rx_first[0]),
+    .rx_copy            (rx_copy[0]),
     .rx_data            (rx_data[0]),
     .rx_datak           (rx_datak[0]),
     .rx_start_block     (rx_start_block[0]),
@@ -736,6 +740,7 @@ module pcs_port #(
     .phy_rx_elec_idle   (phy_rx_elec_idle_1),
     .rx_valid           (rx_valid[1]),
     .rx_first           (rx_first[1]),
+    .rx_copy            (rx_copy[1]),
     .rx_data            (rx_data[1]),
     .rx_datak           (rx_datak[1]),
     .rx_start_block     (rx_start_block[1]),

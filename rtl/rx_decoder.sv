@@ -18,6 +18,7 @@ module rx_decoder (
   // RECEIVED WORDS
   output logic        rx_valid,
   output logic        rx_first,        // the word holds the first symbol after lock
+  output logic        rx_copy,         // 8b/10b: symbol 1 is the aligner's copy of an odd last symbol
   output logic [15:0] rx_data,
   output logic [1:0]  rx_datak,
   output logic        rx_start_block,
@@ -617,6 +618,7 @@ module rx_decoder (
   logic [1:0]  e2_k;
   logic        e2_start;
   logic        e2_first;
+  logic        e2_copy;
   logic [1:0]  e2_header;
   logic [2:0]  e2_os;
   logic [7:0]  e2_flags0;              // status conditions of the first word
@@ -645,6 +647,7 @@ module rx_decoder (
       e2_k <= 2'd0;
       e2_start <= 1'b0;
       e2_first <= 1'b0;
+      e2_copy <= 1'b0;
       e2_header <= 2'd0;
       e2_os <= OS_NONE;
       e2_flags0 <= 8'd0;
@@ -661,6 +664,7 @@ module rx_decoder (
       e2_valid <= e1_valid;
       if (e1_valid) begin
         e2_first <= e1_data[FIRST];
+        e2_copy <= e1_data[REPEAT] && !mode_128;
       end
       e2_ts_done <= 1'b0;
       if (e1_valid && mode_128) begin
@@ -756,6 +760,7 @@ module rx_decoder (
   typedef struct packed {
     logic        valid;
     logic        first;
+    logic        copy;
     logic [15:0] data;
     logic [1:0]  k;
     logic [7:0]  flags;
@@ -788,6 +793,7 @@ module rx_decoder (
     look_in = '0;
     look_in.valid = e2_valid;
     look_in.first = e2_first;
+    look_in.copy = e2_copy;
     look_in.data = e2_sym[15:0];
     look_in.k = e2_k;
     look_in.flags = e2_flags0;
@@ -864,6 +870,7 @@ module rx_decoder (
     if (!rst_n) begin
       rx_valid <= 1'b0;
       rx_first <= 1'b0;
+      rx_copy <= 1'b0;
       rx_data <= 16'd0;
       rx_datak <= 2'd0;
       rx_start_block <= 1'b0;
@@ -879,6 +886,7 @@ module rx_decoder (
       rx_valid <= 1'b0;
       if (mode_128) begin
         rx_status_high <= ST_GOOD;
+        rx_copy <= 1'b0;
         if (e2_valid) begin
           rx_valid <= 1'b1;
           rx_first <= e2_first;
@@ -907,6 +915,7 @@ module rx_decoder (
       end else if (look_shift) begin
         rx_valid <= look3.valid;
         rx_first <= look3.first;
+        rx_copy <= look3.copy;
         rx_data <= look3.data;
         rx_datak <= look3.k;
         rx_start_block <= 1'b0;
