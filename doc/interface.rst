@@ -501,6 +501,8 @@ The copy of an odd last 8b/10b symbol that the aligner stores at a loss of
 lock carries no status of its own and leaves the running disparity unchanged.
 After a symbol with a code error the running disparity follows the received
 code, so a disparity error on the next symbol may go unreported.
+At most one copy of the last symbol reaches the MAC (see Deskew and alignment
+status).
 
 ``mac_rx_status_<n>`` applies to the word it comes with. When several apply,
 the highest in this list is given:
@@ -598,16 +600,26 @@ MAC pins as follows:
 - Gen3 and Gen4: every cycle in which neither lane has an arriving word also
   delivers the next held word. While words arrive this is one cycle in 65 at
   Gen4, and once they stop the held words follow in the next cycles.
-- Gen1 and Gen2: a slot of the four-cycle step grid in which neither lane has
-  an arriving word delivers the next held word, 4 cycles after the port's
-  previous MAC word, as long as the hold is a whole number of words. While
-  words arrive this is every second slot at Gen1 and none at Gen2. With a
-  hold of an odd number of symbols the held words come only beside later
-  arriving words.
+- Gen1 and Gen2: MAC words come on a grid of four cycles. A grid slot in
+  which neither lane has an arriving word delivers the next held word, 4
+  cycles after the port's previous MAC word. While words arrive this is every
+  second slot at Gen1 and none at Gen2. With a hold of an odd number of
+  symbols each MAC word of the held lane takes its symbols from two received
+  words, so its held words wait for a whole word period without an arriving
+  word (the slot 4 cycles after the previous MAC word at Gen2, 8 cycles at
+  Gen1) and then follow at every slot. When the received words end in a
+  whole word, its last symbol comes alone in symbol 0 of the lane's last MAC
+  word, with a copy of it in symbol 1 that carries no status. When they end
+  in the aligner's copy of an odd last symbol, that copy is not delivered.
 
 A lane has no hold again once it has delivered every stored word, so a burst
 that starts after the previous one has drained starts without hold and
-aligns on its own markers.
+aligns on its own markers. When the next burst follows the previous one in
+the elastic buffer without a slot free of arriving words, the lane can still
+hold words when the new markers arrive, and a pair that would move it past
+them is not taken. At Gen2, and at Gen1 with an odd hold, the port then
+stays unaligned until its words have such a gap, for example at the next
+electrical idle.
 
 Disagreeing words, a hold past the stored words, a change between 8b/10b and
 128b/130b, a lane reset, a handover and L1 release the hold instead. Both

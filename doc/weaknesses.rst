@@ -109,6 +109,25 @@ that the held lane never delivered, and the port aligns on the next pair
 (Faenzal-PCS interface, Deskew and alignment status). The squelch chatter
 stage of the 1.1 bench sends its SKP sets into both lanes again.
 
+No alignment on a burst that follows without a gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane keeps its deskew hold when the alignment ends at a loss of lock, and
+at 8b/10b the hold shrinks only at a slot without an arriving word
+(Faenzal-PCS interface, Deskew and alignment status). When the partner
+starts a new burst before the elastic buffers have drained the old one
+(about 16 words, 64 cycles at Gen2), each lane's words keep arriving in
+every slot. The lane held back then still has its old hold when the new
+markers arrive, and a pair that gives it less, or that would hold the other
+lane, is not taken. At Gen2, and at Gen1 while the hold is an odd number of
+symbols, the port stays unaligned for as long as the words arrive without a
+gap, which can be the whole burst. Gen3 and Gen4 have cycles without a word
+and clear the hold within a few words.
+
+Removing SKP symbols from the held lane while it is unaligned would clear
+the hold within a few SKP sets. It is not done, and no bench stage runs
+this case, which was found by reading the RTL.
+
 Register bank
 -------------
 
@@ -123,24 +142,6 @@ and the bus then waits until an APB reset. The minimum core reset is 50 ns,
 five periods, so only a glitch on ``core_rst_n`` can do this. The APB reset
 has no such case, because the APB side's own reset drops the request for at
 least two cycles, which the core sees.
-
-Hold kept after a loss of lock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A lane keeps its deskew hold when the alignment ends at a loss of lock, and
-the hold shrinks only at word slots without an arriving word (Faenzal-PCS
-interface, Deskew and alignment status). Two cases are left:
-
-- At 8b/10b with a hold of an odd number of symbols, a word still stored when
-  the words stop arriving waits for the next arriving word, because a slot
-  on the step grid would pair its last symbol with an empty word.
-- When a new burst follows the old one in the elastic buffer without a gap,
-  the lane held back can still hold old words when the new markers arrive. A
-  pair that would move it past them is not taken, and at Gen2 no slot is
-  free while words arrive, so the port can stay unaligned until the stream
-  has a gap.
-
-No bench stage runs either case, and both were found by reading the RTL.
 
 Testbench
 ---------
