@@ -2332,6 +2332,7 @@ module faenzal_tb;
   int     rxc_hold [8];
   int     rxc_drop_limit [8];
   int     rxc_dropped [8];
+  longint rxc_strict_until [8];        // the lane lost lock without a lane reset, so no word received before may be lost
   bit     rxc_cut [8];                 // the block was taken up without its start
   bit     rxc_fall_word [8];           // 8b/10b: the next word is the last one before the held words are dropped
   bit     rxc_fall_search [8];         // 8b/10b: the take-up COM is found from the symbols delivered since the fall
@@ -2373,6 +2374,7 @@ module faenzal_tb;
     rxc_history_at[lane].delete();
     rxc_hold[lane] = 0;
     rxc_drop_limit[lane] = -1;
+    rxc_strict_until[lane] = -1;
     rxc_cut[lane] = 1'b0;
     rxc_fall_word[lane] = 1'b0;
     rxc_fall_search[lane] = 1'b0;
@@ -2486,12 +2488,16 @@ module faenzal_tb;
       void'(rxc_symbol_history[lane].pop_front());
   endfunction
 
-  // Words dropped after a loss of alignment may not exceed the hold that the lane had.
+  // Held words may be dropped only where the alignment ends with the lane still locked, and no more than its hold.
+  // A lane that loses lock without a lane reset drops none (Faenzal-PCS interface, Alignment).
   function automatic void rx_count_dropped(int lane, int words);
     if (rxc_drop_limit[lane] < 0 || words <= 0)
       return;
     rxc_dropped[lane] += words;
-    if (rxc_dropped[lane] > rxc_drop_limit[lane])
+    if (rxc_dropped[lane] > rxc_drop_limit[lane] && cycle <= rxc_strict_until[lane])
+      fail($sformatf("lane %0d: %0d words received before the loss of lock never reached the MAC port", lane,
+                     rxc_dropped[lane]));
+    else if (rxc_dropped[lane] > rxc_drop_limit[lane])
       fail($sformatf("lane %0d: %0d words dropped after a loss of alignment, but the lane was held back by %0d", lane,
                      rxc_dropped[lane], rxc_drop_limit[lane]));
   endfunction
@@ -2584,6 +2590,15 @@ module faenzal_tb;
     rxc_lost[lane] = 1'b0;
     rxc_resync[lane] = 0;
     return 1'b1;
+  endfunction
+
+  function automatic bit word128_expected(int lane, logic [15:0] data);
+    if (!rxc_in_block[lane])
+      return 1'b0;
+    if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01 ||
+        rxc_block[lane].header != 2'b10 && rxc_block[lane].header != 2'b01)
+      return 1'b1;
+    return rxc_word[lane] < 8 && rxc_block[lane].symbols[16 * rxc_word[lane] +: 16] == data;
   endfunction
 
   // 128b/130b: one received word.
@@ -2718,6 +2733,10 @@ module faenzal_tb;
       if (mac_rx_os[lane] !== 3'(candidate.code))
         fail($sformatf("lane %0d: block %0d mac_rx_os %0d, expected %0d", lane, candidate.tag, mac_rx_os[lane], candidate.code));
     end else begin
+      // after a loss of lock the words go on in order, and a word found further on shows how many were lost
+      if (!rxc_resync[lane] && cycle <= rxc_strict_until[lane] && !word128_expected(lane, data) &&
+          !rx_take_up128(lane, data))
+        return;
       if (rxc_resync[lane] == 2 && (rxc_drop_limit[lane] < 0 || !rx_take_up128(lane, data)))
         return;
       if (rxc_resync[lane]) begin
@@ -2909,6 +2928,23 @@ module faenzal_tb;
       void'(rx_symbols[lane].pop_front());
   endfunction
 
+  // After a loss of lock without a lane reset the symbols are checked on in order. A delivered symbol found further on
+  // in the reference shows how many were lost.
+  function automatic void lock_loss_gap8b(int lane, rx_symbol_t expected, logic [7:0] value, logic control);
+    int lost = (expected.last_copy || symbol_is(expected, SKP, 1'b1)) ? 0 : 1;
+    for (int i = 0; i < rx_symbols[lane].size() && i < 48; i++) begin
+      if (symbol_is(rx_symbols[lane][i], value, control)) begin
+        fail($sformatf("lane %0d: %0d symbols received before the loss of lock never reached the MAC port, the first %02x K %0d (symbol %0d)",
+                       lane, lost, expected.value, expected.control, expected.tag));
+        return;
+      end
+      if (!rx_symbols[lane][i].last_copy && !symbol_is(rx_symbols[lane][i], SKP, 1'b1))
+        lost++;
+    end
+    fail($sformatf("lane %0d: symbol %0d is %02x K %0d after a loss of lock, expected %02x K %0d", lane, expected.tag,
+                   value, control, expected.value, expected.control));
+  endfunction
+
   // 8b/10b: one received word of two symbols.
   // Inside a SKP set the elastic buffer reports its adjustment on the COM word, and an aligned port reports the
   // deskew's on the padded words and on the word delivered in place of removed symbols.
@@ -3009,8 +3045,11 @@ module faenzal_tb;
       expected = rx_symbols[lane].pop_front();
       symbol_consumed(lane, expected);
       if (value !== expected.value || control !== expected.control) begin
-        fail($sformatf("lane %0d: symbol %0d is %02x K %0d, expected %02x K %0d", lane, expected.tag, value, control,
-                       expected.value, expected.control));
+        if (cycle <= rxc_strict_until[lane])
+          lock_loss_gap8b(lane, expected, value, control);
+        else
+          fail($sformatf("lane %0d: symbol %0d is %02x K %0d, expected %02x K %0d", lane, expected.tag, value, control,
+                         expected.value, expected.control));
         rxc_resync[lane] = 2;
         rxc_in_skp[lane] = 1'b0;
         rxc_fall_search[lane] = 1'b0;
@@ -3251,6 +3290,17 @@ module faenzal_tb;
   int     aligned_losses [4];
 
   bit     skew_walk_active [4];
+  longint lane_reset_until [8] = '{default: 0};   // a lane reset, handover, loopback or L1 may cost any word
+  longint rate_changed_at [4] = '{default: -1000};
+  logic [1:0] rate_before [4] = '{default: 2'd0};
+
+  // Lock lost at electrical idle, at the end of the line or at a rate change, with no lane reset: every word
+  // received before the loss still reaches the MAC port (Faenzal-PCS interface, Alignment).
+  function automatic bit keeps_words(int n);
+    bit lost = pf_burst_end[n] || pf_state[n] != 2 || rx_force_idle[n] || phy_rx_elec_idle[n] === 1'b1 ||
+               cycle <= rate_changed_at[n / 2] + 40;
+    return lost && cycle > lane_reset_until[n];
+  endfunction
 
   // Line skew between the lanes of a port in 8b/10b symbols, with the SKP symbols added at the line.
   function automatic int line_skew_symbols(int p);
@@ -3279,6 +3329,8 @@ module faenzal_tb;
         disturb(p, 40);
         lane_disturbed_until[n] = cycle + 40;
       end
+      if (phy_rx_rst_n[n] !== 1'b1 || rx_ignore[n] || lane_handed[n] || !rx_clock_run[n] || alt_req[n])
+        lane_reset_until[n] = cycle + 40;
       // an injected line error can cost the lane its lock, and with it more than the held words
       if (injected_errors[n] != errors_injected_seen[n])
         lane_disturbed_until[n] = cycle + 200;
@@ -3290,6 +3342,13 @@ module faenzal_tb;
       lane_disturbed_until[a] = cycle + 40;
       lane_disturbed_until[b] = cycle + 40;
     end
+    if (in_core_reset || port_ctrl_value[p][11] || mac_l1_substate[p] != 0 || pm_clkreq_oe[p] !== 1'b1) begin
+      lane_reset_until[a] = cycle + 40;
+      lane_reset_until[b] = cycle + 40;
+    end
+    if (phy_rate[p] !== rate_before[p])
+      rate_changed_at[p] = cycle;
+    rate_before[p] = phy_rate[p];
     if (mac_rx_valid[a] !== mac_rx_valid[b])
       disagree = 1'b1;
     else if (mac_rx_valid[a] === 1'b1 && (mac_rx_os[a] !== mac_rx_os[b] || mac_rx_start_block[a] !== mac_rx_start_block[b] ||
@@ -3302,10 +3361,18 @@ module faenzal_tb;
       if (checks_on && cycle > port_disturbed_until[p] && !words_disagree_prev[p] &&
           !(skew_walk_active[p] && line_skew_symbols(p) >= 12))
         fail($sformatf("port %0d: mac_aligned fell with both lanes locked and their words in agreement", p));
-      // the words held back are dropped, so each lane is taken up again at the next block or COM
+      // A lane that kept its lock may drop its held words, so it is taken up again at the next block or COM. A lane
+      // that lost lock is checked on in order.
       /* verilator unroll_disable */
       for (int n = a; n <= b; n++) begin
         drop_window_until[n] = cycle + 8;
+        if (!rxc_resync[n] && checks_on && keeps_words(n)) begin
+          rxc_strict_until[n] = cycle + 400;
+          rxc_drop_limit[n] = 0;
+          rxc_dropped[n] = 0;
+          rxc_hold[n] = 0;
+          continue;
+        end
         rxc_fall_word[n] = port_rate[p] < 2 && !rxc_resync[n];
         rxc_fall_search[n] = rxc_fall_word[n];
         rxc_fall_seen[n].delete();
@@ -5008,8 +5075,7 @@ module faenzal_tb;
     // SHORT BURST AFTER THE SKEW WALK
     // Ports 0 and 1 start again at Gen2, port 0 behind a late squelch exit at line offset 19, and stop as soon as
     // both are aligned. Each port loses its alignment at electrical idle with words still held back, and the words
-    // that drain after the loss are taken up at a COM. On lane 0 the dropped words hold a COM, so the take-up is at a
-    // later one, and on the other lanes the take-up word reports the elastic buffer's removal.
+    // that drain after the loss must still reach the MAC port in order.
     for (int n = 0; n < 2; n++) begin
       filler_forced[n] = 19;
       rx_squelch[n] = 1;
@@ -5559,6 +5625,94 @@ module faenzal_tb;
       rx_squelch[n] = 0;
     end
     squelch_chatter();
+  endtask
+
+  // RUN STAGE: HELD WORDS AT A LOSS OF LOCK
+  // Port 0 sends into port 3 at Gen4, with lane 6 24 line bits (1.5 words) behind lane 7, so port 3 aligns with lane
+  // 7 held back. The first burst ends with EIOS and electrical idle, and every word received before the idle, the
+  // EIOS included, must still reach the MAC port on both lanes (Faenzal-PCS interface, Alignment). In the second
+  // burst port 3 changes to Gen3 while port 0 sends on, so lock is lost at the rate change, and the words still in
+  // the elastic buffers must reach the MAC port unchanged at the new rate. The third burst comes from port 1 at Gen2,
+  // with lane 6 three symbols behind.
+  task automatic wait_drained(int port, int limit);
+    longint start = cycle;
+    while ((pf_state[2*port] != 0 || pf_state[2*port+1] != 0 || drain_deadline[2*port] >= 0 ||
+            drain_deadline[2*port+1] >= 0) && cycle < start + limit)
+      @(negedge core_clk);
+    if (cycle >= start + limit)
+      fail($sformatf("bench: port %0d still receiving %0d cycles after its burst", port, limit));
+  endtask
+
+  // The lines are moved between ports only while no burst is on them.
+  task automatic wait_lines_idle();
+    for (int p = 0; p < 4; p++)
+      wait_drained(p, 600);
+  endtask
+
+  task automatic prepare_port(int port, int rate);
+    if (mac_powerdown[port] != 2'd0)
+      set_powerdown(port, 0);
+    if (port_rate[port] != rate)
+      set_rate(port, rate);
+  endtask
+
+  // Loads the 8b/10b TS1, TS2, SKP and EIOS unless the active bank holds them already.
+  task automatic load_8b_sets(int port);
+    int slots [$] = '{0, 1, 2, 3};
+    int bank = port_ctrl_value[port][9];
+    bit loaded = 1'b1;
+    foreach (slots[i])
+      for (int w = 0; w < ((slots[i] >= 2) ? 1 : 4); w++)
+        if (template_shadow[port][bank * 128 + slots[i] * 8 + w] !== default_templates[slots[i] * 8 + w])
+          loaded = 1'b0;
+    if (!loaded)
+      load_slots(port, 0, slots);
+  endtask
+
+  task automatic held_burst(int source, int port, bit rate_cut);
+    int losses = aligned_losses[port];
+    int errors = error_count;
+    int rate = port_rate[port];
+    start_lanes(source);
+    wait_aligned(port, 1500);
+    wait_cycles(rate >= 2 ? 60 : 120);
+    if (rate_cut)
+      set_rate(port, (rate == 3) ? 2 : 3);
+    stop_lanes(source);
+    wait_drained(port, 1200);
+    if (aligned_losses[port] == losses)
+      fail($sformatf("bench: port %0d stayed aligned through the end of its burst", port));
+    if (error_count != errors)
+      note($sformatf("held words stage: %0d errors in the burst at Gen%0d%s", error_count - errors, rate + 1,
+                     rate_cut ? " cut by a rate change" : ""));
+  endtask
+
+  task automatic held_words_stage();
+    wait_lines_idle();
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[6] = 0;
+    loop_source[7] = 1;
+    loop_skew_bits[6] = 24;
+    loop_skew_bits[7] = 0;
+    for (int n = 0; n < 4; n++)
+      lane_plan(n, 6, 0, 20);
+    prepare_port(0, 3);
+    prepare_port(3, 3);
+    held_burst(0, 3, 1'b0);
+    held_burst(0, 3, 1'b1);
+
+    load_8b_sets(1);
+    lane_plan(2, 20, 0, 50);
+    lane_plan(3, 20, 0, 50);
+    prepare_port(1, 1);
+    prepare_port(3, 1);
+    loop_source[6] = 2;
+    loop_source[7] = 3;
+    loop_skew_bits[6] = 30;
+    held_burst(1, 3, 1'b0);
+    loop_skew_bits[6] = 0;
+    check_error_counters(3);
   endtask
 
   // RUN: EQ CONTENTION
@@ -6460,6 +6614,7 @@ module faenzal_tb;
     /* verilator unroll_disable */
     for (int p = 0; p < 2; p++)
       stop_lanes(p);
+    held_words_stage();
   endtask
 
   // After a core reset the templates are still loaded; only power state and rate are set again.
