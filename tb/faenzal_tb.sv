@@ -2755,6 +2755,7 @@ module faenzal_tb;
       rxc_tag_start[lane] = 1'b0;
     end
     rx_words_checked[lane]++;
+    aligned_burst_check(lane, rxc_block[lane].burst, rxc_block[lane].tag);
     // the elastic buffer and the deskew change a SKP set's length, so only other blocks are held to the count
     if (rxc_in_block[lane] && rxc_block[lane].cut_words >= 0 && rxc_word[lane] >= rxc_block[lane].cut_words &&
         !(rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01))
@@ -3055,6 +3056,7 @@ module faenzal_tb;
         rxc_fall_search[lane] = 1'b0;
         return;
       end
+      aligned_burst_check(lane, expected.burst, expected.tag);
       base = status_pick(base, expected.status);
       if (expected.code != 0)
         code = expected.code;
@@ -3217,6 +3219,22 @@ module faenzal_tb;
                          rxc_tag_start[2*p] != rxc_tag_start[2*p+1] ? ", one at a block start" : ""));
       end
     end
+  endfunction
+
+  // WORDS OF AN ENDED BURST
+  // mac_aligned falls when a lane sees electrical idle, and the port aligns again only on markers received since
+  // (Faenzal-PCS interface, Deskew and alignment status). A word of a burst that has ended, delivered with the port
+  // aligned once the next burst has begun, therefore fails. Each burst is reported once.
+  longint stale_burst_seen [8] = '{default: -1};
+
+  function automatic void aligned_burst_check(int lane, longint burst, longint tag);
+    int p = lane / 2;
+    if (mac_aligned[p] !== 1'b1 || burst >= pf_bursts[lane] || cycle <= pf_burst_cycle[lane] + 8 ||
+        stale_burst_seen[lane] == burst || rx_ignore[lane] || lane_handed[lane])
+      return;
+    stale_burst_seen[lane] = burst;
+    fail($sformatf("port %0d aligned while lane %0d delivers %s %0d of a burst that ended before the burst in progress",
+                   p, lane, port_rate[p] >= 2 ? "block" : "symbol", tag));
   endfunction
 
   // LOOPBACK CHECK
@@ -5715,6 +5733,59 @@ module faenzal_tb;
     check_error_counters(3);
   endtask
 
+  // RUN STAGE: ALIGNMENT ON A DRAINED BURST
+  // Port 1 sends into port 0 at Gen1, with lane 0 4 symbols behind lane 1. A burst of TS1s ends with two TS2s and
+  // EIOS, and the next burst starts as soon as the line into both lanes is idle. The line model holds only 4 words
+  // here, so both lanes lock on the new burst while their elastic buffers still drain the old one. mac_aligned falls
+  // at the idle, and no markers received before it may align the port again (Faenzal-PCS interface, Deskew and
+  // alignment status). The new burst, with 2 symbols of skew, must align on its own markers.
+  task automatic drained_burst_stage();
+    int errors = error_count;
+    load_8b_sets(1);
+    wait_lines_idle();
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[0] = 2;
+    loop_source[1] = 3;
+    loop_skew_bits[0] = 40;
+    loop_skew_bits[1] = 0;
+    lane_plan(2, 0, 1, 0);
+    lane_plan(3, 0, 1, 0);
+    prepare_port(1, 0);
+    prepare_port(0, 0);
+    loop_base_words = 4;
+    start_lanes(1);
+    wait_aligned(0, 1500);
+    wait_cycles(100);
+    for (int n = 2; n < 4; n++) begin
+      plan_queue[n].push_back(2);
+      plan_queue[n].push_back(2);
+    end
+    while (plan_queue[2].size() != 0 || plan_queue[3].size() != 0)
+      @(negedge core_clk);
+    stop_lanes(1);
+    while (pf_state[0] != 0 || pf_state[1] != 0)
+      @(negedge core_clk);
+
+    loop_skew_bits[0] = 20;
+    lane_plan(2, 6, 1, 0);
+    lane_plan(3, 6, 1, 0);
+    start_lanes(1);
+    while (drain_deadline[0] >= 0 || drain_deadline[1] >= 0)
+      @(negedge core_clk);
+    wait_aligned(0, 1500);
+    wait_cycles(150);
+    if (mac_aligned[0] !== 1'b1)
+      fail("port 0 not aligned on the markers of the burst after the drained one");
+    stop_lanes(1);
+    wait_drained(0, 1200);
+    loop_base_words = 14;
+    loop_skew_bits[0] = 0;
+    check_error_counters(0);
+    if (error_count != errors)
+      note($sformatf("drained burst stage: %0d errors", error_count - errors));
+  endtask
+
   // RUN: EQ CONTENTION
   function automatic logic [22:0] legal_request(int index);
     int pre = index % 4;
@@ -6615,6 +6686,7 @@ module faenzal_tb;
     for (int p = 0; p < 2; p++)
       stop_lanes(p);
     held_words_stage();
+    drained_burst_stage();
   endtask
 
   // After a core reset the templates are still loaded; only power state and rate are set again.
