@@ -5786,6 +5786,55 @@ module faenzal_tb;
       note($sformatf("drained burst stage: %0d errors", error_count - errors));
   endtask
 
+  // RUN STAGE: LANE RESET IN BACK-TO-BACK TS1S
+  // Port 1 sends back-to-back TS1s into port 2 at Gen1, with a SKP set after every five and no line skew. Lane 5 is
+  // reset for 8, 12 and 17 recovered-clock cycles while lane 4 runs on, and it can lock again about a word ahead of
+  // lane 4, with lane 4's previous TS1 still inside the deskew window. The port must pair the markers of one symbol
+  // time or none: while mac_aligned is high, symbols of one symbol time come in the same cycle and byte on both
+  // lanes, and no word is lost (Faenzal-PCS interface, Deskew and alignment status).
+  // Each reset starts in the PHY word after a COM, so the lane's next COM comes 5 words after the release at the
+  // latest, and the COM that it locks on is known.
+  function automatic bit com_just_received(int lane);
+    int size = rx_pending[lane].size();
+    for (int i = size - 2; i < size; i++)
+      if (i >= 0 && rx_pending[lane][i].resync_point && rx_pending[lane][i].tag >= ref_units[lane] - 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic reset_pairing_stage();
+    int lengths [3] = '{8, 12, 17};
+    int errors = error_count;
+    load_8b_sets(1);
+    wait_lines_idle();
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[4] = 2;
+    loop_source[5] = 3;
+    loop_skew_bits[4] = 0;
+    loop_skew_bits[5] = 0;
+    lane_plan(2, 6, 1, 0);
+    lane_plan(3, 6, 1, 0);
+    prepare_port(1, 0);
+    prepare_port(2, 0);
+    start_lanes(1);
+    wait_aligned(2, 1500);
+    wait_cycles(100);
+    foreach (lengths[i]) begin
+      while (!com_just_received(5))
+        @(negedge core_clk);
+      lane_reset(5, lengths[i]);
+      wait_aligned(2, 1500);
+      wait_cycles(200);
+      if (error_count != errors)
+        note($sformatf("lane reset stage: %0d errors after a reset of %0d cycles", error_count - errors, lengths[i]));
+      errors = error_count;
+    end
+    stop_lanes(1);
+    wait_drained(2, 1200);
+    check_error_counters(2);
+  endtask
+
   // RUN: EQ CONTENTION
   function automatic logic [22:0] legal_request(int index);
     int pre = index % 4;
@@ -6412,6 +6461,11 @@ module faenzal_tb;
     if (rx_cycles > 4)
       repeat (rx_cycles - 4) @(negedge phy_rx_clk[lane]);
     phy_rx_rst_n[lane] = 1'b1;
+    // Every word received in the reset is dropped, so the lane's new lock is on a COM or EIEOS that comes after the
+    // release. With identical training sets a reference that started before would give the lane another symbol time.
+    rx_symbols[lane].delete();
+    rx_pending[lane].delete();
+    rx_blocks[lane].delete();
   endtask
 
   task automatic hand_over(int lane, bit display_port);
@@ -6687,6 +6741,7 @@ module faenzal_tb;
       stop_lanes(p);
     held_words_stage();
     drained_burst_stage();
+    reset_pairing_stage();
   endtask
 
   // After a core reset the templates are still loaded; only power state and rate are set again.
