@@ -1621,6 +1621,17 @@ module faenzal_tb;
   longint skp_added_at [8][$];        // FIFO bit index of each added code
   longint ref_code_start [8];
 
+  // 128b/130b SKP sets lengthened or shortened at the line by a multiple of four 0xAA, as a retimer may leave them
+  int     skp_aa_change [8];          // 0xAA added to each changed set, negative for removed
+  int     skp_aa_sets_left [8];
+  longint skp_aa_sets_changed [8];
+  int     line_block_bit [8];         // position in its transmit block of the next bit to enter the FIFO
+  logic [9:0] line_block_head [8];    // sync header and first symbol of that block
+  int     line_drop_bits [8];
+
+  int     pf_cut_tail [8];            // end the line after a transmit word whose last four bits are these, -1 for none
+  int     squelch_lead [8];           // recovered-clock cycles from the squelch exit to the first word of the next burst
+
   // receive reference state, on the delivered bits
   localparam int MAX_BLOCK_WORDS = 12;
   typedef struct {
@@ -1634,6 +1645,7 @@ module faenzal_tb;
     bit parity_ok;
     longint burst;
     int cut_words;                    // -1, or the block may be left out or end after this many words
+    int skp_sent;                     // SKP set: 0xAA ahead of SKP_END on the line
   } rx_block_t;
 
   typedef struct {
@@ -1651,7 +1663,9 @@ module faenzal_tb;
   rx_symbol_t rx_symbols [8][$];
   rx_symbol_t rx_pending [8][$];      // 8b/10b symbols waiting for their set type
   int         ref_bit_index [8];      // bit position in the current block or code
-  logic [129:0] ref_block_bits [8];
+  logic [193:0] ref_block_bits [8];   // 130 bits, or up to 194 for a SKP set of 20 0xAA
+  int         ref_block_length [8];
+  int         ref_skp_sent [8];       // 0xAA ahead of SKP_END in the block, as received
   logic [9:0] ref_code [8];
   bit         ref_locked [8];
   logic [22:0] ref_lfsr [8];
@@ -1724,6 +1738,8 @@ module faenzal_tb;
           skp_added_at[m].delete();
           skp_after_com[m] = 1'b0;
           line_skp_sets[m] = 0;
+          line_block_bit[m] = 0;
+          line_drop_bits[m] = 0;
           rx_reference_start(m);
           // words of the last burst may still be draining; the checker then goes on from them to the new lock
           if (rx_blocks[m].size() == 0 && rx_symbols[m].size() <= 1)
@@ -1732,9 +1748,13 @@ module faenzal_tb;
           fail($sformatf("bench: lane %0d burst starts before the last one drained", m));
         /* verilator unroll_disable */
         for (int b = 0; b < width; b++) begin
+          if (width == 16) begin
+            line_bit128(m, phy_tx_data[source][b]);
+            continue;
+          end
           pf_bits[m][pf_write[m] % 8192] = phy_tx_data[source][b];
           pf_write[m]++;
-          if (width == 20 && b % 10 == 9)
+          if (b % 10 == 9)
             line_code_sent(m, phy_tx_data[source][b-9 +: 10]);
         end
         // well past the training sets, so the line ends in data
@@ -1744,6 +1764,12 @@ module faenzal_tb;
           pf_cut[m] = 1'b1;
           pf_burst_end[m] = 1'b1;
           data_tails[m][pf_filler[m]]++;
+        end
+        if (pf_cut_tail[m] >= 0 && width == 20 && pf_write[m] >= pf_filler[m] + 20 * 24 &&
+            phy_tx_data[source][19:16] == 4'(pf_cut_tail[m])) begin
+          pf_cut_tail[m] = -1;
+          pf_cut[m] = 1'b1;
+          pf_burst_end[m] = 1'b1;
         end
         if (pf_fill(m) > 8000)
           fail($sformatf("bench: loopback FIFO of lane %0d overflows", m));
@@ -1778,6 +1804,34 @@ module faenzal_tb;
       line_skp_end[m] = pf_write[m];
     end
     skp_after_com[m] = code == control_negative[COM] || code == ~control_negative[COM];
+  endfunction
+
+  // The first 0xAA of a SKP set is repeated, or the 0xAA behind it are dropped, as the set enters the FIFO.
+  function automatic void line_bit128(int m, bit value);
+    int position = line_block_bit[m];
+    line_block_bit[m] = (position == 129) ? 0 : position + 1;
+    if (position < 10)
+      line_block_head[m][position] = value;
+    if (line_drop_bits[m] > 0) begin
+      line_drop_bits[m]--;
+      return;
+    end
+    pf_bits[m][pf_write[m] % 8192] = value;
+    pf_write[m]++;
+    if (position != 9 || line_block_head[m] != {8'hAA, 2'b01} || skp_aa_sets_left[m] <= 0)
+      return;
+    skp_aa_sets_left[m]--;
+    skp_aa_sets_changed[m]++;
+    if (skp_aa_change[m] < 0)
+      line_drop_bits[m] = -8 * skp_aa_change[m];
+    /* verilator unroll_disable */
+    for (int copy = 0; copy < skp_aa_change[m]; copy++) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < 8; b++) begin
+        pf_bits[m][pf_write[m] % 8192] = line_block_head[m][2 + b];
+        pf_write[m]++;
+      end
+    end
   endfunction
 
   // Receive side: one PHY word per strobe on the lane's own clock, changed on the falling edge.
@@ -1818,7 +1872,7 @@ module faenzal_tb;
     phy_rx_valid[m] = 1'b0;
     if (pf_state[m] == 1 && pf_fill(m) >= loop_base_words * width + loop_skew_bits[m] + pf_filler[m]) begin
       pf_state[m] = 2;
-      pf_strobe[m] = 0;
+      pf_strobe[m] = -squelch_lead[m];
       if (rx_squelch[m] != 0 && width == 20)
         rx_force_idle[m] = 1'b1;
     end
@@ -1830,7 +1884,7 @@ module faenzal_tb;
     end
     if (pf_state[m] == 2 && ref_locked[m] && squelch_dropout_cycle(m))
       rx_reference_lock_lost(m);
-    if (pf_state[m] == 2 && pf_strobe[m] % period == 0) begin
+    if (pf_state[m] == 2 && pf_strobe[m] >= 0 && pf_strobe[m] % period == 0) begin
       // the filler leaves the tail of the last transmit word short of a PHY word; zeros fill it
       if (pf_burst_end[m] && pf_fill(m) > 0 && pf_fill(m) < width) begin
         pf_pad_from[m] = pf_write[m];
@@ -1977,14 +2031,24 @@ module faenzal_tb;
       return;
     end
     if (pf_rate[lane] >= 2) begin
-      if (ref_bit_index[lane] == 0)
+      if (ref_bit_index[lane] == 0) begin
+        ref_block_length[lane] = 130;
+        ref_skp_sent[lane] = 12;
         rx_block_begin(lane);
+      end
       value = pf_get_bit(lane, pf_read[lane]);
       ref_block_bits[lane][ref_bit_index[lane]] = value;
       ref_bit_index[lane]++;
-      if (ref_bit_index[lane] == 10)
+      if (ref_bit_index[lane] == 10) begin
         rx_block_first_symbol(lane);
-      if (ref_bit_index[lane] == 130) begin
+        if (ref_block_bits[lane][9:0] == {8'hAA, 2'b01}) begin
+          ref_block_length[lane] = 194;
+          ref_skp_sent[lane] = -1;
+        end
+      end
+      if (ref_bit_index[lane] % 32 == 10 && ref_skp_sent[lane] < 0 && ref_bit_index[lane] > 10)
+        rx_skp_end_check(lane);
+      if (ref_bit_index[lane] == ref_block_length[lane]) begin
         rx_block_end(lane);
         ref_bit_index[lane] = 0;
       end
@@ -2001,6 +2065,28 @@ module faenzal_tb;
         ref_bit_index[lane] = 0;
       end
     end
+  endfunction
+
+  // 128b/130b: SKP_END at symbol 4k ends the SKP set three symbols later. A set of another length than the standard
+  // one is kept in the standard form, 12 0xAA and the four symbols from SKP_END, with the count that was received.
+  function automatic void rx_skp_end_check(int lane);
+    int index = (ref_bit_index[lane] - 10) / 8;
+    if (ref_block_bits[lane][2 + 8 * index +: 8] == 8'hE1) begin
+      ref_skp_sent[lane] = index;
+      ref_block_length[lane] = ref_bit_index[lane] + 24;
+    end else if (index >= 20 || ref_block_bits[lane][2 + 8 * index +: 8] != 8'hAA) begin
+      fail($sformatf("bench: lane %0d SKP set without SKP_END in symbols 4 to 20", lane));
+      ref_skp_sent[lane] = 12;
+      ref_block_length[lane] = (ref_bit_index[lane] < 130) ? 130 : ref_bit_index[lane];
+    end
+  endfunction
+
+  function automatic void rx_skp_normalize(int lane);
+    logic [31:0] tail = ref_block_bits[lane][2 + 8 * ref_skp_sent[lane] +: 32];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++)
+      ref_block_bits[lane][2 + 8 * i +: 8] = 8'hAA;
+    ref_block_bits[lane][98 +: 32] = tail;
   endfunction
 
   // 128b/130b: header corruption is applied before the block's first bit leaves.
@@ -2088,6 +2174,10 @@ module faenzal_tb;
     rx_block_t block;
     int rate = pf_rate[lane];
     int logical = (lane % 2) ^ port_ctrl_value[lane / 2][8];
+    if (ref_skp_sent[lane] > 0 && ref_skp_sent[lane] != 12) begin
+      rx_skp_normalize(lane);
+      raw = ref_block_bits[lane][129:2];
+    end
     ref_units[lane]++;
     if (!ref_locked[lane]) begin
       if (header == 2'b01 && raw == eieos_symbols(rate)) begin
@@ -2108,6 +2198,7 @@ module faenzal_tb;
     block.parity_ok = 1'b1;
     block.burst = pf_bursts[lane];
     block.cut_words = -1;
+    block.skp_sent = (ref_skp_sent[lane] > 0) ? ref_skp_sent[lane] : 12;
     ref_after_eieos[lane] = 1'b0;
     plain = raw;
     if (header != 2'b01) begin
@@ -2787,18 +2878,18 @@ module faenzal_tb;
         rxc_in_block[lane] = 1'b0;
       end else if (rxc_skp_stage[lane] >= 4) begin
         // the deskew moves the hold by the words it pads or removes beyond the buffer's adjustment
-        rxc_hold[lane] += (rxc_skp_seen[lane] - 12 - (rxc_skp_first_status[lane] == 1 ? 4 : 0) +
+        rxc_hold[lane] += (rxc_skp_seen[lane] - rxc_block[lane].skp_sent - (rxc_skp_first_status[lane] == 1 ? 4 : 0) +
                            (rxc_skp_first_status[lane] == 2 ? 4 : 0)) / 2;
         if (rxc_hold[lane] < 0)
           rxc_hold[lane] = 0;
         // the buffer adjusts by four SKP symbols (status on the first word), the deskew by words of two
         if (rxc_skp_seen[lane] % 2 != 0 || rxc_skp_seen[lane] < 4 || rxc_skp_seen[lane] > 24)
           fail($sformatf("lane %0d: SKP set %0d holds %0d SKP symbols", lane, rxc_block[lane].tag, rxc_skp_seen[lane]));
-        if (rxc_skp_seen[lane] > 12 && !rxc_skp_adjusted[lane][0] ||
-            rxc_skp_seen[lane] < 12 && !rxc_skp_adjusted[lane][1] ||
+        if (rxc_skp_seen[lane] > rxc_block[lane].skp_sent && !rxc_skp_adjusted[lane][0] ||
+            rxc_skp_seen[lane] < rxc_block[lane].skp_sent && !rxc_skp_adjusted[lane][1] ||
             mac_aligned[lane / 2] !== 1'b1 && rxc_skp_seen[lane] % 4 != 0)
-          fail($sformatf("lane %0d: SKP set %0d of %0d symbols (12 sent) carries adjustment statuses %b", lane,
-                         rxc_block[lane].tag, rxc_skp_seen[lane], rxc_skp_adjusted[lane]));
+          fail($sformatf("lane %0d: SKP set %0d of %0d symbols (%0d sent) carries adjustment statuses %b", lane,
+                         rxc_block[lane].tag, rxc_skp_seen[lane], rxc_block[lane].skp_sent, rxc_skp_adjusted[lane]));
         if (rxc_word[lane] > 1 && status != rxc_block[lane].last_status)
           fail($sformatf("lane %0d: SKP set %0d status %0d on its last word, expected %0d", lane, rxc_block[lane].tag,
                          status, rxc_block[lane].last_status));
@@ -5121,6 +5212,11 @@ module faenzal_tb;
     data_tails_stage();
     idle_phases_stage();
     first_com_stage();
+    late_lock_stage();
+    split_comma_stage();
+    drain_underflow_stage();
+    status_word_stage();
+    skp_lengths_stage(2, '{8});
   endtask
 
   // RUN STAGE: ELASTIC BUFFER OVERFLOW
@@ -6223,6 +6319,355 @@ module faenzal_tb;
     apb_write(12'h110, 32'h0);
   endtask
 
+  // RUN STAGE: A BURST THAT LOCKS AT ITS LAST SET
+  // Port 0 sends data into lane 2 at Gen2 with no COM ahead of the EIOS that ends the burst, so the lane locks at
+  // that COM and loses lock at electrical idle four symbols later, long before its elastic buffer has filled to its
+  // centre. The words received with lock are still delivered (Faenzal-PCS interface, Alignment), so the EIOS must
+  // reach the MAC port during the idle, and the TS1 burst that follows 400 cycles later must start there with the
+  // COM of its own first TS1.
+  task automatic rate_for(int port, int rate);
+    if (port_rate[port] != rate)
+      set_rate(port, rate);
+  endtask
+
+  task automatic late_lock_stage();
+    longint start;
+    int eios_words = 0;
+    bit first_seen = 1'b0;
+    for (int p = 0; p < 2; p++)
+      rate_for(p, 1);
+    lane_plan(0, 0, 0, 0);
+    plan_k_symbols[0] = 1'b1;
+    @(negedge core_clk);
+    tx_run[0] = 1'b1;
+    wait_cycles(120);
+    tx_run[0] = 1'b0;
+    start = cycle;
+    while ((pf_state[2] != 0 || cycle < start + 40) && cycle < start + 1000)
+      @(negedge core_clk);
+    start = cycle;
+    while (cycle < start + 400) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[2] === 1'b1 && mac_rx_os[2] == 3'd4)
+        eios_words++;
+    end
+    if (eios_words == 0)
+      fail("lane 2: the EIOS that gave the lane its only lock of the burst did not reach the MAC port before the next burst");
+
+    plan_skp_interval[0] = 20;
+    plan_queue[0].push_back(1);
+    plan_queue[0].push_back(1);
+    @(negedge core_clk);
+    tx_run[0] = 1'b1;
+    start = cycle;
+    while (!first_seen && cycle < start + 600) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[2] !== 1'b1)
+        continue;
+      first_seen = 1'b1;
+      if (mac_rx_os[2] !== 3'd1 || mac_rx_datak[2][0] !== 1'b1 || mac_rx_data[2][7:0] !== COM)
+        fail($sformatf("lane 2: first word of a TS1 burst is %04x K %b with set code %0d, expected the COM of its first TS1",
+                       mac_rx_data[2], mac_rx_datak[2], mac_rx_os[2]));
+    end
+    if (!first_seen)
+      fail("lane 2: no word of a TS1 burst within 600 cycles");
+    wait_cycles(300);
+    stop_lanes(0);
+    wait_cycles(300);
+    plan_k_symbols[0] = 1'b0;
+    check_error_counters(1);
+  endtask
+
+  // RUN STAGE: K28.5 ACROSS AN ELECTRICAL-IDLE GAP
+  // Port 3 sends into lane 4 at Gen2. The first burst starts at line bit offset 16, and the line ends after a
+  // transmit word whose last four bits are 0011, so the last PHY word holds 16 line bits and four zeros of fill. The
+  // next burst starts at offset 8, so its first four bits (0101) complete 1100000101 (K28.5) with the six bits ahead
+  // of them, and the squelch opens six recovered-clock cycles ahead of that word, so that the aligner searches it.
+  // The bits before the gap and after it are not one stream, and the aligner takes the first K28.5 of the stream
+  // received (Faenzal-PCS interface, Alignment), so the lane must lock on the burst's own first COM and deliver all
+  // four TS1s that open it.
+  int gap_comma_offset;               // K28.5 across the gap, by its first bit in the last word before it, or -1
+
+  task automatic gap_window(int lane, longint limit);
+    logic [19:0] last = '0;
+    logic [39:0] window;
+    bit gap = 1'b0;
+    gap_comma_offset = -1;
+    while (cycle < limit) begin
+      @(posedge phy_rx_clk[lane]);
+      if (phy_rx_elec_idle[lane] === 1'b1 && last != '0)
+        gap = 1'b1;
+      if (phy_rx_valid[lane] !== 1'b1)
+        continue;
+      if (gap) begin
+        window = {phy_rx_data[lane], last};
+        for (int p = 19; p > 10; p--)
+          if (window[p +: 10] == control_negative[COM] || window[p +: 10] == ~control_negative[COM])
+            gap_comma_offset = p;
+        return;
+      end
+      last = phy_rx_data[lane];
+    end
+  endtask
+
+  task automatic split_comma_stage();
+    longint start;
+    int ts1_words = 0;
+    bit first_seen = 1'b0;
+    for (int p = 2; p < 4; p++)
+      rate_for(p, 1);
+    lane_plan(6, 0, 0, 0);
+    plan_k_symbols[6] = 1'b0;
+    filler_forced[4] = 16;
+    pf_cut_tail[4] = 4'b1100;
+    fork
+      gap_window(4, cycle + 4000);
+    join_none
+    plan_queue[6].push_back(1);
+    plan_queue[6].push_back(1);
+    @(negedge core_clk);
+    tx_run[6] = 1'b1;
+    start = cycle;
+    while (pf_cut_tail[4] >= 0 && cycle < start + 2000)
+      @(negedge core_clk);
+    tx_run[6] = 1'b0;
+    if (pf_cut_tail[4] >= 0)
+      fail("bench: lane 4 burst did not end after a transmit word ending in 0011");
+    pf_cut_tail[4] = -1;
+    start = cycle;
+    while ((pf_state[4] != 0 || drain_deadline[4] >= 0 || phy_tx_elec_idle[6] !== 1'b1) && cycle < start + 1000)
+      @(negedge core_clk);
+    wait_cycles(100);
+
+    filler_forced[4] = 8;
+    squelch_lead[4] = 6;
+    repeat (4)
+      plan_queue[6].push_back(1);
+    plan_skp_interval[6] = 20;
+    @(negedge core_clk);
+    tx_run[6] = 1'b1;
+    start = cycle;
+    while (cycle < start + 700) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[4] !== 1'b1)
+        continue;
+      if (mac_rx_os[4] == 3'd1)
+        ts1_words++;
+      if (!first_seen && (mac_rx_os[4] !== 3'd1 || mac_rx_status[4] !== 3'd0))
+        fail($sformatf("lane 4: first word %04x K %b of a burst after electrical idle has set code %0d and status %0d, expected the COM of its first TS1",
+                       mac_rx_data[4], mac_rx_datak[4], mac_rx_os[4], mac_rx_status[4]));
+      first_seen = 1'b1;
+    end
+    if (gap_comma_offset < 0)
+      fail("bench: the words on both sides of the electrical-idle gap into lane 4 hold no K28.5 across it");
+    if (ts1_words != 4)
+      fail($sformatf("lane 4: %0d of the 4 TS1s that open a burst after electrical idle reached the MAC port", ts1_words));
+    stop_lanes(3);
+    wait_cycles(300);
+    filler_forced[4] = -1;
+    squelch_lead[4] = 0;
+    check_error_counters(2);
+  endtask
+
+  // RUN STAGE: A BURST THAT STARTS WHILE THE LAST ONE DRAINS
+  // Port 1 sends bursts of two TS1s, 14 data words and EIOS into lane 0 at Gen1, and port 3 the same into lane 4.
+  // Each burst starts 60 to 160 cycles after the receiving lane saw electrical idle at the end of the last, while its
+  // elastic buffer still drains that burst (16 entries, one in 8 cycles). The buffer drains without an underflow
+  // status after a loss of lock (Faenzal-PCS interface, Decoder and status), so no word may carry status 6 and
+  // PORT_ERRORS must stay at 0. The loopback FIFO holds three PHY words here instead of 14, so that a burst can reach
+  // the receiver that soon after the last one.
+  task automatic drain_underflow_stage();
+    int receivers [2] = '{0, 4};
+    int base_words = loop_base_words;
+    longint idle_from [2] = '{-1, -1};
+    longint burst_from [2];
+    longint start;
+    int underflows = 0;
+    bit busy;
+    check_error_counters(0);
+    check_error_counters(2);
+    for (int p = 0; p < 4; p++)
+      rate_for(p, 0);
+    foreach (receivers[i]) begin
+      lane_plan(receivers[i] ^ 2, 0, 0, 0);
+      plan_k_symbols[receivers[i] ^ 2] = 1'b0;
+    end
+    loop_base_words = 3;
+    for (int delay = 28; delay <= 124; delay += 6) begin
+      foreach (receivers[i]) begin
+        plan_queue[receivers[i] ^ 2].push_back(1);
+        plan_queue[receivers[i] ^ 2].push_back(1);
+        repeat (14)
+          plan_queue[receivers[i] ^ 2].push_back(0);
+        burst_from[i] = -1;
+      end
+      @(negedge core_clk);
+      foreach (receivers[i])
+        tx_run[receivers[i] ^ 2] = 1'b1;
+      start = cycle;
+      do begin
+        @(negedge core_clk);
+        busy = cycle < start + 40;
+        foreach (receivers[i]) begin
+          int n = receivers[i];
+          if (plan_queue[n ^ 2].size() == 0)
+            tx_run[n ^ 2] = 1'b0;
+          if (burst_from[i] < 0 && pf_state[n] == 2)
+            burst_from[i] = cycle;
+          if (mac_rx_valid[n] === 1'b1 && mac_rx_status[n] == 3'd6) begin
+            underflows++;
+            if (underflows <= 4)
+              fail($sformatf("lane %0d: status 6 on word %04x, in a burst that reached the receiver %0d cycles after the last one went idle",
+                             n, mac_rx_data[n], burst_from[i] - idle_from[i]));
+          end
+          if (plan_queue[n ^ 2].size() != 0 || pf_state[n] != 0 || burst_from[i] < 0)
+            busy = 1'b1;
+          else if (idle_from[i] < burst_from[i])
+            idle_from[i] = cycle;
+        end
+      end while (busy && cycle < start + 1000);
+      wait_cycles(delay);
+    end
+    wait_cycles(400);
+    loop_base_words = base_words;
+    apb_expect(12'h028, 32'h0, 32'hFFFF_FFFF, "PORT_ERRORS_0 after bursts that start while the last one drains");
+    apb_expect(12'h048, 32'h0, 32'hFFFF_FFFF, "PORT_ERRORS_2 after bursts that start while the last one drains");
+    foreach (receivers[i]) begin
+      rx_error_words[receivers[i]] = 0;
+      rx_error_words[receivers[i] + 1] = 0;
+    end
+  endtask
+
+  // RUN STAGE: ERROR STATUS ON THE WORD OF THE SYMBOL
+  // Port 1 sends into port 0 at Gen2 and port 3 into port 2 at Gen1, with the second lane of each port 0 to 5 symbols
+  // later than the first. The line adds one SKP symbol to a set on the first lane and to the next set on the second,
+  // so the aligned port evens out sets of odd length and moves the pairing of one lane's symbols into MAC words by a
+  // symbol until the next set. Single code and disparity errors go into data codes of all four lanes about every 30
+  // symbols. A status applies to the word that holds the symbol with the error (Faenzal-PCS interface, Decoder and
+  // status), which the receive check compares on every word, the SKP statuses included.
+  task automatic status_errors(int n, int count);
+    repeat (count) begin
+      wait_cycles(port_rate[n / 2] == 0 ? 120 : 60);
+      if ($urandom_range(0, 1) == 0)
+        inject_code_error[n] = 1;
+      else
+        inject_disparity_error[n] = 1;
+    end
+  endtask
+
+  task automatic odd_skp_sets(int port, int count);
+    repeat (count) begin
+      fork
+        lengthen_skp_sets(2 * port, 1, 1);
+        lengthen_skp_sets(2 * port + 1, 1, 0);
+      join
+      fork
+        lengthen_skp_sets(2 * port, 1, 0);
+        lengthen_skp_sets(2 * port + 1, 1, 1);
+      join
+    end
+  endtask
+
+  task automatic status_word_stage();
+    int receivers [4] = '{0, 1, 4, 5};
+    int skew_saved [2];
+    longint injected [4];
+    int errors;
+    skew_saved[0] = loop_skew_bits[1];
+    skew_saved[1] = loop_skew_bits[5];
+    for (int p = 0; p < 2; p++)
+      rate_for(p, 1);
+    for (int p = 2; p < 4; p++)
+      rate_for(p, 0);
+    loop_skew_bits[0] = 0;
+    loop_skew_bits[4] = 0;
+    for (int skew = 0; skew <= 5; skew++) begin
+      errors = error_count;
+      loop_skew_bits[1] = 10 * skew;
+      loop_skew_bits[5] = 10 * skew;
+      foreach (receivers[i]) begin
+        lane_plan(receivers[i] ^ 2, 12, 0, 0);
+        plan_k_symbols[receivers[i] ^ 2] = 1'b0;
+        injected[i] = injected_errors[receivers[i]];
+      end
+      fork
+        start_lanes(1);
+        start_lanes(3);
+      join
+      wait_aligned(0, 1500);
+      wait_aligned(2, 1500);
+      fork
+        status_errors(0, 10);
+        status_errors(1, 10);
+        status_errors(4, 6);
+        status_errors(5, 6);
+        odd_skp_sets(0, 5);
+        odd_skp_sets(2, 3);
+      join
+      stop_lanes(1);
+      stop_lanes(3);
+      wait_cycles(400);
+      foreach (receivers[i]) begin
+        inject_code_error[receivers[i]] = 0;
+        inject_disparity_error[receivers[i]] = 0;
+        if (injected_errors[receivers[i]] < injected[i] + 4)
+          fail($sformatf("bench: %0d line errors injected on lane %0d at a skew of %0d symbols", injected_errors[receivers[i]] - injected[i],
+                         receivers[i], skew));
+      end
+      if (error_count != errors)
+        note($sformatf("status stage: %0d errors with the lanes %0d symbols apart", error_count - errors, skew));
+    end
+    loop_skew_bits[1] = skew_saved[0];
+    loop_skew_bits[5] = skew_saved[1];
+    check_error_counters(0);
+    check_error_counters(2);
+  endtask
+
+  // RUN STAGE: 128B/130B SKP SETS OF EVERY LENGTH
+  // A retimer in the link adds or removes four SKP symbols at a time, so a SKP set can arrive with 4, 8, 12, 16 or 20
+  // 0xAA ahead of SKP_END, and the next block then starts three symbols after SKP_END (PCI Express Base
+  // Specification, 128b/130b Encoding, SKP Ordered Set). Port 1 sends into port 0, and the line changes the first two
+  // SKP sets of each burst on both lanes to one length. The blocks after them must reach the MAC port unchanged, which
+  // the receive check compares block by block, with the SKP set's own length as sent.
+  task automatic skp_lengths_stage(int rate, int lengths [$]);
+    longint changed [2];
+    longint checked [2];
+    longint start;
+    int errors;
+    for (int p = 0; p < 2; p++)
+      rate_for(p, rate);
+    for (int n = 2; n < 4; n++)
+      lane_plan(n, 6, 0, 30);
+    foreach (lengths[i]) begin
+      errors = error_count;
+      for (int n = 0; n < 2; n++) begin
+        skp_aa_change[n] = lengths[i] - 12;
+        skp_aa_sets_left[n] = 2;
+        changed[n] = skp_aa_sets_changed[n];
+        checked[n] = rx_words_checked[n];
+      end
+      start_lanes(1);
+      start = cycle;
+      while ((skp_aa_sets_left[0] > 0 || skp_aa_sets_left[1] > 0) && cycle < start + 3000)
+        @(negedge core_clk);
+      wait_cycles(600);
+      stop_lanes(1);
+      wait_cycles(300);
+      for (int n = 0; n < 2; n++)
+        if (skp_aa_sets_changed[n] != changed[n] + 2 || rx_words_checked[n] < checked[n] + 200)
+          fail($sformatf("bench: lane %0d took %0d SKP sets of %0d 0xAA and %0d words were checked", n,
+                         skp_aa_sets_changed[n] - changed[n], lengths[i], rx_words_checked[n] - checked[n]));
+      if (error_count != errors)
+        note($sformatf("SKP length stage: %0d errors with SKP sets of %0d 0xAA at Gen%0d", error_count - errors,
+                       lengths[i], rate + 1));
+    end
+    for (int n = 0; n < 2; n++) begin
+      skp_aa_change[n] = 0;
+      skp_aa_sets_left[n] = 0;
+    end
+    check_error_counters(0);
+  endtask
+
   // RUN: EQ ERRORS
   task automatic expect_timeout(int port, longint changed, int limit);
     longint start;
@@ -6416,6 +6861,11 @@ module faenzal_tb;
     for (int p = 0; p < 2; p++)
       stop_lanes(p);
     timer_after_withdrawn_entry();
+    for (int p = 0; p < 2; p++) begin
+      exit_l1(p, 1'b0);
+      set_powerdown(p, 0);
+    end
+    skp_lengths_stage(3, '{4, 8, 16, 20});
   endtask
 
   // RECEIVE CLOCK RESTART
@@ -7444,6 +7894,14 @@ module faenzal_tb;
       skp_extra[n] = 0;
       skp_sets_left[n] = 0;
       skp_added[n] = 0;
+      skp_aa_change[n] = 0;
+      skp_aa_sets_left[n] = 0;
+      skp_aa_sets_changed[n] = 0;
+      line_block_bit[n] = 0;
+      line_drop_bits[n] = 0;
+      pf_cut_tail[n] = -1;
+      squelch_lead[n] = 0;
+      ref_skp_sent[n] = 12;
       phy_rx_valid[n] = 1'b0;
       phy_rx_data[n] = '0;
       phy_rx_elec_idle[n] = 1'b1;
@@ -7557,7 +8015,7 @@ module faenzal_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "idle": watchdog_cycles = 20000;
-      "rates": watchdog_cycles = 200000;
+      "rates": watchdog_cycles = 260000;
       default: watchdog_cycles = 60000;
     endcase
   endfunction
