@@ -196,6 +196,7 @@ module lane_deskew #(
 
   // 8B/10B PATH
   logic [3:0]  step;                        // one-hot: candidates, first symbol, second symbol, delivery
+  logic [3:0]  step_void;                   // the step read from a position that a release has reset
   logic [SW-1:0] candidate [2][4];
   logic [3:0]  candidate_skp [2];
   logic [SW-1:0] first_out [2];
@@ -728,6 +729,7 @@ module lane_deskew #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step <= 4'b0000;
+      step_void <= 4'b0000;
       for (int lane = 0; lane < 2; lane++) begin
         for (int index = 0; index < 4; index++) begin
           candidate[lane][index] <= '0;
@@ -742,6 +744,7 @@ module lane_deskew #(
       end
     end else begin
       step <= {step[2:0], slot & ~block_code};
+      step_void <= hold_release ? {step[2:0], 1'b0} : {step_void[2:0], 1'b0};
       if (step[2]) begin
         for (int lane = 0; lane < 2; lane++) begin
           second_out[lane] <= second_choice[lane];
@@ -867,7 +870,7 @@ module lane_deskew #(
             position[lane] <= {position[lane][PAST-1:0], 1'b0};
           else if (block_trim[lane])
             position[lane] <= trim_position[lane];
-        end else if (step[3]) begin
+        end else if (step[3] & ~step_void[3]) begin
           // the position moves by two symbols less the symbols taken
           if (used[lane][0] | (used[lane][1] & ~high_next[lane]))
             position[lane] <= {position[lane][PAST-1:0], 1'b0};
