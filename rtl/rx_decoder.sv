@@ -861,6 +861,9 @@ module rx_decoder (
   // OUTPUT REGISTER (edge 3)
   // ==========================================================================
 
+  // At Gen3 the second word of an entry waits a cycle to keep the line rate.
+  // An entry read at Gen4 before a change to Gen3 can follow two cycles
+  // behind, so the second word then goes at once.
   logic        second_pending;
   logic        second_wait;
   logic [15:0] second_data;
@@ -897,7 +900,7 @@ module rx_decoder (
           rx_os <= e2_os;
           rx_status <= pick_status(e2_flags0);
           second_pending <= 1'b1;
-          second_wait <= !rate[0];
+          second_wait <= !rate[0] && !(loopback ? loop_accept : eb_rd_valid);
           second_data <= e2_sym[31:16];
           second_flags <= e2_flags1;
         end else if (second_pending && second_wait) begin
