@@ -624,10 +624,14 @@ electrical idle.
 Disagreeing words, a hold past the stored words, a change between 8b/10b and
 128b/130b, a lane reset, a handover and L1 release the hold instead. Both
 lanes then return to no hold and the words that were held are dropped without
-a status. A released lane delivers its word of that cycle and, from the next
-slot on, the words as they arrive, with no cycle without
-``mac_rx_valid_<n>``. When a block start is among the dropped words, the rest
-of that block is delivered without its start. A lane that is handed over is
+a status. At the MAC pins the last words taken from the hold are the word on
+``mac_rx_*`` in the cycle in which ``mac_aligned_<p>`` falls at 128b/130b,
+and every word up to 4 cycles after that fall at 8b/10b. The lane's next
+word is the first word that reached it in or after the cycle of the fall, and
+from there it delivers the words as they arrive. The held words in between
+are the dropped ones. When a
+block start is among the dropped words, the rest of that block is delivered
+without its start. A lane that is handed over is
 left out, and the port runs on the other lane alone.
 
 Loopback
