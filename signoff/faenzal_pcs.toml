@@ -26,3 +26,10 @@ model = ["macros/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["macros/fakeregfile_32x46.v"]
+
+# FAULTS
+# The log B clock gate held open by its record term: the idle run sees clock edges at the log SRAMs.
+[[fault]]
+name = "eco_log_gate_open"
+build = "patch -s rtl/eq_log.sv tests/faults/eco_log_gate_open.patch"
+fails = "bench"

@@ -20,3 +20,81 @@ model = ["macros/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["macros/fakeram_256x64.v"]
+
+# FAULTS
+# Each patch puts back one receive-path fault that the bench must catch.
+[[fault]]
+name = "rx_loss_drops_hold"
+build = "patch -s rtl/lane_deskew.sv tests/faults/rx_loss_drops_hold.patch"
+fails = "bench"
+
+[[fault]]
+name = "skp_fixed_grid"
+build = "patch -s rtl/rx_aligner.sv tests/faults/skp_fixed_grid.patch"
+fails = "bench"
+
+[[fault]]
+name = "deskew_depth_8"
+build = "patch -s rtl/pcs_port.sv tests/faults/deskew_depth_8.patch"
+fails = "bench"
+
+[[fault]]
+name = "short_burst_waits"
+build = "patch -s rtl/rx_elastic.sv tests/faults/short_burst_waits.patch"
+fails = "bench"
+
+[[fault]]
+name = "comma_across_idle"
+build = "patch -s rtl/rx_aligner.sv tests/faults/comma_across_idle.patch"
+fails = "bench"
+
+[[fault]]
+name = "markers_of_ended_burst"
+build = "patch -s rtl/lane_deskew.sv tests/faults/markers_of_ended_burst.patch"
+fails = "bench"
+
+[[fault]]
+name = "window_8b_wide"
+build = "patch -s rtl/lane_deskew.sv tests/faults/window_8b_wide.patch"
+fails = "bench"
+
+[[fault]]
+name = "underflow_after_drain"
+build = "patch -s rtl/rx_elastic.sv tests/faults/underflow_after_drain.patch"
+fails = "bench"
+
+[[fault]]
+name = "status_on_symbol_0"
+build = "patch -s rtl/lane_deskew.sv tests/faults/status_on_symbol_0.patch"
+fails = "bench"
+
+[[fault]]
+name = "gen3_second_word_waits"
+build = "patch -s rtl/rx_decoder.sv tests/faults/gen3_second_word_waits.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_keeps_steps"
+build = "patch -s rtl/lane_deskew.sv tests/faults/release_keeps_steps.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_tail_pair_idle_only"
+build = "patch -s rtl/rx_aligner.sv tests/faults/eco_tail_pair_idle_only.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_aligner_drop_in_flight"
+build = "patch -s rtl/rx_aligner.sv tests/faults/eco_aligner_drop_in_flight.patch"
+fails = "bench"
+
+[[fault]]
+name = "eco_aligner_lock_at_loss"
+build = "patch -s rtl/rx_aligner.sv tests/faults/eco_aligner_lock_at_loss.patch"
+fails = "bench"
+
+# The bench reads its tables from the repository root, and a run that cannot open one fails.
+[[fault]]
+name = "missing_templates"
+build = "rm tests/cases/templates.hex"
+fails = "bench"
