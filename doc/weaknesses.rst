@@ -1,113 +1,35 @@
 Known weaknesses
 ================
 
-Release 1.0 of Faenzal-PCS is the layout of run r11 (commit ``f367736``).
-Release 1.1 is a functional ECO on that layout. It changes how the aligner
-stores the tail pair and drains its pipeline at an 8b/10b loss of lock and
-when the deskew takes a pair of markers after a new lock, and it comes with
-a revised testbench.
-Probes of the design, the testbench and the sign-off checks found the
-weaknesses below. Where release 1.1 fixes one, its section says so, and the
-others are left in place.
+The RTL in ``rtl/`` is release 1.1 with the receive-path repairs, which are
+not laid out yet. The layouts are release 1.0 (run r11, commit ``f367736``)
+and release 1.1, a functional ECO on it (run r13). Probes of the design, the
+testbench and the sign-off checks found the weaknesses below.
 
 Receive path
 ------------
 
-Last codes of an 8b/10b burst
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cases of an 8b/10b loss of lock that the bench does not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 8b/10b the aligner takes a code pair when the next PHY word arrives. A
-pair that lies wholly in the last PHY word before electrical idle is taken
-instead by the flush at the loss of lock, as the tail pair. In release 1.0
-the tail pair kept a code only when it was IDL, so that the end of the EIOS
-was stored and the padding behind it was not. A burst that ended in data
-codes at line bit offset 0 or 10 to 19 therefore lost the last data code or
-code pair in its last PHY word.
-
-Release 1.1 fixes this. The tail pair keeps each wholly received code that
-is not zero. The PHY fills the last word with zeros behind the last line
-bit, and no 8b/10b code is zero, so the data codes are kept and the padding
-is never stored. A loss of lock just after a word strobe lost codes in run
-r12, fixed in the RTL patch of run r13 (Loss of lock after a word strobe).
-
-Loss of lock after a word strobe
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.1 as first built (run r12), when lock was lost within two
-recovered-clock cycles after a PHY word strobe, the aligner dropped the code
-pair still in its pipeline and skipped the tail pair, because the flush came
-in the first cycle of ``clear`` and took the tail pair only with no pair in
-the pipeline. Up to three codes received before electrical idle were lost,
-against the rule that the words received before the loss are still delivered
-(Faenzal-PCS interface, Alignment). The pair goes through three pipeline
-stages (``s1_valid``, ``s2_valid``, ``pair_valid``), and a dropout 0, 1 or 2
-cycles after a strobe lands in one of them. The ``idle`` run with
-``+squelch`` showed it on 11 of seeds 1 to 20 with the r12 bench, and the
-own power-ratio check's ``idle`` activity run met it on the r12 netlists::
-
-    [14143.500 ns, cycle 14143] ERROR lane 0: symbol 1459 is 02 K 0, expected f7 K 1
-
-The RTL patch of run r13 fixes this (``runs/r13_aligner_drain.rst``), in
-RTL; its layout is not finished.
-A pair that is past the comma stage at the loss is grouped as usual, and the
-flush waits until the pipeline and the second entry of the last group are
-empty. At Gen2 that wait can pass the next word strobe, which moves the last
-word into the lower half of the comma window. While lock is clear the
-candidate flag, which holds no candidate then, records such a strobe, and the
-tail pair is read from the lower half. With the r13 bench, ``idle +squelch``
-on seeds 1 to 20 passes on the r13 RTL and fails on every seed with the r12
-aligner (three errors each, for example ``3 symbols lost ahead of the
-take-up COM, the first 27 K 0 (symbol 1268)``).
-
-The 1.1 bench tests it in the idle phase stage at the end of ``rates``:
-electrical idle 0 to 3 recovered-clock cycles after a word strobe, at each
-line bit offset on ports 0 (Gen1) and 2 (Gen2), and one or two words after
-two SKP sets with added SKPs. It does not test:
+At a loss of lock the aligner groups the code pair still in its pipeline,
+waits until the pipeline and the last group are empty, and stores the tail
+pair from the last PHY word. A K28.5 found in the cycle that clears lock is
+taken and flushed, and sets the symbol boundary. The idle phase and new-lock
+stages at the end of ``rates`` run electrical idle 0 to 3 recovered-clock
+cycles after a word strobe, at each line bit offset, at Gen1 and Gen2. They
+do not run:
 
 - phases 4 to 7 after a strobe at Gen1, where words are eight cycles apart;
-  the stage runs phases 0 to 3 at both rates;
-- a two-entry SKP write just before the loss at the nominal recovered clock;
-  the SKP cases run the receive clock 3% slow to make the SKP adds happen
-  within the stage;
-- a flush that waits past two word strobes; that none can rests on
-  reasoning (Gen2 words are four cycles apart, and the flush waits for at
-  most the three pipeline stages and one cycle of a SKP write);
-
-New lock at a loss
-~~~~~~~~~~~~~~~~~~
-
-Until run r13, an aligner that found a K28.5 in the cycle that clears lock
-(``lock_now`` with ``clear``) dropped the code pair that holds it, and with
-lock gone no flush stored it, so the COM of the new lock and the codes after
-it were lost. The interface gives the lane lock from the first K28.5, so
-they were received with lock (Faenzal-PCS interface, Alignment). Sign-off's
-aligner mutant 22 (``clear`` stuck at 0 in that term) survived the bench.
-
-The new-lock stage at the end of ``rates`` reaches that cycle: a one-cycle
-squelch dropout drops lock in a burst of TS1s or TS2s, and electrical idle
-comes 0 to 3 cycles after the word behind the one that holds the next COM,
-at each line bit offset at Gen1 and Gen2. The RTL patch of run r13 takes
-and flushes such a pair and sets the symbol boundary from it. The
-boundary update has no failing test, since the bench's line model keeps one
-code boundary per burst, so a new lock at another boundary in the same cycle
-as a loss is not run.
-
-Hold after a new lock
-~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.0, a lane that locked again at 8b/10b while its partner lane
-kept lock, with its COM one symbol ahead of the partner's COM in the same
-word slot, was held back by a symbol it never delivered. The port was then
-aligned for four cycles, in which the partner lane delivered a word and the
-lane none, and dropped the alignment with the lane's COM word. The interface
-allows a fall in the cycle after such words, but the bench's deskew check
-fails on them. The squelch chatter stage met this when its SKP sets went to
-both lanes, and the bench of release 1.0 sent them into lane 0 only.
-
-Release 1.1 fixes this. No pair is taken whose hold would start at a symbol
-that the held lane never delivered, and the port aligns on the next pair
-(Faenzal-PCS interface, Deskew and alignment status). The squelch chatter
-stage of the 1.1 bench sends its SKP sets into both lanes again.
+- a two-entry SKP write just before the loss at the nominal recovered clock
+  (the SKP cases run the receive clock 3% slow so that SKP adds happen
+  within the stage);
+- a flush that waits past two word strobes. That none can rests on
+  reasoning: Gen2 words are four cycles apart, and the flush waits for at
+  most the three pipeline stages and one cycle of a SKP write;
+- a new lock at another code boundary in the cycle of a loss, since the
+  bench's line model keeps one code boundary per burst. The boundary update
+  has no failing test.
 
 No alignment on a burst that follows without a gap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,15 +90,10 @@ Checker take-up at 8b/10b
 After a loss of alignment at 8b/10b, the bench's checker takes a lane up
 again at the first COM whose preceding symbols match those delivered since
 the fall, searching up to 50 symbols ahead. Unlike at 128b/130b, it does not
-check the count of words dropped against the lane's hold. In the 1.1 bench a
+check the count of words dropped against the lane's hold. A
 search that finds a COM behind lost symbols fails and names the first of
 them, and a search that finds no COM fails too, but its message (``lead to
 no COM within the hold``) does not name the symbol that was lost.
-
-The bench of r12 reported only the last of several losses in the squelch
-chatter stage (seed 2 lost codes at three dropouts). With the r13 bench the
-r12 aligner fails every one of seeds 1 to 20 of ``idle +squelch``, with three
-errors each.
 
 Unequal SKP sets on port 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,36 +101,13 @@ Unequal SKP sets on port 2
 One seed of the ``rates`` run, while the skew walk was being built, showed
 port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
 the port lost alignment. That seed was not found again. Seeds 1 to 1000 of
-the present ``rates`` run, the skew walk run on port 2 as well (60 seeds)
+the ``rates`` run of the 1.0 bench, the skew walk run on port 2 as well (60 seeds)
 and one lane into port 2 stopped early (30 seeds) showed no aligned port
 delivering unequal SKP sets, and the cause is not traced.
 
-The bench had accepted that loss of alignment, since words that disagree are
-a listed cause. It now compares the SKP set lengths of an aligned port's two
+Words that disagree are a listed cause of a loss of alignment, so the bench
+would accept it, but it also compares the SKP set lengths of an aligned port's two
 lanes, so a repeat fails the run.
-
-Symbol checks in the squelch chatter stage
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In the bench of release 1.0 the squelch chatter stage turned off port 0's
-symbol checks while it ran. The stage was written before the checker's
-take-up after a loss of alignment was fixed, and it judged only the first
-word of each new lock. The bench of release 1.1 runs the stage with the
-checks on.
-
-Table files of the testbench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ``partial`` run failed on the RTL when it was built with the activity
-runs' options (``tests/power_trace.vlt``, SAIF tracing, C++ at -O0). From
-cycle 1892 the SDS and SKP symbols that come from the template SRAM read as
-00, while the plain RTL build and the netlist builds of the activity runs
-passed.
-
-The cause is in the bench, not the RTL. The bench read its table files
-relative to the working directory, so a run started outside the repository
-root loaded zeros and failed. The build options play no part. The bench of
-release 1.1 fails at once when a table file cannot be opened.
 
 Mutants
 -------
