@@ -101,7 +101,7 @@ Unequal SKP sets on port 2
 One seed of the ``rates`` run, while the skew walk was being built, showed
 port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
 the port lost alignment. That seed was not found again. Seeds 1 to 1000 of
-the ``rates`` run of the 1.0 bench, the skew walk run on port 2 as well (60 seeds)
+the ``rates`` run of an earlier bench, the skew walk run on port 2 as well (60 seeds)
 and one lane into port 2 stopped early (30 seeds) showed no aligned port
 delivering unequal SKP sets, and the cause is not traced.
 
