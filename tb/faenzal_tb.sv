@@ -1277,6 +1277,21 @@ module faenzal_tb;
   bit     plan_k_symbols [8];         // K symbols in 8b/10b data
   bit     plan_count [8];             // 8b/10b data symbols count up
   logic [7:0] plan_counter [8];
+  // 8b/10b TS1s sent as MAC data words, as the lane's template and patches would send them, except that the N_FTS
+  // symbol counts the sets. The lane does not read N_FTS, so back-to-back sets differ only there and in nothing the
+  // design uses, and neither the design nor the reference can take one set for the next.
+  bit     plan_ts1_data [8];
+  logic [7:0] plan_ts1_count [8];
+  logic [17:0] plan_words [8][$];     // {datak, data} of such a set still to send
+
+  function automatic void plan_ts1_words(int lane);
+    logic [143:0] set = patched_set(lane, 1, 0, port_ctrl_value[lane_port(lane)], 0, '0, 1'b0);
+    set[8 * 3 +: 8] = plan_ts1_count[lane];
+    plan_ts1_count[lane]++;
+    /* verilator unroll_disable */
+    for (int w = 0; w < 8; w++)
+      plan_words[lane].push_back({set[128 + 2 * w +: 2], set[16 * w +: 16]});
+  endfunction
 
   function automatic int plan_code(int lane);
     if (plan_queue[lane].size() != 0)
@@ -1510,7 +1525,7 @@ module faenzal_tb;
 
   function automatic void mac_driver_cycle(int n);
     int rate;
-    int code;
+    int code = 0;
     longint id;
     logic [17:0] word;
     rate = port_rate[n / 2];
@@ -1521,6 +1536,7 @@ module faenzal_tb;
       mac_tx_start_block[n] = 1'b0;
       drv_presented[n] = -1;
       drv_stopping[n] = 1'b0;
+      plan_words[n].delete();
     end else if (drv_stopping[n] && mon_eios_taken[n]) begin
       mac_tx_elec_idle[n] = 1'b1;
       mac_tx_valid[n] = 1'b0;
@@ -1528,6 +1544,7 @@ module faenzal_tb;
       mac_tx_start_block[n] = 1'b0;
       drv_presented[n] = -1;
       drv_stopping[n] = 1'b0;
+      plan_words[n].delete();
     end else begin
       if (mac_tx_elec_idle[n]) begin
         mac_tx_elec_idle[n] = 1'b0;
@@ -1548,35 +1565,51 @@ module faenzal_tb;
           if ($urandom_range(0, 999) < plan_gap_permille[n])
             mac_tx_valid[n] = 1'b0;
         end
-        if (rate >= 2 && mon_pos[n] == 0 || rate < 2) begin
-          code = tx_run[n] ? plan_code(n) : 4;
-          if (code != 0)
-            mac_tx_valid[n] = 1'b1;
-          if (code == 4 || !tx_run[n])
-            drv_stopping[n] = 1'b1;
-          mac_tx_os[n] = 3'(code);
-          if (rate >= 2) begin
-            mac_tx_start_block[n] = 1'b1;
-            mac_tx_sync_header[n] = (code != 0) ? 2'b01 : 2'b10;
-          end
-        end
-        if (rate < 2 && mac_tx_os[n] == 0) begin
-          word = random_8b10b_word(n);
+        // a TS1 sent as data goes on to its end before the next set, EIOS included
+        if (rate < 2 && plan_words[n].size() != 0) begin
+          word = plan_words[n].pop_front();
           mac_tx_data[n] = word[15:0];
           mac_tx_datak[n] = word[17:16];
-          if (plan_count[n]) begin
-            mac_tx_data[n] = {plan_counter[n] + 8'd1, plan_counter[n]};
-            mac_tx_datak[n] = 2'b00;
-            plan_counter[n] += 8'd2;
+          mac_tx_valid[n] = 1'b1;
+        end else begin
+          if (rate >= 2 && mon_pos[n] == 0 || rate < 2) begin
+            code = tx_run[n] ? plan_code(n) : 4;
+            if (code != 0)
+              mac_tx_valid[n] = 1'b1;
+            if (code == 4 || !tx_run[n])
+              drv_stopping[n] = 1'b1;
+            mac_tx_os[n] = 3'(code);
+            if (rate >= 2) begin
+              mac_tx_start_block[n] = 1'b1;
+              mac_tx_sync_header[n] = (code != 0) ? 2'b01 : 2'b10;
+            end
+          end
+          if (rate < 2 && code == 1 && plan_ts1_data[n]) begin
+            plan_ts1_words(n);
+            word = plan_words[n].pop_front();
+            mac_tx_os[n] = 3'd0;
+            mac_tx_data[n] = word[15:0];
+            mac_tx_datak[n] = word[17:16];
+          end else begin
+            if (rate < 2 && mac_tx_os[n] == 0) begin
+              word = random_8b10b_word(n);
+              mac_tx_data[n] = word[15:0];
+              mac_tx_datak[n] = word[17:16];
+              if (plan_count[n]) begin
+                mac_tx_data[n] = {plan_counter[n] + 8'd1, plan_counter[n]};
+                mac_tx_datak[n] = 2'b00;
+                plan_counter[n] += 8'd2;
+              end
+            end
+
+            // requests the lane must ignore and send as data
+            // The choice is taken from bits of the word already drawn, so the random sequence of the run is unchanged.
+            if (rate >= 2 && mon_pos[n] != 0 && mac_tx_data[n][15:13] == 3'b101)
+              mac_tx_os[n] = mac_tx_data[n][2:0];
+            if (rate < 2 && mac_tx_os[n] == 0 && mac_tx_data[n][15:12] == 4'h6)
+              mac_tx_os[n] = 3'd6 | 3'(mac_tx_data[n][0]);
           end
         end
-
-        // requests the lane must ignore and send as data
-        // The choice is taken from bits of the word already drawn, so the random sequence of the run is unchanged.
-        if (rate >= 2 && mon_pos[n] != 0 && mac_tx_data[n][15:13] == 3'b101)
-          mac_tx_os[n] = mac_tx_data[n][2:0];
-        if (rate < 2 && mac_tx_os[n] == 0 && mac_tx_data[n][15:12] == 4'h6)
-          mac_tx_os[n] = 3'd6 | 3'(mac_tx_data[n][0]);
       end
     end
   endfunction
@@ -1675,6 +1708,13 @@ module faenzal_tb;
   bit         ref_negative [8];
   longint     ref_units [8];          // blocks or codes seen in this burst
   bit         ref_after_eieos [8];
+  // A lane reset releases the receive flops two recovered-clock edges after phy_rx_rst_n rises (reset synchronizer),
+  // so the aligner takes no word delivered before the second falling edge after the release. At 8b/10b the reference
+  // drops those words and takes the lane's new lock at the first COM that starts in a word the aligner takes.
+  bit         rx_reset_drop [8];
+  realtime    rx_release_time [8];
+  int         rx_release_edges [8];
+  longint     ref_relock_from [8];    // 8b/10b: first line bit of the words taken since the reset
 
   // injected changes: requests in TS1 fields, line errors
   typedef struct {
@@ -1866,6 +1906,11 @@ module faenzal_tb;
     int period;
     logic [19:0] word;
     rx_clock_cycles[m]++;
+    if (rx_reset_drop[m] && phy_rx_rst_n[m] === 1'b1 && $realtime > rx_release_time[m]) begin
+      rx_release_edges[m]++;
+      if (rx_release_edges[m] >= 2)
+        rx_reset_drop[m] = 1'b0;
+    end
     width = (pf_rate[m] >= 2) ? 16 : 20;
     period = (pf_rate[m] == 3) ? 1 : (pf_rate[m] == 2) ? 2 : (pf_rate[m] == 1) ? 4 : 8;
     pf_strobe[m]++;
@@ -1904,6 +1949,15 @@ module faenzal_tb;
         end
         if (width == 16)
           word[19:16] = 4'd0;
+        if (m == trace_lane && cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d lane %0d phy word %05x bits %0d to %0d%s, reference units %0d", cycle, m, word,
+                   pf_read[m] - width, pf_read[m] - 1, rx_reset_drop[m] ? " not taken (lane reset)" : "", ref_units[m]);
+        if (rx_reset_drop[m] && width == 20) begin
+          ref_locked[m] = 1'b0;
+          rx_pending[m].delete();
+          rx_symbols[m].delete();
+          ref_relock_from[m] = pf_read[m];
+        end
         phy_rx_data[m] = word;
         phy_rx_valid[m] = 1'b1;
         rx_words_delivered[m]++;
@@ -1944,6 +1998,7 @@ module faenzal_tb;
   // RECEIVE REFERENCE
   function automatic void rx_reference_start(int lane);
     ref_bit_index[lane] = -pf_filler[lane];
+    ref_relock_from[lane] = 0;
     ref_locked[lane] = 1'b0;
     ref_units[lane] = 0;
     ref_after_eieos[lane] = 1'b0;
@@ -2337,7 +2392,10 @@ module faenzal_tb;
       ref_units[lane]--;
     end
     if (!ref_locked[lane]) begin
-      if (code == control_negative[COM] || code == ~control_negative[COM]) begin
+      if ((code == control_negative[COM] || code == ~control_negative[COM]) && ref_code_start[lane] >= ref_relock_from[lane]) begin
+        if (lane == trace_lane && cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d lane %0d reference locks on the COM of symbol %0d, from bit %0d", cycle, lane,
+                   ref_units[lane], ref_code_start[lane]);
         ref_locked[lane] = 1'b1;
         ref_negative[lane] = (code == control_negative[COM]);
       end else
@@ -4250,6 +4308,7 @@ module faenzal_tb;
       tx_stream_restart(n);
       rx_check_reset(n);
       plan_queue[n].delete();
+      plan_words[n].delete();
     end
     foreach (eq_expects[i])
       eq_expects[i].logged = 1'b1;
@@ -5888,8 +5947,13 @@ module faenzal_tb;
   // lane 4, with lane 4's previous TS1 still inside the deskew window. The port must pair the markers of one symbol
   // time or none: while mac_aligned is high, symbols of one symbol time come in the same cycle and byte on both
   // lanes, and no word is lost (Faenzal-PCS interface, Deskew and alignment status).
-  // Each reset starts in the PHY word after a COM, so the lane's next COM comes 5 words after the release at the
-  // latest, and the COM that it locks on is known.
+  // The TS1s are sent as MAC data with N_FTS counting the sets (plan_ts1_data), so no two sets within 256 are alike:
+  // a lane delivered one set late or early shows as a wrong N_FTS on that lane, as well as in the symbol times
+  // compared while aligned. The reference takes the lane's new lock at the first COM that starts in a word the lane
+  // takes after its reset synchronizer has released it (rx_reset_drop), as the aligner does.
+  // Each reset starts in the PHY word after a COM, of a TS1 or of a SKP set, so the lane's next COM comes within 8
+  // words of the release. After a SKP set it can start in a word delivered in the reset and end in the first word the
+  // lane takes (the reset of 12 cycles with this run's seed), and the lane then locks on the COM after it.
   function automatic bit com_just_received(int lane);
     int size = rx_pending[lane].size();
     for (int i = size - 2; i < size; i++)
@@ -5911,6 +5975,10 @@ module faenzal_tb;
     loop_skew_bits[5] = 0;
     lane_plan(2, 6, 1, 0);
     lane_plan(3, 6, 1, 0);
+    for (int n = 2; n < 4; n++) begin
+      plan_ts1_data[n] = 1'b1;
+      plan_ts1_count[n] = 8'd0;
+    end
     prepare_port(1, 0);
     prepare_port(2, 0);
     start_lanes(1);
@@ -5928,6 +5996,8 @@ module faenzal_tb;
     end
     stop_lanes(1);
     wait_drained(2, 1200);
+    plan_ts1_data[2] = 1'b0;
+    plan_ts1_data[3] = 1'b0;
     check_error_counters(2);
   endtask
 
@@ -6905,14 +6975,21 @@ module faenzal_tb;
   task automatic lane_reset(int lane, int rx_cycles);
     rx_ignore[lane] = 1'b1;
     phy_rx_rst_n[lane] = 1'b0;
+    rx_reset_drop[lane] = 1'b1;
+    rx_release_edges[lane] = 0;
     wait_cycles(4);
     rx_check_reset(lane);
     rx_ignore[lane] = 1'b0;
     if (rx_cycles > 4)
       repeat (rx_cycles - 4) @(negedge phy_rx_clk[lane]);
     phy_rx_rst_n[lane] = 1'b1;
+    rx_release_time[lane] = $realtime;
+    if (lane == trace_lane)
+      $display("trace %0d lane %0d lane reset released at %0.3f ns, asserted for %0d recovered-clock cycles", cycle, lane,
+               $realtime, rx_cycles);
     // Every word received in the reset is dropped, so the lane's new lock is on a COM or EIEOS that comes after the
-    // release. With identical training sets a reference that started before would give the lane another symbol time.
+    // release. At 8b/10b the reference also drops the words delivered before the reset synchronizer releases the lane
+    // (rx_reset_drop), so its first COM is the one that the lane locks on.
     rx_symbols[lane].delete();
     rx_pending[lane].delete();
     rx_blocks[lane].delete();
