@@ -95,6 +95,26 @@ search that finds a COM behind lost symbols fails and names the first of
 them, and a search that finds no COM fails too, but its message (``lead to
 no COM within the hold``) does not name the symbol that was lost.
 
+Lane reset stage
+~~~~~~~~~~~~~~~~
+
+The lane reset stage at the end of ``resets`` resets lane 5 for 8, 12 and 17
+recovered-clock cycles in back-to-back TS1s at Gen1. Its TS1s are sent as
+MAC data words, with N_FTS counting the sets, so a lane paired or taken up
+one set off delivers a wrong N_FTS. Its limits:
+
+- The reference takes the new lock only after the two-stage reset
+  synchronizer, and only in ``lane_reset`` at 8b/10b. Lane resets at
+  128b/130b and the other places that drive ``phy_rx_rst_n_<n>`` clear the
+  reference at the release.
+- The stage does not run port 1's TS1 replay (other stages do), and its SKP
+  sets are identical.
+- Which case each reset meets depends on the seed, and the reset timing is
+  not swept.
+- After a fall that drops held symbols, the checker can take the next COM
+  for a repeat of the last marker. It still fails, but the count of lost
+  symbols it gives can be too high (16 for 2).
+
 Unequal SKP sets on port 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
