@@ -20,10 +20,11 @@ Larger pictures of both levels are in `runs/pictures/`.
 ## RTL freeze
 
 The RTL was frozen at commit `7448df4` for release 1.0. `rtl/` and `tb/` now
-hold release 1.1's RTL and bench (the patches of `eco/` applied), the base of
-the receive-path repairs that are still in progress and not laid out. Every
-RTL change needs its reason from a report, a review finding or a failing
-test, named in its commit.
+hold release 1.1's RTL and bench with the receive-path and APB handshake
+repairs (release 1.2 in the making), which are not laid out yet; the layouts
+and sign-off figures below are those of releases 1.0 and 1.1. Every RTL
+change needs its reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Targets and results
 
@@ -143,7 +144,7 @@ design off.
 | `tb/` | the self-checking top-level testbench `faenzal_tb` |
 | `model/` | Python reference model, Murphi models of the equalization protocol |
 | `tests/cases/` | generated vectors (with their generator) and bad inputs of the own checks |
-| `tests/faults/` | the release 1.0 behaviours that the ECO's sign-off plants again |
+| `tests/faults/` | faults that sign-off plants again: the repaired receive-path faults, and release 1.0 behaviours of the ECO |
 | `sdc/` | constraints by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `eco/` | the ECO's RTL and bench patches, its edit, graft and repair scripts |
