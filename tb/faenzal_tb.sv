@@ -382,6 +382,7 @@ module faenzal_tb;
   // CLOCKS
   real rx_ppm [8];            // recovered clock against the core clock
   real rx_phase [8];
+  real rx_phase_shift [8];    // delays the recovered clock's next edge once, for a lane that is idle
   bit  rx_clock_run [8];
   bit  clocks_started = 1'b0;
   longint cycle = 0;          // core cycles since time 0
@@ -408,7 +409,8 @@ module faenzal_tb;
       wait (clocks_started);
       next_edge = $realtime + rx_phase[n];
       forever begin
-        next_edge += 0.5 * core_period / (1.0 + rx_ppm[n] * 1.0e-6);
+        next_edge += 0.5 * core_period / (1.0 + rx_ppm[n] * 1.0e-6) + rx_phase_shift[n];
+        rx_phase_shift[n] = 0.0;
         #(next_edge - $realtime);
         if (rx_clock_run[n] || phy_rx_clk[n])
           phy_rx_clk[n] = ~phy_rx_clk[n];
@@ -2439,6 +2441,9 @@ module faenzal_tb;
   longint rx_skp_removed [8];
   longint rx_skp_lengths [8][$];      // per received SKP set: {tag, length}
   bit     rx_delivering [8];
+  bit     skp_first_watch [8];        // 128b/130b: keep the status of each SKP set's first word, by partner block
+  int     skp_first_status [8][longint];
+  longint rx_words_dropped [8];       // words skipped by the receive check, whatever it accepted
 
   function automatic int status_rank(int status);
     case (status)
@@ -2582,6 +2587,8 @@ module faenzal_tb;
   // Held words may be dropped only where the alignment ends with the lane still locked, and no more than its hold.
   // A lane that loses lock without a lane reset drops none (Faenzal-PCS interface, Alignment).
   function automatic void rx_count_dropped(int lane, int words);
+    if (words > 0)
+      rx_words_dropped[lane] += words;
     if (rxc_drop_limit[lane] < 0 || words <= 0)
       return;
     rxc_dropped[lane] += words;
@@ -2871,6 +2878,8 @@ module faenzal_tb;
       end
       if (rxc_word[lane] == 0)
         rxc_skp_first_status[lane] = status;
+      if (rxc_word[lane] == 0 && skp_first_watch[lane])
+        skp_first_status[lane][rxc_block[lane].tag] = status;
       if (rxc_skp_stage[lane] < 4 && (status == 1 || status == 2))
         rxc_skp_adjusted[lane] |= status;
       rxc_word[lane]++;
@@ -6668,6 +6677,192 @@ module faenzal_tb;
     check_error_counters(0);
   endtask
 
+  // RUN STAGE: OPPOSITE SKP ADJUSTMENTS AT GEN4
+  // Each lane's elastic buffer adjusts towards its own centre (Faenzal-PCS interface, Elastic buffer), so in one SKP
+  // set one lane's buffer can add four 0xAA while the other's removes four, when one fill sits just under the centre
+  // and the other just over it. The sets then differ by 4 words, and when the lane held back has the shorter set the
+  // deskew pads it and its hold grows by 4 words (Faenzal-PCS plan, Deskew depth). Port 1 sends data into port 0 at
+  // Gen4 with standard 16-symbol SKP sets and the lanes 3.5 to 5 words apart at the line, within the 5 words of receive
+  // skew that the plan allows. Both recovered clocks run at one offset (0 or +/-300 ppm). Each case sets the two
+  // clocks' phases against the core clock, the bit offset of the line in the PHY words and the cycle of the burst
+  // start in the receive frame, which between them set where each lane's fill sits at a SKP set. Port 0 must stay
+  // aligned through each case's traffic and lose no word, and a stage in which no SKP set reached the two lanes with
+  // opposite adjustments has not tested them and fails as a bench error. In these cases the lane held back has the
+  // shorter set only just after its own buffer added, which had taken 2 words off its hold, so the hold reaches 6
+  // words at most: within the 7-word window of a deskew depth of 8 as well.
+  typedef struct {
+    int  skew_bits;                   // lane 1 later than lane 0 at the line, negative when lane 0 is later
+    real ppm;                         // both recovered clocks of port 0 against the core clock
+    real phase [2];                   // each lane's recovered-clock rising edges this long after the core clock's
+    int  filler;                      // line bit offset in the PHY words of the lane that arrives first
+    int  skp_interval;                // blocks from one SKP set to the next
+    int  start_slot;                  // burst start, in cycles after the word missing in each 65-cycle receive frame
+  } opposite_case_t;
+
+  function automatic opposite_case_t opposite_case(int skew_bits, real ppm, real phase0, real phase1, int filler,
+                                                   int skp_interval, int start_slot);
+    opposite_case_t c;
+    c.skew_bits = skew_bits;
+    c.ppm = ppm;
+    c.phase[0] = phase0;
+    c.phase[1] = phase1;
+    c.filler = filler;
+    c.skp_interval = skp_interval;
+    c.start_slot = start_slot;
+    return c;
+  endfunction
+
+  // Moves an idle lane's recovered clock so that its rising edges come phase ns after those of the core clock.
+  task automatic place_rx_phase(int n, real phase);
+    real offset;
+    @(posedge phy_rx_clk[n]);
+    offset = $realtime - 0.5 * core_period;
+    offset = phase - (offset - core_period * $floor(offset / core_period));
+    rx_phase_shift[n] = offset - core_period * $floor(offset / core_period);
+    repeat (4) @(posedge phy_rx_clk[n]);
+    offset = $realtime - 0.5 * core_period - phase;
+    offset = offset - core_period * $floor(offset / core_period);
+    if (offset > 0.02 && offset < core_period - 0.02)
+      fail($sformatf("bench: lane %0d recovered clock placed %0.3f ns from the phase asked", n, offset));
+  endtask
+
+  // At Gen4 an aligned port delivers 64 words in each 65 cycles of its receive frame, which runs from the rate change.
+  // A short burst finds the cycle, modulo 65, without a word.
+  task automatic find_receive_frame(int p, output int gap);
+    longint start;
+    gap = -1;
+    start_lanes(p ^ 1);
+    wait_aligned(p, 1500);
+    wait_cycles(100);
+    start = cycle;
+    while (cycle < start + 130) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[2 * p] !== 1'b1 && gap < 0)
+        gap = int'(cycle % 65);
+      else if (mac_rx_valid[2 * p] !== 1'b1 && gap != cycle % 65)
+        fail($sformatf("bench: port %0d receive words missing in cycles %0d and %0d of the 65-cycle frame", p, gap,
+                       cycle % 65));
+    end
+    stop_lanes(p ^ 1);
+    wait_cycles(300);
+    if (gap < 0)
+      fail($sformatf("bench: port %0d at Gen4 delivered a word in each of 130 cycles", p));
+    note($sformatf("port %0d: receive word missing in cycle %0d of each 65, %0d after the rate change", p, gap,
+                   (gap - rate_changed_at[p] % 65 + 65) % 65));
+  endtask
+
+  task automatic opposite_skp_stage(opposite_case_t cases [$], int traffic_cycles);
+    int     frame_gap;
+    real    ppm_saved [2];
+    int     skew_saved [2];
+    longint dropped [2];
+    longint start;
+    int     losses;
+    int     errors;
+    int     early;                    // the lane that arrives first, which the deskew holds back
+    int     skew;
+    int     sets;
+    int     opposite;
+    int     padded;                   // opposite, with the shorter set on the lane held back
+    int     opposite_total = 0;
+    int     adds [2];
+    int     removes [2];
+    bit     fell;
+    for (int p = 0; p < 2; p++)
+      rate_for(p, 3);
+    for (int n = 0; n < 2; n++) begin
+      ppm_saved[n] = rx_ppm[n];
+      skew_saved[n] = loop_skew_bits[n];
+    end
+    for (int n = 2; n < 4; n++)
+      lane_plan(n, 13, 0, 0);
+    find_receive_frame(0, frame_gap);
+    foreach (cases[i]) begin
+      // A lane starts to deliver at a whole PHY word of the source, so the skew's whole words delay the later lane's
+      // start and the rest of it goes into that lane's bit offset.
+      early = (cases[i].skew_bits > 0) ? 0 : 1;
+      skew = (cases[i].skew_bits < 0) ? -cases[i].skew_bits : cases[i].skew_bits;
+      loop_skew_bits[early] = 0;
+      loop_skew_bits[early ^ 1] = 16 * (skew / 16);
+      filler_forced[early] = cases[i].filler;
+      filler_forced[early ^ 1] = cases[i].filler + skew % 16;
+      if (filler_forced[early ^ 1] > 15)
+        fail($sformatf("bench: opposite SKP case with a line bit offset of %0d", filler_forced[early ^ 1]));
+      // the phases are set with the clocks at 0 ppm, so the wait for the start cycle leaves them where they are
+      for (int n = 0; n < 2; n++) begin
+        rx_ppm[n] = 0.0;
+        place_rx_phase(n, cases[i].phase[n]);
+        skp_first_status[n].delete();
+        skp_first_watch[n] = 1'b1;
+        dropped[n] = rx_words_dropped[n];
+      end
+      for (int n = 2; n < 4; n++)
+        lane_plan(n, cases[i].skp_interval, 0, 0);
+      errors = error_count;
+      while ((cycle - frame_gap) % 65 != cases[i].start_slot)
+        @(negedge core_clk);
+      rx_ppm[0] = cases[i].ppm;
+      rx_ppm[1] = cases[i].ppm;
+      start_lanes(1);
+      wait_aligned(0, 1500);
+      losses = aligned_losses[0];
+      fell = 1'b0;
+      start = cycle;
+      while (cycle < start + traffic_cycles && !fell) begin
+        @(negedge core_clk);
+        fell = mac_aligned[0] !== 1'b1 || aligned_losses[0] != losses;
+      end
+      if (fell)
+        fail($sformatf("port 0 lost its alignment in data at Gen4 with the lanes %0d bits apart at %0.0f ppm",
+                       cases[i].skew_bits, cases[i].ppm));
+      wait_cycles(start + traffic_cycles - cycle);
+      // words lost in the traffic, not in the drain at the end of the burst
+      for (int n = 0; n < 2; n++)
+        if (rx_words_dropped[n] != dropped[n])
+          fail($sformatf("lane %0d: %0d words lost in data at Gen4 with the lanes %0d bits apart at %0.0f ppm", n,
+                         rx_words_dropped[n] - dropped[n], cases[i].skew_bits, cases[i].ppm));
+      stop_lanes(1);
+      wait_cycles(300);
+      sets = 0;
+      opposite = 0;
+      padded = 0;
+      adds = '{0, 0};
+      removes = '{0, 0};
+      foreach (skp_first_status[0][tag]) begin
+        if (!skp_first_status[1].exists(tag))
+          continue;
+        sets++;
+        for (int n = 0; n < 2; n++) begin
+          adds[n] += (skp_first_status[n][tag] == 1) ? 1 : 0;
+          removes[n] += (skp_first_status[n][tag] == 2) ? 1 : 0;
+        end
+        if (skp_first_status[0][tag] == 1 && skp_first_status[1][tag] == 2 ||
+            skp_first_status[0][tag] == 2 && skp_first_status[1][tag] == 1)
+          opposite++;
+        if (skp_first_status[early][tag] == 2 && skp_first_status[early ^ 1][tag] == 1)
+          padded++;
+      end
+      opposite_total += opposite;
+      for (int n = 0; n < 2; n++)
+        skp_first_watch[n] = 1'b0;
+      if (sets < 10)
+        fail($sformatf("bench: %0d SKP sets reached both lanes of port 0 with the lanes %0d bits apart", sets,
+                       cases[i].skew_bits));
+      note($sformatf("opposite SKP stage: lanes %0d bits apart at %0.0f ppm, clock phases %0.2f and %0.2f ns, offset %0d, SKP every %0d blocks, start %0d: %0d sets, added %0d/%0d, removed %0d/%0d, %0d opposite (%0d with the held lane's set shorter), %0d errors",
+                     cases[i].skew_bits, cases[i].ppm, cases[i].phase[0], cases[i].phase[1], cases[i].filler,
+                     cases[i].skp_interval, cases[i].start_slot, sets, adds[0], adds[1], removes[0], removes[1],
+                     opposite, padded, error_count - errors));
+    end
+    if (opposite_total == 0)
+      fail("bench: no SKP set of the opposite SKP stage reached port 0 with opposite adjustments on its two lanes");
+    for (int n = 0; n < 2; n++) begin
+      rx_ppm[n] = ppm_saved[n];
+      loop_skew_bits[n] = skew_saved[n];
+      filler_forced[n] = -1;
+    end
+    check_error_counters(0);
+  endtask
+
   // RUN: EQ ERRORS
   task automatic expect_timeout(int port, longint changed, int limit);
     longint start;
@@ -6685,6 +6880,7 @@ module faenzal_tb;
 
   task automatic run_eq_errors();
     int slots [$];
+    opposite_case_t opposite_cases [$];
     int first_entry;
     int rows;
     int row;
@@ -6866,6 +7062,11 @@ module faenzal_tb;
       set_powerdown(p, 0);
     end
     skp_lengths_stage(3, '{4, 8, 16, 20});
+    opposite_cases.push_back(opposite_case(72, 0.0, 0.25, 0.20, 2, 13, 34));
+    opposite_cases.push_back(opposite_case(72, 300.0, 0.25, 0.0, 2, 13, 29));
+    opposite_cases.push_back(opposite_case(-56, -300.0, 0.85, 0.50, 6, 10, 35));
+    opposite_cases.push_back(opposite_case(80, -300.0, 0.25, 0.0, 2, 13, 34));
+    opposite_skp_stage(opposite_cases, 2000);
   endtask
 
   // RECEIVE CLOCK RESTART
@@ -7873,6 +8074,7 @@ module faenzal_tb;
     for (int n = 0; n < 8; n++) begin
       rx_ppm[n] = 0.0;
       rx_phase[n] = 0.05 + 0.31 * (n % 2);
+      rx_phase_shift[n] = 0.0;
       rx_clock_run[n] = 1'b1;
       loop_source[n] = -1;
       loop_skew_bits[n] = 0;
@@ -7962,6 +8164,8 @@ module faenzal_tb;
       rx_skp_added[n] = 0;
       rx_skp_removed[n] = 0;
       rx_delivering[n] = 1'b0;
+      skp_first_watch[n] = 1'b0;
+      rx_words_dropped[n] = 0;
       rxc_tag_valid[n] = 1'b0;
       rx_repeats[n] = 0;
       drv_presented[n] = -1;
