@@ -115,6 +115,25 @@ one set off delivers a wrong N_FTS. Its limits:
   for a repeat of the last marker. It still fails, but the count of lost
   symbols it gives can be too high (16 for 2).
 
+Opposite SKP adjustments
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan sizes ``DESKEW_DEPTH`` for a hold of the receive skew plus two
+opposite SKP adjustments (Faenzal-PCS plan, Deskew depth). The opposite SKP
+stage at the end of ``eq_errors`` sends Gen4 data into port 0 with the
+lanes 56 to 80 line bits apart, at 0 and +/-300 ppm, with fixed recovered
+clock phases, and fails if no SKP set comes with opposite adjustments on the
+two lanes. It sees such sets, but the hold never passed the skew plus 2
+words in it or in several hundred swept cases, because each buffer's fill
+stays within one entry of its centre at a SKP set. The stage passes with a
+depth of 8 as with 10 and fails only at 6, so no test shows the depth of 8
+failing. Its cases are tuned to the present buffer and aligner timing, and
+the bench has no clock jitter or phase wander between lanes.
+
+At Gen4 the bench's line skew (``loop_skew_bits``) acts in whole 16-bit
+words, so the stage puts the rest of a skew into the later lane's bit
+offset.
+
 Unequal SKP sets on port 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
