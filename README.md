@@ -242,19 +242,14 @@ Open:
 Weaknesses found by probes are written down in `doc/weaknesses.rst`, one
 section each:
 
-- release 1.0 lost the last data codes of an 8b/10b burst at electrical
-  idle, fixed in release 1.1 (Known weaknesses, Last codes of an 8b/10b
-  burst);
-- the r12 netlists of release 1.1 lose up to three codes when lock is lost
-  just after a PHY word strobe, fixed in the r13 RTL patch, whose stage
-  leaves some phases and waits untested (Known weaknesses, Loss of lock
-  after a word strobe);
-- until the r13 RTL patch, a K28.5 found in the cycle that clears lock was
-  dropped; the boundary part of the fix has no failing test (Known
-  weaknesses, New lock at a loss);
-- in release 1.0 a lane that locked again could be held back by a symbol it
-  never delivered, fixed in release 1.1 (Known weaknesses, Hold after a new
-  lock);
+- the bench does not run some phases and waits of an 8b/10b loss of lock,
+  nor a new lock at another code boundary in the cycle of a loss (Known
+  weaknesses, Cases of an 8b/10b loss of lock that the bench does not run);
+- a burst that follows the previous one without a gap can stay unaligned at
+  Gen2 (Known weaknesses, No alignment on a burst that follows without a
+  gap);
+- a core reset glitch shorter than an `apb_pclk` period can leave the bus
+  waiting (Known weaknesses, Core reset pulse shorter than an APB cycle);
 - the `eq_errors` run does not test lane 1's third request (Known
   weaknesses, Third request lost in the logging loop);
 - the `rates` run ends with a stress stage beyond the specification (Known
@@ -264,11 +259,10 @@ section each:
   name the lost symbol (Known weaknesses, Checker take-up at 8b/10b);
 - the unequal SKP sets once seen on port 2 are not traced (Known
   weaknesses, Unequal SKP sets on port 2);
-- the squelch chatter stage ran without port 0's symbol checks until the 1.1
-  bench (Known weaknesses, Symbol checks in the squelch chatter stage);
-- the `partial` run's failure with the activity runs' options came from the
-  bench's table files, not the RTL (Known weaknesses, Table files of the
-  testbench);
+- no test tells a deskew depth of 8 from 10 (Known weaknesses, Opposite SKP
+  adjustments);
+- the lane reset stage's reference and cases have limits (Known weaknesses,
+  Lane reset stage);
 - the partition's mutant 28 is held equivalent by reasoning and a probe only
   (Known weaknesses, Partition mutant 28);
 - the 1.1 bench does not test the new hold rule with lane 1 locking again
