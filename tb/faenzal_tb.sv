@@ -5054,6 +5054,47 @@ module faenzal_tb;
     end
   endtask
 
+  // The SKP sets of both lanes are lengthened by two symbols in turn, so the held lane removes two SKP in one word or
+  // the other lane is padded twice. Single symbols in between move the set ends to the other half of the MAC word.
+  // The held lane changes over in the middle, so each lane of the port takes every adjustment.
+  task automatic skp_seesaw(int p);
+    int early = (loop_skew_bits[2*p+1] >= loop_skew_bits[2*p]) ? 2 * p : 2 * p + 1;
+    int late = early ^ 1;
+    int lanes [$] = '{early, late, late, early, late, early, early, early, early, early, late, early, early, late, early,
+                      late};
+    int extras [$] = '{2, 2, 1, 2, 2, 1, 2, 2, 2, 2, 2, 2, 1, 2, 2, 1};
+    int losses = aligned_losses[p];
+    foreach (lanes[i])
+      lengthen_skp_sets(lanes[i], 1, extras[i]);
+    wait_cycles(150);
+    if (aligned_losses[p] != losses || mac_aligned[p] !== 1'b1)
+      fail($sformatf("port %0d lost its alignment with SKP sets two symbols apart", p));
+  endtask
+
+  // 128b/130b: one lane's SKP set is lengthened by four 0xAA at a time, on the held lane and then on the other, so the
+  // held lane moves to the word after its SKP run while that word is already stored.
+  task automatic skp_aa_seesaw(int p);
+    int early = (loop_skew_bits[2*p+1] >= loop_skew_bits[2*p]) ? 2 * p : 2 * p + 1;
+    int late = early ^ 1;
+    int lanes [$] = '{early, late, early, late};
+    int losses = aligned_losses[p];
+    longint start;
+    foreach (lanes[i]) begin
+      skp_aa_change[lanes[i]] = 4;
+      skp_aa_sets_left[lanes[i]] = 1;
+      start = cycle;
+      while (skp_aa_sets_left[lanes[i]] > 0 && cycle < start + 1500)
+        @(negedge core_clk);
+      if (skp_aa_sets_left[lanes[i]] > 0)
+        fail($sformatf("bench: lane %0d sent no SKP set to lengthen", lanes[i]));
+      skp_aa_sets_left[lanes[i]] = 0;
+      skp_aa_change[lanes[i]] = 0;
+    end
+    wait_cycles(200);
+    if (aligned_losses[p] != losses || mac_aligned[p] !== 1'b1)
+      fail($sformatf("port %0d lost its alignment with SKP sets four 0xAA apart", p));
+  endtask
+
   task automatic run_rates();
     int slots_both [$];
     int slots_8b [$];
@@ -5141,8 +5182,9 @@ module faenzal_tb;
       load_slots(p, 2, slots_128b);
     for (int p = 0; p < 4; p++)
       set_rate(p, 2);
-    loop_skew_bits[1] = 48;
+    loop_skew_bits[1] = 80;
     loop_skew_bits[3] = 0;
+    loop_skew_bits[7] = 80;
     for (int n = 0; n < 8; n++)
       lane_plan(n, 12, 0, 30);
     fork
@@ -5153,6 +5195,10 @@ module faenzal_tb;
     join
     for (int p = 0; p < 4; p++)
       wait_aligned(p, 1500);
+    fork
+      skp_aa_seesaw(0);
+      skp_aa_seesaw(3);
+    join
     for (int n = 0; n < 8; n++) begin
       inject_bad_header[n] = 2;
       inject_data_bit[n] = (n % 4 == 1) ? 1 : 0;
@@ -5170,6 +5216,8 @@ module faenzal_tb;
     for (int n = 0; n < 8; n++)
       if (injected_errors[n] == 0)
         fail($sformatf("bench: no line error injected on lane %0d", n));
+    loop_skew_bits[1] = 48;
+    loop_skew_bits[7] = 0;
 
     // SKP sets lengthened at the line on ports 0 and 1. Port 2 sends TS1s into port 3 and stops one lane early, so
     // port 3 delivers that lane's EIOS unaligned beside the other lane's TS1s.
@@ -5192,6 +5240,7 @@ module faenzal_tb;
     fork
       skew_walk(0);
       skew_walk(1);
+      skp_seesaw(2);
       begin
         wait_cycles(300);
         tx_run[4] = 1'b0;
@@ -5205,6 +5254,36 @@ module faenzal_tb;
       check_error_counters(p);
     for (int p = 0; p < 2; p++)
       skew_walk_active[p] = 1'b0;
+
+    // SKP DIFFERENCES OF TWO SYMBOLS ON PORTS 0 AND 1
+    // Both ports end at electrical idle with a lane held back. Port 1 then starts twice more, with each lane behind in
+    // turn. Its lanes have delivered every held word before each start, so they start without hold and the port must
+    // align on the TS1s at the start of the burst (Faenzal-PCS interface, Deskew and alignment status).
+    loop_skew_bits[3] = 40;
+    fork
+      start_lanes(0);
+      start_lanes(1);
+    join
+    for (int p = 0; p < 2; p++)
+      wait_aligned(p, 1500);
+    fork
+      skp_seesaw(0);
+      skp_seesaw(1);
+    join
+    for (int p = 0; p < 2; p++)
+      stop_lanes(p);
+    for (int n = 2; n < 4; n++) begin
+      wait_drained(1, 1200);
+      loop_skew_bits[n] = 40;
+      loop_skew_bits[n ^ 1] = 0;
+      start_lanes(0);
+      wait_aligned(1, 400);
+      stop_lanes(0);
+    end
+    wait_cycles(300);
+    loop_skew_bits[2] = 0;
+    for (int p = 0; p < 2; p++)
+      check_error_counters(p);
 
     // Port 0 receives at +9000 ppm, so its elastic buffers remove a SKP symbol in most sets. The line adds two SKP
     // symbols to every third set, which keeps the loopback FIFO from running empty and every set even. With the line
