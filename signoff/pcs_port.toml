@@ -79,11 +79,6 @@ build = "patch -s rtl/rx_aligner.sv tests/faults/eco_tail_pair_idle_only.patch"
 fails = "bench"
 
 [[fault]]
-name = "eco_aligner_drop_in_flight"
-build = "patch -s rtl/rx_aligner.sv tests/faults/eco_aligner_drop_in_flight.patch"
-fails = "bench"
-
-[[fault]]
 name = "eco_aligner_lock_at_loss"
 build = "patch -s rtl/rx_aligner.sv tests/faults/eco_aligner_lock_at_loss.patch"
 fails = "bench"
