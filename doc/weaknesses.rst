@@ -134,6 +134,16 @@ At Gen4 the bench's line skew (``loop_skew_bits``) acts in whole 16-bit
 words, so the stage puts the rest of a skew into the later lane's bit
 offset.
 
+Status words after a fall at 8b/10b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 8b/10b the MAC words chosen while aligned come up to 4 cycles after the
+fall of ``mac_aligned_<p>`` (Faenzal-PCS interface, Deskew and alignment
+status), and one of them can be a padded SKP word with status 1. The bench
+accepts such a status only in the cycle after the fall. The SKP stages that
+end at electrical idle wait 150 cycles after their last lengthened set to
+keep clear of this, so the case is not checked.
+
 Unequal SKP sets on port 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -151,85 +161,37 @@ lanes, so a repeat fails the run.
 Mutants
 -------
 
-Partition mutant 28
-~~~~~~~~~~~~~~~~~~~
+On the repaired RTL (commit ``e6197ae``) the partition's bench catches 27 of
+30 mutants and 17 of 20 control mutants, and the top's 27 of 30 and 17 of 20.
+The survivors:
 
-The partition's mutant 28 (in ``lane_deskew``, lane 1's third 8b/10b
-candidate keeps its valid bit when its word is not yet stored) is held to be
-equivalent by reasoning and a probe only. It changes the candidate only when
-lane 1 delivers a word in the cycle after a deskew slot. Both lanes' word
-frames start from the port's core reset and restart on the port's rate
-change, so their words always arrive in the same cycles. A probe found no
-such cycle in 69 simulations (``runs/mutants_540a8d8.rst``).
-
-Sign-off counts it, and mutant 8, as survivors. Mutant 8 is proved
-equivalent by ``make prove-mutant8``, but sign-off's own proof of it stays
-undecided.
-
-Hold gap of lane 1 in the 1.1 deskew
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the release 1.1 RTL the partition's control mutant 112 survives: in
-``lane_deskew``, the pair-take term ``~hold_gap[1]`` stuck at 1. The squelch
-chatter stage meets the new hold rule only with lane 0 locking again ahead
-of lane 1, so lane 1's side of the rule is not tested. A stage with lane 1
-locking again ahead of lane 0, its COM one symbol before lane 0's in the same
-word slot, would test it; it is not built yet.
-
-Partition mutant 30 of the r13 draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the RTL patch of run r13, sign-off's draw of partition mutants changes,
-and mutant 30 survives. Sign-off describes it as ``u_lane1.u_rx_decoder.
-lfsr_seeded stuck at 1 in 'lfsr_seeded <= 1'b1;'``, in the logic of that
-register (line 555 of ``rtl/rx_decoder.sv``, under ``e1_data[FIRST]`` at
-128b/130b). The flag lets the SKP check compare a SKP set against the
-scrambler. It is held to be equivalent by reasoning from the RTL only. The
-flag is cleared only by the lane reset, and the first 128b/130b entry after
-any block lock carries ``FIRST``, which enables the check by itself, so the
-mutant differs from the design only before the first block lock after a
-reset, when no 128b/130b entry reaches the check. An 8b/10b entry still in
-the decoder's pipeline at a rate change is the one case that this reasoning
-does not rule out. No probe was run.
-
-Top mutants 10 and 26
-~~~~~~~~~~~~~~~~~~~~~
-
-Mutants 10 and 26 of the top survive the bench of ``057e187``
-(``runs/mutants_057e187.rst``), and no check within the interface note tells
-them apart from the design.
-
-- Mutant 10 (in port 2 lane 1's ``rx_decoder``, bit 1 of ``rx_os`` cleared
-  at 128b/130b between the two words of an entry) changes ``rx_os`` only in
-  cycles where ``rx_valid`` is low. The deskew takes words only in cycles
-  where a lane in use delivers one, so outside loopback the value never
-  reaches the MAC port. In loopback it could appear only with
-  ``mac_rx_valid_5`` low, where the port is undefined.
-- Mutant 26 (in port 3's ``port_power``, lane 1's handover count loading 2
-  instead of 0 in core reset) is held to be equivalent by reasoning. The
-  count closes the lane's recovered-clock gate 7 cycles after a handover.
-  The lane's gate hold, loaded in the same reset, keeps the gate open for 16
-  cycles after release, and with either start value the count has settled
-  before the hold ends.
-
-Mutant 3 (in ``eq_log``, log B's clock-gate request held by its record term)
-also survived that bench. It keeps log B's gate open in every cycle. Records
-still reach the log in the same cycles, since the engine raises
-``record_next`` a cycle ahead of each record, and an APB read of log B is
-answered one core cycle sooner, within the stated bound of 12 ``apb_pclk``
-cycles. The ``idle`` run of the 1.1 bench catches it, since that run checks
-for clock edges at the log SRAMs on idle cycles.
-
-Sign-off's proofs of mutants 3 and 26 do not finish on the top.
-
-In the draw on the RTL patch of run r13 the top's control mutant 105 also
-survives: in port 1 lane 0's aligner, ``s2_offset != offset`` stuck at 1 in
-the candidate logic, so a K28.5 at the present boundary stores it as a
-candidate. It is held to be equivalent by reasoning. A relock needs
-``s2_offset != offset``, so such a candidate never causes one, and the next
-K28.5 elsewhere replaces it as it would replace an empty one. Without lock
-the flag is written only where lock is cleared, where the mutant changes
-nothing.
+- Partition 8 (``lane_handover``, bit 0 of ``hold_count`` stuck at 0 in the
+  compare) is proved equivalent by ``make prove-mutant8``. Sign-off's own
+  proof of it stays undecided.
+- Partition 92 and top 26 (``port_power``, the handover count loaded with
+  another value at reset) are held equivalent by reasoning: the count closes
+  the lane's recovered-clock gate 7 cycles after a handover, and the gate
+  hold loaded in the same reset keeps the gate open for 16 cycles after the
+  release, by which time the count has settled with either start value.
+- Top 106 (port 1 lane 0's aligner, ``s2_offset != offset`` stuck at 1 in
+  the candidate logic) is held equivalent by reasoning. A relock needs the
+  offsets to differ, so a candidate at the present boundary never causes one,
+  and the next K28.5 elsewhere replaces it.
+- Top 98 and 32 (``drained`` of one port's deskew at 8b/10b stuck or
+  inverted) leave a held lane's stale position after it has delivered every
+  held word. Each slot without a stored word then shortens the hold, so the
+  next burst still aligns, and only the latency of the lane's first unaligned
+  words changes (one word in the probe). The bench has no latency check for
+  unaligned lanes.
+- Top 102 (port 2's deskew, ``last_skp[0]`` stuck at 1 in the pad decision)
+  acts only when the two lanes' last delivered symbols differ in being a SKP
+  while aligned, for example with a code error inside one lane's SKP set.
+  The interface note gives no rule for the set length in that case, so no
+  check tells it apart.
+- Top 1 (a constant bit of the held-word mask, port 3), and partition 2,
+  29, 100 and 108 (in ``lane_deskew``: a constant bit of the pairing age, the
+  8b/10b candidate load, the loss of lock as a drop cause, and the other
+  lane's hold in the pair rule) have no test and no reasoning yet.
 
 Sign-off checks
 ---------------

@@ -80,7 +80,7 @@ Release 1.0's figures (run r11, commit `f367736`) are in
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model checks, the sign-off command's function checks (lock, design,
-bench, coverage, mutants) at both levels of release 1.0 and of the ECO, the
+bench, coverage, mutants) at both levels on the RTL in `rtl/`, the
 equivalence proof of the partition's mutant 8 (`make prove-mutant8`), the
 partition flow through placement with the floorplan and scan-path checks,
 `signoff run --early` on both levels, the own checks on bad inputs, and
@@ -200,6 +200,24 @@ check and the five activity runs' benches pass; flat timing fails at SS in
 both scan modes by 10.0 ps (listed below); the power ratios pass (idle
 7.2%, partial 31.5%); the top's clock-path slew did not run.
 
+Run r14 (`runs/r14_receive_repairs.rst`) repairs in `rtl/` the receive
+path's lost and corrupted words (held words at a loss of lock, SKP sets of
+other lengths at 128b/130b, short bursts, a comma across an idle gap,
+markers of an ended burst, the 8b/10b pairing window, the underflow and
+error statuses), sets `DESKEW_DEPTH` to 10, and brings each side of the APB
+handshake the other side's reset through a synchronizer. Each repair but the
+deskew depth has a bench stage or check that fails on release 1.1's RTL,
+and sign-off's `faults` check plants ten of them again (13 of 13 fail the
+bench). On commit `e6197ae`, `signoff run --only
+lock,design,bench,coverage,mutants` passes at both levels (lock not
+compared outside the project): bench 17 of 17 and 24 of 24, lines and
+branches 99.7% and 99.3% (partition) and 99.7% and 99.4% (top), mutants 27
+of 30 and 17 of 20 at each level. The repaired partition was laid out once
+at 4 threads (`8a25e0f`): the flow's finish reads +5.2 ps setup at SS and
++9.3 ps hold at FF with 34,970 cells at 51.9%, 0 DRC; it has not been
+through sign-off, and the top on it was not finished. Releases 1.0 and 1.1
+above are unchanged.
+
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
 on seeds 1 to 20, both goals met, coverage above 90%), constraints in four
@@ -263,17 +281,12 @@ section each:
   adjustments);
 - the lane reset stage's reference and cases have limits (Known weaknesses,
   Lane reset stage);
-- the partition's mutant 28 is held equivalent by reasoning and a probe only
-  (Known weaknesses, Partition mutant 28);
-- the 1.1 bench does not test the new hold rule with lane 1 locking again
-  ahead of lane 0, and the partition's control mutant 112 survives (Known
-  weaknesses, Hold gap of lane 1 in the 1.1 deskew);
-- on the r13 RTL patch the partition's mutant 30 (lane 1's
-  `lfsr_seeded`) survives, held equivalent by reasoning only (Known
-  weaknesses, Partition mutant 30 of the r13 draw);
-- the top's mutants 10 and 26 survive, control mutant 105 of the r13 draw
-  is held equivalent by reasoning, and the 1.1 bench catches mutant 3
-  (Known weaknesses, Top mutants 10 and 26);
+- on the repaired RTL three mutants of each draw survive at each level;
+  some are held equivalent by reasoning or proof, and five in the deskew
+  have neither a test nor reasoning yet (Known weaknesses, Mutants);
+- at 8b/10b the bench accepts a SKP status word only in the cycle after a
+  fall of the alignment (Known weaknesses, Status words after a fall at
+  8b/10b);
 - the top's IR figure leaves out the partition's own drop (Known
   weaknesses, Partition current in the top's IR check).
 - on the r13 ECO, flat timing fails at SS in both scan modes by 10.0 ps on
