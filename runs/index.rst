@@ -28,6 +28,7 @@ r12 99ddd8f faenzal_pcs GDS   +29.0 0    +4.4  0        0   16,440 cells
 r13 d5dc10c faenzal_pcs edit  +15.5 0    -0.3  0        0   rebuilt 1.0 + 1 cell
 r13 d5dc10c pcs_port    GDS   +4.1  0    +3.5  0        0   33,620 cells
 r13 d5dc10c faenzal_pcs GDS   +14.7 0    +2.9  0        0   16,563 cells
+r14 8a25e0f pcs_port    GDS   +5.2  0    +9.3  0        0   34,970 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
 
 r13 (``r13_aligner_drain.rst``) adds the aligner's drain at a loss of lock

@@ -62,9 +62,26 @@ Function checks
 ---------------
 
 ``signoff run --only lock,design,bench,coverage,mutants`` on commit
-RESULTS_COMMIT:
+``e6197ae`` (lock is not compared outside the project):
 
-RESULTS_TABLE
+============ ================= ===================== ==================== =======
+level        bench             lines, branches       mutants (all, ctrl)  result
+============ ================= ===================== ==================== =======
+pcs_port     17 of 17          99.7%, 99.3%          27 of 30, 17 of 20   pass
+faenzal_pcs  24 of 24          99.7%, 99.4%          27 of 30, 17 of 20   pass
+============ ================= ===================== ==================== =======
+
+Before the SKP stages of ``2d7cf38`` the top caught only 13 of 20 control
+mutants (survivors 97, 98, 102, 106, 108, 110, 112). The stages lengthen
+one lane's SKP sets at a time on the held and the unheld lane of ports 0 to
+3, at Gen2 and Gen3, and catch 97, 108, 110 and 112. The survivors are
+listed in Known weaknesses, Mutants. The twelve runs take about 51 to 55 s
+together on this machine, over sign-off's 40 s guidance.
+
+``signoff run --only faults`` on the partition (bench of ``f90499b``):
+13 of 14 planted faults fail the bench. The fourteenth, the 1.1 ECO's
+aligner drop, no longer builds on the repaired aligner (``Duplicate
+declaration of signal: 'clear_q'``) and left the list.
 
 Partition layout
 ----------------
@@ -77,6 +94,8 @@ stage                     setup SS     hold FF      cells       note
 clock tree                +26.2 ps     +2.7 ps      35,329      52.1%
 global route, repaired    -6.9 ps      +7.2 ps
 detailed route                                                  0 DRC, 0 antenna, 4,136 s
+repair stage (eco)                                                150 hold buffers, 0 DRC
+finish                    +5.2 ps      +9.3 ps      34,970      51.9%, 161 SLVT
 ========================= ============ ============ =========== ============
 
 Synthesis gives 31,674 cells (release 1.1: 30,358 at ``DESKEW_DEPTH`` 8).
@@ -84,7 +103,7 @@ Synthesis gives 31,674 cells (release 1.1: 30,358 at ``DESKEW_DEPTH`` 8).
 Not run
 -------
 
-- No whole sign-off run at either level on the repaired RTL, and no layout
-  of the top on it.
+- No whole sign-off run at either level on the repaired RTL. The top's
+  layout on the repaired partition was started and not finished.
 - No own check of ``make signoff`` on a layout of the repaired RTL.
 - Fault 3 has no test that fails on release 1.1's RTL.
