@@ -96,6 +96,9 @@ above. Routing adds 10% in the partition (33,200 cells in r10) and 29% at
 the top (16,369 in r10), mostly buffers at its 1,325 pins and in its clock
 tree. Both stay under the ceilings of 44,000 and 24,000.
 
+The repaired RTL, with ``DESKEW_DEPTH`` 10, synthesizes to 31,674 cells in
+the partition, and its first layout ended at 34,970 cells (run r14).
+
 The corrected plan takes the partition's routed area (cells, taps and
 macros, about 5,330 um2) at 52%, which gives a core of about 10,250 um2
 (143 x 71.6 um) and a die of about 10,720 um2 with its 1.08 um margins. The
