@@ -427,21 +427,30 @@ Alignment
   disparity) in the received stream. It moves to another position only when it
   sees K28.5 there in two consecutive ordered sets. The lane has symbol lock
   from the first K28.5.
-- Gen3 and Gen4: the lane takes block lock at the end of the first EIEOS and
-  then expects a sync header every 130 bits. A received EIEOS at another
-  position moves the block boundary. An invalid sync header (``2'b00`` or
-  ``2'b11``) is reported as a decode error and does not drop lock.
+- Gen3 and Gen4: the lane takes block lock at the end of the first EIEOS.
+  The next sync header then follows 130 bits after the last one, except
+  after a SKP ordered set (an ordered-set block whose first symbol is 0xAA).
+  A received SKP set holds 4 to 20 0xAA in groups of four and ends with
+  SKP_END and three LFSR symbols, so it is 66, 98, 130, 162 or 194 bits long
+  and the next sync header follows 32 bits after the start of SKP_END. The
+  first group of four symbols that does not start with 0xAA is taken as the
+  one with SKP_END. A received EIEOS at another position moves the block
+  boundary. An invalid sync header (``2'b00`` or ``2'b11``) is reported as a
+  decode error and does not drop lock.
 - Lock is lost on a lane reset, a rate change, and while
   ``phy_rx_elec_idle_<n>`` is high. Words received without lock are dropped.
+  The search for K28.5 or EIEOS never joins bits received before a loss with
+  bits received after it.
 - When lock is lost without a lane reset, the words received before the loss
   are still delivered, so the EIOS ahead of electrical idle reaches the MAC.
   The aligner stores the symbols it holds (at 8b/10b an odd last symbol is
-  stored twice to fill its entry), and the elastic buffer drains without an
-  underflow status. At 8b/10b the aligner also stores the code pair that lies
-  in the last received PHY word. Each of its codes that was wholly received
-  is kept unless it is zero. The PHY fills the last word with zeros behind
-  the last line bit, and no 8b/10b code is zero, so every code received
-  before the loss reaches the MAC and the padding never does.
+  stored twice to fill its entry), and the elastic buffer drains them
+  without an underflow status, however few it holds. At 8b/10b the aligner
+  also stores the code pair that lies in the last received PHY word. Each of
+  its codes that was wholly received is kept unless it is zero. The PHY
+  fills the last word with zeros behind the last line bit, and no 8b/10b
+  code is zero, so every code received before the loss reaches the MAC and
+  the padding never does.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -460,6 +469,13 @@ adjustment per set, in the direction that moves the fill towards its centre:
   first four symbols, and a removal drops the next four when they are all
   0xAA, so every change is ahead of SKP_END. A set keeps at least four and at
   most twenty.
+
+Under lock the buffer starts reading once its fill reaches the centre. After
+a loss of lock it reads whatever it holds until it is empty. Reading never
+runs on from the entries of one lock into those of a later lock. It stops at
+the first entry of the new lock, which is read once the new lock's entries
+fill the buffer to the centre. The end of such a drain gives no underflow
+status, even when the lane has locked again.
 
 With both clocks within 300 ppm and SKP sets at the standard intervals the
 buffer never overflows or underflows.
@@ -482,9 +498,11 @@ rate is therefore reported as EIEOS (5), but only a block whose 16 symbols
 all match seeds the descrambler.
 
 The copy of an odd last 8b/10b symbol that the aligner stores at a loss of
-lock carries no disparity status and leaves the running disparity unchanged.
+lock carries no status of its own and leaves the running disparity unchanged.
 After a symbol with a code error the running disparity follows the received
 code, so a disparity error on the next symbol may go unreported.
+At most one copy of the last symbol reaches the MAC (see Deskew and alignment
+status).
 
 ``mac_rx_status_<n>`` applies to the word it comes with. When several apply,
 the highest in this list is given:
@@ -522,13 +540,15 @@ Deskew and alignment status
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port deskews its two lanes on markers: every COM at 8b/10b, and the first
-word of SKP, SDS and EIEOS blocks at 128b/130b. A marker pairs with the latest
+word of SKP, SDS and EIEOS blocks at 128b/130b. Only markers received since
+the lane's present lock count, so the words of an ended burst that still
+drain from the elastic buffer never pair. A marker pairs with the latest
 marker of the same set type (``mac_rx_os_<n>``) on the other lane within a
-window of ``DESKEW_DEPTH`` minus 1 words, at least 7 for every allowed depth.
-The lane whose marker came first is held back by the distance. At 8b/10b the
-pairing is unambiguous only for a skew under half the spacing of two sets of
-one type, which is 8 symbols (4 words) with back-to-back TS1s. The skew at
-Gen1 and Gen2 is at most 6 symbols.
+window, and the lane whose marker came first is held back by the distance.
+The window is 7 symbols at 8b/10b, under half the 16-symbol spacing of
+back-to-back TS1s, so a marker never pairs with the other lane's previous
+set. It covers the skew at Gen1 and Gen2, at most 6 symbols. At 128b/130b the
+window is ``DESKEW_DEPTH`` minus 1 words.
 
 ``mac_aligned_<p>`` rises when both lanes have lock and a pair of markers is
 found. The lane that is held back then steps back by the skew, so it delivers
@@ -539,9 +559,12 @@ before the first deskewed words, which hold the paired markers. A lane is
 never held back by a symbol it has not delivered. When a lane that has just
 locked has its marker on symbol 0 and the other lane's is on symbol 1, the
 hold would start at the symbol ahead of that marker, so the pair is not taken
-and the port aligns on the next pair. A move of the 8b/10b aligner is not a
-new lock for this rule, and the lane can step back to a symbol it decoded
-before the move. From then on:
+and the port aligns on the next pair. Nor is a pair taken that would move a
+lane past a word it has not delivered: a lane that still holds words from an
+ended alignment pairs only when the pair gives it at least its present hold
+and the other lane has none. A move of the 8b/10b aligner is not a new lock
+for this rule, and the lane can step back to a symbol it decoded before the
+move. From then on:
 
 - ``mac_rx_valid_0`` and ``mac_rx_valid_1`` of the port are equal, and symbols
   that the partner sent in the same symbol time appear in the same cycle and
@@ -558,20 +581,58 @@ before the move. From then on:
   place of the removed symbols and SKP added on each padded word, not on the
   set's first word.
 
-``mac_aligned_<p>`` falls when either lane loses lock, is reset, or sees
-electrical idle, on a rate change, when the hold would exceed the window, and
-when the two lanes' words at the MAC port disagree (one valid without the
-other, different set types, or a marker on one lane only). It is low in the
-cycle after such words are on ``mac_rx_*``. Both lanes then return to no
-hold, the words that were held are dropped without a status, and the port
-deskews again on the next markers. Before alignment each lane delivers its
-own words without deskew. A lane that is handed over is left out, and the
-port runs on the other lane alone. The handover ends the alignment as a loss
-of lock does. A lane held back by h words drops exactly those h words when
-the alignment ends. It delivers its word of that cycle and, from the next
-slot on, the words as they arrive, with no cycle without
-``mac_rx_valid_<n>``. When a block start is among the dropped words, the
-rest of that block is delivered without its start.
+``mac_aligned_<p>`` falls when either lane loses lock, is reset or handed
+over, or sees electrical idle, on a rate change, in L1, when a padded word
+would take the hold past the stored words, and when the two lanes' words at
+the MAC port disagree (one valid without the other, different set types, or a
+marker on one lane only). It is low in the cycle after such words are on
+``mac_rx_*``. The port then deskews again on the next markers, and before
+alignment each lane delivers its own words without deskew.
+
+When the alignment ends at a loss of lock, at electrical idle or at a rate
+change within one coding, each lane keeps its hold, so every word it received
+before the loss reaches the MAC, in order and once. While words keep arriving
+the held lane delivers them in the slots in which they would have come
+aligned, except that a slot without a word shortens its hold by one word.
+After ``mac_aligned_<p>`` falls the held lane's remaining words appear at the
+MAC pins as follows:
+
+- Gen3 and Gen4: every cycle in which neither lane has an arriving word also
+  delivers the next held word. While words arrive this is one cycle in 65 at
+  Gen4, and once they stop the held words follow in the next cycles.
+- Gen1 and Gen2: MAC words come on a grid of four cycles. A grid slot in
+  which neither lane has an arriving word delivers the next held word, 4
+  cycles after the port's previous MAC word. While words arrive this is every
+  second slot at Gen1 and none at Gen2. With a hold of an odd number of
+  symbols each MAC word of the held lane takes its symbols from two received
+  words, so its held words wait for a whole word period without an arriving
+  word (the slot 4 cycles after the previous MAC word at Gen2, 8 cycles at
+  Gen1) and then follow at every slot. When the received words end in a
+  whole word, its last symbol comes alone in symbol 0 of the lane's last MAC
+  word, with a copy of it in symbol 1 that carries no status. When they end
+  in the aligner's copy of an odd last symbol, that copy is not delivered.
+
+A lane has no hold again once it has delivered every stored word, so a burst
+that starts after the previous one has drained starts without hold and
+aligns on its own markers. When the next burst follows the previous one in
+the elastic buffer without a slot free of arriving words, the lane can still
+hold words when the new markers arrive, and a pair that would move it past
+them is not taken. At Gen2, and at Gen1 with an odd hold, the port then
+stays unaligned until its words have such a gap, for example at the next
+electrical idle.
+
+Disagreeing words, a hold past the stored words, a change between 8b/10b and
+128b/130b, a lane reset, a handover and L1 release the hold instead. Both
+lanes then return to no hold and the words that were held are dropped without
+a status. At the MAC pins the last words taken from the hold are the word on
+``mac_rx_*`` in the cycle in which ``mac_aligned_<p>`` falls at 128b/130b,
+and every word up to 4 cycles after that fall at 8b/10b. The lane's next
+word is the first word that reached it in or after the cycle of the fall, and
+from there it delivers the words as they arrive. The held words in between
+are the dropped ones. When a
+block start is among the dropped words, the rest of that block is delivered
+without its start. A lane that is handed over is
+left out, and the port runs on the other lane alone.
 
 Loopback
 ~~~~~~~~
@@ -1246,9 +1307,9 @@ lane handover and EQ request           an outstanding request completes and its 
 lane handover and core reset           grant and select follow the synchronized request
 resets of different domains            any order, alone or together, with the effects given in Resets
 core reset and an APB transfer         a transfer in flight when the reset asserts ends with
-                                       ``apb_pslverr``, and whether it was performed is free; one
-                                       started during the reset ends with ``apb_pslverr`` and no
-                                       effect
+                                       ``apb_pslverr``, or with its response if the core acknowledged
+                                       it first, and whether it was performed is free; one started
+                                       during the reset ends with ``apb_pslverr`` and no effect
 APB reset and an APB transfer          the core completes the transfer if it had accepted it, and
                                        never performs it twice
 lane reset and EQ request              an outstanding request completes; the lane keeps its
@@ -1267,6 +1328,12 @@ while its domain is in reset. In ``scan_mode`` the reset ports act directly.
 The clocks must run during a reset, except that a recovered clock can be
 stopped during a lane reset.
 
+Each side of ``apb_regs`` also sees the other side's reset port, through a
+plain two-stage synchronizer in its own domain. That copy changes on its own
+clock edge in assertion as well as in release, because it qualifies handshake
+flops that it does not reset. It is seen only if the reset lasts at least one
+period of the receiving clock, which the minimums below cover.
+
 Minimum length
 ~~~~~~~~~~~~~~
 
@@ -1279,9 +1346,9 @@ reset              clock            stages gate  pipeline other domain          
 ================== ================ ====== ===== ======== ============================== ======================
 phy_rx_rst_n_<n>   phy_rx_clk_<n>   2      2     4        none                           8 cycles (8 ns)
 apb_presetn        apb_pclk         2      2     2        core clears acknowledge, 2     8 cycles (80 ns)
-core_rst_n         core_clk         2      2     4        APB side clears request,       50 cycles (50 ns)
-                                                          4 apb (40 ns), seen low in
-                                                          core, 2
+core_rst_n         core_clk         2      2     4        APB side sees it and clears    50 cycles (50 ns)
+                                                          its request, 4 apb (40 ns),
+                                                          seen low in core, 2
 ================== ================ ====== ===== ======== ============================== ======================
 
 The core reset also resets every lane's receive domain, which needs 8
@@ -1318,9 +1385,11 @@ while the APB side is in reset.
 - A transfer in progress ends without completion. If the core had already
   accepted it, the core performs it; otherwise it is dropped. It is never
   performed twice.
-- The APB reset, synchronized into the core, clears the core side's
-  acknowledge. After its own reset the APB side starts no request until it
-  sees the core side idle.
+- The core side sees the APB reset 2 to 3 ``core_clk`` edges after it
+  asserts. It then takes no new request and clears its acknowledge. After its
+  own reset the APB side starts no request until it sees the core side idle.
+- The held address and data have no reset, so a request raised on the edge
+  at which the reset asserts still carries its own transfer.
 - Registers, templates and logs are not affected.
 
 Core reset alone
@@ -1337,9 +1406,13 @@ contents are kept. During the reset:
   1, pulses low);
 - ``alt_gnt_<n>`` and ``phy_lane_sel_<n>`` follow the synchronized request, so
   handed-over lanes stay with their controllers;
-- the APB side answers every transfer with ``apb_pslverr`` and no wait state.
-  A transfer in flight when the reset asserts also ends with ``apb_pslverr``
-  and may or may not have been performed, so software repeats it;
+- the APB side sees the reset 2 to 3 ``apb_pclk`` edges after it asserts, and
+  from then until 2 to 3 edges after its release it answers every transfer
+  with ``apb_pslverr`` and no wait state;
+- a transfer in flight when the reset asserts ends with ``apb_pslverr`` and may
+  or may not have been performed, so software repeats it. If the core had
+  acknowledged it before the APB side saw the reset, it completes with its
+  response instead, because the response registers have no reset;
 - after the reset the core side accepts no request until it has seen the
   request level low, so a minimum-length reset never replays a write.
 
@@ -1377,8 +1450,8 @@ port                             while the logic behind it is in reset
 MAC transmit                     ``mac_tx_ready_<n>`` low (core reset)
 MAC receive                      ``mac_rx_valid_<n>`` low (core reset, lane not ready)
 PHY receive                      words dropped (lane reset, core reset)
-APB                              ``apb_pready`` low (APB reset); ``apb_pslverr`` at once and no
-                                 effect (core reset)
+APB                              ``apb_pready`` low (APB reset); ``apb_pslverr`` and no effect
+                                 (core reset)
 partition equalization interface both sides share the core reset
 ================================ ==============================================================
 

@@ -1,129 +1,69 @@
 Known weaknesses
 ================
 
-Release 1.0 of Faenzal-PCS is the layout of run r11 (commit ``f367736``).
-Release 1.1 is a functional ECO on that layout. It changes how the aligner
-stores the tail pair and drains its pipeline at an 8b/10b loss of lock and
-when the deskew takes a pair of markers after a new lock, and it comes with
-a revised testbench.
-Probes of the design, the testbench and the sign-off checks found the
-weaknesses below. Where release 1.1 fixes one, its section says so, and the
-others are left in place.
+The RTL in ``rtl/`` is release 1.1 with the receive-path repairs, which are
+not laid out yet. The layouts are release 1.0 (run r11, commit ``f367736``)
+and release 1.1, a functional ECO on it (run r13). Probes of the design, the
+testbench and the sign-off checks found the weaknesses below.
 
 Receive path
 ------------
 
-Last codes of an 8b/10b burst
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cases of an 8b/10b loss of lock that the bench does not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At 8b/10b the aligner takes a code pair when the next PHY word arrives. A
-pair that lies wholly in the last PHY word before electrical idle is taken
-instead by the flush at the loss of lock, as the tail pair. In release 1.0
-the tail pair kept a code only when it was IDL, so that the end of the EIOS
-was stored and the padding behind it was not. A burst that ended in data
-codes at line bit offset 0 or 10 to 19 therefore lost the last data code or
-code pair in its last PHY word.
-
-Release 1.1 fixes this. The tail pair keeps each wholly received code that
-is not zero. The PHY fills the last word with zeros behind the last line
-bit, and no 8b/10b code is zero, so the data codes are kept and the padding
-is never stored. A loss of lock just after a word strobe lost codes in run
-r12, fixed in the RTL patch of run r13 (Loss of lock after a word strobe).
-
-Loss of lock after a word strobe
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.1 as first built (run r12), when lock was lost within two
-recovered-clock cycles after a PHY word strobe, the aligner dropped the code
-pair still in its pipeline and skipped the tail pair, because the flush came
-in the first cycle of ``clear`` and took the tail pair only with no pair in
-the pipeline. Up to three codes received before electrical idle were lost,
-against the rule that the words received before the loss are still delivered
-(Faenzal-PCS interface, Alignment). The pair goes through three pipeline
-stages (``s1_valid``, ``s2_valid``, ``pair_valid``), and a dropout 0, 1 or 2
-cycles after a strobe lands in one of them. The ``idle`` run with
-``+squelch`` showed it on 11 of seeds 1 to 20 with the r12 bench, and the
-own power-ratio check's ``idle`` activity run met it on the r12 netlists::
-
-    [14143.500 ns, cycle 14143] ERROR lane 0: symbol 1459 is 02 K 0, expected f7 K 1
-
-The RTL patch of run r13 fixes this (``runs/r13_aligner_drain.rst``), in
-RTL; its layout is not finished.
-A pair that is past the comma stage at the loss is grouped as usual, and the
-flush waits until the pipeline and the second entry of the last group are
-empty. At Gen2 that wait can pass the next word strobe, which moves the last
-word into the lower half of the comma window. While lock is clear the
-candidate flag, which holds no candidate then, records such a strobe, and the
-tail pair is read from the lower half. With the r13 bench, ``idle +squelch``
-on seeds 1 to 20 passes on the r13 RTL and fails on every seed with the r12
-aligner (three errors each, for example ``3 symbols lost ahead of the
-take-up COM, the first 27 K 0 (symbol 1268)``).
-
-The 1.1 bench tests it in the idle phase stage at the end of ``rates``:
-electrical idle 0 to 3 recovered-clock cycles after a word strobe, at each
-line bit offset on ports 0 (Gen1) and 2 (Gen2), and one or two words after
-two SKP sets with added SKPs. It does not test:
+At a loss of lock the aligner groups the code pair still in its pipeline,
+waits until the pipeline and the last group are empty, and stores the tail
+pair from the last PHY word. A K28.5 found in the cycle that clears lock is
+taken and flushed, and sets the symbol boundary. The idle phase and new-lock
+stages at the end of ``rates`` run electrical idle 0 to 3 recovered-clock
+cycles after a word strobe, at each line bit offset, at Gen1 and Gen2. They
+do not run:
 
 - phases 4 to 7 after a strobe at Gen1, where words are eight cycles apart;
-  the stage runs phases 0 to 3 at both rates;
-- a two-entry SKP write just before the loss at the nominal recovered clock;
-  the SKP cases run the receive clock 3% slow to make the SKP adds happen
-  within the stage;
-- a flush that waits past two word strobes; that none can rests on
-  reasoning (Gen2 words are four cycles apart, and the flush waits for at
-  most the three pipeline stages and one cycle of a SKP write);
+- a two-entry SKP write just before the loss at the nominal recovered clock
+  (the SKP cases run the receive clock 3% slow so that SKP adds happen
+  within the stage);
+- a flush that waits past two word strobes. That none can rests on
+  reasoning: Gen2 words are four cycles apart, and the flush waits for at
+  most the three pipeline stages and one cycle of a SKP write;
+- a new lock at another code boundary in the cycle of a loss, since the
+  bench's line model keeps one code boundary per burst. The boundary update
+  has no failing test.
 
-New lock at a loss
-~~~~~~~~~~~~~~~~~~
+No alignment on a burst that follows without a gap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Until run r13, an aligner that found a K28.5 in the cycle that clears lock
-(``lock_now`` with ``clear``) dropped the code pair that holds it, and with
-lock gone no flush stored it, so the COM of the new lock and the codes after
-it were lost. The interface gives the lane lock from the first K28.5, so
-they were received with lock (Faenzal-PCS interface, Alignment). Sign-off's
-aligner mutant 22 (``clear`` stuck at 0 in that term) survived the bench.
+A lane keeps its deskew hold when the alignment ends at a loss of lock, and
+at 8b/10b the hold shrinks only at a slot without an arriving word
+(Faenzal-PCS interface, Deskew and alignment status). When the partner
+starts a new burst before the elastic buffers have drained the old one
+(about 16 words, 64 cycles at Gen2), each lane's words keep arriving in
+every slot. The lane held back then still has its old hold when the new
+markers arrive, and a pair that gives it less, or that would hold the other
+lane, is not taken. At Gen2, and at Gen1 while the hold is an odd number of
+symbols, the port stays unaligned for as long as the words arrive without a
+gap, which can be the whole burst. Gen3 and Gen4 have cycles without a word
+and clear the hold within a few words.
 
-The new-lock stage at the end of ``rates`` reaches that cycle: a one-cycle
-squelch dropout drops lock in a burst of TS1s or TS2s, and electrical idle
-comes 0 to 3 cycles after the word behind the one that holds the next COM,
-at each line bit offset at Gen1 and Gen2. The RTL patch of run r13 takes
-and flushes such a pair and sets the symbol boundary from it. The
-boundary update has no failing test, since the bench's line model keeps one
-code boundary per burst, so a new lock at another boundary in the same cycle
-as a loss is not run.
+Removing SKP symbols from the held lane while it is unaligned would clear
+the hold within a few SKP sets. It is not done, and no bench stage runs
+this case, which was found by reading the RTL.
 
-Short bursts in the elastic buffer
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Register bank
+-------------
 
-The elastic buffer starts reading only once its fill reaches the centre (16
-entries at 8b/10b) while the lane is locked. A burst into an unlocked lane
-that loses its first lock after a few words never fills that far, so none of
-its entries are read, against the rules that words received before a loss
-are delivered and that the buffer drains (Faenzal-PCS interface, Alignment).
-Those entries stay in the buffer and come out with a later burst, as a probe
-of short bursts at Gen2 showed::
+Core reset pulse shorter than an APB cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-    lane 4: symbol 80 K 0 with none sent
-
-The fault is not fixed in release 1.1, no bench stage tests it, and its
-cause was read from the RTL only.
-
-Hold after a new lock
-~~~~~~~~~~~~~~~~~~~~~
-
-In release 1.0, a lane that locked again at 8b/10b while its partner lane
-kept lock, with its COM one symbol ahead of the partner's COM in the same
-word slot, was held back by a symbol it never delivered. The port was then
-aligned for four cycles, in which the partner lane delivered a word and the
-lane none, and dropped the alignment with the lane's COM word. The interface
-allows a fall in the cycle after such words, but the bench's deskew check
-fails on them. The squelch chatter stage met this when its SKP sets went to
-both lanes, and the bench of release 1.0 sent them into lane 0 only.
-
-Release 1.1 fixes this. No pair is taken whose hold would start at a symbol
-that the held lane never delivered, and the port aligns on the next pair
-(Faenzal-PCS interface, Deskew and alignment status). The squelch chatter
-stage of the 1.1 bench sends its SKP sets into both lanes again.
+The APB side sees the core reset through a plain two-stage synchronizer
+that samples ``core_rst_n`` on ``apb_pclk``. A pulse shorter than one
+``apb_pclk`` period can fall between two samples. If the core had accepted a
+transfer, the pulse clears it while the APB side still holds the request,
+and the bus then waits until an APB reset. The minimum core reset is 50 ns,
+five periods, so only a glitch on ``core_rst_n`` can do this. The APB reset
+has no such case, because the APB side's own reset drops the request for at
+least two cycles, which the core sees.
 
 Testbench
 ---------
@@ -150,15 +90,59 @@ Checker take-up at 8b/10b
 After a loss of alignment at 8b/10b, the bench's checker takes a lane up
 again at the first COM whose preceding symbols match those delivered since
 the fall, searching up to 50 symbols ahead. Unlike at 128b/130b, it does not
-check the count of words dropped against the lane's hold. In the 1.1 bench a
+check the count of words dropped against the lane's hold. A
 search that finds a COM behind lost symbols fails and names the first of
 them, and a search that finds no COM fails too, but its message (``lead to
 no COM within the hold``) does not name the symbol that was lost.
 
-The bench of r12 reported only the last of several losses in the squelch
-chatter stage (seed 2 lost codes at three dropouts). With the r13 bench the
-r12 aligner fails every one of seeds 1 to 20 of ``idle +squelch``, with three
-errors each.
+Lane reset stage
+~~~~~~~~~~~~~~~~
+
+The lane reset stage at the end of ``resets`` resets lane 5 for 8, 12 and 17
+recovered-clock cycles in back-to-back TS1s at Gen1. Its TS1s are sent as
+MAC data words, with N_FTS counting the sets, so a lane paired or taken up
+one set off delivers a wrong N_FTS. Its limits:
+
+- The reference takes the new lock only after the two-stage reset
+  synchronizer, and only in ``lane_reset`` at 8b/10b. Lane resets at
+  128b/130b and the other places that drive ``phy_rx_rst_n_<n>`` clear the
+  reference at the release.
+- The stage does not run port 1's TS1 replay (other stages do), and its SKP
+  sets are identical.
+- Which case each reset meets depends on the seed, and the reset timing is
+  not swept.
+- After a fall that drops held symbols, the checker can take the next COM
+  for a repeat of the last marker. It still fails, but the count of lost
+  symbols it gives can be too high (16 for 2).
+
+Opposite SKP adjustments
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan sizes ``DESKEW_DEPTH`` for a hold of the receive skew plus two
+opposite SKP adjustments (Faenzal-PCS plan, Deskew depth). The opposite SKP
+stage at the end of ``eq_errors`` sends Gen4 data into port 0 with the
+lanes 56 to 80 line bits apart, at 0 and +/-300 ppm, with fixed recovered
+clock phases, and fails if no SKP set comes with opposite adjustments on the
+two lanes. It sees such sets, but the hold never passed the skew plus 2
+words in it or in several hundred swept cases, because each buffer's fill
+stays within one entry of its centre at a SKP set. The stage passes with a
+depth of 8 as with 10 and fails only at 6, so no test shows the depth of 8
+failing. Its cases are tuned to the present buffer and aligner timing, and
+the bench has no clock jitter or phase wander between lanes.
+
+At Gen4 the bench's line skew (``loop_skew_bits``) acts in whole 16-bit
+words, so the stage puts the rest of a skew into the later lane's bit
+offset.
+
+Status words after a fall at 8b/10b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 8b/10b the MAC words chosen while aligned come up to 4 cycles after the
+fall of ``mac_aligned_<p>`` (Faenzal-PCS interface, Deskew and alignment
+status), and one of them can be a padded SKP word with status 1. The bench
+accepts such a status only in the cycle after the fall. The SKP stages that
+end at electrical idle wait 150 cycles after their last lengthened set to
+keep clear of this, so the case is not checked.
 
 Unequal SKP sets on port 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -166,119 +150,48 @@ Unequal SKP sets on port 2
 One seed of the ``rates`` run, while the skew walk was being built, showed
 port 2's aligned lanes delivering SKP sets of 1 and 3 symbols, after which
 the port lost alignment. That seed was not found again. Seeds 1 to 1000 of
-the present ``rates`` run, the skew walk run on port 2 as well (60 seeds)
+the ``rates`` run of an earlier bench, the skew walk run on port 2 as well (60 seeds)
 and one lane into port 2 stopped early (30 seeds) showed no aligned port
 delivering unequal SKP sets, and the cause is not traced.
 
-The bench had accepted that loss of alignment, since words that disagree are
-a listed cause. It now compares the SKP set lengths of an aligned port's two
+Words that disagree are a listed cause of a loss of alignment, so the bench
+would accept it, but it also compares the SKP set lengths of an aligned port's two
 lanes, so a repeat fails the run.
-
-Symbol checks in the squelch chatter stage
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-In the bench of release 1.0 the squelch chatter stage turned off port 0's
-symbol checks while it ran. The stage was written before the checker's
-take-up after a loss of alignment was fixed, and it judged only the first
-word of each new lock. The bench of release 1.1 runs the stage with the
-checks on.
-
-Table files of the testbench
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ``partial`` run failed on the RTL when it was built with the activity
-runs' options (``tests/power_trace.vlt``, SAIF tracing, C++ at -O0). From
-cycle 1892 the SDS and SKP symbols that come from the template SRAM read as
-00, while the plain RTL build and the netlist builds of the activity runs
-passed.
-
-The cause is in the bench, not the RTL. The bench read its table files
-relative to the working directory, so a run started outside the repository
-root loaded zeros and failed. The build options play no part. The bench of
-release 1.1 fails at once when a table file cannot be opened.
 
 Mutants
 -------
 
-Partition mutant 28
-~~~~~~~~~~~~~~~~~~~
+On the repaired RTL (commit ``e6197ae``) the partition's bench catches 27 of
+30 mutants and 17 of 20 control mutants, and the top's 27 of 30 and 17 of 20.
+The survivors:
 
-The partition's mutant 28 (in ``lane_deskew``, lane 1's third 8b/10b
-candidate keeps its valid bit when its word is not yet stored) is held to be
-equivalent by reasoning and a probe only. It changes the candidate only when
-lane 1 delivers a word in the cycle after a deskew slot. Both lanes' word
-frames start from the port's core reset and restart on the port's rate
-change, so their words always arrive in the same cycles. A probe found no
-such cycle in 69 simulations (``runs/mutants_540a8d8.rst``).
-
-Sign-off counts it, and mutant 8, as survivors. Mutant 8 is proved
-equivalent by ``make prove-mutant8``, but sign-off's own proof of it stays
-undecided.
-
-Hold gap of lane 1 in the 1.1 deskew
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the release 1.1 RTL the partition's control mutant 112 survives: in
-``lane_deskew``, the pair-take term ``~hold_gap[1]`` stuck at 1. The squelch
-chatter stage meets the new hold rule only with lane 0 locking again ahead
-of lane 1, so lane 1's side of the rule is not tested. A stage with lane 1
-locking again ahead of lane 0, its COM one symbol before lane 0's in the same
-word slot, would test it; it is not built yet.
-
-Partition mutant 30 of the r13 draw
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-On the RTL patch of run r13, sign-off's draw of partition mutants changes,
-and mutant 30 survives. Sign-off describes it as ``u_lane1.u_rx_decoder.
-lfsr_seeded stuck at 1 in 'lfsr_seeded <= 1'b1;'``, in the logic of that
-register (line 555 of ``rtl/rx_decoder.sv``, under ``e1_data[FIRST]`` at
-128b/130b). The flag lets the SKP check compare a SKP set against the
-scrambler. It is held to be equivalent by reasoning from the RTL only. The
-flag is cleared only by the lane reset, and the first 128b/130b entry after
-any block lock carries ``FIRST``, which enables the check by itself, so the
-mutant differs from the design only before the first block lock after a
-reset, when no 128b/130b entry reaches the check. An 8b/10b entry still in
-the decoder's pipeline at a rate change is the one case that this reasoning
-does not rule out. No probe was run.
-
-Top mutants 10 and 26
-~~~~~~~~~~~~~~~~~~~~~
-
-Mutants 10 and 26 of the top survive the bench of ``057e187``
-(``runs/mutants_057e187.rst``), and no check within the interface note tells
-them apart from the design.
-
-- Mutant 10 (in port 2 lane 1's ``rx_decoder``, bit 1 of ``rx_os`` cleared
-  at 128b/130b between the two words of an entry) changes ``rx_os`` only in
-  cycles where ``rx_valid`` is low. The deskew takes words only in cycles
-  where a lane in use delivers one, so outside loopback the value never
-  reaches the MAC port. In loopback it could appear only with
-  ``mac_rx_valid_5`` low, where the port is undefined.
-- Mutant 26 (in port 3's ``port_power``, lane 1's handover count loading 2
-  instead of 0 in core reset) is held to be equivalent by reasoning. The
-  count closes the lane's recovered-clock gate 7 cycles after a handover.
-  The lane's gate hold, loaded in the same reset, keeps the gate open for 16
-  cycles after release, and with either start value the count has settled
-  before the hold ends.
-
-Mutant 3 (in ``eq_log``, log B's clock-gate request held by its record term)
-also survived that bench. It keeps log B's gate open in every cycle. Records
-still reach the log in the same cycles, since the engine raises
-``record_next`` a cycle ahead of each record, and an APB read of log B is
-answered one core cycle sooner, within the stated bound of 12 ``apb_pclk``
-cycles. The ``idle`` run of the 1.1 bench catches it, since that run checks
-for clock edges at the log SRAMs on idle cycles.
-
-Sign-off's proofs of mutants 3 and 26 do not finish on the top.
-
-In the draw on the RTL patch of run r13 the top's control mutant 105 also
-survives: in port 1 lane 0's aligner, ``s2_offset != offset`` stuck at 1 in
-the candidate logic, so a K28.5 at the present boundary stores it as a
-candidate. It is held to be equivalent by reasoning. A relock needs
-``s2_offset != offset``, so such a candidate never causes one, and the next
-K28.5 elsewhere replaces it as it would replace an empty one. Without lock
-the flag is written only where lock is cleared, where the mutant changes
-nothing.
+- Partition 8 (``lane_handover``, bit 0 of ``hold_count`` stuck at 0 in the
+  compare) is proved equivalent by ``make prove-mutant8``. Sign-off's own
+  proof of it stays undecided.
+- Partition 92 and top 26 (``port_power``, the handover count loaded with
+  another value at reset) are held equivalent by reasoning: the count closes
+  the lane's recovered-clock gate 7 cycles after a handover, and the gate
+  hold loaded in the same reset keeps the gate open for 16 cycles after the
+  release, by which time the count has settled with either start value.
+- Top 106 (port 1 lane 0's aligner, ``s2_offset != offset`` stuck at 1 in
+  the candidate logic) is held equivalent by reasoning. A relock needs the
+  offsets to differ, so a candidate at the present boundary never causes one,
+  and the next K28.5 elsewhere replaces it.
+- Top 98 and 32 (``drained`` of one port's deskew at 8b/10b stuck or
+  inverted) leave a held lane's stale position after it has delivered every
+  held word. Each slot without a stored word then shortens the hold, so the
+  next burst still aligns, and only the latency of the lane's first unaligned
+  words changes (one word in the probe). The bench has no latency check for
+  unaligned lanes.
+- Top 102 (port 2's deskew, ``last_skp[0]`` stuck at 1 in the pad decision)
+  acts only when the two lanes' last delivered symbols differ in being a SKP
+  while aligned, for example with a code error inside one lane's SKP set.
+  The interface note gives no rule for the set length in that case, so no
+  check tells it apart.
+- Top 1 (a constant bit of the held-word mask, port 3), and partition 2,
+  29, 100 and 108 (in ``lane_deskew``: a constant bit of the pairing age, the
+  8b/10b candidate load, the loss of lock as a drop cause, and the other
+  lane's hold in the pair rule) have no test and no reasoning yet.
 
 Sign-off checks
 ---------------
@@ -291,6 +204,25 @@ supply pins crosses the partition's middle. The top's figure therefore
 gathers the partition's current at a few points and leaves out the
 partition's own drop, which the partition's run judges (0.55% in r10). The
 two add, within the 1.8% and 0.6% shares of the plan.
+
+Own checks
+----------
+
+What the reset crossing check does not see
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-crossings`` reads the RTL in function, with the scan and
+BIST mode inputs held low, and crossings that exist only in scan or BIST
+are not checked. It gives a clock to every flop, clock gate and macro pin
+and knows the reset inputs, but the other inputs of the top have no clock
+for it. A flop that sampled electrical idle, CLKREQ# or the handover
+handshake without a synchronizer would therefore pass. A sync_2ff is
+accepted whatever it carries, including a bus that is not Gray-coded and
+whose bits can change in one cycle. A register of another clock that is
+loaded through a mux selected by a synchronizer output passes, as the APB
+request's held address and data and the core's read data and error do.
+That is safe only while the handshake holds the register still, which the
+check does not see.
 
 Timing
 ------

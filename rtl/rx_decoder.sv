@@ -17,12 +17,15 @@ module rx_decoder (
 
   // RECEIVED WORDS
   output logic        rx_valid,
+  output logic        rx_first,        // the word holds the first symbol after lock
+  output logic        rx_copy,         // 8b/10b: symbol 1 is the aligner's copy of an odd last symbol
   output logic [15:0] rx_data,
   output logic [1:0]  rx_datak,
   output logic        rx_start_block,
   output logic [1:0]  rx_sync_header,
   output logic [2:0]  rx_os,
   output logic [2:0]  rx_status,
+  output logic [2:0]  rx_status_high,  // 8b/10b: errors of symbol 1, or the set's status when its COM is there
 
   // TS1 AND TS2 FIELDS
   output logic        rx_ts_valid,
@@ -60,6 +63,7 @@ module rx_decoder (
   localparam logic [2:0] ST_OVERFLOW = 3'd5;
   localparam logic [2:0] ST_UNDERFLOW = 3'd6;
   localparam logic [2:0] ST_DISPARITY = 3'd7;
+  localparam logic [7:0] ERROR_FLAGS = 8'h90;      // decode and disparity
 
   localparam logic [9:0] COM_NEG = 10'h17C;
   localparam logic [9:0] COM_POS = 10'h283;
@@ -613,10 +617,12 @@ module rx_decoder (
   logic [31:0] e2_sym;
   logic [1:0]  e2_k;
   logic        e2_start;
+  logic        e2_first;
+  logic        e2_copy;
   logic [1:0]  e2_header;
   logic [2:0]  e2_os;
   logic [7:0]  e2_flags0;              // status conditions of the first word
-  logic [7:0]  e2_flags1;              // status conditions of the second word
+  logic [7:0]  e2_flags1;              // status conditions of the second word, or of symbol 1 at 8b/10b
   logic [1:0]  e2_com;
   logic [1:0]  e2_next_set;            // symbol is SKP, IDL or EIE
   logic [2:0]  e2_set_kind [2];        // OS code that this symbol gives a COM before it
@@ -640,6 +646,8 @@ module rx_decoder (
       e2_sym <= 32'd0;
       e2_k <= 2'd0;
       e2_start <= 1'b0;
+      e2_first <= 1'b0;
+      e2_copy <= 1'b0;
       e2_header <= 2'd0;
       e2_os <= OS_NONE;
       e2_flags0 <= 8'd0;
@@ -654,6 +662,10 @@ module rx_decoder (
       ts_sym7 <= 8'd0;
     end else begin
       e2_valid <= e1_valid;
+      if (e1_valid) begin
+        e2_first <= e1_data[FIRST];
+        e2_copy <= e1_data[REPEAT] && !mode_128;
+      end
       e2_ts_done <= 1'b0;
       if (e1_valid && mode_128) begin
         e2_sym <= {clear_sym[3], clear_sym[2], clear_sym[1], clear_sym[0]};
@@ -678,9 +690,11 @@ module rx_decoder (
         e2_header <= 2'd0;
         e2_os <= OS_NONE;
         e2_flags0 <= entry_flags;
-        e2_flags0[ST_DECODE] <= decoded0[11] || decoded1[11];
-        e2_flags0[ST_DISPARITY] <= decoded0[10] || (decoded1[10] && !e1_data[REPEAT]);
+        e2_flags0[ST_DECODE] <= decoded0[11];
+        e2_flags0[ST_DISPARITY] <= decoded0[10];
         e2_flags1 <= 8'd0;
+        e2_flags1[ST_DECODE] <= decoded1[11] && !e1_data[REPEAT];
+        e2_flags1[ST_DISPARITY] <= decoded1[10] && !e1_data[REPEAT];
         e2_com <= {decoded1[8] && decoded1[7:0] == 8'hBC, decoded0[8] && decoded0[7:0] == 8'hBC};
         for (int i = 0; i < 2; i++) begin
           logic [8:0] symbol;
@@ -745,9 +759,12 @@ module rx_decoder (
   // word follows within the set's run of SKP symbols.
   typedef struct packed {
     logic        valid;
+    logic        first;
+    logic        copy;
     logic [15:0] data;
     logic [1:0]  k;
     logic [7:0]  flags;
+    logic [7:0]  flags_high;
     logic        added;
     logic [1:0]  com;
     logic [1:0]  next_set;
@@ -767,16 +784,21 @@ module rx_decoder (
   logic  look_shift;
   logic [2:0] look_os;
   logic  look_added;
+  logic [7:0] look_flags_low;
+  logic [7:0] look_flags_high;
 
   assign look_shift = loopback ? e2_valid : slot_delay[2];
 
   always_comb begin
     look_in = '0;
     look_in.valid = e2_valid;
+    look_in.first = e2_first;
+    look_in.copy = e2_copy;
     look_in.data = e2_sym[15:0];
     look_in.k = e2_k;
     look_in.flags = e2_flags0;
     look_in.flags[ST_ADDED] = 1'b0;
+    look_in.flags_high = e2_flags1;
     look_in.added = e2_flags0[ST_ADDED];
     look_in.com = e2_com;
     look_in.next_set = e2_next_set;
@@ -808,6 +830,17 @@ module rx_decoder (
         look_os = look0.kind1;
       end
     end
+
+    // STATUS PER SYMBOL
+    // Code and disparity errors stay with their own symbol, because the
+    // deskew can pair the two symbols into different MAC words. The other
+    // conditions go with the COM of a set that starts on symbol 1.
+    look_flags_low = look3.flags | {6'd0, look_added, 1'b0};
+    look_flags_high = look3.flags_high;
+    if (look_os != OS_NONE && !look3.com[0]) begin
+      look_flags_high = look_flags_high | (look_flags_low & ~ERROR_FLAGS);
+      look_flags_low = look_flags_low & ERROR_FLAGS;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -828,6 +861,9 @@ module rx_decoder (
   // OUTPUT REGISTER (edge 3)
   // ==========================================================================
 
+  // At Gen3 the second word of an entry waits a cycle to keep the line rate.
+  // An entry read at Gen4 before a change to Gen3 can follow two cycles
+  // behind, so the second word then goes at once.
   logic        second_pending;
   logic        second_wait;
   logic [15:0] second_data;
@@ -836,12 +872,15 @@ module rx_decoder (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_valid <= 1'b0;
+      rx_first <= 1'b0;
+      rx_copy <= 1'b0;
       rx_data <= 16'd0;
       rx_datak <= 2'd0;
       rx_start_block <= 1'b0;
       rx_sync_header <= 2'd0;
       rx_os <= OS_NONE;
       rx_status <= ST_GOOD;
+      rx_status_high <= ST_GOOD;
       second_pending <= 1'b0;
       second_wait <= 1'b0;
       second_data <= 16'd0;
@@ -849,8 +888,11 @@ module rx_decoder (
     end else begin
       rx_valid <= 1'b0;
       if (mode_128) begin
+        rx_status_high <= ST_GOOD;
+        rx_copy <= 1'b0;
         if (e2_valid) begin
           rx_valid <= 1'b1;
+          rx_first <= e2_first;
           rx_data <= e2_sym[15:0];
           rx_datak <= 2'd0;
           rx_start_block <= e2_start;
@@ -858,7 +900,7 @@ module rx_decoder (
           rx_os <= e2_os;
           rx_status <= pick_status(e2_flags0);
           second_pending <= 1'b1;
-          second_wait <= !rate[0];
+          second_wait <= !rate[0] && !(loopback ? loop_accept : eb_rd_valid);
           second_data <= e2_sym[31:16];
           second_flags <= e2_flags1;
         end else if (second_pending && second_wait) begin
@@ -866,6 +908,7 @@ module rx_decoder (
         end else if (second_pending) begin
           second_pending <= 1'b0;
           rx_valid <= 1'b1;
+          rx_first <= 1'b0;
           rx_data <= second_data;
           rx_start_block <= 1'b0;
           rx_sync_header <= 2'd0;
@@ -874,12 +917,15 @@ module rx_decoder (
         end
       end else if (look_shift) begin
         rx_valid <= look3.valid;
+        rx_first <= look3.first;
+        rx_copy <= look3.copy;
         rx_data <= look3.data;
         rx_datak <= look3.k;
         rx_start_block <= 1'b0;
         rx_sync_header <= 2'd0;
         rx_os <= look_os;
-        rx_status <= pick_status(look3.flags | {6'd0, look_added, 1'b0});
+        rx_status <= pick_status(look_flags_low);
+        rx_status_high <= pick_status(look_flags_high);
         second_pending <= 1'b0;
       end
     end

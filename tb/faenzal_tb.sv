@@ -382,6 +382,7 @@ module faenzal_tb;
   // CLOCKS
   real rx_ppm [8];            // recovered clock against the core clock
   real rx_phase [8];
+  real rx_phase_shift [8];    // delays the recovered clock's next edge once, for a lane that is idle
   bit  rx_clock_run [8];
   bit  clocks_started = 1'b0;
   longint cycle = 0;          // core cycles since time 0
@@ -408,7 +409,8 @@ module faenzal_tb;
       wait (clocks_started);
       next_edge = $realtime + rx_phase[n];
       forever begin
-        next_edge += 0.5 * core_period / (1.0 + rx_ppm[n] * 1.0e-6);
+        next_edge += 0.5 * core_period / (1.0 + rx_ppm[n] * 1.0e-6) + rx_phase_shift[n];
+        rx_phase_shift[n] = 0.0;
         #(next_edge - $realtime);
         if (rx_clock_run[n] || phy_rx_clk[n])
           phy_rx_clk[n] = ~phy_rx_clk[n];
@@ -1277,6 +1279,21 @@ module faenzal_tb;
   bit     plan_k_symbols [8];         // K symbols in 8b/10b data
   bit     plan_count [8];             // 8b/10b data symbols count up
   logic [7:0] plan_counter [8];
+  // 8b/10b TS1s sent as MAC data words, as the lane's template and patches would send them, except that the N_FTS
+  // symbol counts the sets. The lane does not read N_FTS, so back-to-back sets differ only there and in nothing the
+  // design uses, and neither the design nor the reference can take one set for the next.
+  bit     plan_ts1_data [8];
+  logic [7:0] plan_ts1_count [8];
+  logic [17:0] plan_words [8][$];     // {datak, data} of such a set still to send
+
+  function automatic void plan_ts1_words(int lane);
+    logic [143:0] set = patched_set(lane, 1, 0, port_ctrl_value[lane_port(lane)], 0, '0, 1'b0);
+    set[8 * 3 +: 8] = plan_ts1_count[lane];
+    plan_ts1_count[lane]++;
+    /* verilator unroll_disable */
+    for (int w = 0; w < 8; w++)
+      plan_words[lane].push_back({set[128 + 2 * w +: 2], set[16 * w +: 16]});
+  endfunction
 
   function automatic int plan_code(int lane);
     if (plan_queue[lane].size() != 0)
@@ -1510,7 +1527,7 @@ module faenzal_tb;
 
   function automatic void mac_driver_cycle(int n);
     int rate;
-    int code;
+    int code = 0;
     longint id;
     logic [17:0] word;
     rate = port_rate[n / 2];
@@ -1521,6 +1538,7 @@ module faenzal_tb;
       mac_tx_start_block[n] = 1'b0;
       drv_presented[n] = -1;
       drv_stopping[n] = 1'b0;
+      plan_words[n].delete();
     end else if (drv_stopping[n] && mon_eios_taken[n]) begin
       mac_tx_elec_idle[n] = 1'b1;
       mac_tx_valid[n] = 1'b0;
@@ -1528,6 +1546,7 @@ module faenzal_tb;
       mac_tx_start_block[n] = 1'b0;
       drv_presented[n] = -1;
       drv_stopping[n] = 1'b0;
+      plan_words[n].delete();
     end else begin
       if (mac_tx_elec_idle[n]) begin
         mac_tx_elec_idle[n] = 1'b0;
@@ -1548,35 +1567,51 @@ module faenzal_tb;
           if ($urandom_range(0, 999) < plan_gap_permille[n])
             mac_tx_valid[n] = 1'b0;
         end
-        if (rate >= 2 && mon_pos[n] == 0 || rate < 2) begin
-          code = tx_run[n] ? plan_code(n) : 4;
-          if (code != 0)
-            mac_tx_valid[n] = 1'b1;
-          if (code == 4 || !tx_run[n])
-            drv_stopping[n] = 1'b1;
-          mac_tx_os[n] = 3'(code);
-          if (rate >= 2) begin
-            mac_tx_start_block[n] = 1'b1;
-            mac_tx_sync_header[n] = (code != 0) ? 2'b01 : 2'b10;
-          end
-        end
-        if (rate < 2 && mac_tx_os[n] == 0) begin
-          word = random_8b10b_word(n);
+        // a TS1 sent as data goes on to its end before the next set, EIOS included
+        if (rate < 2 && plan_words[n].size() != 0) begin
+          word = plan_words[n].pop_front();
           mac_tx_data[n] = word[15:0];
           mac_tx_datak[n] = word[17:16];
-          if (plan_count[n]) begin
-            mac_tx_data[n] = {plan_counter[n] + 8'd1, plan_counter[n]};
-            mac_tx_datak[n] = 2'b00;
-            plan_counter[n] += 8'd2;
+          mac_tx_valid[n] = 1'b1;
+        end else begin
+          if (rate >= 2 && mon_pos[n] == 0 || rate < 2) begin
+            code = tx_run[n] ? plan_code(n) : 4;
+            if (code != 0)
+              mac_tx_valid[n] = 1'b1;
+            if (code == 4 || !tx_run[n])
+              drv_stopping[n] = 1'b1;
+            mac_tx_os[n] = 3'(code);
+            if (rate >= 2) begin
+              mac_tx_start_block[n] = 1'b1;
+              mac_tx_sync_header[n] = (code != 0) ? 2'b01 : 2'b10;
+            end
+          end
+          if (rate < 2 && code == 1 && plan_ts1_data[n]) begin
+            plan_ts1_words(n);
+            word = plan_words[n].pop_front();
+            mac_tx_os[n] = 3'd0;
+            mac_tx_data[n] = word[15:0];
+            mac_tx_datak[n] = word[17:16];
+          end else begin
+            if (rate < 2 && mac_tx_os[n] == 0) begin
+              word = random_8b10b_word(n);
+              mac_tx_data[n] = word[15:0];
+              mac_tx_datak[n] = word[17:16];
+              if (plan_count[n]) begin
+                mac_tx_data[n] = {plan_counter[n] + 8'd1, plan_counter[n]};
+                mac_tx_datak[n] = 2'b00;
+                plan_counter[n] += 8'd2;
+              end
+            end
+
+            // requests the lane must ignore and send as data
+            // The choice is taken from bits of the word already drawn, so the random sequence of the run is unchanged.
+            if (rate >= 2 && mon_pos[n] != 0 && mac_tx_data[n][15:13] == 3'b101)
+              mac_tx_os[n] = mac_tx_data[n][2:0];
+            if (rate < 2 && mac_tx_os[n] == 0 && mac_tx_data[n][15:12] == 4'h6)
+              mac_tx_os[n] = 3'd6 | 3'(mac_tx_data[n][0]);
           end
         end
-
-        // requests the lane must ignore and send as data
-        // The choice is taken from bits of the word already drawn, so the random sequence of the run is unchanged.
-        if (rate >= 2 && mon_pos[n] != 0 && mac_tx_data[n][15:13] == 3'b101)
-          mac_tx_os[n] = mac_tx_data[n][2:0];
-        if (rate < 2 && mac_tx_os[n] == 0 && mac_tx_data[n][15:12] == 4'h6)
-          mac_tx_os[n] = 3'd6 | 3'(mac_tx_data[n][0]);
       end
     end
   endfunction
@@ -1621,6 +1656,17 @@ module faenzal_tb;
   longint skp_added_at [8][$];        // FIFO bit index of each added code
   longint ref_code_start [8];
 
+  // 128b/130b SKP sets lengthened or shortened at the line by a multiple of four 0xAA, as a retimer may leave them
+  int     skp_aa_change [8];          // 0xAA added to each changed set, negative for removed
+  int     skp_aa_sets_left [8];
+  longint skp_aa_sets_changed [8];
+  int     line_block_bit [8];         // position in its transmit block of the next bit to enter the FIFO
+  logic [9:0] line_block_head [8];    // sync header and first symbol of that block
+  int     line_drop_bits [8];
+
+  int     pf_cut_tail [8];            // end the line after a transmit word whose last four bits are these, -1 for none
+  int     squelch_lead [8];           // recovered-clock cycles from the squelch exit to the first word of the next burst
+
   // receive reference state, on the delivered bits
   localparam int MAX_BLOCK_WORDS = 12;
   typedef struct {
@@ -1634,6 +1680,7 @@ module faenzal_tb;
     bit parity_ok;
     longint burst;
     int cut_words;                    // -1, or the block may be left out or end after this many words
+    int skp_sent;                     // SKP set: 0xAA ahead of SKP_END on the line
   } rx_block_t;
 
   typedef struct {
@@ -1651,7 +1698,9 @@ module faenzal_tb;
   rx_symbol_t rx_symbols [8][$];
   rx_symbol_t rx_pending [8][$];      // 8b/10b symbols waiting for their set type
   int         ref_bit_index [8];      // bit position in the current block or code
-  logic [129:0] ref_block_bits [8];
+  logic [193:0] ref_block_bits [8];   // 130 bits, or up to 194 for a SKP set of 20 0xAA
+  int         ref_block_length [8];
+  int         ref_skp_sent [8];       // 0xAA ahead of SKP_END in the block, as received
   logic [9:0] ref_code [8];
   bit         ref_locked [8];
   logic [22:0] ref_lfsr [8];
@@ -1661,6 +1710,13 @@ module faenzal_tb;
   bit         ref_negative [8];
   longint     ref_units [8];          // blocks or codes seen in this burst
   bit         ref_after_eieos [8];
+  // A lane reset releases the receive flops two recovered-clock edges after phy_rx_rst_n rises (reset synchronizer),
+  // so the aligner takes no word delivered before the second falling edge after the release. At 8b/10b the reference
+  // drops those words and takes the lane's new lock at the first COM that starts in a word the aligner takes.
+  bit         rx_reset_drop [8];
+  realtime    rx_release_time [8];
+  int         rx_release_edges [8];
+  longint     ref_relock_from [8];    // 8b/10b: first line bit of the words taken since the reset
 
   // injected changes: requests in TS1 fields, line errors
   typedef struct {
@@ -1724,6 +1780,8 @@ module faenzal_tb;
           skp_added_at[m].delete();
           skp_after_com[m] = 1'b0;
           line_skp_sets[m] = 0;
+          line_block_bit[m] = 0;
+          line_drop_bits[m] = 0;
           rx_reference_start(m);
           // words of the last burst may still be draining; the checker then goes on from them to the new lock
           if (rx_blocks[m].size() == 0 && rx_symbols[m].size() <= 1)
@@ -1732,9 +1790,13 @@ module faenzal_tb;
           fail($sformatf("bench: lane %0d burst starts before the last one drained", m));
         /* verilator unroll_disable */
         for (int b = 0; b < width; b++) begin
+          if (width == 16) begin
+            line_bit128(m, phy_tx_data[source][b]);
+            continue;
+          end
           pf_bits[m][pf_write[m] % 8192] = phy_tx_data[source][b];
           pf_write[m]++;
-          if (width == 20 && b % 10 == 9)
+          if (b % 10 == 9)
             line_code_sent(m, phy_tx_data[source][b-9 +: 10]);
         end
         // well past the training sets, so the line ends in data
@@ -1744,6 +1806,12 @@ module faenzal_tb;
           pf_cut[m] = 1'b1;
           pf_burst_end[m] = 1'b1;
           data_tails[m][pf_filler[m]]++;
+        end
+        if (pf_cut_tail[m] >= 0 && width == 20 && pf_write[m] >= pf_filler[m] + 20 * 24 &&
+            phy_tx_data[source][19:16] == 4'(pf_cut_tail[m])) begin
+          pf_cut_tail[m] = -1;
+          pf_cut[m] = 1'b1;
+          pf_burst_end[m] = 1'b1;
         end
         if (pf_fill(m) > 8000)
           fail($sformatf("bench: loopback FIFO of lane %0d overflows", m));
@@ -1780,6 +1848,34 @@ module faenzal_tb;
     skp_after_com[m] = code == control_negative[COM] || code == ~control_negative[COM];
   endfunction
 
+  // The first 0xAA of a SKP set is repeated, or the 0xAA behind it are dropped, as the set enters the FIFO.
+  function automatic void line_bit128(int m, bit value);
+    int position = line_block_bit[m];
+    line_block_bit[m] = (position == 129) ? 0 : position + 1;
+    if (position < 10)
+      line_block_head[m][position] = value;
+    if (line_drop_bits[m] > 0) begin
+      line_drop_bits[m]--;
+      return;
+    end
+    pf_bits[m][pf_write[m] % 8192] = value;
+    pf_write[m]++;
+    if (position != 9 || line_block_head[m] != {8'hAA, 2'b01} || skp_aa_sets_left[m] <= 0)
+      return;
+    skp_aa_sets_left[m]--;
+    skp_aa_sets_changed[m]++;
+    if (skp_aa_change[m] < 0)
+      line_drop_bits[m] = -8 * skp_aa_change[m];
+    /* verilator unroll_disable */
+    for (int copy = 0; copy < skp_aa_change[m]; copy++) begin
+      /* verilator unroll_disable */
+      for (int b = 0; b < 8; b++) begin
+        pf_bits[m][pf_write[m] % 8192] = line_block_head[m][2 + b];
+        pf_write[m]++;
+      end
+    end
+  endfunction
+
   // Receive side: one PHY word per strobe on the lane's own clock, changed on the falling edge.
   longint pf_strobe [8];
 
@@ -1812,13 +1908,18 @@ module faenzal_tb;
     int period;
     logic [19:0] word;
     rx_clock_cycles[m]++;
+    if (rx_reset_drop[m] && phy_rx_rst_n[m] === 1'b1 && $realtime > rx_release_time[m]) begin
+      rx_release_edges[m]++;
+      if (rx_release_edges[m] >= 2)
+        rx_reset_drop[m] = 1'b0;
+    end
     width = (pf_rate[m] >= 2) ? 16 : 20;
     period = (pf_rate[m] == 3) ? 1 : (pf_rate[m] == 2) ? 2 : (pf_rate[m] == 1) ? 4 : 8;
     pf_strobe[m]++;
     phy_rx_valid[m] = 1'b0;
     if (pf_state[m] == 1 && pf_fill(m) >= loop_base_words * width + loop_skew_bits[m] + pf_filler[m]) begin
       pf_state[m] = 2;
-      pf_strobe[m] = 0;
+      pf_strobe[m] = -squelch_lead[m];
       if (rx_squelch[m] != 0 && width == 20)
         rx_force_idle[m] = 1'b1;
     end
@@ -1830,7 +1931,7 @@ module faenzal_tb;
     end
     if (pf_state[m] == 2 && ref_locked[m] && squelch_dropout_cycle(m))
       rx_reference_lock_lost(m);
-    if (pf_state[m] == 2 && pf_strobe[m] % period == 0) begin
+    if (pf_state[m] == 2 && pf_strobe[m] >= 0 && pf_strobe[m] % period == 0) begin
       // the filler leaves the tail of the last transmit word short of a PHY word; zeros fill it
       if (pf_burst_end[m] && pf_fill(m) > 0 && pf_fill(m) < width) begin
         pf_pad_from[m] = pf_write[m];
@@ -1850,6 +1951,15 @@ module faenzal_tb;
         end
         if (width == 16)
           word[19:16] = 4'd0;
+        if (m == trace_lane && cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d lane %0d phy word %05x bits %0d to %0d%s, reference units %0d", cycle, m, word,
+                   pf_read[m] - width, pf_read[m] - 1, rx_reset_drop[m] ? " not taken (lane reset)" : "", ref_units[m]);
+        if (rx_reset_drop[m] && width == 20) begin
+          ref_locked[m] = 1'b0;
+          rx_pending[m].delete();
+          rx_symbols[m].delete();
+          ref_relock_from[m] = pf_read[m];
+        end
         phy_rx_data[m] = word;
         phy_rx_valid[m] = 1'b1;
         rx_words_delivered[m]++;
@@ -1890,6 +2000,7 @@ module faenzal_tb;
   // RECEIVE REFERENCE
   function automatic void rx_reference_start(int lane);
     ref_bit_index[lane] = -pf_filler[lane];
+    ref_relock_from[lane] = 0;
     ref_locked[lane] = 1'b0;
     ref_units[lane] = 0;
     ref_after_eieos[lane] = 1'b0;
@@ -1977,14 +2088,24 @@ module faenzal_tb;
       return;
     end
     if (pf_rate[lane] >= 2) begin
-      if (ref_bit_index[lane] == 0)
+      if (ref_bit_index[lane] == 0) begin
+        ref_block_length[lane] = 130;
+        ref_skp_sent[lane] = 12;
         rx_block_begin(lane);
+      end
       value = pf_get_bit(lane, pf_read[lane]);
       ref_block_bits[lane][ref_bit_index[lane]] = value;
       ref_bit_index[lane]++;
-      if (ref_bit_index[lane] == 10)
+      if (ref_bit_index[lane] == 10) begin
         rx_block_first_symbol(lane);
-      if (ref_bit_index[lane] == 130) begin
+        if (ref_block_bits[lane][9:0] == {8'hAA, 2'b01}) begin
+          ref_block_length[lane] = 194;
+          ref_skp_sent[lane] = -1;
+        end
+      end
+      if (ref_bit_index[lane] % 32 == 10 && ref_skp_sent[lane] < 0 && ref_bit_index[lane] > 10)
+        rx_skp_end_check(lane);
+      if (ref_bit_index[lane] == ref_block_length[lane]) begin
         rx_block_end(lane);
         ref_bit_index[lane] = 0;
       end
@@ -2001,6 +2122,28 @@ module faenzal_tb;
         ref_bit_index[lane] = 0;
       end
     end
+  endfunction
+
+  // 128b/130b: SKP_END at symbol 4k ends the SKP set three symbols later. A set of another length than the standard
+  // one is kept in the standard form, 12 0xAA and the four symbols from SKP_END, with the count that was received.
+  function automatic void rx_skp_end_check(int lane);
+    int index = (ref_bit_index[lane] - 10) / 8;
+    if (ref_block_bits[lane][2 + 8 * index +: 8] == 8'hE1) begin
+      ref_skp_sent[lane] = index;
+      ref_block_length[lane] = ref_bit_index[lane] + 24;
+    end else if (index >= 20 || ref_block_bits[lane][2 + 8 * index +: 8] != 8'hAA) begin
+      fail($sformatf("bench: lane %0d SKP set without SKP_END in symbols 4 to 20", lane));
+      ref_skp_sent[lane] = 12;
+      ref_block_length[lane] = (ref_bit_index[lane] < 130) ? 130 : ref_bit_index[lane];
+    end
+  endfunction
+
+  function automatic void rx_skp_normalize(int lane);
+    logic [31:0] tail = ref_block_bits[lane][2 + 8 * ref_skp_sent[lane] +: 32];
+    /* verilator unroll_disable */
+    for (int i = 0; i < 12; i++)
+      ref_block_bits[lane][2 + 8 * i +: 8] = 8'hAA;
+    ref_block_bits[lane][98 +: 32] = tail;
   endfunction
 
   // 128b/130b: header corruption is applied before the block's first bit leaves.
@@ -2088,6 +2231,10 @@ module faenzal_tb;
     rx_block_t block;
     int rate = pf_rate[lane];
     int logical = (lane % 2) ^ port_ctrl_value[lane / 2][8];
+    if (ref_skp_sent[lane] > 0 && ref_skp_sent[lane] != 12) begin
+      rx_skp_normalize(lane);
+      raw = ref_block_bits[lane][129:2];
+    end
     ref_units[lane]++;
     if (!ref_locked[lane]) begin
       if (header == 2'b01 && raw == eieos_symbols(rate)) begin
@@ -2108,6 +2255,7 @@ module faenzal_tb;
     block.parity_ok = 1'b1;
     block.burst = pf_bursts[lane];
     block.cut_words = -1;
+    block.skp_sent = (ref_skp_sent[lane] > 0) ? ref_skp_sent[lane] : 12;
     ref_after_eieos[lane] = 1'b0;
     plain = raw;
     if (header != 2'b01) begin
@@ -2246,7 +2394,10 @@ module faenzal_tb;
       ref_units[lane]--;
     end
     if (!ref_locked[lane]) begin
-      if (code == control_negative[COM] || code == ~control_negative[COM]) begin
+      if ((code == control_negative[COM] || code == ~control_negative[COM]) && ref_code_start[lane] >= ref_relock_from[lane]) begin
+        if (lane == trace_lane && cycle >= trace_from && cycle <= trace_to)
+          $display("trace %0d lane %0d reference locks on the COM of symbol %0d, from bit %0d", cycle, lane,
+                   ref_units[lane], ref_code_start[lane]);
         ref_locked[lane] = 1'b1;
         ref_negative[lane] = (code == control_negative[COM]);
       end else
@@ -2332,6 +2483,7 @@ module faenzal_tb;
   int     rxc_hold [8];
   int     rxc_drop_limit [8];
   int     rxc_dropped [8];
+  longint rxc_strict_until [8];        // the lane lost lock without a lane reset, so no word received before may be lost
   bit     rxc_cut [8];                 // the block was taken up without its start
   bit     rxc_fall_word [8];           // 8b/10b: the next word is the last one before the held words are dropped
   bit     rxc_fall_search [8];         // 8b/10b: the take-up COM is found from the symbols delivered since the fall
@@ -2347,6 +2499,9 @@ module faenzal_tb;
   longint rx_skp_removed [8];
   longint rx_skp_lengths [8][$];      // per received SKP set: {tag, length}
   bit     rx_delivering [8];
+  bit     skp_first_watch [8];        // 128b/130b: keep the status of each SKP set's first word, by partner block
+  int     skp_first_status [8][longint];
+  longint rx_words_dropped [8];       // words skipped by the receive check, whatever it accepted
 
   function automatic int status_rank(int status);
     case (status)
@@ -2373,6 +2528,7 @@ module faenzal_tb;
     rxc_history_at[lane].delete();
     rxc_hold[lane] = 0;
     rxc_drop_limit[lane] = -1;
+    rxc_strict_until[lane] = -1;
     rxc_cut[lane] = 1'b0;
     rxc_fall_word[lane] = 1'b0;
     rxc_fall_search[lane] = 1'b0;
@@ -2486,12 +2642,18 @@ module faenzal_tb;
       void'(rxc_symbol_history[lane].pop_front());
   endfunction
 
-  // Words dropped after a loss of alignment may not exceed the hold that the lane had.
+  // Held words may be dropped only where the alignment ends with the lane still locked, and no more than its hold.
+  // A lane that loses lock without a lane reset drops none (Faenzal-PCS interface, Alignment).
   function automatic void rx_count_dropped(int lane, int words);
+    if (words > 0)
+      rx_words_dropped[lane] += words;
     if (rxc_drop_limit[lane] < 0 || words <= 0)
       return;
     rxc_dropped[lane] += words;
-    if (rxc_dropped[lane] > rxc_drop_limit[lane])
+    if (rxc_dropped[lane] > rxc_drop_limit[lane] && cycle <= rxc_strict_until[lane])
+      fail($sformatf("lane %0d: %0d words received before the loss of lock never reached the MAC port", lane,
+                     rxc_dropped[lane]));
+    else if (rxc_dropped[lane] > rxc_drop_limit[lane])
       fail($sformatf("lane %0d: %0d words dropped after a loss of alignment, but the lane was held back by %0d", lane,
                      rxc_dropped[lane], rxc_drop_limit[lane]));
   endfunction
@@ -2584,6 +2746,15 @@ module faenzal_tb;
     rxc_lost[lane] = 1'b0;
     rxc_resync[lane] = 0;
     return 1'b1;
+  endfunction
+
+  function automatic bit word128_expected(int lane, logic [15:0] data);
+    if (!rxc_in_block[lane])
+      return 1'b0;
+    if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01 ||
+        rxc_block[lane].header != 2'b10 && rxc_block[lane].header != 2'b01)
+      return 1'b1;
+    return rxc_word[lane] < 8 && rxc_block[lane].symbols[16 * rxc_word[lane] +: 16] == data;
   endfunction
 
   // 128b/130b: one received word.
@@ -2718,6 +2889,10 @@ module faenzal_tb;
       if (mac_rx_os[lane] !== 3'(candidate.code))
         fail($sformatf("lane %0d: block %0d mac_rx_os %0d, expected %0d", lane, candidate.tag, mac_rx_os[lane], candidate.code));
     end else begin
+      // after a loss of lock the words go on in order, and a word found further on shows how many were lost
+      if (!rxc_resync[lane] && cycle <= rxc_strict_until[lane] && !word128_expected(lane, data) &&
+          !rx_take_up128(lane, data))
+        return;
       if (rxc_resync[lane] == 2 && (rxc_drop_limit[lane] < 0 || !rx_take_up128(lane, data)))
         return;
       if (rxc_resync[lane]) begin
@@ -2736,6 +2911,7 @@ module faenzal_tb;
       rxc_tag_start[lane] = 1'b0;
     end
     rx_words_checked[lane]++;
+    aligned_burst_check(lane, rxc_block[lane].burst, rxc_block[lane].tag);
     // the elastic buffer and the deskew change a SKP set's length, so only other blocks are held to the count
     if (rxc_in_block[lane] && rxc_block[lane].cut_words >= 0 && rxc_word[lane] >= rxc_block[lane].cut_words &&
         !(rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01))
@@ -2760,6 +2936,8 @@ module faenzal_tb;
       end
       if (rxc_word[lane] == 0)
         rxc_skp_first_status[lane] = status;
+      if (rxc_word[lane] == 0 && skp_first_watch[lane])
+        skp_first_status[lane][rxc_block[lane].tag] = status;
       if (rxc_skp_stage[lane] < 4 && (status == 1 || status == 2))
         rxc_skp_adjusted[lane] |= status;
       rxc_word[lane]++;
@@ -2767,18 +2945,18 @@ module faenzal_tb;
         rxc_in_block[lane] = 1'b0;
       end else if (rxc_skp_stage[lane] >= 4) begin
         // the deskew moves the hold by the words it pads or removes beyond the buffer's adjustment
-        rxc_hold[lane] += (rxc_skp_seen[lane] - 12 - (rxc_skp_first_status[lane] == 1 ? 4 : 0) +
+        rxc_hold[lane] += (rxc_skp_seen[lane] - rxc_block[lane].skp_sent - (rxc_skp_first_status[lane] == 1 ? 4 : 0) +
                            (rxc_skp_first_status[lane] == 2 ? 4 : 0)) / 2;
         if (rxc_hold[lane] < 0)
           rxc_hold[lane] = 0;
         // the buffer adjusts by four SKP symbols (status on the first word), the deskew by words of two
         if (rxc_skp_seen[lane] % 2 != 0 || rxc_skp_seen[lane] < 4 || rxc_skp_seen[lane] > 24)
           fail($sformatf("lane %0d: SKP set %0d holds %0d SKP symbols", lane, rxc_block[lane].tag, rxc_skp_seen[lane]));
-        if (rxc_skp_seen[lane] > 12 && !rxc_skp_adjusted[lane][0] ||
-            rxc_skp_seen[lane] < 12 && !rxc_skp_adjusted[lane][1] ||
+        if (rxc_skp_seen[lane] > rxc_block[lane].skp_sent && !rxc_skp_adjusted[lane][0] ||
+            rxc_skp_seen[lane] < rxc_block[lane].skp_sent && !rxc_skp_adjusted[lane][1] ||
             mac_aligned[lane / 2] !== 1'b1 && rxc_skp_seen[lane] % 4 != 0)
-          fail($sformatf("lane %0d: SKP set %0d of %0d symbols (12 sent) carries adjustment statuses %b", lane,
-                         rxc_block[lane].tag, rxc_skp_seen[lane], rxc_skp_adjusted[lane]));
+          fail($sformatf("lane %0d: SKP set %0d of %0d symbols (%0d sent) carries adjustment statuses %b", lane,
+                         rxc_block[lane].tag, rxc_skp_seen[lane], rxc_block[lane].skp_sent, rxc_skp_adjusted[lane]));
         if (rxc_word[lane] > 1 && status != rxc_block[lane].last_status)
           fail($sformatf("lane %0d: SKP set %0d status %0d on its last word, expected %0d", lane, rxc_block[lane].tag,
                          status, rxc_block[lane].last_status));
@@ -2909,6 +3087,23 @@ module faenzal_tb;
       void'(rx_symbols[lane].pop_front());
   endfunction
 
+  // After a loss of lock without a lane reset the symbols are checked on in order. A delivered symbol found further on
+  // in the reference shows how many were lost.
+  function automatic void lock_loss_gap8b(int lane, rx_symbol_t expected, logic [7:0] value, logic control);
+    int lost = (expected.last_copy || symbol_is(expected, SKP, 1'b1)) ? 0 : 1;
+    for (int i = 0; i < rx_symbols[lane].size() && i < 48; i++) begin
+      if (symbol_is(rx_symbols[lane][i], value, control)) begin
+        fail($sformatf("lane %0d: %0d symbols received before the loss of lock never reached the MAC port, the first %02x K %0d (symbol %0d)",
+                       lane, lost, expected.value, expected.control, expected.tag));
+        return;
+      end
+      if (!rx_symbols[lane][i].last_copy && !symbol_is(rx_symbols[lane][i], SKP, 1'b1))
+        lost++;
+    end
+    fail($sformatf("lane %0d: symbol %0d is %02x K %0d after a loss of lock, expected %02x K %0d", lane, expected.tag,
+                   value, control, expected.value, expected.control));
+  endfunction
+
   // 8b/10b: one received word of two symbols.
   // Inside a SKP set the elastic buffer reports its adjustment on the COM word, and an aligned port reports the
   // deskew's on the padded words and on the word delivered in place of removed symbols.
@@ -3009,13 +3204,17 @@ module faenzal_tb;
       expected = rx_symbols[lane].pop_front();
       symbol_consumed(lane, expected);
       if (value !== expected.value || control !== expected.control) begin
-        fail($sformatf("lane %0d: symbol %0d is %02x K %0d, expected %02x K %0d", lane, expected.tag, value, control,
-                       expected.value, expected.control));
+        if (cycle <= rxc_strict_until[lane])
+          lock_loss_gap8b(lane, expected, value, control);
+        else
+          fail($sformatf("lane %0d: symbol %0d is %02x K %0d, expected %02x K %0d", lane, expected.tag, value, control,
+                         expected.value, expected.control));
         rxc_resync[lane] = 2;
         rxc_in_skp[lane] = 1'b0;
         rxc_fall_search[lane] = 1'b0;
         return;
       end
+      aligned_burst_check(lane, expected.burst, expected.tag);
       base = status_pick(base, expected.status);
       if (expected.code != 0)
         code = expected.code;
@@ -3180,6 +3379,22 @@ module faenzal_tb;
     end
   endfunction
 
+  // WORDS OF AN ENDED BURST
+  // mac_aligned falls when a lane sees electrical idle, and the port aligns again only on markers received since
+  // (Faenzal-PCS interface, Deskew and alignment status). A word of a burst that has ended, delivered with the port
+  // aligned once the next burst has begun, therefore fails. Each burst is reported once.
+  longint stale_burst_seen [8] = '{default: -1};
+
+  function automatic void aligned_burst_check(int lane, longint burst, longint tag);
+    int p = lane / 2;
+    if (mac_aligned[p] !== 1'b1 || burst >= pf_bursts[lane] || cycle <= pf_burst_cycle[lane] + 8 ||
+        stale_burst_seen[lane] == burst || rx_ignore[lane] || lane_handed[lane])
+      return;
+    stale_burst_seen[lane] = burst;
+    fail($sformatf("port %0d aligned while lane %0d delivers %s %0d of a burst that ended before the burst in progress",
+                   p, lane, port_rate[p] >= 2 ? "block" : "symbol", tag));
+  endfunction
+
   // LOOPBACK CHECK
   // With PORT_CTRL[11] set a lane's receive words are its own transmit stream, taken ahead of the gearbox. They reach
   // the MAC port before the reference has built their block from the line bits, so they wait in a queue, and a block
@@ -3251,6 +3466,17 @@ module faenzal_tb;
   int     aligned_losses [4];
 
   bit     skew_walk_active [4];
+  longint lane_reset_until [8] = '{default: 0};   // a lane reset, handover, loopback or L1 may cost any word
+  longint rate_changed_at [4] = '{default: -1000};
+  logic [1:0] rate_before [4] = '{default: 2'd0};
+
+  // Lock lost at electrical idle, at the end of the line or at a rate change, with no lane reset: every word
+  // received before the loss still reaches the MAC port (Faenzal-PCS interface, Alignment).
+  function automatic bit keeps_words(int n);
+    bit lost = pf_burst_end[n] || pf_state[n] != 2 || rx_force_idle[n] || phy_rx_elec_idle[n] === 1'b1 ||
+               cycle <= rate_changed_at[n / 2] + 40;
+    return lost && cycle > lane_reset_until[n];
+  endfunction
 
   // Line skew between the lanes of a port in 8b/10b symbols, with the SKP symbols added at the line.
   function automatic int line_skew_symbols(int p);
@@ -3279,6 +3505,8 @@ module faenzal_tb;
         disturb(p, 40);
         lane_disturbed_until[n] = cycle + 40;
       end
+      if (phy_rx_rst_n[n] !== 1'b1 || rx_ignore[n] || lane_handed[n] || !rx_clock_run[n] || alt_req[n])
+        lane_reset_until[n] = cycle + 40;
       // an injected line error can cost the lane its lock, and with it more than the held words
       if (injected_errors[n] != errors_injected_seen[n])
         lane_disturbed_until[n] = cycle + 200;
@@ -3290,6 +3518,13 @@ module faenzal_tb;
       lane_disturbed_until[a] = cycle + 40;
       lane_disturbed_until[b] = cycle + 40;
     end
+    if (in_core_reset || port_ctrl_value[p][11] || mac_l1_substate[p] != 0 || pm_clkreq_oe[p] !== 1'b1) begin
+      lane_reset_until[a] = cycle + 40;
+      lane_reset_until[b] = cycle + 40;
+    end
+    if (phy_rate[p] !== rate_before[p])
+      rate_changed_at[p] = cycle;
+    rate_before[p] = phy_rate[p];
     if (mac_rx_valid[a] !== mac_rx_valid[b])
       disagree = 1'b1;
     else if (mac_rx_valid[a] === 1'b1 && (mac_rx_os[a] !== mac_rx_os[b] || mac_rx_start_block[a] !== mac_rx_start_block[b] ||
@@ -3302,10 +3537,18 @@ module faenzal_tb;
       if (checks_on && cycle > port_disturbed_until[p] && !words_disagree_prev[p] &&
           !(skew_walk_active[p] && line_skew_symbols(p) >= 12))
         fail($sformatf("port %0d: mac_aligned fell with both lanes locked and their words in agreement", p));
-      // the words held back are dropped, so each lane is taken up again at the next block or COM
+      // A lane that kept its lock may drop its held words, so it is taken up again at the next block or COM. A lane
+      // that lost lock is checked on in order.
       /* verilator unroll_disable */
       for (int n = a; n <= b; n++) begin
         drop_window_until[n] = cycle + 8;
+        if (!rxc_resync[n] && checks_on && keeps_words(n)) begin
+          rxc_strict_until[n] = cycle + 400;
+          rxc_drop_limit[n] = 0;
+          rxc_dropped[n] = 0;
+          rxc_hold[n] = 0;
+          continue;
+        end
         rxc_fall_word[n] = port_rate[p] < 2 && !rxc_resync[n];
         rxc_fall_search[n] = rxc_fall_word[n];
         rxc_fall_seen[n].delete();
@@ -4074,6 +4317,7 @@ module faenzal_tb;
       tx_stream_restart(n);
       rx_check_reset(n);
       plan_queue[n].delete();
+      plan_words[n].delete();
     end
     foreach (eq_expects[i])
       eq_expects[i].logged = 1'b1;
@@ -4819,6 +5063,47 @@ module faenzal_tb;
     end
   endtask
 
+  // The SKP sets of both lanes are lengthened by two symbols in turn, so the held lane removes two SKP in one word or
+  // the other lane is padded twice. Single symbols in between move the set ends to the other half of the MAC word.
+  // The held lane changes over in the middle, so each lane of the port takes every adjustment.
+  task automatic skp_seesaw(int p);
+    int early = (loop_skew_bits[2*p+1] >= loop_skew_bits[2*p]) ? 2 * p : 2 * p + 1;
+    int late = early ^ 1;
+    int lanes [$] = '{early, late, late, early, late, early, early, early, early, early, late, early, early, late, early,
+                      late};
+    int extras [$] = '{2, 2, 1, 2, 2, 1, 2, 2, 2, 2, 2, 2, 1, 2, 2, 1};
+    int losses = aligned_losses[p];
+    foreach (lanes[i])
+      lengthen_skp_sets(lanes[i], 1, extras[i]);
+    wait_cycles(150);
+    if (aligned_losses[p] != losses || mac_aligned[p] !== 1'b1)
+      fail($sformatf("port %0d lost its alignment with SKP sets two symbols apart", p));
+  endtask
+
+  // 128b/130b: one lane's SKP set is lengthened by four 0xAA at a time, on the held lane and then on the other, so the
+  // held lane moves to the word after its SKP run while that word is already stored.
+  task automatic skp_aa_seesaw(int p);
+    int early = (loop_skew_bits[2*p+1] >= loop_skew_bits[2*p]) ? 2 * p : 2 * p + 1;
+    int late = early ^ 1;
+    int lanes [$] = '{early, late, early, late};
+    int losses = aligned_losses[p];
+    longint start;
+    foreach (lanes[i]) begin
+      skp_aa_change[lanes[i]] = 4;
+      skp_aa_sets_left[lanes[i]] = 1;
+      start = cycle;
+      while (skp_aa_sets_left[lanes[i]] > 0 && cycle < start + 1500)
+        @(negedge core_clk);
+      if (skp_aa_sets_left[lanes[i]] > 0)
+        fail($sformatf("bench: lane %0d sent no SKP set to lengthen", lanes[i]));
+      skp_aa_sets_left[lanes[i]] = 0;
+      skp_aa_change[lanes[i]] = 0;
+    end
+    wait_cycles(200);
+    if (aligned_losses[p] != losses || mac_aligned[p] !== 1'b1)
+      fail($sformatf("port %0d lost its alignment with SKP sets four 0xAA apart", p));
+  endtask
+
   task automatic run_rates();
     int slots_both [$];
     int slots_8b [$];
@@ -4906,8 +5191,9 @@ module faenzal_tb;
       load_slots(p, 2, slots_128b);
     for (int p = 0; p < 4; p++)
       set_rate(p, 2);
-    loop_skew_bits[1] = 48;
+    loop_skew_bits[1] = 80;
     loop_skew_bits[3] = 0;
+    loop_skew_bits[7] = 80;
     for (int n = 0; n < 8; n++)
       lane_plan(n, 12, 0, 30);
     fork
@@ -4918,6 +5204,10 @@ module faenzal_tb;
     join
     for (int p = 0; p < 4; p++)
       wait_aligned(p, 1500);
+    fork
+      skp_aa_seesaw(0);
+      skp_aa_seesaw(3);
+    join
     for (int n = 0; n < 8; n++) begin
       inject_bad_header[n] = 2;
       inject_data_bit[n] = (n % 4 == 1) ? 1 : 0;
@@ -4935,6 +5225,8 @@ module faenzal_tb;
     for (int n = 0; n < 8; n++)
       if (injected_errors[n] == 0)
         fail($sformatf("bench: no line error injected on lane %0d", n));
+    loop_skew_bits[1] = 48;
+    loop_skew_bits[7] = 0;
 
     // SKP sets lengthened at the line on ports 0 and 1. Port 2 sends TS1s into port 3 and stops one lane early, so
     // port 3 delivers that lane's EIOS unaligned beside the other lane's TS1s.
@@ -4957,6 +5249,7 @@ module faenzal_tb;
     fork
       skew_walk(0);
       skew_walk(1);
+      skp_seesaw(2);
       begin
         wait_cycles(300);
         tx_run[4] = 1'b0;
@@ -4970,6 +5263,36 @@ module faenzal_tb;
       check_error_counters(p);
     for (int p = 0; p < 2; p++)
       skew_walk_active[p] = 1'b0;
+
+    // SKP DIFFERENCES OF TWO SYMBOLS ON PORTS 0 AND 1
+    // Both ports end at electrical idle with a lane held back. Port 1 then starts twice more, with each lane behind in
+    // turn. Its lanes have delivered every held word before each start, so they start without hold and the port must
+    // align on the TS1s at the start of the burst (Faenzal-PCS interface, Deskew and alignment status).
+    loop_skew_bits[3] = 40;
+    fork
+      start_lanes(0);
+      start_lanes(1);
+    join
+    for (int p = 0; p < 2; p++)
+      wait_aligned(p, 1500);
+    fork
+      skp_seesaw(0);
+      skp_seesaw(1);
+    join
+    for (int p = 0; p < 2; p++)
+      stop_lanes(p);
+    for (int n = 2; n < 4; n++) begin
+      wait_drained(1, 1200);
+      loop_skew_bits[n] = 40;
+      loop_skew_bits[n ^ 1] = 0;
+      start_lanes(0);
+      wait_aligned(1, 400);
+      stop_lanes(0);
+    end
+    wait_cycles(300);
+    loop_skew_bits[2] = 0;
+    for (int p = 0; p < 2; p++)
+      check_error_counters(p);
 
     // Port 0 receives at +9000 ppm, so its elastic buffers remove a SKP symbol in most sets. The line adds two SKP
     // symbols to every third set, which keeps the loopback FIFO from running empty and every set even. With the line
@@ -5008,8 +5331,7 @@ module faenzal_tb;
     // SHORT BURST AFTER THE SKEW WALK
     // Ports 0 and 1 start again at Gen2, port 0 behind a late squelch exit at line offset 19, and stop as soon as
     // both are aligned. Each port loses its alignment at electrical idle with words still held back, and the words
-    // that drain after the loss are taken up at a COM. On lane 0 the dropped words hold a COM, so the take-up is at a
-    // later one, and on the other lanes the take-up word reports the elastic buffer's removal.
+    // that drain after the loss must still reach the MAC port in order.
     for (int n = 0; n < 2; n++) begin
       filler_forced[n] = 19;
       rx_squelch[n] = 1;
@@ -5037,6 +5359,11 @@ module faenzal_tb;
     data_tails_stage();
     idle_phases_stage();
     first_com_stage();
+    late_lock_stage();
+    split_comma_stage();
+    drain_underflow_stage();
+    status_word_stage();
+    skp_lengths_stage(2, '{8});
   endtask
 
   // RUN STAGE: ELASTIC BUFFER OVERFLOW
@@ -5561,6 +5888,207 @@ module faenzal_tb;
     squelch_chatter();
   endtask
 
+  // RUN STAGE: HELD WORDS AT A LOSS OF LOCK
+  // Port 0 sends into port 3 at Gen4, with lane 6 24 line bits (1.5 words) behind lane 7, so port 3 aligns with lane
+  // 7 held back. The first burst ends with EIOS and electrical idle, and every word received before the idle, the
+  // EIOS included, must still reach the MAC port on both lanes (Faenzal-PCS interface, Alignment). In the second
+  // burst port 3 changes to Gen3 while port 0 sends on, so lock is lost at the rate change, and the words still in
+  // the elastic buffers must reach the MAC port unchanged at the new rate. The third burst comes from port 1 at Gen2,
+  // with lane 6 three symbols behind.
+  task automatic wait_drained(int port, int limit);
+    longint start = cycle;
+    while ((pf_state[2*port] != 0 || pf_state[2*port+1] != 0 || drain_deadline[2*port] >= 0 ||
+            drain_deadline[2*port+1] >= 0) && cycle < start + limit)
+      @(negedge core_clk);
+    if (cycle >= start + limit)
+      fail($sformatf("bench: port %0d still receiving %0d cycles after its burst", port, limit));
+  endtask
+
+  // The lines are moved between ports only while no burst is on them.
+  task automatic wait_lines_idle();
+    for (int p = 0; p < 4; p++)
+      wait_drained(p, 600);
+  endtask
+
+  task automatic prepare_port(int port, int rate);
+    if (mac_powerdown[port] != 2'd0)
+      set_powerdown(port, 0);
+    if (port_rate[port] != rate)
+      set_rate(port, rate);
+  endtask
+
+  // Loads the 8b/10b TS1, TS2, SKP and EIOS unless the active bank holds them already.
+  task automatic load_8b_sets(int port);
+    int slots [$] = '{0, 1, 2, 3};
+    int bank = port_ctrl_value[port][9];
+    bit loaded = 1'b1;
+    foreach (slots[i])
+      for (int w = 0; w < ((slots[i] >= 2) ? 1 : 4); w++)
+        if (template_shadow[port][bank * 128 + slots[i] * 8 + w] !== default_templates[slots[i] * 8 + w])
+          loaded = 1'b0;
+    if (!loaded)
+      load_slots(port, 0, slots);
+  endtask
+
+  task automatic held_burst(int source, int port, bit rate_cut);
+    int losses = aligned_losses[port];
+    int errors = error_count;
+    int rate = port_rate[port];
+    start_lanes(source);
+    wait_aligned(port, 1500);
+    wait_cycles(rate >= 2 ? 60 : 120);
+    if (rate_cut)
+      set_rate(port, (rate == 3) ? 2 : 3);
+    stop_lanes(source);
+    wait_drained(port, 1200);
+    if (aligned_losses[port] == losses)
+      fail($sformatf("bench: port %0d stayed aligned through the end of its burst", port));
+    if (error_count != errors)
+      note($sformatf("held words stage: %0d errors in the burst at Gen%0d%s", error_count - errors, rate + 1,
+                     rate_cut ? " cut by a rate change" : ""));
+  endtask
+
+  task automatic held_words_stage();
+    wait_lines_idle();
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[6] = 0;
+    loop_source[7] = 1;
+    loop_skew_bits[6] = 24;
+    loop_skew_bits[7] = 0;
+    for (int n = 0; n < 4; n++)
+      lane_plan(n, 6, 0, 20);
+    prepare_port(0, 3);
+    prepare_port(3, 3);
+    held_burst(0, 3, 1'b0);
+    held_burst(0, 3, 1'b1);
+
+    load_8b_sets(1);
+    lane_plan(2, 20, 0, 50);
+    lane_plan(3, 20, 0, 50);
+    prepare_port(1, 1);
+    prepare_port(3, 1);
+    loop_source[6] = 2;
+    loop_source[7] = 3;
+    loop_skew_bits[6] = 30;
+    held_burst(1, 3, 1'b0);
+    loop_skew_bits[6] = 0;
+    check_error_counters(3);
+  endtask
+
+  // RUN STAGE: ALIGNMENT ON A DRAINED BURST
+  // Port 1 sends into port 0 at Gen1, with lane 0 4 symbols behind lane 1. A burst of TS1s ends with two TS2s and
+  // EIOS, and the next burst starts as soon as the line into both lanes is idle. The line model holds only 4 words
+  // here, so both lanes lock on the new burst while their elastic buffers still drain the old one. mac_aligned falls
+  // at the idle, and no markers received before it may align the port again (Faenzal-PCS interface, Deskew and
+  // alignment status). The new burst, with 2 symbols of skew, must align on its own markers.
+  task automatic drained_burst_stage();
+    int errors = error_count;
+    load_8b_sets(1);
+    wait_lines_idle();
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[0] = 2;
+    loop_source[1] = 3;
+    loop_skew_bits[0] = 40;
+    loop_skew_bits[1] = 0;
+    lane_plan(2, 0, 1, 0);
+    lane_plan(3, 0, 1, 0);
+    prepare_port(1, 0);
+    prepare_port(0, 0);
+    loop_base_words = 4;
+    start_lanes(1);
+    wait_aligned(0, 1500);
+    wait_cycles(100);
+    for (int n = 2; n < 4; n++) begin
+      plan_queue[n].push_back(2);
+      plan_queue[n].push_back(2);
+    end
+    while (plan_queue[2].size() != 0 || plan_queue[3].size() != 0)
+      @(negedge core_clk);
+    stop_lanes(1);
+    while (pf_state[0] != 0 || pf_state[1] != 0)
+      @(negedge core_clk);
+
+    loop_skew_bits[0] = 20;
+    lane_plan(2, 6, 1, 0);
+    lane_plan(3, 6, 1, 0);
+    start_lanes(1);
+    while (drain_deadline[0] >= 0 || drain_deadline[1] >= 0)
+      @(negedge core_clk);
+    wait_aligned(0, 1500);
+    wait_cycles(150);
+    if (mac_aligned[0] !== 1'b1)
+      fail("port 0 not aligned on the markers of the burst after the drained one");
+    stop_lanes(1);
+    wait_drained(0, 1200);
+    loop_base_words = 14;
+    loop_skew_bits[0] = 0;
+    check_error_counters(0);
+    if (error_count != errors)
+      note($sformatf("drained burst stage: %0d errors", error_count - errors));
+  endtask
+
+  // RUN STAGE: LANE RESET IN BACK-TO-BACK TS1S
+  // Port 1 sends back-to-back TS1s into port 2 at Gen1, with a SKP set after every five and no line skew. Lane 5 is
+  // reset for 8, 12 and 17 recovered-clock cycles while lane 4 runs on, and it can lock again about a word ahead of
+  // lane 4, with lane 4's previous TS1 still inside the deskew window. The port must pair the markers of one symbol
+  // time or none: while mac_aligned is high, symbols of one symbol time come in the same cycle and byte on both
+  // lanes, and no word is lost (Faenzal-PCS interface, Deskew and alignment status).
+  // The TS1s are sent as MAC data with N_FTS counting the sets (plan_ts1_data), so no two sets within 256 are alike:
+  // a lane delivered one set late or early shows as a wrong N_FTS on that lane, as well as in the symbol times
+  // compared while aligned. The reference takes the lane's new lock at the first COM that starts in a word the lane
+  // takes after its reset synchronizer has released it (rx_reset_drop), as the aligner does.
+  // Each reset starts in the PHY word after a COM, of a TS1 or of a SKP set, so the lane's next COM comes within 8
+  // words of the release. After a SKP set it can start in a word delivered in the reset and end in the first word the
+  // lane takes (the reset of 12 cycles with this run's seed), and the lane then locks on the COM after it.
+  function automatic bit com_just_received(int lane);
+    int size = rx_pending[lane].size();
+    for (int i = size - 2; i < size; i++)
+      if (i >= 0 && rx_pending[lane][i].resync_point && rx_pending[lane][i].tag >= ref_units[lane] - 1)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic reset_pairing_stage();
+    int lengths [3] = '{8, 12, 17};
+    int errors = error_count;
+    load_8b_sets(1);
+    wait_lines_idle();
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[4] = 2;
+    loop_source[5] = 3;
+    loop_skew_bits[4] = 0;
+    loop_skew_bits[5] = 0;
+    lane_plan(2, 6, 1, 0);
+    lane_plan(3, 6, 1, 0);
+    for (int n = 2; n < 4; n++) begin
+      plan_ts1_data[n] = 1'b1;
+      plan_ts1_count[n] = 8'd0;
+    end
+    prepare_port(1, 0);
+    prepare_port(2, 0);
+    start_lanes(1);
+    wait_aligned(2, 1500);
+    wait_cycles(100);
+    foreach (lengths[i]) begin
+      while (!com_just_received(5))
+        @(negedge core_clk);
+      lane_reset(5, lengths[i]);
+      wait_aligned(2, 1500);
+      wait_cycles(200);
+      if (error_count != errors)
+        note($sformatf("lane reset stage: %0d errors after a reset of %0d cycles", error_count - errors, lengths[i]));
+      errors = error_count;
+    end
+    stop_lanes(1);
+    wait_drained(2, 1200);
+    plan_ts1_data[2] = 1'b0;
+    plan_ts1_data[3] = 1'b0;
+    check_error_counters(2);
+  endtask
+
   // RUN: EQ CONTENTION
   function automatic logic [22:0] legal_request(int index);
     int pre = index % 4;
@@ -5949,6 +6477,541 @@ module faenzal_tb;
     apb_write(12'h110, 32'h0);
   endtask
 
+  // RUN STAGE: A BURST THAT LOCKS AT ITS LAST SET
+  // Port 0 sends data into lane 2 at Gen2 with no COM ahead of the EIOS that ends the burst, so the lane locks at
+  // that COM and loses lock at electrical idle four symbols later, long before its elastic buffer has filled to its
+  // centre. The words received with lock are still delivered (Faenzal-PCS interface, Alignment), so the EIOS must
+  // reach the MAC port during the idle, and the TS1 burst that follows 400 cycles later must start there with the
+  // COM of its own first TS1.
+  task automatic rate_for(int port, int rate);
+    if (port_rate[port] != rate)
+      set_rate(port, rate);
+  endtask
+
+  task automatic late_lock_stage();
+    longint start;
+    int eios_words = 0;
+    bit first_seen = 1'b0;
+    for (int p = 0; p < 2; p++)
+      rate_for(p, 1);
+    lane_plan(0, 0, 0, 0);
+    plan_k_symbols[0] = 1'b1;
+    @(negedge core_clk);
+    tx_run[0] = 1'b1;
+    wait_cycles(120);
+    tx_run[0] = 1'b0;
+    start = cycle;
+    while ((pf_state[2] != 0 || cycle < start + 40) && cycle < start + 1000)
+      @(negedge core_clk);
+    start = cycle;
+    while (cycle < start + 400) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[2] === 1'b1 && mac_rx_os[2] == 3'd4)
+        eios_words++;
+    end
+    if (eios_words == 0)
+      fail("lane 2: the EIOS that gave the lane its only lock of the burst did not reach the MAC port before the next burst");
+
+    plan_skp_interval[0] = 20;
+    plan_queue[0].push_back(1);
+    plan_queue[0].push_back(1);
+    @(negedge core_clk);
+    tx_run[0] = 1'b1;
+    start = cycle;
+    while (!first_seen && cycle < start + 600) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[2] !== 1'b1)
+        continue;
+      first_seen = 1'b1;
+      if (mac_rx_os[2] !== 3'd1 || mac_rx_datak[2][0] !== 1'b1 || mac_rx_data[2][7:0] !== COM)
+        fail($sformatf("lane 2: first word of a TS1 burst is %04x K %b with set code %0d, expected the COM of its first TS1",
+                       mac_rx_data[2], mac_rx_datak[2], mac_rx_os[2]));
+    end
+    if (!first_seen)
+      fail("lane 2: no word of a TS1 burst within 600 cycles");
+    wait_cycles(300);
+    stop_lanes(0);
+    wait_cycles(300);
+    plan_k_symbols[0] = 1'b0;
+    check_error_counters(1);
+  endtask
+
+  // RUN STAGE: K28.5 ACROSS AN ELECTRICAL-IDLE GAP
+  // Port 3 sends into lane 4 at Gen2. The first burst starts at line bit offset 16, and the line ends after a
+  // transmit word whose last four bits are 0011, so the last PHY word holds 16 line bits and four zeros of fill. The
+  // next burst starts at offset 8, so its first four bits (0101) complete 1100000101 (K28.5) with the six bits ahead
+  // of them, and the squelch opens six recovered-clock cycles ahead of that word, so that the aligner searches it.
+  // The bits before the gap and after it are not one stream, and the aligner takes the first K28.5 of the stream
+  // received (Faenzal-PCS interface, Alignment), so the lane must lock on the burst's own first COM and deliver all
+  // four TS1s that open it.
+  int gap_comma_offset;               // K28.5 across the gap, by its first bit in the last word before it, or -1
+
+  task automatic gap_window(int lane, longint limit);
+    logic [19:0] last = '0;
+    logic [39:0] window;
+    bit gap = 1'b0;
+    gap_comma_offset = -1;
+    while (cycle < limit) begin
+      @(posedge phy_rx_clk[lane]);
+      if (phy_rx_elec_idle[lane] === 1'b1 && last != '0)
+        gap = 1'b1;
+      if (phy_rx_valid[lane] !== 1'b1)
+        continue;
+      if (gap) begin
+        window = {phy_rx_data[lane], last};
+        for (int p = 19; p > 10; p--)
+          if (window[p +: 10] == control_negative[COM] || window[p +: 10] == ~control_negative[COM])
+            gap_comma_offset = p;
+        return;
+      end
+      last = phy_rx_data[lane];
+    end
+  endtask
+
+  task automatic split_comma_stage();
+    longint start;
+    int ts1_words = 0;
+    bit first_seen = 1'b0;
+    for (int p = 2; p < 4; p++)
+      rate_for(p, 1);
+    lane_plan(6, 0, 0, 0);
+    plan_k_symbols[6] = 1'b0;
+    filler_forced[4] = 16;
+    pf_cut_tail[4] = 4'b1100;
+    fork
+      gap_window(4, cycle + 4000);
+    join_none
+    plan_queue[6].push_back(1);
+    plan_queue[6].push_back(1);
+    @(negedge core_clk);
+    tx_run[6] = 1'b1;
+    start = cycle;
+    while (pf_cut_tail[4] >= 0 && cycle < start + 2000)
+      @(negedge core_clk);
+    tx_run[6] = 1'b0;
+    if (pf_cut_tail[4] >= 0)
+      fail("bench: lane 4 burst did not end after a transmit word ending in 0011");
+    pf_cut_tail[4] = -1;
+    start = cycle;
+    while ((pf_state[4] != 0 || drain_deadline[4] >= 0 || phy_tx_elec_idle[6] !== 1'b1) && cycle < start + 1000)
+      @(negedge core_clk);
+    wait_cycles(100);
+
+    filler_forced[4] = 8;
+    squelch_lead[4] = 6;
+    repeat (4)
+      plan_queue[6].push_back(1);
+    plan_skp_interval[6] = 20;
+    @(negedge core_clk);
+    tx_run[6] = 1'b1;
+    start = cycle;
+    while (cycle < start + 700) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[4] !== 1'b1)
+        continue;
+      if (mac_rx_os[4] == 3'd1)
+        ts1_words++;
+      if (!first_seen && (mac_rx_os[4] !== 3'd1 || mac_rx_status[4] !== 3'd0))
+        fail($sformatf("lane 4: first word %04x K %b of a burst after electrical idle has set code %0d and status %0d, expected the COM of its first TS1",
+                       mac_rx_data[4], mac_rx_datak[4], mac_rx_os[4], mac_rx_status[4]));
+      first_seen = 1'b1;
+    end
+    if (gap_comma_offset < 0)
+      fail("bench: the words on both sides of the electrical-idle gap into lane 4 hold no K28.5 across it");
+    if (ts1_words != 4)
+      fail($sformatf("lane 4: %0d of the 4 TS1s that open a burst after electrical idle reached the MAC port", ts1_words));
+    stop_lanes(3);
+    wait_cycles(300);
+    filler_forced[4] = -1;
+    squelch_lead[4] = 0;
+    check_error_counters(2);
+  endtask
+
+  // RUN STAGE: A BURST THAT STARTS WHILE THE LAST ONE DRAINS
+  // Port 1 sends bursts of two TS1s, 14 data words and EIOS into lane 0 at Gen1, and port 3 the same into lane 4.
+  // Each burst starts 60 to 160 cycles after the receiving lane saw electrical idle at the end of the last, while its
+  // elastic buffer still drains that burst (16 entries, one in 8 cycles). The buffer drains without an underflow
+  // status after a loss of lock (Faenzal-PCS interface, Decoder and status), so no word may carry status 6 and
+  // PORT_ERRORS must stay at 0. The loopback FIFO holds three PHY words here instead of 14, so that a burst can reach
+  // the receiver that soon after the last one.
+  task automatic drain_underflow_stage();
+    int receivers [2] = '{0, 4};
+    int base_words = loop_base_words;
+    longint idle_from [2] = '{-1, -1};
+    longint burst_from [2];
+    longint start;
+    int underflows = 0;
+    bit busy;
+    check_error_counters(0);
+    check_error_counters(2);
+    for (int p = 0; p < 4; p++)
+      rate_for(p, 0);
+    foreach (receivers[i]) begin
+      lane_plan(receivers[i] ^ 2, 0, 0, 0);
+      plan_k_symbols[receivers[i] ^ 2] = 1'b0;
+    end
+    loop_base_words = 3;
+    for (int delay = 28; delay <= 124; delay += 6) begin
+      foreach (receivers[i]) begin
+        plan_queue[receivers[i] ^ 2].push_back(1);
+        plan_queue[receivers[i] ^ 2].push_back(1);
+        repeat (14)
+          plan_queue[receivers[i] ^ 2].push_back(0);
+        burst_from[i] = -1;
+      end
+      @(negedge core_clk);
+      foreach (receivers[i])
+        tx_run[receivers[i] ^ 2] = 1'b1;
+      start = cycle;
+      do begin
+        @(negedge core_clk);
+        busy = cycle < start + 40;
+        foreach (receivers[i]) begin
+          int n = receivers[i];
+          if (plan_queue[n ^ 2].size() == 0)
+            tx_run[n ^ 2] = 1'b0;
+          if (burst_from[i] < 0 && pf_state[n] == 2)
+            burst_from[i] = cycle;
+          if (mac_rx_valid[n] === 1'b1 && mac_rx_status[n] == 3'd6) begin
+            underflows++;
+            if (underflows <= 4)
+              fail($sformatf("lane %0d: status 6 on word %04x, in a burst that reached the receiver %0d cycles after the last one went idle",
+                             n, mac_rx_data[n], burst_from[i] - idle_from[i]));
+          end
+          if (plan_queue[n ^ 2].size() != 0 || pf_state[n] != 0 || burst_from[i] < 0)
+            busy = 1'b1;
+          else if (idle_from[i] < burst_from[i])
+            idle_from[i] = cycle;
+        end
+      end while (busy && cycle < start + 1000);
+      wait_cycles(delay);
+    end
+    wait_cycles(400);
+    loop_base_words = base_words;
+    apb_expect(12'h028, 32'h0, 32'hFFFF_FFFF, "PORT_ERRORS_0 after bursts that start while the last one drains");
+    apb_expect(12'h048, 32'h0, 32'hFFFF_FFFF, "PORT_ERRORS_2 after bursts that start while the last one drains");
+    foreach (receivers[i]) begin
+      rx_error_words[receivers[i]] = 0;
+      rx_error_words[receivers[i] + 1] = 0;
+    end
+  endtask
+
+  // RUN STAGE: ERROR STATUS ON THE WORD OF THE SYMBOL
+  // Port 1 sends into port 0 at Gen2 and port 3 into port 2 at Gen1, with the second lane of each port 0 to 5 symbols
+  // later than the first. The line adds one SKP symbol to a set on the first lane and to the next set on the second,
+  // so the aligned port evens out sets of odd length and moves the pairing of one lane's symbols into MAC words by a
+  // symbol until the next set. Single code and disparity errors go into data codes of all four lanes about every 30
+  // symbols. A status applies to the word that holds the symbol with the error (Faenzal-PCS interface, Decoder and
+  // status), which the receive check compares on every word, the SKP statuses included.
+  task automatic status_errors(int n, int count);
+    repeat (count) begin
+      wait_cycles(port_rate[n / 2] == 0 ? 120 : 60);
+      if ($urandom_range(0, 1) == 0)
+        inject_code_error[n] = 1;
+      else
+        inject_disparity_error[n] = 1;
+    end
+  endtask
+
+  task automatic odd_skp_sets(int port, int count);
+    repeat (count) begin
+      fork
+        lengthen_skp_sets(2 * port, 1, 1);
+        lengthen_skp_sets(2 * port + 1, 1, 0);
+      join
+      fork
+        lengthen_skp_sets(2 * port, 1, 0);
+        lengthen_skp_sets(2 * port + 1, 1, 1);
+      join
+    end
+  endtask
+
+  task automatic status_word_stage();
+    int receivers [4] = '{0, 1, 4, 5};
+    int skew_saved [2];
+    longint injected [4];
+    int errors;
+    skew_saved[0] = loop_skew_bits[1];
+    skew_saved[1] = loop_skew_bits[5];
+    for (int p = 0; p < 2; p++)
+      rate_for(p, 1);
+    for (int p = 2; p < 4; p++)
+      rate_for(p, 0);
+    loop_skew_bits[0] = 0;
+    loop_skew_bits[4] = 0;
+    for (int skew = 0; skew <= 5; skew++) begin
+      errors = error_count;
+      loop_skew_bits[1] = 10 * skew;
+      loop_skew_bits[5] = 10 * skew;
+      foreach (receivers[i]) begin
+        lane_plan(receivers[i] ^ 2, 12, 0, 0);
+        plan_k_symbols[receivers[i] ^ 2] = 1'b0;
+        injected[i] = injected_errors[receivers[i]];
+      end
+      fork
+        start_lanes(1);
+        start_lanes(3);
+      join
+      wait_aligned(0, 1500);
+      wait_aligned(2, 1500);
+      fork
+        status_errors(0, 10);
+        status_errors(1, 10);
+        status_errors(4, 6);
+        status_errors(5, 6);
+        odd_skp_sets(0, 5);
+        odd_skp_sets(2, 3);
+      join
+      stop_lanes(1);
+      stop_lanes(3);
+      wait_cycles(400);
+      foreach (receivers[i]) begin
+        inject_code_error[receivers[i]] = 0;
+        inject_disparity_error[receivers[i]] = 0;
+        if (injected_errors[receivers[i]] < injected[i] + 4)
+          fail($sformatf("bench: %0d line errors injected on lane %0d at a skew of %0d symbols", injected_errors[receivers[i]] - injected[i],
+                         receivers[i], skew));
+      end
+      if (error_count != errors)
+        note($sformatf("status stage: %0d errors with the lanes %0d symbols apart", error_count - errors, skew));
+    end
+    loop_skew_bits[1] = skew_saved[0];
+    loop_skew_bits[5] = skew_saved[1];
+    check_error_counters(0);
+    check_error_counters(2);
+  endtask
+
+  // RUN STAGE: 128B/130B SKP SETS OF EVERY LENGTH
+  // A retimer in the link adds or removes four SKP symbols at a time, so a SKP set can arrive with 4, 8, 12, 16 or 20
+  // 0xAA ahead of SKP_END, and the next block then starts three symbols after SKP_END (PCI Express Base
+  // Specification, 128b/130b Encoding, SKP Ordered Set). Port 1 sends into port 0, and the line changes the first two
+  // SKP sets of each burst on both lanes to one length. The blocks after them must reach the MAC port unchanged, which
+  // the receive check compares block by block, with the SKP set's own length as sent.
+  task automatic skp_lengths_stage(int rate, int lengths [$]);
+    longint changed [2];
+    longint checked [2];
+    longint start;
+    int errors;
+    for (int p = 0; p < 2; p++)
+      rate_for(p, rate);
+    for (int n = 2; n < 4; n++)
+      lane_plan(n, 6, 0, 30);
+    foreach (lengths[i]) begin
+      errors = error_count;
+      for (int n = 0; n < 2; n++) begin
+        skp_aa_change[n] = lengths[i] - 12;
+        skp_aa_sets_left[n] = 2;
+        changed[n] = skp_aa_sets_changed[n];
+        checked[n] = rx_words_checked[n];
+      end
+      start_lanes(1);
+      start = cycle;
+      while ((skp_aa_sets_left[0] > 0 || skp_aa_sets_left[1] > 0) && cycle < start + 3000)
+        @(negedge core_clk);
+      wait_cycles(600);
+      stop_lanes(1);
+      wait_cycles(300);
+      for (int n = 0; n < 2; n++)
+        if (skp_aa_sets_changed[n] != changed[n] + 2 || rx_words_checked[n] < checked[n] + 200)
+          fail($sformatf("bench: lane %0d took %0d SKP sets of %0d 0xAA and %0d words were checked", n,
+                         skp_aa_sets_changed[n] - changed[n], lengths[i], rx_words_checked[n] - checked[n]));
+      if (error_count != errors)
+        note($sformatf("SKP length stage: %0d errors with SKP sets of %0d 0xAA at Gen%0d", error_count - errors,
+                       lengths[i], rate + 1));
+    end
+    for (int n = 0; n < 2; n++) begin
+      skp_aa_change[n] = 0;
+      skp_aa_sets_left[n] = 0;
+    end
+    check_error_counters(0);
+  endtask
+
+  // RUN STAGE: OPPOSITE SKP ADJUSTMENTS AT GEN4
+  // Each lane's elastic buffer adjusts towards its own centre (Faenzal-PCS interface, Elastic buffer), so in one SKP
+  // set one lane's buffer can add four 0xAA while the other's removes four, when one fill sits just under the centre
+  // and the other just over it. The sets then differ by 4 words, and when the lane held back has the shorter set the
+  // deskew pads it and its hold grows by 4 words (Faenzal-PCS plan, Deskew depth). Port 1 sends data into port 0 at
+  // Gen4 with standard 16-symbol SKP sets and the lanes 3.5 to 5 words apart at the line, within the 5 words of receive
+  // skew that the plan allows. Both recovered clocks run at one offset (0 or +/-300 ppm). Each case sets the two
+  // clocks' phases against the core clock, the bit offset of the line in the PHY words and the cycle of the burst
+  // start in the receive frame, which between them set where each lane's fill sits at a SKP set. Port 0 must stay
+  // aligned through each case's traffic and lose no word, and a stage in which no SKP set reached the two lanes with
+  // opposite adjustments has not tested them and fails as a bench error. In these cases the lane held back has the
+  // shorter set only just after its own buffer added, which had taken 2 words off its hold, so the hold reaches 6
+  // words at most: within the 7-word window of a deskew depth of 8 as well.
+  typedef struct {
+    int  skew_bits;                   // lane 1 later than lane 0 at the line, negative when lane 0 is later
+    real ppm;                         // both recovered clocks of port 0 against the core clock
+    real phase [2];                   // each lane's recovered-clock rising edges this long after the core clock's
+    int  filler;                      // line bit offset in the PHY words of the lane that arrives first
+    int  skp_interval;                // blocks from one SKP set to the next
+    int  start_slot;                  // burst start, in cycles after the word missing in each 65-cycle receive frame
+  } opposite_case_t;
+
+  function automatic opposite_case_t opposite_case(int skew_bits, real ppm, real phase0, real phase1, int filler,
+                                                   int skp_interval, int start_slot);
+    opposite_case_t c;
+    c.skew_bits = skew_bits;
+    c.ppm = ppm;
+    c.phase[0] = phase0;
+    c.phase[1] = phase1;
+    c.filler = filler;
+    c.skp_interval = skp_interval;
+    c.start_slot = start_slot;
+    return c;
+  endfunction
+
+  // Moves an idle lane's recovered clock so that its rising edges come phase ns after those of the core clock.
+  task automatic place_rx_phase(int n, real phase);
+    real offset;
+    @(posedge phy_rx_clk[n]);
+    offset = $realtime - 0.5 * core_period;
+    offset = phase - (offset - core_period * $floor(offset / core_period));
+    rx_phase_shift[n] = offset - core_period * $floor(offset / core_period);
+    repeat (4) @(posedge phy_rx_clk[n]);
+    offset = $realtime - 0.5 * core_period - phase;
+    offset = offset - core_period * $floor(offset / core_period);
+    if (offset > 0.02 && offset < core_period - 0.02)
+      fail($sformatf("bench: lane %0d recovered clock placed %0.3f ns from the phase asked", n, offset));
+  endtask
+
+  // At Gen4 an aligned port delivers 64 words in each 65 cycles of its receive frame, which runs from the rate change.
+  // A short burst finds the cycle, modulo 65, without a word.
+  task automatic find_receive_frame(int p, output int gap);
+    longint start;
+    gap = -1;
+    start_lanes(p ^ 1);
+    wait_aligned(p, 1500);
+    wait_cycles(100);
+    start = cycle;
+    while (cycle < start + 130) begin
+      @(negedge core_clk);
+      if (mac_rx_valid[2 * p] !== 1'b1 && gap < 0)
+        gap = int'(cycle % 65);
+      else if (mac_rx_valid[2 * p] !== 1'b1 && gap != cycle % 65)
+        fail($sformatf("bench: port %0d receive words missing in cycles %0d and %0d of the 65-cycle frame", p, gap,
+                       cycle % 65));
+    end
+    stop_lanes(p ^ 1);
+    wait_cycles(300);
+    if (gap < 0)
+      fail($sformatf("bench: port %0d at Gen4 delivered a word in each of 130 cycles", p));
+    note($sformatf("port %0d: receive word missing in cycle %0d of each 65, %0d after the rate change", p, gap,
+                   (gap - rate_changed_at[p] % 65 + 65) % 65));
+  endtask
+
+  task automatic opposite_skp_stage(opposite_case_t cases [$], int traffic_cycles);
+    int     frame_gap;
+    real    ppm_saved [2];
+    int     skew_saved [2];
+    longint dropped [2];
+    longint start;
+    int     losses;
+    int     errors;
+    int     early;                    // the lane that arrives first, which the deskew holds back
+    int     skew;
+    int     sets;
+    int     opposite;
+    int     padded;                   // opposite, with the shorter set on the lane held back
+    int     opposite_total = 0;
+    int     adds [2];
+    int     removes [2];
+    bit     fell;
+    for (int p = 0; p < 2; p++)
+      rate_for(p, 3);
+    for (int n = 0; n < 2; n++) begin
+      ppm_saved[n] = rx_ppm[n];
+      skew_saved[n] = loop_skew_bits[n];
+    end
+    for (int n = 2; n < 4; n++)
+      lane_plan(n, 13, 0, 0);
+    find_receive_frame(0, frame_gap);
+    foreach (cases[i]) begin
+      // A lane starts to deliver at a whole PHY word of the source, so the skew's whole words delay the later lane's
+      // start and the rest of it goes into that lane's bit offset.
+      early = (cases[i].skew_bits > 0) ? 0 : 1;
+      skew = (cases[i].skew_bits < 0) ? -cases[i].skew_bits : cases[i].skew_bits;
+      loop_skew_bits[early] = 0;
+      loop_skew_bits[early ^ 1] = 16 * (skew / 16);
+      filler_forced[early] = cases[i].filler;
+      filler_forced[early ^ 1] = cases[i].filler + skew % 16;
+      if (filler_forced[early ^ 1] > 15)
+        fail($sformatf("bench: opposite SKP case with a line bit offset of %0d", filler_forced[early ^ 1]));
+      // the phases are set with the clocks at 0 ppm, so the wait for the start cycle leaves them where they are
+      for (int n = 0; n < 2; n++) begin
+        rx_ppm[n] = 0.0;
+        place_rx_phase(n, cases[i].phase[n]);
+        skp_first_status[n].delete();
+        skp_first_watch[n] = 1'b1;
+        dropped[n] = rx_words_dropped[n];
+      end
+      for (int n = 2; n < 4; n++)
+        lane_plan(n, cases[i].skp_interval, 0, 0);
+      errors = error_count;
+      while ((cycle - frame_gap) % 65 != cases[i].start_slot)
+        @(negedge core_clk);
+      rx_ppm[0] = cases[i].ppm;
+      rx_ppm[1] = cases[i].ppm;
+      start_lanes(1);
+      wait_aligned(0, 1500);
+      losses = aligned_losses[0];
+      fell = 1'b0;
+      start = cycle;
+      while (cycle < start + traffic_cycles && !fell) begin
+        @(negedge core_clk);
+        fell = mac_aligned[0] !== 1'b1 || aligned_losses[0] != losses;
+      end
+      if (fell)
+        fail($sformatf("port 0 lost its alignment in data at Gen4 with the lanes %0d bits apart at %0.0f ppm",
+                       cases[i].skew_bits, cases[i].ppm));
+      wait_cycles(start + traffic_cycles - cycle);
+      // words lost in the traffic, not in the drain at the end of the burst
+      for (int n = 0; n < 2; n++)
+        if (rx_words_dropped[n] != dropped[n])
+          fail($sformatf("lane %0d: %0d words lost in data at Gen4 with the lanes %0d bits apart at %0.0f ppm", n,
+                         rx_words_dropped[n] - dropped[n], cases[i].skew_bits, cases[i].ppm));
+      stop_lanes(1);
+      wait_cycles(300);
+      sets = 0;
+      opposite = 0;
+      padded = 0;
+      adds = '{0, 0};
+      removes = '{0, 0};
+      foreach (skp_first_status[0][tag]) begin
+        if (!skp_first_status[1].exists(tag))
+          continue;
+        sets++;
+        for (int n = 0; n < 2; n++) begin
+          adds[n] += (skp_first_status[n][tag] == 1) ? 1 : 0;
+          removes[n] += (skp_first_status[n][tag] == 2) ? 1 : 0;
+        end
+        if (skp_first_status[0][tag] == 1 && skp_first_status[1][tag] == 2 ||
+            skp_first_status[0][tag] == 2 && skp_first_status[1][tag] == 1)
+          opposite++;
+        if (skp_first_status[early][tag] == 2 && skp_first_status[early ^ 1][tag] == 1)
+          padded++;
+      end
+      opposite_total += opposite;
+      for (int n = 0; n < 2; n++)
+        skp_first_watch[n] = 1'b0;
+      if (sets < 10)
+        fail($sformatf("bench: %0d SKP sets reached both lanes of port 0 with the lanes %0d bits apart", sets,
+                       cases[i].skew_bits));
+      note($sformatf("opposite SKP stage: lanes %0d bits apart at %0.0f ppm, clock phases %0.2f and %0.2f ns, offset %0d, SKP every %0d blocks, start %0d: %0d sets, added %0d/%0d, removed %0d/%0d, %0d opposite (%0d with the held lane's set shorter), %0d errors",
+                     cases[i].skew_bits, cases[i].ppm, cases[i].phase[0], cases[i].phase[1], cases[i].filler,
+                     cases[i].skp_interval, cases[i].start_slot, sets, adds[0], adds[1], removes[0], removes[1],
+                     opposite, padded, error_count - errors));
+    end
+    if (opposite_total == 0)
+      fail("bench: no SKP set of the opposite SKP stage reached port 0 with opposite adjustments on its two lanes");
+    for (int n = 0; n < 2; n++) begin
+      rx_ppm[n] = ppm_saved[n];
+      loop_skew_bits[n] = skew_saved[n];
+      filler_forced[n] = -1;
+    end
+    check_error_counters(0);
+  endtask
+
   // RUN: EQ ERRORS
   task automatic expect_timeout(int port, longint changed, int limit);
     longint start;
@@ -5966,6 +7029,7 @@ module faenzal_tb;
 
   task automatic run_eq_errors();
     int slots [$];
+    opposite_case_t opposite_cases [$];
     int first_entry;
     int rows;
     int row;
@@ -6142,6 +7206,16 @@ module faenzal_tb;
     for (int p = 0; p < 2; p++)
       stop_lanes(p);
     timer_after_withdrawn_entry();
+    for (int p = 0; p < 2; p++) begin
+      exit_l1(p, 1'b0);
+      set_powerdown(p, 0);
+    end
+    skp_lengths_stage(3, '{4, 8, 16, 20});
+    opposite_cases.push_back(opposite_case(72, 0.0, 0.25, 0.20, 2, 13, 34));
+    opposite_cases.push_back(opposite_case(72, 300.0, 0.25, 0.0, 2, 13, 29));
+    opposite_cases.push_back(opposite_case(-56, -300.0, 0.85, 0.50, 6, 10, 35));
+    opposite_cases.push_back(opposite_case(80, -300.0, 0.25, 0.0, 2, 13, 34));
+    opposite_skp_stage(opposite_cases, 2000);
   endtask
 
   // RECEIVE CLOCK RESTART
@@ -6181,12 +7255,24 @@ module faenzal_tb;
   task automatic lane_reset(int lane, int rx_cycles);
     rx_ignore[lane] = 1'b1;
     phy_rx_rst_n[lane] = 1'b0;
+    rx_reset_drop[lane] = 1'b1;
+    rx_release_edges[lane] = 0;
     wait_cycles(4);
     rx_check_reset(lane);
     rx_ignore[lane] = 1'b0;
     if (rx_cycles > 4)
       repeat (rx_cycles - 4) @(negedge phy_rx_clk[lane]);
     phy_rx_rst_n[lane] = 1'b1;
+    rx_release_time[lane] = $realtime;
+    if (lane == trace_lane)
+      $display("trace %0d lane %0d lane reset released at %0.3f ns, asserted for %0d recovered-clock cycles", cycle, lane,
+               $realtime, rx_cycles);
+    // Every word received in the reset is dropped, so the lane's new lock is on a COM or EIEOS that comes after the
+    // release. At 8b/10b the reference also drops the words delivered before the reset synchronizer releases the lane
+    // (rx_reset_drop), so its first COM is the one that the lane locks on.
+    rx_symbols[lane].delete();
+    rx_pending[lane].delete();
+    rx_blocks[lane].delete();
   endtask
 
   task automatic hand_over(int lane, bit display_port);
@@ -6460,6 +7546,9 @@ module faenzal_tb;
     /* verilator unroll_disable */
     for (int p = 0; p < 2; p++)
       stop_lanes(p);
+    held_words_stage();
+    drained_burst_stage();
+    reset_pairing_stage();
   endtask
 
   // After a core reset the templates are still loaded; only power state and rate are set again.
@@ -7141,6 +8230,7 @@ module faenzal_tb;
     for (int n = 0; n < 8; n++) begin
       rx_ppm[n] = 0.0;
       rx_phase[n] = 0.05 + 0.31 * (n % 2);
+      rx_phase_shift[n] = 0.0;
       rx_clock_run[n] = 1'b1;
       loop_source[n] = -1;
       loop_skew_bits[n] = 0;
@@ -7162,6 +8252,14 @@ module faenzal_tb;
       skp_extra[n] = 0;
       skp_sets_left[n] = 0;
       skp_added[n] = 0;
+      skp_aa_change[n] = 0;
+      skp_aa_sets_left[n] = 0;
+      skp_aa_sets_changed[n] = 0;
+      line_block_bit[n] = 0;
+      line_drop_bits[n] = 0;
+      pf_cut_tail[n] = -1;
+      squelch_lead[n] = 0;
+      ref_skp_sent[n] = 12;
       phy_rx_valid[n] = 1'b0;
       phy_rx_data[n] = '0;
       phy_rx_elec_idle[n] = 1'b1;
@@ -7222,6 +8320,8 @@ module faenzal_tb;
       rx_skp_added[n] = 0;
       rx_skp_removed[n] = 0;
       rx_delivering[n] = 1'b0;
+      skp_first_watch[n] = 1'b0;
+      rx_words_dropped[n] = 0;
       rxc_tag_valid[n] = 1'b0;
       rx_repeats[n] = 0;
       drv_presented[n] = -1;
@@ -7275,7 +8375,7 @@ module faenzal_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "idle": watchdog_cycles = 20000;
-      "rates": watchdog_cycles = 200000;
+      "rates": watchdog_cycles = 260000;
       default: watchdog_cycles = 60000;
     endcase
   endfunction

@@ -20,10 +20,11 @@ Larger pictures of both levels are in `runs/pictures/`.
 ## RTL freeze
 
 The RTL was frozen at commit `7448df4` for release 1.0. `rtl/` and `tb/` now
-hold release 1.1's RTL and bench (the patches of `eco/` applied), the base of
-the receive-path repairs that are still in progress and not laid out. Every
-RTL change needs its reason from a report, a review finding or a failing
-test, named in its commit.
+hold release 1.1's RTL and bench with the receive-path and APB handshake
+repairs (release 1.2 in the making), which are not laid out yet; the layouts
+and sign-off figures below are those of releases 1.0 and 1.1. Every RTL
+change needs its reason from a report, a review finding or a failing test,
+named in its commit.
 
 ## Targets and results
 
@@ -79,10 +80,12 @@ Release 1.0's figures (run r11, commit `f367736`) are in
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model checks, the sign-off command's function checks (lock, design,
-bench, coverage, mutants) at both levels of release 1.0 and of the ECO, the
+bench, coverage, mutants) at both levels on the RTL in `rtl/`, the
 equivalence proof of the partition's mutant 8 (`make prove-mutant8`), the
 partition flow through placement with the floorplan and scan-path checks,
-`signoff run --early` on both levels, and the own checks on bad inputs.
+`signoff run --early` on both levels, the own checks on bad inputs, and
+last the structural check of the RTL's reset and clock crossings (`make
+check-reset-crossings`).
 
 `make signoff` builds both levels to GDS from a clean checkout (the
 partition and its views first, then the top on them), runs `signoff run` on
@@ -141,7 +144,7 @@ design off.
 | `tb/` | the self-checking top-level testbench `faenzal_tb` |
 | `model/` | Python reference model, Murphi models of the equalization protocol |
 | `tests/cases/` | generated vectors (with their generator) and bad inputs of the own checks |
-| `tests/faults/` | the release 1.0 behaviours that the ECO's sign-off plants again |
+| `tests/faults/` | faults that sign-off plants again: the repaired receive-path faults, and release 1.0 behaviours of the ECO |
 | `sdc/` | constraints by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `eco/` | the ECO's RTL and bench patches, its edit, graft and repair scripts |
@@ -197,6 +200,24 @@ check and the five activity runs' benches pass; flat timing fails at SS in
 both scan modes by 10.0 ps (listed below); the power ratios pass (idle
 7.2%, partial 31.5%); the top's clock-path slew did not run.
 
+Run r14 (`runs/r14_receive_repairs.rst`) repairs in `rtl/` the receive
+path's lost and corrupted words (held words at a loss of lock, SKP sets of
+other lengths at 128b/130b, short bursts, a comma across an idle gap,
+markers of an ended burst, the 8b/10b pairing window, the underflow and
+error statuses), sets `DESKEW_DEPTH` to 10, and brings each side of the APB
+handshake the other side's reset through a synchronizer. Each repair but the
+deskew depth has a bench stage or check that fails on release 1.1's RTL,
+and sign-off's `faults` check plants ten of them again (13 of 13 fail the
+bench). On commit `e6197ae`, `signoff run --only
+lock,design,bench,coverage,mutants` passes at both levels (lock not
+compared outside the project): bench 17 of 17 and 24 of 24, lines and
+branches 99.7% and 99.3% (partition) and 99.7% and 99.4% (top), mutants 27
+of 30 and 17 of 20 at each level. The repaired partition was laid out once
+at 4 threads (`8a25e0f`): the flow's finish reads +5.2 ps setup at SS and
++9.3 ps hold at FF with 34,970 cells at 51.9%, 0 DRC; it has not been
+through sign-off, and the top on it was not finished. Releases 1.0 and 1.1
+above are unchanged.
+
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
 on seeds 1 to 20, both goals met, coverage above 90%), constraints in four
@@ -239,22 +260,14 @@ Open:
 Weaknesses found by probes are written down in `doc/weaknesses.rst`, one
 section each:
 
-- release 1.0 lost the last data codes of an 8b/10b burst at electrical
-  idle, fixed in release 1.1 (Known weaknesses, Last codes of an 8b/10b
-  burst);
-- the r12 netlists of release 1.1 lose up to three codes when lock is lost
-  just after a PHY word strobe, fixed in the r13 RTL patch, whose stage
-  leaves some phases and waits untested (Known weaknesses, Loss of lock
-  after a word strobe);
-- until the r13 RTL patch, a K28.5 found in the cycle that clears lock was
-  dropped; the boundary part of the fix has no failing test (Known
-  weaknesses, New lock at a loss);
-- the elastic buffer never reads a burst that loses its first lock before
-  the fill reaches the centre, and delivers it with a later burst (Known
-  weaknesses, Short bursts in the elastic buffer);
-- in release 1.0 a lane that locked again could be held back by a symbol it
-  never delivered, fixed in release 1.1 (Known weaknesses, Hold after a new
-  lock);
+- the bench does not run some phases and waits of an 8b/10b loss of lock,
+  nor a new lock at another code boundary in the cycle of a loss (Known
+  weaknesses, Cases of an 8b/10b loss of lock that the bench does not run);
+- a burst that follows the previous one without a gap can stay unaligned at
+  Gen2 (Known weaknesses, No alignment on a burst that follows without a
+  gap);
+- a core reset glitch shorter than an `apb_pclk` period can leave the bus
+  waiting (Known weaknesses, Core reset pulse shorter than an APB cycle);
 - the `eq_errors` run does not test lane 1's third request (Known
   weaknesses, Third request lost in the logging loop);
 - the `rates` run ends with a stress stage beyond the specification (Known
@@ -264,22 +277,16 @@ section each:
   name the lost symbol (Known weaknesses, Checker take-up at 8b/10b);
 - the unequal SKP sets once seen on port 2 are not traced (Known
   weaknesses, Unequal SKP sets on port 2);
-- the squelch chatter stage ran without port 0's symbol checks until the 1.1
-  bench (Known weaknesses, Symbol checks in the squelch chatter stage);
-- the `partial` run's failure with the activity runs' options came from the
-  bench's table files, not the RTL (Known weaknesses, Table files of the
-  testbench);
-- the partition's mutant 28 is held equivalent by reasoning and a probe only
-  (Known weaknesses, Partition mutant 28);
-- the 1.1 bench does not test the new hold rule with lane 1 locking again
-  ahead of lane 0, and the partition's control mutant 112 survives (Known
-  weaknesses, Hold gap of lane 1 in the 1.1 deskew);
-- on the r13 RTL patch the partition's mutant 30 (lane 1's
-  `lfsr_seeded`) survives, held equivalent by reasoning only (Known
-  weaknesses, Partition mutant 30 of the r13 draw);
-- the top's mutants 10 and 26 survive, control mutant 105 of the r13 draw
-  is held equivalent by reasoning, and the 1.1 bench catches mutant 3
-  (Known weaknesses, Top mutants 10 and 26);
+- no test tells a deskew depth of 8 from 10 (Known weaknesses, Opposite SKP
+  adjustments);
+- the lane reset stage's reference and cases have limits (Known weaknesses,
+  Lane reset stage);
+- on the repaired RTL three mutants of each draw survive at each level;
+  some are held equivalent by reasoning or proof, and five in the deskew
+  have neither a test nor reasoning yet (Known weaknesses, Mutants);
+- at 8b/10b the bench accepts a SKP status word only in the cycle after a
+  fall of the alignment (Known weaknesses, Status words after a fall at
+  8b/10b);
 - the top's IR figure leaves out the partition's own drop (Known
   weaknesses, Partition current in the top's IR check).
 - on the r13 ECO, flat timing fails at SS in both scan modes by 10.0 ps on
