@@ -10,6 +10,7 @@ module lane_deskew #(
   input  logic [1:0]  lane_ready,
   input  logic [1:0]  lane_locked,
   input  logic [1:0]  lane_idle,          // mac_rx_elec_idle of each lane
+  input  logic [7:0]  read_delay,         // 8b/10b: symbols by which each lane's words lag the line, above a floor
 
   // LANE WORDS
   input  logic        rx_valid_0,
@@ -58,6 +59,7 @@ module lane_deskew #(
   // other lane's previous set.
   localparam logic [PW-1:0] WINDOW_128B = PW'(2 * PAST - 2);
   localparam logic [PW-1:0] WINDOW_8B = PW'(7);
+  localparam int DW = PW + 2;                       // age with the read delays
   localparam int RUN_STAGES = $clog2(PAST);
 
   localparam logic [7:0] COM = 8'hBC;
@@ -145,6 +147,10 @@ module lane_deskew #(
   logic [PW-1:0] pending_after [2];
   logic        window_low [2];             // within the window for a later marker on symbol 0
   logic        window_high [2];
+  logic [DW-1:0] line_age [2];             // marker age plus the own read delay
+  logic [DW-1:0] line_after [2];
+  logic [DW-1:0] line_window [2];
+  logic [3:0]  delay [2];
   logic [PAST:0] pending_word [2];         // one-hot of the word that holds the marker
   logic        pair_found;
   logic        both_markers;
@@ -419,6 +425,15 @@ module lane_deskew #(
   // Each marker pairs with the latest marker of the same set type on the
   // other lane within the window. The lane whose marker came first is held
   // back by the distance.
+  // The window applies to the line skew. At 8b/10b the lanes' read starts
+  // add to the skew that reaches the deskew, and the read delays take that
+  // back out.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      delay[lane] = block_code ? 4'd0 : read_delay[4*lane +: 4];
+    end
+  end
+
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
       // At 8b/10b every word with a set type holds the set's COM.
@@ -426,8 +441,12 @@ module lane_deskew #(
       in_marker[lane] = in_word[lane][W_LOW + S_VALID] & fresh_now[lane] & (in_os[lane] != 3'd0) &
                         (~block_code | is_marker(in_data[lane][7:0], in_datak[lane][0], in_os[lane], in_start_block[lane], 1'b1));
       pending_after[lane] = pending_age[lane] + PW'(2);
-      window_low[lane] = (pending_age[lane] <= window + PW'(1));
-      window_high[lane] = (pending_age[lane] <= window);
+
+      line_age[lane] = DW'(pending_age[lane]) + DW'(delay[lane]);
+      line_after[lane] = DW'(pending_after[lane]) + DW'(delay[lane]);
+      line_window[lane] = DW'(window) + DW'(delay[1-lane]);
+      window_low[lane] = (line_age[lane] <= line_window[lane] + DW'(1));
+      window_high[lane] = (line_age[lane] <= line_window[lane]);
       for (int index = 0; index <= PAST; index++) begin
         pending_word[lane][index] = (pending_age[lane][PW-1:1] == (PW-1)'(index));
       end
@@ -516,7 +535,7 @@ module lane_deskew #(
           pending_age[lane] <= os_high[lane] ? PW'(2) : PW'(3);
           marker_word[lane] <= in_word[lane];
         end else if (pending[lane]) begin
-          pending[lane] <= (pending_after[lane] <= window + PW'(1));
+          pending[lane] <= (line_after[lane] <= line_window[lane] + DW'(1));
           pending_age[lane] <= pending_after[lane];
         end
       end

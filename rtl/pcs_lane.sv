@@ -56,6 +56,7 @@ module pcs_lane (
   output logic [2:0]  rx_os,
   output logic [2:0]  rx_status,
   output logic [2:0]  rx_status_high,
+  output logic [3:0]  rx_read_delay,
 
   // TS1 AND TS2 FIELDS
   output logic        rx_ts_valid,
@@ -282,14 +283,15 @@ module pcs_lane (
     .sram_wdata   (sram_wdata),
     .rd_clk       (core_clk),
     .rd_rst_n     (lane_ready),
-    .rd_wide      (rate[1]),
+    .rd_rate      (rate),
     .rd_enable    (locked_seen && rx_enable && !loopback),
     .rd_slot      (eb_slot),
     .rd_data      (sram_rdata),
     .sram_ren     (sram_ren),
     .sram_raddr   (sram_raddr),
     .rd_valid     (eb_rd_valid),
-    .rd_underflow (eb_rd_underflow)
+    .rd_underflow (eb_rd_underflow),
+    .rd_delay     (rx_read_delay)
   );
 
   // BIST STAGE

@@ -229,6 +229,7 @@ module pcs_port #(
   logic [2:0]  rx_os [2];
   logic [2:0]  rx_status [2];
   logic [2:0]  rx_status_high [2];
+  logic [3:0]  rx_read_delay [2];
 
   // TS1 FIELDS
   logic        ts_valid [2];
@@ -565,6 +566,7 @@ module pcs_port #(
     .lane_ready           (lane_ready),
     .lane_locked          (rx_locked),
     .lane_idle            ({mac_rx_elec_idle_1, mac_rx_elec_idle_0}),
+    .read_delay           ({rx_read_delay[1], rx_read_delay[0]}),
     .rx_valid_0           (rx_valid[0]),
     .rx_first_0           (rx_first[0]),
     .rx_copy_0            (rx_copy[0]),
@@ -686,6 +688,7 @@ module pcs_port #(
     .rx_os              (rx_os[0]),
     .rx_status          (rx_status[0]),
     .rx_status_high     (rx_status_high[0]),
+    .rx_read_delay      (rx_read_delay[0]),
     .rx_ts_valid        (ts_valid[0]),
     .rx_ts_parity_error (ts_parity_error[0]),
     .rx_ts_type2        (ts_type2[0]),
@@ -748,6 +751,7 @@ module pcs_port #(
     .rx_os              (rx_os[1]),
     .rx_status          (rx_status[1]),
     .rx_status_high     (rx_status_high[1]),
+    .rx_read_delay      (rx_read_delay[1]),
     .rx_ts_valid        (ts_valid[1]),
     .rx_ts_parity_error (ts_parity_error[1]),
     .rx_ts_type2        (ts_type2[1]),

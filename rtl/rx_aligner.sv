@@ -20,6 +20,7 @@ module rx_aligner (
   localparam int REPEAT = 41;          // 8b/10b second code is a copy of the first
   localparam int START = 32;           // 128b/130b start of block
   localparam int HEADER = 33;          // 128b/130b sync header, two bits
+  localparam int WAIT = 35;            // 8b/10b, two bits: line symbols that the entry's first code waited beyond a whole pair, plus one
 
   localparam logic [9:0] COM_NEG = 10'h17C;
   localparam logic [9:0] COM_POS = 10'h283;
@@ -607,6 +608,8 @@ module rx_aligner (
   logic        run_removed_next;
   logic        carry_valid;
   logic [12:0] carry;                  // {first, added, removed, code}
+  logic [1:0]  carry_age;              // line symbols from the carried code to the newest code received
+  logic        carry_real;             // the carried code is not a repeat
   logic        fill_high_8;
   logic        fill_low_8;
   logic        group_valid;
@@ -619,6 +622,11 @@ module rx_aligner (
   logic [12:0] group_item [5];
   logic [4:0]  group_live;
   logic [12:0] group_seq [4];
+  logic [1:0]  group_item_age [5];
+  logic [4:0]  group_item_real;
+  logic [1:0]  group_seq_age [4];
+  logic [3:0]  group_seq_real;
+  logic [1:0]  group_wait [2];
   logic [2:0]  group_count;
   logic [19:0] tail_word;              // last word before the loss
   logic [19:0] tail_codes;             // pair above the last one taken, zero beyond the last word
@@ -709,15 +717,37 @@ module rx_aligner (
     group_live[3] = prev_valid && prev_live[1] && !pend_remove1;
     group_live[4] = prev_valid && prev_live[1] && group_repeat1;
 
+    // Age of each item in line symbols before the newest code received. A
+    // repeat is not from the line and takes its place from its neighbour.
+    group_item_age[0] = carry_age;
+    group_item_age[1] = {1'b0, prev_live[1]};
+    group_item_age[2] = {1'b0, prev_live[1]};
+    group_item_age[3] = 2'd0;
+    group_item_age[4] = 2'd0;
+    group_item_real = {1'b0, 1'b1, 1'b0, 1'b1, carry_real};
+
     group_count = 3'd0;
     for (int i = 0; i < 4; i++) begin
       group_seq[i] = 13'd0;
+      group_seq_age[i] = 2'd0;
+      group_seq_real[i] = 1'b0;
     end
     for (int i = 0; i < 5; i++) begin
       if (group_live[i] && group_count < 3'd4) begin
         group_seq[group_count[1:0]] = group_item[i];
+        group_seq_age[group_count[1:0]] = group_item_age[i];
+        group_seq_real[group_count[1:0]] = group_item_real[i];
         group_count = group_count + 3'd1;
       end
+    end
+
+    // The entry's wait sets how far the lane's words lag the line, which the
+    // deskew allows for when it pairs markers after a new read start.
+    for (int i = 0; i < 2; i++) begin
+      if (group_seq_real[2*i])
+        group_wait[i] = group_seq_age[2*i];
+      else
+        group_wait[i] = (group_seq_age[2*i+1] == 2'd3) ? 2'd3 : group_seq_age[2*i+1] + 2'd1;
     end
   end
 
@@ -787,6 +817,8 @@ module rx_aligner (
       run_removed <= 1'b0;
       carry_valid <= 1'b0;
       carry <= 13'd0;
+      carry_age <= 2'd0;
+      carry_real <= 1'b0;
     end else if (flush || mode_128) begin
       prev_valid <= 1'b0;
       pend_remove0 <= 1'b0;
@@ -820,6 +852,8 @@ module rx_aligner (
         run_removed <= run_removed_next;
         carry_valid <= group_count[0];
         carry <= group_seq[group_count[1:0] - 2'd1];
+        carry_age <= group_seq_age[group_count[1:0] - 2'd1][1] ? 2'd3 : group_seq_age[group_count[1:0] - 2'd1] + 2'd2;
+        carry_real <= group_seq_real[group_count[1:0] - 2'd1];
       end
     end
   end
@@ -849,6 +883,8 @@ module rx_aligner (
       out_valid[2] <= 1'b0;
       out_data[0] <= pack_pair(group_seq[0], group_seq[1], 1'b0);
       out_data[1] <= pack_pair(group_seq[2], group_seq[3], 1'b0);
+      out_data[0][WAIT +: 2] <= group_wait[0];
+      out_data[1][WAIT +: 2] <= group_wait[1];
     end else begin
       out_valid[0] <= out_valid[1];
       out_data[0] <= out_data[1];

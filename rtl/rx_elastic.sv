@@ -15,17 +15,19 @@ module rx_elastic (
   // READ SIDE (core clock)
   input  logic        rd_clk,
   input  logic        rd_rst_n,
-  input  logic        rd_wide,
+  input  logic [1:0]  rd_rate,
   input  logic        rd_enable,        // lane locked, reads may start
   input  logic        rd_slot,          // read cadence strobe
   input  logic [45:0] rd_data,          // sram read data
   output logic        sram_ren,
   output logic [4:0]  sram_raddr,
   output logic        rd_valid,         // sram read data valid this cycle
-  output logic        rd_underflow      // with rd_valid: the buffer ran empty before this entry
+  output logic        rd_underflow,     // with rd_valid: the buffer ran empty before this entry
+  output logic [3:0]  rd_delay          // 8b/10b: symbols by which the last read entry lagged the line, above a floor
 );
 
   localparam int GENERATION = 40;     // spare entry bit
+  localparam int WAIT = 35;           // 8b/10b aligner wait, two bits
 
   logic [5:0] wr_ptr;
   logic [5:0] wr_gray;
@@ -54,6 +56,21 @@ module rx_elastic (
   logic       run_generation;
   logic       underflow_pending;
   logic [5:0] rd_center;
+  logic       rd_wide;
+  logic       wr_generation_rd;     // generation of the newest entry, beside the write pointer
+  logic       generation_seen;
+  logic       generation_step;      // the first entry of a new lock is now in the read pointer
+  logic [7:0] run_age;              // cycles since the waiting run's first entry arrived
+  logic [7:0] start_age;
+  logic [5:0] next_ptr_rd;
+  logic       sample_active;        // an entry's age is being followed to its read
+  logic [5:0] sample_addr;
+  logic [7:0] sample_age;
+  logic [7:0] delay_age;
+  logic       delay_taken;
+  logic [2:0] delay_next;
+  logic [2:0] delay_half;           // half words of age above the floor
+  logic [1:0] delay_wait;
 
   function automatic logic [5:0] gray_to_binary(input logic [5:0] gray);
     logic [5:0] binary;
@@ -142,6 +159,13 @@ module rx_elastic (
     .q   (wr_gray_rd_sync)
   );
 
+  sync_2ff #(.WIDTH(1)) u_generation_sync (
+    .clk (rd_clk),
+    .d   (wr_generation),
+    .q   (wr_generation_rd)
+  );
+
+  assign rd_wide = rd_rate[1];
   assign rd_center = rd_wide ? 6'd10 : 6'd16;
   assign rd_empty = (wr_ptr_rd == rd_ptr);
   assign rd_fire = rd_slot && rd_started && !rd_empty;
@@ -158,12 +182,14 @@ module rx_elastic (
       rd_ptr <= 6'd0;
       rd_gray <= 6'd0;
       wr_ptr_rd <= 6'd0;
+      generation_seen <= 1'b0;
       rd_fill <= 6'd0;
       rd_check <= 1'b0;
       rd_underflow <= 1'b0;
       run_generation <= 1'b0;
     end else begin
       wr_ptr_rd <= gray_to_binary(wr_gray_rd_sync);
+      generation_seen <= wr_generation_rd;
       rd_fill <= wr_ptr_rd - rd_ptr;
       rd_check <= rd_fire;
       rd_underflow <= rd_fire && underflow_pending;
@@ -175,12 +201,34 @@ module rx_elastic (
     end
   end
 
+  // RUN AGE
+  // At 8b/10b a run starts when its first entry has waited 15 words, so both
+  // lanes of a port lag the line by the same time to within half a word. The
+  // first entry of a new lock can arrive while an earlier run still reads, so
+  // its arrival is taken from the generation flag, which crosses with the
+  // pointer and is registered alongside it.
+  assign generation_step = wr_generation_rd != generation_seen;
+  assign start_age = rd_rate[0] ? 8'd60 : 8'd120;
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      run_age <= 8'd0;
+    end else if (generation_step) begin
+      run_age <= 8'd0;
+    end else if (!rd_started && rd_empty) begin
+      run_age <= 8'd0;
+    end else if (run_age != 8'hFF) begin
+      run_age <= run_age + 8'd1;
+    end
+  end
+
   // START AND UNDERFLOW
-  // Under lock, reads start once the fill reaches the centre. Without lock the
-  // buffer drains whatever it holds, however few entries. A run ends when a read
-  // slot finds the buffer empty or at an entry of a later lock, which waits for
-  // the centre in turn. Only a run that had lock throughout and is still locked
-  // gives the underflow flag on the first entry of the next run.
+  // Under lock, reads start once the fill reaches the centre at 128b/130b and
+  // once the first entry is old enough at 8b/10b. Without lock the buffer
+  // drains whatever it holds, however few entries. A run ends when a read
+  // slot finds the buffer empty or at an entry of a later lock, which waits
+  // in turn. Only a run that had lock throughout and is still locked gives the
+  // underflow flag on the first entry of the next run.
   always_ff @(posedge rd_clk) begin
     if (!rd_rst_n) begin
       rd_started <= 1'b0;
@@ -193,7 +241,8 @@ module rx_elastic (
       end else if (rd_slot && rd_started && rd_empty) begin
         rd_started <= 1'b0;
         underflow_pending <= rd_enable && !rd_drain;
-      end else if (!rd_started && (rd_enable ? rd_fill >= rd_center : !rd_empty)) begin
+      end else if (!rd_started && (!rd_enable ? !rd_empty :
+                                   rd_wide ? rd_fill >= rd_center : !rd_empty && run_age >= start_age)) begin
         rd_started <= 1'b1;
         run_known <= 1'b0;
       end
@@ -210,6 +259,52 @@ module rx_elastic (
       end
     end
   end
+
+  // READ DELAY
+  // The deskew pairs markers on the line skew, so it needs each lane's delay
+  // from the line in symbols: the age of an entry when it is read, in half
+  // words above a floor, plus the aligner's wait of that entry. It is taken at
+  // the first read of every run and then at one entry at a time, so it follows
+  // the buffer as the SKP sets adjust it.
+  assign next_ptr_rd = gray_to_binary(wr_gray_rd_sync);
+  assign delay_age = (!run_known ? run_age : sample_age) - (rd_rate[0] ? 8'd57 : 8'd113);
+
+  always_ff @(posedge rd_clk) begin
+    if (!rd_rst_n) begin
+      sample_active <= 1'b0;
+      sample_addr <= 6'd0;
+      sample_age <= 8'd0;
+      delay_taken <= 1'b0;
+      delay_half <= 3'd2;
+      delay_next <= 3'd2;
+      delay_wait <= 2'd1;
+    end else begin
+      if (!sample_active && next_ptr_rd != wr_ptr_rd) begin
+        sample_active <= 1'b1;
+        sample_addr <= wr_ptr_rd;
+        sample_age <= 8'd0;
+      end else if (sample_age != 8'hFF) begin
+        sample_age <= sample_age + 8'd1;
+      end
+
+      delay_taken <= rd_fire && (!run_known || (sample_active && rd_ptr == sample_addr));
+      if (delay_age[7])
+        delay_next <= 3'd0;
+      else if (rd_rate[0])
+        delay_next <= (delay_age[6:4] != 3'd0) ? 3'd7 : delay_age[3:1];
+      else
+        delay_next <= (delay_age[6:5] != 2'd0) ? 3'd7 : delay_age[4:2];
+
+      if (delay_taken && rd_valid) begin
+        delay_half <= delay_next;
+        delay_wait <= rd_data[WAIT +: 2];
+        if (rd_ptr == sample_addr)
+          sample_active <= 1'b0;
+      end
+    end
+  end
+
+  assign rd_delay = rd_wide ? 4'd0 : {1'b0, delay_half} + {2'b00, delay_wait};
 
   assign sram_ren = rd_fire;
   assign sram_raddr = rd_ptr[4:0];
