@@ -57,6 +57,12 @@ from = ["u_lane0.u_rx_elastic.rd_gray[*]_reg", "u_lane1.u_rx_elastic.rd_gray[*]_
 to = ["u_lane*.u_rx_elastic.u_rd_gray_sync.stage1[*]_reg"]
 reason = "the read pointer is registered in Gray code on core_clk and moves by one per read, so the write side sees the old or the new value"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.u_rx_elastic.wr_generation_reg", "u_lane1.u_rx_elastic.wr_generation_reg"]
+to = ["u_lane*.u_rx_elastic.u_generation_sync.stage1_reg"]
+reason = "the generation of the newest entry is one flop on the recovered clock that changes with the write pointer at the first entry of a new lock, and the core side only times the wait of that entry from its change, so an edge seen a cycle late shifts the read start by at most a cycle"
+
 # LANE STATUS INTO THE CORE
 [[crossing]]
 scheme = "synchroniser"
