@@ -171,6 +171,8 @@ module lane_deskew #(
   // of that word.
   logic [PAST:0] position [2];
   logic        high_next [2];
+  logic [PAST:0] step_position [2];        // after the delivery step of this cycle
+  logic        step_high_next [2];
   logic [WW-1:0] stored_0 [2];
   logic [WW-1:0] stored_1 [2];
   logic [SW-1:0] stored_2 [2];           // symbol 0 only, for 8b/10b
@@ -859,6 +861,25 @@ module lane_deskew #(
   assign pair_open = pair_mode & (rate == rate_seen) & ~(|(lane_active & lane_idle));
   assign drop_now = hold_release_now | ~pair_open;
 
+  // DELIVERY STEP
+  // The position moves by two symbols less the symbols taken. A slot can fall
+  // in the cycle of the previous slot's last step. The hold decisions of that
+  // slot then take the position after the step, where the next read starts.
+  always_comb begin
+    for (int lane = 0; lane < 2; lane++) begin
+      step_position[lane] = position[lane];
+      step_high_next[lane] = high_next[lane];
+      if (step[3] & ~step_void[3]) begin
+        if (used[lane][0] | (used[lane][1] & ~high_next[lane]))
+          step_position[lane] = {position[lane][PAST-1:0], 1'b0};
+        else if (used[lane][4] | (used[lane][3] & high_next[lane]))
+          step_position[lane] = {1'b0, position[lane][PAST:1]};
+        if (used[lane][1] | used[lane][3])
+          step_high_next[lane] = ~high_next[lane];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_seen <= 2'd0;
@@ -885,20 +906,16 @@ module lane_deskew #(
           position[lane] <= block_code ? POSITION_128B : POSITION_8B;
           high_next[lane] <= 1'b0;
         end else if (compress[lane]) begin
-          position[lane] <= {1'b0, position[lane][PAST:1]};
+          position[lane] <= {1'b0, step_position[lane][PAST:1]};
+          high_next[lane] <= step_high_next[lane];
         end else if (aligned & ~drop & slot & block_code) begin
           if (block_pad[lane])
             position[lane] <= {position[lane][PAST-1:0], 1'b0};
           else if (block_trim[lane])
             position[lane] <= trim_position[lane];
-        end else if (step[3] & ~step_void[3]) begin
-          // the position moves by two symbols less the symbols taken
-          if (used[lane][0] | (used[lane][1] & ~high_next[lane]))
-            position[lane] <= {position[lane][PAST-1:0], 1'b0};
-          else if (used[lane][4] | (used[lane][3] & high_next[lane]))
-            position[lane] <= {1'b0, position[lane][PAST:1]};
-          if (used[lane][1] | used[lane][3])
-            high_next[lane] <= ~high_next[lane];
+        end else begin
+          position[lane] <= step_position[lane];
+          high_next[lane] <= step_high_next[lane];
         end
       end
       if (drop)
@@ -937,7 +954,7 @@ module lane_deskew #(
   // Without a pair of lanes each lane delivers its own words unheld.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      hold_clear[lane] = block_code ? position[lane][0] : (position[lane][1] & ~high_next[lane]);
+      hold_clear[lane] = block_code ? step_position[lane][0] : (step_position[lane][1] & ~step_high_next[lane]);
     end
   end
 
@@ -965,22 +982,22 @@ module lane_deskew #(
       for (int index = 1; index <= PAST; index++) begin
         for (int newer = 1; newer <= PAST; newer++) begin
           if ((newer < index) || (block_code && (newer == index)))
-            held_mask[lane][newer] = held_mask[lane][newer] | position[lane][index];
+            held_mask[lane][newer] = held_mask[lane][newer] | step_position[lane][index];
         end
       end
       held_left[lane] = |(held_mask[lane] & valid_line[lane]);
 
-      bubble_next[lane] = block_code & position[lane][1] & ~valid_line[lane][0];
+      bubble_next[lane] = block_code & step_position[lane][1] & ~valid_line[lane][0];
       for (int index = 2; index <= PAST; index++) begin
-        bubble_next[lane] = bubble_next[lane] | (position[lane][index] & ~valid_line[lane][index-1]);
+        bubble_next[lane] = bubble_next[lane] | (step_position[lane][index] & ~valid_line[lane][index-1]);
       end
 
       hold_symbols[lane] = '0;
       for (int index = 1; index <= PAST; index++) begin
-        if (position[lane][index])
+        if (step_position[lane][index])
           hold_symbols[lane] = hold_symbols[lane] | (block_code ? PW'(2 * index) : PW'(2 * index - 2));
       end
-      hold_symbols[lane] = hold_symbols[lane] - {{(PW-1){1'b0}}, ~block_code & high_next[lane]};
+      hold_symbols[lane] = hold_symbols[lane] - {{(PW-1){1'b0}}, ~block_code & step_high_next[lane]};
     end
   end
 
@@ -998,13 +1015,13 @@ module lane_deskew #(
         drain_slot = held_left[0] | held_left[1];
       else
         drain_slot = grid_point & grid_known & (held_left[0] | held_left[1]) &
-                     (grid_quiet | ~(held_left[0] & high_next[0]) & ~(held_left[1] & high_next[1]));
+                     (grid_quiet | ~(held_left[0] & step_high_next[0]) & ~(held_left[1] & step_high_next[1]));
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      compress[lane] = ~aligned & ~hold_release & ~release_soon & slot & ~hold_clear[lane] & ~high_next[lane] &
+      compress[lane] = ~aligned & ~hold_release & ~release_soon & slot & ~hold_clear[lane] & ~step_high_next[lane] &
                        bubble_next[lane];
       drained[lane] = ~aligned & ~hold_release & ~release_soon & ~slot & (block_code | (step == 4'b0000)) &
                       ~hold_clear[lane] & ~held_left[lane];
