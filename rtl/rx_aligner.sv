@@ -265,27 +265,19 @@ module rx_aligner (
       low_header <= 2'd0;
       low_start <= 1'b0;
       low_first <= 1'b0;
-      entry_valid <= 1'b0;
-      entry_data <= 32'd0;
-      entry_header <= 2'd0;
-      entry_start <= 1'b0;
-      entry_first <= 1'b0;
-    end else begin
-      entry_valid <= x_valid && x_odd && !clear;
-      if (x_valid && !x_odd) begin
-        low_data <= x_data;
-        low_header <= x_header;
-        low_start <= x_start;
-        low_first <= x_first;
-      end
-      if (x_valid && x_odd) begin
-        entry_data <= {x_data, low_data};
-        entry_header <= low_header;
-        entry_start <= low_start;
-        entry_first <= low_first;
-      end
+    end else if (x_valid && !x_odd) begin
+      low_data <= x_data;
+      low_header <= x_header;
+      low_start <= x_start;
+      low_first <= x_first;
     end
   end
+
+  assign entry_valid = x_valid && x_odd && !clear;
+  assign entry_data = {x_data, low_data};
+  assign entry_header = low_header;
+  assign entry_start = low_start;
+  assign entry_first = low_first;
 
   // SKP ADJUSTMENT, 128B/130B
   // The first entry of a SKP block is held while the entries of four more SKP
@@ -324,6 +316,7 @@ module rx_aligner (
   logic [2:0]  queue_copies [QUEUE_DEPTH];
   logic [2:0]  queue_count;
   logic        queue_pop;
+  logic        queue_pass;
   logic [2:0]  copies_left;
   logic        push_128;
   logic [44:0] push_data_128;
@@ -385,7 +378,12 @@ module rx_aligner (
     end
   end
 
+  // Copies first, then the queue head. An entry that meets an empty queue
+  // goes straight to the push register.
   assign queue_pop = copies_left == 3'd0 && queue_count != 3'd0;
+  assign queue_pass = copies_left == 3'd0 && queue_count == 3'd0 && enq_valid;
+  assign push_128 = copies_left != 3'd0 || queue_count != 3'd0 || enq_valid;
+  assign push_data_128 = (copies_left != 3'd0) ? {13'd0, SKP4} : (queue_count != 3'd0) ? queue_data[0] : enq_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !mode_128) begin
@@ -420,22 +418,17 @@ module rx_aligner (
     if (!rst_n || !mode_128) begin
       queue_count <= 3'd0;
       copies_left <= 3'd0;
-      push_128 <= 1'b0;
-      push_data_128 <= 45'd0;
       for (int i = 0; i < QUEUE_DEPTH; i++) begin
         queue_data[i] <= 45'd0;
         queue_copies[i] <= 3'd0;
       end
     end else begin
-      push_128 <= 1'b0;
       if (copies_left != 3'd0) begin
-        push_128 <= 1'b1;
-        push_data_128 <= {13'd0, SKP4};
         copies_left <= copies_left - 3'd1;
       end else if (queue_pop) begin
-        push_128 <= 1'b1;
-        push_data_128 <= queue_data[0];
         copies_left <= queue_copies[0];
+      end else if (queue_pass) begin
+        copies_left <= enq_copies;
       end
       if (queue_pop) begin
         for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
@@ -443,11 +436,11 @@ module rx_aligner (
           queue_copies[i] <= queue_copies[i+1];
         end
       end
-      if (enq_valid) begin
+      if (enq_valid && !queue_pass) begin
         queue_data[queue_pop ? queue_count[1:0] - 2'd1 : queue_count[1:0]] <= enq_data;
         queue_copies[queue_pop ? queue_count[1:0] - 2'd1 : queue_count[1:0]] <= enq_copies;
       end
-      queue_count <= queue_count + {2'd0, enq_valid} - {2'd0, queue_pop};
+      queue_count <= queue_count + {2'd0, enq_valid && !queue_pass} - {2'd0, queue_pop};
     end
   end
 
