@@ -291,8 +291,8 @@ module rx_aligner (
   // The add or removal is chosen on the fill seen when the set's first entry
   // arrives, before the hold takes entries out of the write stream, with the
   // entries still queued here counted as stored. The centre is higher than
-  // the read side's start fill by the reads that the write side has not yet
-  // seen, and it covers the reads of a five-entry hold.
+  // the read side's start fill by the pointer crossing delays each way, and
+  // it covers the reads of a five-entry hold.
   localparam int QUEUE_DEPTH = 4;
 
   logic        entry_skp;

@@ -165,8 +165,13 @@ module rx_elastic (
     .q   (wr_generation_rd)
   );
 
+  // At 128b/130b reads start at 8 entries, the read side's view of the fill
+  // that the aligner's SKP choice holds at its centre, so a lane that starts
+  // again after a lane reset has the other lane's latency. The aligner sees
+  // the reads late and this side sees the writes late, together about four
+  // entries at Gen4 and three at Gen3.
   assign rd_wide = rd_rate[1];
-  assign rd_center = rd_wide ? 6'd10 : 6'd16;
+  assign rd_center = rd_wide ? 6'd8 : 6'd16;
   assign rd_empty = (wr_ptr_rd == rd_ptr);
   assign rd_fire = rd_slot && rd_started && !rd_empty;
 
