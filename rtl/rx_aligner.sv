@@ -297,6 +297,8 @@ module rx_aligner (
 
   logic        entry_skp;
   logic        entry_skp4;
+  logic        skp_held;               // a SKP set that is held and may be adjusted
+  logic [3:0]  lock_entries;           // entries since lock, saturating
   logic [44:0] entry_packed;
   logic        hold_valid;
   logic [44:0] hold_data;
@@ -327,6 +329,20 @@ module rx_aligner (
 
   assign entry_skp = entry_start && entry_header == 2'b01 && entry_data == SKP4;
   assign entry_skp4 = !entry_start && entry_data == SKP4;
+
+  // A set that comes before the buffer can have started reading passes
+  // unheld and unadjusted. Its hold would stall the fill below the read
+  // start and then release it in a burst, so the reads would start above
+  // their start fill, and an add there would raise the latency further.
+  assign skp_held = entry_skp && !clear && {2'd0, lock_entries} >= fill_center;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !block_locked) begin
+      lock_entries <= 4'd0;
+    end else if (entry_valid && lock_entries != 4'd15) begin
+      lock_entries <= lock_entries + 4'd1;
+    end
+  end
 
   always_comb begin
     entry_packed = 45'd0;
@@ -373,7 +389,7 @@ module rx_aligner (
     end else if (end_pending) begin
       enq_valid = 1'b1;
       enq_data = end_data;
-    end else if (entry_valid && !hold_valid && !(entry_skp && !clear)) begin
+    end else if (entry_valid && !hold_valid && !skp_held) begin
       enq_valid = 1'b1;
     end
   end
@@ -402,10 +418,10 @@ module rx_aligner (
         hold_valid <= 1'b0;
       end
       if (run_end && entry_valid && !absorb) begin
-        end_pending <= !(entry_skp && !clear);
+        end_pending <= !skp_held;
         end_data <= entry_packed;
       end
-      if (entry_valid && entry_skp && !clear && (!hold_valid || run_end)) begin
+      if (entry_valid && skp_held && (!hold_valid || run_end)) begin
         hold_valid <= 1'b1;
         hold_data <= entry_packed;
         hold_count <= 3'd0;
