@@ -458,9 +458,10 @@ Elastic buffer
 Each lane writes its aligned symbols into a 32-entry buffer on
 ``phy_rx_clk_<n>`` and reads them on ``core_clk``. An entry holds two 10-bit
 codes at 8b/10b and four symbols at 128b/130b. At Gen1 and Gen2 the fill is
-kept near 16 entries. At Gen3 and Gen4 the read side starts at 10 entries,
-and the SKP adjustments keep the write side's view of the fill, which sees
-the reads a few cycles late, near 11 entries at Gen3 and 12 at Gen4.
+kept near 16 entries. At Gen3 and Gen4 the SKP adjustments keep the write
+side's view of the fill, which sees the reads a few cycles late, near 11
+entries at Gen3 and 12 at Gen4. The read side, which sees the writes late,
+starts at 8 entries, its own view of that fill.
 The buffer adds or removes symbols only inside SKP sets, at most one
 adjustment per set, in the direction that moves the fill towards its centre:
 
@@ -473,14 +474,16 @@ adjustment per set, in the direction that moves the fill towards its centre:
   most twenty. The aligner holds a set's entries until the set has ended,
   which takes up to five entries, and the centre leaves room for the reads
   in that time. The fill that the choice compares with the centre counts
-  the held entries.
+  the held entries. A set that arrives within the first 11 entries of a
+  lock at Gen3 or 12 at Gen4, before the buffer can have started reading,
+  is neither held nor adjusted.
 
-Under lock the buffer starts reading once its fill reaches the centre. After
-a loss of lock it reads whatever it holds until it is empty. Reading never
-runs on from the entries of one lock into those of a later lock. It stops at
-the first entry of the new lock, which is read once the new lock's entries
-fill the buffer to the centre. The end of such a drain gives no underflow
-status, even when the lane has locked again.
+Under lock the buffer starts reading once its fill reaches the start fill
+(the centre at 8b/10b). After a loss of lock it reads whatever it holds until
+it is empty. Reading never runs on from the entries of one lock into those
+of a later lock. It stops at the first entry of the new lock, which is read
+once the new lock's entries fill the buffer to the start fill. The end of
+such a drain gives no underflow status, even when the lane has locked again.
 
 With both clocks within 300 ppm and SKP sets at the standard intervals the
 buffer never overflows or underflows.
@@ -675,6 +678,9 @@ Gen2  at most 120 cycles
 Gen3  at most 64 cycles
 Gen4  at most 44 cycles
 ===== ================================
+
+The bounds hold for each lane from the first word of a lock, also after a
+lane reset.
 
 Equalization
 ------------

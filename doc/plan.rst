@@ -159,6 +159,16 @@ depend on the depth, and each stored word costs about 70 flops (1,100 from
 at the planned 12 and 27,188 at 8 in the trial synthesis of r01), so
 ``DESKEW_DEPTH`` is 10, the smallest that covers the hold.
 
+The budget covers a lane reset only because both buffers then hold one
+fill. A lane reset empties one lane's buffer while the other keeps the fill
+that its adjustments hold, and the restarted buffer starts reading at its
+own view of that fill (Elastic buffer below), so the port aligns again on
+the line skew. A start anywhere else adds its difference to the hold. With
+a start at 10 entries a lane reset at Gen4 left a hold of up to 8 words
+without line skew, and a depth that covered it would be 18, about 560 more
+flops, with the restarted lane's extra latency left in place. In the
+bench's lane reset SKP stage the hold now reaches 2 words at most.
+
 Where it can, the deskew removes SKP symbols from the longer set of the lane
 it holds back, and it pads the other lane's set only otherwise. The hold then
 follows the skew and does not grow at a ppm offset, as it would with padding
@@ -190,35 +200,60 @@ ended, up to five entries (10 cycles at Gen4, 20 at Gen3), while the reader
 goes on. The fill must therefore stay above five entries plus the delay of
 the pointer synchronizers. The write side, which chooses the adjustment,
 sees the reads about two entries late at Gen4 and one at Gen3, so its centre
-is 12 entries at Gen4 and 11 at Gen3. The read side starts at 10 entries at
-both rates, which is where its own view of that fill settles. The choice is
-made on the fill seen at the set's first entry, before the hold, so it does
-not depend on the set's length. In the ``eq_errors`` and ``rates`` runs of
-the bench the true fill then averaged 11.2 to 11.5 entries at Gen4 and 10.6
-to 10.9 at Gen3, and never fell below 6 (fill probe on commit ``a9a5987``,
-a scratch build). A SKP interval of about 3,000 cycles drifts by about 2
-words at 600 ppm, and one adjustment moves 2 words, so neither end of the
-buffer is reached.
+is 12 entries at Gen4 and 11 at Gen3. The choice is made on the fill seen
+at the set's first entry, before the hold, so it does not depend on the
+set's length.
+
+The read side sees the writes late as well, so its own view of the held
+fill is lower again, and it starts reading at 8 entries at both rates. We
+found that value on the bench. A start at 7 lowers the least latency of a
+lane alone at Gen4, and with a start at 9 or 10 a lane reset at Gen4 still
+took the hold past the stored words. At Gen3 the start is about one entry
+(2 words) under the held fill, and the hold budget has 2 words to spare at
+Gen3. A buffer that starts, at a new lock or after a lane reset, then runs
+at the latency that the adjustments hold, so a restarted lane has the other
+lane's latency. A SKP set that arrives before the buffer can have started
+(within the first 12 entries of a lock at Gen4 and 11 at Gen3) passes
+unheld and unadjusted, because its hold would stall the fill below the
+start and release it in a burst above it.
+
+With each lane alone at 0 and +/-300 ppm and SKP sets of 4 to 20 0xAA, the
+true fill at a read averaged 10.2 to 10.4 entries at Gen3 and 10.7 to 10.8
+at Gen4, and at least 3 entries at Gen3 and 5 at Gen4, the one read
+included, were stored at every read (fill probe, scratch build). Through
+the longest sets the buffer therefore stayed 2 entries from running empty
+at Gen3 and 4 at Gen4, 8 cycles at either rate. A SKP interval of about
+3,000 cycles drifts by about 2 words at 600 ppm, and one adjustment moves 2
+words, so neither end of the buffer is reached.
 
 The receive latency from a PHY word to the MAC port, without the deskew hold,
-is the lane's part (measured in lane simulation at +/-300 ppm) plus the port
-stages: the MAC register at Gen3 and Gen4, and four deskew steps and the MAC
-register at Gen1 and Gen2.
+is the lane's part plus the port stages: the MAC register at Gen3 and Gen4,
+and four deskew steps and the MAC register at Gen1 and Gen2. The limits hold
+for each lane. At Gen1 and Gen2 the table gives the lane simulation at
++/-300 ppm plus the port stages. At Gen3 and Gen4 it gives each lane's own
+latency as measured on the bench, with a block timed from the PHY word of
+its first line bit, on every lane without hold in three kinds of run: each
+lane alone with SKP sets of 4 to 20 0xAA at 0 and +/-300 ppm, random lane
+resets, and the runs of ``make sim``. The lower figures are from the first
+two kinds.
 
-===== ================== =========== ============== ==============
-rate  lane (cycles)      port stages total (cycles) limit (cycles)
-===== ================== =========== ============== ==============
-Gen1  179 to 188         5           184 to 193     216
-Gen2  88 to 100          5           93 to 105      120
-Gen3  37 to 50           1           38 to 51       64
-Gen4  22 to 31           1           23 to 32       44
-===== ================== =========== ============== ==============
+===== ============== ============== ================
+rate  total (cycles) limit (cycles) from
+===== ============== ============== ================
+Gen1  184 to 193     216            lane simulation
+Gen2  93 to 105      120            lane simulation
+Gen3  43 to 60       64             bench
+Gen4  28 to 40       44             bench
+===== ============== ============== ================
 
-The table is from the lane simulation of the first buffer centres (8 entries
-at 128b/130b). With the centres of 11 and 12 entries the bench measures at
-most 62 cycles at Gen3 and 44 at Gen4 (run r15), so the Gen4 limit has no
-margin left, and Gen3 can reach 64 (the bench's figure can read up to 2
-cycles low there).
+The largest latency measured on each lane, in cycles:
+
+===== == == == == == == == ==
+rate  0  1  2  3  4  5  6  7
+===== == == == == == == == ==
+Gen3  60 58 58 57 59 54 60 54
+Gen4  40 40 34 34 34 33 33 35
+===== == == == == == == == ==
 
 Floorplan
 ---------

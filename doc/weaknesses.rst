@@ -79,6 +79,17 @@ least two cycles, which the core sees.
 Testbench
 ---------
 
+Ports in step in ``eq_contention``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth configuration of ``eq_contention`` restarts the four ports at
+Gen4 with the same clocks so that their requests reach the engine in one
+cycle and port 3 waits behind the other three. Whether the ports come out
+in step depends on each lane's receive latency. With the present 128b/130b
+write path and read start port 3 reaches the contended latency of 13 in
+none of the 4 rounds, and the run fails its own check until the case is
+set up again. The bound of 13 is still checked on every request.
+
 Third request lost in the logging loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -134,42 +145,28 @@ opposite SKP adjustments (Faenzal-PCS plan, Deskew depth). The opposite SKP
 stage at the end of ``eq_errors`` sends Gen4 data into port 0 with the
 lanes 56 to 80 line bits apart, at 0 and +/-300 ppm, with fixed recovered
 clock phases, and fails if no SKP set comes with opposite adjustments on the
-two lanes. It sees such sets, but the hold never passed the skew plus 2
-words in it or in several hundred swept cases, because each buffer's fill
-stays within one entry of its centre at a SKP set. The stage passes with a
-depth of 8 as with 10 and fails only at 6. Random bursts of the same kind
-(lanes 32 to 64 line bits apart, one clock offset within 300 ppm, random
-phases and SKP intervals of 8 to 40 blocks) took the hold to 6 words at
-most in 180 bursts, at either depth.
+two lanes. Its phases were chosen for a 128b/130b write path three cycles
+longer than the present one. With the present path no SKP set of the stage
+comes with opposite adjustments, and the stage fails its own check until its
+cases are chosen again. On the longer path the hold never passed the skew
+plus 2 words in it or in several hundred swept cases, because each buffer's
+fill stays within one entry of its centre at a SKP set. Random bursts of the
+same kind (lanes 32 to 64 line bits apart, one clock offset within 300 ppm,
+random phases and SKP intervals of 8 to 40 blocks) took the hold to 6 words
+at most in 180 bursts, at a depth of 8 or 10.
 
-The lane reset SKP stage after it tells the depths apart. After a lane
-reset at Gen4 the new lock's buffer starts at another latency than the
-other lane's, so with no line skew the port aligns again with a hold of 0
-to 8 words, and the first SKP set after that often has the two buffers
-adjusting in opposite directions. In its last case the port aligns with a
-hold of 6 words that a SKP set soon after takes to 8, so a depth of 8 loses
-the alignment and a depth of 10 does not. The first three cases did the same
-from a hold of 4 with the buffer centre of 8 entries at Gen4 that came
-before the present one, and reach 6 words at most now. The cases are tuned
-to the present buffer and aligner timing, and the bench has no clock jitter
-or phase wander between lanes.
+The lane reset SKP stage that follows resets one lane at Gen4 with no line
+skew. The restarted buffer starts reading at its view of the fill that the
+other lane's adjustments hold, so the port aligns again with a hold of a
+few words, and the stage's cases take it to 2 words at most. The stage
+fails its own check that some hold came past 7 words, which its cases met
+only with the earlier read start of 10 entries, so no bench stage now tells
+a depth of 8 from 10. The bench has no clock jitter or phase wander between
+lanes.
 
 At Gen4 the bench's line skew (``loop_skew_bits``) acts in whole 16-bit
 words, so the stage puts the rest of a skew into the later lane's bit
 offset.
-
-Lane reset at Gen4 past the deskew depth
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A depth of 10 does not cover every lane reset. When the port aligns again
-with a hold of 6 words and the first SKP set has opposite adjustments, or
-with 8 words and the later lane's buffer adds, the padded set takes the hold
-to 10 words and ``mac_aligned_<p>`` falls with both lanes locked. Random
-cases of the lane reset SKP stage's kind (240 cases, no line skew) lost the
-alignment in 5 on the present RTL, and in 6 with the buffer centre of 8
-entries at Gen4 that came before it. No bench stage runs such a
-case, because the plan's budget covers the receive skew and one SKP set,
-not the latencies of two buffers after one of them started again.
 
 Status words after a fall at 8b/10b
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

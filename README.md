@@ -297,9 +297,11 @@ section each:
   name the lost symbol (Known weaknesses, Checker take-up at 8b/10b);
 - the unequal SKP sets once seen on port 2 are not traced (Known
   weaknesses, Unequal SKP sets on port 2);
-- only lane reset cases tell a deskew depth of 8 from 10, and a lane reset at
-  Gen4 can still take the hold past a depth of 10 (Known weaknesses, Opposite
-  SKP adjustments, and Lane reset at Gen4 past the deskew depth);
+- the opposite SKP and lane reset SKP stages of `eq_errors` and the ports
+  in step of `eq_contention` fail their own checks on the present receive
+  timing, and no bench stage tells a deskew depth of 8 from 10 (Known
+  weaknesses, Opposite SKP adjustments, and Ports in step in
+  `eq_contention`);
 - the lane reset stage's reference and cases have limits (Known weaknesses,
   Lane reset stage);
 - on the repaired RTL three mutants of each draw survive at each level;
