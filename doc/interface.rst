@@ -478,12 +478,15 @@ adjustment per set, in the direction that moves the fill towards its centre:
   lock at Gen3 or 12 at Gen4, before the buffer can have started reading,
   is neither held nor adjusted.
 
-Under lock the buffer starts reading once its fill reaches the start fill
-(the centre at 8b/10b). After a loss of lock it reads whatever it holds until
-it is empty. Reading never runs on from the entries of one lock into those
-of a later lock. It stops at the first entry of the new lock, which is read
-once the new lock's entries fill the buffer to the start fill. The end of
-such a drain gives no underflow status, even when the lane has locked again.
+Under lock the buffer starts reading at 128b/130b once its fill reaches the
+start fill, and at 8b/10b once its first entry has waited 15 words (60
+cycles at Gen2, 120 at Gen1), which is when the fill reaches 16. After a loss
+of lock it reads whatever it holds until it is empty. Reading never runs on
+from the entries of one lock into those of a later lock. It stops at the
+first entry of the new lock, which is read once the start condition holds
+for the new lock's entries, counting the wait of that entry from its
+arrival. The end of such a drain gives no underflow status, even when the
+lane has locked again.
 
 With both clocks within 300 ppm and SKP sets at the standard intervals the
 buffer never overflows or underflows.
@@ -557,6 +560,18 @@ The window is 7 symbols at 8b/10b, under half the 16-symbol spacing of
 back-to-back TS1s, so a marker never pairs with the other lane's previous
 set. It covers the skew at Gen1 and Gen2, at most 6 symbols. At 128b/130b the
 window is ``DESKEW_DEPTH`` minus 1 words.
+
+At 8b/10b the window applies to the skew on the line. The lanes' words reach
+the deskew later than the line by different amounts: the read slot is
+shared by both lanes and comes once a word, and each aligner pairs symbols
+into words from its own comma. Each lane's buffer therefore gives the deskew
+the delay of its last entry read, in symbols above a floor: the entry's
+age when read, in half words, plus the symbols by which the aligner held
+the entry's first code. It takes the first entry of every read run and
+then one entry at a time. The distance between two markers is compared with
+the window after the difference of the two delays is taken out, so the two
+lanes' read starts do not count against the window, and a skew of 6 symbols
+on the line pairs whichever slot the bursts arrive in.
 
 ``mac_aligned_<p>`` rises when both lanes have lock and a pair of markers is
 found. The lane that is held back then steps back by the skew, so it delivers

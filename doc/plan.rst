@@ -179,11 +179,26 @@ skew of 6 symbols and stays under half the spacing of back-to-back TS1s
 window limits only the pairing, and the hold can then grow to the stored
 words.
 
+The window must apply to the skew on the line, and at 8b/10b the lanes add
+to that skew on the way. The read slot is shared and comes once a word, so
+a read start can wait up to a word (2 symbols), and an aligner that pairs
+its comma's symbol with the next one writes the word a symbol later. Two
+lanes could then reach the deskew up to 3 symbols further apart than on the
+line, and a 5-symbol skew reached it as 8. Each buffer therefore measures
+the age of the entries it reads and gives the deskew its delay in symbols,
+which includes the aligner's symbol, and the deskew compares the marker
+distance less the difference of the two delays with the window. What is
+left is the part of a half word that the delay does not resolve on each
+lane, under 2 symbols between the lanes, so a skew of 6 symbols is seen as
+7 at most and the other lane's previous set as 9 at least.
+
 Elastic buffer
 ~~~~~~~~~~~~~~
 
 The buffer has 32 entries. At 8b/10b an entry holds one MAC word and the fill
-is kept at 16 entries. At 128b/130b an entry holds four symbols (two MAC
+is kept at 16 entries. Reads start when the first entry has waited 15 words,
+rather than at a fill of 16, because the wait of that entry is what the
+deskew needs to know, and the two give the same fill. At 128b/130b an entry holds four symbols (two MAC
 words). We chose this in place of one word per entry for three reasons:
 
 - One 128b/130b SKP adjustment (four 0xAA) is one entry, so an add or a
