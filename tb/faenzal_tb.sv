@@ -463,6 +463,7 @@ module faenzal_tb;
 
   task automatic finish_run();
     rx_latency_report();
+    rx_lane_latency_report();
     if (figure_line_bits >= 0)
       $display("FIGURE gen4_line_bits_per_cycle %0d", figure_line_bits);
     if (figure_eq_loop >= 0)
@@ -1685,6 +1686,7 @@ module faenzal_tb;
     int cut_words;                    // -1, or the block may be left out or end after this many words
     int skp_sent;                     // SKP set: 0xAA ahead of SKP_END on the line
     longint phy_cycle;                // cycle of the PHY word that carried the sync header's first bit
+    logic [7:0][7:0] word_delay;      // cycles from phy_cycle to the PHY word with each word's first bit, 255 for none
   } rx_block_t;
 
   typedef struct {
@@ -1716,6 +1718,7 @@ module faenzal_tb;
   longint     ref_units [8];          // blocks or codes seen in this burst
   bit         ref_after_eieos [8];
   longint     ref_unit_cycle [8];     // cycle of the PHY word with the first bit of the block or code in progress
+  longint     ref_bit_cycle [8][194]; // 128b/130b: cycle of the PHY word with each bit of the block in progress
   // A lane reset releases the receive flops two recovered-clock edges after phy_rx_rst_n rises (reset synchronizer),
   // so the aligner takes no word delivered before the second falling edge after the release. At 8b/10b the reference
   // drops those words and takes the lane's new lock at the first COM that starts in a word the aligner takes.
@@ -2108,6 +2111,7 @@ module faenzal_tb;
       end
       value = pf_get_bit(lane, pf_read[lane]);
       ref_block_bits[lane][ref_bit_index[lane]] = value;
+      ref_bit_cycle[lane][ref_bit_index[lane]] = cycle;
       ref_bit_index[lane]++;
       if (ref_bit_index[lane] == 10) begin
         rx_block_first_symbol(lane);
@@ -2158,6 +2162,28 @@ module faenzal_tb;
     for (int i = 0; i < 12; i++)
       ref_block_bits[lane][2 + 8 * i +: 8] = 8'hAA;
     ref_block_bits[lane][98 +: 32] = tail;
+  endfunction
+
+  // First-bit delays of a block's words. In a SKP set, word 1 starts at SKP_END and word 2 two symbols later, as in
+  // rx_word_in_block. The 0xAA words after the first are not timed, because the elastic buffer and the deskew change
+  // their count.
+  function automatic logic [7:0][7:0] word_delays(int lane, int skp_end);
+    logic [7:0][7:0] delays = '1;
+    bit skp = ref_block_bits[lane][9:0] == {8'hAA, 2'b01};
+    int first;
+    longint delay;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 8; k++) begin
+      if (skp && k > 2)
+        continue;
+      first = (k == 0) ? 0 : skp ? 2 + 8 * skp_end + 16 * (k - 1) : 2 + 16 * k;
+      if (first >= ref_bit_index[lane])
+        continue;
+      delay = ref_bit_cycle[lane][first] - ref_unit_cycle[lane];
+      if (delay >= 0 && delay < 255)
+        delays[k] = 8'(delay);
+    end
+    return delays;
   endfunction
 
   // 128b/130b: header corruption is applied before the block's first bit leaves.
@@ -2271,6 +2297,7 @@ module faenzal_tb;
     block.cut_words = -1;
     block.skp_sent = (ref_skp_sent[lane] > 0) ? ref_skp_sent[lane] : 12;
     block.phy_cycle = ref_unit_cycle[lane];
+    block.word_delay = word_delays(lane, ref_skp_sent[lane] > 0 ? ref_skp_sent[lane] : 12);
     ref_after_eieos[lane] = 1'b0;
     plain = raw;
     if (header != 2'b01) begin
@@ -2521,6 +2548,17 @@ module faenzal_tb;
   longint rx_words_valid [8];         // words on the MAC port outside rx_ignore, checked or not
   longint rx_latency_sample [8];      // cycles from the PHY word of this cycle's word, -1 when none was measured
   longint rx_latency_tag [8];
+  longint rx_word_sample [8];         // the same for any word of a block, from the PHY word with its first bit
+  longint rx_word_tag [8];
+  int     rx_word_kind [8];           // word index in the block, 8 SKP_END, 9 the SKP set's last word, 10 8b/10b
+
+  function automatic void word_timed(int lane, rx_block_t block, int index, int kind);
+    if (block.word_delay[index] == 8'hFF)
+      return;
+    rx_word_sample[lane] = cycle - block.phy_cycle - longint'(block.word_delay[index]);
+    rx_word_tag[lane] = block.tag;
+    rx_word_kind[lane] = kind;
+  endfunction
 
   function automatic int status_rank(int status);
     case (status)
@@ -2890,6 +2928,7 @@ module faenzal_tb;
       block_start_tag[lane] = candidate.tag;
       rx_latency_sample[lane] = cycle - candidate.phy_cycle;
       rx_latency_tag[lane] = candidate.tag;
+      word_timed(lane, candidate, 0, 0);
       rxc_block[lane] = candidate;
       rxc_history[lane].push_back(candidate);
       rxc_history_at[lane].push_back(rxc_count[lane]);
@@ -2941,6 +2980,10 @@ module faenzal_tb;
                      rxc_block[lane].tag, rxc_word[lane], rxc_block[lane].cut_words));
 
     if (rxc_block[lane].code == 3 && rxc_block[lane].header == 2'b01) begin
+      if (rxc_skp_stage[lane] == 0 && data[7:0] != 8'hAA)
+        word_timed(lane, rxc_block[lane], 1, 8);
+      else if (rxc_skp_stage[lane] == 2)
+        word_timed(lane, rxc_block[lane], 2, 9);
       // SKP: any count of 0xAA in steps of four, then SKP_END and the three fields
       /* verilator unroll_disable */
       for (int s = 0; s < 2; s++) begin
@@ -3009,6 +3052,8 @@ module faenzal_tb;
     if (data !== expected)
       fail($sformatf("lane %0d: block %0d (code %0d) word %0d is %04x, expected %04x", lane, rxc_block[lane].tag,
                      rxc_block[lane].code, rxc_word[lane], data, expected));
+    else if (rxc_word[lane] > 0 && rxc_word[lane] < 8)
+      word_timed(lane, rxc_block[lane], rxc_word[lane], rxc_word[lane]);
     expected_status = 0;
     if (rxc_word[lane] == 0)
       expected_status = rxc_block[lane].first_status;
@@ -3246,6 +3291,9 @@ module faenzal_tb;
         if (rxc_tag_valid[lane]) begin
           rx_latency_sample[lane] = cycle - expected.phy_cycle;
           rx_latency_tag[lane] = expected.tag;
+          rx_word_sample[lane] = rx_latency_sample[lane];
+          rx_word_tag[lane] = expected.tag;
+          rx_word_kind[lane] = 10;
         end
       end
       if (expected.code == 3) begin
@@ -3351,6 +3399,7 @@ module faenzal_tb;
                mac_rx_os[n], mac_rx_status[n], mac_aligned[n / 2], rx_blocks[n].size(), rxc_resync[n]);
     rxc_tag_valid[n] = 1'b0;
     rx_latency_sample[n] = -1;
+    rx_word_sample[n] = -1;
     if (mac_aligned[n / 2] !== 1'b1)
       aligned_word_seen[n] = 1'b0;
     if (!checks_on || in_core_reset && cycle <= core_reset_edge + 2) begin
@@ -3478,6 +3527,85 @@ module faenzal_tb;
         continue;
       note($sformatf("receive latency at Gen%0d: %0d to %0d cycles over %0d words%s", rate + 1, low, high, words, lanes));
       $display("FIGURE rx_latency_gen%0d_max %0d", rate + 1, high);
+    end
+  endfunction
+
+  // RECEIVE LATENCY OF EACH LANE
+  // The check above sees only the lane without hold of an aligned port, and the smaller latency is not that lane's
+  // when the hold does not follow the line skew, as after a lane reset. Here every word of a lane is held to the limit
+  // less its own hold. At 128b/130b an aligned port's lane is timed without the hold that the receive check keeps in
+  // rxc_hold, less one more skipped slot. The SKP_END and last words of a SKP set are left out there, because the
+  // deskew pads or trims the set ahead of them and rxc_hold follows only at the set's end. A lane whose port has no
+  // other line never aligns and has no hold, and a stage sets rx_alone for such a lane once it has drained every word
+  // of its last burst, which times its words at every rate. Every word is timed from the PHY word with its first bit,
+  // except the 0xAA words of a SKP set after its first word.
+  bit     rx_alone [8];
+  longint rx_lane_low [8][4];
+  longint rx_lane_high [8][4];
+  longint rx_lane_words [8][4];
+  bit     rx_lane_failed [8][4];
+
+  function automatic string timed_word_name(int kind);
+    case (kind)
+      0: return "block start";
+      8: return "SKP_END word";
+      9: return "last SKP word";
+      10: return "word";
+      default: return $sformatf("word %0d", kind);
+    endcase
+  endfunction
+
+  function automatic void rx_lane_latency_cycle(int n);
+    int     p = n / 2;
+    int     rate = port_rate[p];
+    int     hold = 0;
+    longint latency = rx_word_sample[n];
+    string  unit = "symbol";
+    if (latency < 0 || in_core_reset || rx_ignore[n] || lane_handed[n])
+      return;
+    if (mac_aligned[p] === 1'b1) begin
+      if (rate < 2 || rx_word_kind[n] >= 8 || cycle < aligned_rise[p] + 8 || rx_ignore[n ^ 1] || lane_handed[n ^ 1])
+        return;
+      hold = rxc_hold[n];
+      if (hold > 0)
+        latency -= hold * ((rate == 3) ? 1 : 2) + ((rate == 3) ? 1 : 2);
+    end else if (!rx_alone[n])
+      return;
+    if (rx_lane_words[n][rate] == 0 || latency < rx_lane_low[n][rate])
+      rx_lane_low[n][rate] = latency;
+    if (rx_lane_words[n][rate] == 0 || latency > rx_lane_high[n][rate])
+      rx_lane_high[n][rate] = latency;
+    rx_lane_words[n][rate]++;
+    if (latency > rx_latency_limit[rate] && !rx_lane_failed[n][rate]) begin
+      rx_lane_failed[n][rate] = 1'b1;
+      if (rate >= 2)
+        unit = "block";
+      fail($sformatf("lane %0d at Gen%0d: the %s of partner %s %0d reached the MAC port %0d cycles after its PHY word (cycle %0d) with a hold of %0d words, above the receive latency limit of %0d without the hold",
+                     n, rate + 1, timed_word_name(rx_word_kind[n]), unit, rx_word_tag[n], rx_word_sample[n],
+                     cycle - rx_word_sample[n], hold, rx_latency_limit[rate]));
+    end
+  endfunction
+
+  function automatic void rx_lane_latency_report();
+    longint high;
+    string lanes;
+    for (int rate = 0; rate < 4; rate++) begin
+      high = -1;
+      lanes = "";
+      for (int n = 0; n < 8; n++) begin
+        if (rx_lane_words[n][rate] == 0)
+          continue;
+        if (rx_lane_high[n][rate] > high)
+          high = rx_lane_high[n][rate];
+        if (lanes != "")
+          lanes = {lanes, ","};
+        lanes = {lanes, $sformatf(" lane %0d %0d to %0d over %0d words", n, rx_lane_low[n][rate], rx_lane_high[n][rate],
+                                  rx_lane_words[n][rate])};
+      end
+      if (high < 0)
+        continue;
+      note($sformatf("receive latency of each lane without its hold at Gen%0d:%s", rate + 1, lanes));
+      $display("FIGURE rx_latency_gen%0d_lane_max %0d", rate + 1, high);
     end
   endfunction
 
@@ -5488,6 +5616,7 @@ module faenzal_tb;
     drain_underflow_stage();
     status_word_stage();
     skp_lengths_stage(2, '{8});
+    alone_latency_stage();
   endtask
 
   // RUN STAGE: ELASTIC BUFFER OVERFLOW
@@ -7122,6 +7251,97 @@ module faenzal_tb;
       skp_aa_sets_left[n] = 0;
     end
     check_error_counters(0);
+  endtask
+
+  // RUN STAGE: RECEIVE LATENCY OF A LANE ALONE
+  // One lane of a port receives while the port's other line stays idle, so the port never aligns and the lane has no
+  // deskew hold. Each of its words must reach the MAC port within the receive latency limit of the rate (Faenzal-PCS
+  // interface, Receive latency), which rx_lane_latency_cycle checks word by word. The latency depends on where the
+  // elastic buffer starts to read against the arriving words, so each lane takes several bursts, each with its own
+  // recovered clock phase and offset within 300 ppm, line bit offset and start cycle, and a lane reset in the middle
+  // of each burst starts the buffer once more. At Gen3 and Gen4 a SKP set comes every 8 blocks, the line gives the sets lengths
+  // from a list that averages the 12 0xAA sent, so the received sets hold 4 to 20 0xAA, and an EIEOS follows each
+  // lane reset for the new lock. The Gen2 and Gen1 lanes take standard SKP sets.
+  task automatic alone_latency_case(int lane, int rate, int bursts, int cycles, int lengths [$]);
+    int     p = lane / 2;
+    int     other = lane ^ 1;
+    int     source = loop_source[lane];
+    int     other_source = loop_source[other];
+    real    ppm_saved = rx_ppm[lane];
+    real    ppm;
+    longint words = rx_lane_words[lane][rate];
+    longint sets = skp_aa_sets_changed[lane];
+    bit     aligned_seen = 1'b0;
+    rate_for(p, rate);
+    rate_for(source / 2, rate);
+    wait_drained(p, 1200);
+    loop_source[other] = -1;
+    lane_plan(source, (rate >= 2) ? 8 : 20, 0, 0);
+    rx_alone[lane] = 1'b1;
+
+    repeat (bursts) begin
+      ppm = real'($urandom_range(0, 600)) - 300.0;
+      rx_ppm[lane] = 0.0;
+      place_rx_phase(lane, real'($urandom_range(0, 99)) / 100.0);
+      rx_ppm[lane] = ppm;
+      filler_forced[lane] = $urandom_range(0, (rate >= 2) ? 15 : 19);
+      skp_aa_lengths[lane] = lengths;
+      skp_aa_length_next[lane] = (lengths.size() != 0) ? $urandom_range(0, lengths.size() - 1) : 0;
+      skp_aa_sets_left[lane] = (lengths.size() != 0) ? 1 << 20 : 0;
+      wait_cycles($urandom_range(0, 64));
+      start_lanes(source / 2);
+      repeat (cycles) begin
+        @(negedge core_clk);
+        aligned_seen |= mac_aligned[p] === 1'b1;
+      end
+      lane_reset(lane, $urandom_range(8, 17));
+      wait_cycles(40);
+      if (rate >= 2) begin
+        plan_queue[source].push_back(5);
+        plan_queue[source].push_back(6);
+      end
+      repeat (cycles) begin
+        @(negedge core_clk);
+        aligned_seen |= mac_aligned[p] === 1'b1;
+      end
+      stop_lanes(source / 2);
+      wait_drained(p, 1200);
+    end
+
+    rx_alone[lane] = 1'b0;
+    loop_source[other] = other_source;
+    rx_ppm[lane] = ppm_saved;
+    filler_forced[lane] = -1;
+    skp_aa_lengths[lane].delete();
+    skp_aa_sets_left[lane] = 0;
+    if (aligned_seen)
+      fail($sformatf("bench: port %0d aligned with only lane %0d receiving", p, lane));
+    if (rx_lane_words[lane][rate] - words < bursts * cycles / 8 || lengths.size() != 0 &&
+        skp_aa_sets_changed[lane] - sets < 2 * lengths.size())
+      fail($sformatf("bench: lane %0d alone at Gen%0d had %0d words timed and %0d SKP sets of the list", lane, rate + 1,
+                     rx_lane_words[lane][rate] - words, skp_aa_sets_changed[lane] - sets));
+    note($sformatf("lane %0d alone at Gen%0d: %0d bursts, %0d words timed, latency %0d to %0d cycles", lane, rate + 1,
+                   bursts, rx_lane_words[lane][rate] - words, rx_lane_low[lane][rate], rx_lane_high[lane][rate]));
+  endtask
+
+  task automatic alone_latency_stage();
+    int slots_128b [$] = '{8, 9, 10, 11, 12, 13};
+    int plan_saved [8][3];
+    for (int n = 0; n < 8; n++)
+      plan_saved[n] = '{plan_skp_interval[n], plan_ts1_interval[n], plan_gap_permille[n]};
+    load_slots(3, 3, slots_128b);
+    alone_latency_case(4, 3, 6, 600, '{12, 12, 4, 20, 12, 8, 16});
+    alone_latency_case(5, 3, 6, 600, '{8, 20, 4, 16, 8, 20, 4, 12, 16, 12});
+    alone_latency_case(0, 2, 6, 800, '{12, 12, 4, 20, 12, 8, 16});
+    alone_latency_case(1, 2, 6, 800, '{8, 20, 4, 16, 8, 20, 4, 12, 16, 12});
+    load_8b_sets(0);
+    alone_latency_case(2, 1, 2, 800, '{});
+    load_8b_sets(2);
+    alone_latency_case(7, 0, 2, 1200, '{});
+    for (int n = 0; n < 8; n++)
+      lane_plan(n, plan_saved[n][0], plan_saved[n][1], plan_saved[n][2]);
+    for (int p = 0; p < 4; p++)
+      check_error_counters(p);
   endtask
 
   // RUN STAGE: OPPOSITE SKP ADJUSTMENTS AT GEN4
@@ -8803,6 +9023,9 @@ module faenzal_tb;
         rx_latency_cycle(p);
       /* verilator unroll_disable */
       for (int n = 0; n < 8; n++)
+        rx_lane_latency_cycle(n);
+      /* verilator unroll_disable */
+      for (int n = 0; n < 8; n++)
         coeff_cycle(n);
       /* verilator unroll_disable */
       for (int p = 0; p < 4; p++) begin
@@ -8997,7 +9220,7 @@ module faenzal_tb;
     case (test_name)
       "workload": watchdog_cycles = 40000;
       "idle": watchdog_cycles = 20000;
-      "rates": watchdog_cycles = 260000;
+      "rates": watchdog_cycles = 300000;
       default: watchdog_cycles = 60000;
     endcase
   endfunction
