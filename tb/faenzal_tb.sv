@@ -7828,6 +7828,185 @@ module faenzal_tb;
     check_error_counters(0);
   endtask
 
+  // RUN STAGE: RANDOM LANE RESETS IN 128B/130B DATA
+  // A lane reset leaves the other lane alone (Faenzal-PCS interface, Lane reset alone), and once the reset lane has
+  // locked again the port aligns again and keeps its alignment through the SKP sets, as with any skew within the
+  // window (Faenzal-PCS interface, Deskew and alignment status). Port 0 sends data into port 1 with no line skew, an
+  // EIEOS every 32 data blocks and a SKP set of 12 0xAA every 8 to 40 blocks. Both recovered clocks of port 1 run at
+  // one offset of 250 to 300 ppm, fast or slow, at their own phase and line bit offset per burst. In each burst lane 2
+  // or lane 3 is reset for 8 to 17 recovered-clock cycles at random times while port 0 sends on. Port 1 must align
+  // again within three EIEOS periods, and from then to the next reset, 500 to 1,000 cycles later, mac_aligned_1 must
+  // stay high and neither lane may lose a word. After a reset the two elastic buffers start reading at different
+  // fills, so the port can align again on a hold of 6 or 8 words that comes from their latencies, and the next SKP
+  // adjustment of either buffer moves it by 2 words. After such a hold the next reset waits 3,000 cycles. No EIEOS
+  // reaches the lane between its reset and its release, because the bench's reference cannot tell whether the lane
+  // locked on it. A burst ends after 30,000 cycles, before the loopback FIFO runs out of its fill.
+  int     reset_stage_falls;
+  int     reset_stage_resets;
+  longint reset_stage_lost;
+  longint reset_stage_eieos_due;
+  longint reset_stage_eieos_sent;
+  int     reset_stage_eieos_interval;
+
+  task automatic reset_stage_wait(int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+      if (cycle >= reset_stage_eieos_due) begin
+        for (int n = 0; n < 2; n++) begin
+          plan_queue[n].push_back(5);
+          plan_queue[n].push_back(6);
+        end
+        reset_stage_eieos_sent = cycle;
+        reset_stage_eieos_due = cycle + reset_stage_eieos_interval;
+      end
+    end
+  endtask
+
+  // As lane_reset, except that the reset lane's words are left unchecked up to the fall of mac_aligned_1. The words
+  // already chosen for the MAC port still leave in the cycle of the fall, which can come 5 cycles after the reset.
+  task automatic reset_stage_lane_reset(int lane, int rx_cycles);
+    longint start = cycle;
+    rx_ignore[lane] = 1'b1;
+    phy_rx_rst_n[lane] = 1'b0;
+    rx_reset_drop[lane] = 1'b1;
+    rx_release_edges[lane] = 0;
+    wait_cycles(4);
+    while (mac_aligned[1] === 1'b1 && cycle < start + 8)
+      @(negedge core_clk);
+    @(negedge core_clk);
+    rx_check_reset(lane);
+    rx_ignore[lane] = 1'b0;
+    repeat (rx_cycles - int'(cycle - start)) @(negedge phy_rx_clk[lane]);
+    phy_rx_rst_n[lane] = 1'b1;
+    rx_release_time[lane] = $realtime;
+    rx_blocks[lane].delete();
+  endtask
+
+  task automatic reset_stage_align(string when);
+    longint start = cycle;
+    while (mac_aligned[1] !== 1'b1 && cycle < start + 3 * reset_stage_eieos_interval + 300)
+      reset_stage_wait(1);
+    if (mac_aligned[1] !== 1'b1)
+      fail($sformatf("port 1 not aligned at Gen%0d %0d cycles %s", port_rate[1] + 1, cycle - start, when));
+  endtask
+
+  task automatic random_reset_burst(int rate, int resets);
+    real    ppm = real'($urandom_range(250, 300)) * (($urandom_range(0, 1) == 0) ? -1.0 : 1.0);
+    int     filler = $urandom_range(0, 15);
+    int     lane;
+    int     length;
+    int     interval;
+    int     window;
+    int     losses;
+    int     deepest;
+    longint dropped [4];
+    longint burst_start;
+    longint reset_at;
+    longint realigned;
+    bit     fell;
+    string  outcome;
+    rate_for(0, rate);
+    rate_for(1, rate);
+    for (int n = 2; n < 4; n++) begin
+      rx_ppm[n] = 0.0;
+      place_rx_phase(n, real'($urandom_range(0, 99)) / 100.0);
+      filler_forced[n] = filler;
+    end
+    for (int n = 2; n < 4; n++)
+      rx_ppm[n] = ppm;
+    reset_stage_eieos_interval = (rate == 3) ? 260 : 520;
+    start_lanes(0);
+    burst_start = cycle;
+    reset_stage_eieos_sent = cycle;
+    reset_stage_eieos_due = cycle + reset_stage_eieos_interval;
+    reset_stage_align("after the start of the burst");
+    reset_stage_wait($urandom_range(800, 1600));
+
+    repeat (resets) begin
+      if (cycle > burst_start + 30000)
+        break;
+      lane = $urandom_range(2, 3);
+      length = $urandom_range(8, 17);
+      interval = $urandom_range(8, 40);
+      window = $urandom_range(500, 1000);
+      plan_skp_interval[0] = interval;
+      plan_skp_interval[1] = interval;
+
+      // reset clear of the EIEOS in flight and the next one
+      while (cycle < reset_stage_eieos_sent + ((rate == 3) ? 80 : 160) || cycle + 60 > reset_stage_eieos_due)
+        reset_stage_wait(1);
+      reset_at = cycle;
+      reset_stage_lane_reset(lane, length);
+      reset_stage_resets++;
+      if (reset_stage_eieos_due < cycle + 40)
+        reset_stage_eieos_due = cycle + 40;
+      reset_stage_align($sformatf("after the reset of lane %0d", lane));
+
+      // from the new alignment to the next reset
+      realigned = cycle;
+      losses = aligned_losses[1];
+      for (int n = 2; n < 4; n++)
+        dropped[n] = rx_words_dropped[n];
+      fell = 1'b0;
+      deepest = 0;
+      while (cycle < realigned + ((deepest >= 6) ? 3000 : window)) begin
+        reset_stage_wait(1);
+        for (int n = 2; n < 4; n++)
+          if (!fell && mac_aligned[1] === 1'b1 && rxc_hold[n] > deepest)
+            deepest = rxc_hold[n];
+        if (!fell && (mac_aligned[1] !== 1'b1 || aligned_losses[1] != losses)) begin
+          fell = 1'b1;
+          reset_stage_falls++;
+          fail($sformatf("port 1 lost its alignment at Gen%0d %0d cycles after it aligned again on the new lock of lane %0d, with both lanes locked and a hold of up to %0d words before (reset for %0d cycles, SKP every %0d blocks, %0.0f ppm)",
+                         rate + 1, cycle - realigned, lane, deepest, length, interval, ppm));
+          reset_stage_align("after the fall");
+        end
+      end
+      outcome = fell ? "lost" : "kept";
+      note($sformatf("random lane reset stage: lane %0d reset for %0d cycles at Gen%0d, port 1 aligned again %0d cycles later with a hold of up to %0d words, SKP every %0d blocks, %0.0f ppm, alignment %s",
+                     lane, length, rate + 1, realigned - reset_at, deepest, interval, ppm, outcome));
+      for (int n = 2; n < 4; n++)
+        if (rx_words_dropped[n] != dropped[n]) begin
+          reset_stage_lost += rx_words_dropped[n] - dropped[n];
+          fail($sformatf("lane %0d lost %0d words at Gen%0d after port 1 aligned again on the new lock of lane %0d", n,
+                         rx_words_dropped[n] - dropped[n], rate + 1, lane));
+        end
+    end
+    stop_lanes(0);
+    wait_drained(1, 1200);
+  endtask
+
+  task automatic random_reset_stage(int gen4_bursts, int gen3_bursts, int resets);
+    real ppm_saved [2];
+    int  skew_saved [2];
+    int  plan_saved [2][3];
+    int  slots_128b [$] = '{8, 9, 10, 11, 12, 13};
+    for (int n = 0; n < 2; n++) begin
+      ppm_saved[n] = rx_ppm[n + 2];
+      skew_saved[n] = loop_skew_bits[n + 2];
+      loop_skew_bits[n + 2] = 0;
+      plan_saved[n] = '{plan_skp_interval[n], plan_ts1_interval[n], plan_gap_permille[n]};
+      lane_plan(n, 40, 0, 0);
+    end
+    reset_stage_falls = 0;
+    reset_stage_resets = 0;
+    reset_stage_lost = 0;
+    repeat (gen4_bursts)
+      random_reset_burst(3, resets);
+    load_slots(0, 2, slots_128b);
+    repeat (gen3_bursts)
+      random_reset_burst(2, resets / 2);
+    note($sformatf("random lane reset stage: %0d resets, port 1 lost its alignment %0d times after aligning again, %0d words lost",
+                   reset_stage_resets, reset_stage_falls, reset_stage_lost));
+    for (int n = 0; n < 2; n++) begin
+      rx_ppm[n + 2] = ppm_saved[n];
+      loop_skew_bits[n + 2] = skew_saved[n];
+      filler_forced[n + 2] = -1;
+      lane_plan(n, plan_saved[n][0], plan_saved[n][1], plan_saved[n][2]);
+    end
+    check_error_counters(1);
+  endtask
+
   // RUN: EQ ERRORS
   task automatic expect_timeout(int port, longint changed, int limit);
     longint start;
@@ -8047,6 +8226,7 @@ module faenzal_tb;
     reset_cases.push_back(reset_skp_case(-16.0, 0.08, 0.15, 11, 18, 10, 0, 7, 200));
     reset_cases.push_back(reset_skp_case(-145.0, 0.58, 0.52, 11, 19, 4, 0, 14, 200));
     reset_skp_stage(reset_cases, 300);
+    random_reset_stage(6, 1, 20);
   endtask
 
   // RECEIVE CLOCK RESTART
@@ -9221,6 +9401,7 @@ module faenzal_tb;
       "workload": watchdog_cycles = 40000;
       "idle": watchdog_cycles = 20000;
       "rates": watchdog_cycles = 300000;
+      "eq_errors": watchdog_cycles = 400000;
       default: watchdog_cycles = 60000;
     endcase
   endfunction
