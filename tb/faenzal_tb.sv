@@ -1649,6 +1649,7 @@ module faenzal_tb;
   longint rx_words_delivered [8];
   longint rx_delivered_min [8];
   longint rx_clock_cycles [8];
+  realtime pf_start_time [8];        // first PHY word of the burst
 
   // SKP symbols added at the line, as a retimer in the link may add them
   int     skp_extra [8];              // SKP symbols added to each lengthened 8b/10b SKP set
@@ -1934,6 +1935,7 @@ module faenzal_tb;
     phy_rx_valid[m] = 1'b0;
     if (pf_state[m] == 1 && pf_fill(m) >= loop_base_words * width + loop_skew_bits[m] + pf_filler[m]) begin
       pf_state[m] = 2;
+      pf_start_time[m] = -1.0;
       pf_strobe[m] = -squelch_lead[m];
       if (rx_squelch[m] != 0 && width == 20)
         rx_force_idle[m] = 1'b1;
@@ -1977,6 +1979,8 @@ module faenzal_tb;
         end
         phy_rx_data[m] = word;
         phy_rx_valid[m] = 1'b1;
+        if (pf_start_time[m] < 0.0)
+          pf_start_time[m] = $realtime;
         rx_words_delivered[m]++;
         if (pf_fill(m) < rx_delivered_min[m])
           rx_delivered_min[m] = pf_fill(m);
@@ -6510,6 +6514,166 @@ module faenzal_tb;
     check_error_counters(2);
   endtask
 
+  // Port rx takes the rate offset cycles after port tx took it, so each transmit word reaches the receiver at one
+  // phase of its read slot. Port rx must be idle.
+  task automatic frames_apart(int tx_port, int rx_port, int rate, int offset);
+    int frame = frame_cycles(rate);
+    int latency = 0;
+    longint called;
+    prepare_port(tx_port, rate);
+    prepare_port(rx_port, port_rate[rx_port]);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      if (port_rate[rx_port] == rate &&
+          ((rate_changed_at[rx_port] - rate_changed_at[tx_port]) % frame + frame) % frame == offset)
+        return;
+      if (port_rate[rx_port] == rate)
+        set_rate(rx_port, rate ^ 1);
+      while (((cycle + latency - rate_changed_at[tx_port]) % frame + frame) % frame != offset)
+        @(negedge core_clk);
+      called = cycle;
+      set_rate(rx_port, rate);
+      latency = int'(rate_changed_at[rx_port] - called);
+    end
+    fail($sformatf("bench: port %0d did not take Gen%0d %0d cycles after port %0d", rx_port, rate + 1, offset, tx_port));
+  endtask
+
+  // Line skew of lane late behind lane early in the burst in progress, from the first PHY word of each and the bit
+  // offsets: line bit 0 of a burst is the first bit after the offset.
+  function automatic real line_skew_seen(int early, int late);
+    real word_ns = ((pf_rate[late] == 1) ? 4 : 8) * core_period;
+    real bit_ns = word_ns / 20.0;
+    return (pf_start_time[late] - pf_start_time[early] - (pf_burst_cycle[late] - pf_burst_cycle[early]) * core_period) /
+           bit_ns + pf_filler[late] - pf_filler[early];
+  endfunction
+
+  // Lane late is behind lane early by up to skew_bits at the line. Its PHY words come lead recovered-clock cycles
+  // and delay ns after a whole word period, so they reach the core at another phase than the early lane's, and the
+  // rest of the skew goes in as place_skew puts it, whole bits short of the skew asked.
+  task automatic place_word_skew(int early, int late, int skew_bits, int filler, int lead, real delay, int rate);
+    real time_bits = (lead + delay) * 20.0 / ((rate == 1) ? 4 : 8);
+    place_skew(early, late, skew_bits - int'($ceil(time_bits - 0.001)), filler, 20);
+    squelch_lead[early] = 0;
+    squelch_lead[late] = lead;
+    place_rx_phase(early, 0.55);
+    place_rx_phase(late, 0.55 + delay);
+  endtask
+
+  // RUN STAGE: DESKEW OF BURSTS THAT FOLLOW CLOSELY AT GEN1 AND GEN2
+  // Port 1 sends bursts of TS1s and TS2s with SKP sets into port 3, each ending with EIOS, with lane 6 49.5 to 60
+  // line bits behind lane 7. The skew is within the 6 symbols that the deskew covers at 8b/10b, so mac_aligned must
+  // rise in every burst, on the burst's own markers (Faenzal-PCS interface, Deskew and alignment status). Each lane's
+  // elastic buffer starts reading on the port's read slot, and the two buffers' starts depend on where each lane's
+  // words fall against it. The bursts therefore put part of the skew in lane 6's word phase (whole recovered-clock
+  // cycles and a fraction of one), and each list of bursts runs with port 3's receive frame at every cycle of the
+  // word period against port 1's transmit frame. A burst starts 0 to 300 cycles after the last one left the line. The
+  // recovered clocks run at 0 ppm, and the skew is measured at the PHY pins in each burst.
+  typedef struct {
+    int skew_bits;                    // lane 6 behind lane 7
+    int filler;                       // line bit offset of lane 7
+    int lead;                         // recovered-clock cycles of the skew in lane 6's word phase
+    real delay;                       // and ns
+    int gap;                          // cycles from the end of the last burst on the line to the start of this one
+  } close_burst_t;
+
+  function automatic close_burst_t close_burst(int skew_bits, int filler, int lead, real delay, int gap);
+    close_burst_t b;
+    b.delay = delay;
+    b.skew_bits = skew_bits;
+    b.filler = filler;
+    b.lead = lead;
+    b.gap = gap;
+    return b;
+  endfunction
+
+  task automatic close_burst_run(int rate, int offset, close_burst_t b, output bit aligned_seen, output real skew);
+    int sets [$] = '{1, 1, 1, 1, 3, 1, 1, 2, 2, 2, 3, 2, 2};
+    bit started = 1'b0;
+    longint start;
+    aligned_seen = 1'b0;
+    skew = 0.0;
+    place_word_skew(7, 6, b.skew_bits, b.filler, b.lead, b.delay, rate);
+    for (int n = 2; n < 4; n++) begin
+      lane_plan(n, 0, 0, 0);
+      foreach (sets[i])
+        plan_queue[n].push_back(sets[i]);
+    end
+    wait_cycles(b.gap);
+    tx_run[2] = 1'b1;
+    tx_run[3] = 1'b1;
+    start = cycle;
+    while ((tx_run[2] || pf_state[6] != 0 || pf_state[7] != 0) && cycle < start + 4000) begin
+      @(negedge core_clk);
+      if (plan_queue[2].size() == 0 && plan_queue[3].size() == 0) begin
+        tx_run[2] = 1'b0;
+        tx_run[3] = 1'b0;
+      end
+      if (!started && pf_state[6] == 2 && pf_state[7] == 2 && pf_start_time[6] >= 0.0 && pf_start_time[7] >= 0.0) begin
+        started = 1'b1;
+        skew = line_skew_seen(7, 6);
+        if (skew < b.skew_bits - 1.0 || skew > b.skew_bits + 0.01)
+          fail($sformatf("bench: lane 6 is %0.1f line bits behind lane 7 at the PHY pins, %0d asked", skew, b.skew_bits));
+      end
+      if (started && mac_aligned[3] === 1'b1)
+        aligned_seen = 1'b1;
+    end
+    if (cycle >= start + 4000)
+      fail($sformatf("bench: port 3 still receiving a Gen%0d burst after 4000 cycles", rate + 1));
+  endtask
+
+  task automatic close_burst_stage(int rates [$], close_burst_t bursts [$]);
+    int sources_saved [8];
+    real ppm_saved [2];
+    int rates_saved [2];
+    int missed = 0;
+    int total = 0;
+    bit aligned_seen;
+    real skew;
+    wait_lines_idle();
+    sources_saved = loop_source;
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[6] = 2;
+    loop_source[7] = 3;
+    rates_saved[0] = port_rate[1];
+    rates_saved[1] = port_rate[3];
+    for (int n = 6; n < 8; n++) begin
+      ppm_saved[n - 6] = rx_ppm[n];
+      rx_ppm[n] = 0.0;
+    end
+    load_8b_sets(1);
+    foreach (rates[r])
+      for (int offset = 0; offset < frame_cycles(rates[r]); offset++) begin
+        wait_drained(3, 1200);
+        frames_apart(1, 3, rates[r], offset);
+        foreach (bursts[i]) begin
+          close_burst_run(rates[r], offset, bursts[i], aligned_seen, skew);
+          total++;
+          if (!aligned_seen) begin
+            missed++;
+            fail($sformatf("port 3 never aligned in a Gen%0d burst with lane 6 %0.1f line bits behind lane 7 (offset %0d, lead %0d and %0.2f ns, frames %0d cycles apart, %0d cycles after the last burst)",
+                           rates[r] + 1, skew, bursts[i].filler, bursts[i].lead, bursts[i].delay, offset, bursts[i].gap));
+          end
+        end
+      end
+    wait_drained(3, 1200);
+    if (missed != 0)
+      note($sformatf("deskew of close bursts: port 3 aligned in %0d of %0d bursts", total - missed, total));
+    for (int n = 6; n < 8; n++) begin
+      rx_ppm[n] = ppm_saved[n - 6];
+      loop_skew_bits[n] = 0;
+      filler_forced[n] = -1;
+      squelch_lead[n] = 0;
+    end
+    for (int n = 2; n < 4; n++)
+      lane_plan(n, 0, 0, 0);
+    if (port_rate[1] != rates_saved[0])
+      set_rate(1, rates_saved[0]);
+    if (port_rate[3] != rates_saved[1])
+      set_rate(3, rates_saved[1]);
+    loop_source = sources_saved;
+    check_error_counters(3);
+  endtask
+
   // RUN: EQ CONTENTION
   function automatic logic [22:0] legal_request(int index);
     int pre = index % 4;
@@ -8312,6 +8476,8 @@ module faenzal_tb;
   // RUN: RESETS
   task automatic run_resets();
     int slots [$];
+    close_burst_t close_gen2 [$];
+    close_burst_t close_gen1 [$];
     logic [31:0] data;
     logic [31:0] old_word;
     bit error;
@@ -8564,6 +8730,23 @@ module faenzal_tb;
                       idle_pair_case(3, 44, 0, 0), idle_pair_case(3, 44, 0, 1), idle_pair_case(3, 44, 8, 1),
                       idle_pair_case(1, 30, 0, 1), idle_pair_case(1, 30, 6, 2), idle_pair_case(1, 30, 6, 3),
                       idle_pair_case(0, 50, 0, 0), idle_pair_case(0, 50, 0, 1), idle_pair_case(0, 50, 0, 2)});
+    close_gen2 = '{
+      close_burst(50, 7, 0, 0.6, 150), close_burst(50, 7, 1, 0.0, 300), close_burst(50, 7, 1, 0.3, 300),
+      close_burst(51, 7, 1, 0.0, 0), close_burst(51, 7, 1, 0.6, 0), close_burst(52, 7, 1, 0.0, 150),
+      close_burst(53, 0, 0, 0.6, 0), close_burst(53, 7, 1, 0.6, 300), close_burst(54, 7, 0, 0.6, 300),
+      close_burst(54, 7, 1, 0.3, 0), close_burst(55, 7, 1, 0.6, 150), close_burst(55, 7, 2, 0.3, 300),
+      close_burst(57, 0, 0, 0.6, 0), close_burst(57, 0, 1, 0.3, 150), close_burst(57, 7, 1, 0.6, 300),
+      close_burst(57, 7, 2, 0.3, 0), close_burst(60, 0, 1, 0.6, 300), close_burst(60, 7, 0, 0.6, 300),
+      close_burst(60, 7, 2, 0.3, 150), close_burst(60, 7, 3, 0.0, 300), close_burst(50, 0, 0, 0.0, 0),
+      close_burst(51, 14, 0, 0.3, 150), close_burst(53, 14, 2, 0.0, 300), close_burst(55, 0, 3, 0.6, 0),
+      close_burst(57, 14, 1, 0.0, 150), close_burst(60, 0, 2, 0.0, 300)};
+    close_gen1 = '{
+      close_burst(57, 7, 5, 0.6, 0), close_burst(60, 7, 4, 0.6, 0), close_burst(60, 7, 5, 0.6, 150),
+      close_burst(60, 7, 6, 0.3, 300), close_burst(50, 0, 0, 0.0, 0), close_burst(51, 7, 2, 0.3, 150),
+      close_burst(53, 14, 4, 0.0, 300), close_burst(55, 0, 6, 0.6, 0), close_burst(57, 14, 1, 0.3, 150),
+      close_burst(60, 0, 3, 0.0, 300)};
+    close_burst_stage('{1}, close_gen2);
+    close_burst_stage('{0}, close_gen1);
   endtask
 
   // After a core reset the templates are still loaded; only power state and rate are set again.
@@ -9402,6 +9585,7 @@ module faenzal_tb;
       "idle": watchdog_cycles = 20000;
       "rates": watchdog_cycles = 300000;
       "eq_errors": watchdog_cycles = 400000;
+      "resets": watchdog_cycles = 250000;
       default: watchdog_cycles = 60000;
     endcase
   endfunction
