@@ -6721,7 +6721,9 @@ module faenzal_tb;
   // Port 3 waits three cycles only when the completing words of all four ports reach the engine in one cycle with
   // the grant pointer on port 0. A port reads its elastic buffers on every second cycle of its frame, and the frames
   // restart at a rate change, so the four ports change rate together. The receive clocks then run at the core
-  // frequency and every burst starts at the same line bit offset.
+  // frequency and every burst starts at the same line bit offset. All eight recovered clocks are also placed at one
+  // phase, because the write pointer reaches the read side a cycle later on some phases than on others, and a buffer
+  // that starts on it reads its entries two cycles later than the other ports' buffers.
   // The partners also stop sending SKP sets until the caller restores plan_skp_interval. A buffer can still adjust at
   // 0 ppm, because its write side need not see the fill at which the read side started as its centre, and lanes
   // that settle by different adjustments leave the ports out of step. Without SKP sets no buffer adjusts, and with
@@ -6747,6 +6749,8 @@ module faenzal_tb;
       filler_forced[n] = 0;
       plan_skp_interval[n] = 0;
     end
+    for (int n = 0; n < 8; n++)
+      place_rx_phase(n, 0.35);
     restart_ports(0, 3);
   endtask
 
@@ -7513,14 +7517,15 @@ module faenzal_tb;
   // set one lane's buffer can add four 0xAA while the other's removes four, when one fill sits just under the centre
   // and the other just over it. The sets then differ by 4 words, and when the lane held back has the shorter set the
   // deskew pads it and its hold grows by 4 words (Faenzal-PCS plan, Deskew depth). Port 1 sends data into port 0 at
-  // Gen4 with standard 16-symbol SKP sets and the lanes 3.5 to 5 words apart at the line, within the 5 words of receive
-  // skew that the plan allows. Both recovered clocks run at one offset (0 or +/-300 ppm). Each case sets the two
-  // clocks' phases against the core clock, the bit offset of the line in the PHY words and the cycle of the burst
+  // Gen4 with standard 16-symbol SKP sets and the lanes 4.5 to 4.75 words apart at the line, within the 5 words of
+  // receive skew that the plan allows. Both recovered clocks run at one offset (0 or +/-300 ppm). Each case sets the
+  // two clocks' phases against the core clock, the bit offset of the line in the PHY words and the cycle of the burst
   // start in the receive frame, which between them set where each lane's fill sits at a SKP set. Port 0 must stay
-  // aligned through each case's traffic and lose no word, and a stage in which no SKP set reached the two lanes with
-  // opposite adjustments has not tested them and fails as a bench error. In these cases the lane held back has the
-  // shorter set only just after its own buffer added, which had taken 2 words off its hold, so the hold reaches 6
-  // words at most: within the 7-word window of a deskew depth of 8 as well.
+  // aligned through each case's traffic and lose no word. A stage in which no SKP set reached the two lanes with
+  // opposite adjustments, or in which no hold came past 7 words, has not tested them and fails as a bench error.
+  // A hold of 8 words is past the 7 that a deskew depth of 8 stores and within the 9 of a depth of 10. The first
+  // case reaches it when the lane held back, 4 words behind, has its shorter set padded, and the second without a
+  // padded set.
   typedef struct {
     int  skew_bits;                   // lane 1 later than lane 0 at the line, negative when lane 0 is later
     real ppm;                         // both recovered clocks of port 0 against the core clock
@@ -7598,6 +7603,8 @@ module faenzal_tb;
     int     opposite_total = 0;
     int     adds [2];
     int     removes [2];
+    int     deepest;
+    int     stage_deepest = 0;
     bit     fell;
     for (int p = 0; p < 2; p++)
       rate_for(p, 3);
@@ -7638,11 +7645,17 @@ module faenzal_tb;
       wait_aligned(0, 1500);
       losses = aligned_losses[0];
       fell = 1'b0;
+      deepest = 0;
       start = cycle;
       while (cycle < start + traffic_cycles && !fell) begin
         @(negedge core_clk);
         fell = mac_aligned[0] !== 1'b1 || aligned_losses[0] != losses;
+        for (int n = 0; n < 2; n++)
+          if (!fell && rxc_hold[n] > deepest)
+            deepest = rxc_hold[n];
       end
+      if (deepest > stage_deepest)
+        stage_deepest = deepest;
       if (fell)
         fail($sformatf("port 0 lost its alignment in data at Gen4 with the lanes %0d bits apart at %0.0f ppm",
                        cases[i].skew_bits, cases[i].ppm));
@@ -7679,13 +7692,15 @@ module faenzal_tb;
       if (sets < 10)
         fail($sformatf("bench: %0d SKP sets reached both lanes of port 0 with the lanes %0d bits apart", sets,
                        cases[i].skew_bits));
-      note($sformatf("opposite SKP stage: lanes %0d bits apart at %0.0f ppm, clock phases %0.2f and %0.2f ns, offset %0d, SKP every %0d blocks, start %0d: %0d sets, added %0d/%0d, removed %0d/%0d, %0d opposite (%0d with the held lane's set shorter), %0d errors",
+      note($sformatf("opposite SKP stage: lanes %0d bits apart at %0.0f ppm, clock phases %0.2f and %0.2f ns, offset %0d, SKP every %0d blocks, start %0d: %0d sets, added %0d/%0d, removed %0d/%0d, %0d opposite (%0d with the held lane's set shorter), hold up to %0d words, %0d errors",
                      cases[i].skew_bits, cases[i].ppm, cases[i].phase[0], cases[i].phase[1], cases[i].filler,
                      cases[i].skp_interval, cases[i].start_slot, sets, adds[0], adds[1], removes[0], removes[1],
-                     opposite, padded, error_count - errors));
+                     opposite, padded, deepest, error_count - errors));
     end
     if (opposite_total == 0)
       fail("bench: no SKP set of the opposite SKP stage reached port 0 with opposite adjustments on its two lanes");
+    if (stage_deepest < 8)
+      fail($sformatf("bench: no hold of the opposite SKP stage came past 7 words (deepest %0d)", stage_deepest));
     for (int n = 0; n < 2; n++) begin
       rx_ppm[n] = ppm_saved[n];
       loop_skew_bits[n] = skew_saved[n];
@@ -7864,18 +7879,15 @@ module faenzal_tb;
   endtask
 
   // RUN STAGE: OPPOSITE SKP ADJUSTMENTS AFTER A LANE RESET AT GEN4
-  // A lane reset empties that lane's elastic buffer, which then fills to its centre again from the first block of
-  // the new lock (Faenzal-PCS interface, Elastic buffer), while the other lane's buffer keeps the fill that its own
-  // adjustments have left. The two latencies can then differ by two entries, so with no line skew the port aligns
-  // again with one lane held back by 4 words. When the next SKP set has the held lane's buffer removing four 0xAA and
-  // the other's adding four, the deskew pads the held lane's set and its hold reaches 8 words (Faenzal-PCS plan,
-  // Deskew depth), past the 7 that a depth of 8 stores and within the 9 of a depth of 10. Port 1 sends data into port
-  // 0 at Gen4 with both lanes at one line offset and one clock offset, and with each case's clock phases. Once port 0
+  // A lane reset empties that lane's elastic buffer, which then fills again from the first block of the new lock
+  // while the other lane's buffer keeps the fill that its own adjustments have left. The restarted buffer starts
+  // reading at the read side's view of that held fill (Faenzal-PCS interface, Elastic buffer), so the port aligns
+  // again on the line skew and the SKP sets after it adjust both lanes from one fill. Port 1 sends data into port 0
+  // at Gen4 with both lanes at one line offset and one clock offset, and with each case's clock phases. Once port 0
   // is aligned one lane is reset, and the partner sends an EIEOS after the release, on which the lane locks again.
-  // Port 0 must align again and then stay aligned through the case's traffic, and a stage in which no hold came
-  // past 7 words has not tested the depth and fails as a bench error. The clock phases and start cycle of each case
-  // set the two latencies, so the cases are tied to the present buffer and aligner timing. The last case reaches
-  // 8 words with a write-side buffer centre of 12 entries at Gen4, the others with a centre of 8.
+  // Port 0 must align again and then stay aligned through the case's traffic. With no line skew the hold stays
+  // within 2 words here, so the hold past 7 words that tells a deskew depth of 8 from 10 is taken in the opposite
+  // SKP stage, from the line skew.
   typedef struct {
     real ppm;                         // both recovered clocks of port 0 against the core clock
     real phase [2];                   // each lane's recovered-clock rising edges this long after the core clock's
@@ -7911,7 +7923,6 @@ module faenzal_tb;
     int     errors;
     int     hold;
     int     deepest = 0;
-    int     stage_deepest = 0;
     int     interval_saved [2];
     bit     fell;
     for (int p = 0; p < 2; p++)
@@ -7973,15 +7984,11 @@ module faenzal_tb;
       wait_cycles(realigned + traffic_cycles - cycle);
       stop_lanes(1);
       wait_cycles(300);
-      if (deepest > stage_deepest)
-        stage_deepest = deepest;
       note($sformatf("lane reset SKP stage: lane %0d reset for %0d cycles %0d cycles after the alignment at %0.0f ppm, clock phases %0.2f and %0.2f ns, offset %0d, SKP every %0d blocks, start %0d: hold up to %0d words, %0d errors",
                      cases[i].lane, cases[i].reset_cycles, cases[i].reset_after, cases[i].ppm, cases[i].phase[0],
                      cases[i].phase[1], cases[i].filler, cases[i].skp_interval, cases[i].start_slot, deepest,
                      error_count - errors));
     end
-    if (stage_deepest < 8)
-      fail($sformatf("bench: no hold of the lane reset SKP stage came past 7 words (deepest %0d)", stage_deepest));
     for (int n = 2; n < 4; n++)
       lane_plan(n, interval_saved[n - 2], 0, 0);
     for (int n = 0; n < 2; n++) begin
@@ -8379,10 +8386,10 @@ module faenzal_tb;
       set_powerdown(p, 0);
     end
     skp_lengths_stage(3, '{4, 8, 16, 20});
-    opposite_cases.push_back(opposite_case(72, 0.0, 0.25, 0.20, 2, 13, 34));
-    opposite_cases.push_back(opposite_case(72, 300.0, 0.25, 0.0, 2, 13, 29));
-    opposite_cases.push_back(opposite_case(-56, -300.0, 0.85, 0.50, 6, 10, 35));
-    opposite_cases.push_back(opposite_case(80, -300.0, 0.25, 0.0, 2, 13, 34));
+    opposite_cases.push_back(opposite_case(-72, -300.0, 0.36, 0.91, 5, 18, 1));
+    opposite_cases.push_back(opposite_case(-72, 0.0, 0.40, 0.87, 1, 10, 37));
+    opposite_cases.push_back(opposite_case(-76, 300.0, 0.29, 0.36, 0, 13, 55));
+    opposite_cases.push_back(opposite_case(72, -300.0, 0.40, 0.17, 1, 18, 7));
     opposite_skp_stage(opposite_cases, 2000);
     skp_length_mix_stage();
     reset_cases.push_back(reset_skp_case(196.0, 0.42, 0.48, 5, 36, 3, 1, 9, 200));
