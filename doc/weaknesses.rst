@@ -31,35 +31,64 @@ do not run:
   bench's line model keeps one code boundary per burst. The boundary update
   has no failing test.
 
-No alignment on a burst that follows without a gap
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bursts closer than the bench's loopback allows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A lane keeps its deskew hold when the alignment ends at a loss of lock, and
 at 8b/10b the hold shrinks only at a slot without an arriving word
-(Faenzal-PCS interface, Deskew and alignment status). When the partner
-starts a new burst before the elastic buffers have drained the old one
-(about 16 words, 64 cycles at Gen2), each lane's words keep arriving in
-every slot. The lane held back then still has its old hold when the new
-markers arrive, and a pair that gives it less, or that would hold the other
-lane, is not taken. At Gen2, and at Gen1 while the hold is an odd number of
-symbols, the port stays unaligned for as long as the words arrive without a
-gap, which can be the whole burst. Gen3 and Gen4 have cycles without a word
-and clear the hold within a few words.
+(Faenzal-PCS interface, Deskew and alignment status). A new burst's reads
+start only once its first entry has waited 15 words, so the buffer leaves
+the gap between the bursts, and the time the aligner takes to lock, free of
+words, and the hold shrinks in that time. A hold that a short enough gap
+leaves in place makes a pair that would move the lane past its held words
+not taken, and the port then aligns on a later pair. The close burst stage
+of ``resets`` starts bursts 0 to 300 cycles after the previous one left the
+line, but the loopback model delays each lane by 14 words, so the shortest
+gap that reaches the receiver is about 60 ns at Gen2 and 120 ns at Gen1.
+Shorter gaps are not run.
 
-Removing SKP symbols from the held lane while it is unaligned would clear
-the hold within a few SKP sets. It is not done. A stage was written that
-sends such bursts into port 3 at Gen2, lane 6 five symbols behind lane 7 and
-the second burst 60 ns after the first went idle. It fails on this RTL, but
-already in the first burst of each case. A trace of the failing bursts
-shows no kept hold: the lane's hold is dropped while both buffers refill.
-Each buffer starts reading once its own fill reaches 16 entries, on the
-shared four-cycle read slot, so the 5-symbol line skew reaches the deskew
-as 8 symbols, one more than the pairing window, and no marker pairs for the
-whole burst. It fails in every burst that arrives in one of the four cycles
-of the read slot (165 of 770 bursts in the scratch runs), whatever the gap
-before it. The plan's window of 7 symbols leaves out the up to 2 symbols
-that the two buffers' read starts can add. The stage is not in the bench,
-whose runs must pass, and the fault is open.
+Read delay between samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's read delay, which the deskew takes out of the marker distance
+at 8b/10b, comes from the first entry of a read run and then from one entry
+at a time, about every 16 words. A SKP adjustment or the recovered clock's
+drift moves the lane's true delay by up to a symbol before the next sample.
+A pair of markers found in that time sees the skew up to a symbol off, so a
+6-symbol skew can miss the window until the next pair. This matters only
+when the port pairs in the middle of a run, after a lane reset or a
+misalignment, and is found by reasoning, not in a run. The two-stage
+synchronizers can also add a cycle to one lane's delay, which simulation
+does not show.
+
+Old symbol at a pair after a new lock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pair is not taken when it would start the held lane at a symbol that it
+never delivered, and the check looks at the stored word ahead of the
+marker. Nothing clears the stored words between bursts, so that word can
+still be a valid word of the previous burst, and the pair is then taken with
+that old symbol in symbol 0 of the first deskewed word. A standalone
+testbench of ``lane_deskew`` saw this (an IDL of the previous EIOS) in about
+1.3% of random bursts at Gen1 and Gen2. It needs the lane ahead to be the
+one whose words ended last in the previous burst. The project's bench was
+not checked for it.
+
+Lane reset of the held lane at Gen4 with line skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Resetting the lane that the deskew holds back, with 72 to 80 line bits of
+skew at Gen4, gave bench errors in every such case tried ("word delivered
+before lock" and "header after lock matches no block that follows an
+EIEOS"), and in one traced case the port aligned again and lost the
+alignment about 100 cycles later. Resetting the later lane gave none. It is
+not established whether the design or the bench's reference is at fault
+(the reference ignores the reset lane for only 4 cycles after the reset,
+and it takes the first SDS after an EIEOS for the new lock, though every
+SDS is alike). The bench's random lane reset stages keep the reset lane
+without line skew. A reproducing case: skew 72 bits, 0 ppm, phases 0.57
+and 0.38 ns, offset 7, SKP every 24 blocks, lane 0 reset for 15 cycles 100
+cycles after alignment.
 
 Register bank
 -------------
@@ -78,17 +107,6 @@ least two cycles, which the core sees.
 
 Testbench
 ---------
-
-Ports in step in ``eq_contention``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The fifth configuration of ``eq_contention`` restarts the four ports at
-Gen4 with the same clocks so that their requests reach the engine in one
-cycle and port 3 waits behind the other three. Whether the ports come out
-in step depends on each lane's receive latency. With the present 128b/130b
-write path and read start port 3 reaches the contended latency of 13 in
-none of the 4 rounds, and the run fails its own check until the case is
-set up again. The bound of 13 is still checked on every request.
 
 Third request lost in the logging loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,26 +161,21 @@ Opposite SKP adjustments
 The plan sizes ``DESKEW_DEPTH`` for a hold of the receive skew plus two
 opposite SKP adjustments (Faenzal-PCS plan, Deskew depth). The opposite SKP
 stage at the end of ``eq_errors`` sends Gen4 data into port 0 with the
-lanes 56 to 80 line bits apart, at 0 and +/-300 ppm, with fixed recovered
-clock phases, and fails if no SKP set comes with opposite adjustments on the
-two lanes. Its phases were chosen for a 128b/130b write path three cycles
-longer than the present one. With the present path no SKP set of the stage
-comes with opposite adjustments, and the stage fails its own check until its
-cases are chosen again. On the longer path the hold never passed the skew
-plus 2 words in it or in several hundred swept cases, because each buffer's
-fill stays within one entry of its centre at a SKP set. Random bursts of the
-same kind (lanes 32 to 64 line bits apart, one clock offset within 300 ppm,
-random phases and SKP intervals of 8 to 40 blocks) took the hold to 6 words
-at most in 180 bursts, at a depth of 8 or 10.
+lanes 72 to 76 line bits apart (4.5 to 4.75 words), at 0 and +/-300 ppm,
+with fixed recovered clock phases. Its four cases give 1 to 6 SKP sets with
+opposite adjustments on the two lanes, and holds of 6 to 8 words. The stage
+fails unless some set comes with opposite adjustments and some hold passes
+7 words, so it fails with a depth of 8. The cases are chosen for the present
+receive timing, and the bench has no clock jitter or phase wander between
+lanes. Random bursts of the same kind on an earlier receive path (lanes 32
+to 64 line bits apart, one clock offset within 300 ppm, random phases and
+SKP intervals of 8 to 40 blocks) took the hold to 6 words at most in 180
+bursts.
 
 The lane reset SKP stage that follows resets one lane at Gen4 with no line
 skew. The restarted buffer starts reading at its view of the fill that the
-other lane's adjustments hold, so the port aligns again with a hold of a
-few words, and the stage's cases take it to 2 words at most. The stage
-fails its own check that some hold came past 7 words, which its cases met
-only with the earlier read start of 10 entries, so no bench stage now tells
-a depth of 8 from 10. The bench has no clock jitter or phase wander between
-lanes.
+other lane's adjustments hold, so the port aligns again with a hold of 2
+words at most in its four cases.
 
 At Gen4 the bench's line skew (``loop_skew_bits``) acts in whole 16-bit
 words, so the stage puts the rest of a skew into the later lane's bit
