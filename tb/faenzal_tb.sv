@@ -1687,6 +1687,7 @@ module faenzal_tb;
     int cut_words;                    // -1, or the block may be left out or end after this many words
     int skp_sent;                     // SKP set: 0xAA ahead of SKP_END on the line
     longint phy_cycle;                // cycle of the PHY word that carried the sync header's first bit
+    int rate;                         // rate at which the block was received
     logic [7:0][7:0] word_delay;      // cycles from phy_cycle to the PHY word with each word's first bit, 255 for none
   } rx_block_t;
 
@@ -2301,6 +2302,7 @@ module faenzal_tb;
     block.cut_words = -1;
     block.skp_sent = (ref_skp_sent[lane] > 0) ? ref_skp_sent[lane] : 12;
     block.phy_cycle = ref_unit_cycle[lane];
+    block.rate = port_rate[lane / 2];
     block.word_delay = word_delays(lane, ref_skp_sent[lane] > 0 ? ref_skp_sent[lane] : 12);
     ref_after_eieos[lane] = 1'b0;
     plain = raw;
@@ -2555,6 +2557,7 @@ module faenzal_tb;
   longint rx_word_sample [8];         // the same for any word of a block, from the PHY word with its first bit
   longint rx_word_tag [8];
   int     rx_word_kind [8];           // word index in the block, 8 SKP_END, 9 the SKP set's last word, 10 8b/10b
+  int     rx_word_rate [8];
 
   function automatic void word_timed(int lane, rx_block_t block, int index, int kind);
     if (block.word_delay[index] == 8'hFF)
@@ -2562,6 +2565,7 @@ module faenzal_tb;
     rx_word_sample[lane] = cycle - block.phy_cycle - longint'(block.word_delay[index]);
     rx_word_tag[lane] = block.tag;
     rx_word_kind[lane] = kind;
+    rx_word_rate[lane] = block.rate;
   endfunction
 
   function automatic int status_rank(int status);
@@ -3298,6 +3302,7 @@ module faenzal_tb;
           rx_word_sample[lane] = rx_latency_sample[lane];
           rx_word_tag[lane] = expected.tag;
           rx_word_kind[lane] = 10;
+          rx_word_rate[lane] = port_rate[lane / 2];
         end
       end
       if (expected.code == 3) begin
@@ -3537,17 +3542,29 @@ module faenzal_tb;
   // RECEIVE LATENCY OF EACH LANE
   // The check above sees only the lane without hold of an aligned port, and the smaller latency is not that lane's
   // when the hold does not follow the line skew, as after a lane reset. Here every word of a lane is held to the limit
-  // less its own hold. At 128b/130b an aligned port's lane is timed without the hold that the receive check keeps in
-  // rxc_hold, less one more skipped slot. The SKP_END and last words of a SKP set are left out there, because the
-  // deskew pads or trims the set ahead of them and rxc_hold follows only at the set's end. A lane whose port has no
-  // other line never aligns and has no hold, and a stage sets rx_alone for such a lane once it has drained every word
-  // of its last burst, which times its words at every rate. Every word is timed from the PHY word with its first bit,
-  // except the 0xAA words of a SKP set after its first word.
+  // of the rate at which it was received, less its own hold. At 128b/130b an aligned port's lane is timed without the
+  // hold that the receive check keeps in rxc_hold, less one more skipped slot. The SKP_END and last words of a SKP set
+  // are left out there, because the deskew pads or trims the set ahead of them and rxc_hold follows only at the set's
+  // end. A lane whose port has no other line never aligns and has no hold, and a stage sets rx_alone for such a lane
+  // once it has drained every word of its last burst. Every word is timed from the PHY word with its first bit, except
+  // the 0xAA words of a SKP set after its first word, which the aligner stores as copies.
+  //
+  // Outside alignment a lane is timed whenever it holds nothing (rx_hold_free). A hold comes only from an alignment.
+  // An alignment that ends in a release leaves both lanes without hold from the words that reach them after the fall.
+  // One that ends with kept holds leaves the lane that had none without hold, but a held lane's hold shrinks in slots
+  // that the bench does not see, so that lane is timed again only after 64 cycles without a word, when every stored
+  // word has left. Words that the bench cannot time are counted and reported.
   bit     rx_alone [8];
   longint rx_lane_low [8][4];
   longint rx_lane_high [8][4];
   longint rx_lane_words [8][4];
   bit     rx_lane_failed [8][4];
+  bit     rx_hold_free [8] = '{default: 1'b1};
+  longint rx_hold_free_from [8];
+  longint rx_quiet_cycles [8];
+  bit     rx_hold_aligned [8];        // mac_aligned of the lane's port in the cycle before
+  longint rx_lane_unknown [8][4];     // words left out with a hold that the bench does not know
+  longint rx_lane_untimed [8][4];     // words left out with no PHY word to time them from
 
   function automatic string timed_word_name(int kind);
     case (kind)
@@ -3559,22 +3576,80 @@ module faenzal_tb;
     endcase
   endfunction
 
+  // A lane keeps its hold through electrical idle, a loss of lock or a rate change within one coding, and the bench
+  // cannot always tell these from a release (a lane reset, a handover or L1 can come with any of them). So a fall is
+  // taken as a release only with both lines running clean, and otherwise as kept, which leaves without hold only the
+  // lane that had none.
+  longint rx_hold_last [8];
+
+  function automatic bit line_lost(int n);
+    return pf_burst_end[n] || pf_state[n] != 2 || rx_force_idle[n] || phy_rx_elec_idle[n] !== 1'b0 ||
+           cycle <= rate_changed_at[n / 2] + 40 || cycle <= lane_disturbed_until[n] || phy_rx_rst_n[n] !== 1'b1;
+  endfunction
+
+  function automatic void rx_hold_cycle(int n);
+    int p = n / 2;
+    bit aligned = mac_aligned[p] === 1'b1;
+    bit in_skp = rxc_in_block[n] && rxc_block[n].code == 3 && rxc_block[n].header == 2'b01;
+    bit released;
+    // cycles the bench did not watch
+    if (cycle != rx_hold_last[n] + 1)
+      rx_hold_free[n] = 1'b0;
+    rx_hold_last[n] = cycle;
+    if (in_core_reset) begin
+      rx_hold_free[n] = 1'b1;
+      rx_hold_free_from[n] = cycle + 8;
+    end else if (aligned) begin
+      rx_hold_free[n] = 1'b0;
+    end else if (rx_hold_aligned[n]) begin
+      released = !line_lost(2 * p) && !line_lost(2 * p + 1) && phy_rate[p] === rate_before[p] && !port_ctrl_value[p][11];
+      if (released) begin
+        rx_hold_free[n] = 1'b1;
+        rx_hold_free_from[n] = cycle + 8;
+      end else begin
+        // a short alignment can end before the held lane's repeat sets rxc_hold
+        rx_hold_free[n] = port_rate[p] >= 2 && rxc_hold[n] == 0 && !in_skp && cycle >= aligned_rise[p] + 16;
+        rx_hold_free_from[n] = cycle;
+      end
+    end
+    if (mac_rx_valid[n] === 1'b1)
+      rx_quiet_cycles[n] = 0;
+    else
+      rx_quiet_cycles[n]++;
+    if (rx_quiet_cycles[n] >= 64 && !aligned && !rx_hold_free[n]) begin
+      rx_hold_free[n] = 1'b1;
+      rx_hold_free_from[n] = cycle;
+    end
+    rx_hold_aligned[n] = aligned;
+  endfunction
+
   function automatic void rx_lane_latency_cycle(int n);
     int     p = n / 2;
-    int     rate = port_rate[p];
+    int     rate = (rx_word_sample[n] >= 0) ? rx_word_rate[n] : port_rate[p];
     int     hold = 0;
     longint latency = rx_word_sample[n];
     string  unit = "symbol";
-    if (latency < 0 || in_core_reset || rx_ignore[n] || lane_handed[n])
+    string  state = rx_alone[n] ? "alone" : "in an unaligned port, without hold";
+    rx_hold_cycle(n);
+    if (!checks_on || in_core_reset || mac_rx_valid[n] !== 1'b1 || rx_ignore[n] || lane_handed[n])
       return;
+    if (latency < 0) begin
+      rx_lane_untimed[n][rate]++;
+      return;
+    end
     if (mac_aligned[p] === 1'b1) begin
-      if (rate < 2 || rx_word_kind[n] >= 8 || cycle < aligned_rise[p] + 8 || rx_ignore[n ^ 1] || lane_handed[n ^ 1])
+      if (rate < 2 || rx_word_kind[n] >= 8 || cycle < aligned_rise[p] + 8 || rx_ignore[n ^ 1] || lane_handed[n ^ 1]) begin
+        rx_lane_unknown[n][rate]++;
         return;
+      end
       hold = rxc_hold[n];
       if (hold > 0)
         latency -= hold * ((rate == 3) ? 1 : 2) + ((rate == 3) ? 1 : 2);
-    end else if (!rx_alone[n])
+      state = "in an aligned port";
+    end else if (!rx_alone[n] && !(rx_hold_free[n] && cycle >= rx_hold_free_from[n] && !port_ctrl_value[p][11])) begin
+      rx_lane_unknown[n][rate]++;
       return;
+    end
     if (rx_lane_words[n][rate] == 0 || latency < rx_lane_low[n][rate])
       rx_lane_low[n][rate] = latency;
     if (rx_lane_words[n][rate] == 0 || latency > rx_lane_high[n][rate])
@@ -3584,19 +3659,25 @@ module faenzal_tb;
       rx_lane_failed[n][rate] = 1'b1;
       if (rate >= 2)
         unit = "block";
-      fail($sformatf("lane %0d at Gen%0d: the %s of partner %s %0d reached the MAC port %0d cycles after its PHY word (cycle %0d) with a hold of %0d words, above the receive latency limit of %0d without the hold",
-                     n, rate + 1, timed_word_name(rx_word_kind[n]), unit, rx_word_tag[n], rx_word_sample[n],
+      fail($sformatf("lane %0d at Gen%0d %s: the %s of partner %s %0d reached the MAC port %0d cycles after its PHY word (cycle %0d) with a hold of %0d words, above the receive latency limit of %0d without the hold",
+                     n, rate + 1, state, timed_word_name(rx_word_kind[n]), unit, rx_word_tag[n], rx_word_sample[n],
                      cycle - rx_word_sample[n], hold, rx_latency_limit[rate]));
     end
   endfunction
 
   function automatic void rx_lane_latency_report();
     longint high;
+    longint unknown;
+    longint untimed;
     string lanes;
     for (int rate = 0; rate < 4; rate++) begin
       high = -1;
+      unknown = 0;
+      untimed = 0;
       lanes = "";
       for (int n = 0; n < 8; n++) begin
+        unknown += rx_lane_unknown[n][rate];
+        untimed += rx_lane_untimed[n][rate];
         if (rx_lane_words[n][rate] == 0)
           continue;
         if (rx_lane_high[n][rate] > high)
@@ -3606,10 +3687,12 @@ module faenzal_tb;
         lanes = {lanes, $sformatf(" lane %0d %0d to %0d over %0d words", n, rx_lane_low[n][rate], rx_lane_high[n][rate],
                                   rx_lane_words[n][rate])};
       end
-      if (high < 0)
+      if (high < 0 && unknown + untimed == 0)
         continue;
-      note($sformatf("receive latency of each lane without its hold at Gen%0d:%s", rate + 1, lanes));
-      $display("FIGURE rx_latency_gen%0d_lane_max %0d", rate + 1, high);
+      note($sformatf("receive latency of each lane without its hold at Gen%0d:%s; left out %0d words with a hold not known and %0d with no PHY word to time them from",
+                     rate + 1, lanes, unknown, untimed));
+      if (high >= 0)
+        $display("FIGURE rx_latency_gen%0d_lane_max %0d", rate + 1, high);
     end
   endfunction
 
