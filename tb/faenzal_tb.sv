@@ -3553,7 +3553,8 @@ module faenzal_tb;
   // An alignment that ends in a release leaves both lanes without hold from the words that reach them after the fall.
   // One that ends with kept holds leaves the lane that had none without hold, but a held lane's hold shrinks in slots
   // that the bench does not see, so that lane is timed again only after 64 cycles without a word, when every stored
-  // word has left. Words that the bench cannot time are counted and reported.
+  // word has left. A word received before a rate change and delivered after it is read at the new rate's cadence and
+  // belongs to neither rate, so it is left out there. Words that the bench cannot time are counted and reported.
   bit     rx_alone [8];
   longint rx_lane_low [8][4];
   longint rx_lane_high [8][4];
@@ -3565,6 +3566,7 @@ module faenzal_tb;
   bit     rx_hold_aligned [8];        // mac_aligned of the lane's port in the cycle before
   longint rx_lane_unknown [8][4];     // words left out with a hold that the bench does not know
   longint rx_lane_untimed [8][4];     // words left out with no PHY word to time them from
+  longint rx_lane_straddle [8][4];    // words left out across a rate change
 
   function automatic string timed_word_name(int kind);
     case (kind)
@@ -3649,6 +3651,9 @@ module faenzal_tb;
     end else if (!rx_alone[n] && !(rx_hold_free[n] && cycle >= rx_hold_free_from[n] && !port_ctrl_value[p][11])) begin
       rx_lane_unknown[n][rate]++;
       return;
+    end else if (!rx_alone[n] && cycle - rx_word_sample[n] <= rate_changed_at[p]) begin
+      rx_lane_straddle[n][rate]++;
+      return;
     end
     if (rx_lane_words[n][rate] == 0 || latency < rx_lane_low[n][rate])
       rx_lane_low[n][rate] = latency;
@@ -3669,15 +3674,18 @@ module faenzal_tb;
     longint high;
     longint unknown;
     longint untimed;
+    longint straddle;
     string lanes;
     for (int rate = 0; rate < 4; rate++) begin
       high = -1;
       unknown = 0;
       untimed = 0;
+      straddle = 0;
       lanes = "";
       for (int n = 0; n < 8; n++) begin
         unknown += rx_lane_unknown[n][rate];
         untimed += rx_lane_untimed[n][rate];
+        straddle += rx_lane_straddle[n][rate];
         if (rx_lane_words[n][rate] == 0)
           continue;
         if (rx_lane_high[n][rate] > high)
@@ -3687,10 +3695,10 @@ module faenzal_tb;
         lanes = {lanes, $sformatf(" lane %0d %0d to %0d over %0d words", n, rx_lane_low[n][rate], rx_lane_high[n][rate],
                                   rx_lane_words[n][rate])};
       end
-      if (high < 0 && unknown + untimed == 0)
+      if (high < 0 && unknown + untimed + straddle == 0)
         continue;
-      note($sformatf("receive latency of each lane without its hold at Gen%0d:%s; left out %0d words with a hold not known and %0d with no PHY word to time them from",
-                     rate + 1, lanes, unknown, untimed));
+      note($sformatf("receive latency of each lane without its hold at Gen%0d:%s; left out %0d words with a hold not known, %0d across a rate change and %0d with no PHY word to time them from",
+                     rate + 1, lanes, unknown, straddle, untimed));
       if (high >= 0)
         $display("FIGURE rx_latency_gen%0d_lane_max %0d", rate + 1, high);
     end
