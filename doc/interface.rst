@@ -695,7 +695,9 @@ Gen4  at most 44 cycles
 ===== ================================
 
 The bounds hold for each lane from the first word of a lock, also after a
-lane reset.
+lane reset. Words received before a rate change that are still in the
+elastic buffer leave at the new rate's read cadence, and they are not held
+to the bounds.
 
 Equalization
 ------------

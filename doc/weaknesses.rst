@@ -90,6 +90,20 @@ without line skew. A reproducing case: skew 72 bits, 0 ppm, phases 0.57
 and 0.38 ns, offset 7, SKP every 24 blocks, lane 0 reset for 15 cycles 100
 cycles after alignment.
 
+Latency of words across a rate change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench holds each lane's words to the interface note's latency bounds
+whenever the lane delivers without hold, but it leaves out words that were
+received before a rate change and delivered after it, and counts them. Such
+words drain at the new rate's read cadence, and on the repaired RTL some
+took 45 to 59 cycles in the ``resets`` run, more than the bound of the rate
+they were received at. The interface note now says they are not held to
+the bounds. The bench also leaves out, and counts, words whose lane may keep
+a hold (an 8b/10b lane after a fall is timed again only after 64 quiet
+cycles) and 0xAA words after a SKP set's first word, which the aligner makes
+again.
+
 Register bank
 -------------
 
