@@ -244,8 +244,9 @@ words, so neither end of the buffer is reached.
 The receive latency from a PHY word to the MAC port, without the deskew hold,
 is the lane's part plus the port stages: the MAC register at Gen3 and Gen4,
 and four deskew steps and the MAC register at Gen1 and Gen2. The limits hold
-for each lane. At Gen1 and Gen2 the table gives the lane simulation at
-+/-300 ppm plus the port stages. At Gen3 and Gen4 it gives each lane's own
+for each lane. At Gen1 and Gen2 the table gives the words of every lane
+without hold in the ``resets`` run of the bench, with the 8b/10b read start
+on the first entry's wait. At Gen3 and Gen4 it gives each lane's own
 latency as measured on the bench, with a block timed from the PHY word of
 its first line bit, on every lane without hold in three kinds of run: each
 lane alone with SKP sets of 4 to 20 0xAA at 0 and +/-300 ppm, random lane
@@ -255,8 +256,8 @@ two kinds.
 ===== ============== ============== ================
 rate  total (cycles) limit (cycles) from
 ===== ============== ============== ================
-Gen1  184 to 193     216            lane simulation
-Gen2  93 to 105      120            lane simulation
+Gen1  187 to 203     216            bench
+Gen2  103 to 111     120            bench
 Gen3  43 to 60       64             bench
 Gen4  28 to 40       44             bench
 ===== ============== ============== ================
