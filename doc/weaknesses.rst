@@ -288,6 +288,20 @@ check does not see.
 Timing
 ------
 
+Timing of the r16 receive changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of run r16 has not been synthesized or laid out. Three of its
+changes lengthen paths that met timing before: the deskew's kept-hold
+decisions (``hold_clear``, the drain slot and ``compress``) now take the
+read position after the cycle's delivery step, which puts a select ahead of
+the pairing and the slot logic; the pairing window adds each lane's read
+delay to the marker age; and the 128b/130b write path now drives the push
+register straight from the SKP queue and the extracted entry, three
+register stages fewer, on the recovered clock. The aligner's new entry-wait
+field and the buffer's delay sampling add about 45 flops a lane, and the
+shorter write path removes about 80.
+
 Reset path through the grafted aligner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -256,10 +256,13 @@ arc, filled from the late delay calculation, `runs/r11_release.rst`), and
 
 Open:
 
-- the Gen1 and Gen2 burst that follows another before the elastic buffers
-  have drained is not deskewed (r15, Known weaknesses);
-- the repaired RTL of r14 and r15 is not laid out or signed off at either
-  level;
+- the repaired RTL of r14, r15 and r16 is not laid out or signed off at
+  either level, so its receive repairs stay open until it is; the timing of
+  the r16 changes is not known (Known weaknesses, Timing of the r16 receive
+  changes);
+- sign-off's `faults` check has not run on the r16 RTL: five of its patches
+  were made again to apply to it, and of the new ones only those listed in
+  `runs/r16_receive_faults.rst` were seen to fail the bench;
 - the top's `--release` run on the r13 ECO (its `--record` run passed);
 - flat timing on the r13 ECO fails in both scan modes (listed below); the
   top's clock-path slew and the tables of `doc/power.rst` from a clean
@@ -283,9 +286,21 @@ section each:
 - the bench does not run some phases and waits of an 8b/10b loss of lock,
   nor a new lock at another code boundary in the cycle of a loss (Known
   weaknesses, Cases of an 8b/10b loss of lock that the bench does not run);
-- a burst that follows the previous one without a gap can stay unaligned at
-  Gen2 (Known weaknesses, No alignment on a burst that follows without a
-  gap);
+- bursts that reach a receiver closer than about 60 ns at Gen2 and 120 ns
+  at Gen1 are not run (Known weaknesses, Bursts closer than the bench's
+  loopback allows);
+- at 8b/10b each lane's read delay is sampled about every 16 words, so a
+  pair found in the middle of a run can see the skew a symbol off (Known
+  weaknesses, Read delay between samples);
+- a pair after a new lock can start with an old symbol of the previous
+  burst, seen in a standalone bench only (Known weaknesses, Old symbol at a
+  pair after a new lock);
+- resetting the held lane with line skew at Gen4 gave bench errors whose
+  cause, design or reference, is not established (Known weaknesses, Lane
+  reset of the held lane at Gen4 with line skew);
+- words received before a rate change are not held to the latency bounds,
+  and the bench's per-lane check leaves them out (Known weaknesses, Latency
+  of words across a rate change);
 - a core reset glitch shorter than an `apb_pclk` period can leave the bus
   waiting (Known weaknesses, Core reset pulse shorter than an APB cycle);
 - the `eq_errors` run does not test lane 1's third request (Known
@@ -297,11 +312,6 @@ section each:
   name the lost symbol (Known weaknesses, Checker take-up at 8b/10b);
 - the unequal SKP sets once seen on port 2 are not traced (Known
   weaknesses, Unequal SKP sets on port 2);
-- the opposite SKP and lane reset SKP stages of `eq_errors` and the ports
-  in step of `eq_contention` fail their own checks on the present receive
-  timing, and no bench stage tells a deskew depth of 8 from 10 (Known
-  weaknesses, Opposite SKP adjustments, and Ports in step in
-  `eq_contention`);
 - the lane reset stage's reference and cases have limits (Known weaknesses,
   Lane reset stage);
 - on the repaired RTL three mutants of each draw survive at each level;
