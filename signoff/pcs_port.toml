@@ -98,6 +98,11 @@ name = "eco_aligner_lock_at_loss"
 build = "patch -s rtl/rx_aligner.sv tests/faults/eco_aligner_lock_at_loss.patch"
 fails = "bench"
 
+[[fault]]
+name = "read_delay_ignored"
+build = "patch -s rtl/lane_deskew.sv tests/faults/read_delay_ignored.patch"
+fails = "bench"
+
 # The bench reads its tables from the repository root, and a run that cannot open one fails.
 [[fault]]
 name = "missing_templates"
