@@ -1651,6 +1651,16 @@ module faenzal_tb;
   longint rx_clock_cycles [8];
   realtime pf_start_time [8];        // first PHY word of the burst
 
+  // 8b/10b symbols sent on a lane's line, for stages that compare them with the MAC port
+  typedef struct {
+    logic [8:0] symbol;               // {K, byte}
+    longint cycle;
+    longint end_bit;                  // FIFO bit index behind the code
+  } seen_symbol_t;
+  bit           line_capture_on [8];
+  seen_symbol_t line_capture [8][$];
+  longint       idle_read_bit [8];    // FIFO bits delivered ahead of the last forced electrical idle
+
   // SKP symbols added at the line, as a retimer in the link may add them
   int     skp_extra [8];              // SKP symbols added to each lengthened 8b/10b SKP set
   int     skp_sets_left [8];          // SKP sets still to lengthen
@@ -1838,6 +1848,8 @@ module faenzal_tb;
   // running disparity.
   function automatic void line_code_sent(int m, logic [9:0] code);
     bit is_skp = code == control_negative[SKP] || code == ~control_negative[SKP];
+    if (line_capture_on[m])
+      line_capture[m].push_back('{decode_symbol[code], cycle, pf_write[m]});
     if (is_skp && skp_after_com[m] && skp_sets_left[m] > 0) begin
       skp_sets_left[m]--;
       /* verilator unroll_disable */
@@ -1946,6 +1958,7 @@ module faenzal_tb;
         fail($sformatf("bench: lane %0d has no lock at the electrical idle of phase %0d", m, idle_phase[m]));
       rx_force_idle[m] = 1'b1;
       idle_phase[m] = -1;
+      idle_read_bit[m] = pf_read[m];
     end
     if (pf_state[m] == 2 && ref_locked[m] && squelch_dropout_cycle(m))
       rx_reference_lock_lost(m);
@@ -6765,6 +6778,226 @@ module faenzal_tb;
     check_error_counters(3);
   endtask
 
+  // RUN STAGE: HELD SYMBOLS AT AN ELECTRICAL IDLE AFTER A SKP SET
+  // Port 1 sends short 8b/10b bursts into port 0 with lane 1 five symbols ahead of lane 0 on the line, so the deskew
+  // holds lane 1 back. The last SKP set of a burst is one SKP longer on one lane, and lane 1 goes to electrical idle
+  // while the deskew still removes or pads that SKP, so mac_aligned falls with the hold changing by one symbol. Each
+  // lane keeps its hold, so every symbol it received reaches the MAC once and in order (Faenzal-PCS interface, Deskew
+  // and alignment status). The idle is swept over every recovered-clock cycle of two PHY words at Gen1 and of 13 at
+  // Gen2, so the fall meets the deskew's four-cycle grid at every phase, and part of the skew is put in lane 0's word
+  // phase, so the lanes' words reach the deskew in the same cycle or apart. The recovered clocks of port 0 run at
+  // 0 ppm with fixed phases. The symbols each lane delivers from 16 cycles after mac_aligned rose to the end of the
+  // burst must be the last ones received on its line, where only the count of SKP symbols in a set may differ.
+  typedef struct {
+    int rate;
+    int held;                         // lane of port 0 ahead on the line, which the deskew holds back
+    int skew_bits;
+    int lead;                         // recovered-clock cycles of the skew in the other lane's word phase
+    int extra;                        // SKP added to the last set, on the held lane if positive, else on the other
+    bit idle_held;                    // the held lane goes idle, else the other lane
+    int words;                        // PHY words from the last SKP set to the idle
+    int phase;                        // recovered-clock cycle of the PHY word at which the idle comes
+    int offset;                       // cycles from port 1's rate change to port 0's, modulo the word period
+  } held_idle_case_t;
+
+  function automatic held_idle_case_t held_idle_case(int rate, int held, int skew_bits, int lead, int extra,
+                                                     bit idle_held, int words, int phase, int offset);
+    held_idle_case_t c;
+    c.rate = rate;
+    c.held = held;
+    c.skew_bits = skew_bits;
+    c.lead = lead;
+    c.extra = extra;
+    c.idle_held = idle_held;
+    c.words = words;
+    c.phase = phase;
+    c.offset = offset;
+    return c;
+  endfunction
+
+  // A run of SKP symbols counts as one, so SKP sets of any length compare equal.
+  function automatic void merge_skp_runs(input seen_symbol_t symbols [$], output seen_symbol_t merged [$]);
+    merged.delete();
+    foreach (symbols[i])
+      if (!(symbols[i].symbol == {1'b1, SKP} && merged.size() != 0 && merged[$].symbol == {1'b1, SKP}))
+        merged.push_back(symbols[i]);
+  endfunction
+
+  // Walks back from the last symbols delivered and sent. Returns "" when every symbol delivered matches.
+  function automatic string held_tail_mismatch(seen_symbol_t delivered [$], seen_symbol_t sent [$]);
+    int i = delivered.size() - 1;
+    int j = sent.size() - 1;
+    bit twice = 1'b1;
+    bit lost = 1'b1;
+    while (i >= 0 && j >= 0 && delivered[i].symbol == sent[j].symbol) begin
+      i--;
+      j--;
+    end
+    if (i < 0)
+      return "";
+    if (j < 0)
+      return $sformatf("%02x K %0d in cycle %0d, ahead of every symbol sent", delivered[i].symbol[7:0],
+                       delivered[i].symbol[8], delivered[i].cycle);
+    for (int t = 0; t < 6; t++) begin
+      if (i - 1 - t >= 0 && (j - t < 0 || delivered[i - 1 - t].symbol != sent[j - t].symbol))
+        twice = 1'b0;
+      if (i - t >= 0 && (j - 1 - t < 0 || delivered[i - t].symbol != sent[j - 1 - t].symbol))
+        lost = 1'b0;
+    end
+    if (twice)
+      return $sformatf("%02x K %0d delivered twice, the second time in cycle %0d, %0d symbols from the end",
+                       delivered[i].symbol[7:0], delivered[i].symbol[8], delivered[i].cycle, sent.size() - 1 - j);
+    if (lost)
+      return $sformatf("%02x K %0d never delivered, %0d symbols from the end (cycle %0d)", sent[j].symbol[7:0],
+                       sent[j].symbol[8], sent.size() - 1 - j, delivered[i].cycle);
+    return $sformatf("%02x K %0d delivered in cycle %0d where %02x K %0d was sent, %0d symbols from the end",
+                     delivered[i].symbol[7:0], delivered[i].symbol[8], delivered[i].cycle, sent[j].symbol[7:0],
+                     sent[j].symbol[8], sent.size() - 1 - j);
+  endfunction
+
+  // The lane's last MAC word can repeat its last symbol, at the EIOS or at a cut line, when the lane received an
+  // odd count of symbols.
+  function automatic string held_end_mismatch(seen_symbol_t delivered [$], seen_symbol_t sent [$]);
+    string what = held_tail_mismatch(delivered, sent);
+    int last = delivered.size() - 1;
+    if (what != "" && last >= 1 && delivered[last].symbol == delivered[last - 1].symbol &&
+        delivered[last].cycle == delivered[last - 1].cycle) begin
+      void'(delivered.pop_back());
+      if (held_tail_mismatch(delivered, sent) == "")
+        return "";
+    end
+    return what;
+  endfunction
+
+  task automatic held_idle_burst(held_idle_case_t c);
+    int sets [$] = '{1, 1, 1, 3, 1, 3, 1, 1, 1};
+    int other = c.held ^ 1;
+    int idle_lane = c.idle_held ? c.held : other;
+    int extra_lane = (c.extra > 0) ? c.held : other;
+    seen_symbol_t delivered [2][$];
+    seen_symbol_t sent [$];
+    seen_symbol_t merged_delivered [$];
+    seen_symbol_t merged_sent [$];
+    longint rise = -1;
+    longint fall = -1;
+    longint start;
+    bit armed = 1'b0;
+    string what;
+    string where;
+    place_word_skew(c.held, other, c.skew_bits, 0, c.lead, 0.0, c.rate);
+    for (int n = 2; n < 4; n++) begin
+      lane_plan(n, 0, 0, 0);
+      foreach (sets[i])
+        plan_queue[n].push_back(sets[i]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      line_capture[n].delete();
+      line_capture_on[n] = 1'b1;
+    end
+    idle_skp_words[idle_lane] = c.words;
+    idle_phase[idle_lane] = c.phase;
+    idle_read_bit[idle_lane] = -1;
+    @(negedge core_clk);
+    tx_run[2] = 1'b1;
+    tx_run[3] = 1'b1;
+    start = cycle;
+    while ((tx_run[2] || pf_state[0] != 0 || pf_state[1] != 0 || drain_deadline[0] >= 0 || drain_deadline[1] >= 0) &&
+           cycle < start + 4000) begin
+      @(negedge core_clk);
+      if (plan_queue[2].size() == 0 && plan_queue[3].size() == 0) begin
+        tx_run[2] = 1'b0;
+        tx_run[3] = 1'b0;
+      end
+      if (!armed && pf_state[extra_lane] != 0 && line_skp_sets[extra_lane] == 1) begin
+        armed = 1'b1;
+        skp_extra[extra_lane] = (c.extra > 0) ? c.extra : -c.extra;
+        skp_sets_left[extra_lane] = 1;
+      end
+      if (rx_force_idle[idle_lane] && pf_state[idle_lane] == 0)
+        rx_force_idle[idle_lane] = 1'b0;
+      if (mac_aligned[0] === 1'b1 && rise < 0)
+        rise = cycle;
+      else if (mac_aligned[0] !== 1'b1 && rise >= 0 && fall < 0)
+        fall = cycle;
+      for (int n = 0; n < 2; n++)
+        if (rise >= 0 && cycle >= rise + 16 && (fall < 0 || fall >= rise + 16) && mac_rx_valid[n] === 1'b1) begin
+          delivered[n].push_back('{{mac_rx_datak[n][0], mac_rx_data[n][7:0]}, cycle, 0});
+          delivered[n].push_back('{{mac_rx_datak[n][1], mac_rx_data[n][15:8]}, cycle, 0});
+        end
+    end
+    for (int n = 0; n < 2; n++) begin
+      line_capture_on[n] = 1'b0;
+      skp_extra[n] = 0;
+      skp_sets_left[n] = 0;
+    end
+    where = $sformatf("Gen%0d, lane %0d held back, %0d line bits, lead %0d, %0d SKP added on lane %0d, lane %0d idle %0d words after the last SKP set at phase %0d, frames %0d cycles apart",
+                      c.rate + 1, c.held, c.skew_bits, c.lead, (c.extra > 0) ? c.extra : -c.extra, extra_lane,
+                      idle_lane, c.words, c.phase, c.offset);
+    if (cycle >= start + 4000)
+      fail($sformatf("bench: port 0 still receiving a short burst after 4000 cycles (%s)", where));
+    if (idle_phase[idle_lane] >= 0 || idle_read_bit[idle_lane] < 0 || !armed) begin
+      fail($sformatf("bench: no electrical idle or no lengthened SKP set in the burst (%s)", where));
+      idle_phase[idle_lane] = -1;
+      rx_force_idle[idle_lane] = 1'b0;
+    end
+    idle_skp_words[idle_lane] = 0;
+    if (rise < 0 || fall < rise + 16) begin
+      fail($sformatf("bench: port 0 aligned for less than 16 cycles ahead of the idle, so its symbols were not checked (%s)",
+                     where));
+      return;
+    end
+    for (int n = 0; n < 2; n++) begin
+      sent.delete();
+      foreach (line_capture[n][k])
+        if (n != idle_lane || line_capture[n][k].end_bit <= idle_read_bit[n])
+          sent.push_back(line_capture[n][k]);
+      merge_skp_runs(delivered[n], merged_delivered);
+      merge_skp_runs(sent, merged_sent);
+      what = held_end_mismatch(merged_delivered, merged_sent);
+      if (what != "")
+        fail($sformatf("port 0: lane %0d, symbols after mac_aligned fell in cycle %0d: %s (%s)", n, fall, what, where));
+    end
+  endtask
+
+  task automatic held_idle_stage(held_idle_case_t cases [$]);
+    int sources_saved [8];
+    real ppm_saved [2];
+    int rates_saved [2];
+    wait_lines_idle();
+    sources_saved = loop_source;
+    for (int n = 0; n < 8; n++)
+      loop_source[n] = -1;
+    loop_source[0] = 2;
+    loop_source[1] = 3;
+    rates_saved[0] = port_rate[0];
+    rates_saved[1] = port_rate[1];
+    for (int n = 0; n < 2; n++) begin
+      ppm_saved[n] = rx_ppm[n];
+      rx_ppm[n] = 0.0;
+    end
+    load_8b_sets(1);
+    foreach (cases[i]) begin
+      wait_drained(0, 1200);
+      frames_apart(1, 0, cases[i].rate, cases[i].offset);
+      held_idle_burst(cases[i]);
+    end
+    wait_drained(0, 1200);
+    for (int n = 0; n < 2; n++) begin
+      rx_ppm[n] = ppm_saved[n];
+      loop_skew_bits[n] = 0;
+      filler_forced[n] = -1;
+      squelch_lead[n] = 0;
+    end
+    for (int n = 2; n < 4; n++)
+      lane_plan(n, 0, 0, 0);
+    if (port_rate[0] != rates_saved[0])
+      set_rate(0, rates_saved[0]);
+    if (port_rate[1] != rates_saved[1])
+      set_rate(1, rates_saved[1]);
+    loop_source = sources_saved;
+    check_error_counters(0);
+  endtask
+
   // RUN: EQ CONTENTION
   function automatic logic [22:0] legal_request(int index);
     int pre = index % 4;
@@ -8576,6 +8809,8 @@ module faenzal_tb;
     int slots [$];
     close_burst_t close_gen2 [$];
     close_burst_t close_gen1 [$];
+    held_idle_case_t held_cases [$];
+    int held_leads [$] = '{1, 2, 3, 6};
     logic [31:0] data;
     logic [31:0] old_word;
     bit error;
@@ -8845,6 +9080,16 @@ module faenzal_tb;
       close_burst(60, 0, 3, 0.0, 300)};
     close_burst_stage('{1}, close_gen2);
     close_burst_stage('{0}, close_gen1);
+    foreach (held_leads[l])
+      for (int words = 14; words <= 15; words++)
+        for (int phase = 0; phase < 8; phase++)
+          held_cases.push_back(held_idle_case(0, 1, 50, held_leads[l], 1, 1'b1, words, phase, 0));
+    for (int phase = 0; phase < 8; phase++)
+      held_cases.push_back(held_idle_case(0, 1, 50, 1, -1, 1'b1, 15, phase, 0));
+    for (int words = 8; words <= 20; words++)
+      for (int phase = 0; phase < 4; phase++)
+        held_cases.push_back(held_idle_case(1, 1, 50, 1, 1, 1'b1, words, phase, 0));
+    held_idle_stage(held_cases);
   endtask
 
   // After a core reset the templates are still loaded; only power state and rate are set again.
@@ -9563,6 +9808,8 @@ module faenzal_tb;
       line_drop_bits[n] = 0;
       pf_cut_tail[n] = -1;
       squelch_lead[n] = 0;
+      line_capture_on[n] = 1'b0;
+      idle_read_bit[n] = -1;
       ref_skp_sent[n] = 12;
       phy_rx_valid[n] = 1'b0;
       phy_rx_data[n] = '0;
@@ -9683,7 +9930,7 @@ module faenzal_tb;
       "idle": watchdog_cycles = 20000;
       "rates": watchdog_cycles = 300000;
       "eq_errors": watchdog_cycles = 400000;
-      "resets": watchdog_cycles = 250000;
+      "resets": watchdog_cycles = 400000;
       default: watchdog_cycles = 60000;
     endcase
   endfunction
