@@ -200,10 +200,13 @@ Status words after a fall at 8b/10b
 
 At 8b/10b the MAC words chosen while aligned come up to 4 cycles after the
 fall of ``mac_aligned_<p>`` (Faenzal-PCS interface, Deskew and alignment
-status), and one of them can be a padded SKP word with status 1. The bench
-accepts such a status only in the cycle after the fall. The SKP stages that
-end at electrical idle wait 150 cycles after their last lengthened set to
-keep clear of this, so the case is not checked.
+status), and a SKP symbol that the deskew removes or pads is reported on one
+of them with status 2 or 1. The bench accepts either status on a word after
+the set's COM word while the port is aligned and on every word up to 4
+cycles after the fall, which the held symbols stage of ``resets`` reaches.
+It does not trace which of those words were chosen while aligned, and it
+does not match the status to the lane (removed on the held lane, padded on
+the other). Only the set's total adjustment is checked against its length.
 
 Unequal SKP sets on port 2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -2629,6 +2629,7 @@ module faenzal_tb;
   // The held-back lane steps back to its own marker as mac_aligned rises, which is seen in the cycle of the repeated
   // marker or the one after it.
   bit     aligned_posedge_prev [4];   // mac_aligned at the previous rising edge
+  longint aligned_fall [4];           // first edge with mac_aligned low after a high one
   bit     aligned_word_seen [8];      // the lane delivered a word with the port aligned
   longint repeat_deadline [4];
   int     rx_repeats [8];
@@ -3211,7 +3212,9 @@ module faenzal_tb;
     bit holds_skp_com = 1'b0;
     bit skp_word = rxc_in_skp[lane];
     bit set_ended = 1'b0;
-    bit aligned_now = mac_aligned[lane / 2] === 1'b1 || aligned_posedge_prev[lane / 2];
+    // Words chosen while aligned reach the pins up to 4 cycles after the fall, and may carry a SKP adjustment.
+    bit aligned_now = mac_aligned[lane / 2] === 1'b1 || aligned_posedge_prev[lane / 2] ||
+                      cycle - aligned_fall[lane / 2] <= 4;
     logic [7:0] value;
     bit control;
     rx_symbol_t expected;
@@ -9747,6 +9750,8 @@ module faenzal_tb;
     for (int p = 0; p < 4; p++) begin
       if (checks_on)
         alignment_cycle(p);
+      if (aligned_posedge_prev[p] && mac_aligned[p] !== 1'b1)
+        aligned_fall[p] = cycle;
       aligned_posedge_prev[p] = mac_aligned[p] === 1'b1;
     end
   end
@@ -9914,6 +9919,7 @@ module faenzal_tb;
       aligned_rise[p] = -100;
       aligned_before[p] = 1'b0;
       aligned_posedge_prev[p] = 1'b0;
+      aligned_fall[p] = -100;
       port_disturbed_until[p] = 0;
       words_disagree_prev[p] = 1'b0;
       one_lane_word[p] = 1'b0;
