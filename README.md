@@ -233,6 +233,22 @@ alignment on a burst that follows without a gap); it is open, and its
 failing stage is not in the bench. r15 is not laid out. The last finished
 layouts are those of releases 1.0 (r11) and 1.1 (r13) above, and neither
 holds the repairs of r14 or r15.
+holds the repairs of r14 or r15.
+
+Run r16 (`runs/r16_receive_faults.rst`) mends four more receive faults in
+`rtl/`: at 8b/10b a held lane no longer delivers a symbol twice when the
+alignment ends during a SKP adjustment (`94ce10e`); the deskew's pairing
+window now applies to the line skew, since each lane's buffer gives the
+deskew its read delay and 8b/10b reads start on the first entry's wait
+(`6709e3b`), so a burst with a 6-symbol skew is deskewed whichever read
+slot it arrives in; and at 128b/130b reads start at 8 entries, an early SKP
+set passes unheld and the write path is three cycles shorter (`79bd2d7`,
+`2c43c5a`, `71ca0a4`), so a lane reset at Gen4 no longer leaves a hold past
+the stored words and each lane's latency is within the interface note's
+bounds (largest 58 cycles at Gen3 and 36 at Gen4). Each fault has a bench
+test that fails on `68118b9`, and three stages whose cases were tuned to the
+old receive timing were given new cases. r16 is not laid out; the last
+finished layouts are still those of releases 1.0 (r11) and 1.1 (r13).
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit (frozen), the testbench with twelve runs (all pass
