@@ -29,7 +29,14 @@ r13 d5dc10c faenzal_pcs edit  +15.5 0    -0.3  0        0   rebuilt 1.0 + 1 cell
 r13 d5dc10c pcs_port    GDS   +4.1  0    +3.5  0        0   33,620 cells
 r13 d5dc10c faenzal_pcs GDS   +14.7 0    +2.9  0        0   16,563 cells
 r14 8a25e0f pcs_port    GDS   +5.2  0    +9.3  0        0   34,970 cells
+r16 68118b9 pcs_port    GDS   +28.7 0    +3.8  0        0   35,359 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
+
+r16 (``r16_receive_faults.rst``) mends four receive faults in RTL and is
+not laid out. Its row is a flow trial of the RTL before those mends
+(``68118b9``), the partition's finish stage of ``make signoff THREADS=8``
+run beside the simulations; the top was stopped in detailed routing and no
+sign-off ran.
 
 r13 (``r13_aligner_drain.rst``) adds the aligner's drain at a loss of lock
 and its new lock at a loss to the ECO's RTL patch. It rebuilt release 1.0
