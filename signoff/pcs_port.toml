@@ -103,6 +103,11 @@ name = "read_delay_ignored"
 build = "patch -s rtl/lane_deskew.sv tests/faults/read_delay_ignored.patch"
 fails = "bench"
 
+[[fault]]
+name = "hold_before_step"
+build = "patch -s rtl/lane_deskew.sv tests/faults/hold_before_step.patch"
+fails = "bench"
+
 # The bench reads its tables from the repository root, and a run that cannot open one fails.
 [[fault]]
 name = "missing_templates"
