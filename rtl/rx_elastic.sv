@@ -207,8 +207,7 @@ module rx_elastic (
   end
 
   // RUN AGE
-  // At 8b/10b a run starts when its first entry has waited 15 words, so both
-  // lanes of a port lag the line by the same time to within half a word. The
+  // At 8b/10b a run starts when its first entry has waited 15 words. The
   // first entry of a new lock can arrive while an earlier run still reads, so
   // its arrival is taken from the generation flag, which crosses with the
   // pointer and is registered alongside it.
