@@ -122,6 +122,18 @@ least two cycles, which the core sees.
 Testbench
 ---------
 
+Length of the bench's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The twelve runs take about 170 s together in Verilator, where sign-off
+asks for under 40 s, because it repeats them for every mutant and in the
+gate-level simulation. The stages added for the receive faults of r16 make
+up most of the growth (``resets`` about 60 s, ``rates`` and ``eq_errors``
+about 40 s each). The partition's mutants took 2,438 s on r16, and the
+gate-level simulation, which runs on the layout, will take longer than on
+r11. The stages were not shortened, since each sweeps the phases that its
+fault needs.
+
 Third request lost in the logging loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -319,6 +319,9 @@ section each:
   of words across a rate change);
 - a core reset glitch shorter than an `apb_pclk` period can leave the bus
   waiting (Known weaknesses, Core reset pulse shorter than an APB cycle);
+- the bench's runs take about 170 s together, over sign-off's guidance of
+  40 s, which slows its mutants and gate-level simulation (Known
+  weaknesses, Length of the bench's runs);
 - the `eq_errors` run does not test lane 1's third request (Known
   weaknesses, Third request lost in the logging loop);
 - the `rates` run ends with a stress stage beyond the specification (Known
