@@ -237,9 +237,14 @@ lanes, so a repeat fails the run.
 Mutants
 -------
 
-On the repaired RTL (commit ``e6197ae``) the partition's bench catches 27 of
-30 mutants and 17 of 20 control mutants, and the top's 27 of 30 and 17 of 20.
-The survivors:
+On the RTL of run r16 the partition's bench catches 27 of 30 mutants and 17
+of 20 control mutants, and the top's 28 of 30 and 17 of 20. Two survivors
+are new with r16 and have no test: the constant 0 of the 128b/130b read
+delay in ``lane_deskew`` with bit 2 inverted (partition 21, held to cancel
+in the window compare by reasoning only), and the kept-hold mask stuck at 0
+for one stored word (top 27). The survivors listed below are from the RTL
+of commit ``e6197ae``, where the partition caught 27 of 30 and 17 of 20 and
+the top 27 of 30 and 17 of 20; some of them were drawn again on r16:
 
 - Partition 8 (``lane_handover``, bit 0 of ``hold_count`` stuck at 0 in the
   compare) is proved equivalent by ``make prove-mutant8``. Sign-off's own
