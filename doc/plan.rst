@@ -88,56 +88,55 @@ two 256x64 logs of 16.72 x 42.0 um (702 um2 each).
 Sizes after synthesis
 ~~~~~~~~~~~~~~~~~~~~~
 
-Synthesis replaced these estimates. On the frozen RTL, at the smallest
-deskew depth (8), the partition synthesizes to 30,123 cells (r06 and r10,
-about 30,100 in r03, against 27,188 in the trial synthesis of r01 on earlier
-RTL) and the top to 12,711 (r09 and r10), against the 22,000 and 12,000
-above. Routing adds 10% in the partition (33,200 cells in r10) and 29% at
-the top (16,369 in r10), mostly buffers at its 1,325 pins and in its clock
-tree. Both stay under the ceilings of 44,000 and 24,000.
+Synthesis replaced these estimates. The RTL in ``rtl/``, with
+``DESKEW_DEPTH`` 10, synthesizes to 32,255 cells in the partition and 12,513
+at the top (run r17), against the 22,000 and 12,000 above. Routing takes the
+partition to 36,129 cells (12% more), under its ceiling of 44,000. The top
+of r17 has not finished its layout; release 1.1's top had 16,563 cells after
+routing (r13), under its ceiling of 24,000, most of the growth being
+buffers at its pins and in its clock tree.
 
-The repaired RTL, with ``DESKEW_DEPTH`` 10, synthesizes to 31,674 cells in
-the partition, and its first layout ended at 34,970 cells (run r14).
+The plan takes the partition's routed area (cells, taps and macros) at 52%.
+The floorplan sizes the core from the scan netlist's cells grown by 9.5% for
+the tree and the repairs, with the macros and the taps, as a 2:1 rectangle
+with margins of 1.08 um. The die area is held between 10,500 and 10,950 um2,
+the outline that 52% gives for about 5,330 um2 of routed area. The partition
+misses that goal: its scan netlist holds 4,581 um2 of cells, so the core at
+52% is 147.04 x 73.71 um and the die 149.20 x 75.87 um (11,320 um2, 370 um2
+over), with 52.2% routed (r17). A die of 10,950 um2 leaves room for about
+4,410 um2 of scan-netlist cells. The miss stands in ``signoff/pending``.
 
-The corrected plan takes the partition's routed area (cells, taps and
-macros, about 5,330 um2) at 52%, which gives a core of about 10,250 um2
-(143 x 71.6 um) and a die of about 10,720 um2 with its 1.08 um margins. The
-die area is held between 10,500 and 10,950 um2. The r06 partition ended
-below that, at 143.6 x 72.6 um (10,429 um2) with 53.5% routed, because its
-cells grew by 10% past the scan netlist while the floorplan allowed 6%. With
-an allowance of 9.5%, the r10 partition is 145.53 x 73.71 um (10,727 um2),
-with a core of 143.37 x 71.55 um and 51.9% routed. The top follows from the
-partition's width, so its die grows to 614.8 x 130.1 um (r10) from the
-planned 584 x 125 um. Its strip above the partitions is 50 um high, 2 um
-under the plan, so that the die keeps the height of r09 with the taller
-partition.
+The top follows from the partition. Its width is that of four partitions
+with their channels, and its height that of the port band, a partition and
+the strip of 48 um above it, 4 um under the plan, so that the die stays
+within 5% of the planned 125 um. The die is 629.48 x 130.41 um (r17)
+against the planned 584 x 125 um.
 
 The table below gives each unit's own cells, summed over its instances, from
-the synthesis netlists of r06 (partition, commit ``b198f12``) and r09 (top,
-``e9c3fdd``). The synthesis netlists of r10 are the same files byte for byte.
-Flops are counted before the scan swap, and the area is the cells' drawn
-area. ``make unit-table`` writes it again from the current netlists.
+the synthesis netlists of r17 (commit ``67ab426``). Flops are counted before
+the scan swap, and the area is the cells' drawn area. ``make unit-table``
+writes it again from the current netlists.
 
 .. include:: unit_cells.rst
 
-The partition's excess lies in logic, not in flops. It has 5,234 flops, 13%
-under the 6,000 planned, but 24,889 other cells against 16,000, or 4.8 per
+The partition's excess lies in logic, not in flops. It has 5,440 flops, 9%
+under the 6,000 planned, but 26,815 other cells against 16,000, or 4.9 per
 flop where the estimate took 2.7. Two lanes (``rx_aligner``, ``rx_decoder``,
-``tx_coder``, ``rx_elastic`` and ``pcs_lane``) hold 21,057 cells, 70% of the
-partition, and ``lane_deskew`` another 5,064. In these units every flop
-carries 4.3 to 5.7 other cells:
+``tx_coder``, ``rx_elastic`` and ``pcs_lane``) hold 21,912 cells, 68% of the
+partition, and ``lane_deskew`` another 6,341. In these units every flop
+carries 4.3 to 6.1 other cells:
 
-- ``rx_aligner`` (8,917 for two lanes) extracts symbols at any bit offset of
+- ``rx_aligner`` (9,081 for two lanes) extracts symbols at any bit offset of
   the PHY word, regroups 8b/10b pairs around each SKP add and removal, and
   holds and counts the SKP entries of a 128b/130b set;
-- ``rx_decoder`` and ``tx_coder`` (5,775 and 5,427) each advance the LFSR over
+- ``rx_decoder`` and ``tx_coder`` (5,970 and 5,437) each advance the LFSR over
   16 bits a cycle through its linear maps, and the coder encodes both symbols
   of a word for both disparities;
-- ``lane_deskew`` keeps 8 entries a lane in these netlists, with their
-  status and, at 8b/10b, chooses symbols in four registered steps.
+- ``lane_deskew`` keeps 10 entries a lane, with their status and, at 8b/10b,
+  chooses symbols in four registered steps.
 
-The top is 6% over its estimate, mostly in ``eq_engine`` (4,331), the two
-``eq_log`` units (3,636) and ``apb_regs`` (3,007).
+The top is 4% over its estimate, mostly in ``eq_engine`` (4,295), the two
+``eq_log`` units (3,636) and ``apb_regs`` (2,836).
 
 Deskew depth
 ~~~~~~~~~~~~

@@ -132,7 +132,9 @@ up most of the growth (``resets`` about 60 s, ``rates`` and ``eq_errors``
 about 40 s each). The partition's mutants took 2,438 s on r16, and the
 gate-level simulation, which runs on the layout, will take longer than on
 r11. The stages were not shortened, since each sweeps the phases that its
-fault needs.
+fault needs. In run r17 the sign-off bench check reports 122 s for the
+partition's 17 runs, and the partition's whole sign-off run with six jobs
+took about 1 hour 55 minutes beside the top's layout.
 
 Third request lost in the logging loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,8 +239,10 @@ lanes, so a repeat fails the run.
 Mutants
 -------
 
-On the RTL of run r16 the partition's bench catches 27 of 30 mutants and 17
-of 20 control mutants, and the top's 28 of 30 and 17 of 20. Two survivors
+On the RTL of run r16 the partition's bench catches 27 of 30 mutants and 18
+of 20 control mutants in run r17's sign-off (survivors 2, 8 and 21, and
+control 92 and 108), and the top's 28 of 30 and 17 of 20 in the function
+checks of r16. Two survivors
 are new with r16 and have no test: the constant 0 of the 128b/130b read
 delay in ``lane_deskew`` with bit 2 inverted (partition 21, held to cancel
 in the window compare by reasoning only), and the kept-hold mask stuck at 0
@@ -311,16 +315,18 @@ Timing
 Timing of the r16 receive changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL of run r16 has not been synthesized or laid out. Three of its
-changes lengthen paths that met timing before: the deskew's kept-hold
-decisions (``hold_clear``, the drain slot and ``compress``) now take the
-read position after the cycle's delivery step, which puts a select ahead of
-the pairing and the slot logic; the pairing window adds each lane's read
-delay to the marker age; and the 128b/130b write path now drives the push
-register straight from the SKP queue and the extracted entry, three
-register stages fewer, on the recovered clock. The aligner's new entry-wait
-field and the buffer's delay sampling add about 45 flops a lane, and the
-shorter write path removes about 80.
+Three changes of run r16 lengthen paths that met timing before: the
+deskew's kept-hold decisions (``hold_clear``, the drain slot and
+``compress``) take the read position after the cycle's delivery step, which
+puts a select ahead of the pairing and the slot logic; the pairing window
+adds each lane's read delay to the marker age; and the 128b/130b write path
+drives the push register straight from the SKP queue and the extracted
+entry, on the recovered clock. In run r17 the partition meets timing with
+them: sign-off reads +29.2 ps setup at SS and +8.0 ps hold at FF in every
+mode. Before the clock tree the placed partition read -24.0 ps at SS, on the
+transmit inputs (``mac_tx_elec_idle_<n>``), not on these paths.
+The top of r17 has not been through sign-off, so the paths at the top and
+through the partition's new views are not yet judged.
 
 Reset path through the grafted aligner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

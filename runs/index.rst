@@ -30,7 +30,18 @@ r13 d5dc10c pcs_port    GDS   +4.1  0    +3.5  0        0   33,620 cells
 r13 d5dc10c faenzal_pcs GDS   +14.7 0    +2.9  0        0   16,563 cells
 r14 8a25e0f pcs_port    GDS   +5.2  0    +9.3  0        0   34,970 cells
 r16 68118b9 pcs_port    GDS   +28.7 0    +3.8  0        0   35,359 cells
+r17 67ab426 pcs_port    GDS   +29.3 0    +8.0  0        0   36,129 cells
+r17 67ab426 faenzal_pcs route -21.2 -23.2 -20.8 0        0   16,380 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
+
+r17 (``r17_layout.rst``) lays out the RTL of r14 to r16 with ``make
+signoff THREADS=8`` from an empty build folder at ``67ab426``. The
+partition's row is its finish stage; its sign-off run with ``--record``
+gives SIGNOFF OPEN, every check passing but the die area goal (11,320 um2
+against at most 10,950), which is listed. The top's row is its global
+route after repair (hold at FF); its repair stage was stopped by the
+machine's memory limit and run again, and the top has no sign-off run on
+this RTL. ``pictures/pcs_port_routed.png`` is r17's partition.
 
 r16 (``r16_receive_faults.rst``) mends four receive faults in RTL and is
 not laid out. Its row is a flow trial of the RTL before those mends
@@ -66,8 +77,8 @@ stopped in detailed routing with 337 violations after fourteen passes.
 r11 is the release run (``r11_release.rst``): one ``make signoff`` from a
 clean clone of ``f367736``, then ``signoff run`` with ``--record`` and with
 ``--release`` at each level on the same build. The routed pictures in
-``pictures/`` are of r11, but for ``pcs_port_eco_routed.png`` (r13);
-``pcs_port_placed.png`` is older.
+``pictures/`` are of r11, but for ``pcs_port_eco_routed.png`` (r13) and
+``pcs_port_routed.png`` (r17); ``pcs_port_placed.png`` is older.
 ``mutants_057e187.rst`` records the function checks of the bench of
 ``057e187``, which came after r11.
 

@@ -33,20 +33,28 @@ faenzal_pcs_eco,timed_endpoints,23792
 faenzal_pcs_eco,wire_length_um,332590
 pcs_port,bench_eq_loop_cycles,10
 pcs_port,bench_gen4_line_bits_per_cycle,16
-pcs_port,cell_area_um2,4727.11
-pcs_port,core_area_um2,10258.1
-pcs_port,die_area_um2,10727
-pcs_port,excepted_endpoints,17840
+pcs_port,bench_rx_latency_gen1_lane_max,198
+pcs_port,bench_rx_latency_gen1_max,196
+pcs_port,bench_rx_latency_gen2_lane_max,111
+pcs_port,bench_rx_latency_gen2_max,110
+pcs_port,bench_rx_latency_gen3_lane_max,58
+pcs_port,bench_rx_latency_gen3_max,58
+pcs_port,bench_rx_latency_gen4_lane_max,34
+pcs_port,bench_rx_latency_gen4_max,33
+pcs_port,cell_area_um2,5062.06
+pcs_port,core_area_um2,10838.5
+pcs_port,die_area_um2,11320
+pcs_port,excepted_endpoints,18168
 pcs_port,exceptions,15
-pcs_port,hold_slack_ns,0.00331
+pcs_port,hold_slack_ns,0.008049
 pcs_port,max_delays_ns,1
 pcs_port,multicycles,19
 pcs_port,period_ns,1
-pcs_port,power_mw,32.2975
-pcs_port,setup_slack_ns,0.027614
-pcs_port,synth_cells,30123
-pcs_port,timed_endpoints,43745
-pcs_port,wire_length_um,159745
+pcs_port,power_mw,32.0158
+pcs_port,setup_slack_ns,0.029155
+pcs_port,synth_cells,32255
+pcs_port,timed_endpoints,45403
+pcs_port,wire_length_um,180738
 pcs_port_eco,bench_eq_loop_cycles,10
 pcs_port_eco,bench_gen4_line_bits_per_cycle,16
 pcs_port_eco,cell_area_um2,4767.82
