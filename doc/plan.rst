@@ -91,10 +91,9 @@ Sizes after synthesis
 Synthesis replaced these estimates. The RTL in ``rtl/``, with
 ``DESKEW_DEPTH`` 10, synthesizes to 32,255 cells in the partition and 12,513
 at the top (run r17), against the 22,000 and 12,000 above. Routing takes the
-partition to 36,129 cells (12% more), under its ceiling of 44,000. The top
-of r17 has not finished its layout; release 1.1's top had 16,563 cells after
-routing (r13), under its ceiling of 24,000, most of the growth being
-buffers at its pins and in its clock tree.
+partition to 36,129 cells (12% more) and the top to 16,778 (34% more,
+mostly buffers at its pins and in its clock tree). Both stay under the
+ceilings of 44,000 and 24,000.
 
 The plan takes the partition's routed area (cells, taps and macros) at 52%.
 The floorplan sizes the core from the scan netlist's cells grown by 9.5% for

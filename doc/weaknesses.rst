@@ -325,28 +325,39 @@ entry, on the recovered clock. In run r17 the partition meets timing with
 them: sign-off reads +29.2 ps setup at SS and +8.0 ps hold at FF in every
 mode. Before the clock tree the placed partition read -24.0 ps at SS, on the
 transmit inputs (``mac_tx_elec_idle_<n>``), not on these paths.
-The top of r17 has not been through sign-off, so the paths at the top and
-through the partition's new views are not yet judged.
+The top of r17 meets timing in sign-off too (+24.0 ps setup at SS, +7.2 ps
+hold at FF).
 
-Reset path through the grafted aligner
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset path into the partitions in scan modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition's constraints bound each asynchronous input (``core_rst_n``,
 the PHY resets, electrical idle, CLKREQ# and the handover handshake) to
 1 ns from the partition pin and keep no share of it for the top. In scan
 modes the reset synchronizers pass the reset straight through, so the path
 from the top's ``core_rst_n`` port runs through the top's port buffers and
-into the partition's logic under that one bound. On the r13 ECO the
-grafted aligner's cones sit on it: flat timing over both levels reads
--10.0 ps at SS in scan shift and scan capture, from ``core_rst_n`` through
-189 ps of the top's buffers and 800 ps from there in ``u_port3``'s lane 1 (its input buffer, the receive
-reset synchronizer bypass, released and grafted aligner cells and three slew
-buffers of the repair) into its ``out_data`` registers. Neither level's
-own timing sees it, since each gives the bound whole to its own part.
-Release 1.0 and r12 passed on the same kind of path with +17.4 and +10.6
-ps. A fix would budget the bound between the levels, or the partition's
-repair would have to meet the flat figure (``runs/r13_aligner_drain.rst``,
-Own checks on the ECO'd design).
+into the partition's logic under that one bound. Neither level's own timing
+sees the whole path, since each gives the bound whole to its own part, and
+flat timing over both levels fails on it in run r17: -40.4 ps at SS in scan
+shift and scan capture, from ``core_rst_n`` through the top's port buffer
+and three wire buffers across the die (335 ps to ``u_port3``'s pin), then
+``u_port3``'s input buffer, its reset synchronizer bypass and repair
+buffers into ``u_lane0/u_tx_coder/queue_word[0][18]_reg`` (1,019.1 ps in
+all). On the r13 ECO the same check read -10.0 ps, on ``u_port3``'s grafted
+aligner; release 1.0 passed with +17.4 ps. A fix would budget the bound
+between the levels, or the partition's repair would have to meet the flat
+figure.
+
+Top clock pin and channels in run r17
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In r17's top, ``u_clock_gate_ctrl/cg_port_req[0]_reg`` sits about 61 um from
+its leaf driver, inside the tree stage's 72 um reach for a repeater, and its
+clock pin reads 129.9 ps of slew at TT (limit 60) and 74.4 ps of port skew at
+SS (limit 50) in sign-off; both are listed in ``signoff/pending``. The 48 um
+strip leaves each log SRAM 2.97 um above the partitions, and the layout
+check wants 4.0 um between macros. Neither is repaired in r17
+(``runs/r17_layout.rst``).
 
 Rebuilding
 ----------

@@ -31,17 +31,16 @@ r13 d5dc10c faenzal_pcs GDS   +14.7 0    +2.9  0        0   16,563 cells
 r14 8a25e0f pcs_port    GDS   +5.2  0    +9.3  0        0   34,970 cells
 r16 68118b9 pcs_port    GDS   +28.7 0    +3.8  0        0   35,359 cells
 r17 67ab426 pcs_port    GDS   +29.3 0    +8.0  0        0   36,129 cells
-r17 67ab426 faenzal_pcs route -21.2 -23.2 -20.8 0        0   16,380 cells
+r17 67ab426 faenzal_pcs GDS   +23.2 0    -2.6  0        0   16,778 cells
 === ======= =========== ===== ===== ==== ===== ======== === ==================
 
 r17 (``r17_layout.rst``) lays out the RTL of r14 to r16 with ``make
 signoff THREADS=8`` from an empty build folder at ``67ab426``. The
 partition's row is its finish stage; its sign-off run with ``--record``
 gives SIGNOFF OPEN, every check passing but the die area goal (11,320 um2
-against at most 10,950), which is listed. The top's row is its global
-route after repair (hold at FF); its repair stage was stopped by the
-machine's memory limit and run again, and the top has no sign-off run on
-this RTL. ``pictures/pcs_port_routed.png`` is r17's partition.
+against at most 10,950), which is listed. The top's row is its finish stage (hold at FF
+on the flow's extraction; sign-off reads +7.2 ps). Its sign-off run gives
+SIGNOFF FAIL on one clock pin, since listed. ``pictures/pcs_port_routed.png`` and ``pictures/faenzal_pcs_r17_routed.png`` are r17's.
 
 r16 (``r16_receive_faults.rst``) mends four receive faults in RTL and is
 not laid out. Its row is a flow trial of the RTL before those mends

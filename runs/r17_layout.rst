@@ -119,7 +119,52 @@ detailed route                                                  0 DRC, 0 antenna
 The repair stage (349 hold buffers, every net routed again from its
 guides) was killed by the machine's memory limit at 80% of its detailed
 route's first optimization pass: it held 21.7 GB while the partition's
-sign-off run built its fault benches beside it. It was started again alone.
+sign-off run built its fault benches beside it. It ran again alone (3,901
+s, 0 DRC), and the finish stage (563 s) gave +23.2 ps setup at SS and -2.6
+ps hold at FF on the flow's own extraction (TNS -3.1 ps), with 16,778
+standard cells, none SLVT, at 61.0%.
+
+Top sign-off and own checks
+---------------------------
+
+``signoff run signoff/faenzal_pcs.toml --record -j 10`` (lines in
+``excerpts/r17_faenzal_pcs_record.txt``) ends with SIGNOFF FAIL: 28 checks
+pass, ``clocks`` fails and ``levels`` is open, since the partition's run says
+OPEN. Timing passes in every mode and corner (setup +24.0 ps at SS, hold
++7.2 ps at FF), as do drc, lvs, routing, ir (1.40%), the bench (24 of 24),
+gate-level simulation, coverage (99.6% lines, 99.3% branches), mutants
+(28 of 30 and 17 of 20) and its fault. ``clocks`` fails on one register,
+``u_clock_gate_ctrl/cg_port_req[0]_reg``: 129.9 ps of clock slew at TT
+(limit 60) and 74.4 ps of port skew at SS (limit 50), in every mode. Its
+two rows were added to ``signoff/pending`` while the run went on, so the
+run printed FAIL; with them the verdict is OPEN. The bump points changed
+with the wider die and were written to ``signoff/faenzal_pcs_common.toml``
+(``scripts/power_sources.py --write``, as ``make power-sources``) before the
+run. The top's rows of ``runs/signoff.csv`` are this run's (die 82,090
+um2, cell area 2,293.8 um2, 139.3 mW).
+
+Flat timing over both levels (``make own-sta``'s ``check-flat-sta``) fails
+at SS in scan shift and scan capture by 40.4 ps (TNS -581.8 ps), on the
+reset path from ``core_rst_n`` through the top's port buffer, three wire
+buffers across the die, ``u_port3``'s input buffer and reset synchronizer
+bypass into ``u_port3/u_lane0/u_tx_coder/queue_word[0][18]_reg/D``: 1,019.1
+ps against the asynchronous inputs' 1 ns bound. The flow and sign-off time
+each level alone, and the bound is not divided between the levels. Func passes
+(+14.6 ps setup at SS, +1.6 ps hold at FF), as does mbist. Since ``make
+own-sta`` stops at its first failing check, its layout, SLVT share and
+clock-path slew checks were then run on their own (``make -k check-layout
+check-slvt check-clock-slew``). The layout check fails on the top's
+channels: each log SRAM stands 2.97 um above the partitions, under the
+check's 4.0 um, since the 48 um strip centres the 42 um SRAM (3 um above
+and below, less rounding to the row grid). Everything else in it passes at
+both levels, among them the partition's 52.2% (52% +/- 1) and the top's
+outline (629.5 x 130.4 um).
+
+Scan shift passes through all 80 chains of the top, the reset check passes,
+and the power ratios pass (idle 7.5%, partial 31.9%; with the L1.2 lanes'
+PHY resets held 7.7% and 32.1%). ``make power-report-tables RUN=r17`` wrote
+the tables of ``doc/power.rst``: VDD 2.33% and VSS 2.58% at 1.25 times full
+load (limit 3%).
 
 What is open
 ------------
@@ -127,8 +172,13 @@ What is open
 - The partition's die area, listed in ``signoff/pending``. Meeting it at
   52% needs about 170 um2 fewer scan-netlist cells, or the specification's
   outline moved with the cells.
-- The top of r17: its repair and finish stages, its sign-off run, the bump
-  points (``make power-sources``), the top's rows of ``runs/signoff.csv``
-  and the own checks of ``make signoff`` but the floorplan check.
-- No ``--release`` run; ``make signoff-release`` cannot pass with the die
-  area open.
+- The top's clock pin slew and port skew on ``cg_port_req[0]_reg``, listed
+  in ``signoff/pending``. A repeater on that register's clock wire (an ECO on
+  the routed top, or a reach under 61 um in the tree stage) is the next
+  step; it was not made in r17.
+- The top's log SRAM channels (2.97 um against 4.0): the floorplan should
+  place each log SRAM at least 4 um above the partitions within the 48 um
+  strip (2 um from the core's north edge); not made in r17.
+- Flat timing in both scan modes at SS (-40.4 ps, above).
+- No ``--release`` run; ``make signoff-release`` cannot pass with open
+  items.

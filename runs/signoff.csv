@@ -1,20 +1,28 @@
 name,figure,value
 faenzal_pcs,bench_eq_loop_cycles,10
 faenzal_pcs,bench_gen4_line_bits_per_cycle,16
-faenzal_pcs,cell_area_um2,2267.2
-faenzal_pcs,core_area_um2,78404.4
-faenzal_pcs,die_area_um2,80008.8
-faenzal_pcs,excepted_endpoints,8840
+faenzal_pcs,bench_rx_latency_gen1_lane_max,198
+faenzal_pcs,bench_rx_latency_gen1_max,196
+faenzal_pcs,bench_rx_latency_gen2_lane_max,111
+faenzal_pcs,bench_rx_latency_gen2_max,110
+faenzal_pcs,bench_rx_latency_gen3_lane_max,58
+faenzal_pcs,bench_rx_latency_gen3_max,58
+faenzal_pcs,bench_rx_latency_gen4_lane_max,34
+faenzal_pcs,bench_rx_latency_gen4_max,33
+faenzal_pcs,cell_area_um2,2293.75
+faenzal_pcs,core_area_um2,80453.5
+faenzal_pcs,die_area_um2,82090.2
+faenzal_pcs,excepted_endpoints,8494
 faenzal_pcs,exceptions,15
-faenzal_pcs,hold_slack_ns,0.004716
+faenzal_pcs,hold_slack_ns,0.00722
 faenzal_pcs,max_delays_ns,1
 faenzal_pcs,multicycles,19
 faenzal_pcs,period_ns,1
-faenzal_pcs,power_mw,140.41
-faenzal_pcs,setup_slack_ns,0.030011
-faenzal_pcs,synth_cells,12711
-faenzal_pcs,timed_endpoints,23792
-faenzal_pcs,wire_length_um,332543
+faenzal_pcs,power_mw,139.302
+faenzal_pcs,setup_slack_ns,0.024025
+faenzal_pcs,synth_cells,12513
+faenzal_pcs,timed_endpoints,23770
+faenzal_pcs,wire_length_um,347654
 faenzal_pcs_eco,bench_eq_loop_cycles,10
 faenzal_pcs_eco,bench_gen4_line_bits_per_cycle,16
 faenzal_pcs_eco,cell_area_um2,2280.37

@@ -53,7 +53,16 @@ signoff` by hand on that build, the command with `--record`
 | SLVT share, partition | at most 25% | 100 cells (0.3%, flow's finish) |
 | static IR drop, partition | 3% per rail at 1.25 x full load (0.6% partition) | 0.44% (sign-off's ir check, against its 0.6%, with ideal supplies on the M6 pins) |
 | sign-off, partition | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, `goals` open on the die area alone |
-| top | core clock, cells, outline, routing, power, IR, sign-off | r17's top was laid out to its global route (+10.9 ps setup at SS after the tree, -21.2 ps after the repair at global route, 0 overflow) and its detailed route (0 DRC); its repair stage did not finish and it has not been through sign-off. Die 629.48 x 130.41 um (floorplan check passes against about 629 x 125 um) |
+| core clock, top | 1.0 GHz | sign-off setup +24.0 ps (SS), hold +7.2 ps (FF), all four modes pass |
+| flat timing over both levels (own check) | passes | **fails** at SS in scan shift and scan capture by 40.4 ps (reset path from `core_rst_n` into `u_port3`); func +14.6 ps setup, +1.6 ps hold (FF) |
+| top cells | about 12,000 (ceiling 24,000) | 12,513 at synthesis, 16,778 after routing (flow's finish), without the partitions |
+| top outline | about 584 x 125 um (the plan's rule gives 629 um with the partition as built) | 629.48 x 130.41 um; **the layout check's channels fail**: each log SRAM 2.97 um from the partitions against 4.0 |
+| top routing | no overflow, no DRC, no antenna | 0, 0, 0; sign-off drc and routing pass |
+| top clock-pin slew | at most 60 ps at TT | **129.9 ps** on `cg_port_req[0]_reg` (port skew 74.4 ps against 50), listed in `signoff/pending` |
+| testbench, coverage, mutants, top | 24 of 24; 90%; 26 of 30 and 14 of 20 | 24 of 24; 99.6% lines, 99.3% branches; 28 of 30 and 17 of 20 |
+| idle and partial power | at most 15% and 35% of full load | 7.5% and 31.9% (7.7% and 32.1% with the L1.2 lanes' PHY resets held) |
+| static IR drop | 3% per rail at 1.25 x full load | VDD 2.33%, VSS 2.58% (`doc/power.rst`, r17) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL as run (`clocks`; `levels` open on the partition); with the two rows since listed, OPEN |
 
 ## Building and testing
 
@@ -145,12 +154,14 @@ simulation, coverage, mutants and the 18 planted faults, and `goals` is
 open on the die area alone, 11,320 um2 against the maximum of 10,950
 (`signoff/pending`). The partition keeps the specification's 52%
 utilization, and its cells need that outline. `runs/signoff.csv` holds the
-partition's figures of that run. The top of r17 went
-through its detailed route with no violation; its repair stage ran out of
-memory beside the partition's sign-off run and was started again alone. The
-top has not been through sign-off on this RTL, and of the own checks of
-`make signoff` only the floorplan check ran on r17 (it passes at both
-levels on the placed databases).
+partition's figures of that run. The top of r17 gives
+SIGNOFF FAIL with `--record` on one clock pin's slew and port skew, now
+listed, and `levels` open on the partition. Of the own checks of `make
+signoff`, flat timing fails in both scan modes at SS (-40.4 ps) and the
+layout check fails on the top's log SRAM channels (2.97 um against 4.0);
+the floorplan, scan-path, SLVT, clock-path slew, scan shift, reset and power
+ratio checks and the power tables pass. So `make signoff` fails on this
+build.
 
 Done: specification, review table, reference model, Murphi models (both
 pass), RTL of every unit, the testbench (17 runs at the partition and 24 at
@@ -166,10 +177,10 @@ Open:
 - the partition's die area, 370 um2 over its goal (listed): a die of 10,950
   um2 at 52% leaves room for about 4,410 um2 of scan-netlist cells, and the
   RTL gives 4,581 (`runs/r17_layout.rst`);
-- the top of r17: its repair and finish stages, its sign-off run, the bump
-  points, and the own checks of `make signoff` (flat timing, clock-path slew,
-  SLVT share, scan shift, the reset check, the power ratios and the tables
-  of `doc/power.rst`);
+- the top's clock pin `cg_port_req[0]_reg` (listed) and its log SRAM
+  channels, to be repaired by a repeater and a floorplan change
+  (`runs/r17_layout.rst`);
+- flat timing in both scan modes at SS, -40.4 ps;
 - `make signoff-release` cannot pass while the die area is open, and no
   `--release` run was made on r17;
 - the partition is about 47% over its cell estimate and the top about 4%
@@ -220,12 +231,14 @@ section each:
   fall of the alignment (Known weaknesses, Status words after a fall at
   8b/10b);
 - the top's IR figure leaves out the partition's own drop (Known
-  weaknesses, Partition current in the top's IR check).
-- on the r13 ECO, flat timing fails at SS in both scan modes by 10.0 ps on
-  the reset path from `core_rst_n` into lane 1's grafted aligner in
-  `u_port3`, since the asynchronous inputs' 1 ns bound is not shared
-  between the levels (Known weaknesses, Reset path through the grafted
-  aligner);
+  weaknesses, Partition current in the top's IR check);
+- flat timing fails at SS in both scan modes by 40.4 ps in r17 on the reset
+  path from `core_rst_n` into `u_port3`'s lane 0, since the asynchronous
+  inputs' 1 ns bound is not shared between the levels (Known weaknesses,
+  Reset path into the partitions in scan modes);
+- in r17's top one clock pin breaks the slew and port skew limits, and the
+  log SRAMs stand 2.97 um from the partitions (Known weaknesses, Top clock
+  pin and channels in run r17);
 - release 1.0's top, built again on a new machine, differs from r11 from
   its global route on (+13.7 ps against +28.7 ps at the finish), and that
   build has not been through sign-off (Known weaknesses, Release 1.0's top
